@@ -1,0 +1,441 @@
+tarawa-abc interface
+====================
+
+This document gives everything that is seen at the pins of tarawa-abc: the
+ports, the command packets and the settings they write, the readout stream, the
+averaging run states, the resets, and what happens wherever two requests meet
+on one address or resource. The testbench and the reference model are written
+from it. Numbers are decimal unless written as ``0x..``.
+
+Ports
+-----
+
+All signal pads are 3.3 V I/O cells. Inputs use ``sg13g2_IOPadIn`` and outputs
+the 30 mA output pad. Every output drives 10 pF on the board.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 12 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 103 MHz (9.708 ns)
+   * - ``adc_clk``
+     - in
+     - 1
+     - 
+     - ADC forwarded clock, 100 MHz
+   * - ``adc_a``
+     - in
+     - 16
+     - adc_clk
+     - channel A (high gain), ``[7:0]`` lane 0 sample, ``[15:8]`` lane 1 sample
+   * - ``adc_b``
+     - in
+     - 16
+     - adc_clk
+     - channel B (low gain), same layout
+   * - ``adc_push``
+     - in
+     - 1
+     - adc_clk
+     - pulser push, starts a record at this word
+   * - ``adc_blank``
+     - in
+     - 1
+     - adc_clk
+     - ion gate closed, read with the push
+   * - ``adc_mode``
+     - in
+     - 1
+     - adc_clk
+     - extraction mode (0 or 1), read with the push
+   * - ``host_clk``
+     - in
+     - 1
+     - 
+     - host clock, 50 MHz (20 ns)
+   * - ``cmd_frame``
+     - in
+     - 1
+     - host_clk
+     - high for each nibble of a packet
+   * - ``cmd_data``
+     - in
+     - 4
+     - host_clk
+     - command nibble; scan inputs of chains 0 to 3 in test mode
+   * - ``rd_clk``
+     - out
+     - 1
+     - host_clk
+     - forwarded readout clock, a copy of host_clk
+   * - ``rd_valid``
+     - out
+     - 1
+     - rd_clk, both edges
+     - high for each readout byte
+   * - ``rd_data``
+     - out
+     - 8
+     - rd_clk, both edges
+     - readout byte; ``[3:0]`` are the scan outputs in test mode
+   * - ``host_ready``
+     - out
+     - 1
+     - host_clk
+     - a complete spectrum waits for readout
+   * - ``host_error``
+     - out
+     - 1
+     - host_clk
+     - a packet or template word was dropped since the last readout request
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - chip reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - scan shift enable, low in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test mode, low in functional use
+
+The ADC bus and the three push flags are sampled on the rising edge of
+``adc_clk`` (3.5 ns maximum and 1.0 ns minimum input delay at the pins). The
+sample code is unsigned, 128 being zero signal. The command inputs are sampled
+on the rising edge of ``host_clk`` (11 ns maximum, 2 ns minimum input delay).
+``host_ready`` and ``host_error`` leave registers on ``host_clk`` and are valid
+12 ns after its rising edge.
+
+Sample order
+~~~~~~~~~~~~
+
+A record is 4,096 samples per channel, two per ``adc_clk`` edge. Sample
+``n = 2k + l`` of a record arrives on lane ``l`` of the ``k``-th word of the
+record, where ``k`` counts from 0 at the word that carries the push. Lane 0 is
+the low byte of the channel's bus.
+
+Command packets
+---------------
+
+The host sends packets as nibbles on ``cmd_data``, one on every rising edge of
+``host_clk`` while ``cmd_frame`` is high. A packet is exactly the nibbles of
+one high period of ``cmd_frame``: an opcode nibble, the payload, and a check
+nibble. ``cmd_frame`` must be low for at least one ``host_clk`` cycle between
+packets. Fields are sent most significant nibble first. The check nibble is the
+XOR of the opcode and every payload nibble.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 66
+
+   * - opcode
+     - packet
+     - nibbles
+     - payload
+   * - ``0x1``
+     - STEP
+     - 4
+     - ``mu[3:0]``, ``kb[3:0]``
+   * - ``0x2``
+     - QUIET
+     - 8
+     - ``quiet_start[11:0]``, ``quiet_length[11:0]``
+   * - ``0x3``
+     - COUNT
+     - 6
+     - ``count_minus_one[15:0]``, so N = value + 1 (1 to 65,536)
+   * - ``0x4``
+     - TEMPLATE
+     - 9
+     - ``{channel, mode, index[9:0]}`` (12 bits), ``value[15:0]``; channel 0 is A
+   * - ``0x5``
+     - READOUT
+     - 2
+     - none
+
+For example, STEP with ``mu = 12`` and ``kb = 9`` is the nibble sequence
+``1 C 9 4`` (``1 ^ C ^ 9 = 4``).
+
+A packet is dropped, counted in the header's dropped count, and sets
+``host_error`` when its opcode is not in the table, when ``cmd_frame`` falls
+before or after the opcode's length, or when its check nibble is wrong. A
+dropped packet changes no setting. Packets take effect in the order they were
+sent. Back-to-back packets with one idle cycle between them are never lost: the
+command FIFO into the core takes a packet in every ``host_clk`` cycle and the
+core empties it faster.
+
+Settings
+--------
+
+The settings are written by packets, hold their value until written again, and
+return to their reset values on ``rst_n``. A setting written while a record is
+in progress applies from the next record that starts, and the push count from
+the next averaging run (see `Averaging runs`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - setting
+     - bits
+     - reset value
+     - meaning
+   * - ``mu``
+     - 4
+     - 15
+     - tap step: the tap update is shifted right by ``mu``
+   * - ``kb``
+     - 4
+     - 15
+     - baseline step: the baseline moves by ``e * 2^-kb`` a sample
+   * - ``quiet_start``
+     - 12
+     - 0
+     - first record word ``k`` of the quiet window
+   * - ``quiet_length``
+     - 12
+     - 0
+     - number of record words in the quiet window (0: no baseline update)
+   * - push count N
+     - 17
+     - 16
+     - averaged records in one run, 1 to 65,536
+
+The quiet window of a record holds the words ``k`` with
+``quiet_start <= k < quiet_start + quiet_length`` and ``k <= 2047``, on every
+lane of both channels.
+
+Templates
+~~~~~~~~~
+
+There is one template for each channel and mode, 1,024 signed 16-bit samples
+``t[0..1023]`` with 8 fraction bits (the scale of the sample ``x`` below). A
+TEMPLATE packet writes one sample. A record uses the template of its channel
+and of the mode given with its push. Samples 1,024 to 4,095 of a record have
+``t = 0``, and so does ``t[n]`` for ``n < 0``.
+
+Template contents are undefined after power-up and after every reset, so the
+host must load every template that a record will use after each reset and
+after each scan test. The reference model treats them so.
+
+Canceller and averager
+----------------------
+
+Every record goes through the canceller of each of the four lanes (A0, A1, B0,
+B1), whatever the averager does. For sample ``n`` of lane ``l`` with ADC code
+``c``, with ``>>`` the arithmetic right shift (rounding towards minus infinity)
+and ``sat_w`` saturation to a ``w``-bit signed range:
+
+.. code-block:: text
+
+   x  = (c - 128) * 256                                   16 bits, 8 fraction bits
+   P  = sum over i = 0 .. TAPS-1 of  w_i * t[n-i]         w_i: 18 bits, 16 fraction bits
+   p  = (P + 2^15) >> 16
+   r  = x - p
+   e  = sat_16(r - ((b + 2^14) >> 15))                    b: 31 bits, 23 fraction bits
+   b' = sat_31(b + e * 2^(15-kb))                         only inside the quiet window
+   g_i = (e * t[n-i] + R) >> mu,  R = 2^(mu-1), or 0 when mu = 0
+   w_i' = sat_18(w_i + g_i)                               only in blank records
+
+``TAPS`` is 2 in this chip. The baseline ``b`` and the weights ``w_i`` belong to
+each lane, start at 0 after reset, and carry over from record to record.
+Settings (``mu``, ``kb``, the quiet window) are those in force when the record
+started.
+
+The pipeline steps once for each word that leaves the capture FIFO, so the
+results do not depend on where the FIFO's bubbles fall. The baseline that
+corrects a sample holds the updates of every earlier sample of its lane. The
+weights that predict the sample of word ``s`` (counting every word the FIFO
+delivers, inside a record or not) hold the updates of the samples of words
+``s - 4`` and earlier, and none of later ones. At a record boundary the last
+three updates of a blank record therefore reach only the first words of the
+next record.
+
+An averaged record adds ``e`` of sample ``n`` of channel ``ch``, sign-extended,
+into bin ``n`` of that channel (32 bits, two's complement). The first averaged
+record of a run writes ``e`` into the bin instead, so a bin never holds data
+from before its run. With at most 65,536 records of 16-bit ``e``, a bin can't
+overflow.
+
+Averaging runs
+--------------
+
+The averager is in one of four run states. Only normal records (``blank = 0``)
+are averaged. Blank records adapt the weights and are never averaged or
+counted in the header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - state
+     - entered by
+     - a normal record that starts in it
+   * - armed
+     - reset, or the end of a readout
+     - is averaged and overwrites the bins; N is latched; the run is running
+   * - running
+     - the first averaged record
+     - is averaged if fewer than N records of the run have started, else counted as not averaged
+   * - complete
+     - the last write of the N-th record of the run
+     - is counted as not averaged; ``host_ready`` is high
+   * - readout
+     - a readout request (see below)
+     - is counted as not averaged
+
+The push count N is latched when the first averaged record of a run starts. A
+COUNT packet written during a run applies to the next run. ``host_ready`` rises
+(through a synchronizer, within 5 ``host_clk`` cycles) once the last write of
+the N-th record has landed in the bins, and falls when a readout starts.
+
+A push that arrives while a record is in progress (words 1 to 2,047) is ignored
+and counted. A record always has 2,048 words, and the word after its last word
+can carry the next push.
+
+Readout
+~~~~~~~
+
+A READOUT packet requests a readout, with this outcome in each state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - outcome
+   * - armed
+     - the readout starts at once; the bins hold whatever they held (undefined after reset)
+   * - running
+     - records that start from now on are not averaged; the readout starts once the last write of the averaged record in progress has landed, or at once if none is in progress
+   * - complete
+     - the readout starts at once
+   * - readout
+     - the request is dropped, counted, and sets ``host_error``
+
+When the readout starts, the four counts are copied into the header and
+cleared, and ``host_error`` is cleared. The header therefore counts whole
+records. The readout ends, and the run is armed again, once the last bin has
+been read from the SRAMs, which is at most 0.5 us before the last byte leaves
+the pins.
+
+The readout stream is 32,784 bytes: a 16-byte header, then channel A bins 0 to
+4,095, then channel B bins 0 to 4,095, each 32-bit word least significant byte
+first. It leaves on ``rd_data`` at two bytes per ``host_clk`` cycle, the first
+while ``rd_clk`` is high and the second while it is low, with ``rd_valid`` high
+for every byte and no gap, so a readout lasts 16,392 ``host_clk`` cycles
+(327.84 us). Between readouts ``rd_valid`` and ``rd_data`` are low. ``rd_clk``
+runs whenever ``host_clk`` runs, and each of its edges is within 1.5 ns of the
+data change at the pins (edge-aligned, the receiver delays the clock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - header word
+     - count since the previous readout request (or reset)
+   * - 0
+     - records averaged into the bins
+   * - 1
+     - normal records not averaged because the run was complete, full or in readout
+   * - 2
+     - pushes ignored inside a record
+   * - 3
+     - packets and template words dropped
+
+Counts wrap at 2^32.
+
+Template writes against record reads
+------------------------------------
+
+Each template SRAM is single-port. A record of mode ``m`` reads the templates
+of mode ``m`` of both channels during its words 0 to 511. Every template word
+passes through one holding register. The word is written to its SRAM in the
+first core cycle in which no record of that mode is reading, so a word for a
+mode whose record is in its first 512 words waits until that record's word
+512. A template word that arrives while the holding register is still full is
+dropped, counted, and sets ``host_error``. A host therefore loads a mode's
+template while no record of that mode runs, and then never loses a word,
+because TEMPLATE packets come at most once every 10 ``host_clk`` cycles and a
+free SRAM takes the held word within two core cycles.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests that meet
+     - outcome
+   * - template write against a record read of the same SRAM
+     - the write waits in the holding register until the record's word 512; a second word meanwhile is dropped
+   * - readout request against a running record
+     - the record completes and is counted; the readout starts after its last write
+   * - readout request and record start in the same core cycle
+     - the request is taken first, so the record is not averaged
+   * - push during a record
+     - ignored, counted in header word 2
+   * - push during a readout
+     - the record runs through the cancellers and adapts the weights; it is not averaged and is counted in header word 1 if normal
+   * - readout request during a readout
+     - dropped, counted in header word 3, sets ``host_error``
+   * - same-address bin read and write
+     - can't happen: within a record every word has a new address, and the two halves of a record are different SRAMs; the SRAM wrapper asserts it in simulation
+   * - settings written during a record
+     - apply from the next record; N from the next run
+
+Resets
+------
+
+``rst_n`` is the only reset input. It asserts the reset of all three clock
+domains (core, adc, host) at once and asynchronously, and each domain leaves
+reset on the second rising edge of its own clock after ``rst_n`` rises. The
+domains can therefore be out of reset up to about 40 ns apart. The minimum
+``rst_n`` low time is 40 ns, and each of the three clocks must give two rising
+edges after ``rst_n`` rises before the first transfer. Every flip-flop is
+cleared by its domain's reset. The memories keep no defined contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - domain
+     - what its reset clears, and what the ports do meanwhile
+   * - adc
+     - port registers and the capture FIFO's write side. ADC words are not accepted until the core domain is out of reset too, and words that arrive meanwhile are lost
+   * - core
+     - sequencer (no record in progress, run armed, counts zero, settings at reset values), weights and baselines, holding register, readout engine and the FIFOs' core sides
+   * - host
+     - command deframer, the command FIFO's write side, the readout FIFO's read side and the outputs: ``rd_valid``, ``rd_data``, ``host_ready`` and ``host_error`` are low. Nibbles are not accepted until the core domain is out of reset too
+
+A packet that was partly sent when ``rst_n`` fell is lost, and the host must
+send it again after the reset. The first packet whose opcode nibble comes on
+the third rising edge of ``host_clk`` after ``rst_n`` rises, or later, is taken.
+The first ADC word that carries a push on the third rising edge of ``adc_clk``
+after ``rst_n`` rises, or later, starts a record.
+
+Test mode
+---------
+
+With ``test_mode`` high, ``adc_clk`` and ``host_clk`` are replaced by
+``core_clk`` at the roots of their trees, the three domain resets follow
+``rst_n`` directly, the SRAM enables are held low (so a scan test never reads or
+writes a memory, and templates must be loaded again afterwards), and
+``rd_data[3:0]`` carry the scan outputs. ``scan_en`` high shifts the four scan
+chains on ``core_clk`` at up to 25 MHz, from ``cmd_data[i]`` to ``rd_data[i]``.
+``scan_en`` low with ``test_mode`` high is the capture cycle.

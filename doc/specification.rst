@@ -1,0 +1,440 @@
+tarawa-abc specification
+========================
+
+tarawa-abc is a flat IHP SG13G2 chip in an 80-pad ring. It sits behind a
+dual-channel 8-bit ADC on the detector of a time-of-flight mass spectrometer.
+The ADC gives two samples per channel on each rising edge of ``adc_clk``
+(100 MHz). The chip moves them into ``core_clk`` (103 MHz) through a capture
+FIFO, removes the pulser's ringing and the baseline from every sample, and adds
+the corrected samples into 32-bit bins, over up to 65,536 pushes. A host on
+``host_clk`` (50 MHz) configures the chip over a 4-bit framed command input and
+reads the spectra over an 8-bit DDR bus.
+
+What is seen at the pins, the packets, the run states and the resets are in
+the interface document (tarawa-abc interface). This document explains how the
+chip is built: its units, pipelines, clocks, memories, floorplan, power grid
+and test structures, with the sizes and margins derived.
+
+There is one sign-off level, ``tarawa_abc``. At about 30,000 cells a layout
+takes minutes, so we keep it flat and get the regularity of a partition from
+the floorplan's strips instead.
+
+Data flow
+---------
+
+A record is 4,096 samples per channel. Sample ``n = 2k + l`` arrives in record
+word ``k`` (0 to 2,047) on lane ``l`` (0 or 1). With two channels there are
+four lanes (A0, A1, B0, B1), and each has its own canceller, LMS update and
+averager lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 46
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - capture FIFO
+     - ``capture_fifo``
+     - adc_clk, core_clk
+     - port registers, 8-entry Gray-pointer FIFO of 35-bit words
+   * - record sequencer
+     - ``record_sequencer``
+     - core_clk
+     - record word counter, template addresses, run states, counts, quiet window, template holding register
+   * - canceller
+     - ``canceller`` (x4)
+     - core_clk
+     - TAPS-tap FIR over the template, error and baseline
+   * - LMS update
+     - ``lms_update`` (x4)
+     - core_clk
+     - tap weights, updated on every sample of a blank record
+   * - averager
+     - ``averager_lane`` (x4)
+     - core_clk
+     - read, add and write of the bins, first-record overwrite, readout reads
+   * - host link
+     - ``host_link``
+     - host_clk, core_clk
+     - deframer, command FIFO, settings, readout engine, readout FIFO, DDR output, ready and error
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+``sram_template``, ``sram_bins``, ``clock_gate``, ``clock_mux``, ``sync_bit``
+and ``reset_sync``. The chip top ``tarawa_abc`` holds the 80 pad cells and
+``tarawa_core``.
+
+Word steps
+~~~~~~~~~~
+
+The ADC streams without pause, and the core is 3% faster than the ADC, so the
+capture FIFO runs nearly empty and hands the core one word in about 33 of every
+34 cycles. The core datapath steps once for each word: a cycle without a word
+(a bubble) holds every pipeline register. We step on words rather than carry a
+valid bit through a free-running pipeline because with a valid bit the LMS
+loop's delay, counted in samples, would depend on where the bubbles fall,
+which depends on the phase between two asynchronous clocks. Two runs over the
+same ADC data would then adapt to different weights, and no model could
+predict the spectra bit for bit (finding R15 of the design review).
+
+Every word steps the pipeline, inside a record or not, so a record's last
+results leave the pipeline within eight words after its last word. A stopped
+``adc_clk`` leaves them in the pipeline until it runs again.
+
+Capture FIFO
+~~~~~~~~~~~~
+
+The port registers take ``adc_a``, ``adc_b``, ``adc_push``, ``adc_blank`` and
+``adc_mode`` on every rising edge of ``adc_clk``. They are placed at their pads
+(west, north and the south-west corner) and balanced by the ``adc_clk`` tree.
+The next edge writes the 35-bit word ``{mode, blank, push, b, a}`` into an
+8-entry FIFO of flip-flops. The write pointer crosses into ``core_clk`` in Gray
+code through two ``sync_bit`` stages, and the read pointer back the same way.
+The push flags travel inside the word, so they never cross on their own.
+
+Record sequencer
+~~~~~~~~~~~~~~~~
+
+The sequencer counts record words. A word with ``push`` set starts a record
+when none is in progress, and its ``blank`` and ``mode`` hold for the record.
+Settings are copied into the record's own registers at its first word. The
+sequencer also keeps the averaging run state, the four 32-bit counts, the error
+flag and the template holding register, and it decides at a record's first word
+whether the record is averaged (interface: Averaging runs).
+
+Canceller and LMS loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The arithmetic is given in the interface document (Canceller and averager).
+The pipeline has one template stage and four loop stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - stage
+     - work
+     - registers at the end
+   * - T
+     - template word read from the SRAM of the record's mode, t[n-1] from the previous word
+     - t[n], t[n-1], Booth digits of t
+   * - C1
+     - products w_i x t[n-i], 18 x 16 bits
+     - products
+   * - C2
+     - p = rounded sum of products, r = x - p
+     - r
+   * - C3
+     - e = sat(r - round(b)), b update in the quiet window
+     - e, b
+   * - C4
+     - w_i + (e x t[n-i] + R) >> mu, saturated to 18 bits, on blank records
+     - w_i
+
+The weight loop is w, C1, C2, C3, C4, w. The products for word ``s`` are taken
+at the step at which the update of word ``s - 4`` lands, so the weights applied
+to a sample hold the errors of all samples four or more words earlier. That is
+the four-step limit of the requirements, so no stage may be added to the loop.
+The baseline loop is a single register in C3.
+
+C4 is the tightest stage. The weight is folded into the multiplier's compressor
+tree as one more row, ``w * 2^mu``, with the rounding constant ``R`` as another,
+followed by one 34-bit carry-propagate add, a shift and an 18-bit saturation.
+That gives exactly ``w + ((e*t + R) >> mu)``, because ``w * 2^mu`` has no bits
+below ``2^mu``. The sum needs 34 bits: ``w * 2^15`` alone takes 33. ``t`` is
+Booth-recoded in stage T, where it is known a cycle early.
+
+Lane 0 takes ``t[n-1]`` from a register that holds lane 1's template sample of
+the previous word. It loads on steps only and clears at a record's first word,
+so FIFO bubbles can't shift it (finding R4). Template reads cover words 0 to 511
+of a record; ``t`` is zero after that.
+
+Averager
+~~~~~~~~
+
+Bin ``b`` of channel ``c`` lives in SRAM ``bins_<c><l>_<h>`` at address
+``k mod 1024``, where ``l = b mod 2`` and the half ``h = k div 1024``. Each lane
+reads its bin on port A, registers the data beside the macro, adds ``e`` and
+writes on port B three steps after the read. Within a record every word has a
+new address, and the two halves are different macros, so port A and port B
+never address the same word in one cycle. ``sram_bins`` asserts this in
+simulation and the reference model flags it. On the first averaged record of a
+run the lane writes ``e`` without reading. The readout engine reads the bins on
+port A while the averager writes nothing.
+
+Host link
+~~~~~~~~~
+
+The deframer checks each packet on ``host_clk`` and pushes it, or a drop token
+for a bad one, into an 8-entry Gray-pointer command FIFO. The core side pops
+one entry a cycle, so the FIFO never fills: the host side can push at most one
+packet every two ``host_clk`` cycles (about 4 core cycles). Settings go to the
+sequencer, template words to the holding register, readout requests and drop
+tokens to the sequencer.
+
+The readout engine streams the 4 header words and then the 8,192 bins into an
+8-entry readout FIFO towards ``host_clk``. It keeps count of the reads in flight
+so that the FIFO never overflows. On the host side a serializer sends two bytes
+a ``host_clk`` cycle through the DDR output. Each output bit is a pair of
+``host_clk`` flip-flops and a 2-input mux selected by ``host_clk``, and
+``rd_clk`` is made by the same structure from constants, so data and clock see
+the same cells. ``host_ready`` and ``host_error`` are synchronized levels from
+the core, registered on ``host_clk`` in the east strip and run to their south
+pads as data.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - clock
+     - source
+     - period
+     - sinks
+   * - core_clk
+     - pad next to the south-west corner
+     - 9.708 ns (func), 40 ns (shift)
+     - core domain, all 12 SRAMs
+   * - adc_clk
+     - west pad next to the north-west corner
+     - 10 ns
+     - port registers, FIFO write side
+   * - host_clk
+     - east pad
+     - 20 ns
+     - host link
+   * - rd_clk
+     - generated on the ``rd_clk`` port from host_clk
+     - 20 ns
+     - forwarded clock, no sink
+
+The sign-off modes are ``func`` and ``shift``. A ``clock_mux`` at the root of
+the ``adc_clk`` tree and one at the root of the ``host_clk`` tree select
+``core_clk`` when ``test_mode`` is high, whatever ``scan_en`` does. So the
+capture cycle of a scan test (``scan_en`` low) also runs every domain on
+``core_clk``, and the ``shift`` constraints leave ``scan_en`` free, which times
+the capture paths between domains at 25 MHz as well as the shift paths.
+
+Each domain has a ``reset_sync`` (asynchronous assert, release on the second
+edge of its clock) fed by ``rst_n``, and ``test_mode`` bypasses it. The
+crossings are the Gray pointers of the capture, command and readout FIFOs
+through ``sync_bit``, the run-complete and error levels into ``host_clk``, and
+the reset-released flags that keep the host and adc sides from accepting a
+transfer while the core is still in reset. Registers that drive an SRAM's
+address, enable or data pins take a synchronous reset instead of an
+asynchronous one, so that ``rst_n`` can never change them inside the macro's
+setup and hold window (second review, case 4).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - instances
+     - macro
+     - use
+   * - ``tmpl_a_0``, ``tmpl_a_1``, ``tmpl_b_0``, ``tmpl_b_1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - template of channel a or b in mode 0 or 1, ``t[2k]`` in bits 15:0 and ``t[2k+1]`` in 31:16 of word ``k``
+   * - ``bins_a0_0`` to ``bins_b1_1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - bins by channel, lane and half
+
+The names are those of the wrapper instances; the macro inside each is
+``u_macro``. Access at the slow corner is 7.41 ns (two-port) and 6.38 ns
+(single-port) of the 9.708 ns period, so the data out goes straight into a
+register beside the macro. BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are
+tied to 1, and the bit masks are all ones except for template half-word writes.
+The wrappers hold the memory enables low while ``test_mode`` is high. All
+signal pins of both macros are on Metal2 along one long edge.
+
+Floorplan
+---------
+
+Macro area is 8 x 264,167 + 4 x 79,720 = 2.432 mm2. With about 0.55 mm2 of
+cells, 52% utilization gives a core of 5.74 mm2, about 2,395 um square. The
+ring needs 320 um a side (seal ring offset 70, bond pad 70, I/O cell 180) and
+about 50 um for the core ring, so the die is about 3,135 um square. Twenty
+80 um pads a side fill 1,600 of the 2,495 um between the corners. The outline is
+derived again from the measured utilization at RTL freeze.
+
+.. code-block:: text
+
+                north: adc_b port registers, adc_clk trunk
+       +----+-----------------------------------------------+
+       |port| tmpl_b pair   | bins_b0_0 R0  | bins_b1_0 R0  | e
+     w |regs| canceller B ->| averager B channel  ->        | a  host link,
+     e |    | lms B         | bins_b0_1 MX  | bins_b1_1 MX  | s  readout,
+     s |FIFO|---------------+---------------+---------------| t  DDR out
+     t |    | tmpl_a pair   | bins_a0_1 R0  | bins_a1_1 R0  |
+       |    | canceller A ->| averager A channel  ->        |
+       |    | lms A         | bins_a0_0 MX  | bins_a1_0 MX  |
+       +----+-----------------------------------------------+
+            south: core_clk entry, sequencer, reset and test control
+
+The bins form a block of two columns and four rows in the north-east of the
+core. Rows face each other in pairs, so that each averager channel (about
+150 um) has the pin edges of the four macros of one channel on both sides, lane
+0 on the left and lane 1 on the right. A 100 um channel between the two columns
+carries the ``core_clk`` trunk and its buffers. The short macro edges carry no
+pins, so they get no halo in that channel.
+
+Across the core the widths add up as west strip 594, halo 40, macro 685.49,
+channel 100, macro 685.49, halo 40 and east strip 250, which is 2,395 um. Up
+the core, four macros (1,541.5 um), two averager channels (300), the
+back-to-back gap (40) and the outer halos (80) leave about 430 um for the north
+strip (about 130) and the south strip (about 300). Signal routing over a macro
+is only possible on Metal5, which runs horizontally, so nothing crosses a row
+vertically. The west strip holds the port registers of channel A at their pads,
+the capture FIFO, and per channel the template pair, canceller and LMS update,
+each beside the west mouth of its averager channel. A template macro with its
+halos takes 497 um of the strip's 594. Corrected samples enter the averager
+channels from the west, and readout data leaves from the east to the host link
+in the east strip.
+
+Pads
+----
+
+Each edge has 20 pad slots. Inputs use ``sg13g2_IOPadIn`` and outputs the 30 mA
+pad. The order is listed from the corner named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - pads
+   * - west, from NW
+     - adc_clk, adc_a[15:12], VDD, adc_a[11:8], IOVDD, adc_a[7:4], VSS, adc_a[3:0]
+   * - north, from NW
+     - adc_b[15:12], VDD, adc_b[11:8], IOVDD, adc_b[7:4], IOVSS, adc_b[3:0], VSS
+   * - east, from SE
+     - cmd_data[0:3], cmd_frame, host_clk, IOVSS, rd_data[0:1], IOVDD, rd_data[2:3], rd_valid, rd_clk, rd_data[4:5], IOVSS, rd_data[6:7], IOVDD
+   * - south, from SW
+     - core_clk, adc_push, adc_blank, adc_mode, VDD, VSS, VDD, VSS, IOVDD, rst_n, scan_en, test_mode, IOVSS, VDD, VSS, VDD, VSS, IOVSS, host_ready, host_error
+
+That is 6 VDD, 6 VSS, 5 IOVDD and 5 IOVSS, at least three supply pads an edge.
+The east edge has no core supply pad. Its four I/O supply pads sit among the
+ten readout outputs, which switch together every 10 ns into 10 pF: with one
+I/O ground pad there, about 0.3 A through some 2 nH in a 1 ns edge would lift
+the I/O ground by about 0.6 V (second review, case 5). The core grid on that
+side is fed through the core ring from the other three edges.
+
+Clock trees
+-----------
+
+``core_clk`` runs from its pad along the south strip to the column channel, up
+that channel, and out along the two averager channels and the west strip. The
+SRAM clock pins are tapped earlier than the flops by the macro's internal clock
+delay, which we take from the Liberty hold time of its data pins (two-port
+1.03 ns slow and 0.40 ns fast, single-port 0.91 and 0.36 ns). That keeps skew
+under 0.6 ns counting the internal delay, gives the read path that much more
+time, and meets hold at the SRAM inputs with few buffers. Insertion from the
+pad is held under 3.5 ns at the slow corner.
+
+``adc_clk`` runs as an L-shaped trunk along the west and north edges, balanced
+over the port registers. ``host_clk`` stays in the east strip. The ten DDR
+output muxes sit on one ``host_clk`` buffer, next to their pads, with
+``rd_clk`` in the middle of the readout pads. ``rd_clk`` takes only the 50 ps
+hold figure as setup uncertainty, because data and ``rd_clk`` are launched by
+the same ``host_clk`` edge and its jitter is common to both.
+
+Power
+-----
+
+Six VDD and six VSS pads feed a core ring on TopMetal1 and TopMetal2. The core
+grid is Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical and
+TopMetal2 horizontal straps, and Metal5 straps over each macro cross its
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Wide TopMetal2 lines keep
+5 um apart where they run side by side for more than 50 um. Static drop is held
+to 3% per rail with the pads as the only sources.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop, and the clock gates are ``sg13g2_slgcp_1``
+with ``scan_en`` on the test enable. Four chains of about equal length are
+stitched by location after the first global placement, from ``cmd_data[i]`` to
+``rd_data[i]``, with a lockup latch where a chain changes clock tree. No chain
+ends on a synchronizer's first stage.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - slow corner
+   * - register to register
+     - 9.708 - 0.3 uncertainty - 5% derate - scan flop setup leaves about 8.4 ns for clock-to-output and logic
+   * - two-port read
+     - 7.41 x 1.05 + 0.3 + setup 0.25 = 8.33 ns, against 9.708 + 1.03 of SRAM clock lead = 10.7 ns
+   * - flop to SRAM
+     - 9.708 - 1.03 lead - 0.97 enable setup - 0.3 = 7.4 ns before derate, for a register and wire
+   * - C1
+     - one 18 x 16 multiply
+   * - C4
+     - one 16 x 16 multiply with the weight and rounding rows folded in, one 34-bit add, a shift and an 18-bit clamp
+   * - DDR output
+     - 0.2 to 0.37 ns of pad rise and fall difference plus 5% derate on unshared paths, inside 1.5 ns
+   * - ADC ports
+     - 3.5 ns in, 10 ns period, against adc_clk at its pin
+   * - command ports
+     - 11 ns in, 2 ns hold, against host_clk at its pin
+   * - host_ready, host_error
+     - 8 ns output delay, so 12 ns clock to out
+   * - readout
+     - data and rd_valid within 1.5 ns of each rd_clk edge at the pins
+
+Module interfaces
+-----------------
+
+Signals between modules are in the core clock domain unless named otherwise.
+A strobe is high for one ``core_clk`` cycle.
+
+``capture_fifo`` gives the core ``word_valid`` and ``word[34:0]``
+(``{mode, blank, push, adc_b, adc_a}``), both registered. ``word_valid`` is
+high for one cycle for each word, and the core takes every word offered; that
+cycle is a step.
+
+``host_link`` gives the sequencer the pending settings (``cfg_mu``,
+``cfg_kb``, ``cfg_quiet_start``, ``cfg_quiet_length``, ``cfg_push_count``, 17
+bits, 1 to 65,536), template words (strobe ``tmpl_write`` with
+``tmpl_channel``, ``tmpl_mode``, ``tmpl_index[9:0]``, ``tmpl_data[15:0]``), and
+the strobes ``readout_request`` and ``packet_dropped``. The sequencer answers
+with the strobe ``readout_start`` and, valid with it, the four header counts
+``header_averaged``, ``header_held_off``, ``header_ignored`` and
+``header_dropped``. The readout engine reads bins with the strobe ``bin_read``,
+``bin_channel`` and ``bin_index[11:0]``; the core returns ``bin_data[31:0]``
+with the strobe ``bin_data_valid`` a fixed number of cycles later, in order.
+The engine gives the strobe ``readout_done`` after it has taken the last bin.
+The levels ``run_complete`` and ``error_flag`` go back to the host link for
+``host_ready`` and ``host_error``. The host link also takes ``scan_out[3:0]``
+for ``rd_data[3:0]`` in test mode; those four nets are driven by tie cells in
+RTL and rewired to the chain ends by the scan stitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - wrapper
+     - ports
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable`` in; ``gated_clk`` out (``sg13g2_slgcp_1``)
+   * - ``clock_mux``
+     - ``clk0``, ``clk1``, ``select`` in; ``clk`` out, ``clk1`` when ``select`` is high
+   * - ``sync_bit``
+     - ``clk``, ``rst_n``, ``d`` in; ``q`` out; two stages
+   * - ``reset_sync``
+     - ``clk``, ``rst_n``, ``test_mode`` in; ``rst_sync_n`` out
+   * - ``sram_template``
+     - ``clk``, ``rst_n``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out
+   * - ``sram_bins``
+     - ``clk``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out
