@@ -1,0 +1,86 @@
+# tarawa_abc layout settings for OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = tarawa_abc
+export DESIGN_NICKNAME = tarawa_abc
+export PLATFORM = ihp-sg13g2
+
+export SDC_FILE ?= $(FLOW_DIR)/constraints/func.sdc
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# Outline
+# The core side follows from the cell and macro area at 52% utilization.
+# The ring depth is seal ring offset, bond pad and pad cell, then room for
+# the core ring.
+export CORE_SIDE ?= 2395
+export IO_SEALRING_OFFSET = 70
+export IO_BONDPAD_SIZE = 70
+export IO_LENGTH = 180
+export IO_WIDTH = 80
+export CORE_RING_SPACE = 50
+
+IO_RING_DEPTH := $(shell echo "$(IO_SEALRING_OFFSET) + $(IO_BONDPAD_SIZE) + $(IO_LENGTH)" | bc)
+CORE_OFFSET := $(shell echo "$(IO_RING_DEPTH) + $(CORE_RING_SPACE)" | bc)
+DIE_SIDE := $(shell echo "$(CORE_SIDE) + 2 * $(CORE_OFFSET)" | bc)
+CORE_END := $(shell echo "$(CORE_OFFSET) + $(CORE_SIDE)" | bc)
+
+export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA = $(CORE_OFFSET) $(CORE_OFFSET) $(CORE_END) $(CORE_END)
+
+# Pad ring
+export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
+export PAD_SLOTS_PER_EDGE = 20
+export DONT_BUFFER_PORTS = 1
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The stock macro placer only adds keep-outs round fixed macros, which would
+# close the column channel, so it gets none.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_HALO = 40
+export COLUMN_CHANNEL = 100
+export AVERAGER_CHANNEL = 150
+export EAST_STRIP = 250
+export NORTH_STRIP = 130
+export MACRO_PIN_ACCESS = 2
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# Scan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_ends.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+# Timing-driven global placement took core_clk from -3.45 to -0.27 ns at
+# detailed placement. The scan swap comes before it, so it sees the final flops.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_sdfbbp_1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS ?= 0
