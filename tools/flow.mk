@@ -1,0 +1,26 @@
+# Place and route: OpenROAD-flow-scripts run by laypnr on the synthesized netlist
+
+ifndef TOOLS_FLOW_MK
+TOOLS_FLOW_MK := 1
+
+PNR_EXE ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_NETLIST ?= $(CURDIR)/build/synth/tarawa_abc.v
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+
+# laypnr reads OpenROAD's command line and Tcl, so the stock flow runs on it
+# unchanged. Its databases are its own: pass layouts to openroad as DEF.
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST)
+
+# One-off sessions (DEF export, checks) with the same thread count
+PNR_RUN = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
+
+endif
