@@ -173,7 +173,10 @@ For example, STEP with ``mu = 12`` and ``kb = 9`` is the nibble sequence
 A packet is dropped, counted in the header's dropped count, and sets
 ``host_error`` when its opcode is not in the table, when ``cmd_frame`` falls
 before or after the opcode's length, or when its check nibble is wrong. A
-dropped packet changes no setting. Packets take effect in the order they were
+dropped packet changes no setting. A frame of ten or more nibbles is too long
+for every opcode, and each bad frame counts once, whatever its faults. A frame
+that is already high when the host domain leaves reset is taken as a packet
+starting at that nibble, so it is normally dropped and counted. Packets take effect in the order they were
 sent. Back-to-back packets with one idle cycle between them are never lost: the
 command FIFO into the core takes a packet in every ``host_clk`` cycle and the
 core empties it faster.
@@ -338,7 +341,9 @@ The readout stream is 32,784 bytes: a 16-byte header, then channel A bins 0 to
 first. It leaves on ``rd_data`` at two bytes per ``host_clk`` cycle, the first
 while ``rd_clk`` is high and the second while it is low, with ``rd_valid`` high
 for every byte and no gap, so a readout lasts 16,392 ``host_clk`` cycles
-(327.84 us). Between readouts ``rd_valid`` and ``rd_data`` are low. ``rd_clk``
+(327.84 us). The first byte leaves the pins about 0.2 to 0.4 us after the
+readout starts, and at least one idle ``host_clk`` cycle separates two
+readouts. Between readouts ``rd_valid`` and ``rd_data`` are low. ``rd_clk``
 runs whenever ``host_clk`` runs, and each of its edges is within 1.5 ns of the
 data change at the pins (edge-aligned, the receiver delays the clock).
 

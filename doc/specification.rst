@@ -88,8 +88,13 @@ Capture FIFO
 The port registers take ``adc_a``, ``adc_b``, ``adc_push``, ``adc_blank`` and
 ``adc_mode`` on every rising edge of ``adc_clk``. They are placed at their pads
 (west, north and the south-west corner) and balanced by the ``adc_clk`` tree.
-The next edge writes the 35-bit word ``{mode, blank, push, b, a}`` into an
-8-entry FIFO of flip-flops. The write pointer crosses into ``core_clk`` in Gray
+Two more registers hold the word, and the third edge after its capture writes
+the 35-bit word ``{mode, blank, push, b, a}`` into an 8-entry FIFO of
+flip-flops, but only once the core domain's reset-released flag has crossed
+into ``adc_clk``. The core leaves reset up to 19.4 ns after ``rst_n`` rises and
+the flag needs up to four ``adc_clk`` edges to cross, so the two holding stages
+let a push on the third ``adc_clk`` edge after reset still start a record while
+no word enters a FIFO whose reader is in reset. The write pointer crosses into ``core_clk`` in Gray
 code through two ``sync_bit`` stages, and the read pointer back the same way.
 The push flags travel inside the word, so they never cross on their own.
 
@@ -175,10 +180,15 @@ tokens to the sequencer.
 
 The readout engine streams the 4 header words and then the 8,192 bins into an
 8-entry readout FIFO towards ``host_clk``. It keeps count of the reads in flight
-so that the FIFO never overflows. On the host side a serializer sends two bytes
-a ``host_clk`` cycle through the DDR output. Each output bit is a pair of
-``host_clk`` flip-flops and a 2-input mux selected by ``host_clk``, and
-``rd_clk`` is made by the same structure from constants, so data and clock see
+so that the FIFO never overflows. A stream starts once the host side sees the readout FIFO full
+behind its output register, so it never runs dry. On the host side a serializer
+sends two bytes a ``host_clk`` cycle through the DDR output, and idles for at
+least one ``host_clk`` cycle after a stream's last word, which is marked by a
+33rd FIFO bit. Each output bit is a pair of
+``host_clk`` flip-flops and a 2-input mux selected by ``host_clk``. The
+flip-flop of the high phase loads on the falling edge before it is selected and
+the one of the low phase on the rising edge, so neither changes while the mux
+passes it. ``rd_clk`` is made by the same structure from constants, so data and clock see
 the same cells. ``host_ready`` and ``host_error`` are synchronized levels from
 the core, registered on ``host_clk`` in the east strip and run to their south
 pads as data.
