@@ -1,0 +1,61 @@
+// Bin memory: one 1024 x 32 two-port macro, reads on port A, writes on port B
+module sram_bins (
+    input  wire        clk,
+    input  wire        test_mode,
+    input  wire        read,
+    input  wire [9:0]  read_address,
+    input  wire        write,
+    input  wire [9:0]  write_address,
+    input  wire [31:0] write_data,
+    output wire [31:0] read_data
+);
+
+    wire        read_enable = read & ~test_mode;
+    wire        write_enable = write & ~test_mode;
+    wire [31:0] unused_port_b_data;
+
+    RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (read_enable),
+        .A_WEN       (1'b0),
+        .A_REN       (read_enable),
+        .A_ADDR      (read_address),
+        .A_DIN       (32'd0),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        (32'hffffffff),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (10'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0),
+        .B_CLK       (clk),
+        .B_MEN       (write_enable),
+        .B_WEN       (write_enable),
+        .B_REN       (1'b0),
+        .B_ADDR      (write_address),
+        .B_DIN       (write_data),
+        .B_DLY       (1'b1),
+        .B_DOUT      (unused_port_b_data),
+        .B_BM        (32'hffffffff),
+        .B_BIST_CLK  (1'b0),
+        .B_BIST_EN   (1'b0),
+        .B_BIST_MEN  (1'b0),
+        .B_BIST_WEN  (1'b0),
+        .B_BIST_REN  (1'b0),
+        .B_BIST_ADDR (10'd0),
+        .B_BIST_DIN  (32'd0),
+        .B_BIST_BM   (32'd0)
+    );
+
+    // The macro has no conflict handling, and a read and a write of one word
+    // in one cycle leave the read undefined.
+    always @(posedge clk) begin
+        if (read_enable && write_enable)
+            assert (read_address != write_address) else $error("sram_bins: read and write of word %0d in one cycle", read_address);
+    end
+
+endmodule
