@@ -403,6 +403,12 @@ Meeting requests
      - can't happen: within a record every word has a new address, and the two halves of a record are different SRAMs; the SRAM wrapper asserts it in simulation
    * - settings written during a record
      - apply from the next record; N from the next run
+   * - record start in the core cycle in which a readout ends
+     - the record is not averaged and is counted in header word 1; the run is armed from the next cycle
+   * - an event in the core cycle in which a readout starts
+     - counted in the next header; an error in that cycle sets ``host_error`` again after the clear
+   * - template word while the holding register is full
+     - dropped, whichever template it is for
 
 Resets
 ------

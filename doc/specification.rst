@@ -151,8 +151,12 @@ below ``2^mu``. The sum needs 34 bits: ``w * 2^15`` alone takes 33. ``t`` is
 Booth-recoded in stage T, where it is known a cycle early.
 
 Lane 0 takes ``t[n-1]`` from a register that holds lane 1's template sample of
-the previous word. It loads on steps only and clears at a record's first word,
-so FIFO bubbles can't shift it (finding R4). Template reads cover words 0 to 511
+the previous word. It loads on steps only, so FIFO bubbles can't shift it
+(finding R4). It needs no clear of its own: the word before a record's first
+word is either outside a record or word 2,047 of the previous one, and both
+have ``t = 0``. The template and bin macros are read again in every cycle until
+the next step, so a bubble right after a read can't lose the data, and the
+read data reaches its register through one 2:1 mux. Template reads cover words 0 to 511
 of a record; ``t`` is zero after that.
 
 Averager
@@ -423,7 +427,8 @@ with the strobe ``readout_start`` and, valid with it, the four header counts
 ``header_averaged``, ``header_held_off``, ``header_ignored`` and
 ``header_dropped``. The readout engine reads bins with the strobe ``bin_read``,
 ``bin_channel`` and ``bin_index[11:0]``; the core returns ``bin_data[31:0]``
-with the strobe ``bin_data_valid`` a fixed number of cycles later, in order.
+with the strobe ``bin_data_valid`` exactly four cycles later, in order, at up
+to one read a cycle.
 The engine gives the strobe ``readout_done`` after it has taken the last bin.
 The levels ``run_complete`` and ``error_flag`` go back to the host link for
 ``host_ready`` and ``host_error``. The host link also takes ``scan_out[3:0]``
