@@ -1,0 +1,642 @@
+#!/usr/bin/env python3
+"""Write the testbench cases into tests/cases/ (run from the project root)."""
+
+import argparse
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from stimulus import (RING_WORDS, PUSH, BLANK, MODE, count_packet, packet, quiet_packet,
+                      readout_packet, step_packet, template_packet)
+from timeline import Case, NS, READOUT_END
+
+RECORD_NS = 2048 * 10
+READOUT_NS = READOUT_END[1] // NS + 200
+
+
+# templates and the ringing that matches them
+
+def damped(amplitude, feedback, damping, length=1024, floor=0):
+    """Integer damped oscillation: y[n] = (feedback*y[n-1] - damping*y[n-2]) / 2^15."""
+    values = [0, amplitude]
+    while len(values) < length:
+        values.append((feedback * values[-1] - damping * values[-2]) >> 15)
+    return [max(-32768, min(32767, v + floor)) for v in values[:length]]
+
+
+TEMPLATES = {
+    # (mode, channel): samples
+    (0, 0): damped(11000, 64079, 32246),
+    (0, 1): damped(-7000, 63200, 32000),
+    (1, 0): damped(9000, 61500, 32100),
+    (1, 1): damped(6000, 64500, 32400),
+}
+
+# Ringing of the ADC data, as true tap weights in sixteenths, per channel.
+RING_WEIGHTS = {0: (13, 5), 1: (9, -3)}
+
+
+def ring_table(templates, weights=RING_WEIGHTS, scale=1):
+    """ADC ringing in codes for record words 0..511, lanes A0 A1 B0 B1."""
+    table = []
+    for k in range(RING_WORDS):
+        lanes = []
+        for channel in (0, 1):
+            samples = templates[channel]
+            w0, w1 = weights[channel]
+            for lane in (0, 1):
+                n = 2 * k + lane
+                previous = samples[n - 1] if n else 0
+                value = scale * (w0 * samples[n] + w1 * previous)
+                code = (value + 2048) >> 12
+                lanes.append(max(-120, min(120, code)))
+        table.append(tuple(lanes))
+    return table
+
+
+def mode_templates(mode):
+    return [TEMPLATES[(mode, 0)], TEMPLATES[(mode, 1)]]
+
+
+def load_templates(case, mode, samples=None):
+    """One TEMPLATE packet per sample of both channels of a mode, at the
+    fastest rate a host may use (every 10 host_clk cycles)."""
+    samples = samples or mode_templates(mode)
+    for channel in (0, 1):
+        for index in range(1024):
+            case.send(template_packet(channel, mode, index, samples[channel][index]),
+                      label=f"template {'AB'[channel]}{mode}[{index}]")
+    case.catch_up()
+
+
+def wait_readout(case, request, records=0):
+    """Idle until the readout asked for by `request` has surely ended, when it
+    may first wait for `records` records."""
+    case.catch_up()
+    case.idle_until(request.last_sample + (READOUT_NS + records * RECORD_NS + 2000) * NS)
+
+
+def readout_quiet(request):
+    """Time before which pushes during the readout of `request` must stop."""
+    return request.last_sample + (READOUT_END[0] // NS - 3000) * NS
+
+
+# cases
+
+def workload():
+    rings = [ring_table(mode_templates(0))]
+    case = Case("workload", rings,
+                "sustained workload: N = 16, pushes every 2,048 adc_clk cycles, then a readout")
+    case.idle(30, seed=11)
+    case.send(step_packet(11, 9))
+    case.send(quiet_packet(1600, 448))
+    case.send(count_packet(16))
+    load_templates(case, 0)
+
+    for number in range(4):
+        case.record(blank=1, mode=0, ring=1, noise=3, base=(3, -2), seed=100 + number)
+    case.mark_figure()
+    for number in range(16):
+        start = case.slot
+        case.record(blank=0, mode=0, ring=1, noise=3, base=(3, -2), seed=200 + number)
+        if number >= 14:
+            case.check("ready", at=case.slot_times[start + 1000])
+
+    # host_ready must be up 400 ns after the last word of the run
+    case.advance(400)
+    case.check("ready")
+    case.advance(600)
+    request = case.send(readout_packet(), label="readout")
+    case.catch_up()
+    case.advance(500)
+
+    # records go on while the spectrum is read out
+    number = 0
+    while case.next_time() + RECORD_NS * NS < readout_quiet(request):
+        case.record(blank=number % 4 == 3, mode=0, ring=1, noise=3, base=(3, -2),
+                    seed=300 + number)
+        number += 1
+    wait_readout(case, request)
+    case.check("ready")
+    case.check("error")
+    return case
+
+
+def adaptation():
+    templates = mode_templates(1)
+    rings = [ring_table(templates), ring_table(templates, {0: (6, 9), 1: (12, 2)})]
+    case = Case("adaptation", rings,
+                "blank adaptation, FIFO bubbles in the template reads, blank pushes "
+                "during a readout")
+    case.idle(30, seed=21)
+    case.send(step_packet(10, 12))
+    case.send(quiet_packet(1100, 900))
+    case.send(count_packet(3))
+    load_templates(case, 1)
+
+    # Blank records with gaps of 0 to 3 words, so that the last updates of one
+    # record reach the first words of the next, and adc_clk periods stretched
+    # inside the template reads to move the FIFO bubbles.
+    gaps = [0, 1, 2, 3, 40, 0]
+    stretch_sets = [
+        {5: 1500, 6: 500, 99: 2000, 100: 3000},
+        {1: 4000, 250: 500, 251: 500, 252: 500, 511: 2500},
+        {},
+        {30: 9500, 31: 9500, 32: 9500},
+        {0: 2000, 300: 1000, 301: 7000},
+        {2: 500, 64: 1500, 128: 2500, 256: 3500, 510: 4500},
+    ]
+    for number, (gap, stretches) in enumerate(zip(gaps, stretch_sets)):
+        case.record(blank=1, mode=1, ring=1, noise=2, base=(1, -1), seed=400 + number,
+                    stretches=stretches)
+        if gap:
+            case.idle(gap)
+
+    # Back-to-back records whose steps differ, with adc_clk stretched on each
+    # of the words around every boundary, so that bubbles hold the words of
+    # two records at every place in the pipeline.
+    case.send(quiet_packet(0, 4095))
+    steps = [(6, 3), (13, 9), (2, 0), (11, 14), (7, 5)]
+    boundary = {word: 12000 for word in list(range(9)) + list(range(2039, 2048))}
+    for number, (mu, kb) in enumerate(steps):
+        start = case.slot
+        case.record(blank=number < 4, mode=1, ring=1, noise=3, base=(2, -3), seed=450 + number,
+                    stretches=boundary)
+        case.send(step_packet(mu, kb), at=case.slot_times[start + 1000])
+    case.idle(20)
+    case.send(step_packet(10, 12))
+    case.send(quiet_packet(1100, 900))
+    case.catch_up()
+    for number in range(3):
+        start = case.slot
+        case.record(blank=0, mode=1, ring=1, noise=2, base=(1, -1), seed=500 + number,
+                    stretches={7 * number + 3: 1500, 200 + number: 6000})
+        case.check("ready", at=case.slot_times[start + 1000])
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="first readout")
+    case.catch_up()
+    case.advance(300)
+    case.check("ready")
+
+    # blank pushes during the readout move the weights of the next run
+    case.send(step_packet(8, 12))
+    case.catch_up()
+    for number in range(4):
+        case.record(blank=1, mode=1, ring=2, noise=3, base=(1, -1), seed=600 + number)
+        case.idle(number)
+    wait_readout(case, request)
+    case.check("ready")
+    for number in range(3):
+        case.record(blank=0, mode=1, ring=2, noise=2, base=(1, -1), seed=700 + number)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="second readout")
+    wait_readout(case, request)
+    return case
+
+
+def templates():
+    rings = [ring_table(mode_templates(0)), ring_table(mode_templates(1))]
+    case = Case("templates", rings,
+                "both modes and channels, template words against record reads, "
+                "back-to-back short packets")
+    case.idle(30, seed=31)
+    case.send(step_packet(9, 10))
+    case.send(quiet_packet(1200, 800))
+    case.send(count_packet(6))
+    load_templates(case, 0)
+    load_templates(case, 1)
+
+    for number, mode in enumerate([0, 1, 0, 1]):
+        case.record(blank=1, mode=mode, ring=mode + 1, noise=2, base=(2, 1), seed=800 + number)
+    case.idle(10)
+
+    # back-to-back short packets with one idle cycle between them; the last of each kind wins
+    for mu in range(1, 9):
+        case.send(step_packet(mu, 15 - mu))
+    case.send(quiet_packet(100, 300))
+    case.send(quiet_packet(1000, 1040))
+    case.send(count_packet(9))
+    case.send(count_packet(6))
+    case.send(step_packet(9, 10))
+    case.catch_up()
+
+    # Record 1 (mode 0): template words of mode 0 arrive while it reads. The
+    # first waits in the holding register until word 512, the rest are dropped.
+    # Mode and blank change on words without a push, which the chip must ignore.
+    start = case.slot
+    case.record(blank=0, mode=0, ring=1, noise=2, base=(2, 1), seed=900,
+                rest_flags=BLANK | MODE)
+    first_word = case.slot_times[start + 30]
+    for number in range(20):
+        case.send(template_packet(0, 0, 100 + number, 3000 - 150 * number),
+                  at=first_word + number * 200 * NS, label=f"held template {number}")
+    case.check("error", at=case.slot_times[start + 600])
+    case.send(template_packet(1, 0, 7, -4000), at=case.slot_times[start + 700],
+              label="template after the read window")
+
+    # record 2 (mode 1): words for mode 0 are written at once
+    start = case.slot
+    case.record(blank=0, mode=1, ring=2, noise=2, base=(2, 1), seed=901, rest_flags=BLANK)
+    for number in range(6):
+        case.send(template_packet(number & 1, 0, 300 + number, -2000 + 500 * number),
+                  at=case.slot_times[start + 40] + number * 200 * NS,
+                  label=f"free template {number}")
+    for number, mode in enumerate([0, 1, 0, 1]):
+        case.record(blank=0, mode=mode, ring=mode + 1, noise=2, base=(2, 1), seed=902 + number,
+                    rest_flags=MODE if mode == 0 else 0)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="first readout")
+    case.catch_up()
+    case.advance(1000)
+    case.check("error")
+
+    # During the readout: requests back to back are each dropped and counted,
+    # and a mode 1 template word meets a mode 1 record.
+    for number in range(8):
+        case.send(readout_packet(), label=f"readout request {number} in a readout")
+    case.catch_up()
+    case.check("error")
+    case.send(count_packet(2))
+    start = case.slot
+    case.record(blank=0, mode=1, ring=2, noise=2, base=(2, 1), seed=910)
+    for number in range(3):
+        case.send(template_packet(1, 1, 900 + number, 1234 * number),
+                  at=case.slot_times[start + 100] + number * 1000 * NS,
+                  label=f"mode 1 template {number} in a readout")
+    wait_readout(case, request)
+    case.record(blank=0, mode=1, ring=2, noise=2, base=(2, 1), seed=911)
+    case.record(blank=0, mode=0, ring=1, noise=2, base=(2, 1), seed=912)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="second readout")
+    wait_readout(case, request)
+    return case
+
+
+def header_counts():
+    case = Case("header_counts", (), "header counts after each kind of drop, pushes past N, "
+                "push count changes inside and after a run")
+    case.idle(30, seed=41)
+    case.send(count_packet(3))
+    case.send(quiet_packet(0, 0))
+    case.catch_up()
+
+    # Run 1, N = 3: five back-to-back pushes. Pushes inside record 2 and on
+    # every word of record 5 are ignored. COUNT 2 in the run waits for the next.
+    start = case.slot
+    case.record(noise=4, base=(6, -9), seed=1000)
+    case.send(count_packet(2), at=case.slot_times[start + 1000], label="count inside a run")
+    case.record(noise=4, base=(6, -9), seed=1001, marks={1: PUSH, 2: PUSH, 1500: PUSH})
+    start = case.slot
+    case.record(noise=4, base=(6, -9), seed=1002)
+    case.check("ready", at=case.slot_times[start + 1000])
+    start = case.slot
+    case.record(noise=4, base=(6, -9), seed=1003)
+    case.check("ready", at=case.slot_times[start + 1000])
+    case.record(noise=4, base=(6, -9), seed=1004, rest_flags=PUSH)
+    case.advance(500)
+    case.check("ready")
+
+    # raising N when complete does not resume the run
+    case.send(count_packet(5))
+    case.catch_up()
+    case.record(noise=4, base=(6, -9), seed=1005)
+    case.idle(7)
+    case.record(noise=4, base=(6, -9), seed=1006)
+    case.advance(500)
+    case.check("ready")
+    case.send(packet(0x1, (3, 1), (4, 1))[:-1] + [0], label="bad check")
+    case.catch_up()
+    case.check("error")
+    request = case.send(readout_packet(), label="first readout")
+    case.catch_up()
+    case.advance(500)
+    case.check("error")
+
+    # during the readout: held-off records, a dropped request, ignored pushes
+    case.record(noise=4, base=(-3, 2), seed=1010)
+    case.send(readout_packet(), label="request in a readout")
+    case.record(noise=4, base=(-3, 2), seed=1011, marks={700: PUSH, 701: PUSH, 2047: PUSH})
+    case.record(noise=4, base=(-3, 2), seed=1012)
+    case.check("error")
+    wait_readout(case, request)
+
+    # Run 2, N = 5: three records, then a request between records, which
+    # ends the run at once.
+    for number in range(3):
+        case.record(noise=3, base=(2, 5), seed=1020 + number)
+        case.idle(100 * number + 1)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="readout inside a run")
+    wait_readout(case, request)
+
+    # Run 3: a request in the middle of its second record holds the readout
+    # until that record's last write; the next push, back to back, is held off
+    # and counted in the same header.
+    case.send(count_packet(4))
+    case.catch_up()
+    case.record(noise=3, base=(-7, 4), seed=1030)
+    start = case.slot
+    case.record(noise=3, base=(-7, 4), seed=1031)
+    request = case.send(readout_packet(), at=case.slot_times[start + 1024],
+                        label="readout inside a record")
+    case.record(noise=3, base=(-7, 4), seed=1032)
+    case.record(noise=3, base=(-7, 4), seed=1033)
+    wait_readout(case, request, 1)
+    return case
+
+
+def readout_race():
+    case = Case("readout_race", (), "readout requests reaching the core around record "
+                "words 0, 1, 2 and 2,047")
+    case.idle(30, seed=51)
+    # Each part starts a run of N = 4 with record A and follows it with record
+    # B. A request is sent towards the start of B, or towards the start of a
+    # record C that follows B back to back. The request keeps its time while
+    # adc_clk is stretched before B (or C) by 2.5 ns more in each part, so the
+    # word at which the request lands, and its phase against the word, step
+    # through the record boundary. The model gives the outcome on either side.
+    parts = [(0, 2500 * number) for number in range(25)]
+    parts += [(2048, 2500 * number) for number in range(16)]
+    for number, (target, shift) in enumerate(parts):
+        case.send(count_packet(4))
+        case.catch_up()
+        case.record(noise=5, base=(4 + number % 16, -4 - number % 16), seed=1100 + 10 * number)
+        case.idle(13)
+        start = case.slot
+        aim = case.next_time() + target * 10 * NS - 20 * NS
+        request = case.send(readout_packet(), at=aim, alternatives=True,
+                            label=f"request against word {target} moved by {shift} ps")
+        if target == 0 and shift:
+            case.stretch(shift)
+        case.record(noise=5, base=(-3, 7), seed=1101 + 10 * number)
+        if target == 2048:
+            if shift:
+                case.stretch(shift)
+            case.record(noise=5, base=(9, 0), seed=1102 + 10 * number)
+        case.catch_up()
+        if number < len(parts) - 1:
+            # read the header and the first bins, then cut the readout by a reset
+            case.idle_until(request.last_sample + (RECORD_NS + 4000) * NS)
+            case.reset(case.next_time() + 3 * NS, 40 * NS)
+            case.advance(300)
+        else:
+            wait_readout(case, request, 1)
+    return case
+
+
+def first_record():
+    case = Case("first_record", (), "N = 1 from a random start, then constant offsets "
+                "against the baseline at kb = 15, 8 and 3")
+    case.idle(30, seed=61)
+    case.send(count_packet(1))
+    case.catch_up()
+    case.record(noise=6, base=(17, -23), seed=1200)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="first readout")
+    case.catch_up()
+
+    # held-off records during the readout still move the baseline
+    case.send(step_packet(15, 15))
+    case.send(quiet_packet(0, 4095))
+    case.catch_up()
+    number = 0
+    while case.next_time() + RECORD_NS * NS < readout_quiet(request):
+        case.record(noise=1, base=(40, -40), seed=1210 + number)
+        number += 1
+    case.send(step_packet(15, 8))
+    case.send(count_packet(2))
+    wait_readout(case, request)
+    case.check("ready")
+    start = case.slot
+    case.record(noise=1, base=(40, -40), seed=1230)
+    case.send(step_packet(15, 3), at=case.slot_times[start + 100])
+    case.record(noise=1, base=(40, -40), seed=1231)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="second readout")
+    wait_readout(case, request)
+    return case
+
+
+def tap_update():
+    # a decaying template whose tail sits at about 50 LSB
+    samples = [damped(11000, 63000, 31000, floor=50), damped(-9000, 62000, 31500, floor=-50)]
+    rings = [ring_table(samples), ring_table(samples, {0: (40, -30), 1: (-35, 25)})]
+    case = Case("tap_update", rings, "tap update rounding at mu = 15 with a small template "
+                "tail, and weights driven into saturation")
+    case.idle(30, seed=71)
+    case.send(step_packet(15, 15))
+    case.send(quiet_packet(0, 0))
+    case.send(count_packet(2))
+    load_templates(case, 0, samples)
+
+    # rounding: noise of one code against a tail of 50 LSB must not move the weights
+    for number in range(8):
+        case.record(blank=1, ring=1, noise=1, seed=1300 + number)
+        case.idle(number)
+    for number in range(2):
+        case.record(ring=1, noise=1, seed=1310 + number)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="first readout")
+    case.catch_up()
+
+    # saturation: mu = 0 and large errors push the weights to their limits
+    case.send(step_packet(0, 15))
+    case.catch_up()
+    for number in range(3):
+        case.record(blank=1, ring=2, noise=60, base=(30 - 30 * number, -20), seed=1320 + number)
+
+    # With the weights at their limits the error stays saturated, and at
+    # kb = 0 the baseline runs into its own 31-bit limits.
+    case.send(step_packet(15, 0))
+    case.send(quiet_packet(0, 4095))
+    wait_readout(case, request)
+    case.check("ready")
+    for number in range(2):
+        case.record(ring=2, noise=30, seed=1330 + number)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="second readout")
+    wait_readout(case, request)
+    return case
+
+
+def resets():
+    case = Case("resets", [ring_table(mode_templates(0))],
+                "rst_n in mid-traffic and alone at its minimum length, swept over a "
+                "host_clk period, first transfers after each reset, templates reloaded")
+    case.idle(30, seed=81)
+
+    def disturb(seed):
+        # non-default settings, an ignored push and a dropped packet for the reset to clear
+        case.send(step_packet(3, 2))
+        case.send(quiet_packet(5, 40))
+        case.send(count_packet(1))
+        case.send([0x7, 0x1, 0x6], label="bad opcode")
+        case.catch_up()
+        case.record(noise=3, base=(5, 5), seed=seed, marks={9: PUSH})
+
+    def reset_in_record(fall_after, phase, seed):
+        """A record in progress, a packet and a readout cut by rst_n at its
+        minimum length. The rising edge falls `phase` ps after a host_clk edge."""
+        start = case.slot
+        fall = case.host_edge(case.time_of(start) + fall_after, 1) + phase + 100 - 40 * NS
+        rise = fall + 40 * NS
+        case.send(readout_packet(), at=fall - 30 * NS, label="packet cut by reset")
+        case.record(noise=3, base=(5, 5), seed=seed, length=case.edge_slot(rise, 3) - start)
+        case.reset(fall, 40 * NS)
+        return rise
+
+    def after_reset(rise, seed):
+        # a push on the third adc_clk edge and a packet on the third host_clk edge
+        case.check("ready", at=rise + 200 * NS)
+        case.check("error", at=rise + 200 * NS)
+        case.idle(case.edge_slot(rise, 3) - case.slot, noise=3)
+        case.record(noise=3, base=(-6, 11), seed=seed)
+        case.send(quiet_packet(0, 2048), at=case.host_edge(rise, 3) - 15 * NS,
+                  label="packet on the third host_clk edge")
+        case.record(noise=3, base=(-6, 11), seed=seed + 1)
+        case.advance(800)
+        case.check("ready")
+        case.send(readout_packet(), label="readout after reset")
+        case.catch_up()
+
+    disturb(1400)
+    # sweep the rising edge of rst_n over one host_clk period in 2.5 ns steps
+    for number in range(8):
+        rise = reset_in_record(10000 * NS, 2500 * number, 1450 + number)
+        after_reset(rise, 1500 + 10 * number)
+        case.advance(20000)
+        disturb(1410 + number)
+
+    # Cut the last readout, leave all four counts above zero, then reset with
+    # no traffic on any port.
+    rise = reset_in_record(5000 * NS, 1300, 1460)
+    case.advance(300)
+    case.send(count_packet(1))
+    case.send([0x2, 0x1], label="short frame")
+    case.catch_up()
+    case.record(noise=3, base=(3, 3), seed=1470)
+    case.record(noise=3, base=(3, 3), seed=1471, marks={5: PUSH})
+    case.advance(3000, noise=0)
+    fall = case.next_time() + 5000 * NS
+    case.idle_until(fall + 1000 * NS, noise=0)
+    case.reset(fall, 40 * NS)
+    after_reset(fall + 40 * NS, 1600)
+    case.advance(20000)
+
+    # a reset in the middle of loading templates, then the whole load again
+    case.send(step_packet(6, 6))
+    for index in range(300):
+        last = case.send(template_packet(index & 1, 0, index // 2, 777))
+    fall = last.last_sample - 25 * NS
+    case.idle_until(fall + 10 * NS)
+    case.reset(fall, 40 * NS)
+    case.advance(500)
+    load_templates(case, 0)
+    case.record(blank=1, ring=1, noise=2, seed=1700)
+    case.record(blank=1, ring=1, noise=2, seed=1701)
+    case.record(ring=1, noise=2, seed=1702)
+    case.advance(1000)
+    request = case.send(readout_packet(), label="readout after the reload")
+    wait_readout(case, request)
+    return case
+
+
+def malformed():
+    case = Case("malformed", (), "malformed packets of every kind, and a frame cut by reset")
+    case.idle(30, seed=91)
+    case.send(step_packet(7, 9))
+    case.send(quiet_packet(200, 600))
+    case.send(count_packet(2))
+    case.catch_up()
+    case.record(noise=3, base=(12, -12), seed=1800)
+    case.advance(200)
+
+    bad = [
+        ("opcode 0", [0x0, 0x3, 0x3]),
+        ("opcode 6", [0x6, 0x1, 0x2, 0x5]),
+        ("opcode F", [0xF, 0, 0, 0, 0, 0, 0, 0, 0xF]),
+        ("short STEP", [0x1, 0x2, 0x3]),
+        ("long STEP", [0x1, 0x2, 0x3, 0x0, 0x0]),
+        ("STEP with a bad check", [0x1, 0x2, 0x3, 0x1]),
+        ("short QUIET", quiet_packet(0, 5)[:-2] + [quiet_packet(0, 5)[-1]]),
+        ("long QUIET", quiet_packet(3, 2000) + [0x0]),
+        ("COUNT with a bad check", count_packet(1)[:-1] + [count_packet(1)[-1] ^ 0x8]),
+        ("short TEMPLATE", template_packet(0, 0, 5, 100)[:-2] + [0x0]),
+        ("READOUT with a payload", [0x5, 0x0, 0x5]),
+        ("READOUT with a bad check", [0x5, 0x4]),
+        ("opcode alone", [0x1]),
+        ("sixteen nibbles", [0x3] + [0x0] * 14 + [0x3]),
+    ]
+    for number, (label, nibbles) in enumerate(bad):
+        case.send(nibbles, label=label)
+        if number == 0:
+            case.catch_up()
+            case.check("error")
+    case.catch_up()
+    case.record(noise=3, base=(12, -12), seed=1801)
+    case.advance(1000)
+    case.check("ready")
+    case.check("error")
+    request = case.send(readout_packet(), label="readout")
+    case.catch_up()
+    case.advance(500)
+    case.check("error")
+    wait_readout(case, request)
+
+    # a frame cut by reset is lost, and the reset clears the counts
+    case.send(count_packet(1))
+    case.catch_up()
+    fall = case.host_edge(case.next_time(), 4) + 100
+    case.send(quiet_packet(10, 20), at=fall - 75 * NS, label="frame cut by reset")
+    case.idle_until(fall + 10 * NS)
+    case.reset(fall, 200 * NS)
+    case.advance(300)
+    case.check("error")
+    case.send(readout_packet(), label="readout in the armed state")
+    case.catch_up()
+    case.advance(5000)
+    case.reset(case.next_time() + 2 * NS, 40 * NS)
+    case.advance(300)
+    case.record(noise=3, base=(1, 2), seed=1810)
+    case.advance(500)
+    request = case.send(readout_packet(), label="readout after reset")
+    wait_readout(case, request)
+    return case
+
+
+CASES = [workload, adaptation, templates, header_counts, readout_race, first_record, tap_update,
+         resets, malformed]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    for build in CASES:
+        if arguments.names and build.__name__ not in arguments.names:
+            continue
+        begin = time.time()
+        case = build()
+        case.simulate()
+        case.write(arguments.out)
+        paths = max(len(segment) for segment in case.segments)
+        print(f"{case.name}: {case.time_of(len(case.words) - 1) / 1e6:.0f} us, "
+              f"{len(case.segments)} segments, {len(case.streams)} streams, "
+              f"up to {paths} outcomes a segment, {len(case.packets)} packets, "
+              f"{time.time() - begin:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
