@@ -19,16 +19,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.708, "target_ns": 9.708},
-    {"port": "adc_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "host_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tarawa_abc_tb",
-    "files": ["tb/tarawa_abc_tb.sv"],
+    "files": [
+      "tb/tarawa_abc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -39,14 +59,31 @@
       "+test=tap_update",
       "+test=readout_race",
       "+test=resets",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=test_mode",
+      "+test=first_record +verilator+rand+reset+2 +verilator+seed+38"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tarawa_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc", "flow/constraints/shift.sdc"]},
-  "goal": {"figure": "bench_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc",
+      "flow/constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

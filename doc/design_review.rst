@@ -21,22 +21,22 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - With N pushes configured and pushes every 2,048 adc_clk cycles, push N+1 arrives right after record N ends, long before ``host_ready`` can rise, and was averaged. At N = 65,536 a bin at -2^31 then wraps.
      - Run states armed, running, complete and readout. A complete run averages nothing more until its readout ends.
-     - bench ``findings`` (pushes past N, header and every bin against the model)
+     - bench ``header_counts`` (pushes past N, header and every bin against the model)
    * - R2
      - serious
      - A readout request at record word 1 cut the record, or read ``bins_a0_0[0]`` on port A in the cycle its write landed.
      - The request ends the run after the last write of the record in progress. The header counts whole records.
-     - bench ``readout_race`` (requests at words 0, 1, 2 and 2,047); SRAM wrapper assertion; model's same-address flag
+     - bench ``readout_race`` (requests swept in 2.5 ns steps across the first words of a record and across word 2,047 of back-to-back records); SRAM wrapper assertion; model's same-address flag
    * - R3
      - serious
      - After reset, with N = 1 and one push, every bin came out as its power-up contents plus ``e``.
      - Reset arms the run, so the first averaged record overwrites.
-     - bench ``findings`` from a randomized start state; gate-level runs from random starts
+     - bench ``first_record``, once more from a random start state; gate-level runs from random starts
    * - R4
      - serious
      - A FIFO bubble between words 99 and 100 gave lane 0 of word 100 the bubble's template sample instead of ``t[199]``.
      - ``t[n-1]`` loads on word steps only and clears at each record's first word.
-     - bench ``bubbles`` (stretched adc_clk periods inside the first 512 words, sample by sample through the bins)
+     - bench ``adaptation`` (stretched adc_clk periods inside the first 512 words, then every bin against the model)
    * - R5
      - serious
      - Template packets for the running mode queued behind one handshake and about 27 were lost silently, and short packets every 60 to 80 ns outran the handshake.
@@ -46,12 +46,12 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The host could not read or clear the error state, and the dropped-push counts had no port.
      - 16-byte readout header with four counts; the readout request clears them and ``host_error``.
-     - bench ``findings`` and ``packets`` (each header count after each kind of drop)
+     - bench ``header_counts``, ``templates`` and ``malformed`` (each header count after each kind of drop)
    * - R7
      - serious
      - Holding off whole pushes during the readout froze the taps and baseline for 16 records.
      - Records always run through the cancellers and LMS updates; only the averager is held off.
-     - bench ``adapt`` (blank pushes during a readout, weights' effect on the next run)
+     - bench ``adaptation`` (blank pushes during a readout, weights' effect on the next run)
    * - R8
      - serious
      - The floorplan widths added up to more than the core, and the clock trunk channel lay inside two halos with no buffer sites.
@@ -66,7 +66,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - minor
      - ``b += e >>> kb`` stepped in e's LSB, so at kb = 15 it could only fall and at kb = 8 it settled half a code off.
      - ``b`` has 15 more fraction bits and its rounded top is subtracted.
-     - model tests; bench ``baseline`` (constant offset, several kb)
+     - model tests; bench ``first_record`` (constant offsets at kb = 15, 8 and 3)
    * - R11
      - minor
      - The SRAM clock lead was counted against the read path, while it helps reads and costs flop-to-SRAM paths.
@@ -91,27 +91,27 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - With a valid bit carried through a free-running pipeline, a bubble between word s and s+3 changed which errors the weights for word s+3 held. The adapted weights, and so the spectra, then depended on the phase between adc_clk and core_clk, and no model could predict them bit for bit.
      - The core datapath steps once for each FIFO word and holds in a bubble, so the LMS delay is always four words.
-     - bench ``bubbles`` and every bit-exact bench run
+     - bench ``adaptation`` (bubbles at every pipeline stage around record boundaries) and every bit-exact bench run
    * - S1
      - serious
      - With ``mu = 15``, a 50 LSB template tail and +-256 LSB noise, the truncating shift gave 0 for positive and -1 for negative products, so every blank record pulled each tap down by about 200 LSB, and that ringing residue never averages out.
      - The tap update is rounded: the constant ``2^(mu-1)`` is one more row of the C4 compressor tree, and the model does the same.
-     - model test of weight drift; bench ``adapt`` (bit-exact against the rounding model)
+     - model tests of weight drift and of ``tap_update`` against a truncating model; bench ``tap_update`` (bit-exact against the rounding model)
    * - S2
      - serious
      - If the clock muxes followed ``test_mode`` and ``scan_en``, the capture cycle switched the adc and host trees back to their pads and lost the loaded state; if only ``test_mode``, the capture paths between domains were timed by neither mode.
      - The muxes follow ``test_mode`` alone, and the shift constraints leave ``scan_en`` free, so capture paths between domains are timed at 25 MHz.
-     - shift-mode timing at both corners
+     - shift-mode timing at both corners; bench ``test_mode`` (every domain on ``core_clk`` with ``scan_en`` low)
    * - S3
      - serious
      - A 5 MHz ring one sample early wants ``w0 = 1.975``, and one blank update of 0.027 wrapped it to -1.997, giving a 400-code prediction error. The 32-bit C4 sum was also too narrow for ``w * 2^15``.
      - ``w`` saturates at its 18-bit limits, the C4 sum is 34 bits, and the clamp is in the C4 budget.
-     - model test; bench ``adapt`` (weights driven into saturation); placed timing of C4
+     - model tests of saturation and of ``tap_update`` against wrapping weights; bench ``tap_update`` (weights driven into saturation at mu = 0); placed timing of C4
    * - S4
      - serious
      - ``rst_n`` falling near a core_clk edge cleared a template SRAM's address and enable flops inside its setup and hold window, which can corrupt stored words, and the host would go on with the old templates.
      - Registers on SRAM pins take a synchronous reset, and templates are undefined after any reset and must be reloaded; the model invalidates them.
-     - bench ``resets`` (reload after each reset); model test
+     - bench ``resets`` (templates reloaded after a reset in the middle of a load, then blank records against the model); model tests (templates undefined after reset, a case without the reload is refused)
    * - S5
      - serious
      - The ten readout outputs at 30 mA into 10 pF had one east I/O ground pad, and when most fell together the I/O ground could move by about 0.6 V.
@@ -121,4 +121,4 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - minor
      - Writing N = 500 after 600 records of a run with N = 1,000 left the end of the run open: an equality test would run to 65,536, a greater-or-equal test would end at 600 or 601.
      - N is latched when the first averaged record of a run starts, and a new N applies to the next run.
-     - bench ``findings`` (N written during a run and in the complete state)
+     - bench ``header_counts`` (N written during a run and in the complete state); model test of that case against an N that is not latched

@@ -511,6 +511,19 @@ def resets():
         case.catch_up()
 
     disturb(1400)
+
+    # rst_n while core_clk is stopped must still clear the core at once, so
+    # host_ready and host_error are low once the host side leaves reset
+    case.advance(1000)
+    case.check("ready")
+    case.check("error")
+    fall = case.next_time() + 2000 * NS
+    case.idle_until(fall + 2000 * NS, noise=0)
+    case.reset(fall, 40 * NS, core_held=1000 * NS)
+    case.check("ready", at=fall + 400 * NS)
+    case.check("error", at=fall + 400 * NS)
+    disturb(1405)
+
     # sweep the rising edge of rst_n over one host_clk period in 2.5 ns steps
     for number in range(8):
         rise = reset_in_record(10000 * NS, 2500 * number, 1450 + number)

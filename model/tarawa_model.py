@@ -116,10 +116,13 @@ class Record:
 
 
 class Chip:
-    def __init__(self, round_updates=True, write_delay=BIN_WRITE_DELAY):
-        # the other values of these two exist for the model's own tests
+    def __init__(self, round_updates=True, write_delay=BIN_WRITE_DELAY, saturate_weights=True,
+                 latch_count=True):
+        # The other values of these four are faults, for the model's own tests.
         self.round_updates = round_updates
         self.write_delay = write_delay
+        self.saturate_weights = saturate_weights
+        self.latch_count = latch_count
         self.bins = {(channel, lane, half): TwoPortMemory(f"bins_{'ab'[channel]}{lane}_{half}")
                      for channel in (0, 1) for lane in (0, 1) for half in (0, 1)}
         self.templates = {(channel, mode): [None] * TEMPLATE_SAMPLES
@@ -257,6 +260,9 @@ class Chip:
 
     # one word
 
+    def run_length(self):
+        return self.count_latched if self.latch_count else self.settings["count"]
+
     def start_record(self, blank, mode):
         averaged = False
         overwrite = False
@@ -267,7 +273,7 @@ class Chip:
                 self.run_started = 1
                 self.state = RUNNING
             elif (self.state == RUNNING and not self.readout_pending
-                  and self.run_started < self.count_latched):
+                  and self.run_started < self.run_length()):
                 averaged = True
                 self.run_started += 1
             if averaged:
@@ -285,7 +291,9 @@ class Chip:
             for lane, gains in lane_updates:
                 weights = self.weights[lane]
                 for i in range(TAPS):
-                    weights[i] = saturate(weights[i] + gains[i], 18)
+                    total = weights[i] + gains[i]
+                    weights[i] = (saturate(total, 18) if self.saturate_weights
+                                  else to_signed(total, 18))
 
         # sequencer
         if self.record is not None and self.record.word < RECORD_WORDS - 1:
@@ -376,7 +384,7 @@ class Chip:
         # the run is complete once the last write of its N-th record lands
         if landed is not None:
             if (self.state == RUNNING and not self.readout_pending
-                    and landed == self.count_latched):
+                    and landed >= self.run_length()):
                 self.state = COMPLETE
         return errors
 

@@ -31,6 +31,7 @@ PACKET_LATENCY = (10 * NS, 160 * NS)
 READOUT_END = (327_200 * NS, 328_700 * NS)
 READOUT_START_WAIT = (1, 7)
 FIRST_BYTE_LATENCY = 500 * NS
+CORE_RESTART = 200 * NS
 BYTE_PS = 10 * NS
 MAX_BRANCHES = 64
 
@@ -121,6 +122,7 @@ class Case:
         self.stretch_pending = 0
         self.packets = []
         self.resets = []
+        self.core_stops = []
         self.checks = []
         self.figure = None
         self.host_free = 0
@@ -226,13 +228,17 @@ class Case:
 
     # control
 
-    def reset(self, fall, length):
+    def reset(self, fall, length, core_held=0):
+        """rst_n low for `length` ps. With core_held, core_clk has no rising
+        edge from the fall until core_held ps after the rise."""
         fall = off_edge(fall)
-        if length % 500:
+        if length % 500 or core_held % 500:
             raise CaseError("reset length must be a multiple of 500 ps")
         if length < 40 * NS:
             raise CaseError("rst_n low time under 40 ns")
         self.resets.append((fall, fall + length))
+        if core_held:
+            self.core_stops.append((fall, fall + length + core_held))
         return self
 
     def check(self, signal, at=None):
@@ -279,6 +285,21 @@ class Case:
                     raise CaseError(f"push on the first or second adc_clk edge after "
                                     f"reset {number}")
 
+        # Nothing crosses into the core until it has restarted and its reset
+        # release has reached the adc and host sides.
+        for start, end in self.core_stops:
+            rise = min(r for f, r in self.resets if f == start)
+            for s in range(min(self.first_slot_after(start), slots), slots):
+                if self.slot_times[s] > end + CORE_RESTART:
+                    break
+                self.delivered[s] = False
+                if self.slot_times[s] > rise and self.words[s][2]:
+                    raise CaseError(f"push within {CORE_RESTART // NS} ns of the restart of "
+                                    "core_clk")
+            for packet in self.packets:
+                if rise < packet.first_sample <= end + CORE_RESTART:
+                    raise CaseError(f"{packet.describe()} comes before core_clk has restarted")
+
         for packet in self.packets:
             samples = [packet.first_sample + HOST_PERIOD_PS * i for i in range(len(packet.nibbles))]
             rise_before = max((r for f, r in self.resets if r < packet.first_sample), default=None)
@@ -302,12 +323,13 @@ class Case:
                     raise CaseError(f"{packet.describe()} requests a readout too close to a reset")
             packet.window = (lo, hi)
 
-    def simulate(self):
+    def simulate(self, **chip_options):
+        """chip_options go to the model (the faults of the design review)."""
         self.prepare()
         slots = len(self.words)
         self.streams = {}
         self.segments = []
-        branches = [Branch(Chip())]
+        branches = [Branch(Chip(**chip_options))]
         starting = {}
         for packet in self.packets:
             if not packet.lost:
@@ -558,6 +580,7 @@ class Case:
                 out.write(f"packet {packet.trigger} {packet.edge} {len(packet.nibbles)} "
                           f"{nibbles}\n")
         control = [(fall, f"reset {fall} {rise}") for fall, rise in self.resets]
+        control += [(start, f"stop {start} {end}") for start, end in self.core_stops]
         control += [(time, f"check {time} {signal}") for time, signal in self.checks]
         if self.figure is not None:
             control.append((self.figure, f"figure {self.figure}"))

@@ -16,6 +16,7 @@ module tarawa_abc_tb;
   localparam int MAX_READOUTS = 16;
   localparam int MAX_CHECKS = 48;
   localparam int MAX_REPORTS = 40;
+  localparam int MAX_STOPS = 8;
 
   // clock phases in ps, as the case generator has them
   localparam longint ADC_FIRST = 2250;
@@ -66,6 +67,7 @@ module tarawa_abc_tb;
   // case files
   string folder;
   string test_name;
+  string cases_root;
   int    seed;
 
   logic [35:0] expected [0:MAX_EXPECTED-1];
@@ -98,6 +100,11 @@ module tarawa_abc_tb;
   longint control_time2 [0:MAX_CONTROL-1];
   string  control_signal [0:MAX_CONTROL-1];
   int     control_lines;
+
+  // core_clk has no rising edge inside these windows
+  longint stop_from [0:MAX_STOPS-1];
+  longint stop_to [0:MAX_STOPS-1];
+  int     stops;
 
   // run state of the bench
   int     failures;
@@ -253,8 +260,17 @@ module tarawa_abc_tb;
       signal = "";
       t2 = 0;
       got = $sscanf(line, "%s %d %s", kind, t1, signal);
-      if (kind == "reset")
+      if (kind == "reset" || kind == "stop")
         void'($sscanf(line, "%s %d %d", kind, t1, t2));
+      if (kind == "stop") begin
+        if (stops >= MAX_STOPS || t2 <= t1) begin
+          fail({"bad stop line: ", line});
+          break;
+        end
+        stop_from[stops] = t1;
+        stop_to[stops] = t2;
+        stops++;
+      end
       if (control_lines >= MAX_CONTROL) begin
         fail("too many control lines");
         break;
@@ -336,21 +352,32 @@ module tarawa_abc_tb;
     core_half_ns = real'(half_ps) / 1000.0;
     #(real'(CORE_FIRST) / 1000.0);
     forever begin
-      core_clk = 1'b1;
+      if (!core_held())
+        core_clk = 1'b1;
       #(core_half_ns);
       core_clk = 1'b0;
       #(core_half_ns);
     end
   end
 
+  function automatic bit core_held();
+    for (int i = 0; i < stops; i++)
+      if (now_ps() >= real'(stop_from[i]) && now_ps() < real'(stop_to[i]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // test mode runs every domain on core_clk, so the pad clock stays low
   initial begin : host_clock
     host_clk = 1'b0;
-    #(real'(HOST_FIRST) / 1000.0);
-    forever begin
-      host_clk = 1'b1;
-      #10.0;
-      host_clk = 1'b0;
-      #10.0;
+    if (!$test$plusargs("test=test_mode")) begin
+      #(real'(HOST_FIRST) / 1000.0);
+      forever begin
+        host_clk = 1'b1;
+        #10.0;
+        host_clk = 1'b0;
+        #10.0;
+      end
     end
   end
 
@@ -734,51 +761,152 @@ module tarawa_abc_tb;
     checks_done++;
   endtask
 
-  initial begin : control
-    longint limit;
-    failures = 0;
-    reports = 0;
-    segment = 0;
-    live = 0;
-    readout_index = 0;
-    check_index = 0;
-    in_readout = 1'b0;
-    byte_index = 0;
-    reference_path = 0;
-    readout_mismatches = 0;
-    last_fall = 0;
-    last_rise = 0;
-    host_edges_at_rise = 0;
-    figure_armed = 1'b0;
-    figure_push_ns = 0.0;
-    figure_ready_ns = 0.0;
-    figure_ready_seen = 1'b0;
-    figure_msps_done = 1'b0;
-    figure_start_ps = 0;
-    request_ns = 0.0;
-    request_seen = 1'b0;
-    readout_figure_done = 1'b0;
-    readouts_done = 0;
-    header_word0 = 0;
-    for (int i = 0; i < 4; i++)
-      header[i] = 0;
-    bytes_compared = 0;
-    checks_done = 0;
-    adc_lines = -1;
-    packets = 0;
-    segments = 0;
-    case_done = 1'b1;
-    loaded = 1'b0;
-    rst_n = 1'b1;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
+  // test mode: scan_en low is the capture cycle, run here for a whole
+  // record and a readout with both pad clocks stopped
 
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
+  int          test_stream_bytes;
+  bit          test_stream_ended;
+  bit          test_sampling;
+  logic [3:0]  test_nibbles [0:15];
+
+  task automatic send_core_packet(input logic [63:0] nibbles, input int length);
+    for (int i = length - 1; i >= 0; i--) begin
+      @(negedge core_clk);
+      cmd_frame = 1'b1;
+      cmd_data = nibbles[4*i +: 4];
+    end
+    @(negedge core_clk);
+    cmd_frame = 1'b0;
+    cmd_data = 4'h0;
+    @(negedge core_clk);
+  endtask
+
+  // count words, the first with a push, then pushes on words 1 to pushes
+  task automatic drive_core_words(input int count, input bit push, input int pushes);
+    for (int i = 0; i < count; i++) begin
+      @(negedge core_clk);
+      adc_a = {8'(128 + i % 5), 8'(126 + i % 7)};
+      adc_b = {8'(130 - i % 3), 8'(129 - i % 4)};
+      adc_push = i == 0 ? push : i <= pushes;
+      adc_blank = 1'b0;
+      adc_mode = 1'b0;
+    end
+    @(negedge core_clk);
+    adc_a = 16'h8080;
+    adc_b = 16'h8080;
+    adc_push = 1'b0;
+  endtask
+
+  task automatic expect_level(input string name, input logic level, input logic value);
+    if (level !== value)
+      fail($sformatf("test mode: %s is %b, expected %b", name, level, value));
+  endtask
+
+  initial begin : test_mode_sampler
+    test_stream_bytes = 0;
+    test_stream_ended = 1'b0;
+    test_sampling = 1'b0;
+    forever begin
+      @(rd_clk);
+      #(core_half_ns / 2.0);
+      if (test_sampling) begin
+        if (rd_valid === 1'b1) begin
+          if (test_stream_ended)
+            fail("test mode: rd_valid rose again after the stream");
+          if (test_stream_bytes < 16)
+            test_nibbles[test_stream_bytes] = rd_data[7:4];
+          test_stream_bytes++;
+        end else if (rd_valid === 1'b0) begin
+          if (test_stream_bytes > 0)
+            test_stream_ended = 1'b1;
+        end else begin
+          fail("test mode: rd_valid is unknown");
+        end
+      end
+    end
+  end
+
+  task automatic run_test_mode();
+    logic [31:0] counts [0:3];
+    logic [7:0]  value;
+    int          ignored;
+    int          dropped;
+    ignored = 0;
+    dropped = 0;
+    adc_a = 16'h8080;
+    adc_b = 16'h8080;
+    cmd_frame = 1'b0;
+    cmd_data = 4'h0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #0.6;
+    rst_n = 1'b0;
+    #100.0;
+    rst_n = 1'b1;
+    repeat (10) @(negedge core_clk);
+    expect_level("host_ready after reset", host_ready, 1'b0);
+    expect_level("host_error after reset", host_error, 1'b0);
+    expect_level("rd_valid after reset", rd_valid, 1'b0);
+
+    // N = 1, then a record with a push on every word
+    send_core_packet(64'h300003, 6);
+    repeat (10) @(negedge core_clk);
+    fork
+      drive_core_words(2048, 1'b1, 2047);
+      begin
+        repeat (1000) @(negedge core_clk);
+        expect_level("host_ready inside the record", host_ready, 1'b0);
+      end
+    join
+    ignored += 2047;
+    repeat (60) @(negedge core_clk);
+    expect_level("host_ready after the record", host_ready, 1'b1);
+
+    // a record held off in the complete state, and dropped packets
+    drive_core_words(400, 1'b1, 300);
+    ignored += 300;
+    expect_level("host_ready after a held-off push", host_ready, 1'b1);
+    for (int i = 0; i < 81; i++)
+      send_core_packet(64'h716, 3);
+    dropped += 81;
+    repeat (20) @(negedge core_clk);
+    expect_level("host_error after dropped packets", host_error, 1'b1);
+
+    // readout
+    test_sampling = 1'b1;
+    send_core_packet(64'h55, 2);
+    repeat (40) @(negedge core_clk);
+    expect_level("host_ready in the readout", host_ready, 1'b0);
+    expect_level("host_error in the readout", host_error, 1'b0);
+    repeat (17000) @(negedge core_clk);
+    test_sampling = 1'b0;
+    if (test_stream_bytes != STREAM_BYTES || !test_stream_ended)
+      fail($sformatf("test mode: readout gave %0d bytes, expected %0d", test_stream_bytes,
+                     STREAM_BYTES));
+
+    // rd_data[3:0] carry the scan outputs, so only the high nibbles are compared
+    counts[0] = 1;
+    counts[1] = 1;
+    counts[2] = ignored;
+    counts[3] = dropped;
+    for (int i = 0; i < 16; i++) begin
+      value = counts[i / 4][8*(i % 4) +: 8];
+      if (test_nibbles[i] !== value[7:4])
+        fail($sformatf("test mode: header byte %0d has high nibble %h, expected %h", i,
+                       test_nibbles[i], value[7:4]));
+    end
+    $display("test mode: %0d bytes, header counts %0d %0d %0d %0d", test_stream_bytes,
+             counts[0], counts[1], counts[2], counts[3]);
+  endtask
+
+  task automatic run_case();
+    longint limit;
+    cases_root = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_root));
     if ($value$plusargs("seed=%d", seed))
-      folder = $sformatf("tests/cases/%s-%0d", test_name, seed);
+      folder = $sformatf("%s/%s-%0d", cases_root, test_name, seed);
     else
-      folder = $sformatf("tests/cases/%s", test_name);
+      folder = $sformatf("%s/%s", cases_root, test_name);
     $display("case %s", folder);
     read_adc({folder, "/adc.txt"});
     read_host({folder, "/host.txt"});
@@ -820,6 +948,8 @@ module tarawa_abc_tb;
           host_edges_at_rise = host_edges;
         end
         "check": run_check(control_signal[line], control_time[line]);
+        "stop": begin
+        end
         "figure": begin
           figure_armed = 1'b1;
           figure_start_ps = control_time[line];
@@ -838,6 +968,53 @@ module tarawa_abc_tb;
     case_done = 1'b1;
     $display("%0d segments, %0d readouts, %0d bytes compared, %0d level checks", segments,
              readouts_done, bytes_compared, checks_done);
+  endtask
+
+  initial begin : control
+    failures = 0;
+    reports = 0;
+    segment = 0;
+    live = 0;
+    readout_index = 0;
+    check_index = 0;
+    in_readout = 1'b0;
+    byte_index = 0;
+    reference_path = 0;
+    readout_mismatches = 0;
+    last_fall = 0;
+    last_rise = 0;
+    host_edges_at_rise = 0;
+    figure_armed = 1'b0;
+    figure_push_ns = 0.0;
+    figure_ready_ns = 0.0;
+    figure_ready_seen = 1'b0;
+    figure_msps_done = 1'b0;
+    figure_start_ps = 0;
+    request_ns = 0.0;
+    request_seen = 1'b0;
+    readout_figure_done = 1'b0;
+    readouts_done = 0;
+    header_word0 = 0;
+    for (int i = 0; i < 4; i++)
+      header[i] = 0;
+    bytes_compared = 0;
+    checks_done = 0;
+    adc_lines = -1;
+    packets = 0;
+    segments = 0;
+    case_done = 1'b1;
+    loaded = 1'b0;
+    rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+
+    stops = 0;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "test_mode")
+      run_test_mode();
+    else
+      run_case();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -31,3 +31,26 @@ def test_request_against_a_record_start_gives_both_outcomes():
 def test_an_unplanned_race_is_refused():
     with pytest.raises(CaseError):
         race(alternatives=False).simulate()
+
+
+def held_core(push_after, packet_after=None):
+    case = Case("held")
+    case.idle(30)
+    fall = case.next_time() + 1000 * NS
+    case.idle_until(fall + 1000 * NS)
+    case.reset(fall, 40 * NS, core_held=1000 * NS)
+    case.idle_until(fall + push_after * NS)
+    case.record(noise=3)
+    if packet_after is not None:
+        case.send(count_packet(2), at=fall + packet_after * NS)
+    case.catch_up()
+    case.advance(1000)
+    return case
+
+
+def test_traffic_waits_for_core_clk_after_a_held_reset():
+    held_core(push_after=1500, packet_after=1500).simulate()
+    with pytest.raises(CaseError, match="push"):
+        held_core(push_after=1100).simulate()
+    with pytest.raises(CaseError, match="core_clk has restarted"):
+        held_core(push_after=1500, packet_after=1100).simulate()
