@@ -653,6 +653,24 @@ module tarawa_abc_tb;
       sample_readout();
   end
 
+  // The constraints time each readout pin against the rd_clk edge that the same
+  // host_clk edge makes (a multicycle of 0 for setup and -1 for hold). That holds
+  // only if the pins never change between rd_clk edges, so we check it here.
+  realtime rd_clk_edge_ns = -1.0;
+
+  always @(posedge rd_clk or negedge rd_clk)
+    rd_clk_edge_ns = $realtime;
+
+  always @(rd_data or rd_valid) begin : readout_edge_check
+    realtime change_ns;
+    change_ns = $realtime;
+    #0.001;
+    if (rst_n === 1'b1 && last_rise < longint'(change_ns * 1000.0) && !case_done &&
+        rd_clk_edge_ns != change_ns)
+      fail($sformatf("readout pins changed at %0.3f ns, not on an rd_clk edge (last at %0.3f ns)",
+                   change_ns, rd_clk_edge_ns));
+  end
+
   // rd_clk follows host_clk
   always @(posedge host_clk) begin
     #5.0;
