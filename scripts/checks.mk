@@ -1,0 +1,116 @@
+# The project's own sign-off scripts, for what the sign-off command does not measure
+
+include tools/checks.mk
+
+PYTHON ?= python3
+CHECK_OUT = $(CURDIR)/build/checks
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/tarawa_abc
+
+# Final layout and the sign-off run's netlist, parasitics and supply currents
+CHECK_DEF ?= $(CURDIR)/build/flow/final/tarawa_abc.def
+CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+CHECK_IR ?= $(SIGNOFF_OUT)/ir
+CHECK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# placement in place of spef estimates the wires of an unrouted layout
+CHECK_PARASITICS ?= spef
+
+# Kit views
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CHECK_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECK_PLATFORM)/lef/sg13g2_io.lef $(CHECK_PLATFORM)/lef/bondpad_70x70.lef \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lef/$(macro).lef)
+
+# Corners as sign-off names them. The SRAMs have no -40 C view, so the fast
+# corner takes their -55 C one.
+CHECK_CORNERS = slow typ fast
+CHECK_CORNER_slow = slow_1p08V_125C
+CHECK_CORNER_typ = typ_1p20V_25C
+CHECK_CORNER_fast = fast_1p32V_m40C
+CHECK_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHECK_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+CHECK_LIBS_typ = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CHECK_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CHECK_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+CHECK_MODES = func shift
+CHECK_SDC_DIR = $(CURDIR)/flow/constraints
+
+# Cell, pad and SRAM models for simulation
+CHECK_MODELS = $(CHECK_KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECK_KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v \
+  $(CHECK_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CHECK_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/verilog/$(macro).v)
+CHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF="$(CHECK_DEF)" CHECK_PARASITICS=$(CHECK_PARASITICS) \
+  CHECK_RC_TCL=$(CHECK_PLATFORM)/setRC.tcl \
+  $(foreach corner,$(CHECK_CORNERS),CHECK_LIBS_$(corner)="$(CHECK_LIBS_$(corner))" \
+    CHECK_SPEF_$(corner)=$(CHECK_SPEF_DIR)/$(CHECK_CORNER_$(corner)).spef)
+
+# A Tcl script writes its log to the check folder. The figures are printed
+# and the script's exit status is kept.
+# $(1) script, $(2) log name, $(3) extra environment
+check_tcl = $(CHECK_ENV) $(3) $(CHECK_TCL) $(1) > $(CHECK_OUT)/$(2).log 2>&1; status=$$?; \
+  grep -v $(CHECK_TCL_NOISE) $(CHECK_OUT)/$(2).log; exit $$status
+
+CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_current_density \
+  check_topmetal2_spacing check_clock_slew check_startup check_scan_shift
+
+.PHONY: signoff_scripts $(CHECK_TARGETS)
+
+# Every script runs, and the target fails if any of them failed.
+signoff_scripts:
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(CHECK_TARGETS)
+
+$(CHECK_OUT):
+	mkdir -p $@
+
+check_utilization: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/utilization.tcl,utilization)
+
+check_hold_buffers: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/hold_buffers.tcl,hold_buffers)
+
+# The clock note is written even when a limit is missed.
+check_clock_tree: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/clock_tree.tcl,clock_tree,CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc \
+	  CHECK_CLOCK_NOTE=$(CHECK_OUT)/clock_note.txt)
+
+check_clock_slew: | $(CHECK_OUT)
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  ( $(call check_tcl,scripts/clock_slew.tcl,clock_slew_$${mode}_$$corner,CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc \
+	    CHECK_CORNER=$$corner) ) \
+	    || failed=1; \
+	done; done; exit $$failed
+
+check_current_density: | $(CHECK_OUT)
+	@$(PYTHON) scripts/current_density.py $(CHECK_IR) --def $(CHECK_DEF) --tech-lef $(CHECK_TECH_LEF) --lefs $(CHECK_LEFS)
+
+check_topmetal2_spacing: | $(CHECK_OUT)
+	@$(PYTHON) scripts/topmetal2_spacing.py $(CHECK_DEF) --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
+
+check_startup: | $(CHECK_OUT)
+	@mkdir -p $(CHECK_OUT)/startup
+	@printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) tb/startup_tb.sv > $(CHECK_OUT)/startup/files.f
+	@$(call check_sim,$(CHECK_OUT)/startup/files.f,startup_tb) > $(CHECK_OUT)/startup/sim.log 2>&1; \
+	  status=$$?; grep $(CHECK_SIM_ERRORS) -e '^start-up' -e '^PASS' $(CHECK_OUT)/startup/sim.log | head -20; \
+	  exit $$status
+
+# The chain lengths come from the netlist, followed pin by pin.
+check_scan_shift: | $(CHECK_OUT)
+	@mkdir -p $(CHECK_OUT)/scan
+	@$(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --args $(CHECK_OUT)/scan/chains.args
+	@printf '%s\n' $(CHECK_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv > $(CHECK_OUT)/scan/files.f
+	@$(call check_sim_gate,$(CHECK_OUT)/scan/files.f,scan_shift_tb,$$(cat $(CHECK_OUT)/scan/chains.args)) \
+	  > $(CHECK_OUT)/scan/sim.log 2>&1; status=$$?; \
+	  grep $(CHECK_SIM_ERRORS) -e '^chain' -e '^memory' -e '^PASS' $(CHECK_OUT)/scan/sim.log | head -30; \
+	  exit $$status

@@ -1,0 +1,163 @@
+# Clock insertion and skew by macro group and by domain, at the slow corner
+
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# Specification, Clock trees
+set insertion_limit 3.5
+set skew_limit 0.6
+set note [env_or CHECK_CLOCK_NOTE ""]
+
+set corner slow
+load_timing $corner
+load_parasitics $corner
+load_mode [env_or CHECK_SDC ""]
+# Insertion and skew are the tree's own delays, so the constraints' on-chip
+# variation derates are taken off.
+unset_timing_derate
+
+# Internal clock delay of each SRAM, taken as the hold time of its data
+# inputs at the sharpest edges in the slow Liberty
+proc internal_clock_delay { master } {
+  foreach library $::env(CHECK_LIBS_slow) {
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    if { ![regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text] } {
+      continue
+    }
+    set start [string first "bus(A_DIN)" $text]
+    if { $start >= 0 } {
+      set start [string first "hold_rising" $text $start]
+    }
+    if { $start < 0 || ![regexp -start $start {values\s*\(\s*"\s*([-0-9.eE]+)} $text -> delay] } {
+      check_fail "no hold time of A_DIN in $library"
+    }
+    return $delay
+  }
+  check_fail "no slow Liberty holds $master"
+}
+
+# Latency of the rising edge at a clock pin. A pin behind an odd number of
+# inverters gets its rising edge from the clock's falling edge, half a
+# period later, and that half period is taken off.
+proc pin_latency { pin } {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if { ![string is double -strict $rise] || ![string is double -strict $fall] || $rise > 1e6 } {
+    return ""
+  }
+  if { $rise > $fall } {
+    set clock [lindex [get_property $pin clocks] 0]
+    set rise [expr { $rise - [get_property $clock period] / 2.0 }]
+  }
+  return $rise
+}
+
+# Clock pins by group
+set groups [dict create]
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  # Clock gates are part of the tree, not its ends. SRAM pins follow below.
+  if { [string match *lgcp* $master] || [string match RM_IHPSG13* $master] } {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  set latency [pin_latency $pin]
+  if { [llength $clocks] != 1 || $latency eq "" } {
+    incr unclocked
+    continue
+  }
+  dict lappend groups "[get_name $clocks] flops" [list [get_full_name $pin] $latency $latency]
+}
+set delays [dict create]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+  set master [get_property $macro ref_name]
+  if { ![dict exists $delays $master] } {
+    dict set delays $master [internal_clock_delay $master]
+    puts [format "internal clock delay of %s %.3f ns" $master [dict get $delays $master]]
+  }
+  set group [expr { [string match *_1P_* $master] ? "template SRAMs" : "bin SRAMs" }]
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if { ![regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]] } {
+      continue
+    }
+    set latency [pin_latency $pin]
+    if { $latency eq "" } {
+      incr unclocked
+      continue
+    }
+    dict lappend groups $group [list [get_full_name $pin] $latency [expr { $latency + [dict get $delays $master] }]]
+  }
+}
+if { $unclocked > 0 } {
+  check_fail "$unclocked register and SRAM clock pins have no single clock"
+}
+foreach group {"core_clk flops" "adc_clk flops" "host_clk flops" "template SRAMs" "bin SRAMs"} {
+  if { ![dict exists $groups $group] } {
+    check_fail "no clock pins in the group $group"
+  }
+}
+dict set groups "core_clk with SRAMs" [concat [dict get $groups "core_clk flops"] \
+  [dict get $groups "template SRAMs"] [dict get $groups "bin SRAMs"]]
+
+# Figures
+# Insertion is the pin's own arrival. Skew counts each SRAM pin with its
+# internal delay added.
+set lines {}
+set misses {}
+dict for { group pins } $groups {
+  set by_latency [lsort -real -index 1 $pins]
+  set by_effective [lsort -real -index 2 $pins]
+  set insertion [lindex $by_latency end 1]
+  set skew [expr { [lindex $by_effective end 2] - [lindex $by_effective 0 2] }]
+  set line [format "%-20s %5d pins, insertion %.3f to %.3f ns, skew %.3f ns (early %s, late %s)" \
+    $group [llength $pins] [lindex $by_latency 0 1] $insertion $skew \
+    [lindex $by_effective 0 0] [lindex $by_effective end 0]]
+  puts $line
+  lappend lines $line
+  if { $insertion > $insertion_limit } {
+    lappend misses [format "%s: insertion %.3f ns over %.1f ns at %s" $group $insertion $insertion_limit \
+      [lindex $by_latency end 0]]
+  }
+  if { $skew > $skew_limit } {
+    lappend misses [format "%s: skew %.3f ns over %.1f ns" $group $skew $skew_limit]
+  }
+}
+
+if { $note ne "" } {
+  set handle [open $note w]
+  puts $handle "Clock insertion and skew at the slow corner"
+  puts $handle ""
+  puts $handle "Layout [env_or CHECK_DEF {}], constraints [env_or CHECK_SDC {}], parasitics\
+    [expr { [env_or CHECK_PARASITICS spef] eq "placement" ? "estimated from the placement" : [env_or CHECK_SPEF_slow {}] }]."
+  puts $handle "Latencies are late arrivals from the clock pad, without the constraints' derates."
+  puts $handle "SRAM pins count with their internal clock delay in the skew:"
+  dict for { master delay } $delays {
+    puts $handle [format "  %s %.3f ns" $master $delay]
+  }
+  puts $handle ""
+  puts $handle [format "Limits: insertion %.1f ns to every flop and SRAM clock pin, skew %.1f ns." \
+    $insertion_limit $skew_limit]
+  puts $handle ""
+  foreach line $lines {
+    puts $handle $line
+  }
+  puts $handle ""
+  if { [llength $misses] == 0 } {
+    puts $handle "Every group is within both limits."
+  }
+  foreach miss $misses {
+    puts $handle "Miss: $miss"
+  }
+  close $handle
+  puts "clock note $note"
+}
+
+foreach miss $misses {
+  puts "FAIL $miss"
+}
+if { [llength $misses] > 0 } {
+  exit 1
+}
+puts "PASS clock insertion and skew"
