@@ -75,11 +75,39 @@ export PLACE_DENSITY ?= 0.60
 # detailed placement. The scan swap comes before it, so it sees the final flops.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Setup repair on the legal placement took core_clk from -0.27 to +0.62 ns
+# before the tree.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export PLACE_SETUP_MARGIN = 0.1
+
+# Clock trees
+# The tree builder's own settings are in the tools' make include.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export CTS_SETUP_MARGIN = 0.1
+# Hold into the SRAMs needs 0.1 ns of margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl
+# The rows take decap cells before detailed routing (pre_drt.tcl). Decap cells
+# added after routing break the Metal1 spacing rule M1.b, so the stock fill
+# step after the router gets plain fill cells only.
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final reports
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final.tcl
 
 export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_sdfbbp_1
 export TNS_END_PERCENT = 100

@@ -3,6 +3,7 @@
 include tools/flow.mk
 
 FLOW_SDC ?= $(CURDIR)/flow/constraints/func.sdc
+FLOW_SHIFT_SDC ?= $(CURDIR)/flow/constraints/shift.sdc
 FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tarawa_abc/$(FLOW_VARIANT)
 FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -37,7 +38,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 
 
-.PHONY: floorplan global_place place placed_def placed_picture check_floorplan clean_flow
+.PHONY: floorplan global_place place cts grt route eco finish final placed_def placed_picture routed_picture \
+  check_floorplan \
+  clean_flow
 
 # Stages
 floorplan: $(FLOW_INPUTS)
@@ -56,12 +59,85 @@ place: $(FLOW_INPUTS)
 	$(draw_placed_picture)
 	$(check_placed_floorplan)
 
+# Results of a stage and every later one, so that the stage runs again
+stage_reset = rm -f $(foreach stage,$(1),$(FLOW_RESULTS)/$(stage)*)
+
+# Clock trees with repair under the functional constraints, then repair
+# under the shift constraints, whose result replaces the tree stage's database
+cts: $(FLOW_INPUTS)
+	$(call stage_reset,4_ 5_ 6_)
+	$(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) cts
+	cp $(FLOW_SHIFT_SDC) $(FLOW_RESULTS)/4_shift.sdc
+	$(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
+
+# Detailed route from the global routes, antenna repair and the row fill
+route: $(FLOW_INPUTS)
+	$(call stage_reset,5_2_ 5_3_ 5_4_ 5_route 6_)
+	$(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) route
+
+# Global route with repair and antenna diodes
+grt: $(FLOW_INPUTS)
+	$(call stage_reset,5_ 6_)
+	$(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) grt
+
+# Repair on the routed layout, under the shift constraints and then twice
+# under the functional ones, since the first functional round can leave an end
+# or two a few picoseconds short. Each result replaces the routed database, so
+# that the next round and the final target start from it.
+eco_round = $(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+  RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_MODE=$(1) && \
+  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+
+routed_report = $(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/routed_report.tcl \
+  RUN_LOG_NAME_STEM=5_5_report_$(1) ECO_MODE=$(1)
+
+eco: $(FLOW_INPUTS)
+	cp $(FLOW_SHIFT_SDC) $(FLOW_RESULTS)/5_shift.sdc
+	$(call eco_round,shift)
+	$(call eco_round,func)
+	$(call eco_round,func)
+	$(call routed_report,func)
+	$(call routed_report,shift)
+
+# Final database, extraction and the merged GDS of the stock flow, with the
+# kit's seal ring merged in at the die outline
+FLOW_FINAL = $(FLOW_WORK)/final
+SEAL_RING_GDS = $(FLOW_WORK)/seal/sealring.gds
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+die_side = $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000 }' $(1))
+
+finish: $(FLOW_INPUTS)
+	$(call stage_reset,6_)
+	mkdir -p $(dir $(SEAL_RING_GDS))
+	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DEF=$(FLOW_WORK)/seal/outline.def $(PNR_RUN) flow/write_def.tcl
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(call die_side,$(FLOW_WORK)/seal/outline.def) \
+	  -rd height=$(call die_side,$(FLOW_WORK)/seal/outline.def) -rd output=$(SEAL_RING_GDS)
+	$(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) SEAL_GDS=$(SEAL_RING_GDS) finish
+
+# Metal fill by the kit's filler inside the seal ring, then Activ and GatPoly
+# fill of our own between the cells, where the kit's step does not finish on a
+# die of this size. The files that sign-off reads go to build/flow/final.
+final: finish
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/tarawa_abc.def
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FLOW_FINAL)/metal_fill.gds \
+	  $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -r flow/device_fill.py -rd input=$(FLOW_FINAL)/metal_fill.gds \
+	  -rd reference=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_FINAL)/tarawa_abc.gds
+	rm $(FLOW_FINAL)/metal_fill.gds
+
 # Constraints, macros and supplies of a saved stage
 stage_checks = FLOW_DB=$(FLOW_RESULTS)/$(1).odb FLOW_LEGAL=$(2) FLOW_LIBS="$(FLOW_LIBS)" \
   FLOW_SDC_FILES="$(FLOW_SDC_FILES)" $(PNR_RUN) flow/checks.tcl
 
 # Views of the placed design
-write_placed_def = FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) \
+# The placed design is the newest of detailed and global placement, so that a
+# run that stops at global placement exports its own result.
+write_placed_def = FLOW_DB=$$(ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_4_place_resized.odb \
+  2>/dev/null | head -n 1) FLOW_DEF=$(PLACED_DEF) \
   $(PNR_RUN) flow/write_def.tcl
 
 draw_placed_picture = FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$(PLACED_PICTURE) \
@@ -76,6 +152,10 @@ placed_def:
 
 placed_picture:
 	$(draw_placed_picture)
+
+routed_picture:
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_FINAL)/tarawa_abc.def FLOW_PICTURE=$(CURDIR)/build/tarawa_abc.routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit flow/picture.tcl
 
 check_floorplan:
 	$(check_placed_floorplan)

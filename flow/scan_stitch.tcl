@@ -24,17 +24,18 @@ proc signal_inputs { inst } {
   return $inputs
 }
 
-# Root of a clock pin: up through buffers, inverters and clock gates to the
-# pad or the clock mux that starts the tree.
+# Root of a clock pin and its sense: up through buffers, inverters and clock
+# gates to the pad or the clock mux that starts the tree, counting inversions.
 proc clock_root { net } {
+  set inverted 0
   for { set depth 0 } { $depth < 64 } { incr depth } {
     set driver [driver_of $net]
     if { $driver == "" } {
-      return [$net getName]
+      return [list [$net getName] $inverted]
     }
     set inst [$driver getInst]
     if { [string match PAD* [[$inst getMaster] getType]] } {
-      return [$net getName]
+      return [list [$net getName] $inverted]
     }
     set gate_clock [$inst findITerm CLK]
     if { [$inst findITerm GCLK] != "NULL" && $gate_clock != "NULL" } {
@@ -43,10 +44,13 @@ proc clock_root { net } {
     }
     set inputs [signal_inputs $inst]
     if { [llength $inputs] == 1 && ![[$inst getMaster] isBlock] } {
+      if { [string match sg13g2_inv_* [[$inst getMaster] getName]] } {
+        set inverted [expr { !$inverted }]
+      }
       set net [[lindex $inputs 0] getNet]
       continue
     }
-    return [$inst getName]
+    return [list [$inst getName] $inverted]
   }
   utl::error FLW 951 "Clock tree of [$net getName] is deeper than 64 cells."
 }
@@ -76,9 +80,9 @@ foreach inst [$block getInsts] {
   if { ![dict exists $root_of_net [$clock_net getName]] } {
     dict set root_of_net [$clock_net getName] [clock_root $clock_net]
   }
-  set root [dict get $root_of_net [$clock_net getName]]
+  lassign [dict get $root_of_net [$clock_net getName]] root falling
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $root $x $y]
+  lappend flops [list $inst $root $x $y $falling]
   dict set ::flop_root [$inst getName] $root
 }
 
@@ -128,16 +132,22 @@ proc root_rank { block root } {
 foreach root $roots {
   dict set rank_of $root [root_rank $block $root]
 }
+# Within a tree the falling-edge flip-flops come first: one that followed a
+# rising-edge flip-flop would take the bit that this one took at the rising
+# edge of the same shift cycle, and the chain would lose a bit.
 set ordered {}
 foreach flop $flops {
-  lassign $flop inst root x y
+  lassign $flop inst root x y falling
   # Serpentine through bands of rows, east in one band and west in the next
   set row [expr { $y / $band }]
   set along [expr { $row % 2 ? -$x : $x }]
-  lappend ordered [list [dict get $rank_of $root] $row $along $flop]
+  lappend ordered [list [dict get $rank_of $root] [expr { $falling ? 0 : 1 }] $row $along $flop]
 }
-set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]]
-set ordered [lmap item $ordered { lindex $item 3 }]
+set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+  [lsort -integer -index 3 $ordered]]]]
+set ordered [lmap item $ordered { lindex $item 4 }]
+utl::info FLW 957 "[llength [lsearch -all -index 4 $flops 1]] scan flip-flops take the falling edge."
+
 
 # Equal lengths
 set total [llength $ordered]

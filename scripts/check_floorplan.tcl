@@ -352,7 +352,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The next scan input on a net, through the buffers that repair put on it
+# The next scan input on a net, through the buffers that repair put on it and
+# through inverters, which repair may take from the logic for the scan path
 proc next_scan_pin { net } {
   set queue [list $net]
   set seen [dict create]
@@ -366,7 +367,7 @@ proc next_scan_pin { net } {
       if { $pin == "SCD" || ($pin == "D" && [string match *lockup* [$inst getName]]) } {
         return $iterm
       }
-      if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)_} [[$inst getMaster] getName]] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" && ![dict exists $seen [[$output getNet] getName]] } {
             lappend queue [$output getNet]

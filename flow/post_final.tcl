@@ -1,0 +1,6 @@
+# Timing, trees and hold buffers on the extracted final layout
+
+source [file join [file dirname [info script]] report_clocks.tcl]
+report_slack_table final
+report_clock_arrivals final
+report_hold_buffers final

@@ -1,0 +1,73 @@
+# Readout muxes on their own host_clk buffer
+
+# The ten output muxes of the readout (rd_data, rd_valid and rd_clk) take
+# host_clk as data, so no part of their clock path is common with rd_clk in
+# timing, and every cell on it counts with its full derate. They stand at
+# their pads since the tree was built, and now get their select from the root
+# of the host_clk tree through one buffer. The kit's fanout limit of 8 needs
+# two leaf buffers behind it, one for each half of the readout pads.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set buffer_master [$db findMaster sg13g2_buf_8]
+
+set muxes {}
+foreach inst [$block getInsts] {
+  if { [regexp {u_host\.u_rd_(data_mux_[0-9]+|valid_mux|clk_mux)$} [$inst getName]] } {
+    lappend muxes $inst
+  }
+}
+if { [llength $muxes] != 10 } {
+  utl::error FLW 972 "Found [llength $muxes] readout muxes, expected 10."
+}
+
+# Muxes from south to north
+set placed [lsort -integer -index 0 [lmap mux $muxes { list [lindex [$mux getLocation] 1] $mux }]]
+
+# Root of the host_clk tree: the output of its clock mux
+set root_net ""
+foreach inst [$block getInsts] {
+  if { [regexp {u_host_clock_mux\.u_mux$} [$inst getName]] } {
+    set root_net [[$inst findITerm X] getNet]
+  }
+}
+if { $root_net == "" || $root_net == "NULL" } {
+  utl::error FLW 974 "The host_clk clock mux was not found."
+}
+
+proc add_buffer { block master name input_net x y } {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  return $net
+}
+
+# The common buffer stands at the clock mux, which then drives only short
+# wires, and each leaf in the middle of its half of the readout pads.
+set half [expr { [llength $placed] / 2 }]
+set groups [list [lrange $placed 0 [expr { $half - 1 }]] [lrange $placed $half end]]
+set buffer_x [expr { [$core xMax] - [ord::microns_to_dbu 20.0] }]
+lassign [[lindex [lmap iterm [$root_net getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] getAvgXY] found root_x root_y
+set common_net [add_buffer $block $buffer_master readout_clock_buffer $root_net $root_x $root_y]
+set index 0
+foreach group $groups {
+  set group_y [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]
+  set leaf_net [add_buffer $block $buffer_master readout_clock_leaf_$index $common_net $buffer_x $group_y]
+  foreach item $group {
+    set select [[lindex $item 1] findITerm S]
+    $select disconnect
+    $select connect $leaf_net
+  }
+  incr index
+}
+global_connect
+
+# Repairs would take the hand-placed buffers out again.
+set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clock_leaf_1}]
+set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_leaf_0_net readout_clock_leaf_1_net}]
+utl::info FLW 975 "Readout muxes take [$root_net getName] through one buffer and two leaves."
