@@ -31,9 +31,9 @@ define eqcheck_run
 	  grep -e 'Verdict' -e 'difference' run.log | tail -n 3; echo "$(notdir $(1)): exit $$status"; exit $$status
 endef
 
-.PHONY: eqcheck eqcheck_synth eqcheck_placed
+.PHONY: equivalence eqcheck_synth eqcheck_placed
 
-eqcheck: eqcheck_synth eqcheck_placed
+equivalence: eqcheck_synth eqcheck_placed
 
 eqcheck_synth: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)/synth

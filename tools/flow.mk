@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_NETLIST ?= $(CURDIR)/build/synth/tarawa_abc.v
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 
 # laypnr reads OpenROAD's command line and Tcl, so the stock flow runs on it
 # unchanged. Its databases are its own: pass layouts to openroad as DEF.
@@ -18,7 +18,16 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(NUM_CORES) \
-  SYNTH_NETLIST_FILES=$(FLOW_NETLIST)
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+  PLATFORM_TCL=$(CURDIR)/tools/hooks/laypnr_settings.tcl \
+  CTS_ARGS="$(PNR_CTS_ARGS)"
+
+# Clock trees: leaves of at most 8 sinks for the kit's fanout limit, skew
+# bounded, and the early SRAM pin latencies of the flow built in as skew.
+# Copies of the clock muxes would miss the test clock, which is joined to
+# the originals only after the tree, so none are made.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -max_skew 0.3 -latency_as_skew -no_gate_clones
 
 # One-off sessions (DEF export, checks) with the same thread count
 PNR_RUN = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
