@@ -23,9 +23,11 @@ export CORNERS = slow fast
 
 # Outline
 # The core side follows from the cell and macro area at 52% utilization.
+# At RTL freeze the routed layout held 624,965 um2 of cells and 2,432,218 um2
+# of SRAMs, which 52% turns into a core of 2,425 um a side (runs/, RTL freeze).
 # The ring depth is seal ring offset, bond pad and pad cell, then room for
 # the core ring.
-export CORE_SIDE ?= 2395
+export CORE_SIDE ?= 2430
 export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE = 70
 export IO_LENGTH = 180

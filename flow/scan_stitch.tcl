@@ -184,8 +184,8 @@ proc add_lockup { block chain index from_inst } {
   global lockup_master tie_master
   set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_${index}]
   set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_${chain}_${index}]
-  set tie_net [odb::dbNet_create $block scan_lockup_tie_${chain}_${index}]
-  set out_net [odb::dbNet_create $block scan_lockup_${chain}_${index}]
+  set tie_net [odb::dbNet_create $block scan_lockup_tie_net_${chain}_${index}]
+  set out_net [odb::dbNet_create $block scan_lockup_net_${chain}_${index}]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect [[$from_inst findITerm Q] getNet]
