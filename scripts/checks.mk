@@ -63,7 +63,7 @@ check_tcl = $(CHECK_ENV) $(3) $(CHECK_TCL) $(1) > $(CHECK_OUT)/$(2).log 2>&1; st
   grep -v $(CHECK_TCL_NOISE) $(CHECK_OUT)/$(2).log; exit $$status
 
 CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_current_density \
-  check_topmetal2_spacing check_clock_slew check_startup check_scan_shift
+  check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers
 
 .PHONY: signoff_scripts $(CHECK_TARGETS)
 
@@ -94,6 +94,11 @@ check_clock_slew: | $(CHECK_OUT)
 
 check_current_density: | $(CHECK_OUT)
 	@$(PYTHON) scripts/current_density.py $(CHECK_IR) --def $(CHECK_DEF) --tech-lef $(CHECK_TECH_LEF) --lefs $(CHECK_LEFS)
+
+# Stands in for sign-off's top-layer item, which counts the bond-pad port
+# shapes on TopMetal2 as wiring (signoff/pending)
+check_signal_layers: | $(CHECK_OUT)
+	@$(PYTHON) scripts/signal_layers.py $(CHECK_DEF)
 
 check_topmetal2_spacing: | $(CHECK_OUT)
 	@$(PYTHON) scripts/topmetal2_spacing.py $(CHECK_DEF) --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
