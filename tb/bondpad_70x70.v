@@ -1,4 +1,4 @@
 // Bond pad: metal only, no logic
 module bondpad_70x70 (pad);
-  inout pad;
+  input pad;
 endmodule
