@@ -15,10 +15,10 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 
-.PHONY: help test model_test cases cases_check bench_ci early signoff
+.PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
 help:
-	@echo "make test      checks that CI runs: model, cases, bench and mutants, flow through global placement, equivalence, early sign-off, floorplan"
+	@echo "make test      checks that CI runs: model, cases, bench, mutants and coverage, flow through placement with its checks, early sign-off, equivalence"
 	@echo "make synth     synthesized netlist in build/synth"
 	@echo "make place     layout through detailed placement, DEF, picture and floorplan check"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout in build/handoff"
@@ -39,20 +39,25 @@ cases_check:
 
 # Sign-off groups that need only the sources
 bench_ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# Constraints and taps on the globally placed design, which already holds the
-# stitched scan chains
-GLOBAL_DB = $(FLOW_RESULTS)/3_4_place_resized.odb
-GLOBAL_DEF = $(FLOW_WORK)/tarawa_abc.global.def
+# Constraints and taps on the placed design, which holds the stitched scan
+# chains. CI runs the flow through detailed placement, because global
+# placement alone leaves cells in the macro halos that the floorplan check
+# holds to the plan.
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff-early
 
-early: global_place
-	FLOW_DB=$(GLOBAL_DB) FLOW_DEF=$(GLOBAL_DEF) $(PNR_RUN) flow/write_def.tcl
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --early $(GLOBAL_DEF) --out build/signoff-early
+test: PLACED_DB = $(FLOW_RESULTS)/3_place.odb
+test: model_test cases_check bench_ci place early equivalence
 
-# CI stops at global placement, so its floorplan check reads that layout.
-test: PLACED_DEF = $(GLOBAL_DEF)
-test: model_test cases_check bench_ci early equivalence check_floorplan
+# The whole layout from a clean flow folder, stage by stage
+layout:
+	$(MAKE) --no-print-directory clean_flow
+	$(MAKE) --no-print-directory synth place cts grt route eco final routed_picture
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --out build/signoff/tarawa_abc
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --out build/signoff/tarawa_abc; status=$$?; \
+	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
+	  exit $$status
