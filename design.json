@@ -68,13 +68,7 @@
   "model": "model/tarawa_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
-    "sg13g2_IOPadIn",
-    "sg13g2_IOPadOut30mA",
-    "sg13g2_IOPadVdd",
-    "sg13g2_IOPadVss",
-    "sg13g2_IOPadIOVdd",
-    "sg13g2_IOPadIOVss"
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -44,65 +44,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = ["*"]
 driver = "sg13g2_buf_4"
 
-# Pad ring cells, read from the layout
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-model = ["tb/bondpad_70x70.v"]
-lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
-
-[[macro]]
-name = "sg13g2_Corner"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler1000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler400"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-
-[[macro]]
-name = "sg13g2_IOPadOut30mA"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+# The pad ring's cells and bond pads come from the kit's I/O library, which
+# the default view list leaves out. Their behaviour and timing come from the
+# kit's pad model and the corners' extra Liberty.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # The output pads drive the interface document's 10 pF board load, beyond the
 # pad's own Liberty limits (0.7 to 2.6 pF, 1.2 ns), while its delay tables
