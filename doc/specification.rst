@@ -274,8 +274,14 @@ Macro area is 8 x 264,167 + 4 x 79,720 = 2.432 mm2. With about 0.55 mm2 of
 cells, 52% utilization gives a core of 5.74 mm2, about 2,395 um square. The
 ring needs 320 um a side (seal ring offset 70, bond pad 70, I/O cell 180) and
 about 50 um for the core ring, so the die is about 3,135 um square. Twenty
-80 um pads a side fill 1,600 of the 2,495 um between the corners. The outline is
-derived again from the measured utilization at RTL freeze.
+80 um pads a side fill 1,600 of the 2,495 um between the corners.
+
+At RTL freeze the outline was derived again from the routed layout, which held
+624,965 um2 of standard cells (tree, repair and hold buffers included) and the
+2,432,218 um2 of SRAMs. At 52% that needs 5.88 mm2, so the core is now 2,430 um
+square and the die 3,170 um. The extra 35 um goes to the west strip, because
+the macros are placed from the east and north edges. The routed layout on that
+outline reads 51.8% (RTL freeze record in runs/).
 
 .. code-block:: text
 
@@ -298,16 +304,16 @@ core. Rows face each other in pairs, so that each averager channel (about
 carries the ``core_clk`` trunk and its buffers. The short macro edges carry no
 pins, so they get no halo in that channel.
 
-Across the core the widths add up as west strip 594, halo 40, macro 685.49,
-channel 100, macro 685.49, halo 40 and east strip 250, which is 2,395 um. Up
+Across the core the widths add up as west strip 629, halo 40, macro 685.49,
+channel 100, macro 685.49, halo 40 and east strip 250, which is 2,430 um. Up
 the core, four macros (1,541.5 um), two averager channels (300), the
-back-to-back gap (40) and the outer halos (80) leave about 430 um for the north
-strip (about 130) and the south strip (about 300). Signal routing over a macro
+back-to-back gap (40) and the outer halos (80) leave about 465 um for the north
+strip (about 130) and the south strip (about 335). Signal routing over a macro
 is only possible on Metal5, which runs horizontally, so nothing crosses a row
 vertically. The west strip holds the port registers of channel A at their pads,
 the capture FIFO, and per channel the template pair, canceller and LMS update,
 each beside the west mouth of its averager channel. A template macro with its
-halos takes 497 um of the strip's 594. Corrected samples enter the averager
+halos takes 497 um of the strip's 629. Corrected samples enter the averager
 channels from the west, and readout data leaves from the east to the host link
 in the east strip.
 

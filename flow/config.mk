@@ -24,7 +24,8 @@ export CORNERS = slow fast
 # Outline
 # The core side follows from the cell and macro area at 52% utilization.
 # At RTL freeze the routed layout held 624,965 um2 of cells and 2,432,218 um2
-# of SRAMs, which 52% turns into a core of 2,425 um a side (runs/, RTL freeze).
+# of SRAMs, which 52% turns into a core of 2,425 um a side, rounded up to
+# 2,430 for the growth of repair on the larger core (runs/, RTL freeze).
 # The ring depth is seal ring offset, bond pad and pad cell, then room for
 # the core ring.
 export CORE_SIDE ?= 2430
@@ -89,6 +90,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_SETUP_MARGIN = 0.1
+# 1 builds core_clk as the trunk that the specification draws
+# (clock_trunk.tcl), in place of the tree builder's own tree.
+export CLOCK_TRUNK ?= 0
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
