@@ -59,3 +59,32 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 [[timing.macro_pin]]
 name = ["pad_rd_data_*/pad", "pad_rd_valid/pad", "pad_rd_clk/pad", "pad_host_ready/pad", "pad_host_error/pad"]
 reason = "10 pF board load at every output, inside the pad's delay tables but over its Liberty limits"
+
+# Lockup latches of the scan stitch, where chain 3 passes between clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock trees on scan chain 3, transparent while the clock is low; they hold the shift data for half a cycle"
+
+# Clock domain crossings (specification, Clocks, modes and resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_adc_reset.stage1", "u_core.u_adc_reset.stage2", "u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_host_reset.stage1", "u_core.u_host_reset.stage2"]
+modes = ["func"]
+reason = "rst_n is an outside pin; it asserts asynchronously and is released through each domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.u_fifo.read_gray", "u_core.u_capture.u_fifo.write_gray", "u_core.u_host.u_command_fifo.read_gray", "u_core.u_host.u_command_fifo.write_gray", "u_core.u_host.u_readout_fifo.read_gray", "u_core.u_host.u_readout_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.error_level", "u_core.u_host.ready_level", "u_core.u_core_reset.stage2"]
+reason = "levels that change at most once per several destination cycles: the core's ready and error states, and the release of the core reset that the adc and host sides wait for"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.u_fifo.g_entry[*].data", "u_core.u_host.u_command_fifo.g_entry[*].data", "u_core.u_host.u_readout_fifo.g_entry[*].data"]
+reason = "FIFO entries, read only after the synchronized write pointer shows them written"
