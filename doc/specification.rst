@@ -348,8 +348,15 @@ side is fed through the core ring from the other three edges.
 Clock trees
 -----------
 
-``core_clk`` runs from its pad along the south strip to the column channel, up
-that channel, and out along the two averager channels and the west strip. The
+``core_clk`` enters at its pad next to the south-west corner. The plan drew it
+as a trunk along the south strip, up the column channel and out along the two
+averager channels and the west strip. We built that trunk in a flow variant
+and measured it against the tree builder's own tree on the same placement
+(clock trunk record in runs/). At global route the trunk had 0.17 ns more
+insertion, the same slack, and twice the clock cells and clock power, because
+taps near the pad had to be delayed by 2.2 ns to match the far ones. The chip
+therefore uses the tree builder's tree from the pad, with the limits below,
+and the trunk stays in the flow as a switch that is off. The
 SRAM clock pins are tapped earlier than the flops by the macro's internal clock
 delay, which we take from the Liberty hold time of its data pins (two-port
 1.03 ns slow and 0.40 ns fast, single-port 0.91 and 0.36 ns). That keeps skew
@@ -357,8 +364,10 @@ under 0.6 ns counting the internal delay, gives the read path that much more
 time, and meets hold at the SRAM inputs with few buffers. Insertion from the
 pad is held under 3.5 ns at the slow corner.
 
-``adc_clk`` runs as an L-shaped trunk along the west and north edges, balanced
-over the port registers. ``host_clk`` stays in the east strip. The ten DDR
+The plan drew ``adc_clk`` as an L-shaped trunk along the west and north edges.
+Placement gathered its 409 registers in the west strip, between 1,500 and
+2,250 um up the core, with only five near the north edge, so the tree builder
+balances them there without a trunk. ``host_clk`` stays in the east strip. The ten DDR
 output muxes sit on one ``host_clk`` buffer, next to their pads, with
 ``rd_clk`` in the middle of the readout pads. ``rd_clk`` takes only the 50 ps
 hold figure as setup uncertainty, because data and ``rd_clk`` are launched by

@@ -90,8 +90,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_SETUP_MARGIN = 0.1
-# 1 builds core_clk as the trunk that the specification draws
-# (clock_trunk.tcl), in place of the tree builder's own tree.
+# 1 builds core_clk on a trunk of placed buffers (clock_trunk.tcl) and
+# evens out its taps after the tree (clock_trunk_balance.tcl). It is off,
+# because the trunk cost more than it gained (runs/, clock trunk).
 export CLOCK_TRUNK ?= 0
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1

@@ -64,6 +64,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if { $::env(CLOCK_TRUNK) } {
+  source [file join [file dirname [info script]] clock_trunk_balance.tcl]
+}
 
 source [file join [file dirname [info script]] report_clocks.tcl]
 report_clock_arrivals cts

@@ -66,3 +66,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 971 "$tapped SRAM clock pins are tapped early."
+
+if { $::env(CLOCK_TRUNK) } {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}
