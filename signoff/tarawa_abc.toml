@@ -88,3 +88,11 @@ reason = "levels that change at most once per several destination cycles: the co
 scheme = "qualified"
 from = ["u_core.u_capture.u_fifo.g_entry[*].data", "u_core.u_host.u_command_fifo.g_entry[*].data", "u_core.u_host.u_readout_fifo.g_entry[*].data"]
 reason = "FIFO entries, read only after the synchronized write pointer shows them written"
+
+# Scan is stitched after placement: the scan flip-flops' data and enable pins
+# and the chain ends on rd_data[3:0] are compared in functional use, with the
+# test inputs low. The scan shift simulation tests the chains themselves.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flip-flops, chains and lockup latches are added by the layout flow; functional use holds scan_en and test_mode low"
