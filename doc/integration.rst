@@ -1,7 +1,7 @@
 tarawa-abc integration
 ======================
 
-tarawa-abc is a square die of 3,135 um with 80 pads, 20 on each edge, and is
+tarawa-abc is a square die of 3,170 um with 80 pads, 20 on each edge, and is
 packaged in an 80-pin QFN. Each pad is bonded to the package pin that faces
 it, so the pad order of the specification (tarawa-abc specification, Pads) is
 also the pin order of the package.
@@ -20,9 +20,9 @@ specification (Floorplan). All coordinates here are in um from the lower left
    * - item
      - size or place
    * - die
-     - 3,135 x 3,135 um, from (0, 0) to (3135, 3135)
+     - 3,170 x 3,170 um, from (0, 0) to (3170, 3170)
    * - core
-     - 2,395 x 2,395 um, from (370, 370) to (2765, 2765)
+     - 2,430 x 2,430 um, from (370, 370) to (2800, 2800)
    * - pad ring depth
      - 320 um (seal ring offset 70, bond pad 70, I/O cell 180)
    * - core ring space
@@ -30,14 +30,14 @@ specification (Floorplan). All coordinates here are in um from the lower left
    * - corner cells
      - ``sg13g2_Corner``, 180 x 180 um, one in each corner of the ring
    * - pad slots
-     - 20 an edge between the corner cells, at a pitch of 124.75 um rounded to the whole um
+     - 20 an edge between the corner cells, at a pitch of 126.5 um rounded to the whole um
    * - I/O cells
      - 80 x 180 um, centred in their slots
    * - bond pads
      - ``bondpad_70x70``, on the outer edge of each I/O cell, centre 105 um from the die edge
 
 The seal ring sits at the die edge, and metal fill covers the die inside it.
-The pads fill 1,600 um of the 2,495 um between the corner cells. The gaps
+The pads fill 1,600 um of the 2,530 um between the corner cells. The gaps
 hold I/O filler cells, and the core and I/O supply rails of the pad ring run
 through every cell by abutment.
 
@@ -76,485 +76,485 @@ the core. To write them again after a layout change, run
      - ``adc_clk``
      - sg13g2_IOPadIn
      - 105.0
-     - 2753.0
+     - 2787.0
    * - 2
      - west
      - ``adc_a[15]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2628.0
+     - 2660.0
    * - 3
      - west
      - ``adc_a[14]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2503.0
+     - 2534.0
    * - 4
      - west
      - ``adc_a[13]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2378.0
+     - 2407.0
    * - 5
      - west
      - ``adc_a[12]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2254.0
+     - 2281.0
    * - 6
      - west
      - ``VDD``
      - sg13g2_IOPadVdd
      - 105.0
-     - 2129.0
+     - 2154.0
    * - 7
      - west
      - ``adc_a[11]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2004.0
+     - 2028.0
    * - 8
      - west
      - ``adc_a[10]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1879.0
+     - 1901.0
    * - 9
      - west
      - ``adc_a[9]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1755.0
+     - 1775.0
    * - 10
      - west
      - ``adc_a[8]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1630.0
+     - 1648.0
    * - 11
      - west
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
      - 105.0
-     - 1505.0
+     - 1522.0
    * - 12
      - west
      - ``adc_a[7]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1380.0
+     - 1395.0
    * - 13
      - west
      - ``adc_a[6]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1256.0
+     - 1269.0
    * - 14
      - west
      - ``adc_a[5]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1131.0
+     - 1142.0
    * - 15
      - west
      - ``adc_a[4]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1006.0
+     - 1016.0
    * - 16
      - west
      - ``VSS``
      - sg13g2_IOPadVss
      - 105.0
-     - 881.0
+     - 889.0
    * - 17
      - west
      - ``adc_a[3]``
      - sg13g2_IOPadIn
      - 105.0
-     - 757.0
+     - 763.0
    * - 18
      - west
      - ``adc_a[2]``
      - sg13g2_IOPadIn
      - 105.0
-     - 632.0
+     - 636.0
    * - 19
      - west
      - ``adc_a[1]``
      - sg13g2_IOPadIn
      - 105.0
-     - 507.0
+     - 510.0
    * - 20
      - west
      - ``adc_a[0]``
      - sg13g2_IOPadIn
      - 105.0
-     - 382.0
+     - 383.0
    * - 21
      - south
      - ``core_clk``
      - sg13g2_IOPadIn
-     - 382.0
+     - 383.0
      - 105.0
    * - 22
      - south
      - ``adc_push``
      - sg13g2_IOPadIn
-     - 507.0
+     - 510.0
      - 105.0
    * - 23
      - south
      - ``adc_blank``
      - sg13g2_IOPadIn
-     - 632.0
+     - 636.0
      - 105.0
    * - 24
      - south
      - ``adc_mode``
      - sg13g2_IOPadIn
-     - 757.0
+     - 763.0
      - 105.0
    * - 25
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 881.0
+     - 889.0
      - 105.0
    * - 26
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 1006.0
+     - 1016.0
      - 105.0
    * - 27
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 1131.0
+     - 1142.0
      - 105.0
    * - 28
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 1256.0
+     - 1269.0
      - 105.0
    * - 29
      - south
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 1380.0
+     - 1395.0
      - 105.0
    * - 30
      - south
      - ``rst_n``
      - sg13g2_IOPadIn
-     - 1505.0
+     - 1522.0
      - 105.0
    * - 31
      - south
      - ``scan_en``
      - sg13g2_IOPadIn
-     - 1630.0
+     - 1648.0
      - 105.0
    * - 32
      - south
      - ``test_mode``
      - sg13g2_IOPadIn
-     - 1755.0
+     - 1775.0
      - 105.0
    * - 33
      - south
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 1879.0
+     - 1901.0
      - 105.0
    * - 34
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 2004.0
+     - 2028.0
      - 105.0
    * - 35
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 2129.0
+     - 2154.0
      - 105.0
    * - 36
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 2254.0
+     - 2281.0
      - 105.0
    * - 37
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 2378.0
+     - 2407.0
      - 105.0
    * - 38
      - south
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 2503.0
+     - 2534.0
      - 105.0
    * - 39
      - south
      - ``host_ready``
      - sg13g2_IOPadOut30mA
-     - 2628.0
+     - 2660.0
      - 105.0
    * - 40
      - south
      - ``host_error``
      - sg13g2_IOPadOut30mA
-     - 2753.0
+     - 2787.0
      - 105.0
    * - 41
      - east
      - ``cmd_data[0]``
      - sg13g2_IOPadIn
-     - 3030.0
-     - 382.0
+     - 3065.0
+     - 383.0
    * - 42
      - east
      - ``cmd_data[1]``
      - sg13g2_IOPadIn
-     - 3030.0
-     - 507.0
+     - 3065.0
+     - 510.0
    * - 43
      - east
      - ``cmd_data[2]``
      - sg13g2_IOPadIn
-     - 3030.0
-     - 632.0
+     - 3065.0
+     - 636.0
    * - 44
      - east
      - ``cmd_data[3]``
      - sg13g2_IOPadIn
-     - 3030.0
-     - 757.0
+     - 3065.0
+     - 763.0
    * - 45
      - east
      - ``cmd_frame``
      - sg13g2_IOPadIn
-     - 3030.0
-     - 881.0
+     - 3065.0
+     - 889.0
    * - 46
      - east
      - ``host_clk``
      - sg13g2_IOPadIn
-     - 3030.0
-     - 1006.0
+     - 3065.0
+     - 1016.0
    * - 47
      - east
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 3030.0
-     - 1131.0
+     - 3065.0
+     - 1142.0
    * - 48
      - east
      - ``rd_data[0]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 1256.0
+     - 3065.0
+     - 1269.0
    * - 49
      - east
      - ``rd_data[1]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 1380.0
+     - 3065.0
+     - 1395.0
    * - 50
      - east
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 3030.0
-     - 1505.0
+     - 3065.0
+     - 1522.0
    * - 51
      - east
      - ``rd_data[2]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 1630.0
+     - 3065.0
+     - 1648.0
    * - 52
      - east
      - ``rd_data[3]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 1755.0
+     - 3065.0
+     - 1775.0
    * - 53
      - east
      - ``rd_valid``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 1879.0
+     - 3065.0
+     - 1901.0
    * - 54
      - east
      - ``rd_clk``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 2004.0
+     - 3065.0
+     - 2028.0
    * - 55
      - east
      - ``rd_data[4]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 2129.0
+     - 3065.0
+     - 2154.0
    * - 56
      - east
      - ``rd_data[5]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 2254.0
+     - 3065.0
+     - 2281.0
    * - 57
      - east
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 3030.0
-     - 2378.0
+     - 3065.0
+     - 2407.0
    * - 58
      - east
      - ``rd_data[6]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 2503.0
+     - 3065.0
+     - 2534.0
    * - 59
      - east
      - ``rd_data[7]``
      - sg13g2_IOPadOut30mA
-     - 3030.0
-     - 2628.0
+     - 3065.0
+     - 2660.0
    * - 60
      - east
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 3030.0
-     - 2753.0
+     - 3065.0
+     - 2787.0
    * - 61
      - north
      - ``VSS``
      - sg13g2_IOPadVss
-     - 2753.0
-     - 3030.0
+     - 2787.0
+     - 3065.0
    * - 62
      - north
      - ``adc_b[0]``
      - sg13g2_IOPadIn
-     - 2628.0
-     - 3030.0
+     - 2660.0
+     - 3065.0
    * - 63
      - north
      - ``adc_b[1]``
      - sg13g2_IOPadIn
-     - 2503.0
-     - 3030.0
+     - 2534.0
+     - 3065.0
    * - 64
      - north
      - ``adc_b[2]``
      - sg13g2_IOPadIn
-     - 2378.0
-     - 3030.0
+     - 2407.0
+     - 3065.0
    * - 65
      - north
      - ``adc_b[3]``
      - sg13g2_IOPadIn
-     - 2254.0
-     - 3030.0
+     - 2281.0
+     - 3065.0
    * - 66
      - north
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 2129.0
-     - 3030.0
+     - 2154.0
+     - 3065.0
    * - 67
      - north
      - ``adc_b[4]``
      - sg13g2_IOPadIn
-     - 2004.0
-     - 3030.0
+     - 2028.0
+     - 3065.0
    * - 68
      - north
      - ``adc_b[5]``
      - sg13g2_IOPadIn
-     - 1879.0
-     - 3030.0
+     - 1901.0
+     - 3065.0
    * - 69
      - north
      - ``adc_b[6]``
      - sg13g2_IOPadIn
-     - 1755.0
-     - 3030.0
+     - 1775.0
+     - 3065.0
    * - 70
      - north
      - ``adc_b[7]``
      - sg13g2_IOPadIn
-     - 1630.0
-     - 3030.0
+     - 1648.0
+     - 3065.0
    * - 71
      - north
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 1505.0
-     - 3030.0
+     - 1522.0
+     - 3065.0
    * - 72
      - north
      - ``adc_b[8]``
      - sg13g2_IOPadIn
-     - 1380.0
-     - 3030.0
+     - 1395.0
+     - 3065.0
    * - 73
      - north
      - ``adc_b[9]``
      - sg13g2_IOPadIn
-     - 1256.0
-     - 3030.0
+     - 1269.0
+     - 3065.0
    * - 74
      - north
      - ``adc_b[10]``
      - sg13g2_IOPadIn
-     - 1131.0
-     - 3030.0
+     - 1142.0
+     - 3065.0
    * - 75
      - north
      - ``adc_b[11]``
      - sg13g2_IOPadIn
-     - 1006.0
-     - 3030.0
+     - 1016.0
+     - 3065.0
    * - 76
      - north
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 881.0
-     - 3030.0
+     - 889.0
+     - 3065.0
    * - 77
      - north
      - ``adc_b[12]``
      - sg13g2_IOPadIn
-     - 757.0
-     - 3030.0
+     - 763.0
+     - 3065.0
    * - 78
      - north
      - ``adc_b[13]``
      - sg13g2_IOPadIn
-     - 632.0
-     - 3030.0
+     - 636.0
+     - 3065.0
    * - 79
      - north
      - ``adc_b[14]``
      - sg13g2_IOPadIn
-     - 507.0
-     - 3030.0
+     - 510.0
+     - 3065.0
    * - 80
      - north
      - ``adc_b[15]``
      - sg13g2_IOPadIn
-     - 382.0
-     - 3030.0
+     - 383.0
+     - 3065.0
 
 .. code-block:: text
 
-   tarawa_abc, die 3135 x 3135 um, top view, not to scale, * marks pin 1
+   tarawa_abc, die 3170 x 3170 um, top view, not to scale, * marks pin 1
 
                    80 79 78 77 76 75 74 73 72 71 70 69 68 67 66 65 64 63 62 61
                 +---------------------------------------------------------------+
@@ -653,11 +653,11 @@ Clocks
    * - ``core_clk``
      - 21
      - 9.708 ns
-     - south edge next to the south-west corner, along the south strip to the column channel between the bin SRAMs, then out to every SRAM and the core registers
+     - south edge next to the south-west corner, one tree from the pad to every SRAM and core register
    * - ``adc_clk``
      - 1
      - 10 ns
-     - west edge next to the north-west corner, along the west and north edges to the port registers and the capture FIFO's write side
+     - west edge next to the north-west corner, to the port registers and the capture FIFO's write side in the west strip
    * - ``host_clk``
      - 46
      - 20 ns
@@ -676,11 +676,10 @@ The table gives insertion and skew for each domain and macro group at the
 slow corner. Insertion is the late arrival at the clock pin from the clock
 pad, without the constraints' derates, and the specification (Clock trees)
 limits it to 3.5 ns, with 0.6 ns of skew. The figures come from
-``make -f scripts/checks.mk check_clock_tree`` on the final layout of
-25 December 2026 (``build/flow/final/tarawa_abc.def``, written at 19:51 UTC),
-with the parasitics that sign-off extracted from that layout for the slow
-corner (``signoff run --only slack,clocks``). They are measured, not
-estimated, and hold for that layout only.
+``make check_clock_tree`` on the freeze layout (commit ``fe9a431``), with the
+parasitics that the full sign-off of that layout extracted for the slow
+corner (run ``signoff-freeze`` in runs/). They are measured, not estimated,
+and hold for that layout only.
 
 .. list-table::
    :header-rows: 1
@@ -692,34 +691,35 @@ estimated, and hold for that layout only.
      - skew (ns)
    * - ``core_clk`` registers
      - 3,024
-     - 2.613 to 2.848
-     - 0.235
+     - 2.829 to 3.083
+     - 0.254
    * - ``adc_clk`` registers
      - 409
-     - 1.571 to 1.968
-     - 0.397
+     - 1.533 to 1.859
+     - 0.325
    * - ``host_clk`` registers
      - 427
-     - 2.334 to 2.876
-     - 0.542
+     - 1.974 to 2.513
+     - 0.539
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 1.817 to 1.882
-     - 0.065
+     - 2.034 to 2.057
+     - 0.023
    * - template SRAMs (4)
      - 4
-     - 1.939 to 1.960
-     - 0.021
+     - 2.124 to 2.188
+     - 0.064
    * - ``core_clk`` registers and SRAMs
      - 3,044
-     - 1.817 to 2.848
-     - 0.304
+     - 2.034 to 3.083
+     - 0.268
 
-Counted with its internal delay, a bin SRAM takes its clock at 2.85 to
-2.92 ns, just after the latest ``core_clk`` register, so the last row's skew
-of 0.304 ns runs from the earliest register to the latest SRAM.
-The latest ``host_clk`` pins are those of the falling-edge readout registers,
-which are placed at their pads (``high_data[7]`` at 2.876 ns).
+Counted with its internal delay, a bin SRAM takes its clock at 3.07 to
+3.09 ns and a template SRAM at 3.03 to 3.10 ns, around the latest ``core_clk``
+register (3.083 ns). So the last row's skew of 0.268 ns runs from the
+earliest clock pin, a lockup latch of scan chain 3, to the latest template
+SRAM. The latest ``host_clk`` pins are those of the falling-edge readout
+registers, which are placed at their pads (``high_valid`` at 2.513 ns).
 
 At the typical and fast corners only the mean arrival of each clock was
 measured, by the same sign-off run. Port skew is sign-off's figure for the
