@@ -95,8 +95,8 @@ check_clock_slew: | $(CHECK_OUT)
 check_current_density: | $(CHECK_OUT)
 	@$(PYTHON) scripts/current_density.py $(CHECK_IR) --def $(CHECK_DEF) --tech-lef $(CHECK_TECH_LEF) --lefs $(CHECK_LEFS)
 
-# Stands in for sign-off's top-layer item, which counts the bond-pad port
-# shapes on TopMetal2 as wiring (signoff/pending)
+# Signal wiring on Metal1 to Metal5. Sign-off's top-layer item also counts
+# the bond-pad port shapes on TopMetal2, so it stays open (signoff/pending).
 check_signal_layers: | $(CHECK_OUT)
 	@$(PYTHON) scripts/signal_layers.py $(CHECK_DEF)
 
