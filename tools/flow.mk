@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_NETLIST ?= $(CURDIR)/build/synth/tarawa_abc.v
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 
 # laypnr reads OpenROAD's command line and Tcl, so the stock flow runs on it
 # unchanged. Its databases are its own: pass layouts to openroad as DEF.
