@@ -116,7 +116,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The ten readout outputs at 30 mA into 10 pF had one east I/O ground pad, and when most fell together the I/O ground could move by about 0.6 V.
      - The east VDD and VSS pads were exchanged with one south IOVDD and IOVSS, and the four east I/O supply pads sit among the readout outputs.
-     - pad order in the floorplan check; core IR drop at sign-off
+     - pad order in the floorplan check and the pad list; core IR drop at sign-off (0.30% in run ``signoff-freeze``)
    * - S6
      - minor
      - Writing N = 500 after 600 records of a run with N = 1,000 left the end of the run open: an equality test would run to 65,536, a greater-or-equal test would end at 600 or 601.

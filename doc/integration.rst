@@ -722,7 +722,7 @@ SRAM. The latest ``host_clk`` pins are those of the falling-edge readout
 registers, which are placed at their pads (``high_valid`` at 2.513 ns).
 
 At the typical and fast corners only the mean arrival of each clock was
-measured, by the same sign-off run. Port skew is sign-off's figure for the
+measured, by the same sign-off run (``signoff-freeze``). Port skew is sign-off's figure for the
 registers at the input pads, the arrival of the latest of them less the mean.
 
 .. list-table::
@@ -734,28 +734,28 @@ registers at the input pads, the arrival of the latest of them less the mean.
      - typical 1.2 V 25 C (ns)
      - fast 1.32 V -40 C (ns)
    * - ``core_clk`` mean arrival
-     - 2.750
-     - 1.767
-     - 1.201
+     - 2.961
+     - 1.926
+     - 1.322
    * - ``adc_clk`` mean arrival
-     - 1.866
-     - 1.180
-     - 0.785
+     - 1.807
+     - 1.145
+     - 0.762
    * - ``adc_clk`` port skew
-     - 0.077
-     - 0.041
+     - 0.013
      - 0.021
+     - 0.034
    * - ``host_clk`` mean arrival
-     - 2.510
-     - 1.572
-     - 1.021
+     - 2.054
+     - 1.339
+     - 0.915
    * - ``host_clk`` port skew
-     - 0.044
      - 0.028
-     - 0.017
+     - 0.030
+     - 0.033
 
-The worst clock pin slew is 73.7 ps at the typical corner, against the
-150 ps that sign-off allows.
+The worst clock pin slew is 96 ps at the typical corner, against the 150 ps
+that sign-off allows.
 
 Test modes
 ----------

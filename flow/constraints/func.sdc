@@ -85,6 +85,8 @@ set_output_delay -clock rd_clk -clock_fall -min 1.5 -add_delay $readout_outputs
 # check back by a period and leaves hold on the same edge, so no path gains time.
 # Paths from the output flip-flops keep the default edges, which give them until
 # their half of the cycle is shown.
+# The testbench asserts that the readout pins change only on an rd_clk edge,
+# which these multicycles assume.
 set_multicycle_path 0 -setup -rise_from [get_ports host_clk] -rise_to [get_clocks rd_clk]
 set_multicycle_path 0 -setup -fall_from [get_ports host_clk] -fall_to [get_clocks rd_clk]
 set_multicycle_path -1 -hold -rise_from [get_ports host_clk] -rise_to [get_clocks rd_clk]
