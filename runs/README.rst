@@ -138,6 +138,10 @@ measure that figure.
 of the freeze layout with the final configuration, run with ``--record``
 (``runs/signoff.csv``). ``ci-freeze`` ran ``.ci/run`` with an empty ``HOME``
 in a fresh clone on four cores: every step passed, in 9 minutes 31 seconds.
+It passed again at ``cf6a2d8``, in 7 minutes 29 seconds. At that commit,
+``make signoff`` in a fresh clone rebuilt the layout from the RTL, and its
+final DEF equals the one that ``signoff-freeze`` judged, apart from the
+header.
 
 Bench figures come from the bench runs of ``signoff-freeze``: 16 of 16 items,
 ``FIGURE msps 399.75`` and ``FIGURE readout_us 328.150``. Mutants caught 28 of
