@@ -141,7 +141,10 @@ in a fresh clone on four cores: every step passed, in 9 minutes 31 seconds.
 It passed again at ``cf6a2d8``, in 7 minutes 29 seconds. At that commit,
 ``make signoff`` in a fresh clone rebuilt the layout from the RTL, and its
 final DEF equals the one that ``signoff-freeze`` judged, apart from the
-header.
+header. That run (``make-signoff-clean``, 59 minutes, exit 0) ended
+``SIGNOFF OPEN`` with 29 checks passed, the record check among them against
+``runs/signoff.csv``, the same open routing item, and every own script and
+the hand-off views passing.
 
 Bench figures come from the bench runs of ``signoff-freeze``: 16 of 16 items,
 ``FIGURE msps 399.75`` and ``FIGURE readout_us 328.150``. Mutants caught 28 of
