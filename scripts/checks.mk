@@ -63,7 +63,8 @@ check_tcl = $(CHECK_ENV) $(3) $(CHECK_TCL) $(1) > $(CHECK_OUT)/$(2).log 2>&1; st
   grep -v $(CHECK_TCL_NOISE) $(CHECK_OUT)/$(2).log; exit $$status
 
 CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_current_density \
-  check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers
+  check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
+  check_unloaded_cells
 
 .PHONY: signoff_scripts $(CHECK_TARGETS)
 
@@ -95,10 +96,15 @@ check_clock_slew: | $(CHECK_OUT)
 check_current_density: | $(CHECK_OUT)
 	@$(PYTHON) scripts/current_density.py $(CHECK_IR) --def $(CHECK_DEF) --tech-lef $(CHECK_TECH_LEF) --lefs $(CHECK_LEFS)
 
-# Signal wiring on Metal1 to Metal5. Sign-off's top-layer item also counts
-# the bond-pad port shapes on TopMetal2, so it stays open (signoff/pending).
+# Signal wiring on Metal1 to Metal5, and only Metal5 over the SRAMs. The
+# limits leave the signal layers to this script, since the bond-pad ports
+# are on TopMetal2.
 check_signal_layers: | $(CHECK_OUT)
-	@$(PYTHON) scripts/signal_layers.py $(CHECK_DEF)
+	@$(PYTHON) scripts/signal_layers.py $(CHECK_DEF) $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lef/$(macro).lef)
+
+# Standard cells whose outputs drive nothing
+check_unloaded_cells: | $(CHECK_OUT)
+	@$(PYTHON) scripts/unloaded_cells.py $(CHECK_DEF) $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
 
 check_topmetal2_spacing: | $(CHECK_OUT)
 	@$(PYTHON) scripts/topmetal2_spacing.py $(CHECK_DEF) --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
