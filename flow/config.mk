@@ -45,6 +45,20 @@ export CORE_AREA = $(CORE_OFFSET) $(CORE_OFFSET) $(CORE_END) $(CORE_END)
 
 # Pad ring
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
+# The kit's bond pad abstract repeats its pin on Metal2 to TopMetal2, and our
+# extraction prices each copy as a plate of its own, 1.5 pF on every pad net
+# that the bond pad's metal and sign-off's extraction do not have. The flow
+# reads a copy with the pin on TopMetal2 alone and the rest as obstruction
+# (bondpad_abstract.py, made by flow.mk), so the pad views are named here
+# instead of by the platform.
+KIT_PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export BONDPAD_LEF = $(WORK_HOME)/platform/bondpad_70x70.lef
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS += $(KIT_PLATFORM_DIR)/lef/sg13g2_io.lef $(BONDPAD_LEF)
+export ADDITIONAL_SLOW_LIBS += $(KIT_PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(KIT_PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export ADDITIONAL_TYP_LIBS += $(KIT_PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export ADDITIONAL_GDS += $(KIT_PLATFORM_DIR)/gds/sg13g2_io.gds $(KIT_PLATFORM_DIR)/gds/bondpad_70x70.gds
 export PAD_SLOTS_PER_EDGE = 20
 export DONT_BUFFER_PORTS = 1
 
@@ -96,6 +110,22 @@ export CTS_SETUP_MARGIN = 0.1
 export CLOCK_TRUNK ?= 0
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+# Extra hold margin for paths from an input port in the repair on the routed
+# layout, from the correlation of our timing with sign-off's at the ports.
+# Our timing of the port paths was up to 0.013 ns kinder than sign-off's
+# in hold (runs/, correlation), so they get 0.02 ns more.
+export HOLD_PORT_MARGIN ?= 0.02
+
+# Layer parasitics
+# The platform's wire values for the estimates, with the cuts at the
+# technology LEF's resistance as sign-off extracts them (layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+# Extracted capacitance at the slow and fast corners, as sign-off scales it
+# for maximum and minimum RC (extract_routed.tcl)
+export RCX_CAP_SCALE_SLOW = 1.12
+export RCX_CAP_SCALE_FAST = 0.88
+export RCX_EXE ?= openroad
+export RCX_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -10,14 +10,7 @@ load_design 5_route.odb [expr { $mode == "shift" ? "5_shift.sdc" : "5_route.sdc"
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] report_clocks.tcl]
 
-# Extracted wires reach the timer through a SPEF file
-proc extract_routed { } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  write_spef $spef
-  read_spef $spef
-}
+source [file join [file dirname [info script]] extract_routed.tcl]
 
 # Connections and places of every instance before the edits
 proc net_signatures { block } {
@@ -36,7 +29,7 @@ proc net_signatures { block } {
   return $signatures
 }
 
-extract_routed
+extract_routed $::env(RESULTS_DIR)/5_4_eco.spef
 report_slack_table ${mode}_eco_before
 
 set block [ord::get_db_block]
@@ -52,10 +45,9 @@ global_route -start_incremental
 # shortest that covers the miss at both corners, and an end whose setup slack
 # cannot pay for it is left and reported. Setup was met at global route.
 set margin $::env(HOLD_SLACK_MARGIN)
-# Paths from an input port get 0.1 ns more. Our extraction puts 1.5 pF on
-# every pad pin, which sign-off's does not, so the inputs arrive later here,
-# and a scan input that kept 0.04 ns of hold here had 0.008 ns at sign-off.
-set port_margin [expr { $margin + 0.1 }]
+# Paths from an input port get the extra margin that the correlation with
+# sign-off's timing asks for (config.mk).
+set port_margin [expr { $margin + $::env(HOLD_PORT_MARGIN) }]
 set delay_cells {
   sg13g2_dlygate4sd1_1 0.33 0.15
   sg13g2_dlygate4sd2_1 0.41 0.19

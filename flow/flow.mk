@@ -26,8 +26,15 @@ PLACED_PICTURE = $(CURDIR)/build/tarawa_abc.placed.png
 # Inputs
 # The netlist and constraints enter the stock flow as its synthesis results.
 # Make is told they are current (-o), so it never runs synthesis itself.
-FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
-FLOW_KEEP = $(foreach file,$(FLOW_INPUTS),-o $(file))
+FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_BONDPAD_LEF)
+FLOW_KEEP = $(foreach file,$(filter %.v %.sdc,$(FLOW_INPUTS)),-o $(file))
+
+# Bond pad abstract with its pin on TopMetal2 alone (config.mk says why)
+FLOW_BONDPAD_LEF = $(FLOW_WORK)/platform/bondpad_70x70.lef
+
+$(FLOW_BONDPAD_LEF): $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef flow/bondpad_abstract.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/bondpad_abstract.py $< $@
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -82,12 +89,15 @@ grt: $(FLOW_INPUTS)
 	$(call stage_reset,5_ 6_)
 	$(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) grt
 
-# Repair on the routed layout, under the shift constraints and then twice
-# under the functional ones, since the first functional round can leave an end
-# or two a few picoseconds short. Each result replaces the routed database, so
-# that the next round and the final target start from it.
+# Repair on the routed layout, twice under the shift constraints and twice
+# under the functional ones. A round pads each hold miss with the delay cell
+# whose table delay covers it, and at its real load the cell can fall a few
+# tens of picoseconds short (one scan input kept 0.027 ns of its 0.1 after a
+# single shift round), so the second round tops those ends up. Each result
+# replaces the routed database, so that the next round and the final target
+# start from it.
 eco_round = $(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-  RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_MODE=$(1) && \
+  RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) ECO_MODE=$(1) && \
   cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 routed_report = $(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/routed_report.tcl \
@@ -95,9 +105,10 @@ routed_report = $(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) run RUN_SCRIPT=$(C
 
 eco: $(FLOW_INPUTS)
 	cp $(FLOW_SHIFT_SDC) $(FLOW_RESULTS)/5_shift.sdc
-	$(call eco_round,shift)
-	$(call eco_round,func)
-	$(call eco_round,func)
+	$(call eco_round,shift,1)
+	$(call eco_round,shift,2)
+	$(call eco_round,func,1)
+	$(call eco_round,func,2)
 	$(call routed_report,func)
 	$(call routed_report,shift)
 

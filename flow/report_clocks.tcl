@@ -127,3 +127,20 @@ proc report_hold_buffers { stage } {
   utl::info FLW 983 [format "%s: %d hold buffers, %.0f of %.0f um2 of cells (%.2f%%)" \
     $stage $hold_count $hold_area $cell_area [expr { 100.0 * $hold_area / $cell_area }]]
 }
+
+# Worst slack of each end, for the correlation with sign-off's timing
+proc write_end_slacks { file_name } {
+  set out [open $file_name w]
+  puts $out "corner\tcheck\tslack\tend\tstart"
+  foreach corner { slow fast } {
+    foreach check { max min } {
+      foreach path [find_timing_paths -path_delay $check -corner $corner \
+                      -group_path_count 200000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        puts $out [format "%s\t%s\t%.4f\t%s\t%s" $corner $check [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]] [get_full_name $start]]
+      }
+    }
+  }
+  close $out
+}
