@@ -40,9 +40,3 @@ set_input_delay -clock core_clk -max 10.0 $tester_inputs
 set_input_delay -clock core_clk -min 0.0 $tester_inputs
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0 [all_outputs]
-
-# Unobserved outputs
-# The tester strobes only the scan outputs rd_data[3:0] in test mode and masks
-# the other readout pins, whose half-cycle paths from the falling edge would
-# otherwise be held to its 10 ns.
-set_false_path -to [get_ports {rd_data[4] rd_data[5] rd_data[6] rd_data[7] rd_valid}]
