@@ -55,16 +55,24 @@ set buffer_x [expr { [$core xMax] - [ord::microns_to_dbu 20.0] }]
 lassign [[lindex [lmap iterm [$root_net getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] getAvgXY] found root_x root_y
 set common_net [add_buffer $block $buffer_master readout_clock_buffer $root_net $root_x $root_y]
 set index 0
+set old_nets {}
 foreach group $groups {
   set group_y [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]
   set leaf_net [add_buffer $block $buffer_master readout_clock_leaf_$index $common_net $buffer_x $group_y]
   foreach item $group {
     set select [[lindex $item 1] findITerm S]
+    lappend old_nets [$select getNet]
     $select disconnect
     $select connect $leaf_net
   }
   incr index
 }
+
+# Tree buffers left without a load
+# The tree's leaves that fed only the readout muxes would drive nothing.
+source [file join [file dirname [info script]] unloaded_buffers.tcl]
+set removed [remove_unloaded_buffers $old_nets]
+utl::info FLW 976 "Removed [llength $removed] clock buffers that drove nothing: $removed"
 global_connect
 
 # Repairs would take the hand-placed buffers out again.
