@@ -450,3 +450,9 @@ writes a memory, and templates must be loaded again afterwards), and
 ``rd_data[3:0]`` carry the scan outputs. ``scan_en`` high shifts the four scan
 chains on ``core_clk`` at up to 25 MHz, from ``cmd_data[i]`` to ``rd_data[i]``.
 ``scan_en`` low with ``test_mode`` high is the capture cycle.
+
+In test mode every input is timed against ``core_clk`` with 10 ns on either
+side of the tester's edge, and so is every output. A tester need only strobe
+``rd_data[3:0]`` for the scan outputs, but the other readout pins
+(``rd_data[7:4]``, ``rd_valid`` and ``rd_clk``) are settled within the same
+window and may be compared too.
