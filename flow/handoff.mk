@@ -1,5 +1,7 @@
 # Hand-off views of the final layout
 
+include tools/handoff.mk
+
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_DB = $(FLOW_RESULTS)/6_final.odb
@@ -10,7 +12,8 @@ HANDOFF_RUN = $(subst -threads $(NUM_CORES),-threads $(HANDOFF_THREADS),$(PNR_RU
 
 # Parasitics of the sign-off run when it is newer than the final DEF, else the
 # flow's own extraction, which is the same file for every corner
-HANDOFF_PARASITICS ?= $(CURDIR)/build/signoff/tarawa_abc/parasitics
+HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc
+HANDOFF_PARASITICS ?= $(HANDOFF_SIGNOFF)/parasitics
 
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_CORNER_slow = slow_1p08V_125C
@@ -43,7 +46,7 @@ HANDOFF_PADS = $(HANDOFF_DIR)/tarawa_abc_pads.csv
 HANDOFF_BONDING = $(HANDOFF_DIR)/tarawa_abc_bonding.txt
 HANDOFF_PAD_LEFS = $(FLOW_PLATFORM_DIR)/lef/sg13g2_io.lef $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef
 
-.PHONY: handoff handoff_check pad_list pad_list_document
+.PHONY: handoff handoff_check pad_list pad_list_document handoff_timing_check integration_notes
 
 handoff: $(HANDOFF_DIR)/tarawa_abc.gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_MODELS) \
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_PADS)
@@ -87,17 +90,24 @@ $(HANDOFF_DIR)/tarawa_abc_%.spef: $(HANDOFF_DB) $(wildcard $(HANDOFF_PARASITICS)
 
 # Timing views, one session a corner
 # The view is written with the core voltage on IOVDD as well, so the I/O
-# supply is given the value of the kit's I/O Liberty of the corner.
+# supply is given the value of the kit's I/O Liberty of the corner. The
+# writer leaves the constraints' derates out of the delay arcs, while its
+# setup and hold checks have them, so the delay arcs are scaled by the
+# derates afterwards.
 $(HANDOFF_DIR)/tarawa_abc_%.lib: $(HANDOFF_DIR)/tarawa_abc_%.spef $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_DB) \
-  flow/handoff.tcl
-	rm -f $@
+  flow/handoff.tcl scripts/handoff_view_derate.py
+	rm -f $@ $(HANDOFF_WORK)/tarawa_abc_$*.written.lib
 	HANDOFF_STEP=timing HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DB=$(HANDOFF_DB) \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/func_views.sdc HANDOFF_SPEF=$< HANDOFF_MODEL=$@ \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/func_views.sdc HANDOFF_SPEF=$< HANDOFF_MODEL=$(HANDOFF_WORK)/tarawa_abc_$*.written.lib \
 	  $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 	grep -e '^parasitics' $(HANDOFF_WORK)/timing_$*.log
-	sed -i 's/voltage_map("IOVDD", [0-9.]*)/voltage_map("IOVDD", $(HANDOFF_IO_VOLTAGE_$*))/' $@
-	grep -e 'voltage_map("IOVDD", $(HANDOFF_IO_VOLTAGE_$*))' $@
+	sed -i 's/voltage_map("IOVDD", [0-9.]*)/voltage_map("IOVDD", $(HANDOFF_IO_VOLTAGE_$*))/' \
+	  $(HANDOFF_WORK)/tarawa_abc_$*.written.lib
+	grep -q -e 'voltage_map("IOVDD", $(HANDOFF_IO_VOLTAGE_$*))' $(HANDOFF_WORK)/tarawa_abc_$*.written.lib
+	$(PYTHON) scripts/handoff_view_derate.py $(HANDOFF_WORK)/tarawa_abc_$*.written.lib \
+	  --sdc $(HANDOFF_WORK)/func_views.sdc --output $@.part
+	mv $@.part $@
 
 # Pad list and bonding diagram, checked against the specification
 $(HANDOFF_PADS): $(HANDOFF_DEF) scripts/pad_list.py | $(HANDOFF_DIR)
@@ -126,3 +136,105 @@ handoff_read_back = HANDOFF_STEP=check HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_LIBS=
 
 handoff_check: | $(HANDOFF_WORK)
 	$(handoff_read_back)
+
+# Timing views against flat timing
+# Each corner's view is timed on a board of the interface's budgets, and
+# the same ports are timed flat on sign-off's layout and parasitics. A view
+# that is kinder than flat timing by more than the limit at any port fails.
+HANDOFF_CHECK = $(HANDOFF_DIR)/check
+HANDOFF_NOTES = $(HANDOFF_DIR)/notes
+HANDOFF_BUDGETS = $(HANDOFF_CHECK)/board.sdc
+HANDOFF_FLAT_DB = $(HANDOFF_SIGNOFF)/layout/final.odb
+HANDOFF_TIMING_LIMIT = 0.020
+HANDOFF_PORTS = HANDOFF_INPUTS="adc_a[*] adc_b[*] adc_push adc_blank adc_mode cmd_data[*] cmd_frame" \
+  HANDOFF_OUTPUTS="host_ready host_error rd_data[*] rd_valid"
+HANDOFF_STA = sta -no_init -no_splash -threads 1 -exit
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+# Sign-off reads the kit's own I/O Liberty, whose timing is that of the
+# platform's copy.
+handoff_flat_libs = $(subst $(FLOW_PLATFORM_DIR)/lib/sg13g2_io_,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_,\
+  $(HANDOFF_LIBS_$(1)))
+HANDOFF_VIEW_SLACKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/view_$(corner).tsv)
+HANDOFF_FLAT_SLACKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).tsv)
+
+$(HANDOFF_CHECK) $(HANDOFF_NOTES):
+	mkdir -p $@
+
+$(HANDOFF_BUDGETS): doc/interface.rst flow/constraints/func.sdc scripts/handoff_budgets.py | $(HANDOFF_CHECK)
+	$(PYTHON) scripts/handoff_budgets.py doc/interface.rst --constraints flow/constraints/func.sdc --output $@.part
+	mv $@.part $@
+
+# The board driver is the kit's cell of the view's corner.
+$(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/tarawa_abc_%.lib $(HANDOFF_BUDGETS) scripts/handoff_timing.tcl
+	HANDOFF_STEP=view HANDOFF_VIEW=$< HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) HANDOFF_KIT_LIBS=$(firstword $(HANDOFF_LIBS_$*)) \
+	  HANDOFF_WORK=$(HANDOFF_CHECK) HANDOFF_SLACKS=$@.part $(HANDOFF_PORTS) \
+	  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/view_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_CHECK)/view_$*.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_CHECK)/flat_%.tsv: $(HANDOFF_FLAT_DB) $(wildcard $(HANDOFF_PARASITICS)/*.spef) flow/constraints/func.sdc \
+  scripts/handoff_timing.tcl | $(HANDOFF_CHECK)
+	HANDOFF_STEP=flat HANDOFF_LIBS="$(call handoff_flat_libs,$*)" HANDOFF_FLAT_DB=$(HANDOFF_FLAT_DB) \
+	  HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$(HANDOFF_CORNER_$*).spef HANDOFF_SDC=$(CURDIR)/flow/constraints/func.sdc \
+	  HANDOFF_ROOT=$(CURDIR) HANDOFF_SLACKS=$@.part $(HANDOFF_PORTS) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
+	mv $@.part $@
+
+handoff_timing_check: $(HANDOFF_VIEW_SLACKS) $(HANDOFF_FLAT_SLACKS) scripts/handoff_timing_table.py | $(HANDOFF_NOTES)
+	$(PYTHON) scripts/handoff_timing_table.py --limit $(HANDOFF_TIMING_LIMIT) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/view_$(corner).tsv \
+	    $(HANDOFF_CHECK)/flat_$(corner).tsv $(HANDOFF_SIGNOFF)/timing/func/$(HANDOFF_CORNER_$(corner))/sta.tsv) \
+	  --table $(HANDOFF_CHECK)/timing.tsv --comparison $(HANDOFF_NOTES)/timing_views.rst \
+	  --pins $(HANDOFF_NOTES)/timing_pins.rst --source "make handoff_timing_check on $(HANDOFF_NOTE_FOLDERS)"
+
+# Integration note
+# Each generated part of doc/integration.rst is written into the notes
+# folder first and then pasted between its marker lines, so the whole note
+# follows the final layout with one call.
+HANDOFF_NOTE_FOLDERS = $(patsubst $(CURDIR)/%,%,$(HANDOFF_DIR)) and $(patsubst $(CURDIR)/%,%,$(HANDOFF_SIGNOFF))
+HANDOFF_CLOCK_CORNERS = slow fast
+HANDOFF_CLOCK_NOTES = $(foreach corner,$(HANDOFF_CLOCK_CORNERS),$(foreach mode,func shift,\
+  $(HANDOFF_NOTES)/clock_$(corner)_$(mode).tsv))
+
+# The clock figures and the current density come from the own sign-off
+# scripts' setup (scripts/checks.mk), pointed at the same layout and run.
+$(HANDOFF_NOTES)/%: SIGNOFF_OUT = $(HANDOFF_SIGNOFF)
+$(HANDOFF_NOTES)/%: CHECK_DEF = $(HANDOFF_DEF)
+
+# The shift run groups the registers by the domains that the functional
+# run of the same corner found.
+$(HANDOFF_NOTES)/clock_%_func.tsv: $(HANDOFF_DEF) $(wildcard $(HANDOFF_PARASITICS)/*.spef) flow/constraints/func.sdc \
+  scripts/handoff_clock_note.tcl | $(HANDOFF_NOTES)
+	$(CHECK_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(CURDIR)/flow/constraints/func.sdc \
+	  HANDOFF_DOMAINS=$(HANDOFF_NOTES)/domains_$*.txt HANDOFF_NOTE=$@.part \
+	  $(CHECK_TCL) scripts/handoff_clock_note.tcl > $(HANDOFF_NOTES)/clock_$*_func.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_NOTES)/clock_$*_func.log; exit 1; }
+	grep -e '^FAIL' -e 'ns$$' $(HANDOFF_NOTES)/clock_$*_func.log
+	mv $@.part $@
+
+$(HANDOFF_NOTES)/clock_%_shift.tsv: $(HANDOFF_NOTES)/clock_%_func.tsv flow/constraints/shift.sdc
+	$(CHECK_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(CURDIR)/flow/constraints/shift.sdc \
+	  HANDOFF_DOMAINS=$(HANDOFF_NOTES)/domains_$*.txt HANDOFF_NOTE=$@.part \
+	  $(CHECK_TCL) scripts/handoff_clock_note.tcl > $(HANDOFF_NOTES)/clock_$*_shift.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_NOTES)/clock_$*_shift.log; exit 1; }
+	grep -e '^FAIL' -e 'ns$$' $(HANDOFF_NOTES)/clock_$*_shift.log
+	mv $@.part $@
+
+$(HANDOFF_NOTES)/current_density.txt: $(HANDOFF_DEF) | $(HANDOFF_NOTES)
+	$(PYTHON) scripts/current_density.py $(CHECK_IR) --def $(CHECK_DEF) --tech-lef $(CHECK_TECH_LEF) \
+	  --lefs $(CHECK_LEFS) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_NOTES)/scan_chains.txt: $(HANDOFF_NETLIST) | $(HANDOFF_NOTES)
+	$(PYTHON) scripts/scan_chains.py $(HANDOFF_NETLIST) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+integration_notes: handoff_timing_check $(HANDOFF_CLOCK_NOTES) $(HANDOFF_NOTES)/current_density.txt \
+  $(HANDOFF_NOTES)/scan_chains.txt $(HANDOFF_PADS) scripts/handoff_notes.py
+	$(MAKE) --no-print-directory pad_list_document
+	$(PYTHON) scripts/handoff_notes.py doc/integration.rst --notes $(HANDOFF_NOTES) \
+	  --clock-corners $(HANDOFF_CLOCK_CORNERS) --signoff $(HANDOFF_SIGNOFF) --pads $(HANDOFF_PADS) \
+	  --shift-sdc flow/constraints/shift.sdc --netlist $(HANDOFF_NETLIST) --equivalence $(HANDOFF_EQUIVALENCE_DIR) \
+	  --io-voltage $(HANDOFF_IO_VOLTAGE_typ) --source "make integration_notes on $(HANDOFF_NOTE_FOLDERS)" \
+	  --equivalence-source "make handoff_equivalence in $(patsubst $(realpath $(CURDIR)/build)/%,build/%,$(HANDOFF_EQUIVALENCE_DIR))"
