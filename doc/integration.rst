@@ -595,6 +595,7 @@ the core. To write them again after a layout change, run
 
 .. pad-list end
 
+
 Supplies
 --------
 
@@ -628,16 +629,246 @@ is timed. Every supply pad must be bonded. VSS and IOVSS are separate nets on
 the die.
 
 The core supply pads sit on the west, north and south edges (one VDD and one
-VSS on the west and north, four of each on the south). They feed a core ring
-of 12 um wide TopMetal1 and TopMetal2 lines in the 50 um between the pads and
-the core. From the ring the grid runs as TopMetal2 horizontal and TopMetal1
-vertical straps (4 um every 60 um), Metal5 straps parallel to the rows, and
-the Metal1 rails of the cells. Metal5 straps over each SRAM cross its Metal4
-supply pins. The east edge has no core supply pad, because its I/O supply
-pads are needed beside the readout outputs (specification, Pads), so that side
-of the grid is fed through the ring from the other three edges. IOVDD and
-IOVSS are not taken into the core. They run round the ring inside the I/O
-cells and fillers.
+VSS on the west and north, four of each on the south). Each bond pad feeds the
+supply rails of its I/O cell, and these rails run round the die through every
+I/O cell and filler by abutment. The core ring, 12 um wide TopMetal1 and
+TopMetal2 lines in the 50 um between the pads and the core, is built with its
+connections to the pad cells. From the ring the grid runs as TopMetal2
+horizontal and TopMetal1 vertical straps (4 um every 60 um), Metal5 straps
+parallel to the rows, and the Metal1 rails of the cells. Metal5 straps over
+each SRAM cross its Metal4 supply pins. The east edge has no core supply pad,
+because its I/O supply pads are needed beside the readout outputs
+(specification, Pads), so that side of the grid is fed through the ring from
+the other three edges. IOVDD and IOVSS are not taken into the core.
+
+The power, currents and drops below are sign-off's, for the sustained
+workload of the bench at the typical corner. Sign-off reports power by
+instance. We count the pad cells on the I/O rail and every other instance on
+the core rail, which is also how its static analysis loads VDD and VSS. That
+analysis feeds each net at its bond pads, so the current of a VDD or VSS pad
+is the current that crosses the edge of its bond pad, and the pads of a net
+add up to the rail's current. IOVDD and IOVSS have no analysis of their own,
+so each of their pads is given an even share of the I/O rail. The current
+density is the worst that ``scripts/current_density.py`` finds on the grid,
+the ring and the pad connections, against the DC limits of the technology
+LEF.
+
+.. supplies begin
+.. Written by scripts/handoff_notes.py from make integration_notes on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 16 16 16 16 18
+
+   * - rail
+     - V
+     - internal (mW)
+     - switching (mW)
+     - leakage (mW)
+     - total (mW)
+     - current (mA)
+   * - core
+     - 1.2
+     - 17.64
+     - 6.72
+     - 0.138
+     - 24.49
+     - 20.41
+   * - I/O
+     - 3.3
+     - 4.20
+     - 9.24
+     - 0.000
+     - 13.44
+     - 4.07
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 30 18
+
+   * - pin
+     - edge
+     - supply
+     - current (mA)
+     - share of the net
+   * - 6
+     - west
+     - ``VDD``
+     - 11.32
+     - 56%
+   * - 11
+     - west
+     - ``IOVDD``
+     - 0.81 (even share)
+     - 20%
+   * - 16
+     - west
+     - ``VSS``
+     - 10.59
+     - 52%
+   * - 25
+     - south
+     - ``VDD``
+     - 2.97
+     - 15%
+   * - 26
+     - south
+     - ``VSS``
+     - 0.89
+     - 4%
+   * - 27
+     - south
+     - ``VDD``
+     - 0.04
+     - 0%
+   * - 28
+     - south
+     - ``VSS``
+     - 0.01
+     - 0%
+   * - 29
+     - south
+     - ``IOVDD``
+     - 0.81 (even share)
+     - 20%
+   * - 33
+     - south
+     - ``IOVSS``
+     - 0.81 (even share)
+     - 20%
+   * - 34
+     - south
+     - ``VDD``
+     - 0.04
+     - 0%
+   * - 35
+     - south
+     - ``VSS``
+     - 0.03
+     - 0%
+   * - 36
+     - south
+     - ``VDD``
+     - 3.01
+     - 15%
+   * - 37
+     - south
+     - ``VSS``
+     - 2.42
+     - 12%
+   * - 38
+     - south
+     - ``IOVSS``
+     - 0.81 (even share)
+     - 20%
+   * - 47
+     - east
+     - ``IOVSS``
+     - 0.81 (even share)
+     - 20%
+   * - 50
+     - east
+     - ``IOVDD``
+     - 0.81 (even share)
+     - 20%
+   * - 57
+     - east
+     - ``IOVSS``
+     - 0.81 (even share)
+     - 20%
+   * - 60
+     - east
+     - ``IOVDD``
+     - 0.81 (even share)
+     - 20%
+   * - 61
+     - north
+     - ``VSS``
+     - 6.36
+     - 31%
+   * - 66
+     - north
+     - ``IOVSS``
+     - 0.81 (even share)
+     - 20%
+   * - 71
+     - north
+     - ``IOVDD``
+     - 0.81 (even share)
+     - 20%
+   * - 76
+     - north
+     - ``VDD``
+     - 2.93
+     - 14%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 20 22
+
+   * - net
+     - worst static drop (mV)
+     - of the supply
+     - average drop (mV)
+   * - ``VDD``
+     - 3.55
+     - 0.30%
+     - 2.00
+   * - ``VSS``
+     - 2.57
+     - 0.21%
+     - 1.46
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - layer
+     - ``VDD`` worst of the limit
+     - ``VSS`` worst of the limit
+   * - Metal1
+     - 15.9% (0.070 mA over 0.44 um)
+     - 19.4% (0.085 mA over 0.44 um)
+   * - Via1
+     - 1.0% (0.039 mA over 10 cuts)
+     - 1.3% (0.053 mA over 10 cuts)
+   * - Metal2
+     - 1.1% (0.006 mA over 0.29 um)
+     - 1.4% (0.008 mA over 0.29 um)
+   * - Via2
+     - 1.0% (0.039 mA over 10 cuts)
+     - 1.3% (0.053 mA over 10 cuts)
+   * - Metal3
+     - 0.4% (0.001 mA over 0.2 um)
+     - 0.5% (0.002 mA over 0.2 um)
+   * - Via3
+     - 1.0% (0.039 mA over 10 cuts)
+     - 1.3% (0.053 mA over 10 cuts)
+   * - Metal4
+     - 0.6% (0.049 mA over 4.42 um)
+     - 1.0% (0.085 mA over 4.42 um)
+   * - Via4
+     - 1.0% (0.039 mA over 10 cuts)
+     - 1.3% (0.053 mA over 10 cuts)
+   * - Metal5
+     - 3.4% (0.082 mA over 1.2 um)
+     - 3.6% (0.086 mA over 1.2 um)
+   * - TopVia1
+     - 1.1% (0.059 mA over 4 cuts)
+     - 1.2% (0.064 mA over 4 cuts)
+   * - TopMetal1
+     - 1.0% (2.812 mA over 18 um)
+     - 2.3% (4.515 mA over 13.33 um)
+   * - TopVia2
+     - 1.1% (0.641 mA over 6 cuts)
+     - 0.6% (2.325 mA over 36 cuts)
+   * - TopMetal2
+     - 1.4% (0.881 mA over 4 um)
+     - 1.1% (0.699 mA over 4 um)
+
+The worst is 19.4% of the technology LEF's limit, on Metal1 of ``VSS``.
+
+.. supplies end
 
 Clocks
 ------
@@ -667,95 +898,277 @@ Clocks
      - 20 ns
      - output, a copy of ``host_clk`` among the readout pads
 
-The three input clocks are asynchronous to each other. The SRAM clock pins are
-tapped earlier than the registers by the macros' internal clock delay at the
-slow corner (1.03 ns for the bin SRAMs and 0.91 ns for the template SRAMs), so
-their skew below counts that delay.
+The three input clocks are asynchronous to each other. In scan test
+``core_clk`` takes the place of the other two at the roots of their trees
+(see Test modes below).
 
-The table gives insertion and skew for each domain and macro group at the
-slow corner. Insertion is the late arrival at the clock pin from the clock
-pad, without the constraints' derates, and the specification (Clock trees)
-limits it to 3.5 ns, with 0.6 ns of skew. The figures come from
-``make check_clock_tree`` on the freeze layout (commit ``fe9a431``), with the
-parasitics that the full sign-off of that layout extracted for the slow
-corner (run ``signoff-freeze`` in runs/). They are measured, not estimated,
-and hold for that layout only.
+Insertion is the late arrival of the rising edge at a clock pin, counted from
+the clock's edge at the board driver, with the parasitics that sign-off
+extracted and without the constraints' derates. Skew is the spread of the
+arrivals within a group. The specification (Clock trees) holds insertion
+under 3.5 ns at the slow corner and skew under 0.6 ns. The SRAM
+clock pins are tapped earlier than the registers by the macros' internal
+clock delay, which is taken from the hold time of their data inputs in the
+Liberty of the corner, and that delay is added to the SRAM pins before the
+skew is taken. So the ``core_clk`` row with SRAMs gives the skew that the
+read and write paths see.
+
+The ``rd_clk`` rows give the arrival of each ``host_clk`` edge at the
+``rd_clk`` package pin, through the output pad into the 10 pF board load, and
+the skew over that pin and the ten ``rd_data`` and ``rd_valid`` pins, which
+the same edge reaches through the select of the output muxes. In scan shift
+the registers keep the groups of their functional domain, but every one of
+them is clocked by ``core_clk``. The ``adc_clk`` and ``host_clk`` trees then
+hang behind their muxes on the ``core_clk`` pad, so the row of every register
+shows how far the three trees lie apart. The chains cross from one tree to
+another through lockup latches, and sign-off's hold in shift mode is met
+(+0.029 ns at the fast corner, run ``signoff-freeze``). Only the ``rd_clk``
+pin is given there, because the tester strobes the scan outputs against
+``core_clk``.
+
+.. clock-note begin
+.. Written by scripts/handoff_notes.py from make integration_notes on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+
+Internal clock delay counted into the skew of the SRAM pins: slow 0.908 ns (template SRAMs), 1.034 ns (bin SRAMs); fast 0.358 ns (template SRAMs), 0.396 ns (bin SRAMs).
+
+Functional use:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 30 14
+   :widths: 30 8 16 10 16 10
 
    * - group
-     - clock pins
-     - insertion (ns)
-     - skew (ns)
+     - pins
+     - slow insertion (ns)
+     - slow skew (ns)
+     - fast insertion (ns)
+     - fast skew (ns)
    * - ``core_clk`` registers
-     - 3,024
+     - 3024
      - 2.829 to 3.083
      - 0.254
+     - 1.213 to 1.372
+     - 0.159
    * - ``adc_clk`` registers
      - 409
      - 1.533 to 1.859
      - 0.325
+     - 0.655 to 0.805
+     - 0.150
    * - ``host_clk`` registers
      - 427
      - 1.974 to 2.513
      - 0.539
+     - 0.853 to 1.079
+     - 0.227
    * - bin SRAMs (8, ports A and B)
      - 16
      - 2.034 to 2.057
      - 0.023
+     - 0.885 to 0.897
+     - 0.013
    * - template SRAMs (4)
      - 4
      - 2.124 to 2.188
      - 0.064
+     - 0.919 to 0.963
+     - 0.044
    * - ``core_clk`` registers and SRAMs
-     - 3,044
+     - 3044
      - 2.034 to 3.083
      - 0.268
+     - 0.885 to 1.372
+     - 0.159
+   * - ``rd_clk`` rising, against ``rd_data`` and ``rd_valid``
+     - 10
+     - 5.910
+     - 0.027
+     - 2.605
+     - 0.019
+   * - ``rd_clk`` falling, against ``rd_data`` and ``rd_valid``
+     - 10
+     - 6.376
+     - 0.247
+     - 2.531
+     - 0.371
 
-Counted with its internal delay, a bin SRAM takes its clock at 3.07 to
-3.09 ns and a template SRAM at 3.03 to 3.10 ns, around the latest ``core_clk``
-register (3.083 ns). So the last row's skew of 0.268 ns runs from the
-earliest clock pin, a lockup latch of scan chain 3, to the latest template
-SRAM. The latest ``host_clk`` pins are those of the falling-edge readout
-registers, which are placed at their pads (``high_valid`` at 2.513 ns).
-
-At the typical and fast corners only the mean arrival of each clock was
-measured, by the same sign-off run (``signoff-freeze``). Port skew is sign-off's figure for the
-registers at the input pads, the arrival of the latest of them less the mean.
+Scan shift, every register on ``core_clk``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 30 8 16 10 16 10
 
-   * - clock (func)
-     - slow 1.08 V 125 C (ns)
-     - typical 1.2 V 25 C (ns)
-     - fast 1.32 V -40 C (ns)
-   * - ``core_clk`` mean arrival
-     - 2.961
-     - 1.926
-     - 1.322
-   * - ``adc_clk`` mean arrival
-     - 1.807
-     - 1.145
-     - 0.762
-   * - ``adc_clk`` port skew
+   * - group
+     - pins
+     - slow insertion (ns)
+     - slow skew (ns)
+     - fast insertion (ns)
+     - fast skew (ns)
+   * - ``core_clk`` registers
+     - 3024
+     - 2.829 to 3.083
+     - 0.254
+     - 1.213 to 1.372
+     - 0.159
+   * - ``adc_clk`` registers
+     - 409
+     - 2.033 to 2.358
+     - 0.325
+     - 0.854 to 1.003
+     - 0.150
+   * - ``host_clk`` registers
+     - 427
+     - 2.908 to 3.477
+     - 0.569
+     - 1.234 to 1.479
+     - 0.246
+   * - bin SRAMs (8, ports A and B)
+     - 16
+     - 2.034 to 2.057
+     - 0.023
+     - 0.885 to 0.897
      - 0.013
-     - 0.021
-     - 0.034
-   * - ``host_clk`` mean arrival
-     - 2.054
-     - 1.339
-     - 0.915
-   * - ``host_clk`` port skew
-     - 0.028
-     - 0.030
-     - 0.033
+   * - template SRAMs (4)
+     - 4
+     - 2.124 to 2.188
+     - 0.064
+     - 0.919 to 0.963
+     - 0.044
+   * - ``core_clk`` registers and SRAMs
+     - 3044
+     - 2.034 to 3.083
+     - 0.268
+     - 0.885 to 1.372
+     - 0.159
+   * - every register and SRAM
+     - 3880
+     - 2.033 to 3.477
+     - 1.444
+     - 0.854 to 1.479
+     - 0.626
+   * - ``rd_clk`` rising, pin only
+     - 1
+     - 6.844
+     - 
+     - 2.987
+     - 
+   * - ``rd_clk`` falling, pin only
+     - 1
+     - 7.341
+     - 
+     - 2.931
+     - 
+
+.. clock-note end
 
 The worst clock pin slew is 96 ps at the typical corner, against the 150 ps
-that sign-off allows.
+that sign-off allows (run ``signoff-freeze``).
+
+Timing at the pins
+------------------
+
+The interface document (Ports, Readout) gives the board budgets: the ADC bus
+and flags come 3.5 ns at most and 1.0 ns at least after the rising edge of
+``adc_clk``, the command inputs 11 ns and 2 ns after the rising edge of
+``host_clk``, ``host_ready`` and ``host_error`` are valid 12 ns after it, and
+each edge of ``rd_clk`` is within 1.5 ns of the change of ``rd_data`` and
+``rd_valid`` at the pins. The tables below are flat timing of sign-off's
+layout and parasitics, in a session set up as sign-off's own for the
+functional mode (derates, uncertainty and the board driver and load
+included). Where sign-off lists a port, its slack is the same. The margins
+are the worst setup and hold slacks of each group against these budgets. The
+outputs' changes are counted from the ``host_clk`` edge at the board driver,
+and the readout window gives the earliest and latest change of ``rd_data``
+and ``rd_valid`` about each edge of ``rd_clk`` at its pin (negative before
+the edge).
+
+.. timing-pins begin
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 28 28
+
+   * - corner
+     - inputs
+     - setup margin (ns)
+     - hold margin (ns)
+   * - slow
+     - ``adc_a``, ``adc_b``
+     - 2.992 (``adc_b[3]``)
+     - 2.029 (``adc_a[2]``)
+   * - slow
+     - ``adc_push``, ``adc_blank``, ``adc_mode``
+     - 3.224 (``adc_push``)
+     - 2.179 (``adc_blank``)
+   * - slow
+     - ``cmd_data``, ``cmd_frame``
+     - 4.486 (``cmd_data[0]``)
+     - 3.854 (``cmd_data[1]``)
+   * - fast
+     - ``adc_a``, ``adc_b``
+     - 4.978 (``adc_a[9]``)
+     - 1.387 (``adc_a[1]``)
+   * - fast
+     - ``adc_push``, ``adc_blank``, ``adc_mode``
+     - 5.072 (``adc_push``)
+     - 1.416 (``adc_blank``)
+   * - fast
+     - ``cmd_data``, ``cmd_frame``
+     - 6.838 (``cmd_data[3]``)
+     - 2.709 (``cmd_data[1]``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - corner
+     - output
+     - earliest change (ns)
+     - latest change (ns)
+   * - slow
+     - ``host_ready``
+     - 6.153
+     - 7.213
+   * - slow
+     - ``host_error``
+     - 6.187
+     - 7.101
+   * - fast
+     - ``host_ready``
+     - 2.430
+     - 3.132
+   * - fast
+     - ``host_error``
+     - 2.436
+     - 3.094
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - corner
+     - rd_clk edge
+     - earliest change (ns)
+     - latest change (ns)
+   * - slow
+     - rising
+     - -0.867 (``rd_data[2]``)
+     - +0.669 (``rd_data[7]``)
+   * - slow
+     - falling
+     - -0.740 (``rd_data[2]``)
+     - +0.973 (``rd_data[7]``)
+   * - fast
+     - rising
+     - -0.640 (``rd_data[2]``)
+     - +0.290 (``rd_data[4]``)
+   * - fast
+     - falling
+     - -0.305 (``rd_data[2]``)
+     - +0.676 (``rd_data[4]``)
+
+.. timing-pins end
 
 Test modes
 ----------
@@ -785,25 +1198,79 @@ inputs on the south edge and must be tied low on the board for functional use.
 
 With ``test_mode`` high, ``core_clk`` replaces ``adc_clk`` and ``host_clk`` at
 the roots of their trees, so every register runs on the tester's ``core_clk``
-and the other two clock pins reach no register. The domain resets follow ``rst_n``
-directly, and the SRAMs are disabled, so that no test pattern reads or writes
-them. Their contents, templates included, are lost and must be loaded again
-afterwards.
+and the other two clock pins reach no register. The domain resets follow
+``rst_n`` directly, and the SRAMs are disabled, so that no test pattern reads
+or writes them.
 
 There are four scan chains of about equal length, chain ``i`` running from
-``cmd_data[i]`` to ``rd_data[i]``. The tester strobes only ``rd_data[3:0]``
-and masks ``rd_data[7:4]`` and ``rd_valid``. The shift constraints time the
-tester's inputs and outputs against ``core_clk`` with 10 ns on either side at
-a 40 ns period (``tarawa_abc_shift.sdc``).
+``cmd_data[i]`` to ``rd_data[i]``. The table is written from the hand-off
+netlist by ``scripts/scan_chains.py``, which follows each chain pin by pin. A
+falling-edge flip-flop right behind a rising-edge one takes its bit in the
+same clock period, so such a chain shifts one cycle fewer than it has
+flip-flops. The tester strobes only ``rd_data[3:0]`` and masks
+``rd_data[7:4]`` and ``rd_valid``. The shift constraints time the tester's
+inputs and outputs against ``core_clk`` with 10 ns on either side
+(``tarawa_abc_shift.sdc``).
+
+.. scan-chains begin
+.. Written by scripts/handoff_notes.py from make integration_notes on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 22 12 12 12 12
+
+   * - chain
+     - scan in
+     - scan out
+     - flip-flops
+     - lockup latches
+     - falling edge
+     - shift cycles
+   * - 0
+     - ``cmd_data[0]`` (pin 41)
+     - ``rd_data[0]`` (pin 48)
+     - 964
+     - 0
+     - 0
+     - 964
+   * - 1
+     - ``cmd_data[1]`` (pin 42)
+     - ``rd_data[1]`` (pin 49)
+     - 965
+     - 0
+     - 0
+     - 965
+   * - 2
+     - ``cmd_data[2]`` (pin 43)
+     - ``rd_data[2]`` (pin 51)
+     - 964
+     - 0
+     - 0
+     - 964
+   * - 3
+     - ``cmd_data[3]`` (pin 44)
+     - ``rd_data[3]`` (pin 52)
+     - 965
+     - 2
+     - 9
+     - 964
+
+The shift constraints clock ``core_clk`` at 40 ns, so the chains shift at up to 25 MHz.
+
+.. scan-chains end
+
+After a scan test the registers hold the last pattern and the SRAM contents,
+templates included, are undefined. So the chip is reset with ``rst_n`` once
+``test_mode`` is low again, and the host must then load every template that a
+record will use, as after any reset (interface, Templates).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``
-and reads each of them back in a fresh session of the router. A step that
-fails, or a view that is empty or cannot be read, fails the target. The tools
-that run each step are listed in ``tools/README.rst``. The whole target takes
-about 15 seconds once the layout and its sign-off run are done.
+and reads each of them back in a fresh session. A step that fails, or a view
+that is empty or cannot be read, fails the target. The tools that run each
+step are listed in the tools document (Tools, Steps).
 
 .. list-table::
    :header-rows: 1
@@ -816,7 +1283,7 @@ about 15 seconds once the layout and its sign-off run are done.
    * - ``tarawa_abc.lef``
      - abstract of the die, with the bond pads as pins and every used layer blocked
    * - ``tarawa_abc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
+     - timing views at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C, with the chip's on-chip variation in every arc
    * - ``tarawa_abc.v``
      - netlist of the final layout, with the supply pads and without fill, I/O fill, corner cells and bond pads
    * - ``tarawa_abc_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -830,13 +1297,24 @@ about 15 seconds once the layout and its sign-off run are done.
 
 Each timing view is written in a session that holds only its own corner's
 Liberty, because with several corners loaded every view would get the slow
-corner's clock to output. The views are written in the functional mode, from
-a copy of ``func.sdc`` without the ``set_driving_cell`` line. The board driver
-would otherwise be counted into every arc, and each user of a view models
-their own board. Path exceptions given with ``-through`` or ``-to`` are
-left out of the views, so the views can be tighter than the chip. The view
-writer gives IOVDD the core voltage, so the make include sets it to the I/O
-Liberty's value of the corner (3.0, 3.3 and 3.6 V).
+corner's clock to output and would hide hold misses at the fast corner. The
+views are written in the functional mode, from a copy of the functional
+constraints without the ``set_driving_cell`` line. The board driver would
+otherwise be counted into every arc, and each user of a view models their own
+board. The view writer gives IOVDD the core voltage, so the make include sets
+it to the I/O Liberty's value of the corner (3.0, 3.3 and 3.6 V).
+
+The writer puts the constraints' 5% derates into the setup and hold checks of
+the inputs but leaves them out of the delay arcs (clock to output, the
+forwarded clock and the clock tree arcs). Without them the views were 259 to
+627 ps kinder than flat timing at the outputs. So ``make handoff`` scales the
+delay arcs afterwards by the derates of the constraints the view was written
+from (``scripts/handoff_view_derate.py``): early arcs by 0.95 and late arcs
+by 1.05. A view then carries the chip's variation in every arc, and a board
+that times it needs no derate on the chip. Path exceptions given with
+``-through`` or ``-to`` are left out of the views, which can make a view
+tighter than the chip. The table below shows whether that happens at a
+port.
 
 The parasitics are copied from the sign-off run in
 ``build/signoff/tarawa_abc/parasitics`` when that run is newer than the final
@@ -844,11 +1322,10 @@ DEF. Otherwise the flow's own extraction is taken for all three corners, and
 ``make handoff`` says so. Another folder can be given as
 ``HANDOFF_PARASITICS``. Both the view step and the read-back fail on a SPEF
 that leaves any driver annotated in part, which is what a SPEF of an earlier
-layout does. With sign-off's parasitics of the final layout, 363 drivers have
-none. 104 of them are on the 58 nets from the ports through the I/O cells to
-the bond pads, which abut and have no wires of their own. The other 259 drive
-nothing (the 256 unused read outputs of the bin SRAMs' B ports and three clock
-leaf buffers), and only these are left with the flow's own extraction.
+layout does. With sign-off's parasitics of the freeze layout, 361 drivers have
+none and none is annotated in part (``work/check.log`` in the hand-off
+folder). Among them are the drivers of the port nets from the I/O cells to
+the bond pads, which abut and have no wires of their own.
 
 The read-back links the netlist with the kit's typical Liberty and LEF, then
 reads both constraint files and every SPEF onto it. Each timing view must hold
@@ -856,3 +1333,229 @@ a cell ``tarawa_abc`` with a pin for each of the 58 ports, and the abstract
 must have the same 58 signal pins. The GDS copy is compared with its source
 byte for byte and opened in KLayout, which must find the top cell
 ``tarawa_abc``.
+
+Timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff_timing_check`` times each corner's view in a fresh timer
+session with only that view and the kit's cells of its corner loaded. The
+view is one instance on a board whose constraints are the interface
+document's budgets (``scripts/handoff_budgets.py`` writes them and fails if
+they differ from the functional constraints), with the board driver and load
+and the clock uncertainties of the functional constraints. The board's wires
+and driver take the constraints' net derates, as they do in flat timing. The
+same ports are then timed flat on sign-off's layout, parasitics and
+functional constraints, and the flat slacks are checked against every slack
+that sign-off itself lists for an output port. A view that is more than
+20 ps kinder than flat timing at any port, or a port that only one of the two
+times, fails the target. A view that is more than 20 ps tighter is marked.
+Every row is in ``build/handoff/check/timing.tsv``, and the table gives the
+worst port of each group.
+
+.. timing-views begin
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 7 12 12 10 12 10 12 10 8
+
+   * - ports
+     - check
+     - capture
+     - slow view / flat (ns)
+     - slow view - flat (ps)
+     - typ view / flat (ns)
+     - typ view - flat (ps)
+     - fast view / flat (ns)
+     - fast view - flat (ps)
+     - result
+   * - ADC bus
+     - setup
+     - adc_clk rise
+     - 2.992 / 2.992
+     - -1 to +1
+     - 4.279 / 4.284
+     - -5 to -5
+     - 4.978 / 4.978
+     - +0 to +1
+     - within
+   * - ADC bus
+     - hold
+     - adc_clk rise
+     - 2.038 / 2.029
+     - +9 to +10
+     - 1.617 / 1.612
+     - +4 to +5
+     - 1.388 / 1.387
+     - +1 to +2
+     - within
+   * - ADC flags
+     - setup
+     - adc_clk rise
+     - 3.225 / 3.224
+     - -1 to +0
+     - 4.415 / 4.421
+     - -6 to -5
+     - 5.073 / 5.072
+     - +0 to +1
+     - within
+   * - ADC flags
+     - hold
+     - adc_clk rise
+     - 2.189 / 2.179
+     - +9 to +10
+     - 1.683 / 1.678
+     - +4 to +5
+     - 1.418 / 1.416
+     - +1 to +2
+     - within
+   * - command
+     - setup
+     - host_clk rise
+     - 4.486 / 4.486
+     - -1 to +0
+     - 6.011 / 6.016
+     - -6 to -5
+     - 6.838 / 6.838
+     - +0 to +0
+     - within
+   * - command
+     - hold
+     - host_clk rise
+     - 3.854 / 3.854
+     - -1 to +0
+     - 3.092 / 3.092
+     - +0 to +0
+     - 2.709 / 2.709
+     - +0 to +0
+     - within
+   * - host_ready
+     - setup
+     - host_clk rise
+     - 4.185 / 4.187
+     - -3 to -3
+     - 6.902 / 6.902
+     - +0 to +0
+     - 8.268 / 8.268
+     - +0 to +0
+     - within
+   * - host_ready
+     - hold
+     - host_clk rise
+     - 6.100 / 6.103
+     - -3 to -3
+     - 3.593 / 3.593
+     - +0 to +0
+     - 2.380 / 2.380
+     - +0 to +0
+     - within
+   * - host_error
+     - setup
+     - host_clk rise
+     - 4.296 / 4.299
+     - -2 to -2
+     - 6.976 / 6.976
+     - +0 to +0
+     - 8.306 / 8.306
+     - +0 to +0
+     - within
+   * - host_error
+     - hold
+     - host_clk rise
+     - 6.134 / 6.137
+     - -3 to -3
+     - 3.608 / 3.608
+     - +0 to +0
+     - 2.387 / 2.386
+     - +0 to +0
+     - within
+   * - readout
+     - setup
+     - rd_clk rise
+     - 0.776 / 0.781
+     - -5 to -5
+     - 1.027 / 1.027
+     - +1 to +1
+     - 1.161 / 1.160
+     - +0 to +1
+     - within
+   * - readout
+     - setup
+     - rd_clk fall
+     - 0.480 / 0.477
+     - +3 to +3
+     - 0.638 / 0.642
+     - -5 to -4
+     - 0.772 / 0.774
+     - -2 to -2
+     - within
+   * - readout
+     - hold
+     - rd_clk rise
+     - 0.578 / 0.583
+     - -5 to -5
+     - 0.705 / 0.703
+     - +2 to +2
+     - 0.810 / 0.810
+     - +1 to +1
+     - within
+   * - readout
+     - hold
+     - rd_clk fall
+     - 0.713 / 0.710
+     - +3 to +4
+     - 0.998 / 1.005
+     - -7 to -7
+     - 1.146 / 1.145
+     - +0 to +0
+     - within
+
+Slacks are the worst of the group's ports, and the differences run over its ports. A view more than 20 ps kinder than flat timing at any port fails the check, and one more than that tighter is marked.
+
+.. timing-views end
+
+The check was seen to fail on the views as the writer leaves them (259 to
+627 ps kinder at every output and corner), on the fast view handed in as the
+slow one (stopped by the corner check, and past it 4.1 ns kinder at
+``host_ready``), and on a slow view whose late clock-to-output arcs of
+``rd_data[0]`` were made 3% shorter (203 ps kinder). The budgets fail when a
+figure of the interface document differs from the functional constraints,
+and the derate step fails on a view that is scaled already or whose early
+and late arcs can't be told apart.
+
+Equivalence of the netlist view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist view is the one that equivalence proved equal to the RTL.
+``make handoff_equivalence`` (``tools/handoff.mk``) proves the hand-off netlist
+itself, in functional use with ``scan_en`` and ``test_mode`` held at 0, as the
+placed check does for the placed layout (Tools, Equivalence).
+Only the 22 supply pads are taken off its copy, since they have no pins and
+the reference has none. ``make integration_notes`` fails unless that run
+passed on the netlist that is handed off now. A single gate changed from
+``sg13g2_nand2_1`` to ``sg13g2_nor2_1`` in a copy of the netlist failed the
+target in each of four tries, two of them as a difference and two as a
+proof that could not be found.
+
+.. equivalence begin
+.. Written by scripts/handoff_notes.py from make handoff_equivalence in build/h2/equivalence-handoff. Edit the script, not this part.
+
+Netlist ``tarawa_abc.v``, sha256 ``2e3eb57b0274b63b``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 11 antenna diodes left out as cells that only load a net.
+
+.. equivalence end
+
+Writing the note again
+~~~~~~~~~~~~~~~~~~~~~~
+
+The generated parts of this note, each marked as such, are written from the
+final layout and its sign-off run by::
+
+   make handoff handoff_equivalence integration_notes
+
+``integration_notes`` runs ``handoff_timing_check`` and the pad list, writes
+the clock figures (``scripts/handoff_clock_note.tcl``, at the slow and fast
+corner in both modes), runs ``scripts/current_density.py`` and
+``scripts/scan_chains.py``, and pastes every part between its marker lines
+(``scripts/handoff_notes.py``). It reads the final DEF in
+``build/flow/final``, the hand-off views and the sign-off run in
+``build/signoff/tarawa_abc``.
