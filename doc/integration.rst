@@ -1207,10 +1207,11 @@ There are four scan chains of about equal length, chain ``i`` running from
 netlist by ``scripts/scan_chains.py``, which follows each chain pin by pin. A
 falling-edge flip-flop right behind a rising-edge one takes its bit in the
 same clock period, so such a chain shifts one cycle fewer than it has
-flip-flops. The tester strobes only ``rd_data[3:0]`` and masks
-``rd_data[7:4]`` and ``rd_valid``. The shift constraints time the tester's
-inputs and outputs against ``core_clk`` with 10 ns on either side
-(``tarawa_abc_shift.sdc``).
+flip-flops. The shift constraints (``tarawa_abc_shift.sdc``) time every input
+and every output against ``core_clk`` with 10 ns on either side of the
+tester's edge. A tester need only strobe ``rd_data[3:0]``, but the other
+readout pins settle within the same window and may be compared too
+(interface, Test mode).
 
 .. scan-chains begin
 .. Written by scripts/handoff_notes.py from make integration_notes on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
