@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] pad_straps.tcl]
+
 # Grid checks
 foreach net_name { VDD VSS } {
   if { [catch { check_power_grid -net $net_name -floorplanning } message] } {
