@@ -14,6 +14,7 @@ include tools/equivalence.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
@@ -22,7 +23,10 @@ help:
 	@echo "make synth     synthesized netlist in build/synth"
 	@echo "make place     layout through detailed placement, DEF, picture and floorplan check"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout in build/handoff"
-	@echo "make signoff   full sign-off run, then the project's own sign-off scripts"
+	@echo "make handoff_timing_check   each corner's Liberty view against flat timing at the ports"
+	@echo "make handoff_equivalence    the hand-off netlist proved equal to the RTL"
+	@echo "make integration_notes      generated parts of doc/integration.rst from the last sign-off"
+	@echo "make signoff   full sign-off run, then the project's own sign-off scripts, the hand-off views and their checks"
 
 # Reference model and generated cases
 model_test:
@@ -60,4 +64,6 @@ signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --out build/signoff/tarawa_abc; status=$$?; \
 	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
+	  $(MAKE) --no-print-directory handoff_timing_check || status=1; \
+	  $(MAKE) --no-print-directory handoff_equivalence || status=1; \
 	  exit $$status
