@@ -779,8 +779,8 @@ module tarawa_abc_tb;
     checks_done++;
   endtask
 
-  // test mode: scan_en low is the capture cycle, run here for a whole
-  // record and a readout with both pad clocks stopped
+  // test mode: scan_en low is the capture cycle, run here for records,
+  // readouts and resets with both pad clocks stopped
 
   int          test_stream_bytes;
   bit          test_stream_ended;
@@ -844,9 +844,101 @@ module tarawa_abc_tb;
     end
   end
 
+  task automatic start_test_sampling();
+    test_stream_bytes = 0;
+    test_stream_ended = 1'b0;
+    test_sampling = 1'b1;
+  endtask
+
+  // rd_data[3:0] carry the scan outputs, so only the high nibbles are compared
+  task automatic test_readout(input logic [31:0] counts [0:3]);
+    logic [7:0] value;
+    start_test_sampling();
+    send_core_packet(64'h55, 2);
+    repeat (40) @(negedge core_clk);
+    expect_level("host_ready in the readout", host_ready, 1'b0);
+    expect_level("host_error in the readout", host_error, 1'b0);
+    repeat (17000) @(negedge core_clk);
+    test_sampling = 1'b0;
+    if (test_stream_bytes != STREAM_BYTES || !test_stream_ended)
+      fail($sformatf("test mode: readout gave %0d bytes, expected %0d", test_stream_bytes,
+                     STREAM_BYTES));
+    for (int i = 0; i < 16; i++) begin
+      value = counts[i / 4][8*(i % 4) +: 8];
+      if (test_nibbles[i] !== value[7:4])
+        fail($sformatf("test mode: header byte %0d has high nibble %h, expected %h", i,
+                       test_nibbles[i], value[7:4]));
+    end
+    $display("test mode: %0d bytes, header counts %0d %0d %0d %0d", test_stream_bytes,
+             counts[0], counts[1], counts[2], counts[3]);
+  endtask
+
+  // The domain resets follow rst_n in test mode, so a reset with core_clk
+  // stopped gives no clock edge inside it. Every flip-flop must still clear.
+  task automatic reset_core_clock_stopped();
+    longint from_ps;
+    @(negedge core_clk);
+    from_ps = longint'(now_ps());
+    stop_from[stops] = from_ps;
+    stop_to[stops] = from_ps + 100000;
+    stops++;
+    #10.0;
+    rst_n = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    wait_until_ps(from_ps + 100000);
+  endtask
+
+  task automatic test_mode_resets();
+    logic [31:0] counts [0:3];
+    bit          streaming;
+
+    // complete run, N = 1 still
+    drive_core_words(2048, 1'b1, 0);
+    repeat (60) @(negedge core_clk);
+    expect_level("host_ready after a record at N = 1", host_ready, 1'b1);
+    reset_core_clock_stopped();
+    for (int i = 0; i < 20; i++) begin
+      @(negedge core_clk);
+      if (host_ready !== 1'b0) begin
+        fail($sformatf("test mode: host_ready is %b in cycle %0d after a reset with core_clk stopped",
+                       host_ready, i));
+        break;
+      end
+    end
+
+    // Readouts cut by such a reset early in the stream, each followed by a
+    // run at the reset value N = 16 and a whole readout.
+    counts[0] = 16;
+    counts[1] = 0;
+    counts[2] = 0;
+    counts[3] = 0;
+    for (int offset = 2; offset < 10; offset += 6) begin
+      start_test_sampling();
+      send_core_packet(64'h55, 2);
+      streaming = 1'b0;
+      for (int i = 0; i < 2000 && !streaming; i++) begin
+        @(negedge core_clk);
+        streaming = test_stream_bytes > 0;
+      end
+      if (!streaming)
+        fail("test mode: no readout stream after a readout request");
+      repeat (offset) @(negedge core_clk);
+      test_sampling = 1'b0;
+      reset_core_clock_stopped();
+      repeat (4) @(negedge core_clk);
+      expect_level("rd_valid after a reset in a readout", rd_valid, 1'b0);
+      expect_level("host_ready after a reset in a readout", host_ready, 1'b0);
+      for (int record = 0; record < 16; record++)
+        drive_core_words(2048, 1'b1, 0);
+      repeat (60) @(negedge core_clk);
+      expect_level("host_ready after 16 records", host_ready, 1'b1);
+      test_readout(counts);
+    end
+  endtask
+
   task automatic run_test_mode();
     logic [31:0] counts [0:3];
-    logic [7:0]  value;
     int          ignored;
     int          dropped;
     ignored = 0;
@@ -891,30 +983,13 @@ module tarawa_abc_tb;
     expect_level("host_error after dropped packets", host_error, 1'b1);
 
     // readout
-    test_sampling = 1'b1;
-    send_core_packet(64'h55, 2);
-    repeat (40) @(negedge core_clk);
-    expect_level("host_ready in the readout", host_ready, 1'b0);
-    expect_level("host_error in the readout", host_error, 1'b0);
-    repeat (17000) @(negedge core_clk);
-    test_sampling = 1'b0;
-    if (test_stream_bytes != STREAM_BYTES || !test_stream_ended)
-      fail($sformatf("test mode: readout gave %0d bytes, expected %0d", test_stream_bytes,
-                     STREAM_BYTES));
-
-    // rd_data[3:0] carry the scan outputs, so only the high nibbles are compared
     counts[0] = 1;
     counts[1] = 1;
     counts[2] = ignored;
     counts[3] = dropped;
-    for (int i = 0; i < 16; i++) begin
-      value = counts[i / 4][8*(i % 4) +: 8];
-      if (test_nibbles[i] !== value[7:4])
-        fail($sformatf("test mode: header byte %0d has high nibble %h, expected %h", i,
-                       test_nibbles[i], value[7:4]));
-    end
-    $display("test mode: %0d bytes, header counts %0d %0d %0d %0d", test_stream_bytes,
-             counts[0], counts[1], counts[2], counts[3]);
+    test_readout(counts);
+
+    test_mode_resets();
   endtask
 
   task automatic run_case();
