@@ -15,7 +15,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
-include formal/formal.mk
 
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
