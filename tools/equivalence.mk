@@ -31,7 +31,7 @@ define eqcheck_run
 	  grep -e 'Verdict' -e 'difference' run.log | tail -n 3; echo "$(notdir $(1)): exit $$status"; exit $$status
 endef
 
-.PHONY: equivalence eqcheck_synth eqcheck_placed
+.PHONY: equivalence eqcheck_synth eqcheck_placed eqcheck_fault
 
 equivalence: eqcheck_synth eqcheck_placed
 
@@ -64,5 +64,23 @@ eqcheck_placed: $(PLACED_DB)
 	$(EQCHECK_JOB) $(EQCHECK_DIR)/placed/job.yaml "in/netlist.v in/pads.v" - "scan_en=0 test_mode=0" $(EQCHECK_THREADS) \
 	  $(EQCHECK_CORE_LIBERTY)
 	$(call eqcheck_run,$(EQCHECK_DIR)/placed)
+
+# The check against a fault inside a product unit: one gate in the cone of a
+# product register is swapped in a copy of the synthesized netlist, and only
+# a difference found (exit 1) passes. Not part of make equivalence.
+EQCHECK_FAULT_REGISTER ?= u_core.gen_lane[0].u_canceller.products[20]
+
+eqcheck_fault: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)/fault
+	mkdir -p $(EQCHECK_DIR)/fault/in
+	$(EQCHECK_REF) $(foreach library,$(EQCHECK_LIBERTY),--lib $(library)) \
+	  -o $(EQCHECK_DIR)/fault/in/ref.v --findings $(EQCHECK_DIR)/fault/in/findings.txt \
+	  $(EQCHECK_SOURCES) > $(EQCHECK_DIR)/fault/ref.log 2>&1
+	$(PYTHON) $(CURDIR)/tools/eqcheck_fault.py $(SYNTH_NETLIST) '$(EQCHECK_FAULT_REGISTER)' \
+	  $(EQCHECK_DIR)/fault/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/fault/in/stages
+	$(EQCHECK_JOB) $(EQCHECK_DIR)/fault/job.yaml in/netlist.v in/stages "" $(EQCHECK_THREADS) $(EQCHECK_LIBERTY)
+	cd $(EQCHECK_DIR)/fault && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -e 'Verdict' -e 'difference' run.log | tail -n 3; echo "fault: exit $$status, 1 expected"; test $$status -eq 1
 
 endif
