@@ -1,6 +1,5 @@
-// Kit cells that the RTL instantiates, after their Liberty functions
-
-// Clock gate: the enable is latched while CLK is low.
+// The kit's clock gate, after its Liberty function: the enable is latched
+// while CLK is low.
 module sg13g2_slgcp_1 (
     input  wire CLK,
     input  wire GATE,
