@@ -60,8 +60,9 @@ layout:
 	$(MAKE) --no-print-directory clean_flow
 	$(MAKE) --no-print-directory synth place cts grt route eco final routed_picture
 
+# SIGNOFF_FLAGS passes --release or --record to the sign-off run.
 signoff: layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --out build/signoff/tarawa_abc; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc; status=$$?; \
 	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory handoff_timing_check || status=1; \
