@@ -79,3 +79,26 @@ global_connect
 set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clock_leaf_1}]
 set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_leaf_0_net readout_clock_leaf_1_net}]
 utl::info FLW 975 "Readout muxes take [$root_net getName] through one buffer and two leaves."
+
+# Rising-edge readout registers one buffer later
+# The falling-edge readout registers take host_clk's falling edge, which the
+# input pad passes about 0.58 ns later than the rising one, so they end the
+# host_clk domain 0.6 ns after its earliest registers. Those are the
+# rising-edge readout registers beside them near the root, and they get a
+# buffer on their clock, one for each tree net that feeds them, to keep the
+# domain's skew within 0.6 ns.
+set rising [get_pins {u_core.u_host.low_data*/CLK u_core.u_host.low_valid*/CLK}]
+if { [llength $rising] != 9 } {
+  utl::error FLW 968 "Found [llength $rising] rising-edge readout registers, expected 9."
+}
+set by_net [dict create]
+foreach pin $rising {
+  dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+dict for { net pins } $by_net {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -buffer_name readout_skew \
+    -net_name readout_skew_net
+}
+set_dont_touch [get_cells readout_skew*]
+set_dont_touch [get_nets readout_skew_net*]
+utl::info FLW 969 "Rising-edge readout registers take their clock through [llength [get_cells readout_skew*]] buffers."
