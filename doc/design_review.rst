@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults they could show. A second review of the plan added six cases (S1 to S6),
-and the design work itself found one more (R15). Each row gives the failing
+and the design work itself found one more (R15). Closure of the routed layout
+found six more (C1 to C6). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -122,3 +123,33 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Writing N = 500 after 600 records of a run with N = 1,000 left the end of the run open: an equality test would run to 65,536, a greater-or-equal test would end at 600 or 601.
      - N is latched when the first averaged record of a run starts, and a new N applies to the next run.
      - bench ``header_counts`` (N written during a run and in the complete state); model test of that case against an N that is not latched
+   * - C1
+     - minor
+     - The locked routing limit ``top_layer = Metal5`` also counted ports, and this chip's 58 signal ports are its bond pads on TopMetal2, so it could never pass, while the requirement limits signal routing.
+     - The limit left the locked limits. ``scripts/signal_layers.py`` measures signal wiring on Metal1 to Metal5 and fails on any signal shape below Metal5 over an SRAM away from its pins.
+     - ``make check_signal_layers`` (seen to fail on a DEF with a Metal3 wire across ``bins_a0_0``)
+   * - C2
+     - serious
+     - Our routed timing put 1.6 pF on every pad net and read cuts at a tenth of their resistance and one RC corner for both, so the repair judged input hold 0.1 ns better than sign-off (shift hold +0.029 ns at sign-off against the 0.1 ns aimed at).
+     - The flow reads a bond pad abstract with its pin on TopMetal2 only, cuts at the technology LEF's resistance, and the routed layout as sign-off extracts it, scaled for each corner. Port paths get 0.02 ns more hold margin, from the correlation.
+     - ``scripts/timing_correlation.py`` on every routed layout (runs/, correlation)
+   * - C3
+     - minor
+     - The shift constraints took ``rd_data[7:4]`` and ``rd_valid`` out of timing with a false path that rested on the test program alone.
+     - The false path is gone. The half-cycle paths from the falling-edge readout registers meet the tester's 10 ns at every corner.
+     - shift-mode timing at sign-off
+   * - C4
+     - minor
+     - Five mutants of the sign-off draw escaped the bench: 18 and 30 (a synchronizer's stage 2 without reset), 92 and 100 (a gate held open, lane 0's ``mu`` loaded every cycle), and 24 (the averaged-count gate) was caught by one random start only.
+     - None in the design. The ``test_mode`` run resets the chip with ``core_clk`` stopped and catches 18 and 30. Mutants 24, 92 and 100 are proven to change no pin. No pin sequence can show 24 in simulation, since its only effect comes before the reset's first falling edge.
+     - bench ``test_mode``; ``make mutant_proofs`` and ``make mutant_proof_controls`` (runs/, mutants)
+   * - C5
+     - minor
+     - Moving the readout muxes onto their own clock buffer could leave the tree leaf that fed them driving nothing (one in the freeze layout).
+     - That step removes every tree buffer left without a load.
+     - ``make check_unloaded_cells`` (seen to fail on the freeze layout)
+   * - C6
+     - serious
+     - On the north and south edges the core ring is TopMetal2, so the grid generator dropped every strap from the pad cells to the ring. Those pads reached the core only through the pad rails and the corners, and two VDD and two VSS pads carried almost no current.
+     - Each north and south pad cell gets a TopMetal2 strap from its vdd rail to the VDD ring and a TopMetal1 strap from its vss rail to the VSS ring (``flow/pad_straps.tcl``).
+     - current of each supply pad in the static IR analysis (integration note, Supplies)

@@ -632,8 +632,13 @@ The core supply pads sit on the west, north and south edges (one VDD and one
 VSS on the west and north, four of each on the south). Each bond pad feeds the
 supply rails of its I/O cell, and these rails run round the die through every
 I/O cell and filler by abutment. The core ring, 12 um wide TopMetal1 and
-TopMetal2 lines in the 50 um between the pads and the core, is built with its
-connections to the pad cells. From the ring the grid runs as TopMetal2
+TopMetal2 lines in the 50 um between the pads and the core, is joined to the
+supply rails of every pad cell. On the west and east edges the grid generator
+draws these joins as TopMetal2 straps onto the ring's TopMetal1 side. On the
+north and south edges, where the ring itself is TopMetal2, each pad cell
+gets a 20 um TopMetal2 strap from its vdd rail to the VDD ring and a
+TopMetal1 strap from its vss rail to the VSS ring (runs/, pad straps). From
+the ring the grid runs as TopMetal2
 horizontal and TopMetal1 vertical straps (4 um every 60 um), Metal5 straps
 parallel to the rows, and the Metal1 rails of the cells. Metal5 straps over
 each SRAM cross its Metal4 supply pins. The east edge has no core supply pad,
@@ -654,7 +659,7 @@ the ring and the pad connections, against the DC limits of the technology
 LEF.
 
 .. supplies begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff and build/signoff-n4. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -669,17 +674,17 @@ LEF.
      - current (mA)
    * - core
      - 1.2
-     - 17.64
-     - 6.72
+     - 19.03
+     - 6.20
      - 0.138
-     - 24.49
-     - 20.41
+     - 25.38
+     - 21.15
    * - I/O
      - 3.3
      - 4.20
-     - 9.24
+     - 9.22
      - 0.000
-     - 13.44
+     - 13.43
      - 4.07
 
 .. list-table::
@@ -694,8 +699,8 @@ LEF.
    * - 6
      - west
      - ``VDD``
-     - 11.32
-     - 56%
+     - 4.96
+     - 24%
    * - 11
      - west
      - ``IOVDD``
@@ -704,28 +709,28 @@ LEF.
    * - 16
      - west
      - ``VSS``
-     - 10.59
-     - 52%
+     - 6.22
+     - 30%
    * - 25
      - south
      - ``VDD``
-     - 2.97
-     - 15%
+     - 3.03
+     - 14%
    * - 26
      - south
      - ``VSS``
-     - 0.89
-     - 4%
+     - 2.14
+     - 10%
    * - 27
      - south
      - ``VDD``
-     - 0.04
-     - 0%
+     - 2.26
+     - 11%
    * - 28
      - south
      - ``VSS``
-     - 0.01
-     - 0%
+     - 1.91
+     - 9%
    * - 29
      - south
      - ``IOVDD``
@@ -739,23 +744,23 @@ LEF.
    * - 34
      - south
      - ``VDD``
-     - 0.04
-     - 0%
+     - 2.16
+     - 10%
    * - 35
      - south
      - ``VSS``
-     - 0.03
-     - 0%
+     - 2.16
+     - 10%
    * - 36
      - south
      - ``VDD``
-     - 3.01
-     - 15%
+     - 2.55
+     - 12%
    * - 37
      - south
      - ``VSS``
-     - 2.42
-     - 12%
+     - 2.27
+     - 11%
    * - 38
      - south
      - ``IOVSS``
@@ -784,8 +789,8 @@ LEF.
    * - 61
      - north
      - ``VSS``
-     - 6.36
-     - 31%
+     - 6.33
+     - 30%
    * - 66
      - north
      - ``IOVSS``
@@ -799,8 +804,8 @@ LEF.
    * - 76
      - north
      - ``VDD``
-     - 2.93
-     - 14%
+     - 6.09
+     - 29%
 
 .. list-table::
    :header-rows: 1
@@ -811,13 +816,13 @@ LEF.
      - of the supply
      - average drop (mV)
    * - ``VDD``
-     - 3.55
-     - 0.30%
-     - 2.00
+     - 1.28
+     - 0.11%
+     - 0.70
    * - ``VSS``
-     - 2.57
-     - 0.21%
-     - 1.46
+     - 1.71
+     - 0.14%
+     - 0.80
 
 .. list-table::
    :header-rows: 1
@@ -827,46 +832,46 @@ LEF.
      - ``VDD`` worst of the limit
      - ``VSS`` worst of the limit
    * - Metal1
-     - 15.9% (0.070 mA over 0.44 um)
-     - 19.4% (0.085 mA over 0.44 um)
+     - 8.4% (0.037 mA over 0.44 um)
+     - 10.8% (0.047 mA over 0.44 um)
    * - Via1
-     - 1.0% (0.039 mA over 10 cuts)
-     - 1.3% (0.053 mA over 10 cuts)
+     - 0.8% (0.033 mA over 10 cuts)
+     - 1.4% (0.058 mA over 10 cuts)
    * - Metal2
-     - 1.1% (0.006 mA over 0.29 um)
-     - 1.4% (0.008 mA over 0.29 um)
+     - 0.6% (0.003 mA over 0.29 um)
+     - 0.8% (0.004 mA over 0.29 um)
    * - Via2
-     - 1.0% (0.039 mA over 10 cuts)
-     - 1.3% (0.053 mA over 10 cuts)
+     - 0.8% (0.033 mA over 10 cuts)
+     - 1.4% (0.058 mA over 10 cuts)
    * - Metal3
-     - 0.4% (0.001 mA over 0.2 um)
-     - 0.5% (0.002 mA over 0.2 um)
+     - 0.2% (0.001 mA over 0.2 um)
+     - 0.3% (0.001 mA over 0.2 um)
    * - Via3
-     - 1.0% (0.039 mA over 10 cuts)
-     - 1.3% (0.053 mA over 10 cuts)
+     - 0.8% (0.033 mA over 10 cuts)
+     - 1.4% (0.058 mA over 10 cuts)
    * - Metal4
-     - 0.6% (0.049 mA over 4.42 um)
-     - 1.0% (0.085 mA over 4.42 um)
+     - 0.5% (0.043 mA over 4.42 um)
+     - 1.0% (0.091 mA over 4.42 um)
    * - Via4
-     - 1.0% (0.039 mA over 10 cuts)
-     - 1.3% (0.053 mA over 10 cuts)
+     - 0.8% (0.033 mA over 10 cuts)
+     - 1.4% (0.058 mA over 10 cuts)
    * - Metal5
-     - 3.4% (0.082 mA over 1.2 um)
-     - 3.6% (0.086 mA over 1.2 um)
+     - 1.5% (0.036 mA over 1.2 um)
+     - 1.6% (0.039 mA over 1.2 um)
    * - TopVia1
-     - 1.1% (0.059 mA over 4 cuts)
-     - 1.2% (0.064 mA over 4 cuts)
+     - 0.6% (0.033 mA over 4 cuts)
+     - 1.0% (0.058 mA over 4 cuts)
    * - TopMetal1
-     - 1.0% (2.812 mA over 18 um)
-     - 2.3% (4.515 mA over 13.33 um)
+     - 0.9% (2.162 mA over 16.5 um)
+     - 1.3% (2.687 mA over 13.33 um)
    * - TopVia2
-     - 1.1% (0.641 mA over 6 cuts)
-     - 0.6% (2.325 mA over 36 cuts)
+     - 0.5% (0.284 mA over 6 cuts)
+     - 0.4% (1.358 mA over 36 cuts)
    * - TopMetal2
-     - 1.4% (0.881 mA over 4 um)
-     - 1.1% (0.699 mA over 4 um)
+     - 0.8% (2.507 mA over 20 um)
+     - 0.6% (1.358 mA over 13.33 um)
 
-The worst is 19.4% of the technology LEF's limit, on Metal1 of ``VSS``.
+The worst is 10.8% of the technology LEF's limit, on Metal1 of ``VSS``.
 
 .. supplies end
 
@@ -922,12 +927,12 @@ them is clocked by ``core_clk``. The ``adc_clk`` and ``host_clk`` trees then
 hang behind their muxes on the ``core_clk`` pad, so the row of every register
 shows how far the three trees lie apart. The chains cross from one tree to
 another through lockup latches, and sign-off's hold in shift mode is met
-(+0.029 ns at the fast corner, run ``signoff-freeze``). Only the ``rd_clk``
+(+0.102 ns at the fast corner, run ``signoff-n4``). Only the ``rd_clk``
 pin is given there, because the tester strobes the scan outputs against
 ``core_clk``.
 
 .. clock-note begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff and build/signoff-n4. Edit the script, not this part.
 
 Internal clock delay counted into the skew of the SRAM pins: slow 0.908 ns (template SRAMs), 1.034 ns (bin SRAMs); fast 0.358 ns (template SRAMs), 0.396 ns (bin SRAMs).
 
@@ -945,52 +950,52 @@ Functional use:
      - fast skew (ns)
    * - ``core_clk`` registers
      - 3024
-     - 2.829 to 3.083
-     - 0.254
-     - 1.213 to 1.372
-     - 0.159
+     - 2.903 to 3.054
+     - 0.151
+     - 1.245 to 1.309
+     - 0.064
    * - ``adc_clk`` registers
      - 409
-     - 1.533 to 1.859
-     - 0.325
-     - 0.655 to 0.805
-     - 0.150
+     - 1.851 to 1.948
+     - 0.098
+     - 0.794 to 0.847
+     - 0.053
    * - ``host_clk`` registers
      - 427
-     - 1.974 to 2.513
-     - 0.539
-     - 0.853 to 1.079
-     - 0.227
+     - 1.997 to 2.494
+     - 0.497
+     - 0.863 to 1.077
+     - 0.214
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 2.034 to 2.057
-     - 0.023
-     - 0.885 to 0.897
-     - 0.013
+     - 1.967 to 1.998
+     - 0.030
+     - 0.849 to 0.868
+     - 0.019
    * - template SRAMs (4)
      - 4
-     - 2.124 to 2.188
-     - 0.064
-     - 0.919 to 0.963
+     - 2.109 to 2.153
      - 0.044
+     - 0.906 to 0.940
+     - 0.034
    * - ``core_clk`` registers and SRAMs
      - 3044
-     - 2.034 to 3.083
-     - 0.268
-     - 0.885 to 1.372
+     - 1.967 to 3.054
      - 0.159
+     - 0.849 to 1.309
+     - 0.064
    * - ``rd_clk`` rising, against ``rd_data`` and ``rd_valid``
      - 10
-     - 5.910
-     - 0.027
-     - 2.605
-     - 0.019
+     - 5.968
+     - 0.032
+     - 2.630
+     - 0.018
    * - ``rd_clk`` falling, against ``rd_data`` and ``rd_valid``
      - 10
-     - 6.376
-     - 0.247
-     - 2.531
-     - 0.371
+     - 6.433
+     - 0.257
+     - 2.554
+     - 0.374
 
 Scan shift, every register on ``core_clk``:
 
@@ -1006,57 +1011,57 @@ Scan shift, every register on ``core_clk``:
      - fast skew (ns)
    * - ``core_clk`` registers
      - 3024
-     - 2.829 to 3.083
-     - 0.254
-     - 1.213 to 1.372
-     - 0.159
+     - 2.903 to 3.054
+     - 0.151
+     - 1.245 to 1.309
+     - 0.064
    * - ``adc_clk`` registers
      - 409
-     - 2.033 to 2.358
-     - 0.325
-     - 0.854 to 1.003
-     - 0.150
+     - 2.329 to 2.426
+     - 0.098
+     - 0.984 to 1.037
+     - 0.053
    * - ``host_clk`` registers
      - 427
-     - 2.908 to 3.477
-     - 0.569
-     - 1.234 to 1.479
-     - 0.246
+     - 2.778 to 3.301
+     - 0.522
+     - 1.176 to 1.406
+     - 0.230
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 2.034 to 2.057
-     - 0.023
-     - 0.885 to 0.897
-     - 0.013
+     - 1.967 to 1.998
+     - 0.030
+     - 0.849 to 0.868
+     - 0.019
    * - template SRAMs (4)
      - 4
-     - 2.124 to 2.188
-     - 0.064
-     - 0.919 to 0.963
+     - 2.109 to 2.153
      - 0.044
+     - 0.906 to 0.940
+     - 0.034
    * - ``core_clk`` registers and SRAMs
      - 3044
-     - 2.034 to 3.083
-     - 0.268
-     - 0.885 to 1.372
+     - 1.967 to 3.054
      - 0.159
+     - 0.849 to 1.309
+     - 0.064
    * - every register and SRAM
      - 3880
-     - 2.033 to 3.477
-     - 1.444
-     - 0.854 to 1.479
-     - 0.626
+     - 1.967 to 3.301
+     - 0.972
+     - 0.849 to 1.406
+     - 0.422
    * - ``rd_clk`` rising, pin only
      - 1
-     - 6.844
+     - 6.749
      - 
-     - 2.987
+     - 2.942
      - 
    * - ``rd_clk`` falling, pin only
      - 1
-     - 7.341
+     - 7.240
      - 
-     - 2.931
+     - 2.883
      - 
 
 .. clock-note end
@@ -1083,7 +1088,7 @@ and ``rd_valid`` about each edge of ``rd_clk`` at its pin (negative before
 the edge).
 
 .. timing-pins begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff and build/signoff-n4. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1095,28 +1100,28 @@ the edge).
      - hold margin (ns)
    * - slow
      - ``adc_a``, ``adc_b``
-     - 2.992 (``adc_b[3]``)
-     - 2.029 (``adc_a[2]``)
+     - 2.948 (``adc_b[4]``)
+     - 1.883 (``adc_a[1]``)
    * - slow
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 3.224 (``adc_push``)
-     - 2.179 (``adc_blank``)
+     - 3.638 (``adc_push``)
+     - 1.964 (``adc_push``)
    * - slow
      - ``cmd_data``, ``cmd_frame``
-     - 4.486 (``cmd_data[0]``)
-     - 3.854 (``cmd_data[1]``)
+     - 4.644 (``cmd_data[2]``)
+     - 3.782 (``cmd_data[0]``)
    * - fast
      - ``adc_a``, ``adc_b``
-     - 4.978 (``adc_a[9]``)
-     - 1.387 (``adc_a[1]``)
+     - 4.902 (``adc_a[10]``)
+     - 1.345 (``adc_a[1]``)
    * - fast
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 5.072 (``adc_push``)
-     - 1.416 (``adc_blank``)
+     - 5.156 (``adc_push``)
+     - 1.345 (``adc_mode``)
    * - fast
      - ``cmd_data``, ``cmd_frame``
-     - 6.838 (``cmd_data[3]``)
-     - 2.709 (``cmd_data[1]``)
+     - 6.915 (``cmd_data[2]``)
+     - 2.627 (``cmd_data[0]``)
 
 .. list-table::
    :header-rows: 1
@@ -1128,20 +1133,20 @@ the edge).
      - latest change (ns)
    * - slow
      - ``host_ready``
-     - 6.153
-     - 7.213
+     - 6.061
+     - 7.158
    * - slow
      - ``host_error``
-     - 6.187
-     - 7.101
+     - 6.100
+     - 7.238
    * - fast
      - ``host_ready``
-     - 2.430
-     - 3.132
+     - 2.412
+     - 3.130
    * - fast
      - ``host_error``
-     - 2.436
-     - 3.094
+     - 2.425
+     - 3.155
 
 .. list-table::
    :header-rows: 1
@@ -1153,20 +1158,20 @@ the edge).
      - latest change (ns)
    * - slow
      - rising
-     - -0.867 (``rd_data[2]``)
-     - +0.669 (``rd_data[7]``)
+     - -0.868 (``rd_data[2]``)
+     - +0.686 (``rd_data[7]``)
    * - slow
      - falling
-     - -0.740 (``rd_data[2]``)
-     - +0.973 (``rd_data[7]``)
+     - -0.741 (``rd_data[2]``)
+     - +0.990 (``rd_data[7]``)
    * - fast
      - rising
      - -0.640 (``rd_data[2]``)
-     - +0.290 (``rd_data[4]``)
+     - +0.294 (``rd_data[7]``)
    * - fast
      - falling
-     - -0.305 (``rd_data[2]``)
-     - +0.676 (``rd_data[4]``)
+     - -0.304 (``rd_data[2]``)
+     - +0.680 (``rd_data[7]``)
 
 .. timing-pins end
 
@@ -1214,7 +1219,7 @@ readout pins settle within the same window and may be compared too
 (interface, Test mode).
 
 .. scan-chains begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff and build/signoff-n4. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1323,8 +1328,8 @@ DEF. Otherwise the flow's own extraction is taken for all three corners, and
 ``make handoff`` says so. Another folder can be given as
 ``HANDOFF_PARASITICS``. Both the view step and the read-back fail on a SPEF
 that leaves any driver annotated in part, which is what a SPEF of an earlier
-layout does. With sign-off's parasitics of the freeze layout, 361 drivers have
-none and none is annotated in part (``work/check.log`` in the hand-off
+layout does. With sign-off's parasitics of the release layout, 360 drivers
+have none and none is annotated in part (``work/check.log`` in the hand-off
 folder). Among them are the drivers of the port nets from the I/O cells to
 the bond pads, which abut and have no wires of their own.
 
@@ -1354,7 +1359,7 @@ Every row is in ``build/handoff/check/timing.tsv``, and the table gives the
 worst port of each group.
 
 .. timing-views begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/h2/handoff-clean and build/signoff/tarawa_abc. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff and build/signoff-n4. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1373,141 +1378,141 @@ worst port of each group.
    * - ADC bus
      - setup
      - adc_clk rise
-     - 2.992 / 2.992
-     - -1 to +1
-     - 4.279 / 4.284
-     - -5 to -5
-     - 4.978 / 4.978
+     - 2.948 / 2.948
      - +0 to +1
+     - 4.200 / 4.205
+     - -6 to -5
+     - 4.902 / 4.902
+     - +0 to +0
      - within
    * - ADC bus
      - hold
      - adc_clk rise
-     - 2.038 / 2.029
-     - +9 to +10
-     - 1.617 / 1.612
-     - +4 to +5
-     - 1.388 / 1.387
-     - +1 to +2
-     - within
-   * - ADC flags
-     - setup
-     - adc_clk rise
-     - 3.225 / 3.224
-     - -1 to +0
-     - 4.415 / 4.421
-     - -6 to -5
-     - 5.073 / 5.072
-     - +0 to +1
-     - within
-   * - ADC flags
-     - hold
-     - adc_clk rise
-     - 2.189 / 2.179
-     - +9 to +10
-     - 1.683 / 1.678
-     - +4 to +5
-     - 1.418 / 1.416
-     - +1 to +2
-     - within
-   * - command
-     - setup
-     - host_clk rise
-     - 4.486 / 4.486
-     - -1 to +0
-     - 6.011 / 6.016
-     - -6 to -5
-     - 6.838 / 6.838
-     - +0 to +0
-     - within
-   * - command
-     - hold
-     - host_clk rise
-     - 3.854 / 3.854
-     - -1 to +0
-     - 3.092 / 3.092
-     - +0 to +0
-     - 2.709 / 2.709
-     - +0 to +0
-     - within
-   * - host_ready
-     - setup
-     - host_clk rise
-     - 4.185 / 4.187
-     - -3 to -3
-     - 6.902 / 6.902
-     - +0 to +0
-     - 8.268 / 8.268
-     - +0 to +0
-     - within
-   * - host_ready
-     - hold
-     - host_clk rise
-     - 6.100 / 6.103
-     - -3 to -3
-     - 3.593 / 3.593
-     - +0 to +0
-     - 2.380 / 2.380
-     - +0 to +0
-     - within
-   * - host_error
-     - setup
-     - host_clk rise
-     - 4.296 / 4.299
-     - -2 to -2
-     - 6.976 / 6.976
-     - +0 to +0
-     - 8.306 / 8.306
-     - +0 to +0
-     - within
-   * - host_error
-     - hold
-     - host_clk rise
-     - 6.134 / 6.137
-     - -3 to -3
-     - 3.608 / 3.608
-     - +0 to +0
-     - 2.387 / 2.386
-     - +0 to +0
-     - within
-   * - readout
-     - setup
-     - rd_clk rise
-     - 0.776 / 0.781
-     - -5 to -5
-     - 1.027 / 1.027
-     - +1 to +1
-     - 1.161 / 1.160
-     - +0 to +1
-     - within
-   * - readout
-     - setup
-     - rd_clk fall
-     - 0.480 / 0.477
+     - 1.889 / 1.883
+     - +6 to +6
+     - 1.523 / 1.521
      - +3 to +3
-     - 0.638 / 0.642
+     - 1.346 / 1.345
+     - +1 to +1
+     - within
+   * - ADC flags
+     - setup
+     - adc_clk rise
+     - 3.639 / 3.638
+     - +0 to +1
+     - 4.603 / 4.609
+     - -6 to -5
+     - 5.157 / 5.156
+     - +0 to +0
+     - within
+   * - ADC flags
+     - hold
+     - adc_clk rise
+     - 1.970 / 1.964
+     - +5 to +6
+     - 1.574 / 1.571
+     - +2 to +3
+     - 1.347 / 1.345
+     - +1 to +1
+     - within
+   * - command
+     - setup
+     - host_clk rise
+     - 4.644 / 4.644
+     - +0 to +0
+     - 6.105 / 6.110
+     - -6 to -5
+     - 6.915 / 6.915
+     - +0 to +0
+     - within
+   * - command
+     - hold
+     - host_clk rise
+     - 3.782 / 3.782
+     - +0 to +0
+     - 3.010 / 3.010
+     - +0 to +0
+     - 2.627 / 2.627
+     - +0 to +0
+     - within
+   * - host_ready
+     - setup
+     - host_clk rise
+     - 4.240 / 4.242
+     - -2 to -2
+     - 6.920 / 6.920
+     - +0 to +0
+     - 8.269 / 8.270
+     - +0 to +0
+     - within
+   * - host_ready
+     - hold
+     - host_clk rise
+     - 6.008 / 6.011
+     - -3 to -3
+     - 3.546 / 3.546
+     - +0 to +0
+     - 2.362 / 2.362
+     - +0 to +0
+     - within
+   * - host_error
+     - setup
+     - host_clk rise
+     - 4.159 / 4.162
+     - -3 to -3
+     - 6.875 / 6.875
+     - +0 to +0
+     - 8.244 / 8.245
+     - +0 to +0
+     - within
+   * - host_error
+     - hold
+     - host_clk rise
+     - 6.047 / 6.050
+     - -3 to -3
+     - 3.568 / 3.568
+     - +0 to +0
+     - 2.375 / 2.375
+     - +0 to +0
+     - within
+   * - readout
+     - setup
+     - rd_clk rise
+     - 0.759 / 0.764
      - -5 to -4
-     - 0.772 / 0.774
+     - 1.021 / 1.021
+     - +0 to +0
+     - 1.156 / 1.156
+     - +0 to +0
+     - within
+   * - readout
+     - setup
+     - rd_clk fall
+     - 0.463 / 0.461
+     - +3 to +3
+     - 0.631 / 0.636
+     - -5 to -5
+     - 0.767 / 0.770
      - -2 to -2
      - within
    * - readout
      - hold
      - rd_clk rise
-     - 0.578 / 0.583
-     - -5 to -5
-     - 0.705 / 0.703
+     - 0.577 / 0.582
+     - -5 to -4
+     - 0.704 / 0.702
      - +2 to +2
-     - 0.810 / 0.810
-     - +1 to +1
+     - 0.811 / 0.810
+     - +0 to +1
      - within
    * - readout
      - hold
      - rd_clk fall
-     - 0.713 / 0.710
-     - +3 to +4
-     - 0.998 / 1.005
+     - 0.712 / 0.709
+     - +3 to +3
+     - 0.997 / 1.004
      - -7 to -7
-     - 1.146 / 1.145
+     - 1.146 / 1.146
      - +0 to +0
      - within
 
@@ -1539,9 +1544,9 @@ target in each of four tries, two of them as a difference and two as a
 proof that could not be found.
 
 .. equivalence begin
-.. Written by scripts/handoff_notes.py from make handoff_equivalence in build/h2/equivalence-handoff. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make handoff_equivalence in build/eqcheck/handoff. Edit the script, not this part.
 
-Netlist ``tarawa_abc.v``, sha256 ``2e3eb57b0274b63b``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 11 antenna diodes left out as cells that only load a net.
+Netlist ``tarawa_abc.v``, sha256 ``c2e1d2dacfee279d``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 10 antenna diodes left out as cells that only load a net.
 
 .. equivalence end
 

@@ -132,6 +132,156 @@ measure that figure.
      - 
      - 
      - this table
+   * - ``corr-freeze``
+     - ``fe9a431`` (layout)
+     - our routed timing of the freeze layout against ``signoff-freeze``
+     - +0.490
+     - 
+     - +0.110
+     - 
+     - 
+     - 
+     - correlation
+   * - ``layout-n1``
+     - working tree before ``e75753e`` (bond pad abstract, cut resistance)
+     - GDS
+     - +0.534
+     - 0
+     - +0.117
+     - 0
+     - 0 (router)
+     - 622,397, 51.9%
+     - correlation
+   * - ``timing-n1``
+     - as ``layout-n1``
+     - sign-off parasitics, slack, clocks, electrical
+     - +0.376 (sign-off)
+     - 
+     - -0.024 (shift, sign-off)
+     - 
+     - 
+     - 
+     - correlation
+   * - ``layout-n2``
+     - ``a9887c8``
+     - GDS
+     - +0.376
+     - 0
+     - +0.102
+     - 0
+     - 0 (router)
+     - 622,575, 51.9%
+     - correlation
+   * - ``timing-n2``
+     - ``a9887c8``
+     - sign-off timing groups
+     - +0.376 (sign-off)
+     - 
+     - +0.102 (sign-off)
+     - 
+     - 
+     - 
+     - correlation
+   * - ``check-n2``
+     - ``a9887c8``
+     - sign-off without the function groups, stopped in DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pad straps
+   * - ``layout-n3``
+     - ``52e7a5a``
+     - GDS
+     - +0.668
+     - 0
+     - +0.110
+     - 0
+     - 0 (router)
+     - 623,938, 51.9%
+     - pad straps
+   * - ``check-n3``
+     - ``52e7a5a``
+     - sign-off without the function groups, stopped in DRC
+     - met (sign-off)
+     - 
+     - met (sign-off)
+     - 
+     - 
+     - 
+     - pad straps
+   * - ``record-n3``, ``scripts-n3``
+     - ``52e7a5a``
+     - recorded sign-off, stopped after IR; own scripts
+     - +0.463 (sign-off)
+     - 
+     - +0.103 (shift, sign-off)
+     - 
+     - 
+     - 
+     - host skew
+   * - ``layout-n4``
+     - ``01c0351``
+     - GDS, from the tree stage on ``layout-n3``'s placement
+     - +0.580
+     - 0
+     - +0.101
+     - 1 (Metal4, global route)
+     - 0 (router)
+     - 624,834, 51.9%
+     - host skew
+   * - ``timing-n4``
+     - ``01c0351``
+     - sign-off timing groups
+     - +0.460 (sign-off)
+     - 
+     - +0.101 (sign-off)
+     - 
+     - 
+     - 
+     - host skew
+   * - ``signoff-n4``
+     - ``01c0351`` (layout)
+     - full sign-off, ``--record``
+     - +0.460 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 
+     - 0 (deck)
+     - 624,834, 51.85%
+     - release 1.0
+   * - ``scripts-n4``, ``handoff-n4``
+     - ``01c0351`` (layout)
+     - own sign-off scripts, hand-off views and note
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51.84%
+     - release 1.0
+   * - ``mutants-bench``
+     - ``a65cb0c``
+     - bench and mutants groups
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants
+   * - ``ci-closure``
+     - ``28f7a8f``
+     - ``make test`` from a clean clone, 5 min 42 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -145,6 +295,21 @@ header. That run (``make-signoff-clean``, 59 minutes, exit 0) ended
 ``SIGNOFF OPEN`` with 29 checks passed, the record check among them against
 ``runs/signoff.csv``, the same open routing item, and every own script and
 the hand-off views passing.
+
+The closure runs that follow the freeze change the flow, not the RTL.
+``corr-freeze`` paired our routed timing of the freeze layout with
+``signoff-freeze`` end by end (``scripts/timing_correlation.py``).
+``layout-n1`` to ``layout-n4`` are ``make layout`` runs (``layout-n4`` from
+the tree stage on the placement of ``layout-n3``, which the commits since do
+not change), each judged by the sign-off groups named. The runs called
+``check`` and ``record-n3`` were stopped once the next layout replaced
+theirs; the figures taken from them are those of checks that had finished.
+``signoff-n4`` is the full sign-off of the release layout with ``--record``.
+``scripts-n4`` ran ``make signoff_scripts`` and ``handoff-n4`` ran ``make
+handoff handoff_timing_check handoff_equivalence integration_notes`` on that
+layout and that run's outputs. ``mutants-bench`` ran ``signoff run --only
+bench,mutants`` on the extended bench. The release record describes the runs made on the
+release commit.
 
 Bench figures come from the bench runs of ``signoff-freeze``: 16 of 16 items,
 ``FIGURE msps 399.75`` and ``FIGURE readout_us 328.150``. Mutants caught 28 of
