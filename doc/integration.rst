@@ -1066,8 +1066,8 @@ Scan shift, every register on ``core_clk``:
 
 .. clock-note end
 
-The worst clock pin slew is 96 ps at the typical corner, against the 150 ps
-that sign-off allows (run ``signoff-freeze``).
+The worst clock pin slew is 93 ps at the typical corner, against the 150 ps
+that sign-off allows (run ``signoff-n4``).
 
 Timing at the pins
 ------------------

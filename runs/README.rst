@@ -282,6 +282,26 @@ measure that figure.
      - 
      - 
      - this table
+   * - ``ci-1.0``
+     - ``86089f8`` (``v1.0``)
+     - ``make test`` from a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.0
+   * - ``release-1.0``
+     - ``86089f8`` (``v1.0``)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - +0.4605 (sign-off)
+     - 0
+     - +0.10084 (sign-off)
+     - 
+     - 0 (deck)
+     - 
+     - release 1.0
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -308,8 +328,8 @@ theirs; the figures taken from them are those of checks that had finished.
 ``scripts-n4`` ran ``make signoff_scripts`` and ``handoff-n4`` ran ``make
 handoff handoff_timing_check handoff_equivalence integration_notes`` on that
 layout and that run's outputs. ``mutants-bench`` ran ``signoff run --only
-bench,mutants`` on the extended bench. The release record describes the runs made on the
-release commit.
+bench,mutants`` on the extended bench. ``ci-1.0`` and ``release-1.0`` ran on
+the release commit, and the release record describes them.
 
 Bench figures come from the bench runs of ``signoff-freeze``: 16 of 16 items,
 ``FIGURE msps 399.75`` and ``FIGURE readout_us 328.150``. Mutants caught 28 of
