@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
+include eco/hold/hold.mk
 
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
@@ -53,18 +54,21 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff-early
 
 test: PLACED_DB = $(FLOW_RESULTS)/3_place.odb
-test: model_test cases_check bench_ci place early equivalence
+test: model_test cases_check bench_ci place early equivalence hold_bench_ci
 
 # The whole layout from a clean flow folder, stage by stage
 layout:
 	$(MAKE) --no-print-directory clean_flow
 	$(MAKE) --no-print-directory synth place cts grt route eco final routed_picture
 
-# SIGNOFF_FLAGS passes --release or --record to the sign-off run.
+# Both levels: release 1.0 (tarawa_abc) from its own sources, then release
+# 1.1 (tarawa_abc_hold), the ECO on release 1.0's database.
+# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc; status=$$?; \
 	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory handoff_timing_check || status=1; \
 	  $(MAKE) --no-print-directory handoff_equivalence || status=1; \
+	  $(MAKE) --no-print-directory hold_signoff || status=1; \
 	  exit $$status

@@ -7,6 +7,10 @@ averaging run states, the resets, and what happens wherever two requests meet
 on one address or resource. The testbench and the reference model are written
 from it. Numbers are decimal unless written as ``0x..``.
 
+The sections up to `Test mode`_ describe release 1.0. Release 1.1 adds one
+packet and one setting; `Release 1.1: tap hold`_ at the end states every row
+that it changes, and applies to release 1.1 alone.
+
 Ports
 -----
 
@@ -456,3 +460,126 @@ side of the tester's edge, and so is every output. A tester need only strobe
 ``rd_data[3:0]`` for the scan outputs, but the other readout pins
 (``rd_data[7:4]``, ``rd_valid`` and ``rd_clk``) are settled within the same
 window and may be compared too.
+
+Release 1.1: tap hold
+---------------------
+
+This section applies to release 1.1 only (the sign-off level
+``tarawa_abc_hold``). Everything above stands for release 1.1 too, except the
+rows and sentences restated here; release 1.0 is still described by the text
+above, unchanged.
+
+Release 1.1 lets the host keep a trained set of taps through an acquisition in
+which blank records may not be clean (a leaking ion gate), and resume
+adaptation later, without a reset (which would clear the weights and make the
+templates undefined). The baseline needs no such switch: a quiet window of
+length 0 already stops it.
+
+HOLD packet
+~~~~~~~~~~~
+
+The packet table gains one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 66
+
+   * - opcode
+     - packet
+     - nibbles
+     - payload
+   * - ``0x6``
+     - HOLD
+     - 3
+     - one nibble: bit 0 is ``hold_taps``; bits 3 to 1 are reserved, sent as 0 and ignored
+
+For example, HOLD with ``hold_taps = 1`` is ``6 1 7`` and with
+``hold_taps = 0`` it is ``6 0 6``. Opcode ``0x6`` is in the table from release
+1.1 on, so a packet is dropped for an unknown opcode only when its opcode is
+``0x0`` or ``0x7`` to ``0xF``. A HOLD packet whose ``cmd_frame`` falls before
+or after its third nibble, or whose check nibble is wrong, is dropped, changes
+no setting, is counted in header word 3 and sets ``host_error``, as any bad
+packet. A HOLD packet with reserved bits set is taken, and only bit 0 counts
+(the check nibble covers all four bits as sent).
+
+The hold_taps setting
+~~~~~~~~~~~~~~~~~~~~~
+
+The settings table gains one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - setting
+     - bits
+     - reset value
+     - meaning
+   * - ``hold_taps``
+     - 1
+     - 0
+     - 1: a blank record that starts while it is 1 applies none of its samples' weight updates; 0: blank records adapt the weights, as in release 1.0
+
+``hold_taps`` is a setting like ``mu``: written while a record is in progress,
+it applies from the next record that starts, and it returns to 0 on ``rst_n``
+(the core domain's reset). Each record takes it when the record starts,
+together with ``mu``, ``kb`` and the quiet window.
+
+Weight update
+~~~~~~~~~~~~~
+
+The weight update of the canceller's equations holds only in blank records
+that started with ``hold_taps = 0``:
+
+.. code-block:: text
+
+   w_i' = sat_18(w_i + g_i)        only in blank records that started with hold_taps = 0
+
+An update belongs to the record of the sample that produced it. The weights
+that predict the sample of word ``s`` still hold the updates of the samples of
+words ``s - 4`` and earlier that belong to adapting records, and none of later
+ones. At a record boundary, therefore:
+
+- the last three updates of an adapting blank record reach the first words of
+  the next record, whether that record is held or not;
+- a held record's samples change no weight, neither within the record nor in
+  the first words of the record that follows it.
+
+Blank records
+~~~~~~~~~~~~~
+
+The sentence "Blank records adapt the weights and are never averaged or
+counted in the header" reads in release 1.1: blank records adapt the weights
+unless they started with ``hold_taps = 1``, and are never averaged or counted
+in the header. The run states, the header and the readout are unchanged: a
+held blank record is handled by the averager exactly as any blank record.
+
+Meeting requests in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One row of the meeting table changes and three are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests that meet
+     - outcome
+   * - push during a readout
+     - the record runs through the cancellers, and adapts the weights if it is blank and started with ``hold_taps = 0``; it is not averaged and is counted in header word 1 if normal
+   * - HOLD during a record
+     - the record in progress keeps the value it started with; the new value applies from the next record that starts
+   * - HOLD leaving the command FIFO in the core cycle in which a record starts
+     - the record that starts takes the previous value, and the new value applies from the next record, as for every setting
+   * - HOLD during a readout
+     - taken as in any other state; the readout, the header and ``host_error`` are unaffected
+
+Reset of the hold
+~~~~~~~~~~~~~~~~~
+
+``hold_taps`` is cleared by the core domain's reset, with the other settings:
+after any ``rst_n`` pulse, blank records adapt again until a HOLD with
+``hold_taps = 1`` is taken. A HOLD packet cut by ``rst_n`` is lost, as any
+packet.
+
+Ports, pin timing and test mode are unchanged.
