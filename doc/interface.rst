@@ -540,10 +540,20 @@ that predict the sample of word ``s`` still hold the updates of the samples of
 words ``s - 4`` and earlier that belong to adapting records, and none of later
 ones. At a record boundary, therefore:
 
-- the last three updates of an adapting blank record reach the first words of
-  the next record, whether that record is held or not;
+- the updates of the last four words (2,044 to 2,047) of an adapting blank
+  record reach only the first words of the next record, whether that record
+  is held or not;
 - a held record's samples change no weight, neither within the record nor in
   the first words of the record that follows it.
+
+The release 1.0 text above says "the last three updates"; by its own rule
+(words ``s - 4`` and earlier) it is the last four. The difference is never
+seen at the pins: with 1,024-sample templates both taps of every lane see
+``t = 0`` from record word 513 on, so those four updates are
+``(e * 0 + R) >> mu = 0``. For the same reason, applying the hold where the
+update is written rather than where the sample enters would give the same
+pins in this chip (see the design review, E1); the hold is applied at the
+sample all the same, so that the rule holds for any template length.
 
 Blank records
 ~~~~~~~~~~~~~

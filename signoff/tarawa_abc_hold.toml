@@ -110,3 +110,48 @@ start = "$start/tarawa_abc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["FILLER_*"]
 reason = "the ECO removes filler and decap cells (FILLER_*) only in the small windows beside the new cells' loads, places the new cells there and fills the rest of each window again"
+
+# The new logic's own faults (eco/hold/mutants, each a deliberate test bug on
+# the patched copy): the level's bench must fail on every one. The hold
+# applied at the LMS update's enable (the design review's E1 variant) is not
+# among them: no pin can show it (eco/hold/mutants/unseen.txt).
+[[fault]]
+name = "hold_check_ignored"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_check_ignored.patch"
+fails = "bench"
+[[fault]]
+name = "hold_ignored"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_ignored.patch"
+fails = "bench"
+[[fault]]
+name = "hold_length"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_length.patch"
+fails = "bench"
+[[fault]]
+name = "hold_live"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_live.patch"
+fails = "bench"
+[[fault]]
+name = "hold_never_set"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_never_set.patch"
+fails = "bench"
+[[fault]]
+name = "hold_reserved"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_reserved.patch"
+fails = "bench"
+[[fault]]
+name = "hold_reset_lost"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_reset_lost.patch"
+fails = "bench"
+[[fault]]
+name = "hold_reset_one"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_reset_one.patch"
+fails = "bench"
+[[fault]]
+name = "hold_same_cycle"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_same_cycle.patch"
+fails = "bench"
+[[fault]]
+name = "hold_stops_baseline"
+build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_stops_baseline.patch"
+fails = "bench"

@@ -15,18 +15,25 @@ HOLD_RTL = $(sort $(foreach name,$(HOLD_RTL_FILES),$(HOLD_SRC)/rtl/$(name).v))
 
 .PHONY: hold_src hold_synth
 
-# The copy is made afresh whenever a patch or a release 1.0 source changes.
+# The copy is made afresh in a scratch folder whenever a patch or a release
+# 1.0 source changes, with the cases that its generator writes, and only the
+# files whose content changed are replaced, so that later stages (synthesis,
+# the ECO) run again only for a change of content.
 HOLD_STAMP = $(HOLD_SRC)/.patched
+HOLD_NEW = $(HOLD_DIR)/src.new
 HOLD_ORIGINALS = $(wildcard rtl/*.v tb/*.sv model/*.py model/tests/*.py)
 
 hold_src: $(HOLD_STAMP)
 
-$(HOLD_STAMP): $(HOLD_PATCHES) $(HOLD_ORIGINALS) eco/hold/hold.mk
-	rm -rf $(HOLD_SRC)
-	mkdir -p $(HOLD_SRC)
-	cp -r rtl tb model $(HOLD_SRC)/
+$(HOLD_STAMP): $(HOLD_PATCHES) $(HOLD_ORIGINALS) eco/hold/hold.mk eco/hold/cases.mk
+	rm -rf $(HOLD_NEW)
+	mkdir -p $(HOLD_NEW) $(HOLD_SRC)
+	cp -r rtl tb model $(HOLD_NEW)/
 	set -e; for patch in $(HOLD_PATCHES); do \
-	  echo "applying $$(basename $$patch)"; patch -d $(HOLD_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	  echo "applying $$(basename $$patch)"; patch -d $(HOLD_NEW) -p1 --no-backup-if-mismatch -s < $$patch; done
+	$(MAKE) --no-print-directory hold_cases HOLD_SRC=$(HOLD_NEW)
+	rsync -r --checksum --delete --exclude .patched $(HOLD_NEW)/ $(HOLD_SRC)/
+	rm -rf $(HOLD_NEW)
 	touch $@
 
 # Synthesis of the patched RTL: the reference netlist of the ECO. The
@@ -48,10 +55,10 @@ HOLD_FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tarawa_abc/hold
   hold_handoff_equivalence
 
 # Everything of release 1.1 that needs only the patched sources, as CI runs it
-hold_bench_ci: hold_src hold_cases
+hold_bench_ci: hold_src
 	$(SIGNOFF) run $(HOLD_CONFIG) $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci-hold
 
-hold_layout: hold_src hold_cases hold_synth hold_eco
+hold_layout: hold_src hold_synth hold_eco
 
 # The own sign-off scripts and the hand-off, pointed at release 1.1's layout,
 # its sign-off run and the patched RTL
