@@ -41,6 +41,8 @@ $(HOLD_STAMP): $(HOLD_PATCHES) $(HOLD_ORIGINALS) eco/hold/hold.mk eco/hold/cases
 hold_synth: $(HOLD_STAMP)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(HOLD_SYNTH_DIR) SYNTH_SOURCES="$(HOLD_RTL)"
 
+include tools/hold.mk
+
 # Layout of release 1.1: the ECO stage on release 1.0's final database
 -include eco/hold/layout.mk
 -include eco/hold/cases.mk
@@ -66,8 +68,7 @@ HOLD_CHECK_VARS = CHECK_DEF=$(HOLD_FINAL)/tarawa_abc.def SIGNOFF_OUT=$(HOLD_SIGN
   CHECK_OUT=$(CURDIR)/build/checks-hold CHECK_RTL="$(HOLD_RTL)"
 HOLD_HANDOFF_VARS = HANDOFF_DIR=$(CURDIR)/build/handoff-hold HANDOFF_DB=$(HOLD_FLOW_RESULTS)/6_final.odb \
   HANDOFF_DEF=$(HOLD_FINAL)/tarawa_abc.def HANDOFF_GDS_SOURCE=$(HOLD_FINAL)/tarawa_abc.gds \
-  HANDOFF_SIGNOFF=$(HOLD_SIGNOFF) EQCHECK_SOURCES="$(HOLD_RTL)" \
-  HANDOFF_EQUIVALENCE_DIR=$(EQCHECK_DIR)/handoff-hold
+  HANDOFF_SIGNOFF=$(HOLD_SIGNOFF) $(HOLD_EQUIVALENCE_VARS)
 
 hold_signoff_scripts:
 	$(MAKE) --no-print-directory signoff_scripts $(HOLD_CHECK_VARS)
