@@ -468,3 +468,120 @@ RTL and rewired to the chain ends by the scan stitch.
      - ``clk``, ``rst_n``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out
    * - ``sram_bins``
      - ``clk``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out
+
+Release 1.1: tap hold
+---------------------
+
+Why
+~~~
+
+Release 1.0 adapts the taps on every sample of every blank record, and
+``blank`` is driven by the pulser controller, not by the host. When the ion
+gate leaks, a blank record that is not clean teaches the taps part of the ion
+signal, and the canceller then subtracts that part from every peak. The host
+needs to keep a trained set of taps through such an acquisition and resume
+later without a reset, which would clear the weights and leave the templates
+undefined. The baseline already has its own switch (a quiet window of length
+0), so only the taps need one. What the host sees is in the interface
+document (Release 1.1: tap hold); it applies to release 1.1 alone.
+
+Where the hold sits
+~~~~~~~~~~~~~~~~~~~
+
+Opcode 6 gets a length of three nibbles in the deframer's table, so a good
+HOLD packet enters the command FIFO as command kind 6 (kind 0 is the drop
+token). On the core side, kind 6 loads ``cfg_hold_taps`` from payload bit 0,
+next to the other settings. The record sequencer copies it into
+``record_hold`` at the record's start, with ``record_blank``, ``mu`` and
+``kb``, on the same gated record clock. The hold then enters the per-word
+update flag where that flag enters its pipeline:
+
+.. code-block:: text
+
+   update_at[1] <= in_record & record_blank & ~record_hold
+
+so every word carries its own record's decision through the five stages to
+the LMS update, and ``lms_update`` and the weight loop are unchanged. A HOLD
+that leaves the command FIFO in the core cycle in which a record starts
+writes ``cfg_hold_taps`` at the same edge at which ``record_hold`` copies the
+old value, so it applies from the next record, as every setting does.
+
+Gating the LMS update's enable at the end of the pipeline instead would take
+the decision from the record in progress when each update is written, and so
+would lose the updates of an adapting record's last words when a held record
+follows it, and apply those of a held record followed by an adapting one. In
+this chip those updates are all zero (with 1,024-sample templates, both taps
+see ``t = 0`` from record word 513 on), so the two placements give the same
+pins; the hold is placed at the flag's source so that the rule does not
+depend on the template length. A deliberate fault with the hold at the
+enable survives every bench run for that reason and is not among the level's
+faults (design review, E1).
+
+The change adds two registers, both scan flip-flops on an existing chain and
+on existing leaf nets of the core clock's tree: ``cfg_hold_taps`` beside the
+host link's settings, clocked as they are, and ``record_hold`` on the record
+sequencer's gated record clock beside ``record_blank``. The weight registers'
+clock gates keep their enables.
+
+The ECO flow
+~~~~~~~~~~~~
+
+Release 1.0's RTL, bench, model, constraints and scripts are not edited, and
+``make layout`` still builds release 1.0's database exactly. Release 1.1's
+RTL, model, case generator and bench are patches in ``eco/hold/`` that ``make
+hold_src`` applies to a copy in ``build/hold/src``. The layout is an ECO on
+release 1.0's final routed database, scripted in ``eco/hold/layout/``, in
+this order:
+
+1. Synthesize the patched RTL (``make hold_synth``). That netlist is the
+   reference for equivalence.
+2. Edit the database with every release 1.0 logic cell locked: the new cells
+   are added and their pins connected, each object found by query from the
+   registers and pins it belongs to. Filler and decap cells are removed only
+   in a small window beside each new cell's loads, the new cells are placed
+   and legalized there, and the two new flip-flops are stitched into the
+   nearest chain on the core clock's tree.
+3. Incremental global route with the touched nets' wires destroyed, detailed
+   route, extraction, and timing at both corners in both modes. Only the
+   touched cones are repaired, and only where timing asks, then routed again.
+4. Fill cells back into the opened windows, then the finishing steps of
+   release 1.0 in its order: the GDS merge with the seal ring, metal fill,
+   device fill, and the final extraction.
+
+``make hold_layout`` builds it; ``make signoff`` builds and signs off both
+levels, ``tarawa_abc`` (release 1.0) and ``tarawa_abc_hold`` (release 1.1).
+
+The change's targets
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO level has the same locked limits as release 1.0 and every release
+1.0 target still applies. Its own targets are goals of its sign-off
+configuration, from this estimate of the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - figure
+     - goal
+     - estimate
+   * - logic cells added
+     - at most 14
+     - 2 flip-flops; 5 gates for the opcode-6 decode, the length and check test and the new command kind; 2 for the setting's load; 1 for the update flag: 10 cells, and up to 4 delay cells if the shift-mode hold into the new scan inputs asks for repair
+   * - logic cells removed
+     - at most 2
+     - none expected; the gate that fed ``update_at[1]`` is kept and gated, but a rebuilt decode may free one or two
+   * - logic cells resized
+     - at most 4
+     - none expected; a driver of a net that gains a load may need a larger size
+   * - logic cells moved
+     - 0
+     - no release 1.0 cell moves; fill cells are not logic cells
+   * - nets rerouted
+     - at most 50
+     - the edit changes about 34 existing nets and adds 10, with margin for repair
+
+Chain lengths grow by the new flip-flops only. The frozen check of the level
+keeps ports, pins, pin order, outline, placement and the clock tree of
+release 1.0's final layout, with the two new flip-flops listed as additions
+to existing leaf nets.

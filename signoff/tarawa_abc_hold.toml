@@ -104,12 +104,34 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the layout flow; functional use holds scan_en and test_mode low"
 
-# The ECO against release 1.0's final layout (specification, Release 1.1)
+# The ECO against release 1.0's final layout (specification, Release 1.1).
+# The check leaves fill and decap cells out of its comparison, so the fill
+# cells of the opened windows, taken out and put back by the ECO, need no
+# entry (a FILLER_* entry failed as matching no change). The two new
+# flip-flops join existing leaf nets of the core clock's tree.
 [frozen]
 start = "$start/tarawa_abc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "the ECO removes filler and decap cells (FILLER_*) only in the small windows beside the new cells' loads, places the new cells there and fills the rest of each window again"
+except = ["u_core.u_host.cfg_hold_taps*", "u_core.u_sequencer.record_hold*"]
+reason = "the tap hold's two new registers, hung on the leaf nets of the host link's settings and of the record sequencer's gated record clock"
+
+# The change's own targets (specification, Release 1.1: the change's
+# estimate). Logic cells only: the frozen check counts no fill cell.
+[[goal]]
+figure = "cells_added"
+max = 14
+[[goal]]
+figure = "cells_removed"
+max = 2
+[[goal]]
+figure = "cells_resized"
+max = 4
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "nets_rerouted"
+max = 50
 
 # The new logic's own faults (eco/hold/mutants, each a deliberate test bug on
 # the patched copy): the level's bench must fail on every one. The hold
