@@ -116,6 +116,18 @@ product unit: with one gate swapped five gates before
 unchanged netlist it exits 0, which the target counts as a failure. Sign-off's
 RTL check itself still reports the 396 points on random cycles.
 
+Correction: 396 is the figure of the freeze layout's netlist (run
+``signoff-eq``). The release layout's netlist leaves 395 points to random
+cycles, in ``signoff-n4`` and in the clean build ``release-1.0`` alike, with
+identical lists of points (``points.txt``); a third run of the rtl check
+alone on the same netlist gave 395 again. The four points that the freeze
+netlist left and the release netlist proves are lane 0's residual bits 10, 13
+and 14 and lane 2's bit 17; the release netlist leaves lane 1's bit 17 and
+lane 3's bits 11 and 17 instead. On one netlist the count does not move: the
+check's solver passes stop at fixed conflict limits and its random runs use a
+fixed seed. Each pass also has a budget of minutes; only a pass that ran out
+of it would leave more points, and then many at once.
+
 Results
 -------
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``86089f8`` (tag ``v1.0``). Its layout is the one that
+Release 1.0 is commit ``86089f8``. Its layout is the one that
 commit ``01c0351`` builds; the release commit added the sign-off record, the
 documents and the run records, and changed nothing that ``make signoff``
 builds.
@@ -28,7 +28,7 @@ of the hand-off netlist against the RTL (``handoff-n4``).
 Clean build of the release commit
 ---------------------------------
 
-``release-1.0`` cloned the repository, checked out ``v1.0`` beside the
+``release-1.0`` cloned the repository, checked out commit ``86089f8`` beside the
 locked limits, and ran::
 
   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
@@ -98,4 +98,4 @@ Continuous integration
 ----------------------
 
 ``ci-1.0`` ran ``.ci/run`` with an empty ``HOME`` in a fresh clone of
-``v1.0``: every step passed, in 5 minutes 4 seconds (exit 0).
+commit ``86089f8``: every step passed, in 5 minutes 4 seconds (exit 0).

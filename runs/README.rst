@@ -283,7 +283,7 @@ measure that figure.
      - 
      - this table
    * - ``ci-1.0``
-     - ``86089f8`` (``v1.0``)
+     - ``86089f8``
      - ``make test`` from a clean clone
      - 
      - 
@@ -293,7 +293,7 @@ measure that figure.
      - 
      - release 1.0
    * - ``release-1.0``
-     - ``86089f8`` (``v1.0``)
+     - ``86089f8``
      - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
      - +0.4605 (sign-off)
      - 0
