@@ -903,6 +903,32 @@ Clocks
      - 20 ns
      - output, a copy of ``host_clk`` among the readout pads
 
+Edge rate at the clock inputs. The timing was signed off with the board's
+driver modelled as the kit's ``sg13g2_buf_4``, which gives each clock pad a
+0.53 ns rise and a 0.41 ns fall (10 to 90%, the I/O library's measure; 0.40
+ns rise from 20 to 80%) at the slow corner. The pad's own limit is 3.5 ns,
+the end of its characterized range. The board must give ``core_clk``,
+``adc_clk`` and ``host_clk`` edges of at most 3.5 ns (10 to 90% at the pad).
+Slower edges within that limit cost little: the pad's rise delay stays at
+0.145 to 0.148 ns whatever the edge, its fall delay grows by about 0.53 ns
+for each ns of edge (0.86 ns at 0.53 ns, 2.42 ns at 3.5 ns), which narrows
+the low phase, and at the core side the rise slew stays at or under 0.201 ns
+and the fall slew at 0.232 ns. Timed with 3.5 ns
+edges at all three clock pads at the slow corner, every path of the release
+1.0 layout kept positive slack (``rd_clk`` setup +0.324 ns against +0.460 ns,
+hold +0.572 against +0.582 ns, the other clocks unchanged; narrowest
+``core_clk`` pulse-width slack 3.76 ns). The fast and typical corners were
+not timed with slower edges (run ``clock-edges``).
+
+The flow's final report lists these three pad pins as slew violations
+against 0.22 ns. That figure is the constraints' clock-path slew target for
+the clock trees (``set_max_transition -clock_path``), which the flow's timer
+applies to the whole propagated clock network, bond pad and pad cell
+included; sign-off's timer applies a clock-path limit only to ideal clocks,
+so it judges neither the pads nor the trees by it. The trees are held to it
+by the project's clock-pin slew check (worst 0.142 ns, ``scripts-n4``). The
+pads' board side is held only by the pad's 3.5 ns limit above.
+
 The three input clocks are asynchronous to each other. In scan test
 ``core_clk`` takes the place of the other two at the roots of their trees
 (see Test modes below).

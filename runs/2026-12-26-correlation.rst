@@ -216,8 +216,27 @@ On the release layout (``layout-n4`` against ``signoff-n4``) the worst ends
 agree as closely, and the critical port paths within 9 ps, but the script
 fails at one port path: shift-mode hold at the slow corner into
 ``u_core.u_capture.u_core_released_sync.stage1``, 6.043 ns in our timing and
-6.018 ns at sign-off, 25 ps apart with 6 ns of slack. We have not found why
-that one path differs, and it stays listed in the README.
+6.018 ns at sign-off, 25 ps apart with 6 ns of slack. It stays listed in the
+README.
+
+Cause (run ``corr-outlier``, both timers' reports of that end side by side on
+``layout-n4`` with ``signoff-n4``'s parasitics): every term agrees (start at
+``rst_n``, input delay, pad delay 0.1555 and 0.1556 ns, clock source latency
+0.2974 ns, derates, no pessimism removal, uncertainty, hold time, net
+capacitances) except the slews out of two muxes whose select ``test_mode``
+holds by case analysis. Sign-off's timer still propagates slew through the
+arcs that the constant select disables (A0 to X and S to X, with 0.57 ns of
+slew on the constant select net) and merges them into the output's slew; the
+flow's timer drops those arcs. At ``u_core.u_core_reset.u_bypass/X`` (data)
+the early slew is 0.0532 ns at sign-off and 0.0842 ns in the flow, which
+makes the next inverter 18.8 ps slower in the flow; at
+``u_core.u_adc_clock_mux.u_mux/X`` (capture clock) the late slew is 0.0902
+and 0.0796 ns, 6.4 ps. With those two arcs disabled in sign-off's own
+session, its slack became 6.0448 ns against the flow's 6.0429 ns. Sign-off
+is the pessimistic side. The path is neither repaired nor changed, and the
+script is not loosened: the fix would be in the constraints (disable the
+arcs that ``test_mode`` turns off at the four test muxes), which release 1.0
+and its ECO keep as signed off.
 
 Before and after
 ----------------
