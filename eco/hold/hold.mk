@@ -66,7 +66,7 @@ hold_layout: hold_src hold_synth hold_eco
 # its sign-off run and the patched RTL
 HOLD_CHECK_VARS = CHECK_DEF=$(HOLD_FINAL)/tarawa_abc.def SIGNOFF_OUT=$(HOLD_SIGNOFF) \
   CHECK_OUT=$(CURDIR)/build/checks-hold CHECK_RTL="$(HOLD_RTL)"
-HOLD_HANDOFF_VARS = HANDOFF_DIR=$(CURDIR)/build/handoff-hold HANDOFF_DB=$(HOLD_FLOW_RESULTS)/6_final.odb \
+HOLD_HANDOFF_VARS = FLOW_VARIANT=$(HOLD_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff-hold HANDOFF_DB=$(HOLD_FLOW_RESULTS)/6_final.odb \
   HANDOFF_DEF=$(HOLD_FINAL)/tarawa_abc.def HANDOFF_GDS_SOURCE=$(HOLD_FINAL)/tarawa_abc.gds \
   HANDOFF_SIGNOFF=$(HOLD_SIGNOFF) $(HOLD_EQUIVALENCE_VARS)
 
