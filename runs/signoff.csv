@@ -17,3 +17,21 @@ tarawa_abc,setup_slack_ns,0.460499
 tarawa_abc,synth_cells,36774
 tarawa_abc,timed_endpoints,23468
 tarawa_abc,wire_length_um,2.36507e+06
+tarawa_abc_hold,bench_first_push_ns,492742
+tarawa_abc_hold,bench_last_byte_ns,1.14962e+06
+tarawa_abc_hold,bench_msps,399.75
+tarawa_abc_hold,bench_readout_us,328.15
+tarawa_abc_hold,cell_area_um2,625059
+tarawa_abc_hold,core_area_um2,5.89644e+06
+tarawa_abc_hold,die_area_um2,1.00489e+07
+tarawa_abc_hold,excepted_endpoints,320
+tarawa_abc_hold,exceptions,18
+tarawa_abc_hold,hold_slack_ns,0.100919
+tarawa_abc_hold,max_delays_ns,9.708
+tarawa_abc_hold,multicycles,-1
+tarawa_abc_hold,period_ns,9.708
+tarawa_abc_hold,power_mw,38.8066
+tarawa_abc_hold,setup_slack_ns,0.460499
+tarawa_abc_hold,synth_cells,36806
+tarawa_abc_hold,timed_endpoints,23480
+tarawa_abc_hold,wire_length_um,2.36633e+06
