@@ -302,6 +302,96 @@ measure that figure.
      - 0 (deck)
      - 
      - release 1.0
+   * - ``corr-outlier``
+     - ``1e9af3d``
+     - both timers' reports of the one correlation outlier on ``layout-n4``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - correlation
+   * - ``clock-edges``
+     - ``1e9af3d``
+     - sign-off's slow-corner timing of ``layout-n4`` with 3.5 ns edges at the clock pads
+     - +0.324 (``rd_clk``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - integration note, Clocks
+   * - ``rtl-repeat``
+     - ``1e9af3d``
+     - ``signoff run --only rtl`` again on ``layout-n4``: 395 points on random cycles, same list
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants
+   * - ``bench-hold``
+     - ``286a2cb``
+     - ``signoff run --only design,bench`` (and coverage, mutants) of ``tarawa_abc_hold``: 12 runs, 19.9 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tap hold ECO
+   * - ``faults-hold``
+     - ``286a2cb``
+     - ``signoff run --only faults``: 10 of 10 deliberate faults caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tap hold ECO
+   * - ``proofs-hold``
+     - ``6fa5bee``
+     - ``make hold_proofs hold_proof_controls``: 4 proofs pass, 4 controls fail as they must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tap hold ECO
+   * - ``eco-dev3``
+     - ``b8d1b3d``
+     - ``make hold_eco`` on a copy of ``layout-n4``
+     - +0.464
+     - 0
+     - +0.101
+     - 
+     - 0 (router)
+     - 625,059, 51.85%
+     - tap hold ECO
+   * - ``signoff-hold1``
+     - ``b8d1b3d``
+     - full sign-off of ``tarawa_abc_hold`` on ``eco-dev3``, ``--record``
+     - +0.4605 (sign-off)
+     - 0
+     - +0.10092 (sign-off)
+     - 
+     - 0 (deck)
+     - 
+     - tap hold ECO
+   * - ``scripts-hold1, handoff-hold1``
+     - ``647f88c``
+     - own scripts; hand-off views, their checks and the netlist proof on ``eco-dev3`` and ``signoff-hold1``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tap hold ECO
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -336,3 +426,10 @@ Bench figures come from the bench runs of ``signoff-freeze``: 16 of 16 items,
 30 (93.3%) and 18 of 20 in control logic (90%), and coverage reached 99.6% of
 lines and 99.2% of branches, in ``signoff run --only mutants,coverage`` at
 ``c2bb35e``; both checks passed again in ``signoff-freeze``.
+
+Release 1.1's runs: ``corr-outlier``, ``clock-edges`` and ``rtl-repeat``
+answered three questions about release 1.0's layout without changing it.
+``bench-hold``, ``faults-hold`` and ``proofs-hold`` judged the patched
+sources. ``eco-dev3`` built the ECO on a copy of ``layout-n4``'s flow folder,
+and ``signoff-hold1``, ``scripts-hold1`` and ``handoff-hold1`` judged it
+(runs/, tap hold ECO).
