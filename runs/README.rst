@@ -392,6 +392,26 @@ measure that figure.
      - 
      - 
      - tap hold ECO
+   * - ``ci-1.1``
+     - ``16b518b``
+     - ``make test`` from a clean clone, 7 min 58 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.1
+   * - ``release-1.1``
+     - ``16b518b``
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, both levels, 112 min
+     - +0.4605 (sign-off, both levels)
+     - 0
+     - +0.10084 / +0.10092 (sign-off)
+     - 
+     - 0 (deck)
+     - 
+     - release 1.1
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -432,4 +452,5 @@ answered three questions about release 1.0's layout without changing it.
 ``bench-hold``, ``faults-hold`` and ``proofs-hold`` judged the patched
 sources. ``eco-dev3`` built the ECO on a copy of ``layout-n4``'s flow folder,
 and ``signoff-hold1``, ``scripts-hold1`` and ``handoff-hold1`` judged it
-(runs/, tap hold ECO).
+(runs/, tap hold ECO). ``ci-1.1`` and ``release-1.1``
+ran on release 1.1's commit, and the release 1.1 record describes them.
