@@ -15,7 +15,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
-include eco/hold/hold.mk
 
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
@@ -54,21 +53,19 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff-early
 
 test: PLACED_DB = $(FLOW_RESULTS)/3_place.odb
-test: model_test cases_check bench_ci place early equivalence hold_bench_ci
+test: model_test cases_check bench_ci place early equivalence
 
 # The whole layout from a clean flow folder, stage by stage
 layout:
 	$(MAKE) --no-print-directory clean_flow
 	$(MAKE) --no-print-directory synth place cts grt route eco final routed_picture
 
-# Both levels: release 1.0 (tarawa_abc) from its own sources, then release
-# 1.1 (tarawa_abc_hold), the ECO on release 1.0's database.
-# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+# Full sign-off of the layout, then the project's own sign-off scripts, the
+# hand-off views and their checks. SIGNOFF_FLAGS passes --release or --record.
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc; status=$$?; \
 	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory handoff_timing_check || status=1; \
 	  $(MAKE) --no-print-directory handoff_equivalence || status=1; \
-	  $(MAKE) --no-print-directory hold_signoff || status=1; \
 	  exit $$status

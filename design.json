@@ -61,7 +61,8 @@
       "+test=resets",
       "+test=malformed",
       "+test=test_mode",
-      "+test=first_record +verilator+rand+reset+2 +verilator+seed+38"
+      "+test=first_record +verilator+rand+reset+2 +verilator+seed+38",
+      "+test=hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,10 +7,6 @@ averaging run states, the resets, and what happens wherever two requests meet
 on one address or resource. The testbench and the reference model are written
 from it. Numbers are decimal unless written as ``0x..``.
 
-The sections up to `Test mode`_ describe release 1.0. Release 1.1 adds one
-packet and one setting; `Release 1.1: tap hold`_ at the end states every row
-that it changes, and applies to release 1.1 alone.
-
 Ports
 -----
 
@@ -170,20 +166,30 @@ XOR of the opcode and every payload nibble.
      - READOUT
      - 2
      - none
+   * - ``0x6``
+     - HOLD
+     - 3
+     - one nibble: bit 0 is ``hold_taps``, bits 3 to 1 are reserved, sent as 0 and ignored
 
 For example, STEP with ``mu = 12`` and ``kb = 9`` is the nibble sequence
-``1 C 9 4`` (``1 ^ C ^ 9 = 4``).
+``1 C 9 4`` (``1 ^ C ^ 9 = 4``). HOLD with ``hold_taps = 1`` is ``6 1 7``, and
+with ``hold_taps = 0`` it is ``6 0 6``. A HOLD packet with reserved bits set is
+taken, and only bit 0 counts (the check nibble covers all four bits as sent).
+
+Opcode ``0x6`` came with release 1.1, and releases before 1.1 drop it as an
+unknown opcode.
 
 A packet is dropped, counted in the header's dropped count, and sets
-``host_error`` when its opcode is not in the table, when ``cmd_frame`` falls
-before or after the opcode's length, or when its check nibble is wrong. A
-dropped packet changes no setting. A frame of ten or more nibbles is too long
-for every opcode, and each bad frame counts once, whatever its faults. A frame
-that is already high when the host domain leaves reset is taken as a packet
-starting at that nibble, so it is normally dropped and counted. Packets take effect in the order they were
-sent. Back-to-back packets with one idle cycle between them are never lost: the
-command FIFO into the core takes a packet in every ``host_clk`` cycle and the
-core empties it faster.
+``host_error`` when its opcode is not in the table (``0x0`` or ``0x7`` to
+``0xF``), when ``cmd_frame`` falls before or after the opcode's length, or when
+its check nibble is wrong. A dropped packet changes no setting. A frame of ten
+or more nibbles is too long for every opcode, and each bad frame counts once,
+whatever its faults. A frame that is already high when the host domain leaves
+reset is taken as a packet starting at that nibble, so it is normally dropped
+and counted. Packets take effect in the order they were sent. Back-to-back
+packets with one idle cycle between them are never lost: the command FIFO into
+the core takes a packet in every ``host_clk`` cycle and the core empties it
+faster.
 
 Settings
 --------
@@ -221,6 +227,16 @@ the next averaging run (see `Averaging runs`_).
      - 17
      - 16
      - averaged records in one run, 1 to 65,536
+   * - ``hold_taps``
+     - 1
+     - 0
+     - 1: a blank record that starts while it is 1 applies none of its samples' weight updates; 0: blank records adapt the weights
+
+The hold lets the host keep a trained set of taps through an acquisition in
+which blank records may not be clean (a leaking ion gate), and resume
+adaptation later without a reset, which would clear the weights and make the
+templates undefined. The baseline needs no such switch, because a quiet window
+of length 0 already stops it.
 
 The quiet window of a record holds the words ``k`` with
 ``quiet_start <= k < quiet_start + quiet_length`` and ``k <= 2047``, on every
@@ -256,21 +272,36 @@ and ``sat_w`` saturation to a ``w``-bit signed range:
    e  = sat_16(r - ((b + 2^14) >> 15))                    b: 31 bits, 23 fraction bits
    b' = sat_31(b + e * 2^(15-kb))                         only inside the quiet window
    g_i = (e * t[n-i] + R) >> mu,  R = 2^(mu-1), or 0 when mu = 0
-   w_i' = sat_18(w_i + g_i)                               only in blank records
+   w_i' = sat_18(w_i + g_i)                               only in blank records that started with hold_taps = 0
 
 ``TAPS`` is 2 in this chip. The baseline ``b`` and the weights ``w_i`` belong to
 each lane, start at 0 after reset, and carry over from record to record.
-Settings (``mu``, ``kb``, the quiet window) are those in force when the record
-started.
+Settings (``mu``, ``kb``, the quiet window, ``hold_taps``) are those in force
+when the record started. A blank record that started with ``hold_taps = 0`` is
+an adapting record, and one that started with ``hold_taps = 1`` is a held
+record.
 
 The pipeline steps once for each word that leaves the capture FIFO, so the
 results do not depend on where the FIFO's bubbles fall. The baseline that
-corrects a sample holds the updates of every earlier sample of its lane. The
-weights that predict the sample of word ``s`` (counting every word the FIFO
-delivers, inside a record or not) hold the updates of the samples of words
-``s - 4`` and earlier, and none of later ones. At a record boundary the last
-three updates of a blank record therefore reach only the first words of the
-next record.
+corrects a sample holds the updates of every earlier sample of its lane. An
+update belongs to the record of the sample that produced it. The weights that
+predict the sample of word ``s`` (counting every word the FIFO delivers, inside
+a record or not) hold the updates of the samples of words ``s - 4`` and earlier
+that belong to adapting records, and none of later ones. At a record boundary,
+therefore:
+
+- the updates of the last four words (2,044 to 2,047) of an adapting record
+  reach only the first words of the next record, whether that record is held
+  or not;
+- a held record's samples change no weight, neither within the record nor in
+  the first words of the record that follows it.
+
+With 1,024-sample templates both taps of every lane see ``t = 0`` from record
+word 513 on, so those last four updates are ``(e * 0 + R) >> mu = 0``. For the
+same reason, applying the hold where the update is written rather than where
+the sample enters would give the same pins in this chip (see the design
+review, E1). The hold is applied at the sample all the same, so that the rule
+holds for any template length.
 
 An averaged record adds ``e`` of sample ``n`` of channel ``ch``, sign-extended,
 into bin ``n`` of that channel (32 bits, two's complement). The first averaged
@@ -282,8 +313,10 @@ Averaging runs
 --------------
 
 The averager is in one of four run states. Only normal records (``blank = 0``)
-are averaged. Blank records adapt the weights and are never averaged or
-counted in the header.
+are averaged. Blank records adapt the weights unless they started with
+``hold_taps = 1``, and are never averaged or counted in the header. A held
+blank record is handled by the averager exactly as any blank record, so the
+run states, the header and the readout do not depend on ``hold_taps``.
 
 .. list-table::
    :header-rows: 1
@@ -400,13 +433,19 @@ Meeting requests
    * - push during a record
      - ignored, counted in header word 2
    * - push during a readout
-     - the record runs through the cancellers and adapts the weights; it is not averaged and is counted in header word 1 if normal
+     - the record runs through the cancellers, and adapts the weights if it is blank and started with ``hold_taps = 0``; it is not averaged and is counted in header word 1 if normal
    * - readout request during a readout
      - dropped, counted in header word 3, sets ``host_error``
    * - same-address bin read and write
      - can't happen: within a record every word has a new address, and the two halves of a record are different SRAMs; the SRAM wrapper asserts it in simulation
    * - settings written during a record
      - apply from the next record; N from the next run
+   * - HOLD during a record
+     - the record in progress keeps the value it started with; the new value applies from the next record that starts
+   * - HOLD leaving the command FIFO in the core cycle in which a record starts
+     - the record that starts takes the previous value, and the new value applies from the next record, as for every setting
+   * - HOLD during a readout
+     - taken as in any other state; the readout, the header and ``host_error`` are unaffected
    * - record start in the core cycle in which a readout ends
      - the record is not averaged and is counted in header word 1; the run is armed from the next cycle
    * - an event in the core cycle in which a readout starts
@@ -438,8 +477,12 @@ cleared by its domain's reset. The memories keep no defined contents.
    * - host
      - command deframer, the command FIFO's write side, the readout FIFO's read side and the outputs: ``rd_valid``, ``rd_data``, ``host_ready`` and ``host_error`` are low. Nibbles are not accepted until the core domain is out of reset too
 
-A packet that was partly sent when ``rst_n`` fell is lost, and the host must
-send it again after the reset. The first packet whose opcode nibble comes on
+``hold_taps`` is cleared by the core domain's reset with the other settings,
+so after any ``rst_n`` pulse blank records adapt again until a HOLD with
+``hold_taps = 1`` is taken.
+
+A packet that was partly sent when ``rst_n`` fell (a HOLD packet too) is lost,
+and the host must send it again after the reset. The first packet whose opcode nibble comes on
 the third rising edge of ``host_clk`` after ``rst_n`` rises, or later, is taken.
 The first ADC word that carries a push on the third rising edge of ``adc_clk``
 after ``rst_n`` rises, or later, starts a record.
@@ -460,136 +503,3 @@ side of the tester's edge, and so is every output. A tester need only strobe
 ``rd_data[3:0]`` for the scan outputs, but the other readout pins
 (``rd_data[7:4]``, ``rd_valid`` and ``rd_clk``) are settled within the same
 window and may be compared too.
-
-Release 1.1: tap hold
----------------------
-
-This section applies to release 1.1 only (the sign-off level
-``tarawa_abc_hold``). Everything above stands for release 1.1 too, except the
-rows and sentences restated here; release 1.0 is still described by the text
-above, unchanged.
-
-Release 1.1 lets the host keep a trained set of taps through an acquisition in
-which blank records may not be clean (a leaking ion gate), and resume
-adaptation later, without a reset (which would clear the weights and make the
-templates undefined). The baseline needs no such switch: a quiet window of
-length 0 already stops it.
-
-HOLD packet
-~~~~~~~~~~~
-
-The packet table gains one row:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 14 12 66
-
-   * - opcode
-     - packet
-     - nibbles
-     - payload
-   * - ``0x6``
-     - HOLD
-     - 3
-     - one nibble: bit 0 is ``hold_taps``; bits 3 to 1 are reserved, sent as 0 and ignored
-
-For example, HOLD with ``hold_taps = 1`` is ``6 1 7`` and with
-``hold_taps = 0`` it is ``6 0 6``. Opcode ``0x6`` is in the table from release
-1.1 on, so a packet is dropped for an unknown opcode only when its opcode is
-``0x0`` or ``0x7`` to ``0xF``. A HOLD packet whose ``cmd_frame`` falls before
-or after its third nibble, or whose check nibble is wrong, is dropped, changes
-no setting, is counted in header word 3 and sets ``host_error``, as any bad
-packet. A HOLD packet with reserved bits set is taken, and only bit 0 counts
-(the check nibble covers all four bits as sent).
-
-The hold_taps setting
-~~~~~~~~~~~~~~~~~~~~~
-
-The settings table gains one row:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 10 12 58
-
-   * - setting
-     - bits
-     - reset value
-     - meaning
-   * - ``hold_taps``
-     - 1
-     - 0
-     - 1: a blank record that starts while it is 1 applies none of its samples' weight updates; 0: blank records adapt the weights, as in release 1.0
-
-``hold_taps`` is a setting like ``mu``: written while a record is in progress,
-it applies from the next record that starts, and it returns to 0 on ``rst_n``
-(the core domain's reset). Each record takes it when the record starts,
-together with ``mu``, ``kb`` and the quiet window.
-
-Weight update
-~~~~~~~~~~~~~
-
-The weight update of the canceller's equations holds only in blank records
-that started with ``hold_taps = 0``:
-
-.. code-block:: text
-
-   w_i' = sat_18(w_i + g_i)        only in blank records that started with hold_taps = 0
-
-An update belongs to the record of the sample that produced it. The weights
-that predict the sample of word ``s`` still hold the updates of the samples of
-words ``s - 4`` and earlier that belong to adapting records, and none of later
-ones. At a record boundary, therefore:
-
-- the updates of the last four words (2,044 to 2,047) of an adapting blank
-  record reach only the first words of the next record, whether that record
-  is held or not;
-- a held record's samples change no weight, neither within the record nor in
-  the first words of the record that follows it.
-
-The release 1.0 text above says "the last three updates"; by its own rule
-(words ``s - 4`` and earlier) it is the last four. The difference is never
-seen at the pins: with 1,024-sample templates both taps of every lane see
-``t = 0`` from record word 513 on, so those four updates are
-``(e * 0 + R) >> mu = 0``. For the same reason, applying the hold where the
-update is written rather than where the sample enters would give the same
-pins in this chip (see the design review, E1); the hold is applied at the
-sample all the same, so that the rule holds for any template length.
-
-Blank records
-~~~~~~~~~~~~~
-
-The sentence "Blank records adapt the weights and are never averaged or
-counted in the header" reads in release 1.1: blank records adapt the weights
-unless they started with ``hold_taps = 1``, and are never averaged or counted
-in the header. The run states, the header and the readout are unchanged: a
-held blank record is handled by the averager exactly as any blank record.
-
-Meeting requests in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-One row of the meeting table changes and three are added:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - requests that meet
-     - outcome
-   * - push during a readout
-     - the record runs through the cancellers, and adapts the weights if it is blank and started with ``hold_taps = 0``; it is not averaged and is counted in header word 1 if normal
-   * - HOLD during a record
-     - the record in progress keeps the value it started with; the new value applies from the next record that starts
-   * - HOLD leaving the command FIFO in the core cycle in which a record starts
-     - the record that starts takes the previous value, and the new value applies from the next record, as for every setting
-   * - HOLD during a readout
-     - taken as in any other state; the readout, the header and ``host_error`` are unaffected
-
-Reset of the hold
-~~~~~~~~~~~~~~~~~
-
-``hold_taps`` is cleared by the core domain's reset, with the other settings:
-after any ``rst_n`` pulse, blank records adapt again until a HOLD with
-``hold_taps = 1`` is taken. A HOLD packet cut by ``rst_n`` is lost, as any
-packet.
-
-Ports, pin timing and test mode are unchanged.

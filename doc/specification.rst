@@ -17,7 +17,10 @@ and test structures, with the sizes and margins derived.
 
 There is one sign-off level, ``tarawa_abc``. At about 30,000 cells a layout
 takes minutes, so we keep it flat and get the regularity of a partition from
-the floorplan's strips instead.
+the floorplan's strips instead. The tap hold (the HOLD packet and the
+``hold_taps`` setting) is ordinary logic of this design. Release 1.1 added it
+as an ECO on release 1.0's layout, and releases 1.0 and 1.1 build from their
+own commits.
 
 Data flow
 ---------
@@ -42,7 +45,7 @@ averager lane.
    * - record sequencer
      - ``record_sequencer``
      - core_clk
-     - record word counter, template addresses, run states, counts, quiet window, template holding register
+     - record word counter, record settings and tap hold, template addresses, run states, counts, quiet window, template holding register
    * - canceller
      - ``canceller`` (x4)
      - core_clk
@@ -50,7 +53,7 @@ averager lane.
    * - LMS update
      - ``lms_update`` (x4)
      - core_clk
-     - tap weights, updated on every sample of a blank record
+     - tap weights, updated on every sample of a blank record unless the record is held
    * - averager
      - ``averager_lane`` (x4)
      - core_clk
@@ -103,7 +106,12 @@ Record sequencer
 
 The sequencer counts record words. A word with ``push`` set starts a record
 when none is in progress, and its ``blank`` and ``mode`` hold for the record.
-Settings are copied into the record's own registers at its first word. The
+Settings are copied into the record's own registers at its first word, on the
+gated record clock, which opens when a record starts. ``record_hold`` takes
+``cfg_hold_taps`` there, beside ``record_blank``, ``mu`` and ``kb``. A
+HOLD that leaves the command FIFO in the core cycle in which a record starts
+writes ``cfg_hold_taps`` at the same edge at which ``record_hold`` copies the
+old value, so it applies from the next record, as every setting does. The
 sequencer also keeps the averaging run state, the four 32-bit counts, the error
 flag and the template holding register, and it decides at a record's first word
 whether the record is averaged (interface: Averaging runs).
@@ -134,7 +142,7 @@ The pipeline has one template stage and four loop stages:
      - e = sat(r - round(b)), b update in the quiet window
      - e, b
    * - C4
-     - w_i + (e x t[n-i] + R) >> mu, saturated to 18 bits, on blank records
+     - w_i + (e x t[n-i] + R) >> mu, saturated to 18 bits, on blank records that are not held
      - w_i
 
 The weight loop is w, C1, C2, C3, C4, w. The products for word ``s`` are taken
@@ -159,6 +167,36 @@ the next step, so a bubble right after a read can't lose the data, and the
 read data reaches its register through one 2:1 mux. Template reads cover words 0 to 511
 of a record; ``t`` is zero after that.
 
+The taps adapt on every sample of a blank record, and ``blank`` is driven by
+the pulser controller, not by the host. When the ion gate leaks, a blank record
+that is not clean teaches the taps part of the ion signal, and the canceller
+then subtracts that part from every peak. The ``hold_taps`` setting lets the
+host keep a trained set of taps through such an acquisition and resume later
+without a reset, which would clear the weights and leave the templates
+undefined (interface: Settings). The baseline already has its own switch (a
+quiet window of length 0), so only the taps need one.
+
+Each word carries an update flag through the five stages ``update_at`` to the
+LMS update. The hold clears the flag where it enters that pipeline:
+
+.. code-block:: text
+
+   update_at[1] <= in_record & record_blank & ~record_hold
+
+so every word carries its own record's decision, and ``lms_update``, the weight
+loop and the weight registers' clock gates know nothing of the hold.
+
+Gating the LMS update's enable at the end of the pipeline instead would take
+the decision from the record in progress when each update is written, and so
+would lose the updates of an adapting record's last words when a held record
+follows it, and apply those of a held record followed by an adapting one. In
+this chip those updates are all zero (with 1,024-sample templates, both taps
+see ``t = 0`` from record word 513 on), so the two placements give the same
+pins. We place the hold at the flag's source so that the rule does not depend
+on the template length. A deliberate fault with the hold at the enable
+survives every bench run for that reason, and is listed as one that no pin can
+show (design review, E1).
+
 Averager
 ~~~~~~~~
 
@@ -178,9 +216,13 @@ Host link
 The deframer checks each packet on ``host_clk`` and pushes it, or a drop token
 for a bad one, into an 8-entry Gray-pointer command FIFO. The core side pops
 one entry a cycle, so the FIFO never fills: the host side can push at most one
-packet every two ``host_clk`` cycles (about 4 core cycles). Settings go to the
-sequencer, template words to the holding register, readout requests and drop
-tokens to the sequencer.
+packet every two ``host_clk`` cycles (about 4 core cycles). A good packet
+enters the FIFO with its opcode as the command kind, and kind 0 is the drop
+token. The deframer's table gives opcode 6 (HOLD) a length of three nibbles,
+and on the core side kind 6 loads ``cfg_hold_taps`` from payload bit 0, beside
+the other settings and clocked as they are. Settings go to the sequencer,
+template words to the holding register, readout requests and drop tokens to
+the sequencer.
 
 The readout engine streams the 4 header words and then the 8,192 bins into an
 8-entry readout FIFO towards ``host_clk``. It keeps count of the reads in flight
@@ -317,6 +359,87 @@ halos takes 497 um of the strip's 629. Corrected samples enter the averager
 channels from the west, and readout data leaves from the east to the host link
 in the east strip.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries islands of spare cells, so that a fix found after tape-out
+can be made in metal alone. Each island is one cell of each kind below, set
+side by side in one row and named ``spare_<island>_<kind>``, so that the
+pattern ``spare_*`` finds them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - kind
+     - cell
+     - connections
+   * - ``ff``
+     - ``sg13g2_sdfrbpq_1``
+     - ``D`` low, ``RESET_B`` high, ``CLK`` on the clock root of the nearest
+       register (ungated, joined before the tree is built), ``SCE`` on
+       ``scan_en``, ``SCD`` and ``Q`` in a scan chain
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - inputs low, output open
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - inputs low, output open
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - inputs low, output open
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - inputs high, output open
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - input high, output open
+   * - ``lo``
+     - ``sg13g2_tielo``
+     - drives the eight low inputs
+   * - ``hi``
+     - ``sg13g2_tiehi``
+     - drives the four high inputs
+
+An island takes 127 um2. Liberty allows a tie cell eight loads, so the low
+tie takes ``D`` and the seven inputs of the mux, NAND and NOR, and the high
+tie takes ``RESET_B`` and the four inputs of the AOI and inverter. Every gate
+input is therefore at a defined level and the gates draw only leakage. A
+metal-only change disconnects an input from its tie net and joins it to a
+design net. A spare flip-flop that a change uses keeps its clock, its reset
+tie (or a reset net) and its scan connections, so the design stays full scan
+on the same clock tree, and only ``D``, ``Q`` and, where a reset is needed,
+``RESET_B`` are rewired.
+
+The islands are placed after global placement, before the scan stitch and
+detailed placement, so that the stitch takes their flip-flops into the four
+chains by location, and timing repair, the tree builder and hold repair work
+round them. The script (``flow/spare_cells.tcl``) finds the standard-cell rows
+that no macro or halo covers and fixes each island in free sites near its
+target point, clear of a band along the core edge, where cells are placed by
+hand beside their pads, and of the readout output cluster beside the DDR
+pads. The targets are, in this order:
+
+1. a line along every band between two macros that is narrower than the pitch
+   of 500 um, one island a pitch: the two averager channels, the column
+   channel beside each bins row and the mouth between each template pair;
+2. a staggered grid of that pitch over the rest of the core, alternate lines
+   offset by half a pitch;
+3. the row points farthest from any island, one at a time, until the reach
+   meets the aim of 300 um or the budget of 42 islands is spent.
+
+Islands keep 60 um from the core edge. In a trial with 20 um, the gap
+filling put twelve islands at the edges, farthest from every register, and
+the ``core_clk`` tree came out four levels deeper and 0.9 ns longer (runs/,
+spare cells).
+
+Release 1.0 routed at 51.85% utilization, layouts vary by about 0.07 point,
+and the tap hold adds about 150 um2, which leaves about 5,500 um2 under the
+52% that fixed the outline. 42 islands take 5,334 um2. The reach is measured
+on the final layout as the largest Manhattan distance from a logic cell of
+the core to the centre of its nearest island, and is reported with the region
+that sets it.
+
 Pads
 ----
 
@@ -433,22 +556,22 @@ A strobe is high for one ``core_clk`` cycle.
 high for one cycle for each word, and the core takes every word offered; that
 cycle is a step.
 
-``host_link`` gives the sequencer the pending settings (``cfg_mu``,
-``cfg_kb``, ``cfg_quiet_start``, ``cfg_quiet_length``, ``cfg_push_count``, 17
-bits, 1 to 65,536), template words (strobe ``tmpl_write`` with
-``tmpl_channel``, ``tmpl_mode``, ``tmpl_index[9:0]``, ``tmpl_data[15:0]``), and
-the strobes ``readout_request`` and ``packet_dropped``. The sequencer answers
-with the strobe ``readout_start`` and, valid with it, the four header counts
-``header_averaged``, ``header_held_off``, ``header_ignored`` and
-``header_dropped``. The readout engine reads bins with the strobe ``bin_read``,
-``bin_channel`` and ``bin_index[11:0]``; the core returns ``bin_data[31:0]``
-with the strobe ``bin_data_valid`` exactly four cycles later, in order, at up
-to one read a cycle.
-The engine gives the strobe ``readout_done`` after it has taken the last bin.
-The levels ``run_complete`` and ``error_flag`` go back to the host link for
-``host_ready`` and ``host_error``. The host link also takes ``scan_out[3:0]``
-for ``rd_data[3:0]`` in test mode; those four nets are driven by tie cells in
-RTL and rewired to the chain ends by the scan stitch.
+``host_link`` gives the sequencer the pending settings (``cfg_mu``, ``cfg_kb``,
+``cfg_quiet_start``, ``cfg_quiet_length``, the level ``cfg_hold_taps``, and
+``cfg_push_count``, 17 bits, 1 to 65,536), template words (strobe
+``tmpl_write`` with ``tmpl_channel``, ``tmpl_mode``, ``tmpl_index[9:0]``,
+``tmpl_data[15:0]``), and the strobes ``readout_request`` and
+``packet_dropped``. The sequencer answers with the strobe ``readout_start``
+and, valid with it, the four header counts ``header_averaged``,
+``header_held_off``, ``header_ignored`` and ``header_dropped``. The readout
+engine reads bins with the strobe ``bin_read``, ``bin_channel`` and
+``bin_index[11:0]``; the core returns ``bin_data[31:0]`` with the strobe
+``bin_data_valid`` exactly four cycles later, in order, at up to one read a
+cycle. The engine gives the strobe ``readout_done`` after it has taken the last
+bin. The levels ``run_complete`` and ``error_flag`` go back to the host link
+for ``host_ready`` and ``host_error``. The host link also takes
+``scan_out[3:0]`` for ``rd_data[3:0]`` in test mode; those four nets are driven
+by tie cells in RTL and rewired to the chain ends by the scan stitch.
 
 .. list-table::
    :header-rows: 1
@@ -468,120 +591,3 @@ RTL and rewired to the chain ends by the scan stitch.
      - ``clk``, ``rst_n``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out
    * - ``sram_bins``
      - ``clk``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out
-
-Release 1.1: tap hold
----------------------
-
-Why
-~~~
-
-Release 1.0 adapts the taps on every sample of every blank record, and
-``blank`` is driven by the pulser controller, not by the host. When the ion
-gate leaks, a blank record that is not clean teaches the taps part of the ion
-signal, and the canceller then subtracts that part from every peak. The host
-needs to keep a trained set of taps through such an acquisition and resume
-later without a reset, which would clear the weights and leave the templates
-undefined. The baseline already has its own switch (a quiet window of length
-0), so only the taps need one. What the host sees is in the interface
-document (Release 1.1: tap hold); it applies to release 1.1 alone.
-
-Where the hold sits
-~~~~~~~~~~~~~~~~~~~
-
-Opcode 6 gets a length of three nibbles in the deframer's table, so a good
-HOLD packet enters the command FIFO as command kind 6 (kind 0 is the drop
-token). On the core side, kind 6 loads ``cfg_hold_taps`` from payload bit 0,
-next to the other settings. The record sequencer copies it into
-``record_hold`` at the record's start, with ``record_blank``, ``mu`` and
-``kb``, on the same gated record clock. The hold then enters the per-word
-update flag where that flag enters its pipeline:
-
-.. code-block:: text
-
-   update_at[1] <= in_record & record_blank & ~record_hold
-
-so every word carries its own record's decision through the five stages to
-the LMS update, and ``lms_update`` and the weight loop are unchanged. A HOLD
-that leaves the command FIFO in the core cycle in which a record starts
-writes ``cfg_hold_taps`` at the same edge at which ``record_hold`` copies the
-old value, so it applies from the next record, as every setting does.
-
-Gating the LMS update's enable at the end of the pipeline instead would take
-the decision from the record in progress when each update is written, and so
-would lose the updates of an adapting record's last words when a held record
-follows it, and apply those of a held record followed by an adapting one. In
-this chip those updates are all zero (with 1,024-sample templates, both taps
-see ``t = 0`` from record word 513 on), so the two placements give the same
-pins; the hold is placed at the flag's source so that the rule does not
-depend on the template length. A deliberate fault with the hold at the
-enable survives every bench run for that reason and is not among the level's
-faults (design review, E1).
-
-The change adds two registers, both scan flip-flops on an existing chain and
-on existing leaf nets of the core clock's tree: ``cfg_hold_taps`` beside the
-host link's settings, clocked as they are, and ``record_hold`` on the record
-sequencer's gated record clock beside ``record_blank``. The weight registers'
-clock gates keep their enables.
-
-The ECO flow
-~~~~~~~~~~~~
-
-Release 1.0's RTL, bench, model, constraints and scripts are not edited, and
-``make layout`` still builds release 1.0's database exactly. Release 1.1's
-RTL, model, case generator and bench are patches in ``eco/hold/`` that ``make
-hold_src`` applies to a copy in ``build/hold/src``. The layout is an ECO on
-release 1.0's final routed database, scripted in ``eco/hold/layout/``, in
-this order:
-
-1. Synthesize the patched RTL (``make hold_synth``). That netlist is the
-   reference for equivalence.
-2. Edit the database with every release 1.0 logic cell locked: the new cells
-   are added and their pins connected, each object found by query from the
-   registers and pins it belongs to. Filler and decap cells are removed only
-   in a small window beside each new cell's loads, the new cells are placed
-   and legalized there, and the two new flip-flops are stitched into the
-   nearest chain on the core clock's tree.
-3. Incremental global route with the touched nets' wires destroyed, detailed
-   route, extraction, and timing at both corners in both modes. Only the
-   touched cones are repaired, and only where timing asks, then routed again.
-4. Fill cells back into the opened windows, then the finishing steps of
-   release 1.0 in its order: the GDS merge with the seal ring, metal fill,
-   device fill, and the final extraction.
-
-``make hold_layout`` builds it; ``make signoff`` builds and signs off both
-levels, ``tarawa_abc`` (release 1.0) and ``tarawa_abc_hold`` (release 1.1).
-
-The change's targets
-~~~~~~~~~~~~~~~~~~~~
-
-The ECO level has the same locked limits as release 1.0 and every release
-1.0 target still applies. Its own targets are goals of its sign-off
-configuration, from this estimate of the change:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 14 58
-
-   * - figure
-     - goal
-     - estimate
-   * - logic cells added
-     - at most 14
-     - 2 flip-flops; 5 gates for the opcode-6 decode, the length and check test and the new command kind; 2 for the setting's load; 1 for the update flag: 10 cells, and up to 4 delay cells if the shift-mode hold into the new scan inputs asks for repair
-   * - logic cells removed
-     - at most 2
-     - none expected; the gate that fed ``update_at[1]`` is kept and gated, but a rebuilt decode may free one or two
-   * - logic cells resized
-     - at most 4
-     - none expected; a driver of a net that gains a load may need a larger size
-   * - logic cells moved
-     - 0
-     - no release 1.0 cell moves; fill cells are not logic cells
-   * - nets rerouted
-     - at most 50
-     - the edit changes about 34 existing nets and adds 10, with margin for repair
-
-Chain lengths grow by the new flip-flops only. The frozen check of the level
-keeps ports, pins, pin order, outline, placement and the clock tree of
-release 1.0's final layout, with the two new flip-flops listed as additions
-to existing leaf nets.

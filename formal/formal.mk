@@ -1,4 +1,4 @@
-# Proofs that mutants of the sign-off draw change no pin
+# Formal proofs: mutants of the sign-off draw that change no pin, and the tap hold
 
 ifndef FORMAL_MK
 FORMAL_MK := 1
@@ -55,5 +55,7 @@ proof_control_100_digits:
 
 proof_control_100_weights:
 	$(call formal_run,control_100_weights,control_100_rounding,lms_update.v,lms,weights,2)
+
+include formal/hold.mk
 
 endif

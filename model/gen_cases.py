@@ -8,9 +8,10 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from stimulus import (RING_WORDS, PUSH, BLANK, MODE, count_packet, packet, quiet_packet,
-                      readout_packet, step_packet, template_packet)
-from timeline import Case, NS, READOUT_END
+from stimulus import (RING_WORDS, PUSH, BLANK, MODE, count_packet, hold_packet, packet,
+                      quiet_packet, readout_packet, step_packet, template_packet)
+from timeline import (ADC_PERIOD_PS, CLOCKS_REPEAT_PS, HOST_PERIOD_PS, Case, CaseError, NS,
+                      READOUT_END, host_posedges_between)
 
 RECORD_NS = 2048 * 10
 READOUT_NS = READOUT_END[1] // NS + 200
@@ -628,8 +629,247 @@ def malformed():
     return case
 
 
+def hold():
+    templates = mode_templates(0)
+    rings = [
+        ring_table(templates),
+        ring_table(templates, {0: (6, 9), 1: (12, 2)}),
+        ring_table(templates, {0: (10, -4), 1: (5, 7)}),
+        ring_table(templates, {0: (13, 5), 1: (0, 0)}),
+        ring_table(mode_templates(1)),
+        ring_table(mode_templates(1), {0: (6, 9), 1: (12, 2)}),
+    ]
+    case = Case("hold", rings, "tap hold: train, hold through leaky blank records, release, "
+                "held and adapting blank records back to back, bad HOLD packets, HOLD in a "
+                "readout, HOLD against a record start, across resets, the same with mode 1 "
+                "templates, and a HOLD sent right after reset (opcode on host_clk edge 3, "
+                "last nibble on edge 5) that holds the first blank records")
+    case.idle(30, seed=1900)
+    case.send(step_packet(9, 12))
+    case.send(quiet_packet(1600, 448))
+    case.send(count_packet(4))
+    load_templates(case, 0)
+
+    def blank_record(ring, noise, base, seed):
+        case.record(blank=1, ring=ring, noise=noise, base=base, seed=seed)
+
+    def send_in_window(nibbles, start, label):
+        # early in the record, where the taps of a record that took it at once would differ
+        return case.send(nibbles, at=case.slot_times[start + 150], label=label)
+
+    # train, then hold from the record after the last training one
+    for number, gap in enumerate([0, 1, 2, 0]):
+        start = case.slot
+        blank_record(1, 3, (2, -1), 1910 + number)
+        if number == 3:
+            send_in_window(hold_packet(1), start, "hold in the last training record")
+        case.idle(gap)
+
+    # acquire, with leaky blank records (ion signal and another ringing) held
+    for number, kind in enumerate("NLNLLNLN"):
+        if kind == "N":
+            case.record(ring=1, noise=3, base=(2, -1), seed=1920 + number)
+        else:
+            blank_record(2, 6, (5, -4), 1930 + number)
+        case.idle(number % 4)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="first readout")
+    case.catch_up()
+    case.advance(500)
+    case.check("error")
+
+    # release in the readout, while a leaky record runs, and adapt to a new ringing
+    start = case.slot
+    blank_record(2, 6, (5, -4), 1940)
+    send_in_window(hold_packet(0), start, "release in a readout")
+    case.catch_up()
+    case.check("error")
+    for number in range(3):
+        blank_record(3, 3, (2, -1), 1945 + number)
+        case.idle(number)
+    wait_readout(case, request)
+    case.check("ready")
+    case.check("error")
+
+    # Blank records back to back, adapting (A) and held (H), and normal
+    # records (N) between the groups. Each packet goes in the record before
+    # the one it is for, and a bad HOLD leaves the setting as it was.
+    case.send(step_packet(7, 12))
+    case.send(count_packet(5))
+    case.catch_up()
+    plan = [
+        ("A", 0, hold_packet(1), "hold"),
+        ("H", 20, hold_packet(0), "release"),
+        ("N", 20, hold_packet(1), "hold"),
+        ("H", 1, hold_packet(0), "release"),
+        ("A", 20, [0x6, 0x1, 0x6], "hold with a bad check"),
+        ("N", 20, None, ""),
+        ("A", 2, hold_packet(1, reserved=5), "hold with reserved bits"),
+        ("H", 3, [0x6, 0x6], "short release"),
+        ("H", 0, [0x6, 0x0, 0x6, 0x0], "long release"),
+        ("H", 20, hold_packet(0, reserved=7), "release with reserved bits"),
+        ("A", 20, None, ""),
+        ("N", 20, hold_packet(1), "hold"),
+        ("H", 0, hold_packet(0), "release"),
+        ("A", 0, hold_packet(1), "hold"),
+        ("H", 20, None, ""),
+        ("N", 20, None, ""),
+        ("N", 20, None, ""),
+    ]
+    for number, (kind, gap, nibbles, label) in enumerate(plan):
+        start = case.slot
+        if kind == "N":
+            case.record(ring=1, noise=3, base=(2, -1), seed=1950 + number)
+        else:
+            blank_record(2 + number % 2, 4, (3, -2), 1950 + number)
+        if nibbles is not None:
+            send_in_window(nibbles, start, label)
+        if label == "hold with a bad check":
+            case.catch_up()
+            case.check("error")
+        case.idle(gap)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="second readout")
+    case.catch_up()
+    case.advance(500)
+    case.check("error")
+    wait_readout(case, request)
+
+    # HOLD against a record start, in parts that each begin with a reset, so
+    # that hold_taps is 0 again and blank record P1 must adapt. Only channel
+    # A has a template, and channel B stays at code 128, where it needs none.
+    # A STEP is aimed at the start of P1 and, one repeat of the clock phases
+    # later, a HOLD at the start of P2, as its twin. A chip that treats HOLD
+    # as it treats STEP in the cycle in which a record starts gives one of the
+    # two outcomes. Normal record R shows the taps in the first bins of a
+    # readout that the next reset cuts, along with a HOLD cut by that reset.
+    repeat_words = CLOCKS_REPEAT_PS // ADC_PERIOD_PS
+    for number in range(12):
+        shift = 2500 * number
+        fall = case.host_edge(case.next_time() + 3 * NS, 1) + 100
+        case.send(hold_packet(1), at=fall - 35 * NS, label="hold cut by reset")
+        case.idle_until(fall + 10 * NS)
+        case.reset(fall, 40 * NS)
+        case.advance(300)
+        case.check("error")
+        for index in range(1024):
+            case.send(template_packet(0, 0, index, templates[0][index]),
+                      label=f"template A0[{index}]")
+        case.catch_up()
+        case.idle(10 + number % 3)
+        aim = case.next_time() - 80 * NS
+        if shift:
+            case.stretch(shift)
+        step = case.send(step_packet(14, 15), at=aim, alternatives=True,
+                         label=f"step against P1 moved by {shift} ps")
+        case.record(blank=1, ring=4, base=(3, 0), noise=0, seed=1990 + number)
+        case.idle(repeat_words - 2048)
+        # one nibble shorter, so it starts one host_clk cycle later to end one repeat later
+        negedge = step.first_sample - HOST_PERIOD_PS // 2 + HOST_PERIOD_PS + CLOCKS_REPEAT_PS
+        case.send(hold_packet(1), at=negedge - HOST_PERIOD_PS // 2,
+                  alternatives=True, twin=(step, repeat_words),
+                  label=f"hold against P2 moved by {shift} ps")
+        case.record(blank=1, ring=4, base=(3, 0), noise=0)
+        case.record(ring=4, base=(3, 0), noise=0)
+        case.advance(1000)
+        case.send(readout_packet(), label="readout cut by reset")
+        case.catch_up()
+        case.advance(4000)
+    case.reset(case.next_time() + 3 * NS, 40 * NS)
+    case.advance(500)
+    case.check("ready")
+    case.check("error")
+
+    # hold_taps was 1 before that reset, so the mode 1 training must adapt
+    hold_in_mode_one(case, ring=5)
+    hold_right_after_reset(case, ring=4)
+    return case
+
+
+def hold_in_mode_one(case, ring):
+    """Train on mode 1 templates, hold through leaky blank records, release
+    with reserved bits set, then adapting and held blank records back to back."""
+    case.send(step_packet(8, 12))
+    case.send(quiet_packet(1600, 448))
+    case.send(count_packet(3))
+    load_templates(case, 1)
+
+    def blank_record(table, noise, base, seed):
+        case.record(blank=1, mode=1, ring=table, noise=noise, base=base, seed=seed)
+
+    def normal_record(seed):
+        case.record(mode=1, ring=ring, noise=3, base=(2, -1), seed=seed)
+
+    def send_in_window(nibbles, start, label):
+        return case.send(nibbles, at=case.slot_times[start + 150], label=label)
+
+    for number, gap in enumerate([0, 2, 0]):
+        start = case.slot
+        blank_record(ring, 3, (2, -1), 2100 + number)
+        if number == 2:
+            send_in_window(hold_packet(1), start, "mode 1 hold in the last training record")
+        case.idle(gap)
+    normal_record(2110)
+    blank_record(ring + 1, 6, (5, -4), 2111)
+    blank_record(ring + 1, 6, (5, -4), 2112)
+    case.idle(1)
+    start = case.slot
+    normal_record(2113)
+    send_in_window(hold_packet(0, reserved=3), start, "mode 1 release with reserved bits")
+    case.idle(2)
+    start = case.slot
+    blank_record(ring + 1, 3, (2, -1), 2114)
+    send_in_window(hold_packet(1), start, "mode 1 hold in an adapting record")
+    blank_record(ring + 1, 6, (5, -4), 2115)
+    normal_record(2116)
+    case.advance(1000)
+    case.check("ready")
+    case.check("error")
+    request = case.send(readout_packet(), label="mode 1 readout")
+    wait_readout(case, request)
+
+
+def hold_right_after_reset(case, ring):
+    """A HOLD whose opcode is sampled on the third rising edge of host_clk
+    after rst_n rises, its payload on the fourth and its check nibble on the
+    fifth, with the rise swept over a host_clk period in 5 ns steps. The
+    templates follow at once, and the blank records after them must leave
+    the weights at zero. The normal record after them shows the weights in
+    the first bins of a readout that the next reset cuts."""
+    templates = mode_templates(0)
+    for number in range(4):
+        rise = case.host_edge(case.next_time() + 200 * NS, 1) + 5000 * number + 100
+        case.idle_until(rise + 10 * NS)
+        case.reset(rise - 40 * NS, 40 * NS)
+        hold = case.send(hold_packet(1), at=case.host_edge(rise, 3) - 15 * NS,
+                         label="hold on the third host_clk edge")
+        for index in range(1024):
+            case.send(template_packet(0, 0, index, templates[0][index]),
+                      label=f"template A0[{index}]")
+        case.catch_up()
+        case.check("error")
+        if host_posedges_between(rise, hold.first_sample) != 3 or \
+                host_posedges_between(rise, hold.last_sample) != 5:
+            raise CaseError("the early HOLD must span host_clk edges 3 to 5 after reset")
+        case.idle(10 + number)
+        case.record(blank=1, ring=ring, base=(3, 0), noise=0, seed=2200 + number)
+        case.idle(number)
+        case.record(blank=1, ring=ring, base=(3, 0), noise=0)
+        case.record(ring=ring, base=(3, 0), noise=0)
+        case.advance(1000)
+        case.send(readout_packet(), label="readout cut by reset")
+        case.catch_up()
+        case.advance(4000)
+    case.reset(case.next_time() + 3 * NS, 40 * NS)
+    case.advance(500)
+    case.check("ready")
+    case.check("error")
+
+
 CASES = [workload, adaptation, templates, header_counts, readout_race, first_record, tap_update,
-         resets, malformed]
+         resets, malformed, hold]
 
 
 def main():

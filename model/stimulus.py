@@ -88,3 +88,8 @@ def template_packet(channel, mode, index, value):
 
 def readout_packet():
     return packet(0x5)
+
+
+def hold_packet(hold, reserved=0):
+    """HOLD with hold_taps = hold; reserved goes into payload bits 3 to 1."""
+    return packet(0x6, ((reserved << 1) | hold, 1))

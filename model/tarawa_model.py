@@ -26,9 +26,10 @@ WEIGHT_DELAY = 4
 
 ARMED, RUNNING, COMPLETE, READOUT = "armed", "running", "complete", "readout"
 
-PACKET_LENGTHS = {0x1: 4, 0x2: 8, 0x3: 6, 0x4: 9, 0x5: 2}
+PACKET_LENGTHS = {0x1: 4, 0x2: 8, 0x3: 6, 0x4: 9, 0x5: 2, 0x6: 3}
 
-RESET_SETTINGS = {"mu": 15, "kb": 15, "quiet_start": 0, "quiet_length": 0, "count": 16}
+RESET_SETTINGS = {"mu": 15, "kb": 15, "quiet_start": 0, "quiet_length": 0, "count": 16,
+                  "hold_taps": 0}
 
 
 class ModelError(Exception):
@@ -107,6 +108,7 @@ class Record:
         self.kb = settings["kb"]
         self.quiet_start = settings["quiet_start"]
         self.quiet_length = settings["quiet_length"]
+        self.hold = settings["hold_taps"]
         self.averaged = averaged
         self.overwrite = overwrite
         self.word = 0
@@ -114,15 +116,22 @@ class Record:
     def in_quiet(self, k):
         return self.quiet_start <= k < self.quiet_start + self.quiet_length
 
+    @property
+    def adapts(self):
+        return self.blank and not self.hold
+
 
 class Chip:
     def __init__(self, round_updates=True, write_delay=BIN_WRITE_DELAY, saturate_weights=True,
-                 latch_count=True):
-        # The other values of these four are faults, for the model's own tests.
+                 latch_count=True, hold_at_sample=True):
+        # The other values of these five are faults, for the model's own tests.
+        # hold_at_sample=False applies the hold when an update is written
+        # (the record in progress then decides) instead of when it is made.
         self.round_updates = round_updates
         self.write_delay = write_delay
         self.saturate_weights = saturate_weights
         self.latch_count = latch_count
+        self.hold_at_sample = hold_at_sample
         self.bins = {(channel, lane, half): TwoPortMemory(f"bins_{'ab'[channel]}{lane}_{half}")
                      for channel in (0, 1) for lane in (0, 1) for half in (0, 1)}
         self.templates = {(channel, mode): [None] * TEMPLATE_SAMPLES
@@ -190,6 +199,10 @@ class Chip:
             self.template_word(address >> 11, (address >> 10) & 1, address & 0x3FF,
                                to_signed(field(3, 4), 16))
             return "template"
+        if opcode == 0x6:
+            # bits 3 to 1 are reserved and ignored
+            self.settings["hold_taps"] = field(0, 1) & 1
+            return "hold"
         self.readout_request()
         return "readout"
 
@@ -285,16 +298,6 @@ class Chip:
     def step(self, adc_a, adc_b, push, blank, mode):
         s = self.steps
 
-        # weight updates reaching this word
-        while self.updates and self.updates[0][0] <= s - WEIGHT_DELAY:
-            _, lane_updates = self.updates.popleft()
-            for lane, gains in lane_updates:
-                weights = self.weights[lane]
-                for i in range(TAPS):
-                    total = weights[i] + gains[i]
-                    weights[i] = (saturate(total, 18) if self.saturate_weights
-                                  else to_signed(total, 18))
-
         # sequencer
         if self.record is not None and self.record.word < RECORD_WORDS - 1:
             self.record.word += 1
@@ -308,12 +311,25 @@ class Chip:
         k = record.word if record is not None else None
         self.release_holding()
 
+        # weight updates reaching this word
+        while self.updates and self.updates[0][0] <= s - WEIGHT_DELAY:
+            _, lane_updates = self.updates.popleft()
+            if not self.hold_at_sample and record is not None and record.hold:
+                continue
+            for lane, gains in lane_updates:
+                weights = self.weights[lane]
+                for i in range(TAPS):
+                    total = weights[i] + gains[i]
+                    weights[i] = (saturate(total, 18) if self.saturate_weights
+                                  else to_signed(total, 18))
+
         # canceller and LMS update, lanes A0 A1 B0 B1
         lane_updates = []
         errors = [0, 0, 0, 0]
         if record is None:
             # outside a record t is zero and nothing adapts, so e goes nowhere
             self.lane1_template = [0, 0]
+        adapting = record is not None and (record.adapts if self.hold_at_sample else record.blank)
         for channel, code_word in ((0, adc_a), (1, adc_b)) if record is not None else ():
             samples = self.templates[(channel, record.mode)]
             n0 = 2 * k
@@ -336,7 +352,7 @@ class Chip:
                 errors[lane] = e
                 if record.in_quiet(k):
                     self.baselines[lane] = saturate(b + e * (1 << (15 - record.kb)), 31)
-                if record.blank:
+                if adapting:
                     mu = record.mu
                     gains = []
                     for i in range(TAPS):
@@ -403,7 +419,7 @@ class Chip:
         if self.record is not None:
             r = self.record
             record = (r.start, r.blank, r.mode, r.mu, r.kb, r.quiet_start, r.quiet_length,
-                      r.averaged, r.overwrite, r.word)
+                      r.hold, r.averaged, r.overwrite, r.word)
         return (self.state, tuple(sorted(self.settings.items())), self.count_latched,
                 self.run_started, self.readout_pending, tuple(self.counts), self.error,
                 record, tuple(tuple(w) for w in self.weights), tuple(self.baselines),

@@ -8,6 +8,11 @@ read window edge, a record end or another event). Placements that end in the
 same chip state merge again. A case whose outcome depends on a placement is
 refused, unless the event was sent with `alternatives=True`; the testbench
 then accepts each outcome that the model found, and no other.
+
+A packet sent with `twin=(earlier, words)` lands exactly `words` words after
+the place where the earlier packet landed, in every branch. The case must give
+the two packets the same phase against every clock (see CLOCKS_REPEAT_PS),
+so that the chip takes them at the same point of their words too.
 """
 
 import bisect
@@ -34,6 +39,10 @@ FIRST_BYTE_LATENCY = 500 * NS
 CORE_RESTART = 200 * NS
 BYTE_PS = 10 * NS
 MAX_BRANCHES = 64
+
+# core_clk (9.708 ns), adc_clk and host_clk all return to the same phases
+# after this time: 5,000, 4,854 and 2,427 of their periods.
+CLOCKS_REPEAT_PS = 48_540_000
 
 GENERATOR = "python3 model/gen_cases.py"
 
@@ -65,7 +74,7 @@ def off_edge(time):
 
 
 class Packet:
-    def __init__(self, index, nibbles, trigger, first_negedge, alternatives, label):
+    def __init__(self, index, nibbles, trigger, first_negedge, alternatives, label, twin=None):
         self.index = index
         self.nibbles = nibbles
         self.trigger = trigger
@@ -74,6 +83,7 @@ class Packet:
         self.frame_low = first_negedge + HOST_PERIOD_PS * len(nibbles)
         self.alternatives = alternatives
         self.label = label
+        self.twin = twin
         self.lost = False
         self.edge = -1
         self.window = None
@@ -92,11 +102,13 @@ class Branch:
         self.levels = []
         self.readout = None
         self.packet_floor = 0
+        self.landed = {}
 
     def fork(self):
         other = copy.copy(self)
         other.chip = copy.deepcopy(self.chip)
         other.placements = dict(self.placements)
+        other.landed = dict(self.landed)
         other.internal = [list(event) for event in self.internal]
         other.levels = list(self.levels)
         return other
@@ -105,7 +117,7 @@ class Branch:
         return (self.chip.signature(),
                 tuple(sorted((i, p) for i, p in self.placements.items() if p > slot)),
                 tuple(tuple(e) for e in self.internal),
-                self.readout, self.packet_floor)
+                self.readout, self.packet_floor, tuple(sorted(self.landed.items())))
 
 
 class Case:
@@ -215,13 +227,16 @@ class Case:
 
     # host side
 
-    def send(self, nibbles, at=None, alternatives=False, label=""):
+    def send(self, nibbles, at=None, alternatives=False, label="", twin=None):
         """Queue a packet. It starts on the first host_clk falling edge after
         `at` (default: the next ADC word) once the previous packet and its
-        idle cycle are done."""
+        idle cycle are done. twin is (earlier packet, words)."""
         trigger = off_edge(self.next_time() if at is None else at)
         negedge = host_negedge_after(max(trigger, self.host_free))
-        packet = Packet(len(self.packets), list(nibbles), trigger, negedge, alternatives, label)
+        if twin is not None:
+            twin = (twin[0].index, twin[1])
+        packet = Packet(len(self.packets), list(nibbles), trigger, negedge, alternatives, label,
+                        twin)
         self.host_free = packet.frame_low
         self.packets.append(packet)
         return packet
@@ -334,6 +349,8 @@ class Case:
         for packet in self.packets:
             if not packet.lost:
                 starting.setdefault(packet.window[0], []).append(packet)
+        self.twinned = {packet.twin[0] for packet in self.packets
+                        if packet.twin is not None and not packet.lost}
         checks = {}
         for time, signal in self.checks:
             slot = bisect.bisect_right(self.slot_times, time - 100 * NS) - 1
@@ -447,6 +464,18 @@ class Case:
         lo, hi = window
         if key[0] == "packet":
             lo = max(lo, branch.packet_floor)
+            twin = self.packets[key[1]].twin
+            if twin is not None:
+                if twin[0] not in branch.landed:
+                    raise CaseError(f"{self.packets[key[1]].describe()} opens before its twin "
+                                    "has landed")
+                placement = branch.landed.pop(twin[0]) + twin[1]
+                if not lo <= placement <= hi:
+                    raise CaseError(f"{self.packets[key[1]].describe()} can't land {twin[1]} "
+                                    f"words after its twin (words {lo} to {hi})")
+                branch.placements[key[1]] = placement
+                branch.packet_floor = placement
+                return [branch]
         sensitive = set()
         for q in range(lo, min(hi, len(self.words))):
             if self.delivered[q] and self.words[q][2]:
@@ -540,6 +569,8 @@ class Case:
             self.take_stream(branch, slot, packet.window)
             self.level_change(branch, before, packet.window)
             del branch.placements[index]
+            if index in self.twinned:
+                branch.landed[index] = slot
 
     def step(self, branch, slot):
         chip = branch.chip

@@ -28,6 +28,7 @@ module host_link (
     output reg  [11:0] cfg_quiet_start,
     output reg  [11:0] cfg_quiet_length,
     output reg  [16:0] cfg_push_count,
+    output reg         cfg_hold_taps,
     output reg         tmpl_write,
     output reg         tmpl_channel,
     output reg         tmpl_mode,
@@ -60,6 +61,7 @@ module host_link (
     localparam [2:0] KIND_COUNT    = 3'd3;
     localparam [2:0] KIND_TEMPLATE = 3'd4;
     localparam [2:0] KIND_READOUT  = 3'd5;
+    localparam [2:0] KIND_HOLD     = 3'd6;
 
     localparam [1:0] READOUT_IDLE   = 2'd0;
     localparam [1:0] READOUT_HEADER = 2'd1;
@@ -128,6 +130,7 @@ module host_link (
             4'h3: expected_length = 4'd6;
             4'h4: expected_length = 4'd9;
             4'h5: expected_length = 4'd2;
+            4'h6: expected_length = 4'd3;
             default: expected_length = 4'd0;
         endcase
     end
@@ -178,6 +181,7 @@ module host_link (
             cfg_quiet_start <= 12'd0;
             cfg_quiet_length <= 12'd0;
             cfg_push_count <= 17'd16;
+            cfg_hold_taps <= 1'b0;
         end else if (command_valid) begin
             case (command_kind)
                 KIND_STEP: begin
@@ -190,6 +194,11 @@ module host_link (
                 end
                 KIND_COUNT: begin
                     cfg_push_count <= {1'b0, command_fields[15:0]} + 17'd1;
+                end
+                KIND_HOLD: begin
+                    // HOLD packet, added in release 1.1 (tap hold)
+                    // payload bits 3 to 1 are reserved and ignored
+                    cfg_hold_taps <= command_fields[0];
                 end
                 default: begin
                 end

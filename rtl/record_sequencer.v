@@ -17,6 +17,7 @@ module record_sequencer (
     input  wire [11:0] cfg_quiet_start,
     input  wire [11:0] cfg_quiet_length,
     input  wire [16:0] cfg_push_count,
+    input  wire        cfg_hold_taps,
     input  wire        tmpl_write,
     input  wire        tmpl_channel,
     input  wire        tmpl_mode,
@@ -78,6 +79,7 @@ module record_sequencer (
     // simulation from a random start.
     reg        record_mode;
     reg        record_blank;
+    reg        record_hold;
     reg [3:0]  record_mu;
     reg [3:0]  record_kb;
     reg [11:0] record_quiet_start;
@@ -95,6 +97,7 @@ module record_sequencer (
         if (!rst_n) begin
             record_mode <= 1'b0;
             record_blank <= 1'b0;
+            record_hold <= 1'b0;
             record_mu <= 4'd0;
             record_kb <= 4'd0;
             record_quiet_start <= 12'd0;
@@ -102,6 +105,7 @@ module record_sequencer (
         end else begin
             record_mode <= word_mode;
             record_blank <= word_blank;
+            record_hold <= cfg_hold_taps;
             record_mu <= cfg_mu;
             record_kb <= cfg_kb;
             record_quiet_start <= cfg_quiet_start;
@@ -258,7 +262,9 @@ module record_sequencer (
         end else if (step) begin
             valid_t <= reads_template;
             mode_t <= record_mode;
-            update_at <= {update_at[4:1], in_record & record_blank};
+            // A blank record adapts the taps unless it started with the taps
+            // held; each word carries its own record's decision.
+            update_at <= {update_at[4:1], in_record & record_blank & ~record_hold};
             averaged_at <= {averaged_at[4:1], averaged};
             first_at <= {first_at[4:1], first};
             quiet_at <= {quiet_at[3:1], in_quiet};

@@ -93,6 +93,7 @@ module tarawa_core #(
     wire [11:0] cfg_quiet_start;
     wire [11:0] cfg_quiet_length;
     wire [16:0] cfg_push_count;
+    wire        cfg_hold_taps;
     wire        tmpl_write;
     wire        tmpl_channel;
     wire        tmpl_mode;
@@ -133,6 +134,7 @@ module tarawa_core #(
         .cfg_quiet_start  (cfg_quiet_start),
         .cfg_quiet_length (cfg_quiet_length),
         .cfg_push_count   (cfg_push_count),
+        .cfg_hold_taps    (cfg_hold_taps),
         .tmpl_write       (tmpl_write),
         .tmpl_channel     (tmpl_channel),
         .tmpl_mode        (tmpl_mode),
@@ -187,6 +189,7 @@ module tarawa_core #(
         .cfg_quiet_start     (cfg_quiet_start),
         .cfg_quiet_length    (cfg_quiet_length),
         .cfg_push_count      (cfg_push_count),
+        .cfg_hold_taps       (cfg_hold_taps),
         .tmpl_write          (tmpl_write),
         .tmpl_channel        (tmpl_channel),
         .tmpl_mode           (tmpl_mode),

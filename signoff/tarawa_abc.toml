@@ -96,3 +96,56 @@ reason = "FIFO entries, read only after the synchronized write pointer shows the
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the layout flow; functional use holds scan_en and test_mode low"
+
+# Deliberate faults of the tap hold (tests/faults). The bench must fail on
+# each. The hold at the LMS update's enable (design review, E1) is not among
+# them, because no pin can show it (tests/faults/unseen.txt).
+[[fault]]
+name = "hold_check_ignored"
+patch = "tests/faults/hold_check_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_ignored"
+patch = "tests/faults/hold_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_length"
+patch = "tests/faults/hold_length.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_live"
+patch = "tests/faults/hold_live.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_never_set"
+patch = "tests/faults/hold_never_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_reserved"
+patch = "tests/faults/hold_reserved.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_reset_lost"
+patch = "tests/faults/hold_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_reset_one"
+patch = "tests/faults/hold_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_same_cycle"
+patch = "tests/faults/hold_same_cycle.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_stops_baseline"
+patch = "tests/faults/hold_stops_baseline.patch"
+fails = "bench"

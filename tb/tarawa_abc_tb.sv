@@ -9,7 +9,7 @@ module tarawa_abc_tb;
   localparam int MAX_EXPECTED = 40 * STREAM_WORDS;
   localparam int MAX_RINGS = 8;
   localparam int MAX_ADC_LINES = 2000;
-  localparam int MAX_PACKETS = 12000;
+  localparam int MAX_PACKETS = 24576;
   localparam int MAX_CONTROL = 400;
   localparam int MAX_SEGMENTS = 64;
   localparam int MAX_PATHS = 64;
@@ -491,6 +491,7 @@ module tarawa_abc_tb;
     for (int p = 0; p < packets; p++) begin
       bit readout_request;
       bit ready_then;
+      longint last_edge;
       wait_until_ps(packet_trigger[p]);
       @(negedge host_clk);
       if (host_edges - host_edges_at_rise + 1 != packet_edge[p])
@@ -504,6 +505,13 @@ module tarawa_abc_tb;
         @(negedge host_clk);
         cmd_data = packet_nibble[p][i];
       end
+      last_edge = host_edges - host_edges_at_rise + 1;
+      if (last_edge != packet_edge[p] + packet_length[p] - 1)
+        fail($sformatf("packet %0d last nibble on host_clk edge %0d after reset, case says %0d",
+                       p, last_edge, packet_edge[p] + packet_length[p] - 1));
+      if (packet_edge[p] == 3)
+        $display("packet %0d: opcode on host_clk edge 3 after reset, last nibble on edge %0d",
+                 p, last_edge);
       ready_then = host_ready === 1'b1;
       @(posedge host_clk);
       if (readout_request && ready_then && !request_seen && figure_armed) begin
@@ -937,6 +945,46 @@ module tarawa_abc_tb;
     end
   endtask
 
+  // HOLD packets on core_clk. Memories are off in test mode, so only whether
+  // each packet is taken or dropped shows, in host_error and header word 3.
+  task automatic test_mode_hold();
+    logic [31:0] counts [0:3];
+    send_core_packet(64'h300003, 6);
+    send_core_packet(64'h617, 3);
+    repeat (10) @(negedge core_clk);
+    fork
+      drive_core_words(2048, 1'b1, 0);
+      begin
+        repeat (200) @(negedge core_clk);
+        send_core_packet(64'h6F9, 3);
+        send_core_packet(64'h606, 3);
+        send_core_packet(64'h6E8, 3);
+        send_core_packet(64'h617, 3);
+      end
+    join
+    repeat (60) @(negedge core_clk);
+    expect_level("host_ready after a record with HOLD packets", host_ready, 1'b1);
+    expect_level("host_error after good HOLD packets", host_error, 1'b0);
+    send_core_packet(64'h616, 3);
+    repeat (30) @(negedge core_clk);
+    expect_level("host_error after a HOLD with a bad check", host_error, 1'b1);
+
+    // Sixteen bad packets in all put header word 3 at 0x10, so one that is
+    // taken by mistake clears the high nibble, the only one test mode shows.
+    for (int i = 0; i < 5; i++) begin
+      if (i > 0)
+        send_core_packet(64'h616, 3);
+      send_core_packet(64'h66, 2);
+      send_core_packet(64'h6060, 4);
+    end
+    send_core_packet(64'h6060, 4);
+    counts[0] = 1;
+    counts[1] = 0;
+    counts[2] = 0;
+    counts[3] = 16;
+    test_readout(counts);
+  endtask
+
   task automatic run_test_mode();
     logic [31:0] counts [0:3];
     int          ignored;
@@ -990,6 +1038,7 @@ module tarawa_abc_tb;
     test_readout(counts);
 
     test_mode_resets();
+    test_mode_hold();
   endtask
 
   task automatic run_case();

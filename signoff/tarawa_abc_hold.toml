@@ -1,179 +1,0 @@
-# tarawa_abc_hold sign-off: release 1.1, the tap hold, an ECO on release 1.0's
-# routed database. The same locked limits as release 1.0; the design is the
-# patched copy that make hold_src builds, and the layout the ECO's. Every
-# section below the [files] table repeats release 1.0's configuration
-# (signoff/tarawa_abc.toml) unchanged, since one configuration can't include
-# another that names a design.
-include = "signoff/tarawa_abc.limits.toml"
-name = "tarawa_abc_hold"
-design = "eco/hold/design.json"
-
-# A layout copied elsewhere is judged with -D layout=FOLDER -D synth=FOLDER
-[vars]
-layout = "build/flow/hold_final"
-synth = "build/hold/synth"
-start = "build/flow/final"
-
-[files]
-synth = "$synth/tarawa_abc.v"
-def = "$layout/tarawa_abc.def"
-gds = "$layout/tarawa_abc.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-# pad cells at each locked corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# The board's driver at every input pad, as the constraints model it
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-
-# The pad ring's cells and bond pads come from the kit's I/O library, which
-# the default view list leaves out. Their behaviour and timing come from the
-# kit's pad model and the corners' extra Liberty.
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-# The output pads drive the interface document's 10 pF board load, beyond the
-# pad's own Liberty limits (0.7 to 2.6 pF, 1.2 ns), while its delay tables
-# reach 10 to 30 pF. The outside pins are held to those tables' range instead.
-[[timing.macro_pin]]
-name = ["pad_rd_data_*/pad", "pad_rd_valid/pad", "pad_rd_clk/pad", "pad_host_ready/pad", "pad_host_error/pad"]
-reason = "10 pF board load at every output, inside the pad's delay tables but over its Liberty limits"
-
-# Lockup latches of the scan stitch, where chain 3 passes between clock trees
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between clock trees on scan chain 3, transparent while the clock is low; they hold the shift data for half a cycle"
-
-# Clock domain crossings (specification, Clocks, modes and resets)
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core.u_adc_reset.stage1", "u_core.u_adc_reset.stage2", "u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_host_reset.stage1", "u_core.u_host_reset.stage2"]
-modes = ["func"]
-reason = "rst_n is an outside pin; it asserts asynchronously and is released through each domain's two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_capture.u_fifo.read_gray", "u_core.u_capture.u_fifo.write_gray", "u_core.u_host.u_command_fifo.read_gray", "u_core.u_host.u_command_fifo.write_gray", "u_core.u_host.u_readout_fifo.read_gray", "u_core.u_host.u_readout_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_host.error_level", "u_core.u_host.ready_level", "u_core.u_core_reset.stage2"]
-reason = "levels that change at most once per several destination cycles: the core's ready and error states, and the release of the core reset that the adc and host sides wait for"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_capture.u_fifo.g_entry[*].data", "u_core.u_host.u_command_fifo.g_entry[*].data", "u_core.u_host.u_readout_fifo.g_entry[*].data"]
-reason = "FIFO entries, read only after the synchronized write pointer shows them written"
-
-# Scan is stitched after placement: the scan flip-flops' data and enable pins
-# and the chain ends on rd_data[3:0] are compared in functional use, with the
-# test inputs low. The scan shift simulation tests the chains themselves.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are added by the layout flow; functional use holds scan_en and test_mode low"
-
-# The ECO against release 1.0's final layout (specification, Release 1.1).
-# The check leaves fill and decap cells out of its comparison, so the fill
-# cells of the opened windows, taken out and put back by the ECO, need no
-# entry (a FILLER_* entry failed as matching no change). The two new
-# flip-flops join existing leaf nets of the core clock's tree.
-[frozen]
-start = "$start/tarawa_abc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.u_host.cfg_hold_taps*", "u_core.u_sequencer.record_hold*"]
-reason = "the tap hold's two new registers, hung on the leaf nets of the host link's settings and of the record sequencer's gated record clock"
-
-# The change's own targets (specification, Release 1.1: the change's
-# estimate). Logic cells only: the frozen check counts no fill cell.
-[[goal]]
-figure = "cells_added"
-max = 14
-[[goal]]
-figure = "cells_removed"
-max = 2
-[[goal]]
-figure = "cells_resized"
-max = 4
-[[goal]]
-figure = "cells_moved"
-max = 0
-[[goal]]
-figure = "nets_rerouted"
-max = 50
-
-# The new logic's own faults (eco/hold/mutants, each a deliberate test bug on
-# the patched copy): the level's bench must fail on every one. The hold
-# applied at the LMS update's enable (the design review's E1 variant) is not
-# among them: no pin can show it (eco/hold/mutants/unseen.txt).
-[[fault]]
-name = "hold_check_ignored"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_check_ignored.patch"
-fails = "bench"
-[[fault]]
-name = "hold_ignored"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_ignored.patch"
-fails = "bench"
-[[fault]]
-name = "hold_length"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_length.patch"
-fails = "bench"
-[[fault]]
-name = "hold_live"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_live.patch"
-fails = "bench"
-[[fault]]
-name = "hold_never_set"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_never_set.patch"
-fails = "bench"
-[[fault]]
-name = "hold_reserved"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_reserved.patch"
-fails = "bench"
-[[fault]]
-name = "hold_reset_lost"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_reset_lost.patch"
-fails = "bench"
-[[fault]]
-name = "hold_reset_one"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_reset_one.patch"
-fails = "bench"
-[[fault]]
-name = "hold_same_cycle"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_same_cycle.patch"
-fails = "bench"
-[[fault]]
-name = "hold_stops_baseline"
-build = "patch -d build/hold/src -p1 --no-backup-if-mismatch -s -i ../../../eco/hold/mutants/hold_stops_baseline.patch"
-fails = "bench"
