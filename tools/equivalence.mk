@@ -18,7 +18,7 @@ EQCHECK_REF = $(SYNTH_EXE) ref --top tarawa_abc --threads $(EQCHECK_THREADS)
 EQCHECK_JOB = tclsh $(CURDIR)/tools/eqcheck_job.tcl
 
 # The checker refuses paths through links, and build/ is one.
-EQCHECK_DIR ?= $(shell readlink -f $(CURDIR)/build)/eqcheck
+EQCHECK_DIR ?= $(shell readlink -f $(CURDIR)/build)/equivalence
 # The last database of global placement, which has the chains stitched. CI
 # stops there. Detailed placement repairs the netlist again, so pass its
 # 3_place.odb to cover that too.
@@ -31,11 +31,11 @@ define eqcheck_run
 	  grep -e 'Verdict' -e 'difference' run.log | tail -n 3; echo "$(notdir $(1)): exit $$status"; exit $$status
 endef
 
-.PHONY: equivalence eqcheck_synth eqcheck_placed eqcheck_fault
+.PHONY: equivalence equivalence_synth equivalence_placed equivalence_fault
 
-equivalence: eqcheck_synth eqcheck_placed
+equivalence: equivalence_synth equivalence_placed
 
-eqcheck_synth: $(SYNTH_NETLIST)
+equivalence_synth: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)/synth
 	mkdir -p $(EQCHECK_DIR)/synth/in
 	$(EQCHECK_REF) $(foreach library,$(EQCHECK_LIBERTY),--lib $(library)) \
@@ -50,7 +50,7 @@ eqcheck_synth: $(SYNTH_NETLIST)
 # ends drive rd_data[3:0] in test mode. The check holds scan_en and test_mode
 # at 0 and compares every port in functional use. The pads are logic here, so
 # that the held inputs reach the core through them.
-eqcheck_placed: $(PLACED_DB)
+equivalence_placed: $(PLACED_DB)
 	rm -rf $(EQCHECK_DIR)/placed
 	mkdir -p $(EQCHECK_DIR)/placed/in
 	cp $(PLACED_DB) $(EQCHECK_DIR)/placed/placed.odb
@@ -70,7 +70,7 @@ eqcheck_placed: $(PLACED_DB)
 # a difference found (exit 1) passes. Not part of make equivalence.
 EQCHECK_FAULT_REGISTER ?= u_core.gen_lane[0].u_canceller.products[20]
 
-eqcheck_fault: $(SYNTH_NETLIST)
+equivalence_fault: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)/fault
 	mkdir -p $(EQCHECK_DIR)/fault/in
 	$(EQCHECK_REF) $(foreach library,$(EQCHECK_LIBERTY),--lib $(library)) \

@@ -14,7 +14,7 @@ EQCHECK_SUPPLY_PADS = ^ *sg13g2_IOPad(IO)?V(dd|ss) +[A-Za-z0-9_]+ *\( *\); *$$
 
 # The hand-off netlist is compared as it is handed off, antenna diodes and
 # all, except for the supply pads: they have no pins, and the reference
-# drops them, so the checker would find them unpaired. Like eqcheck_placed,
+# drops them, so the checker would find them unpaired. Like equivalence_placed,
 # the check holds scan_en and test_mode at 0, compares every port in
 # functional use and takes the signal pads as logic. A passing run leaves a
 # summary with the netlist's hash, from which the integration note names
