@@ -1586,77 +1586,27 @@ final layout and its sign-off run by::
 
 ``integration_notes`` runs ``handoff_timing_check`` and the pad list, writes
 the clock figures (``scripts/handoff_clock_note.tcl``, at the slow and fast
-corner in both modes), runs ``scripts/current_density.py`` and
-``scripts/scan_chains.py``, and pastes every part between its marker lines
+corner in both modes), runs ``scripts/current_density.py``,
+``scripts/scan_chains.py`` and ``scripts/spare_check.tcl``, and pastes every
+part between its marker lines
 (``scripts/handoff_notes.py``). It reads the final DEF in
 ``build/flow/final``, the hand-off views and the sign-off run in
 ``build/signoff/tarawa_abc``.
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 adds the HOLD packet and the ``hold_taps`` setting (interface,
-Release 1.1: tap hold). Its layout is release 1.0's with an ECO (specification,
-Release 1.1): ten logic cells added in small windows of the fill (two scan
-flip-flops, ``u_core.u_host.cfg_hold_taps`` and
-``u_core.u_sequencer.record_hold``, and eight gates), none removed, resized or
-moved, and 38 nets rerouted. Ports, pins, pin order, outline, placement and
-the clock tree are those of release 1.0, as the level's frozen check shows
-(``signoff-hold1``), so the die, the pad list, the bonding diagram, the
-package pins and the supply pads above stand unchanged. Everything in this
-note before this section is release 1.0's and holds for release 1.1 except
-the figures below, each from a run on release 1.1's layout: ``signoff-hold1``
-(its sign-off), ``scripts-hold1`` (the own scripts) and ``handoff-hold1``
-(``make hold_handoff hold_handoff_timing_check hold_handoff_equivalence``,
-views in ``build/handoff-hold``).
+The core holds islands of spare cells for a change made in metal alone
+(tarawa-abc specification, Spare cells). An island's gate inputs sit on its
+own tie cells and its gate outputs are open, so a change cuts an input from
+its tie net and joins it, and the output, to design nets. A spare flip-flop
+keeps its clock and scan connections: ``D`` is rewired from the low tie, ``Q``
+is taken from the next scan input only if the change needs it, and
+``RESET_B`` may move from the high tie to a reset net. The flip-flop's clock
+below is the pad clock whose tree reaches it, and its chain is the scan chain
+that holds it. Places are the lower-left corner of the island's flip-flop in
+the die's coordinates. A change that uses spares keeps the base layers and
+the clock tree of this layout unchanged.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - figure
-     - release 1.0
-     - release 1.1
-   * - command inputs, worst setup margin, slow (``cmd_data[2]``)
-     - 4.644 ns
-     - 4.647 ns
-   * - command inputs, worst hold margin, slow / fast (``cmd_data[0]``)
-     - 3.782 / 2.627 ns
-     - 3.780 / 2.626 ns
-   * - ``host_ready`` change after ``host_clk``, slow
-     - 6.061 to 7.158 ns
-     - 6.064 to 7.161 ns
-   * - ``host_error`` change after ``host_clk``, slow
-     - 6.100 to 7.238 ns
-     - 6.102 to 7.240 ns
-   * - ``host_ready`` / ``host_error`` latest change, fast
-     - 3.130 / 3.155 ns
-     - 3.131 / 3.156 ns
-   * - ``host_clk`` insertion at the flip-flops, slow; skew
-     - 1.997 to 2.494 ns; 0.497 ns
-     - 2.000 to 2.494 ns; 0.494 ns
-   * - ``core_clk`` flip-flops on the tree
-     - 3,024
-     - 3,026 (the two new flip-flops on existing leaf nets: ``cfg_hold_taps`` beside the host link's settings, now 7 sinks, and ``record_hold`` on the record sequencer's gated record clock, now 7 sinks)
-   * - scan chains 0 to 3, flip-flops
-     - 964, 965, 964, 965
-     - 965, 966, 964, 965 (``cfg_hold_taps`` and ``record_hold`` stitched into chains 0 and 1; every chain flushed at 25 MHz on the routed netlist)
-   * - power on the workload
-     - 38.801 mW
-     - 38.807 mW
-   * - static IR drop, VDD / VSS
-     - 0.11% / 0.14%
-     - 0.107% (1.28 mV) / 0.143% (1.71 mV)
-
-Every other pin figure of the tables above (ADC inputs, readout window about
-``rd_clk``, fast-corner setup margins) is the same to the picosecond, as are
-``core_clk`` insertion (2.903 to 3.054 ns), its skew with the SRAMs (0.159 ns)
-and ``adc_clk``'s. The worst current density is 10.8% of the limit, as in
-release 1.0.
-
-Release 1.1's timing views lie within 4.5 ps (tighter) and 6.5 ps (kinder) of
-flat timing at the slow corner, 6.9 and 3.0 ps at the typical corner and 2.3
-and 1.3 ps at the fast corner, every port within the 20 ps limit. Its netlist
-view (sha256 ``2da1c499b75eb1dc``) is proved equal to release 1.1's patched RTL (3,278 compare points, 12 outputs,
-``scan_en`` and ``test_mode`` held at 0); release 1.0's netlist against the
-same reference fails (NOT-EQUIVALENT), as it must.
+.. spares begin
+.. spares end

@@ -82,9 +82,25 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # Scan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_ends.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_swap.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export SCAN_CHAINS = 4
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
+# Spare cells
+# Islands of 127 um2 along each band between macros narrower than the pitch,
+# on a staggered grid of this pitch, and in the gaps that both leave, farthest
+# first, until the reach meets the aim or the budget is spent (specification,
+# Spare cells). 42 islands keep utilization at or under 52% in the locked
+# outline (runs/, spare cells).
+export SPARE_PITCH = 500
+export SPARE_MAX_ISLANDS = 42
+export SPARE_REACH_AIM = 300
+# Clear of the cells placed by hand at the core edge next to their pads, and
+# of the readout output cluster. Islands within 20 um of the edge, farthest
+# from every register, gave a core_clk tree 0.9 ns deeper than islands kept
+# 60 um away (runs/, spare cells).
+export SPARE_EDGE_KEEPOUT = 60
+export SPARE_READOUT_KEEPOUT = 60
 
 # Placement
 export PLACE_DENSITY ?= 0.60
@@ -115,6 +131,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # Our timing of the port paths was up to 0.013 ns kinder than sign-off's
 # in hold (runs/, correlation), so they get 0.02 ns more.
 export HOLD_PORT_MARGIN ?= 0.02
+# Setup and slew repair on the routed layout. Routing took the LMS weight
+# paths from +0.56 ns at global route to -0.03 ns, where long wires out of
+# small gates slowed them (runs/, spare cells), and left four SRAM enable
+# pins 9 ps over their slew limit.
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_SLEW_MARGIN = 10
 
 # Layer parasitics
 # The platform's wire values for the estimates, with the cuts at the

@@ -22,7 +22,8 @@ proc net_signatures { block } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient] \
+        [[$inst getMaster] getName]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -37,6 +38,14 @@ set before [net_signatures $block]
 
 remove_fillers
 global_route -start_incremental
+
+# Setup and slew misses that routing left, in the functional rounds, before
+# the hold padding, so that the padding sees the final setup slack
+if { $mode == "func" } {
+  repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns 100
+  report_slack_table ${mode}_eco_setup
+}
 
 # Hold, on the extracted wires
 # repair_timing times its work on placement estimates, under which the hold
@@ -104,7 +113,7 @@ utl::info FLW 992 "$padded ends padded for hold, [llength $left] left: [lrange $
 detailed_placement
 check_placement -verbose
 
-# Wires of every net whose pins changed or moved are routed again
+# Wires of every net whose pins changed, moved or were resized are routed again
 set after [net_signatures $block]
 set touched 0
 dict for { name pins } $after {

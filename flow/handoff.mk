@@ -226,12 +226,19 @@ $(HANDOFF_NOTES)/current_density.txt: $(HANDOFF_DEF) | $(HANDOFF_NOTES)
 	  --lefs $(CHECK_LEFS) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
+# Spare islands of the layout, for a later metal-only change
+$(HANDOFF_NOTES)/spares.csv: $(HANDOFF_DEF) scripts/spare_check.tcl | $(HANDOFF_NOTES)
+	$(CHECK_ENV) CHECK_SPARE_TABLE=$@.part $(CHECK_TCL) scripts/spare_check.tcl > $(HANDOFF_NOTES)/spares.log 2>&1 \
+	  || { grep -e '^FAIL' -e '^reach' $(HANDOFF_NOTES)/spares.log; exit 1; }
+	grep -e '^spare' -e '^reach' -e '^PASS' $(HANDOFF_NOTES)/spares.log
+	mv $@.part $@
+
 $(HANDOFF_NOTES)/scan_chains.txt: $(HANDOFF_NETLIST) | $(HANDOFF_NOTES)
 	$(PYTHON) scripts/scan_chains.py $(HANDOFF_NETLIST) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
 integration_notes: handoff_timing_check $(HANDOFF_CLOCK_NOTES) $(HANDOFF_NOTES)/current_density.txt \
-  $(HANDOFF_NOTES)/scan_chains.txt $(HANDOFF_PADS) scripts/handoff_notes.py
+  $(HANDOFF_NOTES)/scan_chains.txt $(HANDOFF_NOTES)/spares.csv $(HANDOFF_PADS) scripts/handoff_notes.py
 	$(MAKE) --no-print-directory pad_list_document
 	$(PYTHON) scripts/handoff_notes.py doc/integration.rst --notes $(HANDOFF_NOTES) \
 	  --clock-corners $(HANDOFF_CLOCK_CORNERS) --signoff $(HANDOFF_SIGNOFF) --pads $(HANDOFF_PADS) \

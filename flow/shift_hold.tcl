@@ -15,8 +15,27 @@ report_slack_table shift_before
 
 # The high-phase readout registers have half a shift period to reach the
 # pins against the tester's 10 ns, so setup is repaired here too.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The functional constraints hold scan_en low and take no hold from rst_n, so
+# the repairs of later stages see these cells as useless and may remove them.
+# Global route once took a chain of seven delay cells off rst_n and left 958
+# shift hold misses at the routed layout (runs/, spare cells). The new cells
+# are kept as they are.
+set kept 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 993 "$kept cells of the shift repair are kept from later repairs."
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

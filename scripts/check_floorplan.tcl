@@ -29,6 +29,10 @@ set utilization_margin 8.0
 set chain_count 4
 set chain_spread 0.10
 set row_tolerance 4.0
+set spare_min 40
+set spare_max 45
+set spare_edge_keepout 60.0
+set spare_readout_keepout 60.0
 
 # Flow settings
 set settings [dict create]
@@ -276,6 +280,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Spare islands: complete, on rows, clear of the edge band and the readout
+# cluster (the halo check above covers the macros)
+set spare_kinds { ff mux nand nor aoi inv lo hi }
+set spare_islands [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_([a-z]+[0-9]+)_([a-z]+)$} [$inst getName] -> island kind] } {
+    dict lappend spare_islands $island $kind
+  }
+}
+set island_count [dict size $spare_islands]
+puts "Spare islands: $island_count"
+if { $island_count < $spare_min || $island_count > $spare_max } {
+  fail "$island_count spare islands, the plan wants $spare_min to $spare_max"
+}
+dict for { island kinds } $spare_islands {
+  if { [lsort $kinds] ne [lsort $spare_kinds] } {
+    fail "spare island $island holds {$kinds}"
+  }
+}
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+set readout_y {}
+foreach bterm [$block getBTerms] {
+  if { [regexp {^rd_(data\[[0-9]+\]|valid|clk)$} [$bterm getName]] } {
+    foreach iterm [[$bterm getNet] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend readout_y $y
+    }
+  }
+}
+set edge_band [expr { round($spare_edge_keepout * $dbu) }]
+set readout_band [expr { round($spare_readout_keepout * $dbu) }]
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set on_row 0
+  foreach row_box $row_boxes {
+    if { [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] && [$box yMin] == [$row_box yMin] } {
+      set on_row 1
+      break
+    }
+  }
+  if { !$on_row } {
+    fail "[$inst getName] is on no row"
+  }
+  if { [$box xMin] < [$core xMin] + $edge_band || [$box xMax] > [$core xMax] - $edge_band
+       || [$box yMin] < [$core yMin] + $edge_band || [$box yMax] > [$core yMax] - $edge_band } {
+    fail "[$inst getName] is in the band along the core edge"
+  }
+  if { [llength $readout_y] > 0 && [$box xMax] > [$core xMax] - $readout_band
+       && [$box yMax] > [tcl::mathfunc::min {*}$readout_y] - $readout_band
+       && [$box yMin] < [tcl::mathfunc::max {*}$readout_y] + $readout_band } {
+    fail "[$inst getName] is in the readout output cluster"
+  }
+}
+
 # Pads: order and side
 set pad_list {
   west {adc_clk adc_a[15] adc_a[14] adc_a[13] adc_a[12] VDD adc_a[11] adc_a[10] adc_a[9] adc_a[8]

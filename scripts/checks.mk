@@ -64,7 +64,7 @@ check_tcl = $(CHECK_ENV) $(3) $(CHECK_TCL) $(1) > $(CHECK_OUT)/$(2).log 2>&1; st
 
 CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_current_density \
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
-  check_unloaded_cells
+  check_unloaded_cells check_spares
 
 .PHONY: signoff_scripts $(CHECK_TARGETS)
 
@@ -105,6 +105,10 @@ check_signal_layers: | $(CHECK_OUT)
 # Standard cells whose outputs drive nothing
 check_unloaded_cells: | $(CHECK_OUT)
 	@$(PYTHON) scripts/unloaded_cells.py $(CHECK_DEF) $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+
+# Spare islands: contents, ties, clocks, chains and reach
+check_spares: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/spare_check.tcl,spares)
 
 check_topmetal2_spacing: | $(CHECK_OUT)
 	@$(PYTHON) scripts/topmetal2_spacing.py $(CHECK_DEF) --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef

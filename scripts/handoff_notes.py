@@ -262,6 +262,35 @@ def scan_part(chains_path, pads_path, shift_sdc, source):
     return lines
 
 
+# Spare islands
+
+SPARE_CELLS = ("one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), "
+               "``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), "
+               "``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``)")
+
+
+def spares_part(table_path, log_path, source):
+    rows = list(csv.DictReader(open(table_path, newline="")))
+    log = read(log_path, "spare check log")
+    if "PASS spare check" not in log:
+        fail(f"{log_path} does not end with a pass")
+    reach = re.search(r"^reach ([0-9.]+) um, from \S+ at \(([0-9.]+), ([0-9.]+)\) in the (.+?) to island", log, re.M)
+    area = re.search(r"^spare islands (\d+), spare area ([0-9.]+) um2", log, re.M)
+    if not rows or not reach or not area:
+        fail(f"{table_path} or {log_path} lacks the islands, area or reach")
+    lines = header(source)
+    lines += [f"The layout holds {area.group(1)} islands, {float(area.group(2)):,.0f} um2 in all. Each island is "
+              f"{SPARE_CELLS}, abutted in one row from the flip-flop eastwards, and named "
+              "``spare_<island>_<kind>``. The farthest logic cell lies "
+              f"{float(reach.group(1)):.0f} um (Manhattan) from its nearest island, at "
+              f"({float(reach.group(2)):.0f}, {float(reach.group(3)):.0f}) um in the {reach.group(4)}.", ""]
+    table = [[f"``{row['island']}``", row["x_um"], row["y_um"], row["orientation"], row["region"],
+              f"``{row['clock']}``", row["chain"]] for row in rows]
+    lines += rst_table(["island", "x (um)", "y (um)", "orientation", "region", "flip-flop clock", "scan chain"],
+                       table, [12, 10, 10, 10, 26, 16, 16])
+    return lines
+
+
 # Equivalence of the hand-off netlist
 
 def equivalence_part(netlist, folder, source):
@@ -309,6 +338,8 @@ def main():
         "supplies": supplies_part(args.signoff, args.pads, os.path.join(args.notes, "current_density.txt"),
                                   args.io_voltage, args.source),
         "scan-chains": scan_part(os.path.join(args.notes, "scan_chains.txt"), args.pads, args.shift_sdc, args.source),
+        "spares": spares_part(os.path.join(args.notes, "spares.csv"), os.path.join(args.notes, "spares.log"),
+                              args.source),
         "equivalence": equivalence_part(args.netlist, args.equivalence, args.equivalence_source),
     }
     for name, body in parts.items():

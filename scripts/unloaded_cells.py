@@ -8,6 +8,10 @@ import sys
 # Cells whose only job is the diode on their input
 DIODES = re.compile(r"^sg13g2_antenna")
 
+# Spare cells wait, unconnected at their outputs, for a metal-only change.
+# Their own check (spare_check.tcl) holds their ties and outputs.
+SPARES = re.compile(r"^spare_")
+
 
 def output_pins(lef_files):
     outputs = {}
@@ -53,15 +57,19 @@ def main():
                 loads[(instance, pin)] = loads.get((instance, pin), 0) + len(others)
 
     checked = 0
+    spares = 0
     unloaded = []
     for instance, master in masters.items():
         pins = outputs.get(master)
         if not pins:
             continue
+        if SPARES.match(instance):
+            spares += 1
+            continue
         checked += 1
         if all(loads.get((instance, pin), 0) == 0 for pin in pins):
             unloaded.append((instance, master))
-    print(f"standard cells with outputs {checked}, driving nothing {len(unloaded)}")
+    print(f"standard cells with outputs {checked}, driving nothing {len(unloaded)}, spare cells left out {spares}")
     for instance, master in unloaded[:20]:
         print(f"{instance} ({master}) drives nothing")
     if checked == 0:

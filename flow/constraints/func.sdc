@@ -18,6 +18,15 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # test_mode is low in functional use, so the clock muxes pass the pad clocks and the
 # reset synchronizers drive the domain resets.
 set_case_analysis 0 [get_ports test_mode]
+# The muxes that test_mode selects (clock muxes, reset bypasses, readout scan
+# muxes) pass A0 here. Their A1 and S arcs are taken off as well, because
+# sign-off's timer otherwise carries the slew of those inputs through arcs
+# that the constant select turns off, and its hold slack then parts from ours.
+set test_muxes [get_cells {u_core.u_adc_clock_mux.u_mux u_core.u_host_clock_mux.u_mux
+  u_core.u_adc_reset.u_bypass u_core.u_core_reset.u_bypass u_core.u_host_reset.u_bypass
+  u_core.u_host.u_scan_high_mux_* u_core.u_host.u_scan_low_mux_*}]
+set_disable_timing -from A1 -to X $test_muxes
+set_disable_timing -from S -to X $test_muxes
 # scan_en is held low outside scan test.
 set_case_analysis 0 [get_ports scan_en]
 # The kit's scan flip-flops check their scan data pin whatever scan_en holds, so

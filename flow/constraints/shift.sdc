@@ -14,6 +14,15 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # test_mode is high for the whole test. scan_en stays free, so that both the shift
 # paths and the capture paths between the former domains are timed at 25 MHz.
 set_case_analysis 1 [get_ports test_mode]
+# The muxes that test_mode selects pass A1 here. Their A0 and S arcs are
+# taken off as well, because sign-off's timer otherwise carries the slew of
+# those inputs through arcs that the constant select turns off (0.57 ns on the
+# select net), and its hold slack at the reset synchronizers then parts from ours.
+set test_muxes [get_cells {u_core.u_adc_clock_mux.u_mux u_core.u_host_clock_mux.u_mux
+  u_core.u_adc_reset.u_bypass u_core.u_core_reset.u_bypass u_core.u_host_reset.u_bypass
+  u_core.u_host.u_scan_high_mux_* u_core.u_host.u_scan_low_mux_*}]
+set_disable_timing -from A0 -to X $test_muxes
+set_disable_timing -from S -to X $test_muxes
 
 # Variation
 set_timing_derate -early -cell_delay 0.95
