@@ -6,7 +6,7 @@ requirements and the plan. They worked concrete cases through it and reported
 faults they could show. A second review of the plan added six cases (S1 to S6),
 and the design work itself found one more (R15). Closure of the routed layout
 found six more (C1 to C6). The plan of release 1.1, the tap hold, had five
-more (E1 to E5). Each row gives the failing
+more (E1 to E5), and the plan of release 2.0's spare cells four (F1 to F4). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -179,3 +179,23 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - A HOLD that leaves the command FIFO in the core cycle in which a record starts had no stated outcome, and the only same-cycle rule of the interface (a readout request is taken first) suggests the opposite order to the one the settings registers give.
      - HOLD is a setting: in that cycle it applies from the next record, as every setting; a meeting row says so.
      - bench ``hold``, twelve parts that aim a STEP and its twin HOLD at record starts in 2.5 ns steps and accept only the model's outcomes (the fault ``hold_same_cycle`` fails four of them). The bench can't name the cycle itself, since STEP and HOLD behave alike there. ``make hold_proofs`` proves on the host link and the sequencer that a record takes ``hold_taps`` as set before its start cycle and every word's update flag carries it; the controls fail on a sequencer that takes the setting's next value and on one that takes it a cycle late.
+   * - F1
+     - serious
+     - 100 to 160 spare flip-flops with ``CLK`` tied low are registers that no clock reaches: the placement stage's setup check, sign-off's early and full ``constrained`` check, and the clock tree and clock-slew scripts all fail on them. A later change would also have to join a flip-flop to a full leaf.
+     - Each spare flip-flop is a sink of the ungated clock root of its nearest register, joined before the tree is built, so the tree balances it; ``D`` stays tied low (specification, Spare cells).
+     - the placement stage's checks and sign-off's early run in CI; ``signoff-s6``: ``constrained`` 19 of 19 and ``clocks`` 13 of 13; ``scripts-s6``: clock insertion 3.438 ns and skew 0.582 ns within 3.5 and 0.6 ns, clock slew in every mode and corner, and the spare check's clock-tree item for all 42 flip-flops (34 on ``core_clk``)
+   * - F2
+     - serious
+     - Spare scan flip-flops on no chain: the floorplan check counts fewer chained flip-flops than scan flip-flops and fails, the scan chain script fails, and a spare flip-flop used by a change would be a non-scan register.
+     - Islands are placed before the scan stitch, which takes the spare flip-flops into the four chains by location with ``SCE`` on ``scan_en``.
+     - floorplan check in CI (chains 975, 976, 975, 976 on ``layout-s6``); ``scripts-s6``: scan shift simulation flushes every chain of the routed netlist, and the spare check finds each spare flip-flop on a chain (11, 8, 12 and 11)
+   * - F3
+     - serious
+     - The planned 67 islands of 256 um2 take utilization over the 52% that fixed the locked outline, and a 250 um grid leaves cells about 300 um away in the narrow mouth between a template pair.
+     - Islands of one flip-flop, five gates and two tie cells (127 um2), 42 of them (5,334 um2), on a staggered grid with a line along every band between macros narrower than the pitch, then in the gaps farthest from any island; reach measured and reported with its region.
+     - ``scripts-s6``: utilization 51.99% (at most 52%); spare check 42 islands, 5,334 um2, reach 388 um from a cell of the west strip, over the plan's 300 um aim (an open item); runs/, spare cells
+   * - F4
+     - minor
+     - A later metal-only change that lists the spares it uses under ``except`` with ``base_layers`` kept fails: a used spare keeps its master and place, so the entry matches no change.
+     - The metal-only change keeps ``base_layers`` and ``clock_tree`` with no ``except`` entry for used spares; their new connections are netlist changes, which that table does not keep (integration note, Spare cells).
+     - no metal-only change has been made on release 2.0, so the frozen table of such a change is not yet run; the integration note states the rule

@@ -659,7 +659,7 @@ the ring and the pad connections, against the DC limits of the technology
 LEF.
 
 .. supplies begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff and build/signoff-n4. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -674,17 +674,17 @@ LEF.
      - current (mA)
    * - core
      - 1.2
-     - 19.03
-     - 6.20
+     - 18.95
+     - 6.72
      - 0.138
-     - 25.38
-     - 21.15
+     - 25.81
+     - 21.51
    * - I/O
      - 3.3
      - 4.20
-     - 9.22
+     - 9.21
      - 0.000
-     - 13.43
+     - 13.42
      - 4.07
 
 .. list-table::
@@ -699,7 +699,7 @@ LEF.
    * - 6
      - west
      - ``VDD``
-     - 4.96
+     - 5.09
      - 24%
    * - 11
      - west
@@ -709,27 +709,27 @@ LEF.
    * - 16
      - west
      - ``VSS``
-     - 6.22
-     - 30%
+     - 6.20
+     - 29%
    * - 25
      - south
      - ``VDD``
-     - 3.03
+     - 3.00
      - 14%
    * - 26
      - south
      - ``VSS``
-     - 2.14
+     - 2.15
      - 10%
    * - 27
      - south
      - ``VDD``
-     - 2.26
+     - 2.27
      - 11%
    * - 28
      - south
      - ``VSS``
-     - 1.91
+     - 1.94
      - 9%
    * - 29
      - south
@@ -744,22 +744,22 @@ LEF.
    * - 34
      - south
      - ``VDD``
-     - 2.16
-     - 10%
+     - 2.27
+     - 11%
    * - 35
      - south
      - ``VSS``
-     - 2.16
-     - 10%
+     - 2.28
+     - 11%
    * - 36
      - south
      - ``VDD``
-     - 2.55
-     - 12%
+     - 2.70
+     - 13%
    * - 37
      - south
      - ``VSS``
-     - 2.27
+     - 2.39
      - 11%
    * - 38
      - south
@@ -789,7 +789,7 @@ LEF.
    * - 61
      - north
      - ``VSS``
-     - 6.33
+     - 6.44
      - 30%
    * - 66
      - north
@@ -804,8 +804,8 @@ LEF.
    * - 76
      - north
      - ``VDD``
-     - 6.09
-     - 29%
+     - 6.07
+     - 28%
 
 .. list-table::
    :header-rows: 1
@@ -816,13 +816,13 @@ LEF.
      - of the supply
      - average drop (mV)
    * - ``VDD``
-     - 1.28
-     - 0.11%
-     - 0.70
+     - 1.61
+     - 0.13%
+     - 0.71
    * - ``VSS``
      - 1.71
      - 0.14%
-     - 0.80
+     - 0.81
 
 .. list-table::
    :header-rows: 1
@@ -832,46 +832,46 @@ LEF.
      - ``VDD`` worst of the limit
      - ``VSS`` worst of the limit
    * - Metal1
-     - 8.4% (0.037 mA over 0.44 um)
-     - 10.8% (0.047 mA over 0.44 um)
+     - 10.9% (0.048 mA over 0.44 um)
+     - 12.8% (0.056 mA over 0.44 um)
    * - Via1
-     - 0.8% (0.033 mA over 10 cuts)
-     - 1.4% (0.058 mA over 10 cuts)
+     - 1.0% (0.038 mA over 10 cuts)
+     - 1.5% (0.061 mA over 10 cuts)
    * - Metal2
-     - 0.6% (0.003 mA over 0.29 um)
-     - 0.8% (0.004 mA over 0.29 um)
+     - 0.7% (0.004 mA over 0.29 um)
+     - 0.9% (0.005 mA over 0.29 um)
    * - Via2
-     - 0.8% (0.033 mA over 10 cuts)
-     - 1.4% (0.058 mA over 10 cuts)
+     - 1.0% (0.038 mA over 10 cuts)
+     - 1.5% (0.061 mA over 10 cuts)
    * - Metal3
      - 0.2% (0.001 mA over 0.2 um)
      - 0.3% (0.001 mA over 0.2 um)
    * - Via3
-     - 0.8% (0.033 mA over 10 cuts)
-     - 1.4% (0.058 mA over 10 cuts)
+     - 1.0% (0.038 mA over 10 cuts)
+     - 1.5% (0.061 mA over 10 cuts)
    * - Metal4
-     - 0.5% (0.043 mA over 4.42 um)
-     - 1.0% (0.091 mA over 4.42 um)
+     - 0.5% (0.045 mA over 4.42 um)
+     - 1.1% (0.095 mA over 4.42 um)
    * - Via4
-     - 0.8% (0.033 mA over 10 cuts)
-     - 1.4% (0.058 mA over 10 cuts)
+     - 1.0% (0.038 mA over 10 cuts)
+     - 1.5% (0.061 mA over 10 cuts)
    * - Metal5
-     - 1.5% (0.036 mA over 1.2 um)
+     - 1.6% (0.039 mA over 1.2 um)
      - 1.6% (0.039 mA over 1.2 um)
    * - TopVia1
-     - 0.6% (0.033 mA over 4 cuts)
-     - 1.0% (0.058 mA over 4 cuts)
+     - 0.7% (0.038 mA over 4 cuts)
+     - 1.1% (0.061 mA over 4 cuts)
    * - TopMetal1
-     - 0.9% (2.162 mA over 16.5 um)
-     - 1.3% (2.687 mA over 13.33 um)
+     - 0.9% (2.171 mA over 16.5 um)
+     - 1.3% (2.682 mA over 13.33 um)
    * - TopVia2
-     - 0.5% (0.284 mA over 6 cuts)
-     - 0.4% (1.358 mA over 36 cuts)
+     - 0.5% (0.293 mA over 6 cuts)
+     - 0.4% (1.352 mA over 36 cuts)
    * - TopMetal2
-     - 0.8% (2.507 mA over 20 um)
-     - 0.6% (1.358 mA over 13.33 um)
+     - 0.8% (2.476 mA over 20 um)
+     - 0.6% (1.352 mA over 13.33 um)
 
-The worst is 10.8% of the technology LEF's limit, on Metal1 of ``VSS``.
+The worst is 12.8% of the technology LEF's limit, on Metal1 of ``VSS``.
 
 .. supplies end
 
@@ -926,7 +926,7 @@ the clock trees (``set_max_transition -clock_path``), which the flow's timer
 applies to the whole propagated clock network, bond pad and pad cell
 included; sign-off's timer applies a clock-path limit only to ideal clocks,
 so it judges neither the pads nor the trees by it. The trees are held to it
-by the project's clock-pin slew check (worst 0.142 ns, ``scripts-n4``). The
+by the project's clock-pin slew check (worst 0.162 ns, ``scripts-s6``). The
 pads' board side is held only by the pad's 3.5 ns limit above.
 
 The three input clocks are asynchronous to each other. In scan test
@@ -953,12 +953,12 @@ them is clocked by ``core_clk``. The ``adc_clk`` and ``host_clk`` trees then
 hang behind their muxes on the ``core_clk`` pad, so the row of every register
 shows how far the three trees lie apart. The chains cross from one tree to
 another through lockup latches, and sign-off's hold in shift mode is met
-(+0.102 ns at the fast corner, run ``signoff-n4``). Only the ``rd_clk``
+(+0.100 ns at the fast corner, run ``signoff-s6``). Only the ``rd_clk``
 pin is given there, because the tester strobes the scan outputs against
 ``core_clk``.
 
 .. clock-note begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff and build/signoff-n4. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
 
 Internal clock delay counted into the skew of the SRAM pins: slow 0.908 ns (template SRAMs), 1.034 ns (bin SRAMs); fast 0.358 ns (template SRAMs), 0.396 ns (bin SRAMs).
 
@@ -975,53 +975,53 @@ Functional use:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3024
-     - 2.903 to 3.054
-     - 0.151
-     - 1.245 to 1.309
-     - 0.064
+     - 3058
+     - 2.856 to 3.438
+     - 0.582
+     - 1.202 to 1.436
+     - 0.234
    * - ``adc_clk`` registers
-     - 409
-     - 1.851 to 1.948
-     - 0.098
-     - 0.794 to 0.847
-     - 0.053
+     - 412
+     - 1.655 to 1.878
+     - 0.223
+     - 0.708 to 0.812
+     - 0.104
    * - ``host_clk`` registers
-     - 427
-     - 1.997 to 2.494
-     - 0.497
-     - 0.863 to 1.077
-     - 0.214
+     - 434
+     - 2.151 to 2.730
+     - 0.579
+     - 0.906 to 1.156
+     - 0.250
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 1.967 to 1.998
-     - 0.030
-     - 0.849 to 0.868
-     - 0.019
+     - 2.036 to 2.308
+     - 0.272
+     - 0.897 to 0.992
+     - 0.095
    * - template SRAMs (4)
      - 4
-     - 2.109 to 2.153
-     - 0.044
-     - 0.906 to 0.940
-     - 0.034
+     - 2.234 to 2.236
+     - 0.002
+     - 0.982
+     - 0.000
    * - ``core_clk`` registers and SRAMs
-     - 3044
-     - 1.967 to 3.054
-     - 0.159
-     - 0.849 to 1.309
-     - 0.064
+     - 3078
+     - 2.036 to 3.438
+     - 0.582
+     - 0.897 to 1.436
+     - 0.234
    * - ``rd_clk`` rising, against ``rd_data`` and ``rd_valid``
      - 10
-     - 5.968
-     - 0.032
-     - 2.630
-     - 0.018
+     - 5.683
+     - 0.042
+     - 2.470
+     - 0.027
    * - ``rd_clk`` falling, against ``rd_data`` and ``rd_valid``
      - 10
-     - 6.433
-     - 0.257
-     - 2.554
-     - 0.374
+     - 6.155
+     - 0.253
+     - 2.400
+     - 0.373
 
 Scan shift, every register on ``core_clk``:
 
@@ -1036,64 +1036,64 @@ Scan shift, every register on ``core_clk``:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3024
-     - 2.903 to 3.054
-     - 0.151
-     - 1.245 to 1.309
-     - 0.064
+     - 3058
+     - 2.856 to 3.438
+     - 0.582
+     - 1.202 to 1.436
+     - 0.234
    * - ``adc_clk`` registers
-     - 409
-     - 2.329 to 2.426
-     - 0.098
-     - 0.984 to 1.037
-     - 0.053
+     - 412
+     - 2.095 to 2.318
+     - 0.223
+     - 0.881 to 0.985
+     - 0.104
    * - ``host_clk`` registers
-     - 427
-     - 2.778 to 3.301
-     - 0.522
-     - 1.176 to 1.406
-     - 0.230
+     - 434
+     - 3.301 to 3.918
+     - 0.617
+     - 1.380 to 1.651
+     - 0.271
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 1.967 to 1.998
-     - 0.030
-     - 0.849 to 0.868
-     - 0.019
+     - 2.036 to 2.308
+     - 0.272
+     - 0.897 to 0.992
+     - 0.095
    * - template SRAMs (4)
      - 4
-     - 2.109 to 2.153
-     - 0.044
-     - 0.906 to 0.940
-     - 0.034
+     - 2.234 to 2.236
+     - 0.002
+     - 0.982
+     - 0.000
    * - ``core_clk`` registers and SRAMs
-     - 3044
-     - 1.967 to 3.054
-     - 0.159
-     - 0.849 to 1.309
-     - 0.064
+     - 3078
+     - 2.036 to 3.438
+     - 0.582
+     - 0.897 to 1.436
+     - 0.234
    * - every register and SRAM
-     - 3880
-     - 1.967 to 3.301
-     - 0.972
-     - 0.849 to 1.406
-     - 0.422
+     - 3924
+     - 2.036 to 3.918
+     - 1.823
+     - 0.881 to 1.651
+     - 0.770
    * - ``rd_clk`` rising, pin only
      - 1
-     - 6.749
+     - 6.833
      - 
-     - 2.942
+     - 2.944
      - 
    * - ``rd_clk`` falling, pin only
      - 1
-     - 7.240
+     - 7.343
      - 
-     - 2.883
+     - 2.895
      - 
 
 .. clock-note end
 
-The worst clock pin slew is 93 ps at the typical corner, against the 150 ps
-that sign-off allows (run ``signoff-n4``).
+The worst clock pin slew is 105 ps at the typical corner, against the 150 ps
+that sign-off allows (run ``signoff-s6``).
 
 Timing at the pins
 ------------------
@@ -1114,7 +1114,7 @@ and ``rd_valid`` about each edge of ``rd_clk`` at its pin (negative before
 the edge).
 
 .. timing-pins begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff and build/signoff-n4. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1126,28 +1126,28 @@ the edge).
      - hold margin (ns)
    * - slow
      - ``adc_a``, ``adc_b``
-     - 2.948 (``adc_b[4]``)
-     - 1.883 (``adc_a[1]``)
+     - 2.974 (``adc_b[2]``)
+     - 1.865 (``adc_a[0]``)
    * - slow
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 3.638 (``adc_push``)
-     - 1.964 (``adc_push``)
+     - 3.276 (``adc_mode``)
+     - 2.208 (``adc_blank``)
    * - slow
      - ``cmd_data``, ``cmd_frame``
-     - 4.644 (``cmd_data[2]``)
-     - 3.782 (``cmd_data[0]``)
+     - 4.261 (``cmd_data[3]``)
+     - 4.104 (``cmd_data[0]``)
    * - fast
      - ``adc_a``, ``adc_b``
-     - 4.902 (``adc_a[10]``)
-     - 1.345 (``adc_a[1]``)
+     - 4.928 (``adc_b[7]``)
+     - 1.317 (``adc_a[0]``)
    * - fast
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 5.156 (``adc_push``)
-     - 1.345 (``adc_mode``)
+     - 5.073 (``adc_mode``)
+     - 1.412 (``adc_blank``)
    * - fast
      - ``cmd_data``, ``cmd_frame``
-     - 6.915 (``cmd_data[2]``)
-     - 2.627 (``cmd_data[0]``)
+     - 6.712 (``cmd_data[3]``)
+     - 2.816 (``cmd_data[0]``)
 
 .. list-table::
    :header-rows: 1
@@ -1159,20 +1159,20 @@ the edge).
      - latest change (ns)
    * - slow
      - ``host_ready``
-     - 6.061
-     - 7.158
+     - 6.227
+     - 7.346
    * - slow
      - ``host_error``
-     - 6.100
-     - 7.238
+     - 6.254
+     - 7.403
    * - fast
      - ``host_ready``
-     - 2.412
-     - 3.130
+     - 2.443
+     - 3.166
    * - fast
      - ``host_error``
-     - 2.425
-     - 3.155
+     - 2.452
+     - 3.184
 
 .. list-table::
    :header-rows: 1
@@ -1184,20 +1184,20 @@ the edge).
      - latest change (ns)
    * - slow
      - rising
-     - -0.868 (``rd_data[2]``)
-     - +0.686 (``rd_data[7]``)
+     - -0.852 (``rd_data[2]``)
+     - +0.653 (``rd_data[7]``)
    * - slow
      - falling
-     - -0.741 (``rd_data[2]``)
-     - +0.990 (``rd_data[7]``)
+     - -0.723 (``rd_data[2]``)
+     - +0.954 (``rd_data[7]``)
    * - fast
      - rising
-     - -0.640 (``rd_data[2]``)
-     - +0.294 (``rd_data[7]``)
+     - -0.632 (``rd_data[2]``)
+     - +0.277 (``rd_data[7]``)
    * - fast
      - falling
-     - -0.304 (``rd_data[2]``)
-     - +0.680 (``rd_data[7]``)
+     - -0.296 (``rd_data[2]``)
+     - +0.663 (``rd_data[7]``)
 
 .. timing-pins end
 
@@ -1245,7 +1245,7 @@ readout pins settle within the same window and may be compared too
 (interface, Test mode).
 
 .. scan-chains begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff and build/signoff-n4. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1261,31 +1261,31 @@ readout pins settle within the same window and may be compared too
    * - 0
      - ``cmd_data[0]`` (pin 41)
      - ``rd_data[0]`` (pin 48)
-     - 964
+     - 975
      - 0
      - 0
-     - 964
+     - 975
    * - 1
      - ``cmd_data[1]`` (pin 42)
      - ``rd_data[1]`` (pin 49)
-     - 965
+     - 976
      - 0
      - 0
-     - 965
+     - 976
    * - 2
      - ``cmd_data[2]`` (pin 43)
      - ``rd_data[2]`` (pin 51)
-     - 964
+     - 975
      - 0
      - 0
-     - 964
+     - 975
    * - 3
      - ``cmd_data[3]`` (pin 44)
      - ``rd_data[3]`` (pin 52)
-     - 965
+     - 976
      - 2
      - 9
-     - 964
+     - 975
 
 The shift constraints clock ``core_clk`` at 40 ns, so the chains shift at up to 25 MHz.
 
@@ -1385,7 +1385,7 @@ Every row is in ``build/handoff/check/timing.tsv``, and the table gives the
 worst port of each group.
 
 .. timing-views begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff and build/signoff-n4. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1404,142 +1404,142 @@ worst port of each group.
    * - ADC bus
      - setup
      - adc_clk rise
-     - 2.948 / 2.948
-     - +0 to +1
-     - 4.200 / 4.205
+     - 2.974 / 2.974
+     - -1 to +1
+     - 4.240 / 4.246
      - -6 to -5
-     - 4.902 / 4.902
-     - +0 to +0
+     - 4.928 / 4.928
+     - -1 to +0
      - within
    * - ADC bus
      - hold
      - adc_clk rise
-     - 1.889 / 1.883
-     - +6 to +6
-     - 1.523 / 1.521
-     - +3 to +3
-     - 1.346 / 1.345
-     - +1 to +1
-     - within
-   * - ADC flags
-     - setup
-     - adc_clk rise
-     - 3.639 / 3.638
+     - 1.865 / 1.865
+     - -1 to +0
+     - 1.500 / 1.500
      - +0 to +1
-     - 4.603 / 4.609
+     - 1.317 / 1.317
+     - +0 to +0
+     - within
+   * - ADC flags
+     - setup
+     - adc_clk rise
+     - 3.277 / 3.276
+     - -1 to +0
+     - 4.432 / 4.438
      - -6 to -5
-     - 5.157 / 5.156
+     - 5.073 / 5.073
      - +0 to +0
      - within
    * - ADC flags
      - hold
      - adc_clk rise
-     - 1.970 / 1.964
-     - +5 to +6
-     - 1.574 / 1.571
-     - +2 to +3
-     - 1.347 / 1.345
-     - +1 to +1
+     - 2.207 / 2.208
+     - -1 to +0
+     - 1.692 / 1.691
+     - +0 to +1
+     - 1.413 / 1.412
+     - +0 to +1
      - within
    * - command
      - setup
      - host_clk rise
-     - 4.644 / 4.644
-     - +0 to +0
-     - 6.105 / 6.110
-     - -6 to -5
-     - 6.915 / 6.915
+     - 4.260 / 4.261
+     - -1 to +0
+     - 5.836 / 5.842
+     - -6 to -6
+     - 6.712 / 6.712
      - +0 to +0
      - within
    * - command
      - hold
      - host_clk rise
-     - 3.782 / 3.782
+     - 4.105 / 4.104
+     - +0 to +1
+     - 3.249 / 3.249
      - +0 to +0
-     - 3.010 / 3.010
-     - +0 to +0
-     - 2.627 / 2.627
+     - 2.816 / 2.816
      - +0 to +0
      - within
    * - host_ready
      - setup
      - host_clk rise
-     - 4.240 / 4.242
-     - -2 to -2
-     - 6.920 / 6.920
+     - 4.051 / 4.054
+     - -3 to -3
+     - 6.833 / 6.833
      - +0 to +0
-     - 8.269 / 8.270
+     - 8.233 / 8.234
      - +0 to +0
      - within
    * - host_ready
      - hold
      - host_clk rise
-     - 6.008 / 6.011
-     - -3 to -3
-     - 3.546 / 3.546
+     - 6.173 / 6.177
+     - -4 to -4
+     - 3.622 / 3.622
      - +0 to +0
-     - 2.362 / 2.362
+     - 2.393 / 2.393
      - +0 to +0
      - within
    * - host_error
      - setup
      - host_clk rise
-     - 4.159 / 4.162
+     - 3.994 / 3.997
      - -3 to -3
-     - 6.875 / 6.875
+     - 6.801 / 6.801
      - +0 to +0
-     - 8.244 / 8.245
+     - 8.216 / 8.216
      - +0 to +0
      - within
    * - host_error
      - hold
      - host_clk rise
-     - 6.047 / 6.050
+     - 6.200 / 6.204
      - -3 to -3
-     - 3.568 / 3.568
-     - +0 to +0
-     - 2.375 / 2.375
+     - 3.637 / 3.637
+     - -1 to -1
+     - 2.402 / 2.402
      - +0 to +0
      - within
    * - readout
      - setup
      - rd_clk rise
-     - 0.759 / 0.764
-     - -5 to -4
-     - 1.021 / 1.021
-     - +0 to +0
-     - 1.156 / 1.156
-     - +0 to +0
-     - within
-   * - readout
-     - setup
-     - rd_clk fall
-     - 0.463 / 0.461
-     - +3 to +3
-     - 0.631 / 0.636
+     - 0.792 / 0.797
      - -5 to -5
-     - 0.767 / 0.770
-     - -2 to -2
+     - 1.044 / 1.044
+     - +0 to +0
+     - 1.173 / 1.173
+     - +0 to +0
+     - within
+   * - readout
+     - setup
+     - rd_clk fall
+     - 0.495 / 0.496
+     - -1 to +0
+     - 0.654 / 0.660
+     - -6 to -6
+     - 0.784 / 0.787
+     - -3 to -3
      - within
    * - readout
      - hold
      - rd_clk rise
-     - 0.577 / 0.582
-     - -5 to -4
-     - 0.704 / 0.702
-     - +2 to +2
-     - 0.811 / 0.810
-     - +0 to +1
+     - 0.593 / 0.598
+     - -5 to -5
+     - 0.714 / 0.712
+     - +1 to +2
+     - 0.818 / 0.818
+     - +0 to +0
      - within
    * - readout
      - hold
      - rd_clk fall
-     - 0.712 / 0.709
-     - +3 to +3
-     - 0.997 / 1.004
-     - -7 to -7
-     - 1.146 / 1.146
+     - 0.728 / 0.727
      - +0 to +0
+     - 1.008 / 1.014
+     - -6 to -5
+     - 1.153 / 1.153
+     - -1 to -1
      - within
 
 Slacks are the worst of the group's ports, and the differences run over its ports. A view more than 20 ps kinder than flat timing at any port fails the check, and one more than that tighter is marked.
@@ -1570,9 +1570,9 @@ target in each of four tries, two of them as a difference and two as a
 proof that could not be found.
 
 .. equivalence begin
-.. Written by scripts/handoff_notes.py from make handoff_equivalence in build/eqcheck/handoff. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make handoff_equivalence in build/equivalence/handoff. Edit the script, not this part.
 
-Netlist ``tarawa_abc.v``, sha256 ``c2e1d2dacfee279d``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 10 antenna diodes left out as cells that only load a net.
+Netlist ``tarawa_abc.v``, sha256 ``5ccd02e7f5991541``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 7 antenna diodes left out as cells that only load a net.
 
 .. equivalence end
 
@@ -1606,7 +1606,321 @@ is taken from the next scan input only if the change needs it, and
 below is the pad clock whose tree reaches it, and its chain is the scan chain
 that holds it. Places are the lower-left corner of the island's flip-flop in
 the die's coordinates. A change that uses spares keeps the base layers and
-the clock tree of this layout unchanged.
+the clock tree of this layout unchanged. Its sign-off compares them with this
+layout in a frozen table that keeps ``base_layers`` and ``clock_tree`` and
+lists no used spare under ``except``: a used spare keeps its cell and place,
+and its new connections are netlist changes, which that table does not
+keep.
 
 .. spares begin
+.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
+
+The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 388 um (Manhattan) from its nearest island, at (372, 2349) um in the west strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 10 26 16 16
+
+   * - island
+     - x (um)
+     - y (um)
+     - orientation
+     - region
+     - flip-flop clock
+     - scan chain
+   * - ``chana0``
+     - 1364.64
+     - 1202.04
+     - R0
+     - averager channel A
+     - ``core_clk``
+     - 1
+   * - ``chana1``
+     - 2149.92
+     - 1202.04
+     - R0
+     - averager channel A
+     - ``core_clk``
+     - 1
+   * - ``chanb0``
+     - 1364.64
+     - 2165.94
+     - MX
+     - averager channel B
+     - ``core_clk``
+     - 2
+   * - ``chanb1``
+     - 2149.92
+     - 2165.94
+     - MX
+     - averager channel B
+     - ``core_clk``
+     - 2
+   * - ``col0``
+     - 1757.28
+     - 937.44
+     - R0
+     - column channel
+     - ``host_clk``
+     - 3
+   * - ``col1``
+     - 1757.28
+     - 1470.42
+     - MX
+     - column channel
+     - ``core_clk``
+     - 1
+   * - ``col2``
+     - 1757.28
+     - 2434.32
+     - R0
+     - column channel
+     - ``core_clk``
+     - 2
+   * - ``col3``
+     - 1757.28
+     - 1897.56
+     - R0
+     - column channel
+     - ``core_clk``
+     - 2
+   * - ``fill0``
+     - 2706.24
+     - 430.92
+     - R0
+     - east strip
+     - ``host_clk``
+     - 3
+   * - ``fill1``
+     - 430.08
+     - 1035.72
+     - R0
+     - west strip
+     - ``core_clk``
+     - 0
+   * - ``fill2``
+     - 733.44
+     - 430.92
+     - R0
+     - south strip
+     - ``core_clk``
+     - 0
+   * - ``fill3``
+     - 1733.28
+     - 430.92
+     - R0
+     - south strip
+     - ``core_clk``
+     - 0
+   * - ``fill4``
+     - 430.08
+     - 2033.64
+     - R0
+     - west strip
+     - ``adc_clk``
+     - 3
+   * - ``fill5``
+     - 2213.28
+     - 430.92
+     - R0
+     - south strip
+     - ``core_clk``
+     - 0
+   * - ``fill6``
+     - 1213.44
+     - 430.92
+     - R0
+     - south strip
+     - ``core_clk``
+     - 0
+   * - ``fill7``
+     - 2706.24
+     - 2491.02
+     - MX
+     - east strip
+     - ``core_clk``
+     - 2
+   * - ``fill8``
+     - 693.12
+     - 827.82
+     - MX
+     - between macros
+     - ``core_clk``
+     - 0
+   * - ``fill9``
+     - 733.44
+     - 2732.94
+     - MX
+     - north strip
+     - ``adc_clk``
+     - 3
+   * - ``fill10``
+     - 2706.24
+     - 786.24
+     - R0
+     - east strip
+     - ``host_clk``
+     - 3
+   * - ``fill11``
+     - 1213.44
+     - 2732.94
+     - MX
+     - north strip
+     - ``core_clk``
+     - 3
+   * - ``gap0``
+     - 733.44
+     - 1682.10
+     - MX
+     - between macros
+     - ``core_clk``
+     - 1
+   * - ``grid0``
+     - 478.08
+     - 619.92
+     - R0
+     - west strip
+     - ``core_clk``
+     - 0
+   * - ``grid1``
+     - 978.24
+     - 619.92
+     - R0
+     - south strip
+     - ``core_clk``
+     - 0
+   * - ``grid2``
+     - 1478.40
+     - 619.92
+     - R0
+     - south strip
+     - ``host_clk``
+     - 3
+   * - ``grid3``
+     - 1978.08
+     - 619.92
+     - R0
+     - south strip
+     - ``core_clk``
+     - 0
+   * - ``grid4``
+     - 2478.24
+     - 619.92
+     - R0
+     - south strip
+     - ``host_clk``
+     - 3
+   * - ``grid5``
+     - 1228.32
+     - 1171.80
+     - R0
+     - averager channel A
+     - ``core_clk``
+     - 0
+   * - ``grid6``
+     - 1728.48
+     - 1118.88
+     - R0
+     - column channel
+     - ``host_clk``
+     - 3
+   * - ``grid7``
+     - 2228.16
+     - 1171.80
+     - R0
+     - averager channel A
+     - ``core_clk``
+     - 0
+   * - ``grid8``
+     - 2706.24
+     - 1118.88
+     - R0
+     - east strip
+     - ``host_clk``
+     - 3
+   * - ``grid9``
+     - 478.08
+     - 1621.62
+     - MX
+     - west strip
+     - ``core_clk``
+     - 1
+   * - ``grid10``
+     - 964.80
+     - 1621.62
+     - MX
+     - between macros
+     - ``core_clk``
+     - 1
+   * - ``grid11``
+     - 2549.76
+     - 1621.62
+     - MX
+     - east strip
+     - ``core_clk``
+     - 1
+   * - ``grid12``
+     - 1728.48
+     - 2120.58
+     - MX
+     - between macros
+     - ``core_clk``
+     - 2
+   * - ``grid13``
+     - 2706.24
+     - 2120.58
+     - MX
+     - east strip
+     - ``core_clk``
+     - 2
+   * - ``grid14``
+     - 478.08
+     - 2619.54
+     - MX
+     - west strip
+     - ``adc_clk``
+     - 3
+   * - ``grid15``
+     - 964.80
+     - 2619.54
+     - MX
+     - between macros
+     - ``core_clk``
+     - 2
+   * - ``grid16``
+     - 1478.40
+     - 2668.68
+     - R0
+     - north strip
+     - ``core_clk``
+     - 2
+   * - ``grid17``
+     - 1978.08
+     - 2668.68
+     - R0
+     - north strip
+     - ``core_clk``
+     - 2
+   * - ``grid18``
+     - 2478.24
+     - 2668.68
+     - R0
+     - north strip
+     - ``core_clk``
+     - 2
+   * - ``moutha0``
+     - 733.44
+     - 1202.04
+     - R0
+     - template mouth A
+     - ``core_clk``
+     - 1
+   * - ``mouthb0``
+     - 733.44
+     - 2165.94
+     - MX
+     - template mouth B
+     - ``core_clk``
+     - 2
+
 .. spares end

@@ -513,7 +513,8 @@ Every flip-flop is a scan flip-flop, and the clock gates are ``sg13g2_slgcp_1``
 with ``scan_en`` on the test enable. Four chains of about equal length are
 stitched by location after the first global placement, from ``cmd_data[i]`` to
 ``rd_data[i]``, with a lockup latch where a chain changes clock tree. No chain
-ends on a synchronizer's first stage.
+ends on a synchronizer's first stage. The spare flip-flops are stitched with
+the rest, about ten to a chain.
 
 Budgets
 -------

@@ -45,7 +45,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 
 
-.PHONY: floorplan global_place place cts grt route eco finish final placed_def placed_picture routed_picture \
+.PHONY: floorplan global_place place cts grt route eco finish final placed_def placed_picture routed_picture spare_picture doc_pictures \
   check_floorplan \
   clean_flow
 
@@ -167,6 +167,16 @@ placed_picture:
 routed_picture:
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_FINAL)/tarawa_abc.def FLOW_PICTURE=$(CURDIR)/build/tarawa_abc.routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit flow/picture.tcl
+
+# The final layout with the spare islands marked
+spare_picture:
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_FINAL)/tarawa_abc.def FLOW_PICTURE=$(CURDIR)/build/tarawa_abc.spares.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit flow/spare_picture.tcl
+
+# The pictures of doc/, reduced from the last layout's
+doc_pictures:
+	for picture in routed placed spares; do \
+	  convert build/tarawa_abc.$$picture.png -resize 640x640 -colors 256 doc/tarawa_abc_$$picture.png; done
 
 check_floorplan:
 	$(check_placed_floorplan)

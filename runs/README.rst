@@ -412,6 +412,96 @@ measure that figure.
      - 0 (deck)
      - 
      - release 1.1
+   * - ``bench-2.0``, ``faults-2.0``, ``mutants-2.0``, ``proofs-2.0``
+     - ``22171f5``
+     - bench with the three new hold cases; ``signoff run --only faults`` with the ten hold faults against ``rtl/``; ``--only mutants``; ``make hold_proofs hold_proof_controls mutant_proofs mutant_proof_controls``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spare cells (sources)
+   * - ``layout-s1``
+     - working tree before ``44d338f``
+     - routed; grid of 330 um and bands, no gap filling
+     - -0.034
+     - -0.081
+     - +0.116
+     - 
+     - 0
+     - 631,582, 51.96%
+     - spare cells
+   * - ``layout-s2``
+     - working tree before ``44d338f``
+     - routed; pitch 500 um with gap filling, 20 um from the edge
+     - -0.082
+     - -0.141
+     - 
+     - 
+     - 
+     - 672,702, 52.66% (3,378 hold buffers)
+     - spare cells
+   * - ``layout-s3``, ``cts-s3d``
+     - working tree before ``44d338f``
+     - global route with the shift cells kept; tree stage with a buffer distance of 100 um
+     - +0.150
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - spare cells
+   * - ``layout-s4``
+     - working tree before ``44d338f``
+     - routed; 60 um from the edge, routed setup repair
+     - +0.103
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 633,665, 51.99%
+     - spare cells
+   * - ``layout-s5``, ``layout-s7``
+     - working tree before ``44d338f``
+     - tree stage (``layout-s7`` stopped in the fill); islands near registers, gap filling by cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spare cells
+   * - ``layout-s6``
+     - ``44d338f``
+     - routed, the release 2.0 candidate
+     - +0.103
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 633,665, 51.99%
+     - spare cells
+   * - ``signoff-s6``
+     - ``44d338f``
+     - full sign-off of ``layout-s6`` with ``--record``, ``SIGNOFF PASS``, 30 checks
+     - +0.1056 (sign-off)
+     - 0
+     - +0.0999 (sign-off)
+     - 
+     - 0 (deck)
+     - 633,665, 51.99%
+     - spare cells
+   * - ``scripts-s6``, ``handoff-s6``, ``corr-s6``
+     - ``44d338f``
+     - own scripts, hand-off views with their checks and proof, and the correlation script on ``layout-s6`` and ``signoff-s6``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spare cells
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -454,3 +544,12 @@ sources. ``eco-dev3`` built the ECO on a copy of ``layout-n4``'s flow folder,
 and ``signoff-hold1``, ``scripts-hold1`` and ``handoff-hold1`` judged it
 (runs/, tap hold ECO). ``ci-1.1`` and ``release-1.1``
 ran on release 1.1's commit, and the release 1.1 record describes them.
+
+Release 2.0's runs: ``bench-2.0``, ``faults-2.0``, ``mutants-2.0`` and
+``proofs-2.0`` judged the sources with the tap hold folded in. ``layout-s1`` to
+``layout-s7`` are the layouts that decided the placement of the spare islands
+and the two repairs (runs/, spare cells); ``signoff-s1`` and ``signoff-s2``
+ran sign-off's logic and timing groups on the first two, and
+``equivalence-s4`` our equivalence of ``layout-s4``'s placed netlist.
+``signoff-s6``, ``scripts-s6``, ``handoff-s6`` and ``corr-s6`` judged the
+candidate.

@@ -3,20 +3,20 @@ tarawa_abc,bench_first_push_ns,492742
 tarawa_abc,bench_last_byte_ns,1.14962e+06
 tarawa_abc,bench_msps,399.75
 tarawa_abc,bench_readout_us,328.15
-tarawa_abc,cell_area_um2,624834
+tarawa_abc,cell_area_um2,633665
 tarawa_abc,core_area_um2,5.89644e+06
 tarawa_abc,die_area_um2,1.00489e+07
 tarawa_abc,excepted_endpoints,320
-tarawa_abc,exceptions,18
-tarawa_abc,hold_slack_ns,0.10084
+tarawa_abc,exceptions,22
+tarawa_abc,hold_slack_ns,0.099882
 tarawa_abc,max_delays_ns,9.708
 tarawa_abc,multicycles,-1
 tarawa_abc,period_ns,9.708
-tarawa_abc,power_mw,38.801
-tarawa_abc,setup_slack_ns,0.460499
-tarawa_abc,synth_cells,36774
-tarawa_abc,timed_endpoints,23468
-tarawa_abc,wire_length_um,2.36507e+06
+tarawa_abc,power_mw,39.2227
+tarawa_abc,setup_slack_ns,0.105624
+tarawa_abc,synth_cells,36806
+tarawa_abc,timed_endpoints,23564
+tarawa_abc,wire_length_um,2.65255e+06
 tarawa_abc_hold,bench_first_push_ns,492742
 tarawa_abc_hold,bench_last_byte_ns,1.14962e+06
 tarawa_abc_hold,bench_msps,399.75
