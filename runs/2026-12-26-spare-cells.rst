@@ -148,12 +148,18 @@ port path.
    * - hold, fast, functional / shift
      - +0.101 / +0.102 ns
      - +0.101 / +0.100 ns
-   * - ``core_clk`` insertion and skew with the SRAMs, slow
-     - 3.054 ns, 0.159 ns
-     - 3.438 ns, 0.582 ns
-   * - ``adc_clk`` / ``host_clk`` skew
-     - 0.098 / 0.494 ns
-     - 0.223 / 0.579 ns
+   * - ``core_clk`` flip-flops, insertion at the slow corner (skew with the SRAMs)
+     - 2.903 to 3.054 ns (0.159 ns)
+     - 2.856 to 3.438 ns (0.582 ns)
+   * - bin SRAM / template SRAM clock pins, insertion at the slow corner
+     - 1.967 to 1.998 / 2.109 to 2.153 ns
+     - 2.036 to 2.308 / 2.234 to 2.236 ns
+   * - ``adc_clk`` flip-flops, insertion (skew)
+     - 1.851 to 1.948 ns (0.098 ns)
+     - 1.655 to 1.878 ns (0.223 ns)
+   * - ``host_clk`` flip-flops, insertion (skew)
+     - 2.000 to 2.494 ns (0.494 ns)
+     - 2.151 to 2.730 ns (0.579 ns)
    * - hold buffers (own script)
      - 1.12%
      - 1.46%

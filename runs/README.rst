@@ -502,6 +502,26 @@ measure that figure.
      - 
      - 
      - spare cells
+   * - ``ci-2.0``
+     - ``4c68201``
+     - ``make test`` from a clean clone, 8 min 51 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 2.0
+   * - ``release-2.0``
+     - ``4c68201``
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, 60 min, ``SIGNOFF PASS`` (31 checks)
+     - +0.1056 (sign-off)
+     - 0
+     - +0.0999 (sign-off)
+     - 
+     - 0 (deck)
+     - 633,665, 51.99%
+     - release 2.0
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -552,4 +572,5 @@ and the two repairs (runs/, spare cells); ``signoff-s1`` and ``signoff-s2``
 ran sign-off's logic and timing groups on the first two, and
 ``equivalence-s4`` our equivalence of ``layout-s4``'s placed netlist.
 ``signoff-s6``, ``scripts-s6``, ``handoff-s6`` and ``corr-s6`` judged the
-candidate.
+candidate. ``ci-2.0`` and ``release-2.0`` ran on release 2.0's commit, and the
+release 2.0 record describes them.
