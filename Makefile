@@ -15,6 +15,8 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
+include scripts/setup_split.mk
+include eco/push_error/push_error.mk
 
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
@@ -26,7 +28,8 @@ help:
 	@echo "make handoff_timing_check   each corner's Liberty view against flat timing at the ports"
 	@echo "make handoff_equivalence    the hand-off netlist proved equal to the RTL"
 	@echo "make integration_notes      generated parts of doc/integration.rst from the last sign-off"
-	@echo "make signoff   full sign-off run, then the project's own sign-off scripts, the hand-off views and their checks"
+	@echo "make signoff   full sign-off run, then the project's own sign-off scripts, the hand-off views and their checks,"
+	@echo "               for release 2.0 and then for release 2.1 (make push_error_signoff alone)"
 
 # Reference model and generated cases
 model_test:
@@ -60,12 +63,14 @@ layout:
 	$(MAKE) --no-print-directory clean_flow
 	$(MAKE) --no-print-directory synth place cts grt route eco final routed_picture
 
-# Full sign-off of the layout, then the project's own sign-off scripts, the
-# hand-off views and their checks. SIGNOFF_FLAGS passes --release or --record.
+# Full sign-off of release 2.0's layout, then the project's own sign-off
+# scripts, the hand-off views and their checks; then the same for release
+# 2.1, the ECO on that layout. SIGNOFF_FLAGS passes --release or --record.
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc; status=$$?; \
 	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory handoff_timing_check || status=1; \
 	  $(MAKE) --no-print-directory handoff_equivalence || status=1; \
+	  $(MAKE) --no-print-directory push_error_signoff || status=1; \
 	  exit $$status
