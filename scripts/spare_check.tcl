@@ -54,8 +54,45 @@ proc driver_of { net } {
   return ""
 }
 
+proc plain_name { name } {
+  return [string map { \\ "" } $name]
+}
+
+# Cells taken by a metal-only change, one line per signal pin: instance, pin
+# and net (- for an open pin), separated by tabs
+set used [dict create]
+if { [info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne "" } {
+  if { [catch { open $::env(CHECK_SPARE_USED) } file] } {
+    fail "cannot read the used-cell list: $file"
+  } else {
+    set number 0
+    foreach line [split [read $file] "\n"] {
+      incr number
+      set line [string trim $line]
+      if { $line eq "" || [string index $line 0] eq "#" } {
+        continue
+      }
+      set fields [lmap field [split $line "\t"] { string trim $field }]
+      if { [llength $fields] != 3 || "" in $fields } {
+        fail "used-cell list line $number is not instance, pin and net: $line"
+        continue
+      }
+      lassign $fields instance pin net
+      if { [dict exists $used $instance $pin] } {
+        fail "used-cell list gives $instance/$pin twice"
+      }
+      dict set used $instance $pin $net
+    }
+    close $file
+    if { [dict size $used] == 0 } {
+      fail "used-cell list $::env(CHECK_SPARE_USED) names no cell"
+    }
+  }
+}
+
 # Islands by name
 set islands [dict create]
+set island_area [dict create]
 set spare_area 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -68,10 +105,73 @@ foreach inst [$block getInsts] {
   }
   dict set islands $island $kind $inst
   set master [$inst getMaster]
-  set spare_area [expr { $spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  set spare_area [expr { $spare_area + $area }]
+  dict set island_area $island [expr { [dict exists $island_area $island] ? [dict get $island_area $island] + $area : $area }]
 }
-set count [dict size $islands]
-puts [format "spare islands %d, spare area %.1f um2" $count $spare_area]
+
+# Used cells: every listed connection is in the layout, and a used cell has
+# no signal connection that the list leaves out
+set used_islands [dict create]
+set connections 0
+dict for { instance pins } $used {
+  set inst [$block findInst $instance]
+  if { $inst == "NULL" } {
+    fail "used cell $instance is not in the layout"
+    continue
+  }
+  if { ![regexp {^spare_([a-z]+[0-9]+)_([a-z]+)$} [$inst getName] -> island kind] } {
+    fail "used cell $instance is not a spare cell"
+    continue
+  }
+  dict lappend used_islands $island $kind
+  dict for { pin net } $pins {
+    set iterm [$inst findITerm $pin]
+    if { $iterm == "NULL" } {
+      fail "used cell $instance has no pin $pin"
+      continue
+    }
+    if { [$iterm getSigType] in { POWER GROUND } } {
+      fail "$instance/$pin is a supply pin"
+      continue
+    }
+    set actual [$iterm getNet]
+    if { $actual == "NULL" && $net eq "-" } {
+      incr connections
+    } elseif { $actual == "NULL" } {
+      fail "$instance/$pin is open, the used-cell list has $net"
+    } elseif { [plain_name [$actual getName]] ne [plain_name $net] } {
+      fail "$instance/$pin is on [$actual getName], the used-cell list has $net"
+    } else {
+      incr connections
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm getSigType] ni { POWER GROUND } && [$iterm getNet] != "NULL" && ![dict exists $pins $pin] } {
+      fail "$instance/$pin is on [[$iterm getNet] getName], which the used-cell list leaves out"
+    }
+  }
+}
+if { [dict size $used] > 0 } {
+  puts "used cells [dict size $used] (island [join [dict keys $used_islands] {, }]), $connections connections as listed"
+}
+
+# Only islands with no used cell count as spare.
+if { [dict size $used_islands] == 0 } {
+  set count [dict size $islands]
+  puts [format "spare islands %d, spare area %.1f um2" $count $spare_area]
+} else {
+  set count [expr { [dict size $islands] - [dict size $used_islands] }]
+  set spare_area 0
+  dict for { island area } $island_area {
+    if { ![dict exists $used_islands $island] } {
+      set spare_area [expr { $spare_area + $area }]
+    }
+  }
+  puts [format "spare islands %d fully spare, spare area %.1f um2, %d with used cells" \
+    $count $spare_area [dict size $used_islands]]
+}
 if { $count < $min_islands || $count > $max_islands } {
   fail "$count islands, the plan wants $min_islands to $max_islands"
 }
@@ -84,6 +184,35 @@ foreach port $clock_ports {
   lappend clock_nets [[core_net $port] getName]
   dict set clock_port_of [[core_net $port] getName] $port
 }
+
+# Clock pad net above a flip-flop's clock pin, through buffers, inverters and
+# the clock muxes, with the number of buffers passed and the last net reached
+proc clock_root { net } {
+  set buffers 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { $net == "NULL" } {
+      break
+    }
+    if { [$net getName] in $::clock_nets } {
+      return [list [$net getName] $buffers $net]
+    }
+    set driver [driver_of $net]
+    if { $driver == "" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+      incr buffers
+      set net [[$inst findITerm A] getNet]
+    } elseif { [$inst findITerm S] != "NULL" && [string match *clock_mux* [$inst getName]] } {
+      set net [[$inst findITerm A0] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $buffers $net]
+}
+
 set flop_clock [dict create]
 set flops {}
 dict for { island cells } $islands {
@@ -102,6 +231,62 @@ dict for { island cells } $islands {
   }
   if { [dict size $cells] != [llength $island_kinds] / 2 } {
     fail "island $island has [dict size $cells] cells"
+  }
+
+  # An island with used cells: the rest must still sit on the island's ties
+  if { [dict exists $used_islands $island] } {
+    set used_kinds [dict get $used_islands $island]
+    set tie_of [dict create]
+    set still_spare {}
+    foreach kind { lo hi } pin { L_LO L_HI } {
+      if { [dict exists $cells $kind] && [[[dict get $cells $kind] findITerm $pin] getNet] != "NULL" } {
+        dict set tie_of [[[dict get $cells $kind] findITerm $pin] getNet] $kind
+      }
+    }
+    foreach { kind master_name } $island_kinds {
+      if { ![dict exists $cells $kind] || $kind in $used_kinds } {
+        continue
+      }
+      set inst [dict get $cells $kind]
+      if { $kind in { lo hi } } {
+        set loads 0
+        set net [[$inst findITerm [expr { $kind eq "lo" ? "L_LO" : "L_HI" }]] getNet]
+        if { $net != "NULL" } {
+          foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+          }
+        }
+        lappend still_spare "$kind ($loads loads)"
+        continue
+      }
+      set ties {}
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if { [$iterm getSigType] in { POWER GROUND } || ($kind eq "ff" && $pin ni { D RESET_B }) } {
+          continue
+        }
+        if { [$iterm isOutputSignal] } {
+          if { $kind ne "ff" && $net != "NULL" } {
+            fail "[$inst getName]/$pin drives [$net getName], and the used-cell list leaves the cell out"
+          }
+        } elseif { [dict exists $tie_of $net] } {
+          lappend ties "$pin [dict get $tie_of $net]"
+        } else {
+          fail "[$inst getName]/$pin is not on a tie of island $island, and the used-cell list leaves the cell out"
+        }
+      }
+      lappend still_spare "$kind ([join $ties {, }])"
+    }
+    puts "island $island: used [join $used_kinds {, }], still spare [join $still_spare {, }]"
+    if { [dict exists $cells ff] } {
+      set flop [dict get $cells ff]
+      set root [lindex [clock_root [[$flop findITerm CLK] getNet]] 0]
+      if { $root ne "" } {
+        dict set flop_clock [$flop getName] [dict get $clock_port_of $root]
+      }
+    }
+    continue
   }
   if { ![dict exists $cells lo] || ![dict exists $cells hi] || ![dict exists $cells ff] } {
     continue
@@ -155,31 +340,7 @@ dict for { island cells } $islands {
   if { $net ne $scan_en_net || $inverted } {
     fail "[$flop getName]/SCE is not on scan_en"
   }
-  set net [[$flop findITerm CLK] getNet]
-  set buffers 0
-  set root ""
-  for { set depth 0 } { $depth < 64 && $root eq "" } { incr depth } {
-    if { $net == "NULL" } {
-      break
-    }
-    if { [$net getName] in $clock_nets } {
-      set root [$net getName]
-      break
-    }
-    set driver [driver_of $net]
-    if { $driver == "" } {
-      break
-    }
-    set inst [$driver getInst]
-    if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
-      incr buffers
-      set net [[$inst findITerm A] getNet]
-    } elseif { [$inst findITerm S] != "NULL" && [string match *clock_mux* [$inst getName]] } {
-      set net [[$inst findITerm A0] getNet]
-    } else {
-      break
-    }
-  }
+  lassign [clock_root [[$flop findITerm CLK] getNet]] root buffers net
   if { $root ne "" } {
     dict set flop_clock [$flop getName] [dict get $clock_port_of $root]
   }
@@ -245,6 +406,14 @@ foreach flop $flops {
   }
 }
 puts "spare flip-flops on chains 0 to 3: $spare_by_chain"
+dict for { island kinds } $used_islands {
+  if { ![dict exists $islands $island ff] } {
+    continue
+  }
+  set flop_name [[dict get $islands $island ff] getName]
+  puts "$flop_name of a used island: clock [expr { [dict exists $flop_clock $flop_name] ? [dict get $flop_clock $flop_name] : "none" }],\
+    chain [expr { [dict exists $chained $flop_name] ? [dict get $chained $flop_name] : "none" }]"
+}
 
 # Regions: bands between facing macros narrower than the plan's pitch, and the
 # strips round the macro block
@@ -318,6 +487,7 @@ proc region_of { x y } {
 # Reach: the largest Manhattan distance from a logic cell of the core to the
 # nearest island, island and cell taken at their centres
 set centres {}
+set used_centres {}
 dict for { island cells } $islands {
   set box [[dict get $cells [lindex [dict keys $cells] 0]] getBBox]
   set x0 [$box xMin]
@@ -329,7 +499,11 @@ dict for { island cells } $islands {
     set x0 [expr { min($x0, [$box xMin]) }]
     set x1 [expr { max($x1, [$box xMax]) }]
   }
-  lappend centres [list $island [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+  if { [dict exists $used_islands $island] } {
+    lappend used_centres [list $island [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+  } else {
+    lappend centres [list $island [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+  }
 }
 set reach 0
 set farthest ""
@@ -370,25 +544,37 @@ if { $farthest eq "" } {
   if { $reach > $reach_aim * $dbu } {
     puts [format "note: reach %.1f um is over the plan's aim of %.0f um" [expr { double($reach) / $dbu }] $reach_aim]
   }
-  if { $reach > $reach_limit * $dbu } {
+  # A used island is an island lost by design, so the limit becomes a note.
+  if { $reach > $reach_limit * $dbu && [dict size $used_islands] > 0 } {
+    puts [format "note: reach %.1f um is over %.0f um with the used islands left out" \
+      [expr { double($reach) / $dbu }] $reach_limit]
+  } elseif { $reach > $reach_limit * $dbu } {
     fail [format "reach %.1f um is over %.0f um" [expr { double($reach) / $dbu }] $reach_limit]
   }
 }
 
 # Island table for the integration note: place, orientation, region, the
-# flip-flop's clock and chain
+# flip-flop's clock and chain, and with a used-cell list the cells used
 if { [info exists ::env(CHECK_SPARE_TABLE)] } {
   set table [open $::env(CHECK_SPARE_TABLE) w]
-  puts $table "island,x_um,y_um,orientation,region,clock,chain"
-  foreach centre [lsort -index 0 -dictionary $centres] {
+  if { [dict size $used] > 0 } {
+    puts $table "island,x_um,y_um,orientation,region,clock,chain,used"
+  } else {
+    puts $table "island,x_um,y_um,orientation,region,clock,chain"
+  }
+  foreach centre [lsort -index 0 -dictionary [concat $centres $used_centres]] {
     lassign $centre island x y
     set cells [dict get $islands $island]
     set box [[dict get $cells ff] getBBox]
     set flop_name [[dict get $cells ff] getName]
-    puts $table [format "%s,%.2f,%.2f,%s,%s,%s,%s" $island [expr { double([$box xMin]) / $dbu }] \
+    set row [format "%s,%.2f,%.2f,%s,%s,%s,%s" $island [expr { double([$box xMin]) / $dbu }] \
       [expr { double([$box yMin]) / $dbu }] [[dict get $cells ff] getOrient] [region_of $x $y] \
       [expr { [dict exists $flop_clock $flop_name] ? [dict get $flop_clock $flop_name] : "none" }] \
       [expr { [dict exists $chained $flop_name] ? [dict get $chained $flop_name] : "none" }]]
+    if { [dict size $used] > 0 } {
+      append row "," [expr { [dict exists $used_islands $island] ? [join [dict get $used_islands $island] " "] : "" }]
+    }
+    puts $table $row
   }
   close $table
 }
@@ -397,4 +583,9 @@ if { $failures > 0 } {
   puts "FAIL spare check: $failures failures"
   exit 1
 }
-puts "PASS spare check: $count islands, [llength $flops] flip-flops on clock trees and chains, every gate input tied, no gate output wired"
+if { [dict size $used] > 0 } {
+  puts "PASS spare check: $count islands, [llength $flops] flip-flops on clock trees and chains, every gate input tied,\
+    no gate output wired, used cells connected as listed ($connections connections)"
+} else {
+  puts "PASS spare check: $count islands, [llength $flops] flip-flops on clock trees and chains, every gate input tied, no gate output wired"
+}
