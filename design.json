@@ -61,7 +61,7 @@
       "+test=resets",
       "+test=malformed",
       "+test=test_mode",
-      "+test=first_record +verilator+rand+reset+2 +verilator+seed+38",
+      "+test=domain_resets +verilator+rand+reset+2 +verilator+seed+38",
       "+test=hold"
     ]
   },

@@ -284,6 +284,72 @@ address, enable or data pins take a synchronous reset instead of an
 asynchronous one, so that ``rst_n`` can never change them inside the macro's
 setup and hold window (second review, case 4).
 
+Resets of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` puts the three domains into reset together, but each one leaves it
+on the second edge of its own clock. A domain whose clock is stopped while
+``rst_n`` rises therefore stays in reset, and the other two run without it,
+until its clock has given those two edges. The ADC or the host does this at
+the pins when it stops its clock, and so does a board that holds ``core_clk``
+over a reset. One rule holds at every port: no port accepts a transfer while
+the logic behind it is in reset. Behind the ADC bus and the command input
+that logic is the core, so the core's synchronized reset serves as its
+released flag. One ``sync_bit`` pair carries it into ``adc_clk`` and another
+into ``host_clk``, and there it gates the write enables of the capture FIFO
+and of the command FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - in reset
+     - what the other two domains do
+   * - core
+     - ADC words are captured and then dropped in front of the capture FIFO,
+       and packets are deframed and dropped in front of the command FIFO, so
+       none of them reaches the core later. A packet dropped this way is not
+       counted and does not set ``host_error``. ``host_ready`` and
+       ``host_error`` are low, because the levels they follow are core
+       registers. A readout that was streaming when ``core_clk`` stopped
+       sends what the readout FIFO, its output register and the serializer
+       hold (at most 40 bytes), then stops with ``rd_valid`` low, and the
+       reset ends it.
+   * - adc
+     - The capture FIFO's write side holds its pointers at zero, so the core
+       sees an empty FIFO and takes no step. Packets, settings and readouts
+       work as usual. A record that was in progress when ``adc_clk`` stopped
+       ends with the reset, and its last words never leave the pipeline.
+   * - host
+     - No packet can come in, and ``rd_clk`` stops with ``host_clk``. The
+       core goes on taking ADC words, averages records and can complete a
+       run, but ``host_ready`` and ``host_error`` stay low until the host
+       side has left reset and its synchronizers have taken the core's
+       levels, which is on the fifth ``host_clk`` edge after the clock
+       restarts. A readout that was streaming when ``host_clk`` stopped is
+       ended by the reset.
+
+The first transfers after a restart follow from the same structure. When
+``adc_clk`` restarts, the words on its first two edges meet port registers
+that are still in reset and are lost, and a push on the third edge starts a
+record, as after any reset. When ``host_clk`` restarts, the first packet
+taken is one whose opcode comes on its third edge. When ``core_clk``
+restarts, the core leaves reset on its second edge. A word takes three
+``adc_clk`` edges from the pin into the capture FIFO and the released flag
+takes two, so the FIFO takes the word sampled on the last ``adc_clk`` edge
+before the core's release and every word after it. A packet enters the
+command FIFO two ``host_clk`` edges after its last nibble, so it is taken if
+that nibble is sampled after the release, even when the packet began while
+the core was still in reset. On the chip either synchronizer can settle one
+edge later, and the interface therefore promises these transfers only from
+the third ``core_clk`` edge on.
+
+The registers that drive SRAM pins keep their values while ``core_clk`` is
+stopped over a reset, because they take the reset synchronously. Its first
+edge afterwards completes the one template or bin access that was pending
+when it stopped, and clears them. Memory contents are undefined after every
+reset, so no pin shows it.
+
 Memories
 --------
 

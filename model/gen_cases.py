@@ -868,8 +868,229 @@ def hold_right_after_reset(case, ring):
     case.check("error")
 
 
+def domain_resets():
+    case = Case("domain_resets", (), "N = 1 from a random start, each clock stopped across "
+                "rst_n while the other two carry traffic, and the fall of rst_n swept through "
+                "the crossings of a push, a packet and a readout word")
+    case.idle(30, seed=2300)
+    case.send(count_packet(1))
+    case.catch_up()
+    case.record(noise=6, base=(17, -23), seed=2301)
+    case.advance(1000)
+    case.check("ready")
+    request = case.send(readout_packet(), label="first readout")
+    wait_readout(case, request)
+
+    adc_clock_stopped(case)
+    host_clock_stopped(case)
+    core_clock_stopped(case)
+    readout_sweep(case)
+    crossing_sweep(case)
+    return case
+
+
+BAD_OPCODE = [0x7, 0x1, 0x6]
+
+
+def send_ending_on(case, nibbles, edge, label):
+    """Send a packet whose last nibble is sampled on the host_clk edge at `edge`."""
+    packet = case.send(nibbles, at=edge - (len(nibbles) - 1) * HOST_PERIOD_PS - 15 * NS,
+                       label=label)
+    if packet.last_sample != edge:
+        raise CaseError(f"{packet.describe()} can't end on the edge at {edge / NS:.0f} ns")
+    return packet
+
+
+def adc_clock_stopped(case):
+    """adc_clk stops inside a held-off record and stays stopped across two
+    resets, while the host reads out, drops a packet and writes settings.
+    When it runs again, pushes on its first two edges are lost and the one
+    on its third starts the record that the last readout shows."""
+    case.send(step_packet(12, 6))
+    case.send(quiet_packet(0, 2048))
+    case.send(count_packet(1))
+    case.catch_up()
+    case.record(noise=4, base=(9, -5), seed=2310)
+    case.record(noise=4, base=(9, -5), seed=2311, length=1000)
+    stop = case.next_time()
+    case.stop_adc(14000)
+
+    case.check("ready", at=stop + 100 * NS)
+    request = case.send(readout_packet(), at=stop + 200 * NS,
+                        label="readout while adc_clk is stopped")
+    fall = request.last_sample + 4000 * NS
+    case.reset(fall, 40 * NS)
+    rise = fall + 40 * NS
+    case.send(BAD_OPCODE, at=case.host_edge(rise, 3) - 15 * NS, label="bad opcode")
+    for nibbles in (step_packet(3, 2), quiet_packet(5, 40), count_packet(5)):
+        case.send(nibbles, at=rise)
+    case.check("error", at=rise + 1500 * NS)
+    case.check("ready", at=rise + 1500 * NS)
+    request = case.send(readout_packet(), at=rise + 1600 * NS,
+                        label="readout in the armed state, adc_clk stopped")
+    case.check("error", at=request.last_sample + 800 * NS)
+
+    fall = request.last_sample + 3000 * NS
+    case.reset(fall, 40 * NS)
+    rise = fall + 40 * NS
+    case.send(step_packet(11, 7), at=case.host_edge(rise, 3) - 15 * NS)
+    case.send(quiet_packet(100, 900), at=rise)
+    last = case.send(count_packet(1), at=rise)
+    if last.last_sample + 1000 * NS > case.next_time():
+        raise CaseError("the packets after the second reset must land before adc_clk restarts")
+
+    case.record(noise=4, base=(-4, 8), seed=2312, length=2, rest_flags=PUSH)
+    case.record(noise=4, base=(-4, 8), seed=2313)
+    case.advance(1000)
+    case.check("ready")
+    case.check("error")
+    request = case.send(readout_packet(), label="readout after adc_clk restarts")
+    wait_readout(case, request)
+
+
+def host_clock_stopped(case):
+    """host_clk stops in a readout and stays stopped across a reset, while
+    sixteen records complete a run at the reset value of N, one of them
+    with an ignored push. host_ready stays low until the host side has left
+    reset, and the first packet after the restart is taken on its third
+    edge."""
+    case.send(count_packet(1))
+    case.catch_up()
+    case.record(noise=3, base=(-7, 12), seed=2320)
+    case.advance(1000)
+    request = case.send(readout_packet(), label="readout cut by a stop of host_clk")
+    case.catch_up()
+    stop = request.last_sample + 2500 * NS
+    fall = stop + 1000 * NS
+    case.idle_until(fall + 10 * NS)
+    case.reset(fall, 40 * NS)
+    rise = fall + 40 * NS
+
+    case.idle_until(case.adc_edge(rise, 3))
+    for number in range(16):
+        case.record(noise=3, base=(-7, 12), seed=2321 + number,
+                    marks={700: PUSH} if number == 2 else None)
+    case.advance(2000)
+    case.check("ready")
+    restart = case.next_time() + 1000 * NS
+    case.stop_host(stop, restart)
+
+    send_ending_on(case, BAD_OPCODE, case.host_edge(rise, 5), "bad opcode on the third "
+                   "host_clk edge after the restart")
+    case.idle_until(case.host_edge(rise, 30))
+    case.check("ready")
+    case.check("error")
+    request = case.send(readout_packet(), label="readout after host_clk restarts")
+    wait_readout(case, request)
+
+
+def core_clock_stopped(case):
+    """core_clk stops in a readout and stays stopped across a reset. The
+    stream pauses once the readout FIFO is empty. Pushes and packets that
+    come while the core is stopped or held in reset are lost, and
+    host_ready and host_error stay low. The first push and packet after
+    the third core_clk edge are taken, the packet although it began while
+    the core was still in reset."""
+    case.send(count_packet(1))
+    case.send(quiet_packet(200, 1500))
+    case.catch_up()
+    case.record(noise=4, base=(6, 6), seed=2340)
+    case.advance(1000)
+    request = case.send(readout_packet(), label="readout paused by a stop of core_clk")
+    case.catch_up()
+    stop = request.last_sample + 2000 * NS
+    fall = stop + 1000 * NS
+    rise = fall + 40 * NS
+    end = rise + 3000 * NS
+
+    # held-off records through the stop, then pushes into the core's reset
+    case.record(noise=4, base=(6, 6), seed=2341, length=case.first_slot_after(rise) - case.slot)
+    case.idle_until(rise + 300 * NS)
+    case.record(noise=4, base=(6, 6), seed=2342, length=200,
+                marks={50: PUSH, 100: PUSH, 150: PUSH})
+    case.send(step_packet(2, 2), at=stop + 300 * NS, label="STEP while core_clk is stopped")
+    case.send(count_packet(2), at=rise + 200 * NS, label="COUNT while the core is in reset")
+    case.send(BAD_OPCODE, at=rise, label="bad opcode while the core is in reset")
+    case.send(readout_packet(), at=rise, label="READOUT while the core is in reset")
+    case.reset(fall, 40 * NS)
+    case.stop_core(stop, end)
+    case.check("ready", at=end - 300 * NS)
+    case.check("error", at=end - 300 * NS)
+
+    third = case.core_edges(end, 3)[2]
+    case.idle_until(case.adc_edge(third, 1))
+    start = case.slot
+    case.record(noise=4, base=(-3, 5), seed=2343)
+    send_ending_on(case, BAD_OPCODE, case.host_edge(third, 1),
+                   "bad opcode ending after the third core_clk edge")
+    case.check("error", at=case.time_of(start + 100))
+    case.check("ready", at=case.time_of(start + 100))
+    start = case.slot
+    case.record(noise=4, base=(-3, 5), seed=2344)
+    request = case.send(readout_packet(), at=case.time_of(start + 500),
+                        label="readout after core_clk restarts")
+    wait_readout(case, request, records=1)
+
+
+def readout_sweep(case, points=135):
+    """rst_n falls from 80 to 415 ns after a READOUT's last nibble in the
+    armed state, in 2.5 ns steps: before the readout starts, through the
+    crossing of its first word into host_clk and until the first words
+    written after the stream began have crossed. Each reset is followed by
+    a blank record with one to three ignored pushes, a dropped packet and
+    the READOUT, so that a word left over from the last readout would show
+    in the header. The record's codes sit at 128, so it needs no template."""
+    fall = case.next_time() + 1000 * NS
+    for number in range(points + 1):
+        case.idle_until(fall + 10 * NS, noise=0)
+        case.reset(fall, 40 * NS)
+        if number == points:
+            break
+        rise = fall + 40 * NS
+        case.idle_until(case.adc_edge(rise, 3), noise=0)
+        ignored = 1 + number % 3
+        case.record(blank=1, noise=0, length=ignored + 1, rest_flags=PUSH)
+        case.send(BAD_OPCODE, at=case.host_edge(rise, 3) - 15 * NS, label="bad opcode")
+        request = case.send(readout_packet(), at=rise,
+                            label=f"readout cut {80 + 2.5 * number} ns after")
+        request.near_reset = True
+        fall = request.last_sample + 80 * NS + 2500 * number
+
+
+def crossing_sweep(case, points=43):
+    """rst_n falls from 5 ns before to 100 ns after the adc_clk edge that
+    samples a push, in 2.5 ns steps, while a packet whose last nibble comes
+    on the nearest host_clk edge is on its way in too, a READOUT and a
+    dropped packet in turn. Each reset is followed by a push on the third
+    adc_clk edge, a dropped packet on the third host_clk edge and a readout
+    of that record, which the next reset cuts after its first bins."""
+    fall = case.next_time() + 1000 * NS
+    for number in range(points + 1):
+        case.idle_until(fall + 10 * NS)
+        case.reset(fall, 40 * NS)
+        if number == points:
+            break
+        rise = fall + 40 * NS
+        case.idle_until(case.adc_edge(rise, 3))
+        start = case.slot
+        case.record(noise=3, base=(5 - number % 11, 4 + number % 7), seed=2400 + number)
+        case.send(BAD_OPCODE, at=case.host_edge(rise, 3) - 15 * NS,
+                  label="bad opcode on the third host_clk edge")
+        case.send(readout_packet(), at=case.time_of(start + 300),
+                  label="readout of the record after a reset")
+        case.idle(250)
+        push = case.next_time()
+        nibbles = readout_packet() if number % 2 == 0 else BAD_OPCODE
+        packet = send_ending_on(case, nibbles, case.host_edge(push - 10 * NS, 1),
+                                "packet crossing at the reset")
+        packet.near_reset = True
+        case.record(noise=3, base=(1, 1), length=1)
+        fall = push - 5 * NS + 2500 * number
+    case.advance(500)
+
+
 CASES = [workload, adaptation, templates, header_counts, readout_race, first_record, tap_update,
-         resets, malformed, hold]
+         resets, malformed, hold, domain_resets]
 
 
 def main():

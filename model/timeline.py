@@ -40,6 +40,16 @@ CORE_RESTART = 200 * NS
 BYTE_PS = 10 * NS
 MAX_BRANCHES = 64
 
+# core_clk edges as the testbench makes them at its default period
+CORE_FIRST_PS = 1001
+CORE_PERIOD_PS = 9708
+
+# A packet whose last nibble comes this close before rst_n falls can't have
+# shown anything at the pins, whether it reached the core or not.
+UNSEEN_BEFORE_RESET = 150 * NS
+
+IDLE_WORD = (0x8080, 0x8080, 0, 0, 0)
+
 # core_clk (9.708 ns), adc_clk and host_clk all return to the same phases
 # after this time: 5,000, 4,854 and 2,427 of their periods.
 CLOCKS_REPEAT_PS = 48_540_000
@@ -85,6 +95,7 @@ class Packet:
         self.label = label
         self.twin = twin
         self.lost = False
+        self.near_reset = False
         self.edge = -1
         self.window = None
 
@@ -135,6 +146,11 @@ class Case:
         self.packets = []
         self.resets = []
         self.core_stops = []
+        self.core_holds = []
+        self.host_stops = []
+        self.adc_stops = []
+        self.phantom = set()
+        self.phantom_order = []
         self.checks = []
         self.figure = None
         self.host_free = 0
@@ -223,7 +239,12 @@ class Case:
         edge = HOST_FIRST_PS
         if time >= edge:
             edge += ((time - edge) // HOST_PERIOD_PS + 1) * HOST_PERIOD_PS
-        return edge + (number - 1) * HOST_PERIOD_PS
+        while True:
+            if self.host_running(edge):
+                number -= 1
+                if number == 0:
+                    return edge
+            edge += HOST_PERIOD_PS
 
     # host side
 
@@ -239,6 +260,7 @@ class Case:
                         twin)
         self.host_free = packet.frame_low
         self.packets.append(packet)
+        self.check_host_running(packet)
         return packet
 
     # control
@@ -264,6 +286,158 @@ class Case:
         """The next word carries the first push of the workload run."""
         self.figure = off_edge(self.next_time() - 1000)
 
+    # clocks stopped across a reset
+
+    def stop_adc(self, nanoseconds):
+        """Hold adc_clk low for `nanoseconds` more after the last word. The
+        time line keeps a slot without a word for every edge that adc_clk
+        misses, so that packets and readouts still land at their time."""
+        if nanoseconds <= 0 or nanoseconds % 10 or not self.words:
+            raise CaseError("adc_clk stops for whole periods, after a word")
+        last = self.slot_times[-1]
+        first = self.next_time()
+        self.adc_lines.append(f"stretch {nanoseconds * NS}")
+        for number in range(nanoseconds // 10):
+            self.phantom.add(len(self.words))
+            self.phantom_order.append(len(self.words))
+            self.slot_times.append(first + number * ADC_PERIOD_PS)
+            self.words.append(IDLE_WORD)
+        self.stretch_pending = 0
+        self.adc_stops.append((off_edge(last + 6 * NS), off_edge(self.next_time() - NS)))
+        return self
+
+    def stop_host(self, start, end):
+        """No rising edge of host_clk from start to end. rst_n must rise
+        inside, because a readout or a packet can't simply pause."""
+        start, end = off_edge(start), off_edge(end)
+        for packet in self.packets:
+            if packet.first_sample < end and packet.frame_low + 2 * HOST_PERIOD_PS > start:
+                raise CaseError(f"{packet.describe()} meets a stop of host_clk")
+        self.host_stops.append((start, end))
+        self.host_free = max(self.host_free, end)
+        return self
+
+    def stop_core(self, start, end):
+        """No rising edge of core_clk from start to end. rst_n must rise
+        inside, and the core then leaves reset on the second edge after end."""
+        self.core_holds.append((off_edge(start), off_edge(end)))
+        return self
+
+    def host_running(self, edge):
+        return not any(start <= edge < end for start, end in self.host_stops)
+
+    def host_posedges_between(self, start, end):
+        """Rising edges of host_clk in (start, end] that no stop removes."""
+        count = host_posedges_between(start, end)
+        for stop, restart in self.host_stops:
+            low, high = max(start, stop - 1), min(end, restart - 1)
+            if high > low:
+                count -= host_posedges_between(low, high)
+        return count
+
+    def check_host_running(self, packet):
+        # the frame's last nibble needs two more edges to enter the command FIFO
+        for number in range(len(packet.nibbles) + 2):
+            if not self.host_running(packet.first_sample + number * HOST_PERIOD_PS):
+                raise CaseError(f"{packet.describe()} meets a stop of host_clk")
+
+    def core_edges(self, time, count):
+        """The first `count` rising edges of core_clk at or after time."""
+        periods = max(0, -(-(time - CORE_FIRST_PS) // CORE_PERIOD_PS))
+        edge = CORE_FIRST_PS + periods * CORE_PERIOD_PS
+        edges = []
+        while len(edges) < count:
+            if not any(start <= edge < end for start, end in self.core_stops + self.core_holds):
+                edges.append(edge)
+            edge += CORE_PERIOD_PS
+        return edges
+
+    def adc_edge(self, time, number):
+        """Time of the number-th rising edge of adc_clk after time."""
+        slot = self.first_slot_after(time)
+        while True:
+            if slot not in self.phantom:
+                number -= 1
+                if number == 0:
+                    return self.time_of(slot)
+            slot += 1
+
+    def adc_stopped_at(self, time):
+        # adc_clk stopped at the rise of rst_n leaves its first two edges surely in reset
+        return any(start <= time < end for start, end in self.adc_stops)
+
+    def phantoms_between(self, first, last):
+        """Slots without a word in (first, last]."""
+        return (bisect.bisect_right(self.phantom_order, last)
+                - bisect.bisect_right(self.phantom_order, first))
+
+    def unseen(self, packet):
+        """A packet sent up to a reset, which the reset clears before any of
+        its effect can reach the pins, whether it reached the core or not."""
+        return packet.near_reset and any(0 < fall - packet.last_sample <= UNSEEN_BEFORE_RESET
+                                         for fall, _ in self.resets)
+
+    def prepare_holds(self):
+        """Words and packets lost while core_clk is stopped across a reset.
+        The core leaves reset on the second core_clk edge after the stop
+        (C2). An ADC word enters the capture FIFO if the core's release
+        reaches adc_clk before the word's write, which takes the word
+        sampled on the last adc_clk edge before C2 and every later one. A
+        packet enters the command FIFO if its last nibble comes after C2.
+        The interface promises both only from the third core_clk edge."""
+        slots = len(self.words)
+        for start, end in self.host_stops:
+            if not any(start <= fall and rise < end for fall, rise in self.resets):
+                raise CaseError("a stop of host_clk must hold a whole rst_n pulse")
+        for start, end in self.core_holds:
+            if not any(start <= fall and rise + 100 * NS <= end for fall, rise in self.resets):
+                raise CaseError("a stop of core_clk must hold rst_n's pulse and end 100 ns "
+                                "or more after its rise")
+            _, second, third = self.core_edges(end, 3)
+            first_taken = self.first_slot_after(second) - 1
+            while first_taken in self.phantom:
+                first_taken -= 1
+            for s in range(self.first_slot_after(start), min(self.first_slot_after(third), slots)):
+                if s < first_taken:
+                    self.delivered[s] = False
+                elif self.words[s][2]:
+                    raise CaseError(f"push at {self.slot_times[s] / NS:.1f} ns, before the "
+                                    "third core_clk edge after its stop")
+            for packet in self.packets:
+                if start - 200 * NS <= packet.last_sample < start:
+                    raise CaseError(f"{packet.describe()} ends as core_clk stops")
+                if start <= packet.last_sample < second:
+                    packet.lost = True
+                elif second <= packet.last_sample <= third:
+                    raise CaseError(f"{packet.describe()} ends before the third core_clk edge "
+                                    "after its stop")
+
+    def check_level(self, chip, signal, time):
+        """host_ready and host_error are low from the fall of rst_n until
+        the host side has taken the core's levels, on the fifth host_clk
+        edge after the rise. While host_clk is stopped they keep their last
+        value, which only a reset inside the stop makes known."""
+        for fall, rise in self.resets:
+            if fall <= time < self.host_edge(rise, 5) + 15 * NS:
+                return 0
+        for start, end in self.host_stops:
+            if start <= time < end:
+                raise CaseError(f"{self.name}: check at {time / NS:.0f} ns while host_clk is "
+                                "stopped")
+        return int(chip.host_ready if signal == "ready" else chip.host_error)
+
+    def output_halt(self, fall):
+        """When readout bytes stop ahead of a reset at `fall`, and how many
+        more the readout FIFO can still give after that (eight entries, its
+        output register and the serializer's word)."""
+        for start, end in self.host_stops:
+            if start <= fall < end:
+                return start, 0
+        for start, end in self.core_holds:
+            if start <= fall < end:
+                return start, 40
+        return fall, 0
+
     # simulation
 
     def time_of(self, slot):
@@ -285,18 +459,19 @@ class Case:
 
     def prepare(self):
         slots = len(self.words)
-        self.delivered = [True] * slots
+        self.delivered = [s not in self.phantom for s in range(slots)]
         self.reset_at = {}
         for number, (fall, rise) in enumerate(self.resets):
             # words up to the second adc_clk edge after rst_n rises may be lost
-            second = self.time_of(self.first_slot_after(rise) + 1)
+            second = self.adc_edge(rise, 2)
             first_slot = min(self.first_slot_after(fall), slots)
             self.reset_at[first_slot] = number
             for s in range(first_slot, slots):
                 if self.slot_times[s] > second:
                     break
                 self.delivered[s] = False
-                if self.slot_times[s] > rise and self.words[s][2]:
+                if self.slot_times[s] > rise and self.words[s][2] and \
+                        not self.adc_stopped_at(rise):
                     raise CaseError(f"push on the first or second adc_clk edge after "
                                     f"reset {number}")
 
@@ -314,17 +489,19 @@ class Case:
             for packet in self.packets:
                 if rise < packet.first_sample <= end + CORE_RESTART:
                     raise CaseError(f"{packet.describe()} comes before core_clk has restarted")
+        self.prepare_holds()
 
         for packet in self.packets:
             samples = [packet.first_sample + HOST_PERIOD_PS * i for i in range(len(packet.nibbles))]
             rise_before = max((r for f, r in self.resets if r < packet.first_sample), default=None)
-            packet.edge = host_posedges_between(rise_before, packet.first_sample)
+            packet.edge = self.host_posedges_between(rise_before, packet.first_sample)
             for fall, rise in self.resets:
                 if any(fall <= t <= rise for t in samples) or (
                         packet.first_sample < fall < packet.last_sample):
                     if packet.last_sample >= rise:
                         raise CaseError(f"{packet.describe()} runs on past the end of a reset")
                     packet.lost = True
+            packet.lost = packet.lost or self.unseen(packet)
             if packet.lost:
                 continue
             if packet.edge < 3:
@@ -334,7 +511,7 @@ class Case:
                                      packet.last_sample + PACKET_LATENCY[1])
             for fall, rise in self.resets:
                 if packet.last_sample < fall and self.time_of(lo) > fall - 2000 * NS and \
-                        packet.nibbles[0] == 0x5:
+                        packet.nibbles[0] == 0x5 and not packet.near_reset:
                     raise CaseError(f"{packet.describe()} requests a readout too close to a reset")
             packet.window = (lo, hi)
 
@@ -427,8 +604,7 @@ class Case:
                             raise CaseError(f"{self.name}: check of host_{signal} at "
                                             f"{time / NS:.0f} ns is too close to a change "
                                             f"between words {lo} and {hi}")
-                    value = int(branch.chip.host_ready if signal == "ready"
-                                else branch.chip.host_error)
+                    value = self.check_level(branch.chip, signal, time)
                     branch.histories = {h + (("c", value),) for h in branch.histories}
 
             closing = slot in watches
@@ -452,8 +628,9 @@ class Case:
         position = max(i for i, e in enumerate(entries) if e[0] == "r")
         stream = entries[position][1]
         latest, earliest = readout[0], readout[1]
-        least = (fall - latest - FIRST_BYTE_LATENCY) // BYTE_PS
-        most = (fall - earliest) // BYTE_PS + 4
+        halt, buffered = self.output_halt(fall)
+        least = (halt - latest - FIRST_BYTE_LATENCY) // BYTE_PS
+        most = (halt - earliest) // BYTE_PS + 4 + buffered
         entries[position] = ("r", stream, max(0, min(STREAM_BYTES, least)),
                              max(0, min(STREAM_BYTES, most)))
         return tuple(entries)
@@ -483,7 +660,7 @@ class Case:
         record = branch.chip.record
         if record is not None:
             for q in range(lo, hi):
-                k = record.word + (q - slot) + 1
+                k = record.word + (q - slot) + 1 - self.phantoms_between(slot, q)
                 if k in (511, 512, 2047) or 2047 < k <= 2047 + 10:
                     sensitive.add(q)
         edges = [e[3] - 1 for e in branch.internal if e[3] is not None]
@@ -612,6 +789,9 @@ class Case:
                           f"{nibbles}\n")
         control = [(fall, f"reset {fall} {rise}") for fall, rise in self.resets]
         control += [(start, f"stop {start} {end}") for start, end in self.core_stops]
+        control += [(start, f"stop {start} {end}") for start, end in self.core_holds]
+        control += [(start, f"stop {start} {end} host_clk") for start, end in self.host_stops]
+        control += [(start, f"stop {start} {end} adc_clk") for start, end in self.adc_stops]
         control += [(time, f"check {time} {signal}") for time, signal in self.checks]
         if self.figure is not None:
             control.append((self.figure, f"figure {self.figure}"))

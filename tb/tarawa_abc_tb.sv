@@ -11,7 +11,7 @@ module tarawa_abc_tb;
   localparam int MAX_ADC_LINES = 2000;
   localparam int MAX_PACKETS = 24576;
   localparam int MAX_CONTROL = 400;
-  localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_SEGMENTS = 256;
   localparam int MAX_PATHS = 64;
   localparam int MAX_READOUTS = 16;
   localparam int MAX_CHECKS = 48;
@@ -105,6 +105,14 @@ module tarawa_abc_tb;
   longint stop_from [0:MAX_STOPS-1];
   longint stop_to [0:MAX_STOPS-1];
   int     stops;
+
+  // host_clk and adc_clk have none inside these
+  longint host_stop_from [0:MAX_STOPS-1];
+  longint host_stop_to [0:MAX_STOPS-1];
+  int     host_stops;
+  longint adc_stop_from [0:MAX_STOPS-1];
+  longint adc_stop_to [0:MAX_STOPS-1];
+  int     adc_stops;
 
   // run state of the bench
   int     failures;
@@ -260,16 +268,29 @@ module tarawa_abc_tb;
       signal = "";
       t2 = 0;
       got = $sscanf(line, "%s %d %s", kind, t1, signal);
-      if (kind == "reset" || kind == "stop")
-        void'($sscanf(line, "%s %d %d", kind, t1, t2));
+      if (kind == "reset" || kind == "stop") begin
+        signal = "";
+        void'($sscanf(line, "%s %d %d %s", kind, t1, t2, signal));
+      end
       if (kind == "stop") begin
-        if (stops >= MAX_STOPS || t2 <= t1) begin
+        if (stops >= MAX_STOPS || host_stops >= MAX_STOPS || adc_stops >= MAX_STOPS ||
+            t2 <= t1 || !(signal inside {"", "host_clk", "adc_clk"})) begin
           fail({"bad stop line: ", line});
           break;
         end
-        stop_from[stops] = t1;
-        stop_to[stops] = t2;
-        stops++;
+        if (signal == "host_clk") begin
+          host_stop_from[host_stops] = t1;
+          host_stop_to[host_stops] = t2;
+          host_stops++;
+        end else if (signal == "adc_clk") begin
+          adc_stop_from[adc_stops] = t1;
+          adc_stop_to[adc_stops] = t2;
+          adc_stops++;
+        end else begin
+          stop_from[stops] = t1;
+          stop_to[stops] = t2;
+          stops++;
+        end
       end
       if (control_lines >= MAX_CONTROL) begin
         fail("too many control lines");
@@ -373,12 +394,28 @@ module tarawa_abc_tb;
     if (!$test$plusargs("test=test_mode")) begin
       #(real'(HOST_FIRST) / 1000.0);
       forever begin
-        host_clk = 1'b1;
+        if (!host_held())
+          host_clk = 1'b1;
         #10.0;
         host_clk = 1'b0;
         #10.0;
       end
     end
+  end
+
+  function automatic bit host_held();
+    for (int i = 0; i < host_stops; i++)
+      if (now_ps() >= real'(host_stop_from[i]) && now_ps() < real'(host_stop_to[i]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // adc_clk stops are long stretches in adc.txt, and the control file must agree
+  always @(posedge adc_clk) begin
+    for (int i = 0; i < adc_stops; i++)
+      if (now_ps() >= real'(adc_stop_from[i]) && now_ps() < real'(adc_stop_to[i]))
+        fail($sformatf("adc_clk rises inside its stop from %0d to %0d ps", adc_stop_from[i],
+                       adc_stop_to[i]));
   end
 
   always @(posedge host_clk)
@@ -647,6 +684,10 @@ module tarawa_abc_tb;
         fail("rd_valid is unknown");
       if (data !== 8'h00)
         fail($sformatf("rd_data is %02h while rd_valid is low", data));
+      // With core_clk stopped the stream pauses once the readout FIFO is
+      // empty, and the reset inside the stop ends it.
+      if (in_readout && core_held())
+        return;
       if (in_readout)
         fail($sformatf("segment %0d readout %0d stopped after %0d bytes", segment,
                        readout_index, byte_index));
@@ -1151,6 +1192,8 @@ module tarawa_abc_tb;
     test_mode = 1'b0;
 
     stops = 0;
+    host_stops = 0;
+    adc_stops = 0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "test_mode")
