@@ -1924,3 +1924,25 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - 2
 
 .. spares end
+
+Release 2.1: push error
+-----------------------
+
+Release 2.1 is release 2.0 with one setting more, made in metal alone on
+release 2.0's base layers. Bit 1 of the HOLD payload is ``push_error``
+(tarawa-abc interface, Settings). With it set, a push that arrives inside a
+record, and is ignored, raises ``host_error`` at once, as a dropped packet
+does. It resets to 0, so a host that sends bit 1 as 0 sees release 2.0.
+Nothing else at the pins changes, and the hand-off views of release 2.1
+keep release 2.0's pins, pad ring and clock trees.
+
+The change uses one spare island. Its flip-flop holds the setting and keeps
+its clock and scan connections. Its ``mux2`` loads the setting from the
+command FIFO's read data bit 1 when ``cfg_hold_taps`` loads, and its
+``a21oi`` and ``inv_2`` add the term ``ignored_event & push_error`` to the
+error flag's next state. The flip-flop's ``RESET_B`` moves from the island's
+high tie to a branch of the core reset. The used island is marked in the
+spare table above, and the islands left are held to release 2.0's rules.
+
+.. push-error begin
+.. push-error end

@@ -228,7 +228,8 @@ $(HANDOFF_NOTES)/current_density.txt: $(HANDOFF_DEF) | $(HANDOFF_NOTES)
 
 # Spare islands of the layout, for a later metal-only change
 $(HANDOFF_NOTES)/spares.csv: $(HANDOFF_DEF) scripts/spare_check.tcl | $(HANDOFF_NOTES)
-	$(CHECK_ENV) CHECK_SPARE_TABLE=$@.part $(CHECK_TCL) scripts/spare_check.tcl > $(HANDOFF_NOTES)/spares.log 2>&1 \
+	$(CHECK_ENV) CHECK_SPARE_TABLE=$@.part $(if $(CHECK_SPARE_USED),CHECK_SPARE_USED=$(CHECK_SPARE_USED)) \
+	  $(CHECK_TCL) scripts/spare_check.tcl > $(HANDOFF_NOTES)/spares.log 2>&1 \
 	  || { grep -e '^FAIL' -e '^reach' $(HANDOFF_NOTES)/spares.log; exit 1; }
 	grep -e '^spare' -e '^reach' -e '^PASS' $(HANDOFF_NOTES)/spares.log
 	mv $@.part $@

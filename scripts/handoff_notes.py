@@ -275,19 +275,63 @@ def spares_part(table_path, log_path, source):
     if "PASS spare check" not in log:
         fail(f"{log_path} does not end with a pass")
     reach = re.search(r"^reach ([0-9.]+) um, from \S+ at \(([0-9.]+), ([0-9.]+)\) in the (.+?) to island", log, re.M)
-    area = re.search(r"^spare islands (\d+), spare area ([0-9.]+) um2", log, re.M)
+    area = re.search(r"^spare islands (\d+)( fully spare)?, spare area ([0-9.]+) um2", log, re.M)
     if not rows or not reach or not area:
         fail(f"{table_path} or {log_path} lacks the islands, area or reach")
+    used = [row for row in rows if row.get("used")]
     lines = header(source)
-    lines += [f"The layout holds {area.group(1)} islands, {float(area.group(2)):,.0f} um2 in all. Each island is "
-              f"{SPARE_CELLS}, abutted in one row from the flip-flop eastwards, and named "
+    if used:
+        lines += [f"The layout holds {len(rows)} islands, of which {len(used)} holds cells that a change uses"
+                  f" (column used) and {area.group(1)} are fully spare, {float(area.group(3)):,.0f} um2 in all."]
+    else:
+        lines += [f"The layout holds {area.group(1)} islands, {float(area.group(3)):,.0f} um2 in all."]
+    lines += [f"Each island is {SPARE_CELLS}, abutted in one row from the flip-flop eastwards, and named "
               "``spare_<island>_<kind>``. The farthest logic cell lies "
-              f"{float(reach.group(1)):.0f} um (Manhattan) from its nearest island, at "
+              f"{float(reach.group(1)):.0f} um (Manhattan) from its nearest fully spare island, at "
               f"({float(reach.group(2)):.0f}, {float(reach.group(3)):.0f}) um in the {reach.group(4)}.", ""]
+    head = ["island", "x (um)", "y (um)", "orientation", "region", "flip-flop clock", "scan chain"]
+    widths = [12, 10, 10, 10, 26, 16, 16]
     table = [[f"``{row['island']}``", row["x_um"], row["y_um"], row["orientation"], row["region"],
               f"``{row['clock']}``", row["chain"]] for row in rows]
-    lines += rst_table(["island", "x (um)", "y (um)", "orientation", "region", "flip-flop clock", "scan chain"],
-                       table, [12, 10, 10, 10, 26, 16, 16])
+    if "used" in (rows[0] if rows else {}):
+        head.append("used")
+        widths = [11, 9, 9, 10, 22, 13, 10, 16]
+        for line, row in zip(table, rows):
+            line.append(row["used"].replace(" ", ", ") if row["used"] else "")
+    lines += rst_table(head, table, widths)
+    return lines
+
+
+# Release 2.1's change in metal
+
+def push_error_part(mask_report, used_path, eco_report, source):
+    """Changed layers, used spare cells and their connections, rerouted nets."""
+    mask = read(mask_report, "mask comparison")
+    verdict = re.search(r"^PASS mask comparison", mask, re.M)
+    summary = re.search(r"^(\d+) layers compared, (\d+) differ: (.+)$", mask, re.M)
+    if not verdict or not summary:
+        fail(f"{mask_report} holds no passing comparison")
+    eco = read(eco_report, "ECO report")
+    nets = re.search(r"^  (\d+) nets rerouted and (\d+) new", eco, re.M)
+    cells = {key: int(value) for key, value in re.findall(r"^  (added|removed|resized|moved)\s+(\d+)", eco, re.M)}
+    if not nets or len(cells) != 4:
+        fail(f"{eco_report} lacks the cell or net counts")
+    connections = []
+    for line in read(used_path, "used-cell list").splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        instance, pin, net = line.split("\t")
+        connections.append([f"``{instance}``", pin, f"``{net.replace(chr(92), '')}``"])
+    if not connections:
+        fail(f"{used_path} names no connection")
+    layers = [name.strip() for name in summary.group(3).split(",")]
+    lines = header(source)
+    lines += [f"Release 2.1 changes {len(layers)} of the {summary.group(1)} layers of release 2.0's GDS: "
+              f"{', '.join(layers)}. Every other layer, Metal1 and the front-end layers among them, is identical"
+              f" (``scripts/mask_compare.py``). The change adds, removes, resizes and moves no cell"
+              f" ({cells['added']}, {cells['removed']}, {cells['resized']} and {cells['moved']}), and"
+              f" reroutes {nets.group(1)} nets and adds {nets.group(2)}.", ""]
+    lines += rst_table(["cell", "pin", "net"], connections, [40, 10, 50])
     return lines
 
 
@@ -315,38 +359,59 @@ def equivalence_part(netlist, folder, source):
     return lines
 
 
+PARTS = ["timing-views", "timing-pins", "clock-note", "supplies", "scan-chains", "spares", "equivalence",
+         "push-error"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("document", help="the integration note")
-    parser.add_argument("--notes", required=True, help="folder of the hand-off check and note figures")
+    parser.add_argument("--parts", nargs="+", choices=PARTS, default=PARTS[:-1], help="parts to write")
+    parser.add_argument("--notes", help="folder of the hand-off check and note figures")
     parser.add_argument("--clock-corners", nargs="+", default=["slow", "fast"])
-    parser.add_argument("--signoff", required=True, help="sign-off's output folder")
-    parser.add_argument("--pads", required=True, help="pad list of the hand-off views")
-    parser.add_argument("--shift-sdc", required=True)
-    parser.add_argument("--netlist", required=True, help="hand-off netlist")
-    parser.add_argument("--equivalence", required=True, help="folder of the hand-off netlist's equivalence run")
-    parser.add_argument("--io-voltage", type=float, required=True, help="I/O supply at sign-off's power corner")
+    parser.add_argument("--signoff", help="sign-off's output folder")
+    parser.add_argument("--pads", help="pad list of the hand-off views")
+    parser.add_argument("--shift-sdc")
+    parser.add_argument("--netlist", help="hand-off netlist")
+    parser.add_argument("--equivalence", help="folder of the hand-off netlist's equivalence run")
+    parser.add_argument("--io-voltage", type=float, help="I/O supply at sign-off's power corner")
+    parser.add_argument("--mask-report", help="mask comparison of release 2.0's and 2.1's GDS")
+    parser.add_argument("--spare-used", help="used-cell list of release 2.1's ECO stage")
+    parser.add_argument("--eco-report", help="figures of release 2.1's ECO stage")
     parser.add_argument("--source", required=True, help="the run that made the figures, as the note names it")
-    parser.add_argument("--equivalence-source", required=True, help="the equivalence run, as the note names it")
+    parser.add_argument("--equivalence-source", help="the equivalence run, as the note names it")
     args = parser.parse_args()
 
-    text = read(args.document, "integration note")
-    parts = {
-        "timing-views": read(os.path.join(args.notes, "timing_views.rst"), "view comparison").splitlines(),
-        "timing-pins": read(os.path.join(args.notes, "timing_pins.rst"), "timing at the pins").splitlines(),
-        "clock-note": clock_part(args.notes, args.clock_corners, args.source),
-        "supplies": supplies_part(args.signoff, args.pads, os.path.join(args.notes, "current_density.txt"),
-                                  args.io_voltage, args.source),
-        "scan-chains": scan_part(os.path.join(args.notes, "scan_chains.txt"), args.pads, args.shift_sdc, args.source),
-        "spares": spares_part(os.path.join(args.notes, "spares.csv"), os.path.join(args.notes, "spares.log"),
-                              args.source),
-        "equivalence": equivalence_part(args.netlist, args.equivalence, args.equivalence_source),
+    needs = {
+        "timing-views": ["notes"], "timing-pins": ["notes"], "clock-note": ["notes"],
+        "supplies": ["notes", "signoff", "pads", "io_voltage"], "scan-chains": ["notes", "pads", "shift_sdc"],
+        "spares": ["notes"], "equivalence": ["netlist", "equivalence", "equivalence_source"],
+        "push-error": ["mask_report", "spare_used", "eco_report"],
     }
-    for name, body in parts.items():
-        text = replace_part(text, name, body)
+    for name in args.parts:
+        missing = [option for option in needs[name] if getattr(args, option) is None]
+        if missing:
+            fail(f"part {name} needs --{', --'.join(option.replace('_', '-') for option in missing)}")
+    builders = {
+        "timing-views": lambda: read(os.path.join(args.notes, "timing_views.rst"), "view comparison").splitlines(),
+        "timing-pins": lambda: read(os.path.join(args.notes, "timing_pins.rst"), "timing at the pins").splitlines(),
+        "clock-note": lambda: clock_part(args.notes, args.clock_corners, args.source),
+        "supplies": lambda: supplies_part(args.signoff, args.pads, os.path.join(args.notes, "current_density.txt"),
+                                          args.io_voltage, args.source),
+        "scan-chains": lambda: scan_part(os.path.join(args.notes, "scan_chains.txt"), args.pads, args.shift_sdc,
+                                         args.source),
+        "spares": lambda: spares_part(os.path.join(args.notes, "spares.csv"), os.path.join(args.notes, "spares.log"),
+                                      args.source),
+        "equivalence": lambda: equivalence_part(args.netlist, args.equivalence, args.equivalence_source),
+        "push-error": lambda: push_error_part(args.mask_report, args.spare_used, args.eco_report, args.source),
+    }
+
+    text = read(args.document, "integration note")
+    for name in args.parts:
+        text = replace_part(text, name, builders[name]())
     with open(args.document, "w") as handle:
         handle.write(text)
-    print(f"integration note: {', '.join(parts)} written into {args.document}")
+    print(f"integration note: {', '.join(args.parts)} written into {args.document}")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ include eco/push_error/layout.mk
 # Synthesis of the patched RTL: the reference netlist of the ECO
 PUSH_ERROR_SYNTH_DIR = $(CURDIR)/build/push_error/synth
 
-.PHONY: push_error_synth push_error_layout push_error_bench_ci push_error_signoff push_error_signoff_scripts \
+.PHONY: push_error_integration_notes push_error_synth push_error_layout push_error_bench_ci push_error_signoff push_error_signoff_scripts \
   push_error_handoff push_error_handoff_timing_check push_error_handoff_equivalence
 
 push_error_synth: push_error_src
@@ -37,6 +37,7 @@ PUSH_ERROR_CHECK_VARS = CHECK_DEF=$(PUSH_ERROR_FINAL)/tarawa_abc.def SIGNOFF_OUT
   MASK_BEFORE=$(FLOW_FINAL)/tarawa_abc.gds MASK_AFTER=$(PUSH_ERROR_FINAL)/tarawa_abc.gds \
   MASK_REPORT=$(CURDIR)/build/checks-push-error/mask_compare.txt
 PUSH_ERROR_HANDOFF_VARS = FLOW_VARIANT=$(PUSH_ERROR_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff-push-error \
+  CHECK_DEF=$(PUSH_ERROR_FINAL)/tarawa_abc.def CHECK_SPARE_USED=$(PUSH_ERROR_FINAL)/spare_used.txt \
   HANDOFF_DB=$(PUSH_ERROR_RESULTS)/6_final.odb HANDOFF_DEF=$(PUSH_ERROR_FINAL)/tarawa_abc.def \
   HANDOFF_GDS_SOURCE=$(PUSH_ERROR_FINAL)/tarawa_abc.gds HANDOFF_SIGNOFF=$(PUSH_ERROR_SIGNOFF) \
   $(PUSH_ERROR_EQUIVALENCE_VARS)
@@ -62,3 +63,12 @@ push_error_signoff: push_error_layout
 	  $(MAKE) --no-print-directory push_error_handoff_timing_check || status=1; \
 	  $(MAKE) --no-print-directory push_error_handoff_equivalence || status=1; \
 	  exit $$status
+
+# Release 2.1's parts of the integration note: the spare table with the used
+# island marked, the changed layers and the used cells' connections
+push_error_integration_notes:
+	$(MAKE) --no-print-directory $(CURDIR)/build/handoff-push-error/notes/spares.csv $(PUSH_ERROR_HANDOFF_VARS)
+	$(PYTHON) scripts/handoff_notes.py doc/integration.rst --parts spares push-error \
+	  --notes build/handoff-push-error/notes --mask-report build/checks-push-error/mask_compare.txt \
+	  --spare-used $(PUSH_ERROR_FINAL)/spare_used.txt --eco-report $(PUSH_ERROR_FINAL)/eco_report.txt \
+	  --source "make push_error_integration_notes on build/handoff-push-error and build/checks-push-error"
