@@ -96,7 +96,7 @@ the 30 mA output pad. Every output drives 10 pF on the board.
      - out
      - 1
      - host_clk
-     - a packet or template word was dropped since the last readout request
+     - a packet or template word was dropped, or with ``push_error`` = 1 a push was ignored, since the last readout started
    * - ``rst_n``
      - in
      - 1
@@ -169,15 +169,19 @@ XOR of the opcode and every payload nibble.
    * - ``0x6``
      - HOLD
      - 3
-     - one nibble: bit 0 is ``hold_taps``, bits 3 to 1 are reserved, sent as 0 and ignored
+     - one nibble: bit 0 is ``hold_taps``, bit 1 is ``push_error``, bits 3 and 2 are reserved, sent as 0 and ignored
 
 For example, STEP with ``mu = 12`` and ``kb = 9`` is the nibble sequence
-``1 C 9 4`` (``1 ^ C ^ 9 = 4``). HOLD with ``hold_taps = 1`` is ``6 1 7``, and
-with ``hold_taps = 0`` it is ``6 0 6``. A HOLD packet with reserved bits set is
-taken, and only bit 0 counts (the check nibble covers all four bits as sent).
+``1 C 9 4`` (``1 ^ C ^ 9 = 4``). Every HOLD packet writes both of its settings.
+HOLD with ``hold_taps = 1`` and ``push_error = 0`` is ``6 1 7``, with both 0 it
+is ``6 0 6``, and with ``push_error = 1`` and ``hold_taps = 0`` it is ``6 2 4``.
+A HOLD packet with reserved bits set is taken, and only bits 0 and 1 count (the
+check nibble covers all four bits as sent).
 
 Opcode ``0x6`` came with release 1.1, and releases before 1.1 drop it as an
-unknown opcode.
+unknown opcode. Bit 1 came with release 2.1. Releases before 2.1 ignore it as a
+reserved bit, so a host that sends it as 0 sees the same chip in every release
+from 1.1 on.
 
 A packet is dropped, counted in the header's dropped count, and sets
 ``host_error`` when its opcode is not in the table (``0x0`` or ``0x7`` to
@@ -197,7 +201,9 @@ Settings
 The settings are written by packets, hold their value until written again, and
 return to their reset values on ``rst_n``. A setting written while a record is
 in progress applies from the next record that starts, and the push count from
-the next averaging run (see `Averaging runs`_).
+the next averaging run (see `Averaging runs`_). ``push_error`` is the exception.
+It is not a record setting and applies at once, to every push that the core
+takes from the cycle in which its HOLD packet leaves the command FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +237,10 @@ the next averaging run (see `Averaging runs`_).
      - 1
      - 0
      - 1: a blank record that starts while it is 1 applies none of its samples' weight updates; 0: blank records adapt the weights
+   * - ``push_error``
+     - 1
+     - 0
+     - 1: a push ignored inside a record sets ``host_error`` as a dropped packet does, and is still counted in header word 2; 0: it is only counted
 
 The hold lets the host keep a trained set of taps through an acquisition in
 which blank records may not be clean (a leaking ion gate), and resume
@@ -431,7 +441,7 @@ Meeting requests
    * - readout request and record start in the same core cycle
      - the request is taken first, so the record is not averaged
    * - push during a record
-     - ignored, counted in header word 2
+     - ignored and counted in header word 2. With ``push_error`` = 1 it also sets ``host_error``, which stays high until the next readout starts, even when that readout was requested before the push
    * - push during a readout
      - the record runs through the cancellers, and adapts the weights if it is blank and started with ``hold_taps = 0``; it is not averaged and is counted in header word 1 if normal
    * - readout request during a readout
@@ -439,11 +449,13 @@ Meeting requests
    * - same-address bin read and write
      - can't happen: within a record every word has a new address, and the two halves of a record are different SRAMs; the SRAM wrapper asserts it in simulation
    * - settings written during a record
-     - apply from the next record; N from the next run
+     - apply from the next record, N from the next run and ``push_error`` at once
    * - HOLD during a record
-     - the record in progress keeps the value it started with; the new value applies from the next record that starts
+     - the record in progress keeps the ``hold_taps`` it started with, and the new ``hold_taps`` applies from the next record that starts. The new ``push_error`` applies at once, to the later pushes of the same record
    * - HOLD leaving the command FIFO in the core cycle in which a record starts
-     - the record that starts takes the previous value, and the new value applies from the next record, as for every setting
+     - the record that starts takes the previous ``hold_taps``, and the new ``hold_taps`` applies from the next record, as for every record setting. ``push_error`` does not matter here, because the push that starts a record is not ignored
+   * - HOLD leaving the command FIFO in the core cycle in which an ignored push is taken
+     - the push follows the new ``push_error``, so ``6 2 4`` makes it set ``host_error`` and ``6 0 6`` does not
    * - HOLD during a readout
      - taken as in any other state; the readout, the header and ``host_error`` are unaffected
    * - record start in the core cycle in which a readout ends
@@ -475,7 +487,7 @@ cleared by its domain's reset. The memories keep no defined contents.
    * - core
      - sequencer (no record in progress, run armed, counts zero, settings at reset values), weights and baselines, holding register, readout engine and the FIFOs' core sides
    * - host
-     - command deframer, the command FIFO's write side, the readout FIFO's read side and the outputs: ``rd_valid``, ``rd_data``, ``host_ready`` and ``host_error`` are low. Nibbles are not accepted until the core domain is out of reset too
+     - command deframer, the command FIFO's write side, the readout FIFO's read side and the outputs: ``rd_valid``, ``rd_data``, ``host_ready`` and ``host_error`` are low. A packet is taken only if its last nibble is sampled after the core domain has left reset, and one that ends earlier is lost and not counted
 
 ``hold_taps`` is cleared by the core domain's reset with the other settings,
 so after any ``rst_n`` pulse blank records adapt again until a HOLD with
@@ -486,6 +498,57 @@ and the host must send it again after the reset. The first packet whose opcode n
 the third rising edge of ``host_clk`` after ``rst_n`` rises, or later, is taken.
 The first ADC word that carries a push on the third rising edge of ``adc_clk``
 after ``rst_n`` rises, or later, starts a record.
+
+A domain alone in reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A domain whose clock is stopped while ``rst_n`` rises stays in reset until
+its clock has given two rising edges, and the other two domains run
+meanwhile. No port accepts a transfer while the logic behind it is in reset.
+A clock may stop before ``rst_n`` falls and restart at any time after it
+rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - stopped over ``rst_n``
+     - meanwhile
+     - when the clock restarts
+   * - ``adc_clk``
+     - No ADC word is taken and no record runs. Packets, settings and
+       readouts work as usual. A record that was in progress when
+       ``adc_clk`` stopped is ended by the reset and counts nowhere.
+     - The words on the first two rising edges are lost. The first word
+       that carries a push on the third rising edge, or later, starts a
+       record.
+   * - ``host_clk``
+     - No packet can be sent, and ``rd_clk`` stops. The chip takes ADC
+       words, averages records and can complete a run. ``host_ready`` and
+       ``host_error`` are low. A readout that was streaming when
+       ``host_clk`` stopped sends no more bytes.
+     - The first packet whose opcode comes on the third rising edge, or
+       later, is taken. ``host_ready`` and ``host_error`` show the chip's
+       state from the fifth rising edge on.
+   * - ``core_clk``
+     - ADC words and packets are lost and not counted: every packet whose
+       last nibble is sampled before the second rising edge of ``core_clk``
+       after it restarts, and every ADC word sampled more than one
+       ``adc_clk`` period before that edge. ``host_ready`` and
+       ``host_error`` are low. A readout that was streaming when
+       ``core_clk`` stopped sends at most 40 more bytes, then ``rd_valid``
+       stays low, and the reset ends the readout.
+     - An ADC word sampled after the third rising edge of ``core_clk`` is
+       taken, and so is a packet whose last nibble is sampled after that
+       edge, even if it began while the core was in reset. A word or packet
+       that falls between the second and the third edge may be taken or
+       lost.
+
+For example, with ``core_clk`` stopped over ``rst_n``, a STEP packet whose
+opcode comes while the core is still in reset and whose check nibble comes
+after the third ``core_clk`` edge is taken. A READOUT sent while
+``core_clk`` is stopped is lost, and no readout follows when the clock
+restarts.
 
 Test mode
 ---------

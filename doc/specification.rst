@@ -15,9 +15,11 @@ the interface document (tarawa-abc interface). This document explains how the
 chip is built: its units, pipelines, clocks, memories, floorplan, power grid
 and test structures, with the sizes and margins derived.
 
-There is one sign-off level, ``tarawa_abc``. At about 30,000 cells a layout
-takes minutes, so we keep it flat and get the regularity of a partition from
-the floorplan's strips instead. The tap hold (the HOLD packet and the
+The chip is signed off flat at level ``tarawa_abc``. At about 30,000 cells a
+layout takes minutes, so we keep it flat and get the regularity of a partition
+from the floorplan's strips instead. Release 2.1 adds the ``push_error``
+setting in metal alone on release 2.0's layout and is signed off at a level
+of its own, ``tarawa_abc_push_error`` (`Release 2.1: push error`_). The tap hold (the HOLD packet and the
 ``hold_taps`` setting) is ordinary logic of this design. Release 1.1 added it
 as an ECO on release 1.0's layout, and releases 1.0 and 1.1 build from their
 own commits.
@@ -505,6 +507,41 @@ and the tap hold adds about 150 um2, which leaves about 5,500 um2 under the
 on the final layout as the largest Manhattan distance from a logic cell of
 the core to the centre of its nearest island, and is reported with the region
 that sets it.
+
+Release 2.1: push error
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds one setting, ``push_error`` (HOLD payload bit 1; tarawa-abc
+interface, Settings). In the RTL it is one register and one term:
+``cfg_push_error`` in the host link's settings, written with
+``cfg_hold_taps`` from payload bit 1 and cleared by the core reset, and the
+error flag's next state becomes ``(error_flag & ~readout_start) |
+dropped | (ignored_event & cfg_push_error)``. Release 2.0's sources stay as
+they are, and the change is a set of patches in ``eco/push_error/`` that make
+applies to a copy (``eco/push_error/README.rst``).
+
+The change is made in metal alone on release 2.0's final database, so release
+2.0's base layers are the tape-out base for both releases. It takes one
+spare island's flip-flop, ``mux2``, ``a21oi`` and ``inv_2``: the mux loads
+the flip-flop from the command FIFO's read data bit 1 when
+``cfg_hold_taps`` loads and holds it otherwise, and the AOI and inverter add
+``ignored_event & push_error`` to the error flag's old next-state net. The
+ECO stage (``eco/push_error/layout``) finds the four design pins by query,
+picks the island whose flip-flop is on the ungated ``core_clk`` root nearest
+their centroid, checks every net that gains a load against the fanout limit
+of 8 before the first edit, takes each signal from the nearest branch with
+room, rewires the four cells and routes the changed nets. No cell is added,
+removed, moved, resized or swapped, and the flip-flop keeps its clock and
+scan connections, so the clock tree and the chains do not change. The
+flip-flop's ``RESET_B`` moves from its tie to the nearest branch of the core
+reset. The island lies about 400 um from the pins' centroid and 920 um from
+the error flag, so the new wires are long. They are driven by the design's
+cells and the spare ``inv_2``, and their slew stays under the
+2.5 ns limit. Metal fill is written again by the same step as in release
+2.0; it changes only round the new wires, and fill on the front-end layers,
+fill cells and decap cells stay as they are. The level's own checks compare
+the two GDS files mask by mask and hold the remaining islands to the rules
+above.
 
 Pads
 ----

@@ -132,3 +132,45 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 20
+
+# Deliberate faults of the new logic (eco/push_error/faults, each a test bug
+# on the patched copy): the level's bench must fail on every one.
+[[fault]]
+name = "push_error_never_set"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_never_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_from_bit_0"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_from_bit_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_every_packet"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_every_packet.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_reset_lost"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_setting_ignored"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_setting_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_gates_drops"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_gates_drops.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_never_cleared"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_cleared_at_request"
+build = "patch -d build/push_error/src -p1 --no-backup-if-mismatch -s -i ../../../eco/push_error/faults/push_error_cleared_at_request.patch"
+fails = "bench"

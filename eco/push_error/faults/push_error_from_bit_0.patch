@@ -1,0 +1,13 @@
+deliberate test bug: push_error is written from payload bit 0 (hold_taps) instead of bit 1.
+
+--- a/rtl/host_link.v
++++ b/rtl/host_link.v
+@@ -202,7 +202,7 @@
+                     // push_error, added in release 2.1; payload bits 3 and 2
+                     // are reserved and ignored
+                     cfg_hold_taps <= command_fields[0];
+-                    cfg_push_error <= command_fields[1];
++                    cfg_push_error <= command_fields[0];
+                 end
+                 default: begin
+                 end
