@@ -21,7 +21,8 @@ include eco/push_error/push_error.mk
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
 help:
-	@echo "make test      checks that CI runs: model, cases, bench, mutants and coverage, flow through placement with its checks, early sign-off, equivalence"
+	@echo "make test      checks that CI runs: model, cases, bench, mutants and coverage, release 2.1's model, cases and bench,"
+	@echo "               flow through placement with its checks, early sign-off, equivalence"
 	@echo "make synth     synthesized netlist in build/synth"
 	@echo "make place     layout through detailed placement, DEF, picture and floorplan check"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout in build/handoff"
@@ -56,7 +57,7 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff-early
 
 test: PLACED_DB = $(FLOW_RESULTS)/3_place.odb
-test: model_test cases_check bench_ci place early equivalence
+test: model_test cases_check bench_ci push_error_model_test push_error_bench_ci place early equivalence
 
 # The whole layout from a clean flow folder, stage by stage
 layout:

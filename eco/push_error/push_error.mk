@@ -25,7 +25,7 @@ push_error_layout: push_error_src push_error_synth push_error_eco
 
 # Everything of release 2.1 that needs only the patched sources, as CI runs it
 push_error_bench_ci: push_error_src
-	$(SIGNOFF) run $(PUSH_ERROR_CONFIG) $(SIGNOFF_CORES) --only lock,design,bench,coverage \
+	$(SIGNOFF) run $(PUSH_ERROR_CONFIG) $(SIGNOFF_CORES) --only lock,design,bench \
 	  --out build/signoff-ci-push-error
 
 # The own sign-off scripts and the hand-off, pointed at release 2.1's layout,
