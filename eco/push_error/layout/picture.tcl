@@ -55,12 +55,8 @@ set margin [ord::microns_to_dbu 20.0]
 set area [lmap value [list [expr { $x0 - $margin }] [expr { $y0 - $margin }] [expr { $x1 + $margin }] \
   [expr { $y1 + $margin }]] { ord::dbu_to_microns $value }]
 
-# Other wires, supply straps and the other standard cells hidden
-set options {}
-foreach control { "Nets/Signal" "Nets/Clock" "Nets/Reset" "Nets/Tie off" "Nets/Power" "Nets/Ground" \
-                    "Instances/StdCells/Combinational" "Instances/StdCells/Sequential" \
-                    "Instances/Physical/Fill cell" "Instances/Physical/Antenna" "Instances/Physical/Other" \
-                    "Misc/Instances/Names" } {
-  lappend options -display_option [list $control false]
+# Other wires, supply straps and the other cells hidden
+foreach control { "Nets/*" "Instances/*" "Misc/Instances/Names" } {
+  gui::set_display_controls $control visible false
 }
-save_image -area $area -width 800 {*}$options $::env(FLOW_PICTURE)
+save_image -area $area -width 800 $::env(FLOW_PICTURE)
