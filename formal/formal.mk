@@ -57,5 +57,6 @@ proof_control_100_weights:
 	$(call formal_run,control_100_weights,control_100_rounding,lms_update.v,lms,weights,2)
 
 include formal/hold.mk
+include formal/push_error.mk
 
 endif
