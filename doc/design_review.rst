@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it and reported
 faults they could show. A second review of the plan added six cases (S1 to S6),
 and the design work itself found one more (R15). Closure of the routed layout
 found six more (C1 to C6). The plan of release 1.1, the tap hold, had five
-more (E1 to E5), and the plan of release 2.0's spare cells four (F1 to F4). Each row gives the failing
+more (E1 to E5), the plan of release 2.0's spare cells four (F1 to F4), and
+the plan of release 2.1's push error seven (G1 to G7). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -33,7 +34,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - After reset, with N = 1 and one push, every bin came out as its power-up contents plus ``e``.
      - Reset arms the run, so the first averaged record overwrites.
-     - bench ``first_record``, once more from a random start state; gate-level runs from random starts
+     - bench ``first_record``, and ``domain_resets``, which opens with N = 1 from a random start state; gate-level runs from random starts
    * - R4
      - serious
      - A FIFO bubble between words 99 and 100 gave lane 0 of word 100 the bubble's template sample instead of ``t[199]``.
@@ -198,4 +199,39 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - minor
      - A later metal-only change that lists the spares it uses under ``except`` with ``base_layers`` kept fails: a used spare keeps its master and place, so the entry matches no change.
      - The metal-only change keeps ``base_layers`` and ``clock_tree`` with no ``except`` entry for used spares; their new connections are netlist changes, which that table does not keep (integration note, Spare cells).
-     - no metal-only change has been made on release 2.0, so the frozen table of such a change is not yet run; the integration note states the rule
+     - release 2.1's level ``tarawa_abc_push_error`` keeps ``ports``, ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` with no ``except`` entry, and its ``frozen`` check passes on the ECO's layout (``signoff-pe``); on a copy of that layout's DEF with one decap cell swapped for a fill cell it fails ``base_layers`` (``frozen-probe``)
+   * - G1
+     - serious
+     - The spare flip-flop's ``RESET_B`` taken from the nearest core reset branch, and the ignored event, the ``cfg_hold_taps`` load enable and command FIFO read bit 1 each gaining a load: a branch already at the library's fanout limit of 8 goes to 9, sign-off's ``electrical`` check fails, and a metal-only change has no new buffer to mend it.
+     - Every net that gains a load is checked against 8 before the first edit. A signal is taken from the nearest branch with room (the net itself or one behind buffers or inverter pairs), the reset from the nearest branch of the core reset tree with fewer than 8 loads, and a miss is mended only with other spare cells.
+     - the ECO stage's own load check: ``load-check-p1`` filled the load enable to 8 loads and the stage stopped with the full-net message before any edit; in ``eco-p1`` the reset came from a branch with 5 loads (113 of the tree's branches were full) and no changed net has more than 6 loads; sign-off ``electrical`` at the level (``signoff-pe``)
+   * - G2
+     - minor
+     - The island placement marks every spare gate and both tie nets dont_touch, so the first rewire (the mux's ``S`` off the low tie) is refused and the stage stops.
+     - The stage clears the mark on the used cells and on their island's two tie nets first. It is a mark in the database, not in a mask.
+     - the ECO stage's log (``eco-p1``: marks cleared on four cells and two nets, then 13 pins rewired); the level's ``frozen`` check, with no cell added, removed, resized or moved (``signoff-pe``)
+   * - G3
+     - minor
+     - HOLD ``6 3 5`` leaves the command FIFO in core cycle c, and a push is taken in the same cycle: the error is set at the end of c+1 with the new value, where the plan said that pushes from c+1 on follow it.
+     - Pushes taken in the HOLD's cycle or later follow the new value, and a meeting row of the interface gives that cycle.
+     - bench ``push_error``: twelve parts aim a HOLD ``6 2 4`` at an ignored push in 2.5 ns steps, each with a twin one clock-phase repeat later, and accept only the model's outcomes. The bench can't name the cycle (a scratch fault that used the setting one core cycle late passed every run), so ``make push_error_proofs`` proves on the patched RTL that a push ignored in the HOLD's cycle follows the new value and one in the cycle before the old; its controls with the setting a cycle late or early end in counterexamples (``proofs-pe``)
+   * - G4
+     - minor
+     - With ``push_error`` = 1, a READOUT taken at word 100 of an averaged record and a push ignored at word 1,500: ``host_error`` stays high until the readout starts about 1,950 cycles later, although the plan said that the request clears it.
+     - The error clears when the readout starts, and a push ignored between the request and the start is counted in that readout's header.
+     - bench ``push_error``: pushes ignored at words 50 and 1,500 after a request at word 100 keep ``host_error`` high until the start and both count in the header; the fault ``push_error_cleared_at_request`` is caught by that run alone. ``make push_error_proofs`` proves that only the start clears the flag and that a push ignored in the start cycle or the one before sets it again (``proofs-pe``)
+   * - G5
+     - minor
+     - The plan left interface rows that become false (a HOLD with reserved bits counts only bit 0, settings apply from the next record, the HOLD meeting rows), and release 2.0's ``hold`` case sends payloads 0xB, 0xE and 0x6 with bit 1 set, which now set ``push_error``.
+     - Those rows are rewritten for release 2.1 with a note on earlier releases, and the patched model's ``hold`` outcome follows bit 1.
+     - the patched model's tests (111 pass); ``make push_error_src`` regenerates every release 2.0 case unchanged and fails if ``hold`` comes out unchanged, where the push after HOLD ``6 6 0`` now raises ``host_error``
+   * - G6
+     - minor
+     - The plan put the threshold for an ignored push at 2,048 core cycles (19.88 us), but a record is 2,048 ``adc_clk`` words (20.48 us), so a push period of 20.2 us already loses every second push.
+     - The threshold is 2,048 ``adc_clk`` cycles, as the interface's record length says.
+     - bench ``push_error``: pushes 2,020 words apart lose every second one (header words 0 and 2 read 4)
+   * - G7
+     - minor
+     - The plan's resets of one domain alone left out ``core_clk`` stopped across ``rst_n`` with ADC and host traffic running, and its ``rst_n`` sweep left out the capture FIFO crossing that carries the push flags.
+     - The ``core_clk`` run and the capture FIFO sweep are added (interface, A domain alone in reset).
+     - bench ``domain_resets`` at both levels: each clock stopped across ``rst_n`` with traffic on the other two and an access on its third edge after the restart, and 178 resets swept in 2.5 ns steps over the capture, command and readout FIFO crossings from a random start state (``signoff-m1``, ``signoff-pe``)

@@ -1591,7 +1591,11 @@ corner in both modes), runs ``scripts/current_density.py``,
 part between its marker lines
 (``scripts/handoff_notes.py``). It reads the final DEF in
 ``build/flow/final``, the hand-off views and the sign-off run in
-``build/signoff/tarawa_abc``.
+``build/signoff/tarawa_abc``. ``make push_error_integration_notes`` then
+writes the spare table again from release 2.1's layout, with the used island
+marked, and the generated part of the last section, from release 2.1's
+hand-off notes (``build/handoff-push-error``), its mask comparison
+(``build/checks-push-error``) and its ECO report.
 
 Spare cells
 -----------
@@ -1613,13 +1617,14 @@ and its new connections are netlist changes, which that table does not
 keep.
 
 .. spares begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make push_error_integration_notes on build/handoff-push-error and build/checks-push-error. Edit the script, not this part.
 
-The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 388 um (Manhattan) from its nearest island, at (372, 2349) um in the west strip.
+The layout holds 42 islands, of which 1 holds cells that a change uses (column used) and 41 are fully spare, 5,207 um2 in all.
+Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 388 um (Manhattan) from its nearest fully spare island, at (372, 2349) um in the west strip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 10 10 26 16 16
+   :widths: 11 9 9 10 22 13 10 16
 
    * - island
      - x (um)
@@ -1628,6 +1633,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - region
      - flip-flop clock
      - scan chain
+     - used
    * - ``chana0``
      - 1364.64
      - 1202.04
@@ -1635,6 +1641,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - averager channel A
      - ``core_clk``
      - 1
+     - ff, mux, aoi, inv
    * - ``chana1``
      - 2149.92
      - 1202.04
@@ -1642,6 +1649,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - averager channel A
      - ``core_clk``
      - 1
+     - 
    * - ``chanb0``
      - 1364.64
      - 2165.94
@@ -1649,6 +1657,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - averager channel B
      - ``core_clk``
      - 2
+     - 
    * - ``chanb1``
      - 2149.92
      - 2165.94
@@ -1656,6 +1665,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - averager channel B
      - ``core_clk``
      - 2
+     - 
    * - ``col0``
      - 1757.28
      - 937.44
@@ -1663,6 +1673,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - column channel
      - ``host_clk``
      - 3
+     - 
    * - ``col1``
      - 1757.28
      - 1470.42
@@ -1670,6 +1681,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - column channel
      - ``core_clk``
      - 1
+     - 
    * - ``col2``
      - 1757.28
      - 2434.32
@@ -1677,6 +1689,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - column channel
      - ``core_clk``
      - 2
+     - 
    * - ``col3``
      - 1757.28
      - 1897.56
@@ -1684,6 +1697,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - column channel
      - ``core_clk``
      - 2
+     - 
    * - ``fill0``
      - 2706.24
      - 430.92
@@ -1691,6 +1705,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - east strip
      - ``host_clk``
      - 3
+     - 
    * - ``fill1``
      - 430.08
      - 1035.72
@@ -1698,6 +1713,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - west strip
      - ``core_clk``
      - 0
+     - 
    * - ``fill2``
      - 733.44
      - 430.92
@@ -1705,6 +1721,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``core_clk``
      - 0
+     - 
    * - ``fill3``
      - 1733.28
      - 430.92
@@ -1712,6 +1729,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``core_clk``
      - 0
+     - 
    * - ``fill4``
      - 430.08
      - 2033.64
@@ -1719,6 +1737,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - west strip
      - ``adc_clk``
      - 3
+     - 
    * - ``fill5``
      - 2213.28
      - 430.92
@@ -1726,6 +1745,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``core_clk``
      - 0
+     - 
    * - ``fill6``
      - 1213.44
      - 430.92
@@ -1733,6 +1753,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``core_clk``
      - 0
+     - 
    * - ``fill7``
      - 2706.24
      - 2491.02
@@ -1740,6 +1761,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - east strip
      - ``core_clk``
      - 2
+     - 
    * - ``fill8``
      - 693.12
      - 827.82
@@ -1747,6 +1769,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - between macros
      - ``core_clk``
      - 0
+     - 
    * - ``fill9``
      - 733.44
      - 2732.94
@@ -1754,6 +1777,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - north strip
      - ``adc_clk``
      - 3
+     - 
    * - ``fill10``
      - 2706.24
      - 786.24
@@ -1761,6 +1785,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - east strip
      - ``host_clk``
      - 3
+     - 
    * - ``fill11``
      - 1213.44
      - 2732.94
@@ -1768,6 +1793,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - north strip
      - ``core_clk``
      - 3
+     - 
    * - ``gap0``
      - 733.44
      - 1682.10
@@ -1775,6 +1801,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - between macros
      - ``core_clk``
      - 1
+     - 
    * - ``grid0``
      - 478.08
      - 619.92
@@ -1782,6 +1809,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - west strip
      - ``core_clk``
      - 0
+     - 
    * - ``grid1``
      - 978.24
      - 619.92
@@ -1789,6 +1817,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``core_clk``
      - 0
+     - 
    * - ``grid2``
      - 1478.40
      - 619.92
@@ -1796,6 +1825,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``host_clk``
      - 3
+     - 
    * - ``grid3``
      - 1978.08
      - 619.92
@@ -1803,6 +1833,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``core_clk``
      - 0
+     - 
    * - ``grid4``
      - 2478.24
      - 619.92
@@ -1810,6 +1841,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - south strip
      - ``host_clk``
      - 3
+     - 
    * - ``grid5``
      - 1228.32
      - 1171.80
@@ -1817,6 +1849,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - averager channel A
      - ``core_clk``
      - 0
+     - 
    * - ``grid6``
      - 1728.48
      - 1118.88
@@ -1824,6 +1857,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - column channel
      - ``host_clk``
      - 3
+     - 
    * - ``grid7``
      - 2228.16
      - 1171.80
@@ -1831,6 +1865,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - averager channel A
      - ``core_clk``
      - 0
+     - 
    * - ``grid8``
      - 2706.24
      - 1118.88
@@ -1838,6 +1873,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - east strip
      - ``host_clk``
      - 3
+     - 
    * - ``grid9``
      - 478.08
      - 1621.62
@@ -1845,6 +1881,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - west strip
      - ``core_clk``
      - 1
+     - 
    * - ``grid10``
      - 964.80
      - 1621.62
@@ -1852,6 +1889,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - between macros
      - ``core_clk``
      - 1
+     - 
    * - ``grid11``
      - 2549.76
      - 1621.62
@@ -1859,6 +1897,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - east strip
      - ``core_clk``
      - 1
+     - 
    * - ``grid12``
      - 1728.48
      - 2120.58
@@ -1866,6 +1905,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - between macros
      - ``core_clk``
      - 2
+     - 
    * - ``grid13``
      - 2706.24
      - 2120.58
@@ -1873,6 +1913,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - east strip
      - ``core_clk``
      - 2
+     - 
    * - ``grid14``
      - 478.08
      - 2619.54
@@ -1880,6 +1921,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - west strip
      - ``adc_clk``
      - 3
+     - 
    * - ``grid15``
      - 964.80
      - 2619.54
@@ -1887,6 +1929,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - between macros
      - ``core_clk``
      - 2
+     - 
    * - ``grid16``
      - 1478.40
      - 2668.68
@@ -1894,6 +1937,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - north strip
      - ``core_clk``
      - 2
+     - 
    * - ``grid17``
      - 1978.08
      - 2668.68
@@ -1901,6 +1945,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - north strip
      - ``core_clk``
      - 2
+     - 
    * - ``grid18``
      - 2478.24
      - 2668.68
@@ -1908,6 +1953,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - north strip
      - ``core_clk``
      - 2
+     - 
    * - ``moutha0``
      - 733.44
      - 1202.04
@@ -1915,6 +1961,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - template mouth A
      - ``core_clk``
      - 1
+     - 
    * - ``mouthb0``
      - 733.44
      - 2165.94
@@ -1922,6 +1969,7 @@ The layout holds 42 islands, 5,334 um2 in all. Each island is one ``sg13g2_sdfrb
      - template mouth B
      - ``core_clk``
      - 2
+     - 
 
 .. spares end
 
@@ -1945,4 +1993,64 @@ high tie to a branch of the core reset. The used island is marked in the
 spare table above, and the islands left are held to release 2.0's rules.
 
 .. push-error begin
+.. Written by scripts/handoff_notes.py from make push_error_integration_notes on build/handoff-push-error and build/checks-push-error. Edit the script, not this part.
+
+Release 2.1 changes 12 of the 58 layers of release 2.0's GDS: Metal2.drawing, Metal2.filler, Via1.drawing, Via2.drawing, Metal3.drawing, Metal3.filler, Via3.drawing, Metal4.drawing, Metal4.filler, Via4.drawing, Metal5.drawing, Metal5.filler. Every other layer, Metal1 and the front-end layers among them, is identical (``scripts/mask_compare.py``). The change adds, removes, resizes and moves no cell (0, 0, 0 and 0), and reroutes 10 nets and adds 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - cell
+     - pin
+     - net
+   * - ``spare_chana0_ff``
+     - Q
+     - ``scan_q_1_211``
+   * - ``spare_chana0_ff``
+     - CLK
+     - ``clknet_leaf_308__00650_``
+   * - ``spare_chana0_ff``
+     - RESET_B
+     - ``net7309``
+   * - ``spare_chana0_ff``
+     - SCD
+     - ``u_core.gen_lane[0].u_averager.bin_value[15]``
+   * - ``spare_chana0_ff``
+     - D
+     - ``push_error_next``
+   * - ``spare_chana0_ff``
+     - SCE
+     - ``net10044``
+   * - ``spare_chana0_mux``
+     - A0
+     - ``scan_q_1_211``
+   * - ``spare_chana0_mux``
+     - A1
+     - ``net10210``
+   * - ``spare_chana0_mux``
+     - S
+     - ``_33566_``
+   * - ``spare_chana0_mux``
+     - X
+     - ``push_error_next``
+   * - ``spare_chana0_aoi``
+     - A1
+     - ``net6273``
+   * - ``spare_chana0_aoi``
+     - A2
+     - ``scan_q_1_211``
+   * - ``spare_chana0_aoi``
+     - Y
+     - ``push_error_flag_n``
+   * - ``spare_chana0_aoi``
+     - B1
+     - ``_33572_``
+   * - ``spare_chana0_inv``
+     - Y
+     - ``push_error_flag_next``
+   * - ``spare_chana0_inv``
+     - A
+     - ``push_error_flag_n``
+
 .. push-error end

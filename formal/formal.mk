@@ -5,6 +5,9 @@ FORMAL_MK := 1
 
 FORMAL_SBY ?= sby
 FORMAL_DIR ?= $(CURDIR)/build/formal
+# A folder with the formal/ and rtl/ that the harnesses read; release 2.1's
+# mutant proofs point it at a copy with the patched RTL.
+FORMAL_ROOT_DIR ?= $(CURDIR)
 
 # One proof in its own folder: the mutated copy of an RTL file, made by a sed
 # script of formal/mutants, against the unmodified RTL.
@@ -13,10 +16,10 @@ FORMAL_DIR ?= $(CURDIR)/build/formal
 define formal_run
 	rm -rf $(FORMAL_DIR)/$(1)
 	mkdir -p $(FORMAL_DIR)/$(1)
-	sed -f $(CURDIR)/formal/mutants/$(2).sed $(CURDIR)/rtl/$(3) > $(FORMAL_DIR)/$(1)/mutant.v
-	test $$(diff $(CURDIR)/rtl/$(3) $(FORMAL_DIR)/$(1)/mutant.v | grep -c '^>') -ge 2 || \
+	sed -f $(CURDIR)/formal/mutants/$(2).sed $(FORMAL_ROOT_DIR)/rtl/$(3) > $(FORMAL_DIR)/$(1)/mutant.v
+	test $$(diff $(FORMAL_ROOT_DIR)/rtl/$(3) $(FORMAL_DIR)/$(1)/mutant.v | grep -c '^>') -ge 2 || \
 	  { echo "$(2): the change did not apply to rtl/$(3)"; exit 1; }
-	cd $(FORMAL_DIR)/$(1) && FORMAL_ROOT=$(CURDIR) FORMAL_MUTANT=$(FORMAL_DIR)/$(1)/mutant.v \
+	cd $(FORMAL_DIR)/$(1) && FORMAL_ROOT=$(FORMAL_ROOT_DIR) FORMAL_MUTANT=$(FORMAL_DIR)/$(1)/mutant.v \
 	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/$(4).sby $(5) > sby.log 2>&1; status=$$?; \
 	  grep -h -e 'summary: engine' -e 'summary: Elapsed clock' -e 'DONE' sby.log; \
 	  echo "$(1): sby exit $$status, $(6) expected"; test $$status -eq $(6)

@@ -56,3 +56,19 @@ push_error_control_start_clears_push: push_error_src
 
 push_error_control_clear_at_request: push_error_src
 	$(call push_error_formal_run,control_clear_at_request,control,2,clear_at_request,record_sequencer.v,1,flag_held_until_start)
+
+# The proofs that mutants 24, 92 and 100 of sign-off's draw change no pin,
+# run again on the patched RTL, where the same three survive at the level
+# tarawa_abc_push_error. The harnesses read formal/ and rtl/ of one folder,
+# here a folder of links to formal/ and the patched copy's rtl/.
+PUSH_ERROR_MUTANT_ROOT = $(CURDIR)/build/push_error/formal_root
+
+.PHONY: push_error_mutant_proofs push_error_mutant_proof_controls
+
+push_error_mutant_proofs push_error_mutant_proof_controls: push_error_src
+	rm -rf $(PUSH_ERROR_MUTANT_ROOT)
+	mkdir -p $(PUSH_ERROR_MUTANT_ROOT)
+	ln -s $(CURDIR)/formal $(PUSH_ERROR_MUTANT_ROOT)/formal
+	ln -s $(PUSH_ERROR_SRC)/rtl $(PUSH_ERROR_MUTANT_ROOT)/rtl
+	$(MAKE) --no-print-directory $(patsubst push_error_%,%,$@) FORMAL_ROOT_DIR=$(PUSH_ERROR_MUTANT_ROOT) \
+	  FORMAL_DIR=$(CURDIR)/build/formal/push_error_mutants

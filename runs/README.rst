@@ -522,6 +522,66 @@ measure that figure.
      - 0 (deck)
      - 633,665, 51.99%
      - release 2.0
+   * - ``signoff-m1``
+     - ``39d75e0``
+     - sign-off's function checks and faults at level ``tarawa_abc`` with the ``domain_resets`` run, all passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - push error ECO
+   * - ``eco-p1``
+     - ``cc2973f``
+     - release 2.1's ECO on ``layout-s6``, 13 nets changed, no cell changed
+     - +0.103
+     - 0
+     - +0.100
+     - 
+     - 0
+     - 633,665, 51.99%
+     - push error ECO
+   * - ``signoff-pe1``, ``signoff-pe2``
+     - ``cc2973f``
+     - sign-off of level ``tarawa_abc_push_error`` on ``eco-p1`` with ``--only``: every check outside the function group and faults passed
+     - +0.1056 (sign-off)
+     - 0
+     - +0.0999 (sign-off)
+     - 
+     - 0 (deck)
+     - 633,665, 51.99%
+     - push error ECO
+   * - ``signoff-pe``
+     - ``6bdbf8d``
+     - full sign-off of ``eco-p1`` at level ``tarawa_abc_push_error`` with ``--record``, ``SIGNOFF PASS``, 31 checks, 60 min
+     - +0.1056 (sign-off)
+     - 0
+     - +0.0999 (sign-off)
+     - 
+     - 0 (deck)
+     - 633,665, 51.99%
+     - push error ECO
+   * - ``scripts-pe``, ``handoff-pe``, ``mask-p1``, ``spares-p1``
+     - ``6bdbf8d``
+     - own scripts with the mask comparison and the spare check, hand-off views with their checks and proof, on ``eco-p1`` and ``signoff-pe``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - push error ECO
+   * - ``ci-p1``
+     - ``6bdbf8d``
+     - ``make test`` from a clean clone on four cores beside two sign-off runs, 10 min 42 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - push error ECO
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -574,3 +634,15 @@ ran sign-off's logic and timing groups on the first two, and
 ``signoff-s6``, ``scripts-s6``, ``handoff-s6`` and ``corr-s6`` judged the
 candidate. ``ci-2.0`` and ``release-2.0`` ran on release 2.0's commit, and the
 release 2.0 record describes them.
+
+Release 2.1's runs: ``signoff-m1`` judged release 2.0's level with the bench
+that resets each domain alone. ``eco-p1`` built the ECO on a copy of
+``layout-s6``'s flow folder, ``load-check-p1`` ran its load check on a net
+made full, and ``frozen-probe`` ran sign-off's frozen check on a copy of its
+DEF with one decap cell swapped. ``signoff-pe1`` and ``signoff-pe2`` judged
+the layout with ``--only`` while the bench was written, ``signoff-pe`` judged
+it whole, and ``scripts-pe``, ``handoff-pe``, ``mask-p1`` and ``spares-p1``
+ran the own checks. ``proofs-pe`` ran the proof of the timing rules and the
+mutant proofs on the patched RTL. ``split-s6`` and ``split-hold1`` split the worst setup
+paths of ``signoff-s6`` and ``signoff-hold1``. The push error ECO record
+describes them.

@@ -35,3 +35,21 @@ tarawa_abc_hold,setup_slack_ns,0.460499
 tarawa_abc_hold,synth_cells,36806
 tarawa_abc_hold,timed_endpoints,23480
 tarawa_abc_hold,wire_length_um,2.36633e+06
+tarawa_abc_push_error,bench_first_push_ns,492742
+tarawa_abc_push_error,bench_last_byte_ns,1.14962e+06
+tarawa_abc_push_error,bench_msps,399.75
+tarawa_abc_push_error,bench_readout_us,328.15
+tarawa_abc_push_error,cell_area_um2,633665
+tarawa_abc_push_error,core_area_um2,5.89644e+06
+tarawa_abc_push_error,die_area_um2,1.00489e+07
+tarawa_abc_push_error,excepted_endpoints,320
+tarawa_abc_push_error,exceptions,22
+tarawa_abc_push_error,hold_slack_ns,0.099934
+tarawa_abc_push_error,max_delays_ns,9.708
+tarawa_abc_push_error,multicycles,-1
+tarawa_abc_push_error,period_ns,9.708
+tarawa_abc_push_error,power_mw,39.2238
+tarawa_abc_push_error,setup_slack_ns,0.105624
+tarawa_abc_push_error,synth_cells,36884
+tarawa_abc_push_error,timed_endpoints,23568
+tarawa_abc_push_error,wire_length_um,2.65471e+06

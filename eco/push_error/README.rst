@@ -144,8 +144,9 @@ Faults
 ------
 
 Each patch in ``faults/`` is a deliberate test bug on the patched copy, which
-the level's sign-off configuration plants as a ``[[fault]]``. A sign-off run of
-all seven caught every one (172 s).
+the level's sign-off configuration plants as a ``[[fault]]``. The level's full sign-off caught all eight, 161 s for the check (``signoff-pe``;
+run names in runs/README.rst). The table gives the runs that fail on each;
+sign-off names the first it met.
 
 .. list-table::
    :header-rows: 1
@@ -173,16 +174,31 @@ all seven caught every one (172 s).
      - ``push_error`` gates dropped packets too
      - ``domain_resets``, ``header_counts``, ``hold``, ``malformed``,
        ``push_error``, ``resets``, ``templates``, ``test_mode``
+   * - ``push_error_never_cleared``
+     - ``host_error`` is never cleared, not even when a readout starts
+     - ``templates`` (sign-off's first), and six more runs in a scratch run
    * - ``push_error_cleared_at_request``
      - ``host_error`` is cleared when a readout request is taken, not when the
        readout starts
      - ``push_error``
 
-A flag that a readout start never clears failed seven runs in a scratch run
-(``domain_resets``, ``header_counts``, ``hold``, ``malformed``, ``push_error``,
-``templates`` and ``test_mode``). The fault list keeps the request variant instead, because only
-the ``push_error`` run can tell it from the right chip.
+The flag that a readout start never clears is caught by seven runs, most of
+them release 2.0's, since every readout after a dropped packet shows it. The
+request variant is kept beside it, because only the ``push_error`` run can
+tell that one from the right chip.
 
 In the ``hold`` case, HOLD ``6 B D`` and ``6 E 8`` also set ``push_error``, but
 they land while ``host_error`` is already high from the bad HOLD before them,
 so only ``6 6 0`` shows there.
+
+Layout
+------
+
+The change is made in metal alone on release 2.0's final database by the
+scripts in ``layout/`` (``make push_error_eco``, ``layout.mk``): ``plan.tcl``
+finds the design pins, the island, the branches and checks the loads,
+``edit.tcl`` rewires, ``route.tcl`` routes the changed nets, ``report.tcl``
+times both modes before and after, and ``figures.tcl`` writes the ECO
+report. ``make push_error_load_check_test`` runs the plan on a net made full
+(``load_check_test.tcl``), and ``make push_error_picture`` draws the new
+wires. The ECO record in ``runs/`` gives the figures.
