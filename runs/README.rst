@@ -582,6 +582,26 @@ measure that figure.
      - 
      - 
      - push error ECO
+   * - ``ci-2.1``
+     - ``53ceacd``
+     - ``make test`` from a clean clone, 7 min 56 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 2.1
+   * - ``release-2.1``
+     - ``53ceacd``
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, 144 min, ``SIGNOFF PASS`` at both levels (30 and 31 checks)
+     - +0.1056 (sign-off)
+     - 0
+     - +0.0999 (sign-off)
+     - 
+     - 0 (deck)
+     - 633,665, 51.99%
+     - release 2.1
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -646,3 +666,5 @@ ran the own checks. ``proofs-pe`` ran the proof of the timing rules and the
 mutant proofs on the patched RTL. ``split-s6`` and ``split-hold1`` split the worst setup
 paths of ``signoff-s6`` and ``signoff-hold1``. The push error ECO record
 describes them.
+``ci-2.1`` and ``release-2.1`` ran on release 2.1's commit, and the release
+2.1 record describes them.
