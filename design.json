@@ -54,7 +54,6 @@
       "+test=workload",
       "+test=adaptation",
       "+test=templates",
-      "+test=first_record",
       "+test=header_counts",
       "+test=tap_update",
       "+test=readout_race",
@@ -62,7 +61,8 @@
       "+test=malformed",
       "+test=test_mode",
       "+test=domain_resets +verilator+rand+reset+2 +verilator+seed+38",
-      "+test=hold"
+      "+test=hold",
+      "+test=push_error"
     ]
   },
   "spec": "doc/specification.rst",

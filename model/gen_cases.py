@@ -12,6 +12,7 @@ from stimulus import (RING_WORDS, PUSH, BLANK, MODE, count_packet, hold_packet, 
                       quiet_packet, readout_packet, step_packet, template_packet)
 from timeline import (ADC_PERIOD_PS, CLOCKS_REPEAT_PS, HOST_PERIOD_PS, Case, CaseError, NS,
                       READOUT_END, host_posedges_between)
+from push_error_cases import push_error
 
 RECORD_NS = 2048 * 10
 READOUT_NS = READOUT_END[1] // NS + 200
@@ -799,8 +800,8 @@ def hold_in_mode_one(case, ring):
     def blank_record(table, noise, base, seed):
         case.record(blank=1, mode=1, ring=table, noise=noise, base=base, seed=seed)
 
-    def normal_record(seed):
-        case.record(mode=1, ring=ring, noise=3, base=(2, -1), seed=seed)
+    def normal_record(seed, marks=None):
+        case.record(mode=1, ring=ring, noise=3, base=(2, -1), seed=seed, marks=marks)
 
     def send_in_window(nibbles, start, label):
         return case.send(nibbles, at=case.slot_times[start + 150], label=label)
@@ -816,7 +817,8 @@ def hold_in_mode_one(case, ring):
     blank_record(ring + 1, 6, (5, -4), 2112)
     case.idle(1)
     start = case.slot
-    normal_record(2113)
+    # payload 0x6 also sets push_error, so the push at word 1,200 raises host_error
+    normal_record(2113, marks={1200: PUSH})
     send_in_window(hold_packet(0, reserved=3), start, "mode 1 release with reserved bits")
     case.idle(2)
     start = case.slot
@@ -1091,6 +1093,10 @@ def crossing_sweep(case, points=43):
 
 CASES = [workload, adaptation, templates, header_counts, readout_race, first_record, tap_update,
          resets, malformed, hold, domain_resets]
+
+
+# release 2.1
+CASES.append(push_error)
 
 
 def main():

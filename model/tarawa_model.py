@@ -29,7 +29,7 @@ ARMED, RUNNING, COMPLETE, READOUT = "armed", "running", "complete", "readout"
 PACKET_LENGTHS = {0x1: 4, 0x2: 8, 0x3: 6, 0x4: 9, 0x5: 2, 0x6: 3}
 
 RESET_SETTINGS = {"mu": 15, "kb": 15, "quiet_start": 0, "quiet_length": 0, "count": 16,
-                  "hold_taps": 0}
+                  "hold_taps": 0, "push_error": 0}
 
 
 class ModelError(Exception):
@@ -200,8 +200,9 @@ class Chip:
                                to_signed(field(3, 4), 16))
             return "template"
         if opcode == 0x6:
-            # bits 3 to 1 are reserved and ignored
+            # bits 3 and 2 are reserved and ignored
             self.settings["hold_taps"] = field(0, 1) & 1
+            self.settings["push_error"] = field(0, 1) >> 1 & 1
             return "hold"
         self.readout_request()
         return "readout"
@@ -303,6 +304,8 @@ class Chip:
             self.record.word += 1
             if push:
                 self.counts[2] = (self.counts[2] + 1) & 0xFFFFFFFF
+                if self.settings["push_error"]:
+                    self.error = True
         else:
             self.record = None
             if push:

@@ -29,6 +29,7 @@ module host_link (
     output reg  [11:0] cfg_quiet_length,
     output reg  [16:0] cfg_push_count,
     output reg         cfg_hold_taps,
+    output reg         cfg_push_error,
     output reg         tmpl_write,
     output reg         tmpl_channel,
     output reg         tmpl_mode,
@@ -182,6 +183,7 @@ module host_link (
             cfg_quiet_length <= 12'd0;
             cfg_push_count <= 17'd16;
             cfg_hold_taps <= 1'b0;
+            cfg_push_error <= 1'b0;
         end else if (command_valid) begin
             case (command_kind)
                 KIND_STEP: begin
@@ -196,9 +198,11 @@ module host_link (
                     cfg_push_count <= {1'b0, command_fields[15:0]} + 17'd1;
                 end
                 KIND_HOLD: begin
-                    // HOLD packet, added in release 1.1 (tap hold)
-                    // payload bits 3 to 1 are reserved and ignored
+                    // HOLD packet, added in release 1.1 (tap hold); bit 1,
+                    // push_error, added in release 2.1; payload bits 3 and 2
+                    // are reserved and ignored
                     cfg_hold_taps <= command_fields[0];
+                    cfg_push_error <= command_fields[1];
                 end
                 default: begin
                 end

@@ -18,6 +18,7 @@ module record_sequencer (
     input  wire [11:0] cfg_quiet_length,
     input  wire [16:0] cfg_push_count,
     input  wire        cfg_hold_taps,
+    input  wire        cfg_push_error,
     input  wire        tmpl_write,
     input  wire        tmpl_channel,
     input  wire        tmpl_mode,
@@ -460,7 +461,8 @@ module record_sequencer (
         if (!rst_n)
             error_flag <= 1'b0;
         else
-            error_flag <= (error_flag & ~readout_start) | (|dropped_events);
+            error_flag <= (error_flag & ~readout_start) | (|dropped_events)
+                          | (ignored_event & cfg_push_error);
     end
 
     // Template memory controls, indexed by {channel, mode}

@@ -94,6 +94,7 @@ module tarawa_core #(
     wire [11:0] cfg_quiet_length;
     wire [16:0] cfg_push_count;
     wire        cfg_hold_taps;
+    wire        cfg_push_error;
     wire        tmpl_write;
     wire        tmpl_channel;
     wire        tmpl_mode;
@@ -135,6 +136,7 @@ module tarawa_core #(
         .cfg_quiet_length (cfg_quiet_length),
         .cfg_push_count   (cfg_push_count),
         .cfg_hold_taps    (cfg_hold_taps),
+        .cfg_push_error   (cfg_push_error),
         .tmpl_write       (tmpl_write),
         .tmpl_channel     (tmpl_channel),
         .tmpl_mode        (tmpl_mode),
@@ -190,6 +192,7 @@ module tarawa_core #(
         .cfg_quiet_length    (cfg_quiet_length),
         .cfg_push_count      (cfg_push_count),
         .cfg_hold_taps       (cfg_hold_taps),
+        .cfg_push_error      (cfg_push_error),
         .tmpl_write          (tmpl_write),
         .tmpl_channel        (tmpl_channel),
         .tmpl_mode           (tmpl_mode),
