@@ -1,7 +1,7 @@
 # tarawa_abc functional mode
 
 # Clocks
-create_clock -name core_clk -period 9.708 [get_ports core_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
 create_clock -name adc_clk -period 10.0 [get_ports adc_clk]
 create_clock -name host_clk -period 20.0 [get_ports host_clk]
 
@@ -107,7 +107,7 @@ set_multicycle_path -1 -hold -fall_from [get_ports host_clk] -fall_to [get_clock
 # within a small part of the 40 ns minimum low time. The bound counts from the pin,
 # which is given a delay of 0 for that, and it replaces every clock check of the pin.
 set_input_delay 0.0 -clock core_clk [get_ports rst_n]
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock domain crossings
@@ -115,10 +115,10 @@ set_false_path -hold -from [get_ports rst_n]
 # asynchronous clocks are bounded to one period of the faster clock, so a pointer's bits
 # arrive within one cycle of each other and a FIFO word settles before its synchronized
 # pointer shows it.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 # Hold between unrelated clocks has no meaning. The synchronizers take what arrives.
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
