@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/tarawa_abc.toml
+SIGNOFF_CONFIG = signoff/tarawa_abc_125.toml
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 PYTHON ?= python3
 
@@ -16,21 +16,19 @@ include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
 include scripts/setup_split.mk
-include eco/push_error/push_error.mk
 
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
 help:
-	@echo "make test      checks that CI runs: model, cases, bench, mutants and coverage, release 2.1's model, cases and bench,"
-	@echo "               flow through placement with its checks, early sign-off, equivalence"
+	@echo "make test      checks that CI runs: model, cases, bench and mutants, flow through placement with its checks,"
+	@echo "               early sign-off, equivalence"
 	@echo "make synth     synthesized netlist in build/synth"
 	@echo "make place     layout through detailed placement, DEF, picture and floorplan check"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout in build/handoff"
 	@echo "make handoff_timing_check   each corner's Liberty view against flat timing at the ports"
 	@echo "make handoff_equivalence    the hand-off netlist proved equal to the RTL"
 	@echo "make integration_notes      generated parts of doc/integration.rst from the last sign-off"
-	@echo "make signoff   full sign-off run, then the project's own sign-off scripts, the hand-off views and their checks,"
-	@echo "               for release 2.0 and then for release 2.1 (make push_error_signoff alone)"
+	@echo "make signoff   full sign-off run, then the project's own sign-off scripts, the hand-off views and their checks"
 
 # Reference model and generated cases
 model_test:
@@ -57,21 +55,19 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff-early
 
 test: PLACED_DB = $(FLOW_RESULTS)/3_place.odb
-test: model_test cases_check bench_ci push_error_model_test push_error_bench_ci place early equivalence
+test: model_test cases_check bench_ci place early equivalence
 
 # The whole layout from a clean flow folder, stage by stage
 layout:
 	$(MAKE) --no-print-directory clean_flow
 	$(MAKE) --no-print-directory synth place cts grt route eco final routed_picture
 
-# Full sign-off of release 2.0's layout, then the project's own sign-off
-# scripts, the hand-off views and their checks; then the same for release
-# 2.1, the ECO on that layout. SIGNOFF_FLAGS passes --release or --record.
+# Full sign-off of the layout, then the project's own sign-off scripts, the
+# hand-off views and their checks. SIGNOFF_FLAGS passes --release or --record.
 signoff: layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc_125; status=$$?; \
 	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory handoff_timing_check || status=1; \
 	  $(MAKE) --no-print-directory handoff_equivalence || status=1; \
-	  $(MAKE) --no-print-directory push_error_signoff || status=1; \
 	  exit $$status

@@ -175,7 +175,7 @@ spare_picture:
 
 # The pictures of doc/, reduced from the last layout's
 doc_pictures:
-	for picture in routed placed spares push_error; do \
+	for picture in routed placed spares; do \
 	  convert build/tarawa_abc.$$picture.png -resize 640x640 -colors 256 doc/tarawa_abc_$$picture.png; done
 
 check_floorplan:

@@ -12,7 +12,7 @@ HANDOFF_RUN = $(subst -threads $(NUM_CORES),-threads $(HANDOFF_THREADS),$(PNR_RU
 
 # Parasitics of the sign-off run when it is newer than the final DEF, else the
 # flow's own extraction, which is the same file for every corner
-HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc
+HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc_125
 HANDOFF_PARASITICS ?= $(HANDOFF_SIGNOFF)/parasitics
 
 HANDOFF_CORNERS = slow typ fast

@@ -5,8 +5,7 @@ FORMAL_MK := 1
 
 FORMAL_SBY ?= sby
 FORMAL_DIR ?= $(CURDIR)/build/formal
-# A folder with the formal/ and rtl/ that the harnesses read; release 2.1's
-# mutant proofs point it at a copy with the patched RTL.
+# A folder with the formal/ and rtl/ that the harnesses read
 FORMAL_ROOT_DIR ?= $(CURDIR)
 
 # One proof in its own folder: the mutated copy of an RTL file, made by a sed

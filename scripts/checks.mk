@@ -4,7 +4,7 @@ include tools/checks.mk
 
 PYTHON ?= python3
 CHECK_OUT = $(CURDIR)/build/checks
-SIGNOFF_OUT ?= $(CURDIR)/build/signoff/tarawa_abc
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/tarawa_abc_125
 
 # Final layout and the sign-off run's netlist, parasitics and supply currents
 CHECK_DEF ?= $(CURDIR)/build/flow/final/tarawa_abc.def
@@ -66,7 +66,7 @@ CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_curr
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
   check_unloaded_cells check_spares
 
-.PHONY: signoff_scripts mask_compare $(CHECK_TARGETS)
+.PHONY: signoff_scripts $(CHECK_TARGETS)
 
 # Every script runs, and the target fails if any of them failed.
 signoff_scripts:
@@ -111,15 +111,6 @@ check_unloaded_cells: | $(CHECK_OUT)
 CHECK_SPARE_USED ?=
 check_spares: | $(CHECK_OUT)
 	@$(call check_tcl,scripts/spare_check.tcl,spares,$(if $(CHECK_SPARE_USED),CHECK_SPARE_USED=$(CHECK_SPARE_USED)))
-
-# Masks of a metal-only change against the base: only Metal1 to Metal5 and
-# Via1 to Via4 may differ
-MASK_BEFORE ?= $(CURDIR)/build/flow/final/tarawa_abc.gds
-MASK_AFTER ?= $(CURDIR)/build/flow/push_error_final/tarawa_abc.gds
-MASK_REPORT ?= $(CHECK_OUT)/mask_compare.txt
-
-mask_compare: | $(CHECK_OUT)
-	@klayout -b -r scripts/mask_compare.py -rd before=$(MASK_BEFORE) -rd after=$(MASK_AFTER) -rd report=$(MASK_REPORT)
 
 check_topmetal2_spacing: | $(CHECK_OUT)
 	@$(PYTHON) scripts/topmetal2_spacing.py $(CHECK_DEF) --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef

@@ -302,39 +302,6 @@ def spares_part(table_path, log_path, source):
     return lines
 
 
-# Release 2.1's change in metal
-
-def push_error_part(mask_report, used_path, eco_report, source):
-    """Changed layers, used spare cells and their connections, rerouted nets."""
-    mask = read(mask_report, "mask comparison")
-    verdict = re.search(r"^PASS mask comparison", mask, re.M)
-    summary = re.search(r"^(\d+) layers compared, (\d+) differ: (.+)$", mask, re.M)
-    if not verdict or not summary:
-        fail(f"{mask_report} holds no passing comparison")
-    eco = read(eco_report, "ECO report")
-    nets = re.search(r"^  (\d+) nets rerouted and (\d+) new", eco, re.M)
-    cells = {key: int(value) for key, value in re.findall(r"^  (added|removed|resized|moved)\s+(\d+)", eco, re.M)}
-    if not nets or len(cells) != 4:
-        fail(f"{eco_report} lacks the cell or net counts")
-    connections = []
-    for line in read(used_path, "used-cell list").splitlines():
-        if line.startswith("#") or not line.strip():
-            continue
-        instance, pin, net = line.split("\t")
-        connections.append([f"``{instance}``", pin, f"``{net.replace(chr(92), '')}``"])
-    if not connections:
-        fail(f"{used_path} names no connection")
-    layers = [name.strip() for name in summary.group(3).split(",")]
-    lines = header(source)
-    lines += [f"Release 2.1 changes {len(layers)} of the {summary.group(1)} layers of release 2.0's GDS: "
-              f"{', '.join(layers)}. Every other layer, Metal1 and the front-end layers among them, is identical"
-              f" (``scripts/mask_compare.py``). The change adds, removes, resizes and moves no cell"
-              f" ({cells['added']}, {cells['removed']}, {cells['resized']} and {cells['moved']}), and"
-              f" reroutes {nets.group(1)} nets and adds {nets.group(2)}.", ""]
-    lines += rst_table(["cell", "pin", "net"], connections, [40, 10, 50])
-    return lines
-
-
 # Equivalence of the hand-off netlist
 
 def equivalence_part(netlist, folder, source):
@@ -359,8 +326,7 @@ def equivalence_part(netlist, folder, source):
     return lines
 
 
-PARTS = ["timing-views", "timing-pins", "clock-note", "supplies", "scan-chains", "spares", "equivalence",
-         "push-error"]
+PARTS = ["timing-views", "timing-pins", "clock-note", "supplies", "scan-chains", "spares", "equivalence"]
 
 
 def main():
@@ -375,9 +341,6 @@ def main():
     parser.add_argument("--netlist", help="hand-off netlist")
     parser.add_argument("--equivalence", help="folder of the hand-off netlist's equivalence run")
     parser.add_argument("--io-voltage", type=float, help="I/O supply at sign-off's power corner")
-    parser.add_argument("--mask-report", help="mask comparison of release 2.0's and 2.1's GDS")
-    parser.add_argument("--spare-used", help="used-cell list of release 2.1's ECO stage")
-    parser.add_argument("--eco-report", help="figures of release 2.1's ECO stage")
     parser.add_argument("--source", required=True, help="the run that made the figures, as the note names it")
     parser.add_argument("--equivalence-source", help="the equivalence run, as the note names it")
     args = parser.parse_args()
@@ -386,7 +349,6 @@ def main():
         "timing-views": ["notes"], "timing-pins": ["notes"], "clock-note": ["notes"],
         "supplies": ["notes", "signoff", "pads", "io_voltage"], "scan-chains": ["notes", "pads", "shift_sdc"],
         "spares": ["notes"], "equivalence": ["netlist", "equivalence", "equivalence_source"],
-        "push-error": ["mask_report", "spare_used", "eco_report"],
     }
     for name in args.parts:
         missing = [option for option in needs[name] if getattr(args, option) is None]
@@ -403,7 +365,6 @@ def main():
         "spares": lambda: spares_part(os.path.join(args.notes, "spares.csv"), os.path.join(args.notes, "spares.log"),
                                       args.source),
         "equivalence": lambda: equivalence_part(args.netlist, args.equivalence, args.equivalence_source),
-        "push-error": lambda: push_error_part(args.mask_report, args.spare_used, args.eco_report, args.source),
     }
 
     text = read(args.document, "integration note")

@@ -1,5 +1,5 @@
-# tarawa_abc sign-off, flat chip
-include = "signoff/tarawa_abc.limits.toml"
+# tarawa_abc_125 sign-off: the flat chip with core_clk at 125 MHz
+include = "signoff/tarawa_abc_125.limits.toml"
 design = "design.json"
 
 # A layout copied elsewhere is judged with -D layout=FOLDER -D synth=FOLDER
@@ -97,9 +97,9 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the layout flow; functional use holds scan_en and test_mode low"
 
-# Deliberate faults of the tap hold (tests/faults). The bench must fail on
-# each. The hold at the LMS update's enable (design review, E1) is not among
-# them, because no pin can show it (tests/faults/unseen.txt).
+# Deliberate faults of the tap hold and the push error (tests/faults). The
+# bench must fail on each. The hold at the LMS update's enable (design review,
+# E1) is not among them, because no pin can show it (tests/faults/unseen.txt).
 [[fault]]
 name = "hold_check_ignored"
 patch = "tests/faults/hold_check_ignored.patch"
@@ -148,4 +148,44 @@ fails = "bench"
 [[fault]]
 name = "hold_stops_baseline"
 patch = "tests/faults/hold_stops_baseline.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_never_set"
+patch = "tests/faults/push_error_never_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_from_bit_0"
+patch = "tests/faults/push_error_from_bit_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_every_packet"
+patch = "tests/faults/push_error_every_packet.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_reset_lost"
+patch = "tests/faults/push_error_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_setting_ignored"
+patch = "tests/faults/push_error_setting_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_gates_drops"
+patch = "tests/faults/push_error_gates_drops.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_never_cleared"
+patch = "tests/faults/push_error_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_error_cleared_at_request"
+patch = "tests/faults/push_error_cleared_at_request.patch"
 fails = "bench"
