@@ -22,13 +22,12 @@ export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export CORNERS = slow fast
 
 # Outline
-# The core side follows from the cell and macro area at 52% utilization.
-# At RTL freeze the routed layout held 624,965 um2 of cells and 2,432,218 um2
-# of SRAMs, which 52% turns into a core of 2,425 um a side, rounded up to
-# 2,430 for the growth of repair on the larger core (runs/, RTL freeze).
+# The core side follows from the cell and macro area of a layout of the
+# frozen RTL at 52% utilization (scripts/outline.tcl writes outline.mk).
 # The ring depth is seal ring offset, bond pad and pad cell, then room for
 # the core ring.
-export CORE_SIDE ?= 2430
+include $(FLOW_DIR)/outline.mk
+export CORE_SIDE
 export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE = 70
 export IO_LENGTH = 180

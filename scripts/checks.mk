@@ -66,7 +66,7 @@ CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_curr
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
   check_unloaded_cells check_spares
 
-.PHONY: signoff_scripts $(CHECK_TARGETS)
+.PHONY: signoff_scripts outline $(CHECK_TARGETS)
 
 # Every script runs, and the target fails if any of them failed.
 signoff_scripts:
@@ -77,6 +77,12 @@ $(CHECK_OUT):
 
 check_utilization: | $(CHECK_OUT)
 	@$(call check_tcl,scripts/utilization.tcl,utilization)
+
+# The outline of the frozen RTL from a layout of it (CHECK_DEF), as the make
+# include that the flow reads. OUTLINE_SOURCE names the run in its header.
+OUTLINE_SOURCE ?=
+outline: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/outline.tcl,outline,OUTLINE_FILE=$(CURDIR)/flow/outline.mk OUTLINE_SOURCE="$(OUTLINE_SOURCE)")
 
 check_hold_buffers: | $(CHECK_OUT)
 	@$(call check_tcl,scripts/hold_buffers.tcl,hold_buffers)

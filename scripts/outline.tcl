@@ -1,0 +1,40 @@
+# Core outline from a layout of the frozen RTL at 52% utilization
+# Writes the make include that flow/config.mk reads (OUTLINE_FILE).
+
+source [file join [file dirname [info script]] load_layout.tcl]
+source [file join [file dirname [info script]] layout_area.tcl]
+
+# Specification, Floorplan
+set target_pct 52.0
+# The side is rounded up to this step, which leaves the frozen layout at
+# 51.6 to 52.0% and gives repair on the larger core a little room.
+set side_step 10
+
+set block [load_layout]
+lassign [layout_area $block] cell_area cell_count macro_area macro_count
+
+set exact_side [expr { sqrt(($cell_area + $macro_area) / ($target_pct / 100.0)) }]
+set side [expr { int(ceil($exact_side / $side_step)) * $side_step }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($side * $side) }]
+
+set core [$block getCoreArea]
+set old_side [ord::dbu_to_microns [$core dx]]
+
+puts [format "standard-cell area %.0f um2 in %d cells" $cell_area $cell_count]
+puts [format "macro area %.0f um2 in %d macros" $macro_area $macro_count]
+puts [format "core side %.1f um at %.1f%%, rounded up to %d um (%.2f%%); the layout's core was %.1f um" \
+  $exact_side $target_pct $side $utilization $old_side]
+
+set output [env_or OUTLINE_FILE ""]
+if { $output eq "" } {
+  check_fail "no output file given (OUTLINE_FILE)"
+}
+set handle [open $output w]
+puts $handle "# Core outline at RTL freeze, written by scripts/outline.tcl (make outline)"
+puts $handle [format "# from %s (%s): %.0f um2 of standard cells in %d cells, spare islands included," \
+  [file tail [env_or CHECK_DEF ""]] [env_or OUTLINE_SOURCE "unnamed run"] $cell_area $cell_count]
+puts $handle [format "# and %.0f um2 of SRAMs. %.0f%% gives a side of %.1f um, rounded up to %d um." \
+  $macro_area $target_pct $exact_side $side]
+puts $handle "CORE_SIDE ?= $side"
+close $handle
+puts "wrote $output"
