@@ -26,7 +26,7 @@ the 30 mA output pad. Every output drives 10 pF on the board.
      - in
      - 1
      - 
-     - core clock, 103 MHz (9.708 ns)
+     - core clock, 125 MHz (8.0 ns) or 103 MHz (9.708 ns) by grade
    * - ``adc_clk``
      - in
      - 1
@@ -119,6 +119,13 @@ sample code is unsigned, 128 being zero signal. The command inputs are sampled
 on the rising edge of ``host_clk`` (11 ns maximum, 2 ns minimum input delay).
 ``host_ready`` and ``host_error`` leave registers on ``host_clk`` and are valid
 12 ns after its rising edge.
+
+The chip comes in two ``core_clk`` grades, 125 MHz (8.0 ns) and 103 MHz
+(9.708 ns). The ADC, host and readout timing, the throughput of 400 MS/s and
+the readout time are the same at both. At either grade the core takes one word
+from the capture FIFO for each ``adc_clk`` cycle, and at 125 MHz it simply has
+more cycles without a word. Every rule in this document holds at both
+grades. Where a figure depends on the ``core_clk`` period, both are given.
 
 Sample order
 ~~~~~~~~~~~~
@@ -470,9 +477,11 @@ Resets
 
 ``rst_n`` is the only reset input. It asserts the reset of all three clock
 domains (core, adc, host) at once and asynchronously, and each domain leaves
-reset on the second rising edge of its own clock after ``rst_n`` rises. The
-domains can therefore be out of reset up to about 40 ns apart. The minimum
-``rst_n`` low time is 40 ns, and each of the three clocks must give two rising
+reset on the second rising edge of its own clock after ``rst_n`` rises. That
+is up to 20 ns later for the adc domain and 40 ns for the host domain, and for
+the core domain up to 19.4 ns at 103 MHz and 16.0 ns at 125 MHz. The domains
+can therefore be out of reset up to about 40 ns apart at either grade. The
+minimum ``rst_n`` low time is 40 ns, and each of the three clocks must give two rising
 edges after ``rst_n`` rises before the first transfer. Every flip-flop is
 cleared by its domain's reset. The memories keep no defined contents.
 
@@ -489,15 +498,19 @@ cleared by its domain's reset. The memories keep no defined contents.
    * - host
      - command deframer, the command FIFO's write side, the readout FIFO's read side and the outputs: ``rd_valid``, ``rd_data``, ``host_ready`` and ``host_error`` are low. A packet is taken only if its last nibble is sampled after the core domain has left reset, and one that ends earlier is lost and not counted
 
-``hold_taps`` is cleared by the core domain's reset with the other settings,
-so after any ``rst_n`` pulse blank records adapt again until a HOLD with
-``hold_taps = 1`` is taken.
+``hold_taps`` and ``push_error`` are cleared by the core domain's reset with
+the other settings. After any ``rst_n`` pulse, blank records therefore adapt
+again until a HOLD with ``hold_taps = 1`` is taken, and an ignored push is
+only counted until a HOLD with ``push_error = 1`` is taken.
 
 A packet that was partly sent when ``rst_n`` fell (a HOLD packet too) is lost,
 and the host must send it again after the reset. The first packet whose opcode nibble comes on
 the third rising edge of ``host_clk`` after ``rst_n`` rises, or later, is taken.
 The first ADC word that carries a push on the third rising edge of ``adc_clk``
-after ``rst_n`` rises, or later, starts a record.
+after ``rst_n`` rises, or later, starts a record. Both hold at either grade.
+The third rising edge of ``adc_clk`` comes more than 20 ns after ``rst_n``
+rises and that of ``host_clk`` more than 40 ns after it, and the core has left
+reset by then even at 103 MHz.
 
 A domain alone in reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,6 +556,9 @@ rises.
        edge, even if it began while the core was in reset. A word or packet
        that falls between the second and the third edge may be taken or
        lost.
+
+The second and the third rising edges of ``core_clk`` after it restarts are
+one period apart, 9.708 ns at 103 MHz and 8.0 ns at 125 MHz.
 
 For example, with ``core_clk`` stopped over ``rst_n``, a STEP packet whose
 opcode comes while the core is still in reset and whose check nibble comes

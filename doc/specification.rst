@@ -4,25 +4,24 @@ tarawa-abc specification
 tarawa-abc is a flat IHP SG13G2 chip in an 80-pad ring. It sits behind a
 dual-channel 8-bit ADC on the detector of a time-of-flight mass spectrometer.
 The ADC gives two samples per channel on each rising edge of ``adc_clk``
-(100 MHz). The chip moves them into ``core_clk`` (103 MHz) through a capture
-FIFO, removes the pulser's ringing and the baseline from every sample, and adds
-the corrected samples into 32-bit bins, over up to 65,536 pushes. A host on
-``host_clk`` (50 MHz) configures the chip over a 4-bit framed command input and
-reads the spectra over an 8-bit DDR bus.
+(100 MHz). The chip moves them into ``core_clk`` (125 MHz, or 103 MHz in the
+standard grade) through a capture FIFO, removes the pulser's ringing and the
+baseline from every sample, and adds the corrected samples into 32-bit bins,
+over up to 65,536 pushes. A host on ``host_clk`` (50 MHz) configures the chip
+over a 4-bit framed command input and reads the spectra over an 8-bit DDR bus.
 
 What is seen at the pins, the packets, the run states and the resets are in
 the interface document (tarawa-abc interface). This document explains how the
 chip is built: its units, pipelines, clocks, memories, floorplan, power grid
 and test structures, with the sizes and margins derived.
 
-The chip is signed off flat at level ``tarawa_abc``. At about 30,000 cells a
-layout takes minutes, so we keep it flat and get the regularity of a partition
-from the floorplan's strips instead. Release 2.1 adds the ``push_error``
-setting in metal alone on release 2.0's layout and is signed off at a level
-of its own, ``tarawa_abc_push_error`` (`Release 2.1: push error`_). The tap hold (the HOLD packet and the
-``hold_taps`` setting) is ordinary logic of this design. Release 1.1 added it
-as an ECO on release 1.0's layout, and releases 1.0 and 1.1 build from their
-own commits.
+The chip is signed off flat at level ``tarawa_abc_125``, with ``core_clk`` at
+8.0 ns. At about 30,000 cells a layout takes minutes, so we keep it flat and
+get the regularity of a partition from the floorplan's strips instead. The tap
+hold and the push error (the ``hold_taps`` and ``push_error`` settings of the
+HOLD packet) are ordinary logic of this design. Release 1.1 added the tap hold
+on release 1.0's layout and release 2.1 added the push error on release 2.0's,
+and releases 1.0 to 2.1 build from their own commits.
 
 Data flow
 ---------
@@ -47,7 +46,7 @@ averager lane.
    * - record sequencer
      - ``record_sequencer``
      - core_clk
-     - record word counter, record settings and tap hold, template addresses, run states, counts, quiet window, template holding register
+     - record word counter, record settings and tap hold, template addresses, run states, counts, error flag, quiet window, template holding register
    * - canceller
      - ``canceller`` (x4)
      - core_clk
@@ -73,9 +72,10 @@ and ``reset_sync``. The chip top ``tarawa_abc`` holds the 80 pad cells and
 Word steps
 ~~~~~~~~~~
 
-The ADC streams without pause, and the core is 3% faster than the ADC, so the
-capture FIFO runs nearly empty and hands the core one word in about 33 of every
-34 cycles. The core datapath steps once for each word: a cycle without a word
+The ADC streams without pause, and the core is faster than the ADC (by 25% at
+125 MHz and 3% at 103 MHz), so the capture FIFO runs nearly empty. It hands the
+core one word in 4 of every 5 cycles at 125 MHz and in about 33 of every 34 at
+103 MHz. The core datapath steps once for each word: a cycle without a word
 (a bubble) holds every pipeline register. We step on words rather than carry a
 valid bit through a free-running pipeline because with a valid bit the LMS
 loop's delay, counted in samples, would depend on where the bubbles fall,
@@ -96,11 +96,14 @@ The port registers take ``adc_a``, ``adc_b``, ``adc_push``, ``adc_blank`` and
 Two more registers hold the word, and the third edge after its capture writes
 the 35-bit word ``{mode, blank, push, b, a}`` into an 8-entry FIFO of
 flip-flops, but only once the core domain's reset-released flag has crossed
-into ``adc_clk``. The core leaves reset up to 19.4 ns after ``rst_n`` rises and
-the flag needs up to four ``adc_clk`` edges to cross, so the two holding stages
-let a push on the third ``adc_clk`` edge after reset still start a record while
-no word enters a FIFO whose reader is in reset. The write pointer crosses into ``core_clk`` in Gray
-code through two ``sync_bit`` stages, and the read pointer back the same way.
+into ``adc_clk``. The core leaves reset on the second ``core_clk`` edge after
+``rst_n`` rises, which is up to 19.4 ns later at 103 MHz and up to 16.0 ns at
+125 MHz, and the flag needs up to four ``adc_clk`` edges to cross. The two
+holding stages therefore let a push on the third ``adc_clk`` edge after reset
+still start a record at either grade, while no word enters a FIFO whose reader
+is in reset. The 103 MHz grade is the tighter case. The write pointer crosses
+into ``core_clk`` in Gray code through two ``sync_bit`` stages, and the read
+pointer back the same way.
 The push flags travel inside the word, so they never cross on their own.
 
 Record sequencer
@@ -118,11 +121,37 @@ sequencer also keeps the averaging run state, the four 32-bit counts, the error
 flag and the template holding register, and it decides at a record's first word
 whether the record is averaged (interface: Averaging runs).
 
+A push that arrives inside a record is ignored, because a record always has
+2,048 words. It means that the pulser runs faster than one record per 2,048
+``adc_clk`` cycles (20.48 us), so every spectrum loses extractions. Header word
+2 counts it, but the host sees that only after a readout of 0.33 ms. With
+``push_error`` set, such a push raises ``host_error`` at once, as a dropped
+packet does (interface: Settings).
+
+The error flag behind ``host_error`` is set by a dropped packet, readout
+request or template word, and by an ignored push while ``cfg_push_error`` is
+set. It clears when a readout starts:
+
+.. code-block:: text
+
+   error_flag <= (error_flag & ~readout_start) | dropped
+                 | (ignored_event & cfg_push_error)
+
+Every event is registered for one cycle before it is counted or reaches the
+flag. ``push_error`` is not a record setting, so the sequencer uses
+``cfg_push_error`` as it is and copies nothing at a record start. A HOLD that
+leaves the command FIFO in cycle ``c`` writes ``cfg_push_error`` at the edge
+that ends ``c``, which is also the edge that registers a push ignored in ``c``.
+That push and every later one therefore follow the new value, and the flag
+rises at the end of ``c + 1``. A push ignored in the cycle before
+``readout_start`` or in its cycle sets the flag again after the clear, and is
+counted in the next header. ``cfg_push_error`` is cleared by the core reset.
+
 Canceller and LMS loop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The arithmetic is given in the interface document (Canceller and averager).
-The pipeline has one template stage and four loop stages:
+The pipeline has a template stage and four loop stages:
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +161,8 @@ The pipeline has one template stage and four loop stages:
      - work
      - registers at the end
    * - T
-     - template word read from the SRAM of the record's mode, t[n-1] from the previous word
-     - t[n], t[n-1], Booth digits of t
+     - template word of the record's mode from the register at the SRAM's pins, t[n-1] from the previous word
+     - t[n], t[n-1]
    * - C1
      - products w_i x t[n-i], 18 x 16 bits
      - products
@@ -150,24 +179,31 @@ The pipeline has one template stage and four loop stages:
 The weight loop is w, C1, C2, C3, C4, w. The products for word ``s`` are taken
 at the step at which the update of word ``s - 4`` lands, so the weights applied
 to a sample hold the errors of all samples four or more words earlier. That is
-the four-step limit of the requirements, so no stage may be added to the loop.
-The baseline loop is a single register in C3.
+the four-step limit of the requirements, so the loop keeps exactly four stages
+and no stage may be added to it. Work may move between the four stages, and
+whatever form they take must give exactly
 
-C4 is the tightest stage. The weight is folded into the multiplier's compressor
-tree as one more row, ``w * 2^mu``, with the rounding constant ``R`` as another,
-followed by one 34-bit carry-propagate add, a shift and an 18-bit saturation.
-That gives exactly ``w + ((e*t + R) >> mu)``, because ``w * 2^mu`` has no bits
-below ``2^mu``. The sum needs 34 bits: ``w * 2^15`` alone takes 33. ``t`` is
-Booth-recoded in stage T, where it is known a cycle early.
+.. code-block:: text
+
+   w_i' = sat_18(w_i + ((e * t[n-i] + R) >> mu))
+
+with ``mu`` and ``R`` from the settings of the sample's record. ``mu`` changes
+between records while the weights carry over, so a weight can't be stored
+pre-shifted by ``mu``. For example, ``w = 1,000`` stored as 16,000 at
+``mu = 4`` would read back as 62 when the next blank record runs at
+``mu = 8``. The adaptation case runs back-to-back records with different step
+sizes, and its spectra must match the model bit for bit. C4 is the tightest
+stage (Timing). The baseline loop is a single register in C3.
 
 Lane 0 takes ``t[n-1]`` from a register that holds lane 1's template sample of
 the previous word. It loads on steps only, so FIFO bubbles can't shift it
 (finding R4). It needs no clear of its own: the word before a record's first
 word is either outside a record or word 2,047 of the previous one, and both
 have ``t = 0``. The template and bin macros are read again in every cycle until
-the next step, so a bubble right after a read can't lose the data, and the
-read data reaches its register through one 2:1 mux. Template reads cover words 0 to 511
-of a record; ``t`` is zero after that.
+the next step, so a bubble right after a read can't lose the data. The read
+data goes straight into a register at the macro's data pins, and every mux
+comes after that register (Timing). Template reads cover words 0 to 511 of a
+record, and ``t`` is zero after that.
 
 The taps adapt on every sample of a blank record, and ``blank`` is driven by
 the pulser controller, not by the host. When the ion gate leaks, a blank record
@@ -217,14 +253,15 @@ Host link
 
 The deframer checks each packet on ``host_clk`` and pushes it, or a drop token
 for a bad one, into an 8-entry Gray-pointer command FIFO. The core side pops
-one entry a cycle, so the FIFO never fills: the host side can push at most one
-packet every two ``host_clk`` cycles (about 4 core cycles). A good packet
-enters the FIFO with its opcode as the command kind, and kind 0 is the drop
-token. The deframer's table gives opcode 6 (HOLD) a length of three nibbles,
-and on the core side kind 6 loads ``cfg_hold_taps`` from payload bit 0, beside
-the other settings and clocked as they are. Settings go to the sequencer,
-template words to the holding register, readout requests and drop tokens to
-the sequencer.
+one entry a cycle, so the FIFO never fills. The host side can push at most one
+packet every two ``host_clk`` cycles, which is four core cycles or more at
+either grade. A good packet enters the FIFO with its opcode as the command
+kind, and kind 0 is the drop token. The deframer's table gives opcode 6 (HOLD)
+a length of three nibbles, and on the core side kind 6 loads ``cfg_hold_taps``
+from payload bit 0 and ``cfg_push_error`` from bit 1, beside the other
+settings and clocked as they are. Every HOLD writes both. Settings go to the
+sequencer, template words to the holding register, readout requests and drop
+tokens to the sequencer.
 
 The readout engine streams the 4 header words and then the 8,192 bins into an
 8-entry readout FIFO towards ``host_clk``. It keeps count of the reads in flight
@@ -254,7 +291,7 @@ Clocks, modes and resets
      - sinks
    * - core_clk
      - pad next to the south-west corner
-     - 9.708 ns (func), 40 ns (shift)
+     - 8.0 ns or 9.708 ns by grade (func), 40 ns (shift)
      - core domain, all 12 SRAMs
    * - adc_clk
      - west pad next to the north-west corner
@@ -268,6 +305,16 @@ Clocks, modes and resets
      - generated on the ``rd_clk`` port from host_clk
      - 20 ns
      - forwarded clock, no sink
+
+``core_clk`` comes in two grades of the same die. The 125 MHz grade (8.0 ns)
+is the one whose timing is signed off. The 103 MHz grade (9.708 ns) is the
+standard grade, and that sign-off covers its timing, because every core path
+has 1.708 ns more at 9.708 ns while the hold and port paths stay the same. The
+ADC, host and readout timing, the throughput of 400 MS/s and the readout time
+do not depend on the grade. Three things do: the pattern of capture FIFO
+bubbles (Word steps), the time at which the core leaves reset after ``rst_n``
+rises (Capture FIFO), and the ``core_clk`` phase at which a packet, a push and a record start meet. The resets and a
+workload run must therefore be simulated at 9.708 ns as well as at 8.0 ns.
 
 The sign-off modes are ``func`` and ``shift``. A ``clock_mux`` at the root of
 the ``adc_clk`` tree and one at the root of the ``host_clk`` tree select
@@ -369,11 +416,12 @@ Memories
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - bins by channel, lane and half
 
-The names are those of the wrapper instances; the macro inside each is
-``u_macro``. Access at the slow corner is 7.41 ns (two-port) and 6.38 ns
-(single-port) of the 9.708 ns period, so the data out goes straight into a
-register beside the macro. BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are
-tied to 1, and the bit masks are all ones except for template half-word writes.
+The names are those of the wrapper instances, and the macro inside each is
+``u_macro``. Access at the slow corner is about 7.5 ns (two-port) and 6.5 ns
+(single-port) of the 8.0 ns period, so the data out goes straight into a
+register at the macro's data pins (Timing). BIST inputs are tied off,
+``A_DLY`` and ``B_DLY`` are tied to 1, and the bit masks are all ones except
+for template half-word writes.
 The wrappers hold the memory enables low while ``test_mode`` is high. All
 signal pins of both macros are on Metal2 along one long edge.
 
@@ -508,41 +556,6 @@ on the final layout as the largest Manhattan distance from a logic cell of
 the core to the centre of its nearest island, and is reported with the region
 that sets it.
 
-Release 2.1: push error
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.1 adds one setting, ``push_error`` (HOLD payload bit 1; tarawa-abc
-interface, Settings). In the RTL it is one register and one term:
-``cfg_push_error`` in the host link's settings, written with
-``cfg_hold_taps`` from payload bit 1 and cleared by the core reset, and the
-error flag's next state becomes ``(error_flag & ~readout_start) |
-dropped | (ignored_event & cfg_push_error)``. Release 2.0's sources stay as
-they are, and the change is a set of patches in ``eco/push_error/`` that make
-applies to a copy (``eco/push_error/README.rst``).
-
-The change is made in metal alone on release 2.0's final database, so release
-2.0's base layers are the tape-out base for both releases. It takes one
-spare island's flip-flop, ``mux2``, ``a21oi`` and ``inv_2``: the mux loads
-the flip-flop from the command FIFO's read data bit 1 when
-``cfg_hold_taps`` loads and holds it otherwise, and the AOI and inverter add
-``ignored_event & push_error`` to the error flag's old next-state net. The
-ECO stage (``eco/push_error/layout``) finds the four design pins by query,
-picks the island whose flip-flop is on the ungated ``core_clk`` root nearest
-their centroid, checks every net that gains a load against the fanout limit
-of 8 before the first edit, takes each signal from the nearest branch with
-room, rewires the four cells and routes the changed nets. No cell is added,
-removed, moved, resized or swapped, and the flip-flop keeps its clock and
-scan connections, so the clock tree and the chains do not change. The
-flip-flop's ``RESET_B`` moves from its tie to the nearest branch of the core
-reset. The island lies about 400 um from the pins' centroid and 920 um from
-the error flag, so the new wires are long. They are driven by the design's
-cells and the spare ``inv_2``, and their slew stays under the
-2.5 ns limit. Metal fill is written again by the same step as in release
-2.0; it changes only round the new wires, and fill on the front-end layers,
-fill cells and decap cells stay as they are. The level's own checks compare
-the two GDS files mask by mask and hold the remaining islands to the rules
-above.
-
 Pads
 ----
 
@@ -574,7 +587,7 @@ side is fed through the core ring from the other three edges.
 Clock trees
 -----------
 
-``core_clk`` enters at its pad next to the south-west corner. The plan drew it
+``core_clk`` enters at its pad next to the south-west corner. We first drew it
 as a trunk along the south strip, up the column channel and out along the two
 averager channels and the west strip. We built that trunk in a flow variant
 and measured it against the tree builder's own tree on the same placement
@@ -590,7 +603,12 @@ under 0.6 ns counting the internal delay, gives the read path that much more
 time, and meets hold at the SRAM inputs with few buffers. Insertion from the
 pad is held under 3.5 ns at the slow corner.
 
-The plan drew ``adc_clk`` as an L-shaped trunk along the west and north edges.
+At 8.0 ns every picosecond of skew between a path's own launch and capture is
+setup lost. The worst paths (C4 and the SRAM reads) launch and capture inside
+one lane, so the local skew within a lane on those paths is the figure we
+watch, more than the skew over the whole tree.
+
+We first drew ``adc_clk`` as an L-shaped trunk along the west and north edges.
 Placement gathered its 409 registers in the west strip, between 1,500 and
 2,250 um up the core, with only five near the north edge, so the tree builder
 balances them there without a trunk. ``host_clk`` stays in the east strip. The ten DDR
@@ -619,25 +637,33 @@ stitched by location after the first global placement, from ``cmd_data[i]`` to
 ends on a synchronizer's first stage. The spare flip-flops are stitched with
 the rest, about ten to a chain.
 
-Budgets
--------
+Timing
+------
+
+Timing is signed off with ``core_clk`` at 8.0 ns. The budgets are taken at
+the slow corner with 0.3 ns of clock uncertainty, a 5% derate and the scan
+flip-flop's setup of 0.30 ns.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - path
-     - slow corner
+     - slow corner at 8.0 ns
    * - register to register
-     - 9.708 - 0.3 uncertainty - 5% derate - scan flop setup leaves about 8.4 ns for clock-to-output and logic
+     - 8.0 - 0.3 uncertainty - 5% derate - scan flop setup leaves about 6.8 ns for clock-to-output and logic
    * - two-port read
-     - 7.41 x 1.05 + 0.3 + setup 0.25 = 8.33 ns, against 9.708 + 1.03 of SRAM clock lead = 10.7 ns
+     - 0.50 ns for wire after the macro's derated read, into a register at its data pins
+   * - single-port read
+     - 1.43 ns for wire after the macro's derated read, into a register at its data pins, with the muxes and the recoding of ``t`` after that register
    * - flop to SRAM
-     - 9.708 - 1.03 lead - 0.97 enable setup - 0.3 = 7.4 ns before derate, for a register and wire
-   * - C1
-     - one 18 x 16 multiply
-   * - C4
-     - one 16 x 16 multiply with the weight and rounding rows folded in, one 34-bit add, a shift and an 18-bit clamp
+     - 8.0 - 1.03 lead - 0.97 enable setup - 0.3 = 5.7 ns before derate, for a register and wire
+   * - weight loop
+     - four stages, C1 to C4
+   * - baseline loop
+     - one register in C3, one cycle
+   * - crossings and ``rst_n``
+     - one period of the faster clock of each pair, 8.0 ns
    * - DDR output
      - 0.2 to 0.37 ns of pad rise and fall difference plus 5% derate on unshared paths, inside 1.5 ns
    * - ADC ports
@@ -648,6 +674,105 @@ Budgets
      - 8 ns output delay, so 12 ns clock to out
    * - readout
      - data and rd_valid within 1.5 ns of each rd_clk edge at the pins
+
+The crossing bounds also hold at 103 MHz, where the faster clock of each pair
+has a period of 9.708 ns, longer than the 8.0 ns bound.
+
+Register paths
+~~~~~~~~~~~~~~
+
+The paths into the weights are the tightest. Release 2.0's worst path ran
+from the error register ``error[9]`` to lane 3's ``weights[19]`` with
+8.891 ns of data delay, 3.438 ns of launch and 3.183 ns of capture latency,
+0.237 ns of common path credit and 0.394 ns of setup (runs/, push error ECO).
+With the same clocks, 8.0 ns leaves that path
+8.0 + 3.183 + 0.237 - 0.394 - 0.3 - 3.438 = 7.29 ns, so it must lose about
+1.6 ns. The step size path from ``tap_step_c4[0]`` through the variable
+shifts to ``weights[14]`` had 8.667 ns and is allowed about 7.1 ns, so it
+must lose about 1.5 ns. Speeding up the error alone does nothing for it. Both
+paths end in C4, which must keep the rule of the weight loop exactly
+(Canceller and LMS loop). C3 holds one subtract, a rounding and a saturation,
+so the baseline loop stays a single register.
+
+SRAM reads
+~~~~~~~~~~
+
+The two-port macro reads in 7.50 ns from its clock pin at the slow corner, at
+the 0.22 ns clock slew target and a light load, or 7.88 ns with the 5% derate.
+Its clock pin is tapped 1.03 ns ahead of the flip-flops (Clock trees), and
+the early derate on the flip-flops' longer branch takes about 0.05 ns of that
+lead. The read data therefore has 8.0 + 0.98 - 7.88 - 0.3 - 0.30 = 0.50 ns
+for wire and any gate in front of its register. The single-port macro reads in
+6.51 ns, 6.84 ns derated, with a lead of 0.91 ns, which leaves 8.0 + 0.87 -
+6.84 - 0.3 - 0.30 = 1.43 ns. Release 2.0 put a mode mux, a capture mux, a valid
+gate and a step mux (about 1.13 ns) and the Booth recoding of ``t`` (about
+0.4 ns) behind the template read, which would miss by 0.1 ns before any wire.
+
+Each macro's read data therefore goes into a register that sits at its data
+pins and takes the output directly, and every mux, gate and the recoding come
+after that register. The register can load in every cycle, because the macro
+reads the same address again until the next step. Hold at the fast corner on
+these paths is met by the clock lead. It must not be repaired with buffers on
+the read wires, which have no setup margin to give.
+
+The paths from flip-flops into the macros lose the lead instead, and have
+5.7 ns before derate for a register and wire.
+
+Stage delays at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the slow-corner delay of each stage's worst path after
+synthesis and after placement. A dash marks a figure that has not been
+measured on the RTL of this release yet.
+
+.. list-table:: Stage delays at 8.0 ns
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - stage
+     - content
+     - delay at synthesis
+     - delay at placement
+   * - T
+     - template register to ``t[n]`` and ``t[n-1]``, through the muxes and the recoding of ``t``
+     - —
+     - —
+   * - C1
+     - products ``w_i * t[n-i]``, 18 x 16 bits
+     - —
+     - —
+   * - C2
+     - sum of products, rounding, ``r = x - p``
+     - —
+     - —
+   * - C3 (error)
+     - ``e = sat_16(r - round(b))``
+     - —
+     - —
+   * - C3 (baseline loop)
+     - ``b`` through the update in the quiet window and back into ``b``
+     - —
+     - —
+   * - C4 (from e)
+     - ``e`` through the update rows, the add and the clamp into ``w_i``
+     - —
+     - —
+   * - C4 (from mu)
+     - the record's ``mu`` into ``w_i``
+     - —
+     - —
+   * - 2P read
+     - bin macro clock pin to the read register at its data pins
+     - —
+     - —
+   * - 1P read
+     - template macro clock pin to the read register at its data pins
+     - —
+     - —
+   * - averager read-add-write
+     - read register plus ``e`` into port B's write data
+     - —
+     - —
 
 Module interfaces
 -----------------
@@ -661,7 +786,8 @@ high for one cycle for each word, and the core takes every word offered; that
 cycle is a step.
 
 ``host_link`` gives the sequencer the pending settings (``cfg_mu``, ``cfg_kb``,
-``cfg_quiet_start``, ``cfg_quiet_length``, the level ``cfg_hold_taps``, and
+``cfg_quiet_start``, ``cfg_quiet_length``, the levels ``cfg_hold_taps`` and
+``cfg_push_error``, and
 ``cfg_push_count``, 17 bits, 1 to 65,536), template words (strobe
 ``tmpl_write`` with ``tmpl_channel``, ``tmpl_mode``, ``tmpl_index[9:0]``,
 ``tmpl_data[15:0]``), and the strobes ``readout_request`` and
