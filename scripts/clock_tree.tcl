@@ -125,6 +125,100 @@ dict for { group pins } $groups {
   }
 }
 
+# Local skew by lane
+# A path's local skew is its capture latency less its launch latency, so a
+# negative figure is setup lost. An SRAM launches with its internal clock
+# delay added, as in the skew above. These figures carry no limit.
+proc launch_latency { pin } {
+  set latency [pin_latency $pin]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if { $latency ne "" && [dict exists $::delays $master] } {
+    set latency [expr { $latency + [dict get $::delays $master] }]
+  }
+  return $latency
+}
+
+proc clock_pin { cell } {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [get_property $pin is_clock] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc local_skew_line { lane kind paths } {
+  if { [llength $paths] == 0 } {
+    check_fail "lane $lane: no $kind found"
+  }
+  set sorted [lsort -real -index 0 $paths]
+  lassign [lindex $sorted 0] worst launch capture
+  return [format "lane %d %-15s %5d paths, local skew worst %+.3f ns, spread %.3f ns (launch %s, capture %s)" \
+    $lane $kind [llength $paths] $worst [expr { [lindex $sorted end 0] - $worst }] $launch $capture]
+}
+
+# C4 paths end at the weight registers of the LMS update.
+set c4_paths [dict create]
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  dict set c4_paths $lane {}
+  foreach cell [get_cells [format {u_core.gen_lane[%d].u_lms.weights*} $lane]] {
+    set capture_pin [clock_pin $cell]
+    set data_pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    if { $capture_pin eq "" || [llength $data_pin] != 1 } {
+      continue
+    }
+    set capture [pin_latency $capture_pin]
+    foreach launch_pin [get_fanin -to $data_pin -startpoints_only -flat] {
+      if { [get_property $launch_pin is_port] } {
+        continue
+      }
+      set launch [launch_latency $launch_pin]
+      if { $launch eq "" || $capture eq "" } {
+        continue
+      }
+      dict lappend c4_paths $lane [list [expr { $capture - $launch }] [get_full_name $launch_pin] \
+        [get_full_name $capture_pin]]
+    }
+  }
+}
+
+# SRAM read paths run from a macro's clock pin to the first registers that
+# its read data reaches, found by fan-out so that a register added at the
+# data pins takes their place.
+set read_paths [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+  set launch_pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
+  set launch [launch_latency $launch_pin]
+  set data_pins [get_pins -of_objects $macro -filter "lib_pin_name =~ A_DOUT*"]
+  if { $launch eq "" || [llength $data_pins] == 0 } {
+    continue
+  }
+  foreach end [get_fanout -from $data_pins -endpoints_only -flat] {
+    if { [get_property $end is_port] } {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
+    set capture_pin [clock_pin $cell]
+    if { $capture_pin eq "" || ![regexp {^u_core\.gen_lane\[([0-9]+)\]\.} [get_full_name $cell] -> lane] } {
+      continue
+    }
+    set capture [pin_latency $capture_pin]
+    if { $capture ne "" } {
+      dict lappend read_paths $lane [list [expr { $capture - $launch }] [get_full_name $launch_pin] \
+        [get_full_name $capture_pin]]
+    }
+  }
+}
+
+set lane_lines {}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  foreach { kind paths } [list "C4 paths" [dict get $c4_paths $lane] "SRAM read paths" [dict get $read_paths $lane]] {
+    set line [local_skew_line $lane $kind $paths]
+    puts $line
+    lappend lane_lines $line
+  }
+}
+
 if { $note ne "" } {
   set handle [open $note w]
   puts $handle "Clock insertion and skew at the slow corner"
@@ -141,6 +235,11 @@ if { $note ne "" } {
     $insertion_limit $skew_limit]
   puts $handle ""
   foreach line $lines {
+    puts $handle $line
+  }
+  puts $handle ""
+  puts $handle "Local skew by lane, capture less launch latency (negative is setup lost), with no limit:"
+  foreach line $lane_lines {
     puts $handle $line
   }
   puts $handle ""
