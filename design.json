@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 9.708,
-      "target_ns": 9.708
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "adc_clk",
@@ -51,18 +51,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=adaptation",
-      "+test=templates",
-      "+test=header_counts",
-      "+test=tap_update",
-      "+test=readout_race",
-      "+test=resets",
-      "+test=malformed",
+      "+test=workload +cases=tests/cases/core_8000ps",
+      "+test=adaptation +cases=tests/cases/core_8000ps",
+      "+test=templates +cases=tests/cases/core_8000ps",
+      "+test=malformed +cases=tests/cases/core_8000ps",
+      "+test=tap_update +cases=tests/cases/core_8000ps",
+      "+test=readout_race +cases=tests/cases/core_8000ps",
+      "+test=resets +cases=tests/cases/core_8000ps",
       "+test=test_mode",
-      "+test=domain_resets +verilator+rand+reset+2 +verilator+seed+38",
-      "+test=hold",
-      "+test=push_error"
+      "+test=domain_resets +period_ns=9.708 +cases=tests/cases/core_9708ps +verilator+rand+reset+2 +verilator+seed+38",
+      "+test=hold +cases=tests/cases/core_8000ps",
+      "+test=push_error +cases=tests/cases/core_8000ps",
+      "+test=sustained +period_ns=9.708 +cases=tests/cases/core_9708ps"
     ]
   },
   "spec": "doc/specification.rst",

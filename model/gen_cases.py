@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Write the testbench cases into tests/cases/ (run from the project root)."""
+"""Write the testbench cases of each core_clk grade into tests/cases/core_<period>ps/
+(run from the project root)."""
 
 import argparse
 import os
 import sys
 import time
+from concurrent.futures import ProcessPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from stimulus import (RING_WORDS, PUSH, BLANK, MODE, count_packet, hold_packet, packet,
                       quiet_packet, readout_packet, step_packet, template_packet)
-from timeline import (ADC_PERIOD_PS, CLOCKS_REPEAT_PS, HOST_PERIOD_PS, Case, CaseError, NS,
-                      READOUT_END, host_posedges_between)
+from timeline import (ADC_PERIOD_PS, CLOCKS_REPEAT_PS, CORE_GRADES_PS, CORE_PERIOD_PS,
+                      HOST_PERIOD_PS, Case, CaseError, NS, READOUT_END, grade_folder,
+                      host_posedges_between)
 from push_error_cases import push_error
 
 RECORD_NS = 2048 * 10
@@ -87,10 +90,10 @@ def readout_quiet(request):
 
 # cases
 
-def workload():
+def workload(core_period_ps=CORE_PERIOD_PS):
     rings = [ring_table(mode_templates(0))]
-    case = Case("workload", rings,
-                "sustained workload: N = 16, pushes every 2,048 adc_clk cycles, then a readout")
+    case = Case("workload", rings, "sustained workload: N = 16, pushes every 2,048 adc_clk "
+                "cycles, then a readout", core_period_ps=core_period_ps)
     case.idle(30, seed=11)
     case.send(step_packet(11, 9))
     case.send(quiet_packet(1600, 448))
@@ -126,12 +129,23 @@ def workload():
     return case
 
 
-def adaptation():
+def sustained(core_period_ps=CORE_PERIOD_PS):
+    # The workload's traffic for a run at another core_clk period, with no
+    # figure, so that only the workload run gives the bench's figures.
+    case = workload(core_period_ps)
+    case.name = "sustained"
+    case.description = "the workload's traffic without its figure"
+    case.figure = None
+    return case
+
+
+def adaptation(core_period_ps=CORE_PERIOD_PS):
     templates = mode_templates(1)
     rings = [ring_table(templates), ring_table(templates, {0: (6, 9), 1: (12, 2)})]
     case = Case("adaptation", rings,
                 "blank adaptation, FIFO bubbles in the template reads, blank pushes "
-                "during a readout")
+                "during a readout",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=21)
     case.send(step_packet(10, 12))
     case.send(quiet_packet(1100, 900))
@@ -200,11 +214,12 @@ def adaptation():
     return case
 
 
-def templates():
+def templates(core_period_ps=CORE_PERIOD_PS):
     rings = [ring_table(mode_templates(0)), ring_table(mode_templates(1))]
     case = Case("templates", rings,
                 "both modes and channels, template words against record reads, "
-                "back-to-back short packets")
+                "back-to-back short packets",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=31)
     case.send(step_packet(9, 10))
     case.send(quiet_packet(1200, 800))
@@ -280,9 +295,10 @@ def templates():
     return case
 
 
-def header_counts():
+def header_counts(core_period_ps=CORE_PERIOD_PS):
     case = Case("header_counts", (), "header counts after each kind of drop, pushes past N, "
-                "push count changes inside and after a run")
+                "push count changes inside and after a run",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=41)
     case.send(count_packet(3))
     case.send(quiet_packet(0, 0))
@@ -354,9 +370,10 @@ def header_counts():
     return case
 
 
-def readout_race():
+def readout_race(core_period_ps=CORE_PERIOD_PS):
     case = Case("readout_race", (), "readout requests reaching the core around record "
-                "words 0, 1, 2 and 2,047")
+                "words 0, 1, 2 and 2,047",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=51)
     # Each part starts a run of N = 4 with record A and follows it with record
     # B. A request is sent towards the start of B, or towards the start of a
@@ -393,9 +410,10 @@ def readout_race():
     return case
 
 
-def first_record():
+def first_record(core_period_ps=CORE_PERIOD_PS):
     case = Case("first_record", (), "N = 1 from a random start, then constant offsets "
-                "against the baseline at kb = 15, 8 and 3")
+                "against the baseline at kb = 15, 8 and 3",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=61)
     case.send(count_packet(1))
     case.catch_up()
@@ -428,12 +446,13 @@ def first_record():
     return case
 
 
-def tap_update():
+def tap_update(core_period_ps=CORE_PERIOD_PS):
     # a decaying template whose tail sits at about 50 LSB
     samples = [damped(11000, 63000, 31000, floor=50), damped(-9000, 62000, 31500, floor=-50)]
     rings = [ring_table(samples), ring_table(samples, {0: (40, -30), 1: (-35, 25)})]
     case = Case("tap_update", rings, "tap update rounding at mu = 15 with a small template "
-                "tail, and weights driven into saturation")
+                "tail, and weights driven into saturation",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=71)
     case.send(step_packet(15, 15))
     case.send(quiet_packet(0, 0))
@@ -472,10 +491,11 @@ def tap_update():
     return case
 
 
-def resets():
+def resets(core_period_ps=CORE_PERIOD_PS):
     case = Case("resets", [ring_table(mode_templates(0))],
                 "rst_n in mid-traffic and alone at its minimum length, swept over a "
-                "host_clk period, first transfers after each reset, templates reloaded")
+                "host_clk period, first transfers after each reset, templates reloaded",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=81)
 
     def disturb(seed):
@@ -567,8 +587,15 @@ def resets():
     return case
 
 
-def malformed():
-    case = Case("malformed", (), "malformed packets of every kind, and a frame cut by reset")
+def malformed(core_period_ps=CORE_PERIOD_PS):
+    # The bench takes twelve runs at most, so this case opens with the whole
+    # of header_counts and takes the place of that run.
+    case = header_counts(core_period_ps)
+    case.name = "malformed"
+    case.description = ("header_counts, then malformed packets of every kind, and a frame cut "
+                        "by reset")
+    case.reset(case.next_time() + 3 * NS, 40 * NS)
+    case.advance(300)
     case.idle(30, seed=91)
     case.send(step_packet(7, 9))
     case.send(quiet_packet(200, 600))
@@ -630,7 +657,7 @@ def malformed():
     return case
 
 
-def hold():
+def hold(core_period_ps=CORE_PERIOD_PS):
     templates = mode_templates(0)
     rings = [
         ring_table(templates),
@@ -644,7 +671,8 @@ def hold():
                 "held and adapting blank records back to back, bad HOLD packets, HOLD in a "
                 "readout, HOLD against a record start, across resets, the same with mode 1 "
                 "templates, and a HOLD sent right after reset (opcode on host_clk edge 3, "
-                "last nibble on edge 5) that holds the first blank records")
+                "last nibble on edge 5) that holds the first blank records",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=1900)
     case.send(step_packet(9, 12))
     case.send(quiet_packet(1600, 448))
@@ -870,10 +898,11 @@ def hold_right_after_reset(case, ring):
     case.check("error")
 
 
-def domain_resets():
+def domain_resets(core_period_ps=CORE_PERIOD_PS):
     case = Case("domain_resets", (), "N = 1 from a random start, each clock stopped across "
                 "rst_n while the other two carry traffic, and the fall of rst_n swept through "
-                "the crossings of a push, a packet and a readout word")
+                "the crossings of a push, a packet and a readout word",
+                core_period_ps=core_period_ps)
     case.idle(30, seed=2300)
     case.send(count_packet(1))
     case.catch_up()
@@ -1091,31 +1120,51 @@ def crossing_sweep(case, points=43):
     case.advance(500)
 
 
-CASES = [workload, adaptation, templates, header_counts, readout_race, first_record, tap_update,
-         resets, malformed, hold, domain_resets]
+CASES = [workload, sustained, adaptation, templates, header_counts, readout_race, first_record,
+         tap_update, resets, malformed, hold, domain_resets, push_error]
 
 
-# release 2.1
-CASES.append(push_error)
+def write_case(core_period_ps, name, root):
+    begin = time.time()
+    case = globals()[name](core_period_ps)
+    case.simulate()
+    case.write(os.path.join(root, grade_folder(core_period_ps)))
+    paths = max(len(segment) for segment in case.segments)
+    return (f"{grade_folder(core_period_ps)}/{case.name}: "
+            f"{case.time_of(len(case.words) - 1) / 1e6:.0f} us, "
+            f"{len(case.segments)} segments, {len(case.streams)} streams, "
+            f"up to {paths} outcomes a segment, {len(case.packets)} packets, "
+            f"{time.time() - begin:.1f} s")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", default="tests/cases",
+                        help="root of the grade folders (core_<period>ps)")
+    parser.add_argument("--period-ps", type=int, action="append", dest="periods",
+                        help="core_clk period in ps, once for each grade to write "
+                        f"(default: {' and '.join(map(str, CORE_GRADES_PS))})")
+    parser.add_argument("--jobs", type=int, default=1, help="cases written side by side")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
-    for build in CASES:
-        if arguments.names and build.__name__ not in arguments.names:
-            continue
-        begin = time.time()
-        case = build()
-        case.simulate()
-        case.write(arguments.out)
-        paths = max(len(segment) for segment in case.segments)
-        print(f"{case.name}: {case.time_of(len(case.words) - 1) / 1e6:.0f} us, "
-              f"{len(case.segments)} segments, {len(case.streams)} streams, "
-              f"up to {paths} outcomes a segment, {len(case.packets)} packets, "
-              f"{time.time() - begin:.1f} s")
+    known = [build.__name__ for build in CASES]
+    unknown = sorted(set(arguments.names) - set(known))
+    if unknown:
+        parser.error(f"no case named {', '.join(unknown)}")
+    names = [name for name in known if not arguments.names or name in arguments.names]
+    jobs = [(period, name, arguments.out) for period in arguments.periods or CORE_GRADES_PS
+            for name in names]
+
+    # the longest cases first, so that side by side they end together
+    longest = ["readout_race", "hold", "malformed", "header_counts", "domain_resets"]
+    jobs.sort(key=lambda job: longest.index(job[1]) if job[1] in longest else len(longest))
+    if arguments.jobs > 1:
+        with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+            for line in pool.map(write_case, *zip(*jobs)):
+                print(line, flush=True)
+    else:
+        for job in jobs:
+            print(write_case(*job), flush=True)
 
 
 if __name__ == "__main__":

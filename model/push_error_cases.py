@@ -2,7 +2,8 @@
 
 from stimulus import (PUSH, count_packet, packet, quiet_packet, readout_packet, step_packet,
                       template_packet)
-from timeline import ADC_PERIOD_PS, CLOCKS_REPEAT_PS, HOST_PERIOD_PS, CaseError, NS
+from timeline import (ADC_PERIOD_PS, CLOCKS_REPEAT_PS, CORE_PERIOD_PS, HOST_PERIOD_PS, CaseError,
+                      NS)
 
 # The adc_clk edge of word W in the first aimed part comes this long after the
 # HOLD's last nibble is sampled (so 9.75 ns before it), and 2.5 ns later in
@@ -17,12 +18,12 @@ def hold_settings(push_error, hold_taps=0):
     return packet(0x6, ((push_error << 1) | hold_taps, 1))
 
 
-def push_error():
+def push_error(core_period_ps=CORE_PERIOD_PS):
     # The bench takes twelve runs at most, so this case opens with the whole
-    # of first_record and takes the place of that run at the release 2.1 level.
+    # of first_record and takes the place of that run.
     # It is imported here because gen_cases imports this module.
     from gen_cases import first_record
-    case = first_record()
+    case = first_record(core_period_ps)
     case.name = "push_error"
     case.description = ("first_record, then push error: off after reset, on, off again, other "
                         "packets leaving it alone, a bad HOLD, an ignored push between a "

@@ -12,7 +12,8 @@ then accepts each outcome that the model found, and no other.
 A packet sent with `twin=(earlier, words)` lands exactly `words` words after
 the place where the earlier packet landed, in every branch. The case must give
 the two packets the same phase against every clock (see CLOCKS_REPEAT_PS),
-so that the chip takes them at the same point of their words too.
+so that the chip takes them at the same point of their words too. A case is
+built for one core_clk period, and the spacing of twins is checked against it.
 """
 
 import bisect
@@ -40,9 +41,12 @@ CORE_RESTART = 200 * NS
 BYTE_PS = 10 * NS
 MAX_BRANCHES = 64
 
-# core_clk edges as the testbench makes them at its default period
+# core_clk edges as the testbench makes them, from 1.001 ns on. Without
+# +period_ns it runs at 9.708 ns, and it rounds the half period to an even
+# picosecond.
 CORE_FIRST_PS = 1001
 CORE_PERIOD_PS = 9708
+CORE_GRADES_PS = (8000, 9708)
 
 # A packet whose last nibble comes this close before rst_n falls can't have
 # shown anything at the pins, whether it reached the core or not.
@@ -50,11 +54,17 @@ UNSEEN_BEFORE_RESET = 150 * NS
 
 IDLE_WORD = (0x8080, 0x8080, 0, 0, 0)
 
-# core_clk (9.708 ns), adc_clk and host_clk all return to the same phases
-# after this time: 5,000, 4,854 and 2,427 of their periods.
-CLOCKS_REPEAT_PS = 48_540_000
+# core_clk at either grade, adc_clk and host_clk all return to the same
+# phases after this time: 12,135 periods at 8.0 ns or 10,000 at 9.708 ns,
+# 9,708 and 4,854 periods. Half of it would do at 9.708 ns alone, but is
+# 6,067.5 periods at 8.0 ns.
+CLOCKS_REPEAT_PS = 97_080_000
 
 GENERATOR = "python3 model/gen_cases.py"
+
+
+def grade_folder(core_period_ps):
+    return f"core_{core_period_ps}ps"
 
 
 class CaseError(Exception):
@@ -132,9 +142,13 @@ class Branch:
 
 
 class Case:
-    def __init__(self, name, rings=(), description=""):
+    def __init__(self, name, rings=(), description="", core_period_ps=CORE_PERIOD_PS):
+        if core_period_ps <= 0 or core_period_ps % 4:
+            raise CaseError(f"core_clk period of {core_period_ps} ps: the testbench makes "
+                            "only multiples of 4 ps")
         self.name = name
         self.description = description
+        self.core_period_ps = core_period_ps
         self.rings = [list(table) for table in rings]
         for table in self.rings:
             assert len(table) == RING_WORDS
@@ -254,14 +268,29 @@ class Case:
         idle cycle are done. twin is (earlier packet, words)."""
         trigger = off_edge(self.next_time() if at is None else at)
         negedge = host_negedge_after(max(trigger, self.host_free))
-        if twin is not None:
-            twin = (twin[0].index, twin[1])
         packet = Packet(len(self.packets), list(nibbles), trigger, negedge, alternatives, label,
-                        twin)
+                        None if twin is None else (twin[0].index, twin[1]))
+        if twin is not None:
+            self.check_twin_spacing(packet, *twin)
         self.host_free = packet.frame_low
         self.packets.append(packet)
         self.check_host_running(packet)
         return packet
+
+    def check_twin_spacing(self, packet, earlier, words):
+        """Twins must meet every clock in the same phase. Both end on host_clk
+        edges, so the time between their last nibbles must be a whole number
+        of core_clk periods and exactly `words` adc_clk periods."""
+        spacing = packet.last_sample - earlier.last_sample
+        broken = []
+        if spacing % self.core_period_ps:
+            broken.append(f"{spacing / self.core_period_ps:.1f} core_clk periods")
+        if spacing != words * ADC_PERIOD_PS:
+            broken.append(f"not {words} adc_clk periods")
+        if broken:
+            raise CaseError(f"{packet.describe()} comes {spacing} ps after its twin at a "
+                            f"core_clk period of {self.core_period_ps} ps: "
+                            + ", ".join(broken))
 
     # control
 
@@ -343,13 +372,13 @@ class Case:
 
     def core_edges(self, time, count):
         """The first `count` rising edges of core_clk at or after time."""
-        periods = max(0, -(-(time - CORE_FIRST_PS) // CORE_PERIOD_PS))
-        edge = CORE_FIRST_PS + periods * CORE_PERIOD_PS
+        period = self.core_period_ps
+        edge = CORE_FIRST_PS + max(0, -(-(time - CORE_FIRST_PS) // period)) * period
         edges = []
         while len(edges) < count:
             if not any(start <= edge < end for start, end in self.core_stops + self.core_holds):
                 edges.append(edge)
-            edge += CORE_PERIOD_PS
+            edge += period
         return edges
 
     def adc_edge(self, time, number):
@@ -777,7 +806,8 @@ class Case:
     def write(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
-        header = f"# written by {GENERATOR}"
+        command = f"{GENERATOR} --period-ps {self.core_period_ps}"
+        header = f"# written by {command}"
         with open(os.path.join(folder, "adc.txt"), "w") as out:
             out.write(header + "\n")
             out.write("\n".join(self.adc_lines) + "\n")
@@ -802,7 +832,7 @@ class Case:
             for _, line in sorted(control, key=lambda item: item[0]):
                 out.write(line + "\n")
         with open(os.path.join(folder, "rings.hex"), "w") as out:
-            out.write(f"// written by {GENERATOR}\n")
+            out.write(f"// written by {command}\n")
             for table in self.rings:
                 for lanes in table:
                     out.write("".join(f"{v & 0xFF:02x}" for v in reversed(lanes)) + "\n")
@@ -818,7 +848,7 @@ class Case:
                         lengths[entry[1]] = max(lengths.get(entry[1], 0), words)
         offsets = []
         with open(os.path.join(folder, "expect.hex"), "w") as out:
-            out.write(f"// written by {GENERATOR}\n")
+            out.write(f"// written by {command}\n")
             offset = 0
             for stream, number in sorted(self.streams.items(), key=lambda item: item[1]):
                 words = lengths.get(number, 0)

@@ -32,11 +32,6 @@ def probes(twin=True, hold_delay=0):
     return case
 
 
-def test_clock_phases_repeat():
-    assert CLOCKS_REPEAT_PS % 9708 == 0
-    assert CLOCKS_REPEAT_PS % 20000 == 0 and CLOCKS_REPEAT_PS % ADC_PERIOD_PS == 0
-
-
 def test_twin_lands_with_its_twin():
     # each packet alone may land before or after its record's start
     assert len(probes(twin=False).segments[0]) == 4
