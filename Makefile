@@ -35,11 +35,11 @@ model_test:
 	$(PYTHON) -m pytest -q model
 
 cases:
-	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --jobs 4
 
 cases_check:
 	rm -rf build/cases-check
-	$(PYTHON) model/gen_cases.py --out build/cases-check
+	$(PYTHON) model/gen_cases.py --jobs 4 --out build/cases-check
 	diff -r -x README.rst tests/cases build/cases-check > build/cases-check.diff || \
 	  { head -n 40 build/cases-check.diff; exit 1; }
 
