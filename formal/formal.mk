@@ -59,6 +59,53 @@ proof_control_100_digits:
 proof_control_100_weights:
 	$(call formal_run,control_100_weights,control_100_rounding,lms_update.v,lms,weights,2)
 
+# Exactness of the LMS update against release 2.0's (formal/lms_update_reference.v).
+# lms_compare runs both in the simulator on random inputs with corner values
+# and every mu; it is a simulation, not a proof. lms_equivalence tries the
+# proof. Each has a control with the rounding bit one place low, which must
+# fail. $(1) folder, $(2) sed script or empty.
+LMS_COMPARE_CYCLES ?= 4000000
+LMS_COMPARE_SEEDS ?= 1 2 3
+VERILATOR ?= verilator
+
+define lms_compare_build
+	rm -rf $(FORMAL_DIR)/$(1)
+	mkdir -p $(FORMAL_DIR)/$(1)
+	sed -e '' $(if $(2),-f $(CURDIR)/formal/mutants/$(2).sed) $(FORMAL_ROOT_DIR)/rtl/lms_update.v > $(FORMAL_DIR)/$(1)/lms_update.v
+	cd $(FORMAL_DIR)/$(1) && $(VERILATOR) --cc --exe --build -j 4 -O3 --top-module lms_compare -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir obj $(CURDIR)/formal/cells.v $(FORMAL_ROOT_DIR)/rtl/clock_gate.v lms_update.v \
+	  $(CURDIR)/formal/lms_update_reference.v $(CURDIR)/formal/lms_compare.sv $(CURDIR)/tests/lms_compare/main.cpp > build.log 2>&1 || \
+	  { tail -n 20 $(FORMAL_DIR)/$(1)/build.log; exit 1; }
+endef
+
+.PHONY: lms_compare lms_compare_control lms_equivalence lms_equivalence_control
+
+lms_compare:
+	$(call lms_compare_build,lms_compare,)
+	cd $(FORMAL_DIR)/lms_compare && for seed in $(LMS_COMPARE_SEEDS); do \
+	  ./obj/Vlms_compare $(LMS_COMPARE_CYCLES) $$seed || exit 1; done
+
+lms_compare_control:
+	$(call lms_compare_build,lms_compare_control,control_rounding_13)
+	cd $(FORMAL_DIR)/lms_compare_control && ! ./obj/Vlms_compare $(LMS_COMPARE_CYCLES) 1
+
+# $(1) folder, $(2) sed script or empty, $(3) task, $(4) the exit of sby that passes
+define lms_equivalence_run
+	rm -rf $(FORMAL_DIR)/$(1)
+	mkdir -p $(FORMAL_DIR)/$(1)
+	sed -e '' $(if $(2),-f $(CURDIR)/formal/mutants/$(2).sed) $(FORMAL_ROOT_DIR)/rtl/lms_update.v > $(FORMAL_DIR)/$(1)/lms_update.v
+	cd $(FORMAL_DIR)/$(1) && FORMAL_ROOT=$(FORMAL_ROOT_DIR) FORMAL_LMS=$(FORMAL_DIR)/$(1)/lms_update.v \
+	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/lms_equivalence.sby $(3) > sby.log 2>&1; status=$$?; \
+	  grep -h -e 'summary: engine' -e 'summary: Elapsed clock' -e 'DONE' sby.log; \
+	  echo "$(1): sby exit $$status, $(4) expected"; test $$status -eq $(4)
+endef
+
+lms_equivalence:
+	$(call lms_equivalence_run,lms_equivalence,,induction,0)
+
+lms_equivalence_control:
+	$(call lms_equivalence_run,lms_equivalence_control,control_rounding_13,induction,2)
+
 include formal/hold.mk
 include formal/push_error.mk
 

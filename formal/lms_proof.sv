@@ -1,6 +1,6 @@
 // Lane 0's weights against a mutated copy of its LMS update. Both copies
 // take their inputs from one record sequencer and the T stages of lanes 0
-// and 1. Every input of those, the template data and the error are free.
+// and 1. Every input of those, the template data and C3's error are free.
 module lms_proof (
     input  wire        clk,
     input  wire        rst_n,
@@ -66,7 +66,7 @@ module lms_proof (
         .template_word0 (template_words[15:0]), .template_word1 (template_words[31:16]),
         .template_mode (template_mode), .template_valid (template_valid),
         .partner_sample (own_sample1), .quiet (quiet), .baseline_step (baseline_step),
-        .weights (weights), .own_sample (own_sample0), .taps (taps0), .error ()
+        .weights (weights), .own_sample (own_sample0), .taps (taps0), .error (), .error_next ()
     );
 
     canceller #(.TAPS (2), .LANE (1)) lane1 (
@@ -75,24 +75,24 @@ module lms_proof (
         .template_word0 (template_words[47:32]), .template_word1 (template_words[63:48]),
         .template_mode (template_mode), .template_valid (template_valid),
         .partner_sample (own_sample0), .quiet (quiet), .baseline_step (baseline_step),
-        .weights (partner_weights), .own_sample (own_sample1), .taps (), .error ()
+        .weights (partner_weights), .own_sample (own_sample1), .taps (), .error (), .error_next ()
     );
 
     lms_update #(.TAPS (2)) gold (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step), .taps (taps0),
-        .error (error), .update (update), .tap_step (tap_step), .weights (weights)
+        .error_next (error), .update (update), .tap_step (tap_step), .weights (weights)
     );
 
     lms_update_mutant #(.TAPS (2)) mutant (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step), .taps (taps0),
-        .error (error), .update (update), .tap_step (tap_step), .weights (mutant_weights)
+        .error_next (error), .update (update), .tap_step (tap_step), .weights (mutant_weights)
     );
 
     // Strengthening for the induction
-    // The copies hold the same taps and Booth digits. Their copies of mu
-    // differ only while the digits in C4 are those of the word before a
-    // record's first word, whose taps are zero, and the flags of a record's
-    // first word down the pipeline say so.
+    // The copies hold the same taps, Booth digits and scaled errors. Their
+    // rounding bits differ only while the digits in C4 are those of the word
+    // before a record's first word, whose taps are zero, and the flags of a
+    // record's first word down the pipeline say so.
     wire booth_zero = ~|{gold.booth_negative, gold.booth_single, gold.booth_double};
     wire record_begins = sequencer.in_record & (sequencer.word_index == 11'd0);
     wire not_continuing = ~sequencer.in_record | (&sequencer.word_index);
@@ -104,8 +104,9 @@ module lms_proof (
         (gold.booth_negative == mutant.booth_negative) &
         (gold.booth_single == mutant.booth_single) &
         (gold.booth_double == mutant.booth_double) &
-        ((gold.tap_step_c4 == mutant.tap_step_c4) | booth_zero) &
-        ((sequencer.mu_c3 == gold.tap_step_c4) | booth_zero) &
+        (gold.error_c4 == mutant.error_c4) &
+        ((gold.rounding_c4 == mutant.rounding_c4) | booth_zero) &
+        (((|sequencer.mu_c3) == gold.rounding_c4) | booth_zero) &
         (~sequencer.begins_at[3] | (gold.taps_c3 == 32'd0)) &
         (~sequencer.begins_at[2] | (gold.taps_c2 == 32'd0)) &
         (~sequencer.begins_at[1] | (lane0_taps == 32'd0)) &

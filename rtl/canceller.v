@@ -23,7 +23,8 @@ module canceller #(
     input  wire [TAPS*18-1:0]   weights,
     output wire [15:0]          own_sample,
     output wire [TAPS*16-1:0]   taps,
-    output reg  [15:0]          error
+    output reg  [15:0]          error,
+    output wire [15:0]          error_next
 );
 
     localparam SUM_WIDTH = (TAPS == 1) ? 34 : (TAPS == 2) ? 35 : 36;
@@ -176,7 +177,7 @@ module canceller #(
     wire difference_high_zeros = ~|difference[DIFFERENCE_WIDTH-1:15];
     wire difference_overflow = ~(difference_high_ones | difference_high_zeros);
     wire [15:0] error_limit = difference[DIFFERENCE_WIDTH-1] ? 16'h8000 : 16'h7fff;
-    wire [15:0] error_next = difference_overflow ? error_limit : difference[15:0];
+    assign error_next = difference_overflow ? error_limit : difference[15:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

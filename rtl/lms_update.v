@@ -1,9 +1,8 @@
 // The LMS update keeps the tap weights of one lane and moves them on every
-// sample of a blank record. Stage C4 adds the Booth partial products of
-// e * t, the weight shifted left by mu with the rounding constant below it,
-// and the sign-extension constant in one compressor tree. One 34-bit carry
-// propagate add, a right shift by mu and an 18-bit clamp then give
-// sat(w + ((e * t + R) >> mu)), because w * 2^mu has no bits below 2^mu.
+// sample of a blank record. In C3 each tap takes its own copy of the error
+// shifted left by 15 - mu. Stage C4 then adds the Booth rows of that copy
+// times t, the weight times 2^15 and the rounding bit 2^14 in one tree, and
+// keeps bits 15 and up, which is sat(w + ((e * t + R) >> mu)) exactly.
 module lms_update #(
     parameter TAPS = 2
 ) (
@@ -12,16 +11,16 @@ module lms_update #(
     input  wire               scan_en,
     input  wire               step,
     input  wire [TAPS*16-1:0] taps,
-    input  wire [15:0]        error,
+    input  wire [15:0]        error_next,
     input  wire               update,
     input  wire [3:0]         tap_step,
     output reg  [TAPS*18-1:0] weights
 );
 
     // Each Booth row is sign extended by inverting its top bit and adding
-    // -2^16 at its weight. The sum of those constants for all eight rows,
-    // modulo 2^34, is this value.
-    localparam [33:0] SIGN_CONSTANT = 34'h3aaab0000;
+    // -2^31 at its weight. The sum of those constants for all eight rows,
+    // modulo 2^47, is this value.
+    localparam [46:0] SIGN_CONSTANT = 47'h555580000000;
 
     // Template samples, named after the stage that takes them
     reg [TAPS*16-1:0] taps_c2;
@@ -37,14 +36,20 @@ module lms_update #(
         end
     end
 
-    // Booth recoding and the lane's copy of mu during C3
-    reg  [TAPS*8-1:0] booth_negative;
-    reg  [TAPS*8-1:0] booth_single;
-    reg  [TAPS*8-1:0] booth_double;
-    reg  [3:0]        tap_step_c4;
-    wire [TAPS*8-1:0] negative_next;
-    wire [TAPS*8-1:0] single_next;
-    wire [TAPS*8-1:0] double_next;
+    // Booth recoding, the scaled error and the rounding bit during C3
+    // The shift by 15 - mu is the inverse of mu in four bits. Each tap keeps
+    // its own copy of the scaled error, so that no error bit drives the rows
+    // of both taps.
+    reg  [TAPS*8-1:0]  booth_negative;
+    reg  [TAPS*8-1:0]  booth_single;
+    reg  [TAPS*8-1:0]  booth_double;
+    reg  [TAPS*31-1:0] error_c4;
+    reg                rounding_c4;
+    wire [TAPS*8-1:0]  negative_next;
+    wire [TAPS*8-1:0]  single_next;
+    wire [TAPS*8-1:0]  double_next;
+    wire [30:0]        error_wide = {{15{error_next[15]}}, error_next};
+    wire [30:0]        error_scaled = error_wide << (~tap_step);
 
     genvar tap;
     genvar digit;
@@ -65,50 +70,50 @@ module lms_update #(
             booth_negative <= {TAPS*8{1'b0}};
             booth_single <= {TAPS*8{1'b0}};
             booth_double <= {TAPS*8{1'b0}};
-            tap_step_c4 <= 4'd0;
+            error_c4 <= {TAPS*31{1'b0}};
+            rounding_c4 <= 1'b0;
         end else if (step) begin
             booth_negative <= negative_next;
             booth_single <= single_next;
             booth_double <= double_next;
-            tap_step_c4 <= tap_step;
+            error_c4 <= {TAPS{error_scaled}};
+            rounding_c4 <= |tap_step;
         end
     end
 
     // Stage C4
-    // The clamp tests the sum before the shift: w + g fits in 18 bits when
-    // bits 33 down to 17 + mu of the sum all equal its sign.
-    wire [33:0] rounding = (tap_step_c4 == 4'd0) ? 34'd0 : (34'd1 << (tap_step_c4 - 4'd1));
-    wire [33:0] limit_mask = {34{1'b1}} << (6'd17 + {2'b00, tap_step_c4});
-    wire [16:0] error_single = {error[15], error};
-    wire [16:0] error_double = {error, 1'b0};
+    // The sum is below 2^46 in size, so bits 46 down to 15 hold the shifted
+    // value, and it fits in 18 bits when bits 46 down to 32 are all equal.
     wire [TAPS*18-1:0] weights_next;
 
     generate
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : gen_update
             wire [17:0] weight = weights[tap*18 +: 18];
-            wire [33:0] weight_row = ({{16{weight[17]}}, weight} << tap_step_c4) | rounding;
-            wire [33:0] correction_row;
-            wire [33:0] booth_rows [0:7];
+            wire [30:0] error_tap = error_c4[tap*31 +: 31];
+            wire [31:0] error_single = {error_tap[30], error_tap};
+            wire [31:0] error_double = {error_tap, 1'b0};
+            wire [46:0] weight_row = {{14{weight[17]}}, weight, 15'd0} | {32'd0, rounding_c4, 14'd0};
+            wire [46:0] correction_row;
+            wire [46:0] booth_rows [0:7];
 
             for (digit = 0; digit < 8; digit = digit + 1) begin : gen_row
                 wire        negative = booth_negative[tap*8+digit];
-                wire [16:0] magnitude = ({17{booth_single[tap*8+digit]}} & error_single) | ({17{booth_double[tap*8+digit]}} & error_double);
-                wire [16:0] row_bits = magnitude ^ {17{negative}};
-                assign booth_rows[digit] = {17'd0, ~row_bits[16], row_bits[15:0]} << (2*digit);
+                wire [31:0] magnitude = ({32{booth_single[tap*8+digit]}} & error_single) | ({32{booth_double[tap*8+digit]}} & error_double);
+                wire [31:0] row_bits = magnitude ^ {32{negative}};
+                assign booth_rows[digit] = {15'd0, ~row_bits[31], row_bits[30:0]} << (2*digit);
                 assign correction_row[2*digit] = negative;
                 assign correction_row[2*digit+1] = 1'b0;
             end
 
-            assign correction_row[33:16] = SIGN_CONSTANT[33:16];
+            assign correction_row[46:16] = SIGN_CONSTANT[46:16];
 
-            wire [33:0] total = booth_rows[0] + booth_rows[1] + booth_rows[2] + booth_rows[3]
+            wire [46:0] total = booth_rows[0] + booth_rows[1] + booth_rows[2] + booth_rows[3]
                               + booth_rows[4] + booth_rows[5] + booth_rows[6] + booth_rows[7]
                               + correction_row + weight_row;
 
-            wire [17:0] shifted = total[{2'b00, tap_step_c4} +: 18];
-            wire        overflow = |((total ^ {34{total[33]}}) & limit_mask);
-            wire [17:0] limit = total[33] ? 18'h20000 : 18'h1ffff;
-            assign weights_next[tap*18 +: 18] = overflow ? limit : shifted;
+            wire        overflow = ~(&total[46:32] | ~|total[46:32]);
+            wire [17:0] limit = total[46] ? 18'h20000 : 18'h1ffff;
+            assign weights_next[tap*18 +: 18] = overflow ? limit : total[32:15];
         end
     endgenerate
 

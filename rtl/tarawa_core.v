@@ -288,6 +288,7 @@ module tarawa_core #(
     wire [63:0]        template_words1 = {template_b1, template_a1};
     wire [63:0]        own_samples;
     wire [63:0]        errors;
+    wire [63:0]        errors_next;
     wire [4*TAPS*18-1:0] weights;
     wire [4*TAPS*16-1:0] taps;
     wire [127:0]       readout_data;
@@ -321,21 +322,22 @@ module tarawa_core #(
                 .weights        (weights[lane*TAPS*18 +: TAPS*18]),
                 .own_sample     (own_samples[lane*16 +: 16]),
                 .taps           (taps[lane*TAPS*16 +: TAPS*16]),
-                .error          (errors[lane*16 +: 16])
+                .error          (errors[lane*16 +: 16]),
+                .error_next     (errors_next[lane*16 +: 16])
             );
 
             lms_update #(
                 .TAPS (TAPS)
             ) u_lms (
-                .clk      (core_clk),
-                .rst_n    (core_rst_n),
-                .scan_en  (scan_en),
-                .step     (step),
-                .taps     (taps[lane*TAPS*16 +: TAPS*16]),
-                .error    (errors[lane*16 +: 16]),
-                .update   (update),
-                .tap_step (tap_step),
-                .weights  (weights[lane*TAPS*18 +: TAPS*18])
+                .clk        (core_clk),
+                .rst_n      (core_rst_n),
+                .scan_en    (scan_en),
+                .step       (step),
+                .taps       (taps[lane*TAPS*16 +: TAPS*16]),
+                .error_next (errors_next[lane*16 +: 16]),
+                .update     (update),
+                .tap_step   (tap_step),
+                .weights    (weights[lane*TAPS*18 +: TAPS*18])
             );
 
             averager_lane u_averager (
