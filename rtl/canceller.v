@@ -27,7 +27,6 @@ module canceller #(
     output wire [15:0]          error_next
 );
 
-    localparam SUM_WIDTH = (TAPS == 1) ? 34 : (TAPS == 2) ? 35 : 36;
     localparam RESIDUAL_WIDTH = (TAPS == 1) ? 18 : 19;
     localparam DIFFERENCE_WIDTH = RESIDUAL_WIDTH + 1;
 
@@ -138,19 +137,20 @@ module canceller #(
     end
 
     // Stage C2
+    // x - ((p + 2^15) >> 16) equals (x * 2^16 - p + 2^15 - 1) >> 16, and -p is
+    // the sum of the inverted products plus TAPS. The prediction and the
+    // residual so take one carry network instead of two in a row.
     integer i;
-    reg signed [SUM_WIDTH-1:0] product_sum;
+    reg [RESIDUAL_WIDTH+15:0] residual_sum;
+    wire signed [RESIDUAL_WIDTH-1:0] sample_value = {{RESIDUAL_WIDTH-15{~code_c2[7]}}, code_c2[6:0], 8'd0};
 
     always @(*) begin
-        product_sum = {SUM_WIDTH{1'b0}};
+        residual_sum = {sample_value, 16'd0} + 32767 + TAPS;
         for (i = 0; i < TAPS; i = i + 1)
-            product_sum = product_sum + {{SUM_WIDTH-34{products[i*34+33]}}, products[i*34 +: 34]};
+            residual_sum = residual_sum + ~{{RESIDUAL_WIDTH-18{products[i*34+33]}}, products[i*34 +: 34]};
     end
 
-    wire signed [SUM_WIDTH-1:0] product_sum_rounded = product_sum + 32768;
-    wire signed [SUM_WIDTH-17:0] prediction = product_sum_rounded[SUM_WIDTH-1:16];
-    wire signed [RESIDUAL_WIDTH-1:0] sample_value = {{RESIDUAL_WIDTH-15{~code_c2[7]}}, code_c2[6:0], 8'd0};
-    wire signed [RESIDUAL_WIDTH-1:0] residual_next = sample_value - prediction[RESIDUAL_WIDTH-1:0];
+    wire signed [RESIDUAL_WIDTH-1:0] residual_next = residual_sum[RESIDUAL_WIDTH+15:16];
 
     reg signed [RESIDUAL_WIDTH-1:0] residual;
     reg        [3:0]                baseline_step_c3;
