@@ -63,7 +63,8 @@ proof_control_100_weights:
 # lms_compare runs both in the simulator on random inputs with corner values
 # and every mu; it is a simulation, not a proof. lms_equivalence tries the
 # proof. Each has a control with the rounding bit one place low, which must
-# fail. $(1) folder, $(2) sed script or empty.
+# fail; the proof's control runs the same harness as a bounded check of ten
+# cycles. $(1) folder, $(2) sed script or empty.
 LMS_COMPARE_CYCLES ?= 4000000
 LMS_COMPARE_SEEDS ?= 1 2 3
 VERILATOR ?= verilator
@@ -104,7 +105,7 @@ lms_equivalence:
 	$(call lms_equivalence_run,lms_equivalence,,induction,0)
 
 lms_equivalence_control:
-	$(call lms_equivalence_run,lms_equivalence_control,control_rounding_13,induction,2)
+	$(call lms_equivalence_run,lms_equivalence_control,control_rounding_13,bmc,2)
 
 include formal/hold.mk
 include formal/push_error.mk
