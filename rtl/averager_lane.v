@@ -1,12 +1,14 @@
 // The averager of one lane adds each corrected sample into its bin. A bin is
 // read on port A of the macro for its half of the record, the data is kept
 // beside the macro, and the sum is written on port B three steps after the
-// read. The first averaged record of a run writes the sample without a
+// read. Each read is set up a cycle before its step, because the data passes
+// a register at the macro on its way here. The first averaged record of a run writes the sample without a
 // read. Between runs the readout reads the bins through the same port A.
 module averager_lane (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        step,
+    input  wire        next_step,
     input  wire [15:0] error,
     input  wire        average_read,
     input  wire [10:0] read_word,
@@ -35,7 +37,7 @@ module averager_lane (
             readout_owner <= 1'b0;
         else if (readout_read)
             readout_owner <= 1'b1;
-        else if (step)
+        else if (next_step)
             readout_owner <= 1'b0;
     end
 
@@ -46,7 +48,7 @@ module averager_lane (
         end else if (readout_read) begin
             bins_read <= {readout_word[10], ~readout_word[10]};
             bins_read_address <= readout_word[9:0];
-        end else if (step) begin
+        end else if (next_step) begin
             bins_read <= {2{average_read}} & {read_word[10], ~read_word[10]};
             bins_read_address <= read_word[9:0];
         end else if (readout_owner) begin
@@ -55,37 +57,31 @@ module averager_lane (
     end
 
     // Read data capture
-    // For averaging, the data out belongs to our word in the cycle after a
-    // step, so that cycle's data is kept and the next step takes it either
-    // straight or from the capture register. A readout read is kept in the
-    // cycle after it.
+    // The read data registers show the data of the port A read of two
+    // cycles before. For averaging, that is our word's data in the cycle
+    // after a step, so that cycle's data is kept and the next step takes it
+    // either straight or from the capture register. A readout takes the data
+    // in the third cycle after its request.
     reg         step_last;
-    reg         read_last;
-    reg         half_last;
-    reg         readout_last;
+    reg  [1:0]  half_last;
     reg  [31:0] captured;
     reg  [31:0] bin_value;
-    wire [31:0] read_data = half_last ? bins_read_data1 : bins_read_data0;
-    wire        capture = read_last & (step_last | readout_last);
-    wire [31:0] capture_next = capture ? read_data : captured;
+    wire [31:0] read_data = half_last[1] ? bins_read_data1 : bins_read_data0;
+    wire [31:0] capture_next = step_last ? read_data : captured;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_last <= 1'b0;
-            read_last <= 1'b0;
-            half_last <= 1'b0;
-            readout_last <= 1'b0;
+            half_last <= 2'b00;
             captured <= 32'd0;
         end else begin
             step_last <= step;
-            read_last <= |bins_read;
-            half_last <= bins_read[1];
-            readout_last <= readout_owner;
+            half_last <= {half_last[0], bins_read[1]};
             captured <= capture_next;
         end
     end
 
-    assign readout_data = captured;
+    assign readout_data = read_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

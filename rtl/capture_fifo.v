@@ -1,6 +1,7 @@
 // ADC capture: port registers on adc_clk and an eight-entry FIFO into core_clk.
 // Every adc_clk edge takes one 35-bit word, and the core side hands each word
-// on as a one-cycle word_valid. Words enter the FIFO only once the core's
+// on as a one-cycle word_valid, which next_valid and next_word announce a
+// cycle ahead. Words enter the FIFO only once the core's
 // reset release has crossed into adc_clk. That crossing takes up to four
 // adc_clk edges after the core leaves reset, so words wait two extra stages
 // on their way in, and the first word after reset is still delivered.
@@ -16,7 +17,9 @@ module capture_fifo (
     input  wire        adc_blank,
     input  wire        adc_mode,
     output wire        word_valid,
-    output wire [34:0] word
+    output wire [34:0] word,
+    output wire        next_valid,
+    output wire [34:0] next_word
 );
 
     reg  [34:0] port_word;
@@ -76,7 +79,9 @@ module capture_fifo (
         .read_take          (1'b1),
         .read_full          (),
         .read_valid         (word_valid),
-        .read_data          (word)
+        .read_data          (word),
+        .read_next_valid    (next_valid),
+        .read_next_data     (next_word)
     );
 
 endmodule

@@ -4,7 +4,9 @@
 // The read side keeps one output register, which refills from the FIFO
 // whenever it is empty or being taken, so a reader that takes every cycle
 // sees read_valid for exactly one cycle per word. read_full tells a reader
-// that all eight entries are written behind the output register.
+// that all eight entries are written behind the output register, and
+// read_next_valid and read_next_data show what the output register takes at
+// the next edge.
 module gray_fifo #(
     parameter WIDTH = 32
 ) (
@@ -19,7 +21,9 @@ module gray_fifo #(
     input  wire             read_take,
     output wire             read_full,
     output reg              read_valid,
-    output reg  [WIDTH-1:0] read_data
+    output reg  [WIDTH-1:0] read_data,
+    output wire             read_next_valid,
+    output wire [WIDTH-1:0] read_next_data
 );
 
     reg  [3:0] write_pointer;
@@ -103,6 +107,8 @@ module gray_fifo #(
     assign read_full = (write_gray_synced == {~read_gray[3:2], read_gray[1:0]});
     assign read_free = ~read_valid | read_take;
     assign read_load = read_free & ~read_empty;
+    assign read_next_valid = read_free ? ~read_empty : read_valid;
+    assign read_next_data = read_load ? entry_data[read_pointer[2:0]] : read_data;
 
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
@@ -117,15 +123,15 @@ module gray_fifo #(
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n)
             read_valid <= 1'b0;
-        else if (read_free)
-            read_valid <= ~read_empty;
+        else
+            read_valid <= read_next_valid;
     end
 
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n)
             read_data <= {WIDTH{1'b0}};
-        else if (read_load)
-            read_data <= entry_data[read_pointer[2:0]];
+        else
+            read_data <= read_next_data;
     end
 
 endmodule

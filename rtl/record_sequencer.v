@@ -9,6 +9,9 @@ module record_sequencer (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        step,
+    input  wire        next_step,
+    input  wire        next_word_push,
+    input  wire        next_word_mode,
     input  wire        word_push,
     input  wire        word_blank,
     input  wire        word_mode,
@@ -61,18 +64,25 @@ module record_sequencer (
 
     // Record word counter
     // These registers describe the word in the first pipeline position, the
-    // last word taken from the capture FIFO.
+    // last word taken from the capture FIFO. The next two word indexes and
+    // the last-word flags are kept beside it, so that no carry chain lies
+    // between a step and the template address.
     reg        in_record;
     reg [10:0] word_index;
+    reg [10:0] word_plus_one;
+    reg [10:0] word_plus_two;
+    reg        word_last;
+    reg        word_before_last;
     reg        averaged;
     reg        first;
 
-    wire continuing = in_record & ~&word_index;
+    wire continuing = in_record & ~word_last;
     wire starts = step & word_push & ~continuing;
     wire ignored = step & word_push & continuing;
 
     wire        in_record_next = step ? (word_push | continuing) : in_record;
-    wire [10:0] word_index_next = (step & continuing) ? word_index + 11'd1 : (step ? 11'd0 : word_index);
+    wire [10:0] word_index_next = (step & continuing) ? word_plus_one : (step ? 11'd0 : word_index);
+    wire        word_last_next = step ? (continuing & word_before_last) : word_last;
 
     // Settings of the record in progress
     // Every clock gate here also opens in reset, so that a clock edge clears
@@ -204,11 +214,19 @@ module record_sequencer (
         if (!rst_n) begin
             in_record <= 1'b0;
             word_index <= 11'd0;
+            word_plus_one <= 11'd1;
+            word_plus_two <= 11'd2;
+            word_last <= 1'b0;
+            word_before_last <= 1'b0;
             averaged <= 1'b0;
             first <= 1'b0;
         end else begin
             in_record <= in_record_next;
             word_index <= word_index_next;
+            word_plus_one <= word_index_next + 11'd1;
+            word_plus_two <= word_index_next + 11'd2;
+            word_last <= word_last_next;
+            word_before_last <= word_index_next == 11'd2046;
             if (starts) begin
                 averaged <= average_start;
                 first <= run_state == ARMED;
@@ -288,8 +306,10 @@ module record_sequencer (
     assign baseline_step = kb_c2;
     assign update = update_at[5];
     assign tap_step = mu_c3;
-    assign average_read = averaged_at[2] & ~first_at[2];
-    assign read_word = word_c1;
+    // Bin reads are set up a cycle before the step at which C1 takes their
+    // word, for the read data register at the macro.
+    assign average_read = step ? (averaged_at[1] & ~first_at[1]) : (averaged_at[2] & ~first_at[2]);
+    assign read_word = step ? word_t : word_c1;
     assign average_write = averaged_at[5];
     assign average_first = first_at[5];
     assign write_word = word_c4;
@@ -320,9 +340,20 @@ module record_sequencer (
     reg        hold_upper;
     reg [15:0] hold_data;
 
-    wire       reading_next = in_record_next & ~word_index_next[10] & ~word_index_next[9];
-    wire       mode_next = starts ? word_mode : record_mode;
-    wire [1:0] mode_reading = {reading_next & mode_next, reading_next & ~mode_next};
+    // Template reads are set up for the word that the capture FIFO delivers
+    // next, a cycle ahead of its step, for the read data register at the
+    // macro.
+    wire        continuing_next = in_record_next & ~word_last_next;
+    wire [10:0] word_plus_one_next = step ? (continuing ? word_plus_two : 11'd1) : word_plus_one;
+    wire        starts_ahead = next_step & next_word_push & ~continuing_next;
+    wire        in_record_ahead = next_step ? (next_word_push | continuing_next) : in_record_next;
+    wire [10:0] word_index_ahead = (next_step & continuing_next) ? word_plus_one_next :
+                                   (next_step ? 11'd0 : word_index_next);
+    wire        reading_ahead = in_record_ahead & ~word_index_ahead[10] & ~word_index_ahead[9];
+    wire        mode_next = starts ? word_mode : record_mode;
+    wire        mode_ahead = starts_ahead ? next_word_mode : mode_next;
+    wire [1:0]  mode_reading = {reading_ahead & mode_ahead, reading_ahead & ~mode_ahead};
+
     wire       hold_load = tmpl_write & ~hold_full;
     wire       hold_write = hold_full & ~hold_writing & ~mode_reading[hold_mode];
 
@@ -470,8 +501,8 @@ module record_sequencer (
 
     assign template_read = {mode_reading, mode_reading};
     assign template_write = {4{hold_write}} & hold_target;
-    assign template_address0 = (hold_write & ~hold_mode) ? hold_address : word_index_next[8:0];
-    assign template_address1 = (hold_write & hold_mode) ? hold_address : word_index_next[8:0];
+    assign template_address0 = (hold_write & ~hold_mode) ? hold_address : word_index_ahead[8:0];
+    assign template_address1 = (hold_write & hold_mode) ? hold_address : word_index_ahead[8:0];
     assign template_write_data = {hold_data, hold_data};
     assign template_write_mask = hold_upper ? 32'hffff0000 : 32'h0000ffff;
 

@@ -12,6 +12,7 @@ module sram_bins (
 
     wire        read_enable = read & ~test_mode;
     wire        write_enable = write & ~test_mode;
+    wire [31:0] macro_read_data;
     wire [31:0] unused_port_b_data;
 
     RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
@@ -22,7 +23,7 @@ module sram_bins (
         .A_ADDR      (read_address),
         .A_DIN       (32'd0),
         .A_DLY       (1'b1),
-        .A_DOUT      (read_data),
+        .A_DOUT      (macro_read_data),
         .A_BM        (32'hffffffff),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
@@ -50,6 +51,16 @@ module sram_bins (
         .B_BIST_DIN  (32'd0),
         .B_BIST_BM   (32'd0)
     );
+
+    // Read data register
+    // It takes the macro's output with no logic in front, so the whole next
+    // cycle is left for the muxes and the adder behind it.
+    reg [31:0] read_data_q;
+
+    always @(posedge clk)
+        read_data_q <= macro_read_data;
+
+    assign read_data = read_data_q;
 
     // The macro has no conflict handling, and a read and a write of one word
     // in one cycle leave the read undefined.

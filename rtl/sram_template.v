@@ -34,6 +34,7 @@ module sram_template (
 
     wire read_enable = read_q & ~test_mode;
     wire write_enable = write_q & ~test_mode;
+    wire [31:0] macro_read_data;
 
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -43,7 +44,7 @@ module sram_template (
         .A_ADDR      (address_q),
         .A_DIN       (write_data),
         .A_DLY       (1'b1),
-        .A_DOUT      (read_data),
+        .A_DOUT      (macro_read_data),
         .A_BM        (write_mask),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
@@ -54,6 +55,17 @@ module sram_template (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0)
     );
+
+    // Read data register
+    // It takes the macro's output with no logic in front. The macro reads a
+    // word's address again until the next step, so the register may load in
+    // every cycle.
+    reg [31:0] read_data_q;
+
+    always @(posedge clk)
+        read_data_q <= macro_read_data;
+
+    assign read_data = read_data_q;
 
     // Read and write never share a cycle
     always @(posedge clk) begin

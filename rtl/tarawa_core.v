@@ -71,6 +71,8 @@ module tarawa_core #(
     // Capture FIFO
     wire        step;
     wire [34:0] word;
+    wire        next_step;
+    wire [34:0] next_word;
 
     capture_fifo u_capture (
         .adc_clk    (adc_root),
@@ -84,7 +86,9 @@ module tarawa_core #(
         .adc_blank  (adc_blank),
         .adc_mode   (adc_mode),
         .word_valid (step),
-        .word       (word)
+        .word       (word),
+        .next_valid (next_step),
+        .next_word  (next_word)
     );
 
     // Host link
@@ -183,6 +187,9 @@ module tarawa_core #(
         .rst_n               (core_rst_n),
         .scan_en             (scan_en),
         .step                (step),
+        .next_step           (next_step),
+        .next_word_push      (next_word[32]),
+        .next_word_mode      (next_word[34]),
         .word_push           (word[32]),
         .word_blank          (word[33]),
         .word_mode           (word[34]),
@@ -342,6 +349,7 @@ module tarawa_core #(
                 .clk                (core_clk),
                 .rst_n              (core_rst_n),
                 .step               (step),
+                .next_step          (next_step),
                 .error              (errors[lane*16 +: 16]),
                 .average_read       (average_read),
                 .read_word          (read_word),
@@ -453,7 +461,7 @@ module tarawa_core #(
 
     // Bin readout
     // A read reaches bin_data four cycles after bin_read: the lane's port
-    // registers, the macro, the capture register beside it, and this one.
+    // registers, the macro, its read data register, and this one.
     reg [1:0] readout_lane1;
     reg [1:0] readout_lane2;
     reg [1:0] readout_lane3;
