@@ -98,7 +98,15 @@ module lms_proof (
     wire not_continuing = ~sequencer.in_record | (&sequencer.word_index);
     wire [31:0] lane0_taps = {lane0.gen_partner_previous.partner_previous, lane0.own_current};
 
-    wire held =
+    // The sequencer's next word indexes and last-word flags follow its word
+    // index.
+    wire word_helpers =
+        (sequencer.word_plus_one == sequencer.word_index + 11'd1) &
+        (sequencer.word_plus_two == sequencer.word_index + 11'd2) &
+        (sequencer.word_last == (&sequencer.word_index)) &
+        (sequencer.word_before_last == (sequencer.word_index == 11'd2046));
+
+    wire held = word_helpers &
         (gold.taps_c2 == mutant.taps_c2) &
         (gold.taps_c3 == mutant.taps_c3) &
         (gold.booth_negative == mutant.booth_negative) &

@@ -214,7 +214,19 @@ module update_proof (
         end
     end
 
-    wire held = sequencers_agree & lms_agree & words_follow & template_zero &
+    // The sequencer's next word indexes and last-word flags follow its word
+    // index.
+    wire word_helpers =
+        (sequencer.word_plus_one == sequencer.word_index + 11'd1) &
+        (sequencer.word_plus_two == sequencer.word_index + 11'd2) &
+        (sequencer.word_last == (&sequencer.word_index)) &
+        (sequencer.word_before_last == (sequencer.word_index == 11'd2046)) &
+        (sequencer_at_enable.word_plus_one == sequencer.word_plus_one) &
+        (sequencer_at_enable.word_plus_two == sequencer.word_plus_two) &
+        (sequencer_at_enable.word_last == sequencer.word_last) &
+        (sequencer_at_enable.word_before_last == sequencer.word_before_last);
+
+    wire held = sequencers_agree & lms_agree & words_follow & template_zero & word_helpers &
         (&follows_record) & (&flag_agrees);
 `endif
 
