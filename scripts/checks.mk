@@ -66,7 +66,7 @@ CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_curr
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
   check_unloaded_cells check_spares
 
-.PHONY: signoff_scripts outline $(CHECK_TARGETS)
+.PHONY: signoff_scripts outline stage_delays $(CHECK_TARGETS)
 
 # Every script runs, and the target fails if any of them failed.
 signoff_scripts:
@@ -77,6 +77,14 @@ $(CHECK_OUT):
 
 check_utilization: | $(CHECK_OUT)
 	@$(call check_tcl,scripts/utilization.tcl,utilization)
+
+# Worst arrival of each pipeline stage in synthesis and at placement, for
+# the specification's table of stage delays
+stage_delays: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/stage_delays.tcl,stage_delays_synthesis,STAGE_NETLIST=$(SYNTH_NETLIST) \
+	  CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc)
+	@$(call check_tcl,scripts/stage_delays.tcl,stage_delays_placement,CHECK_DEF=$(PLACED_DEF) \
+	  CHECK_PARASITICS=placement CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc)
 
 # The outline of the frozen RTL from a layout of it (CHECK_DEF), as the make
 # include that the flow reads. OUTLINE_SOURCE names the run in its header.
