@@ -42,11 +42,11 @@ averager lane.
    * - capture FIFO
      - ``capture_fifo``
      - adc_clk, core_clk
-     - port registers, 8-entry Gray-pointer FIFO of 35-bit words
+     - port registers, 8-entry Gray-pointer FIFO of 35-bit words, next word shown a cycle ahead
    * - record sequencer
      - ``record_sequencer``
      - core_clk
-     - record word counter, record settings and tap hold, template addresses, run states, counts, error flag, quiet window, template holding register
+     - record word counter with the next two word indexes, record settings and tap hold, template addresses a word ahead, run states, counts, error flag, quiet window, template holding register
    * - canceller
      - ``canceller`` (x4)
      - core_clk
@@ -85,7 +85,10 @@ predict the spectra bit for bit (finding R15 of the design review).
 
 Every word steps the pipeline, inside a record or not, so a record's last
 results leave the pipeline within eight words after its last word. A stopped
-``adc_clk`` leaves them in the pipeline until it runs again.
+``adc_clk`` leaves them in the pipeline until it runs again. The registers
+around the SRAM reads are the exception. The read data registers at the SRAMs
+load in every cycle, and the registers that set up the reads load in the cycle
+before a step (Template reads and writes, Averager).
 
 Capture FIFO
 ~~~~~~~~~~~~
@@ -105,6 +108,17 @@ is in reset. The 103 MHz grade is the tighter case. The write pointer crosses
 into ``core_clk`` in Gray code through two ``sync_bit`` stages, and the read
 pointer back the same way.
 The push flags travel inside the word, so they never cross on their own.
+
+The FIFO's output register holds the word of the current step
+(``word_valid`` and ``word``). Its inputs also leave the FIFO as
+``next_valid`` and ``next_word``, which show in every cycle what the output
+register will hold in the next one. ``next_valid`` is high in the cycle before
+each step, because the core takes every word. The sequencer uses the push and
+mode bits of ``next_word`` to start each template read a cycle early (Template
+reads and writes). Like ``word``, ``next_word`` comes from an entry written at
+least two synchronizer stages before the pointer shows it, and it is stable
+when used. Its paths start in ``adc_clk`` and are held to the crossing bound
+of 8.0 ns (Timing).
 
 Record sequencer
 ~~~~~~~~~~~~~~~~
@@ -147,6 +161,44 @@ rises at the end of ``c + 1``. A push ignored in the cycle before
 ``readout_start`` or in its cycle sets the flag again after the clear, and is
 counted in the next header. ``cfg_push_error`` is cleared by the core reset.
 
+The word counter describes the word in the first pipeline position, the last
+word taken from the capture FIFO. Beside its index the sequencer keeps the next
+two indexes and the last-word flags in registers, all loaded in every cycle from
+the counter's next state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - register
+     - bits
+     - content
+   * - ``in_record``
+     - 1
+     - the word in the first position belongs to a record
+   * - ``word_index``
+     - 11
+     - its record word ``k``, 0 outside a record
+   * - ``word_plus_one``
+     - 11
+     - ``k + 1``
+   * - ``word_plus_two``
+     - 11
+     - ``k + 2``
+   * - ``word_last``
+     - 1
+     - the word is record word 2,047
+   * - ``word_before_last``
+     - 1
+     - ``k`` is 2,046
+
+A step inside a record then takes ``word_plus_one`` and ``word_last`` as they
+are, and the look-ahead index of the template reads is a choice among
+``word_plus_one``, ``word_plus_two`` and 0. No increment and no compare with
+2,047 lies between a step or ``next_valid`` and the template address
+registers. That path starts at the capture FIFO and holds only muxes and a few
+gates.
+
 Canceller and LMS loop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -161,19 +213,19 @@ The pipeline has a template stage and four loop stages:
      - work
      - registers at the end
    * - T
-     - template word of the record's mode from the register at the SRAM's pins, t[n-1] from the previous word
+     - template word of the record's mode from ``read_data_q`` at the SRAM's pins, t[n-1] from the previous word
      - t[n], t[n-1]
    * - C1
      - products w_i x t[n-i], 18 x 16 bits
      - products
    * - C2
-     - p = rounded sum of products, r = x - p
+     - r = x - p in one carry network
      - r
    * - C3
-     - e = sat(r - round(b)), b update in the quiet window
-     - e, b
+     - e = sat(r - round(b)), b update in the quiet window, e x 2^(15 - mu) for each tap, Booth digits of t[n-i]
+     - e, b, error_c4, rounding_c4, Booth digits
    * - C4
-     - w_i + (e x t[n-i] + R) >> mu, saturated to 18 bits, on blank records that are not held
+     - (w_i x 2^15 + error_c4 x t[n-i] + 2^14 [mu > 0]) >> 15, saturated to 18 bits, on blank records that are not held
      - w_i
 
 The weight loop is w, C1, C2, C3, C4, w. The products for word ``s`` are taken
@@ -192,18 +244,18 @@ between records while the weights carry over, so a weight can't be stored
 pre-shifted by ``mu``. For example, ``w = 1,000`` stored as 16,000 at
 ``mu = 4`` would read back as 62 when the next blank record runs at
 ``mu = 8``. The adaptation case runs back-to-back records with different step
-sizes, and its spectra must match the model bit for bit. C4 is the tightest
-stage (Timing). The baseline loop is a single register in C3.
+sizes, and its spectra must match the model bit for bit. The form that C2 to
+C4 take is given under Loop arithmetic below, and their timing under Timing.
+The baseline loop is a single register in C3.
 
 Lane 0 takes ``t[n-1]`` from a register that holds lane 1's template sample of
 the previous word. It loads on steps only, so FIFO bubbles can't shift it
 (finding R4). It needs no clear of its own: the word before a record's first
 word is either outside a record or word 2,047 of the previous one, and both
-have ``t = 0``. The template and bin macros are read again in every cycle until
-the next step, so a bubble right after a read can't lose the data. The read
-data goes straight into a register at the macro's data pins, and every mux
-comes after that register (Timing). Template reads cover words 0 to 511 of a
-record, and ``t`` is zero after that.
+have ``t = 0``. Template reads cover words 0 to 511 of a record, and ``t`` is
+zero after that. Stage T takes the template data from ``read_data_q``, the
+register at the macro's data pins, through the mode mux and either straight
+or, after a bubble, from its capture register (Template reads and writes).
 
 The taps adapt on every sample of a blank record, and ``blank`` is driven by
 the pulser controller, not by the host. When the ion gate leaks, a blank record
@@ -235,18 +287,185 @@ on the template length. A deliberate fault with the hold at the enable
 survives every bench run for that reason, and is listed as one that no pin can
 show (design review, E1).
 
+Loop arithmetic
+~~~~~~~~~~~~~~~
+
+C2 forms the residual in a single carry network. Since
+``-floor(a / 2^16) = floor((2^16 - 1 - a) / 2^16)`` and ``-P`` is the sum of
+the inverted products plus ``TAPS``,
+
+.. code-block:: text
+
+   r = x - ((P + 2^15) >> 16)
+     = (x * 2^16 + sum of ~p_i + TAPS + 2^15 - 1) >> 16       modulo 2^19
+
+The products are sign extended to 35 bits and added with ``x * 2^16`` and the
+constant, and ``r`` is bits 34 to 16 of the sum. ``r`` always fits in 19 bits,
+so the result is exact. The prediction ``p`` is never formed on its own.
+
+The update of a weight is split between C3 and C4 so that neither a variable
+shift nor the step size is left in C4. In C3 each tap of the lane takes a
+copy of the new error ``e`` shifted left by ``15 - mu`` (the inverse of ``mu``
+in four bits), the rounding bit, and the Booth digits of its template sample:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - register
+     - bits
+     - content after C3
+   * - ``error_c4``
+     - 31 a tap
+     - ``e * 2^(15 - mu)``, sign extended
+   * - ``rounding_c4``
+     - 1
+     - 1 when ``mu`` is not 0
+   * - ``booth_negative``, ``booth_single``, ``booth_double``
+     - 8 a tap each
+     - radix-4 Booth digits of ``t[n-i]``
+
+``mu`` here is ``mu_c3``, the step size that the sequencer gives with the
+sample in C3, so the shift and the rounding bit always belong to the error
+that they go with.
+
+In C4 each tap adds, in one compressor tree, the eight Booth rows of
+``error_c4 * t[n-i]`` with their sign-extension constant, the weight times
+``2^15``, and ``2^14`` when ``rounding_c4`` is set. One 47-bit carry-propagate
+add gives the sum ``S``. The new weight is bits 32 to 15 of ``S``, or the 18-bit
+limit of the sign of ``S`` when bits 46 to 32 are not all equal. The magnitude
+of ``S`` stays below ``2^46``, because ``|e * 2^(15 - mu) * t|`` is at most
+``2^45`` and ``|w * 2^15|`` is below ``2^32``, and the 47 bits never wrap.
+
+This is the rule of the weight loop exactly, for every ``mu``. With ``w`` an
+integer and ``R * 2^(15 - mu)`` equal to ``2^14`` for ``mu > 0`` and to 0 for
+``mu = 0``,
+
+.. code-block:: text
+
+   w + floor((e*t + R) / 2^mu)
+     = floor((w * 2^mu + e*t + R) / 2^mu)
+     = floor((w * 2^15 + e * 2^(15-mu) * t + 2^14 [mu > 0]) / 2^15)
+
+where the last line multiplies numerator and denominator by ``2^(15 - mu)``.
+The clamp then acts on the same value as ``sat_18`` does. The scale ``2^15``
+is fixed and the weight registers hold plain weights. A record with another
+``mu`` therefore finds the weights as the previous record left them.
+For example, with ``mu = 4``, ``e = 100``, ``t = 3`` and ``w = 1,000`` the
+rule gives ``1,000 + (308 >> 4) = 1,019``. C3 stores ``100 * 2^11 = 204,800``,
+and C4 forms ``32,768,000 + 614,400 + 16,384 = 33,398,784``, which is
+``1,019.25 * 2^15`` and keeps 1,019.
+
+Each tap has its own copy of the scaled error, so that no error bit drives the
+Booth rows of both taps. Every bit of ``error_c4`` feeds two inputs of each of
+the eight rows of its tap, and a shared register would carry twice that load
+across both trees. With one copy a tap, each copy can also sit next to its
+tree. The error register ``e`` itself feeds only the averager.
+
+Template reads and writes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each template macro's output goes straight into ``read_data_q`` in its wrapper,
+which loads in every cycle. The register costs a cycle, and we start every
+read a cycle earlier to make up for it. ``read_data_q`` then shows each word's data in the cycles in
+which a macro output used directly would show it, and no stage of the pipeline
+moves. The sequencer addresses the template macros with the look-ahead word.
+In a cycle in which the capture FIFO announces a word (``next_valid``), that is
+the announced word. In any other cycle it is the word that will be in the first
+pipeline position after the cycle's edge. Both macros of mode ``m`` are read
+in every cycle in which the look-ahead word is one of words 0 to 511 of a
+record of mode ``m``. The wrapper registers the request and the address, the macro
+takes them one edge later, and ``read_data_q`` shows the data from the third
+cycle after the request.
+
+For example, take word ``k`` with its step in cycle ``c``, the step of word
+``k + 1`` in the next cycle, then a bubble and the step of word ``k + 2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 16 20
+
+   * - cycle
+     - capture FIFO
+     - template address
+     - ``read_data_q``
+     - stage T
+   * - ``c - 1``
+     - announces ``k``
+     - ``k``
+     -
+     -
+   * - ``c``
+     - step of ``k``, announces ``k + 1``
+     - ``k + 1``
+     -
+     -
+   * - ``c + 1``
+     - step of ``k + 1``
+     - ``k + 1``
+     -
+     -
+   * - ``c + 2``
+     - bubble, announces ``k + 2``
+     - ``k + 2``
+     - ``k``
+     - captures ``k``
+   * - ``c + 3``
+     - step of ``k + 2``
+     - ``k + 2``
+     - ``k + 1``
+     - takes ``k`` from the capture register
+
+In general ``read_data_q`` shows word ``k`` from the second cycle after its
+step until the cycle after the step of word ``k + 1``, which in the example is
+the single cycle ``c + 2``. Stage T keeps the data of the cycle after each step
+and takes it at the next step, straight when that step follows at once and
+from its capture register after a bubble.
+
+A held template word goes to its macro (``hold_write``) in a cycle in which the
+holding register is full, no write of it is under way, and the look-ahead word
+is not one of words 0 to 511 of a record of the held word's mode. The macro
+takes the write one edge later, at the edge at which it would take the read of
+that look-ahead word. For a record of mode ``m`` with the steps of its words 0
+and 512 in cycles ``c0`` and ``c512``, a word for mode ``m`` is therefore held
+back in every cycle from ``c0 - 1`` to ``c512 - 2``, and ``c512 - 1`` is the
+first cycle in which it can go. The macro has taken its last read of word 511
+at the edge before, so ``read_data_q`` still holds word 511's data in cycle
+``c512 + 1``, when stage T captures it. The holding register is free again two
+cycles after ``hold_write``.
+
 Averager
 ~~~~~~~~
 
 Bin ``b`` of channel ``c`` lives in SRAM ``bins_<c><l>_<h>`` at address
 ``k mod 1024``, where ``l = b mod 2`` and the half ``h = k div 1024``. Each lane
-reads its bin on port A, registers the data beside the macro, adds ``e`` and
-writes on port B three steps after the read. Within a record every word has a
-new address, and the two halves are different macros, so port A and port B
+reads its bin on port A, adds ``e`` and writes the sum on port B three steps
+after the read. On the first averaged record of a run the lane writes ``e``
+without reading.
+
+Port A's registers (``bins_read`` and ``bins_read_address``) load in the cycle
+before each step, when ``next_valid`` is high, with the word that C1 will hold
+just before that step. They keep it through bubbles, so the macro reads the
+same word in every cycle until they load again. The macro output goes straight
+into ``read_data_q`` in the wrapper, and the lane's half mux follows that
+register. ``read_data_q`` shows the bin from the second cycle after the read's
+step until the cycle after the next step. The lane keeps the data of that last
+cycle, and its bin value register takes it at the step after, straight or from
+the capture register after a bubble. The sum is written on port B one step
+later.
+
+Port B writes in the cycle after a step. Port A then holds the word three
+words further on in the record, or four when another step follows at once,
+because port A has then already loaded for that step. Within a record every word has
+a new address, and the two halves are different macros, so port A and port B
 never address the same word in one cycle. ``sram_bins`` asserts this in
-simulation and the reference model flags it. On the first averaged record of a
-run the lane writes ``e`` without reading. The readout engine reads the bins on
-port A while the averager writes nothing.
+simulation and the reference model flags it.
+
+The readout engine reads the bins on port A while the averager writes
+nothing. A readout read loads port A's registers for one cycle, ahead of any
+averaging read. Its data passes the macro, ``read_data_q`` and the half mux
+into the core's readout register, and reaches ``bin_data`` four cycles after
+``bin_read``.
 
 Host link
 ~~~~~~~~~
@@ -419,7 +638,10 @@ Memories
 The names are those of the wrapper instances, and the macro inside each is
 ``u_macro``. Access at the slow corner is about 7.5 ns (two-port) and 6.5 ns
 (single-port) of the 8.0 ns period, so the data out goes straight into a
-register at the macro's data pins (Timing). BIST inputs are tied off,
+register at the macro's data pins (Timing). That register is ``read_data_q``
+in each wrapper. It has no enable and no reset and loads in every cycle, and
+every read is set up a cycle early to make up for it (Template reads and
+writes, Averager). BIST inputs are tied off,
 ``A_DLY`` and ``B_DLY`` are tied to 1, and the bit masks are all ones except
 for template half-word writes.
 The wrappers hold the memory enables low while ``test_mode`` is high. All
@@ -655,7 +877,7 @@ flip-flop's setup of 0.30 ns.
    * - two-port read
      - 0.50 ns for wire after the macro's derated read, into a register at its data pins
    * - single-port read
-     - 1.43 ns for wire after the macro's derated read, into a register at its data pins, with the muxes and the recoding of ``t`` after that register
+     - 1.43 ns for wire after the macro's derated read, into a register at its data pins, with the muxes after that register
    * - flop to SRAM
      - 8.0 - 1.03 lead - 0.97 enable setup - 0.3 = 5.7 ns before derate, for a register and wire
    * - weight loop
@@ -681,7 +903,7 @@ has a period of 9.708 ns, longer than the 8.0 ns bound.
 Register paths
 ~~~~~~~~~~~~~~
 
-The paths into the weights are the tightest. Release 2.0's worst path ran
+In release 2.0 the paths into the weights were the tightest. Its worst path ran
 from the error register ``error[9]`` to lane 3's ``weights[19]`` with
 8.891 ns of data delay, 3.438 ns of launch and 3.183 ns of capture latency,
 0.237 ns of common path credit and 0.394 ns of setup (runs/, push error ECO).
@@ -691,8 +913,17 @@ With the same clocks, 8.0 ns leaves that path
 shifts to ``weights[14]`` had 8.667 ns and is allowed about 7.1 ns, so it
 must lose about 1.5 ns. Speeding up the error alone does nothing for it. Both
 paths end in C4, which must keep the rule of the weight loop exactly
-(Canceller and LMS loop). C3 holds one subtract, a rounding and a saturation,
-so the baseline loop stays a single register.
+(Canceller and LMS loop).
+
+The form of the update under Loop arithmetic takes both paths apart. In this
+release the error reaches C4 from ``error_c4``, one register a tap, already
+shifted by ``15 - mu``. C4 holds one tree of ten rows a tap, a 47-bit add and a
+clamp at fixed bits, and ``mu`` reaches it only as the rounding bit. The
+variable shift sits in C3, behind the saturation of ``e``, where the baseline
+loop already has a shift by ``15 - kb``. The path from ``r`` into
+``error_c4`` is therefore the baseline loop's path without its add and clamp,
+and the baseline loop keeps its single register. C2 takes the prediction and
+the residual in one carry network instead of two adds in a row.
 
 SRAM reads
 ~~~~~~~~~~
@@ -708,15 +939,23 @@ for wire and any gate in front of its register. The single-port macro reads in
 gate and a step mux (about 1.13 ns) and the Booth recoding of ``t`` (about
 0.4 ns) behind the template read, which would miss by 0.1 ns before any wire.
 
-Each macro's read data therefore goes into a register that sits at its data
-pins and takes the output directly, and every mux, gate and the recoding come
-after that register. The register can load in every cycle, because the macro
-reads the same address again until the next step. Hold at the fast corner on
+Each macro's read data therefore goes into ``read_data_q``, a register that
+sits at its data pins and takes the output directly, and every mux and gate
+comes after that register. The register loads in every cycle, and every read
+is set up a cycle earlier to make up for it. The template reads take their
+address from the capture FIFO's next word, and the bin reads load port A's
+registers in the cycle before their step. ``read_data_q`` therefore shows each
+word's data in the cycles in which a macro output used directly would show it
+(Template reads and writes, Averager). Hold at the fast corner on
 these paths is met by the clock lead. It must not be repaired with buffers on
 the read wires, which have no setup margin to give.
 
 The paths from flip-flops into the macros lose the lead instead, and have
-5.7 ns before derate for a register and wire.
+5.7 ns before derate for a register and wire. The wrappers' control registers
+drive the macro pins directly. The template address reaches those registers
+from ``next_valid`` and ``next_word`` through the sequencer's look-ahead. The
+part that starts at the FIFO's entries is launched by ``adc_clk`` and is held
+to the crossing bound of 8.0 ns.
 
 Stage delays at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -734,7 +973,7 @@ measured on the RTL of this release yet.
      - delay at synthesis
      - delay at placement
    * - T
-     - template register to ``t[n]`` and ``t[n-1]``, through the muxes and the recoding of ``t``
+     - ``read_data_q`` through the mode mux, the capture mux and the valid gate into ``t[n]`` and the capture register
      - —
      - —
    * - C1
@@ -742,35 +981,51 @@ measured on the RTL of this release yet.
      - —
      - —
    * - C2
-     - sum of products, rounding, ``r = x - p``
+     - inverted products, ``x`` and the constant in one carry network into ``r``
      - —
      - —
    * - C3 (error)
-     - ``e = sat_16(r - round(b))``
+     - ``e = sat_16(r - round(b))`` into the error register
+     - —
+     - —
+   * - C3 (into error_c4)
+     - ``r`` through the saturation of ``e`` and the shift by ``15 - mu`` into ``error_c4``
+     - —
+     - —
+   * - C3 (from mu)
+     - ``mu_c3`` through the shift into ``error_c4``
      - —
      - —
    * - C3 (baseline loop)
      - ``b`` through the update in the quiet window and back into ``b``
      - —
      - —
-   * - C4 (from e)
-     - ``e`` through the update rows, the add and the clamp into ``w_i``
+   * - C4
+     - ``error_c4`` and the Booth digits through the rows, the add and the clamp into ``w_i``
      - —
      - —
-   * - C4 (from mu)
-     - the record's ``mu`` into ``w_i``
+   * - template address
+     - ``next_valid`` and ``next_word`` through the look-ahead into the template wrapper's address register
      - —
      - —
    * - 2P read
-     - bin macro clock pin to the read register at its data pins
+     - bin macro clock pin to ``read_data_q`` at its data pins
      - —
      - —
    * - 1P read
-     - template macro clock pin to the read register at its data pins
+     - template macro clock pin to ``read_data_q`` at its data pins
      - —
      - —
-   * - averager read-add-write
-     - read register plus ``e`` into port B's write data
+   * - averager read
+     - ``read_data_q`` through the half mux and the capture mux into the bin value register
+     - —
+     - —
+   * - averager add
+     - bin value plus ``e`` into port B's write data
+     - —
+     - —
+   * - bin readout
+     - ``read_data_q`` through the half mux and the lane mux into ``bin_data``
      - —
      - —
 
@@ -783,7 +1038,10 @@ A strobe is high for one ``core_clk`` cycle.
 ``capture_fifo`` gives the core ``word_valid`` and ``word[34:0]``
 (``{mode, blank, push, adc_b, adc_a}``), both registered. ``word_valid`` is
 high for one cycle for each word, and the core takes every word offered; that
-cycle is a step.
+cycle is a step. ``next_valid`` and ``next_word[34:0]`` are the inputs of those
+two registers, so they show in each cycle the word of the next cycle's step.
+They are not registered, and the core uses ``next_valid`` (as ``next_step``)
+and the push and mode bits of ``next_word``.
 
 ``host_link`` gives the sequencer the pending settings (``cfg_mu``, ``cfg_kb``,
 ``cfg_quiet_start``, ``cfg_quiet_length``, the levels ``cfg_hold_taps`` and
@@ -818,6 +1076,6 @@ by tie cells in RTL and rewired to the chain ends by the scan stitch.
    * - ``reset_sync``
      - ``clk``, ``rst_n``, ``test_mode`` in; ``rst_sync_n`` out
    * - ``sram_template``
-     - ``clk``, ``rst_n``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out
+     - ``clk``, ``rst_n``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read three cycles after its request
    * - ``sram_bins``
-     - ``clk``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out
+     - ``clk``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read two cycles after ``read``
