@@ -38,6 +38,25 @@ if { [llength $::test_clock_pins] != 2 } {
 }
 set ::core_pad_net_name [$core_pad_net getName]
 
+# Spare flip-flops off the trees
+# The tree builder balances every sink of a root against the slowest branch,
+# and the spare flip-flops are the sinks that change with the island set, so
+# each island set gave a different tree. Their clock pins stay open while the
+# trees are built, and post_cts.tcl joins each one to its own tree after.
+set ::spare_clock_roots {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^spare_.*_ff$} [$inst getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { [$clock_pin getNet] == "NULL" } {
+    utl::error FLW 1008 "[$inst getName]/CLK is open before the clock trees."
+  }
+  lappend ::spare_clock_roots [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+utl::info FLW 1009 "[llength $::spare_clock_roots] spare flip-flops are kept off the clock trees."
+
 # Readout outputs at their pads, before the tree is built round them
 source [file join [file dirname [info script]] readout_place.tcl]
 

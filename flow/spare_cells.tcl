@@ -391,7 +391,9 @@ foreach island $::islands {
     [[dict get $cells $kind] findITerm $pin] connect $high_net
   }
 
-  # The flip-flop joins the scan enable and the nearest register's clock root
+  # The flip-flop joins the scan enable and the nearest register's clock root.
+  # The root sets its tree for the scan stitch and for the clock join after
+  # the tree stage, which takes the pin off the root while the trees are built.
   set flop [dict get $cells ff]
   [$flop findITerm SCE] connect $scan_en_net
   lassign [$flop getLocation] fx fy
@@ -408,7 +410,7 @@ foreach island $::islands {
   [$flop findITerm CLK] connect [clock_root_net $nearest]
 
   # Repair must leave the gates and ties as they are. The flip-flop stays
-  # free, because the tree builder stops on a sink it may not touch.
+  # free, because its clock pin is joined again after the tree stage.
   foreach kind { mux nand nor aoi inv lo hi } {
     [dict get $cells $kind] setDoNotTouch 1
   }
