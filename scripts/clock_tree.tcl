@@ -199,13 +199,28 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
     }
     set cell [get_cells -of_objects $end]
     set capture_pin [clock_pin $cell]
-    if { $capture_pin eq "" || ![regexp {^u_core\.gen_lane\[([0-9]+)\]\.} [get_full_name $cell] -> lane] } {
+    if { $capture_pin eq "" } {
+      continue
+    }
+    # A register inside a lane names it. One at the macro's pins takes the
+    # lanes of its wrapper: bins_<channel><lane>_<half> serves one lane of
+    # its channel, tmpl_<channel>_<mode> both.
+    set name [get_full_name $cell]
+    if { [regexp {^u_core\.gen_lane\[([0-9]+)\]\.} $name -> lane] } {
+      set lanes [list $lane]
+    } elseif { [regexp {^u_core\.bins_([ab])([01])_[01]\.} $name -> channel lane] } {
+      set lanes [list [expr { ($channel eq "b" ? 2 : 0) + $lane }]]
+    } elseif { [regexp {^u_core\.tmpl_([ab])_[01]\.} $name -> channel] } {
+      set lanes [expr { $channel eq "b" ? {2 3} : {0 1} }]
+    } else {
       continue
     }
     set capture [pin_latency $capture_pin]
     if { $capture ne "" } {
-      dict lappend read_paths $lane [list [expr { $capture - $launch }] [get_full_name $launch_pin] \
-        [get_full_name $capture_pin]]
+      foreach lane $lanes {
+        dict lappend read_paths $lane [list [expr { $capture - $launch }] [get_full_name $launch_pin] \
+          [get_full_name $capture_pin]]
+      }
     }
   }
 }
