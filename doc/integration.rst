@@ -6,6 +6,11 @@ packaged in an 80-pin QFN. Each pad is bonded to the package pin that faces
 it, so the pad order of the specification (tarawa-abc specification, Pads) is
 also the pin order of the package.
 
+This note describes release 2.1 (commit ``53ceacd``), the current release,
+and its figures come from that release's runs. Release 3.0, the 125 MHz
+core grade, keeps the pad order and sides on a die of 3,210 um, and its note
+will be written with its own hand-off views.
+
 Die and core
 ------------
 
