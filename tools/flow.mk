@@ -25,9 +25,12 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Clock trees: leaves of at most 8 sinks for the kit's fanout limit, skew
 # bounded, and the early SRAM pin latencies of the flow built in as skew.
 # Copies of the clock muxes would miss the test clock, which is joined to
-# the originals only after the tree, so none are made.
+# the originals only after the tree, so none are made. The root and the
+# inner levels take sg13g2_buf_16: left to pick, the tree builder ran the
+# trunk from the pad as a chain of buf_4 and buf_8 at 0.3 to 0.5 ns a stage,
+# and the 125 MHz netlist's core_clk came out at 4.38 ns against 3.38 ns.
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -max_skew 0.3 -latency_as_skew -no_gate_clones
+  -max_skew 0.3 -latency_as_skew -no_gate_clones -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16
 
 # One-off sessions (DEF export, checks) with the same thread count
 PNR_RUN = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
