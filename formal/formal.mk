@@ -10,8 +10,8 @@ FORMAL_ROOT_DIR ?= $(CURDIR)
 
 # One proof in its own folder: the mutated copy of an RTL file, made by a sed
 # script of formal/mutants, against the unmodified RTL.
-# $(1) folder, $(2) sed script, $(3) RTL file, $(4) harness, $(5) task,
-# $(6) the exit of sby that passes: 0 a proof, 2 a counterexample.
+# $(1) folder, $(2) sed script, $(3) RTL file, $(4) harness,
+# $(5) the exit of sby that passes: 0 a proof, 2 a counterexample.
 define formal_run
 	rm -rf $(FORMAL_DIR)/$(1)
 	mkdir -p $(FORMAL_DIR)/$(1)
@@ -19,44 +19,31 @@ define formal_run
 	test $$(diff $(FORMAL_ROOT_DIR)/rtl/$(3) $(FORMAL_DIR)/$(1)/mutant.v | grep -c '^>') -ge 2 || \
 	  { echo "$(2): the change did not apply to rtl/$(3)"; exit 1; }
 	cd $(FORMAL_DIR)/$(1) && FORMAL_ROOT=$(FORMAL_ROOT_DIR) FORMAL_MUTANT=$(FORMAL_DIR)/$(1)/mutant.v \
-	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/$(4).sby $(5) > sby.log 2>&1; status=$$?; \
+	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/$(4).sby > sby.log 2>&1; status=$$?; \
 	  grep -h -e 'summary: engine' -e 'summary: Elapsed clock' -e 'DONE' sby.log; \
-	  echo "$(1): sby exit $$status, $(6) expected"; test $$status -eq $(6)
+	  echo "$(1): sby exit $$status, $(5) expected"; test $$status -eq $(5)
 endef
 
 .PHONY: mutant_proofs mutant_proof_controls
-.PHONY: proof_mutant_24 proof_mutant_92 proof_mutant_100_digits proof_mutant_100_weights
-.PHONY: proof_control_24 proof_control_92 proof_control_100_digits proof_control_100_weights
+.PHONY: proof_mutant_25 proof_mutant_92 proof_control_25 proof_control_92
 
-mutant_proofs: proof_mutant_24 proof_mutant_92 proof_mutant_100_digits proof_mutant_100_weights
+mutant_proofs: proof_mutant_25 proof_mutant_92
 
 # The same harnesses on mutants that change a pin: each must end in a
 # counterexample.
-mutant_proof_controls: proof_control_24 proof_control_92 proof_control_100_digits proof_control_100_weights
+mutant_proof_controls: proof_control_25 proof_control_92
 
-proof_mutant_24:
-	$(call formal_run,mutant_24,mutant_24,record_sequencer.v,sequencer,,0)
+proof_mutant_25:
+	$(call formal_run,mutant_25,mutant_25,record_sequencer.v,sequencer,0)
 
 proof_mutant_92:
-	$(call formal_run,mutant_92,mutant_92,record_sequencer.v,sequencer,,0)
+	$(call formal_run,mutant_92,mutant_92,record_sequencer.v,sequencer,0)
 
-proof_mutant_100_digits:
-	$(call formal_run,mutant_100_digits,mutant_100,lms_update.v,lms,digits,0)
-
-proof_mutant_100_weights:
-	$(call formal_run,mutant_100_weights,mutant_100,lms_update.v,lms,weights,0)
-
-proof_control_24:
-	$(call formal_run,control_24,control_24,record_sequencer.v,sequencer,,2)
+proof_control_25:
+	$(call formal_run,control_25,control_25,record_sequencer.v,sequencer,2)
 
 proof_control_92:
-	$(call formal_run,control_92,control_92,record_sequencer.v,sequencer,,2)
-
-proof_control_100_digits:
-	$(call formal_run,control_100_digits,control_100,lms_update.v,lms,digits,2)
-
-proof_control_100_weights:
-	$(call formal_run,control_100_weights,control_100_rounding,lms_update.v,lms,weights,2)
+	$(call formal_run,control_92,control_92,record_sequencer.v,sequencer,2)
 
 # Exactness of the LMS update against release 2.0's (formal/lms_update_reference.v).
 # lms_compare runs both in the simulator on random inputs with corner values

@@ -11,6 +11,9 @@ module setting_proof (
     input  wire [3:0]  cmd_data,
     input  wire        cmd_frame,
     input  wire        step,
+    input  wire        next_step,
+    input  wire        next_word_push,
+    input  wire        next_word_mode,
     input  wire        word_push,
     input  wire        word_blank,
     input  wire        word_mode,
@@ -24,6 +27,7 @@ module setting_proof (
     wire [11:0] cfg_quiet_length;
     wire [16:0] cfg_push_count;
     wire        cfg_hold_taps;
+    wire        cfg_push_error;
     wire        tmpl_write;
     wire        tmpl_channel;
     wire        tmpl_mode;
@@ -49,7 +53,7 @@ module setting_proof (
         .rd_clk (), .rd_valid (), .rd_data (), .host_ready (), .host_error (),
         .cfg_mu (cfg_mu), .cfg_kb (cfg_kb), .cfg_quiet_start (cfg_quiet_start),
         .cfg_quiet_length (cfg_quiet_length), .cfg_push_count (cfg_push_count),
-        .cfg_hold_taps (cfg_hold_taps),
+        .cfg_hold_taps (cfg_hold_taps), .cfg_push_error (cfg_push_error),
         .tmpl_write (tmpl_write), .tmpl_channel (tmpl_channel), .tmpl_mode (tmpl_mode),
         .tmpl_index (tmpl_index), .tmpl_data (tmpl_data),
         .readout_request (readout_request), .packet_dropped (packet_dropped),
@@ -63,10 +67,11 @@ module setting_proof (
 
     record_sequencer sequencer (
         .clk (core_clk), .rst_n (core_rst_n), .scan_en (scan_en), .step (step),
+        .next_step (next_step), .next_word_push (next_word_push), .next_word_mode (next_word_mode),
         .word_push (word_push), .word_blank (word_blank), .word_mode (word_mode),
         .cfg_mu (cfg_mu), .cfg_kb (cfg_kb), .cfg_quiet_start (cfg_quiet_start),
         .cfg_quiet_length (cfg_quiet_length), .cfg_push_count (cfg_push_count),
-        .cfg_hold_taps (sequencer_hold_taps),
+        .cfg_hold_taps (sequencer_hold_taps), .cfg_push_error (cfg_push_error),
         .tmpl_write (tmpl_write), .tmpl_channel (tmpl_channel), .tmpl_mode (tmpl_mode),
         .tmpl_index (tmpl_index), .tmpl_data (tmpl_data),
         .readout_request (readout_request), .packet_dropped (packet_dropped),

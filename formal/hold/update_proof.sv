@@ -6,6 +6,9 @@ module update_proof (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        step,
+    input  wire        next_step,
+    input  wire        next_word_push,
+    input  wire        next_word_mode,
     input  wire        word_push,
     input  wire        word_blank,
     input  wire        word_mode,
@@ -15,6 +18,7 @@ module update_proof (
     input  wire [11:0] cfg_quiet_length,
     input  wire [16:0] cfg_push_count,
     input  wire        cfg_hold_taps,
+    input  wire        cfg_push_error,
     input  wire        tmpl_write,
     input  wire        tmpl_channel,
     input  wire        tmpl_mode,
@@ -49,10 +53,11 @@ module update_proof (
     // Sequencers, as designed and with the hold at the enable
     record_sequencer sequencer (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step),
+        .next_step (next_step), .next_word_push (next_word_push), .next_word_mode (next_word_mode),
         .word_push (word_push), .word_blank (word_blank), .word_mode (word_mode),
         .cfg_mu (cfg_mu), .cfg_kb (cfg_kb), .cfg_quiet_start (cfg_quiet_start),
         .cfg_quiet_length (cfg_quiet_length), .cfg_push_count (cfg_push_count),
-        .cfg_hold_taps (cfg_hold_taps),
+        .cfg_hold_taps (cfg_hold_taps), .cfg_push_error (cfg_push_error),
         .tmpl_write (tmpl_write), .tmpl_channel (tmpl_channel), .tmpl_mode (tmpl_mode),
         .tmpl_index (tmpl_index), .tmpl_data (tmpl_data),
         .readout_request (readout_request), .packet_dropped (packet_dropped),
@@ -68,10 +73,11 @@ module update_proof (
 
     record_sequencer_hold_at_enable sequencer_at_enable (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step),
+        .next_step (next_step), .next_word_push (next_word_push), .next_word_mode (next_word_mode),
         .word_push (word_push), .word_blank (word_blank), .word_mode (word_mode),
         .cfg_mu (cfg_mu), .cfg_kb (cfg_kb), .cfg_quiet_start (cfg_quiet_start),
         .cfg_quiet_length (cfg_quiet_length), .cfg_push_count (cfg_push_count),
-        .cfg_hold_taps (cfg_hold_taps),
+        .cfg_hold_taps (cfg_hold_taps), .cfg_push_error (cfg_push_error),
         .tmpl_write (tmpl_write), .tmpl_channel (tmpl_channel), .tmpl_mode (tmpl_mode),
         .tmpl_index (tmpl_index), .tmpl_data (tmpl_data),
         .readout_request (readout_request), .packet_dropped (packet_dropped),
@@ -92,7 +98,7 @@ module update_proof (
         .template_word0 (template_words[15:0]), .template_word1 (template_words[31:16]),
         .template_mode (template_mode), .template_valid (template_valid),
         .partner_sample (own_sample1), .quiet (quiet), .baseline_step (baseline_step),
-        .weights (weights0), .own_sample (own_sample0), .taps (taps0), .error ()
+        .weights (weights0), .own_sample (own_sample0), .taps (taps0), .error (), .error_next ()
     );
 
     canceller #(.TAPS (2), .LANE (1)) lane1 (
@@ -101,29 +107,29 @@ module update_proof (
         .template_word0 (template_words[47:32]), .template_word1 (template_words[63:48]),
         .template_mode (template_mode), .template_valid (template_valid),
         .partner_sample (own_sample0), .quiet (quiet), .baseline_step (baseline_step),
-        .weights (weights1), .own_sample (own_sample1), .taps (taps1), .error ()
+        .weights (weights1), .own_sample (own_sample1), .taps (taps1), .error (), .error_next ()
     );
 
     // LMS updates
     lms_update #(.TAPS (2)) lms0 (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step), .taps (taps0),
-        .error (error0), .update (update), .tap_step (tap_step), .weights (weights0)
+        .error_next (error0), .update (update), .tap_step (tap_step), .weights (weights0)
     );
 
     lms_update #(.TAPS (2)) lms1 (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step), .taps (taps1),
-        .error (error1), .update (update), .tap_step (tap_step), .weights (weights1)
+        .error_next (error1), .update (update), .tap_step (tap_step), .weights (weights1)
     );
 
     lms_update #(.TAPS (2)) lms0_at_enable (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step), .taps (taps0),
-        .error (error0), .update (update_at_enable), .tap_step (tap_step_at_enable),
+        .error_next (error0), .update (update_at_enable), .tap_step (tap_step_at_enable),
         .weights (weights0_at_enable)
     );
 
     lms_update #(.TAPS (2)) lms1_at_enable (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .step (step), .taps (taps1),
-        .error (error1), .update (update_at_enable), .tap_step (tap_step_at_enable),
+        .error_next (error1), .update (update_at_enable), .tap_step (tap_step_at_enable),
         .weights (weights1_at_enable)
     );
 
@@ -138,7 +144,7 @@ module update_proof (
 `ifndef CONTROL
     // Strengthening for the induction
     // Both sequencers hold the same record and word facts, and both pairs of
-    // LMS updates the same taps, digits and mu.
+    // LMS updates the same taps, digits, scaled errors and rounding bits.
     wire sequencers_agree =
         (sequencer.in_record == sequencer_at_enable.in_record) &
         (sequencer.word_index == sequencer_at_enable.word_index) &
@@ -159,13 +165,15 @@ module update_proof (
         (lms0.booth_negative == lms0_at_enable.booth_negative) &
         (lms0.booth_single == lms0_at_enable.booth_single) &
         (lms0.booth_double == lms0_at_enable.booth_double) &
-        (lms0.tap_step_c4 == lms0_at_enable.tap_step_c4) &
+        (lms0.error_c4 == lms0_at_enable.error_c4) &
+        (lms0.rounding_c4 == lms0_at_enable.rounding_c4) &
         (lms1.taps_c2 == lms1_at_enable.taps_c2) &
         (lms1.taps_c3 == lms1_at_enable.taps_c3) &
         (lms1.booth_negative == lms1_at_enable.booth_negative) &
         (lms1.booth_single == lms1_at_enable.booth_single) &
         (lms1.booth_double == lms1_at_enable.booth_double) &
-        (lms1.tap_step_c4 == lms1_at_enable.tap_step_c4);
+        (lms1.error_c4 == lms1_at_enable.error_c4) &
+        (lms1.rounding_c4 == lms1_at_enable.rounding_c4);
 
     // Record words down the pipeline, positions 0 to 5
     wire [11:0] word [0:5];

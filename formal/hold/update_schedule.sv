@@ -16,10 +16,11 @@ module update_schedule #(
 
     update_proof proof (
         .clk (tick[0]), .rst_n (tick >= 13'd3), .scan_en (1'b0), .step (1'b1),
+        .next_step (1'b1), .next_word_push (1'b1), .next_word_mode (1'b0),
         .word_push (1'b1), .word_blank (1'b1), .word_mode (1'b0),
         .cfg_mu (4'd15), .cfg_kb (4'd15), .cfg_quiet_start (12'd0),
         .cfg_quiet_length (12'd0), .cfg_push_count (17'd16),
-        .cfg_hold_taps (tick >= HOLD_FROM),
+        .cfg_hold_taps (tick >= HOLD_FROM), .cfg_push_error (1'b0),
         .tmpl_write (1'b0), .tmpl_channel (1'b0), .tmpl_mode (1'b0),
         .tmpl_index (10'd0), .tmpl_data (16'd0),
         .readout_request (1'b0), .packet_dropped (1'b0), .readout_done (1'b0),

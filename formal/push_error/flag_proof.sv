@@ -10,6 +10,9 @@ module flag_proof (
     input  wire [3:0]  cmd_data,
     input  wire        cmd_frame,
     input  wire        step,
+    input  wire        next_step,
+    input  wire        next_word_push,
+    input  wire        next_word_mode,
     input  wire        word_push,
     input  wire        word_blank,
     input  wire        word_mode,
@@ -62,6 +65,7 @@ module flag_proof (
 
     record_sequencer sequencer (
         .clk (core_clk), .rst_n (core_rst_n), .scan_en (scan_en), .step (step),
+        .next_step (next_step), .next_word_push (next_word_push), .next_word_mode (next_word_mode),
         .word_push (word_push), .word_blank (word_blank), .word_mode (word_mode),
         .cfg_mu (cfg_mu), .cfg_kb (cfg_kb), .cfg_quiet_start (cfg_quiet_start),
         .cfg_quiet_length (cfg_quiet_length), .cfg_push_count (cfg_push_count),
