@@ -91,25 +91,39 @@ foreach path [find_timing_paths -path_delay min -slack_max $port_margin -group_p
   if { $need_slow <= 0 && $need_fast <= 0 } {
     continue
   }
-  set cell ""
+  # A miss beyond the longest cell takes a chain of the longest, as at a scan
+  # input whose first flip-flop sits next to its pad.
+  set cells {}
   foreach { candidate slow fast } $delay_cells {
     if { $slow >= $need_slow && $fast >= $need_fast } {
-      set cell $candidate
+      set cells [list $candidate]
       set cost $slow
       break
     }
   }
-  if { $cell == "" || [end_slack $pin max slow] < $cost + $end_margin } {
+  if { [llength $cells] == 0 } {
+    lassign [lrange $delay_cells end-2 end] candidate slow fast
+    set count [expr { int(ceil(max($need_slow / $slow, $need_fast / $fast))) }]
+    if { $count <= 3 } {
+      set cells [lrepeat $count $candidate]
+      set cost [expr { $count * $slow }]
+    }
+  }
+  if { [llength $cells] == 0 || [end_slack $pin max slow] < $cost + $end_margin } {
     lappend left $name
     continue
   }
-  lappend padding $pin $cell
+  lappend padding $pin $cells
 }
-foreach { pin cell } $padding {
-  insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco_net
+set padded 0
+foreach { pin cells } $padding {
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco_net
+    incr padded
+  }
 }
-set padded [expr { [llength $padding] / 2 }]
-utl::info FLW 992 "$padded ends padded for hold, [llength $left] left: [lrange $left 0 9]"
+set padded "[expr { [llength $padding] / 2 }] ends with $padded cells"
+utl::info FLW 992 "$padded padded for hold, [llength $left] left: [lrange $left 0 9]"
 detailed_placement
 check_placement -verbose
 
