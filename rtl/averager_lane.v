@@ -2,8 +2,9 @@
 // read on port A of the macro for its half of the record, the data is kept
 // beside the macro, and the sum is written on port B three steps after the
 // read. Each read is set up a cycle before its step, because the data passes
-// a register at the macro on its way here. The first averaged record of a run writes the sample without a
-// read. Between runs the readout reads the bins through the same port A.
+// a register at the macro on its way here. The first averaged record of a
+// run writes the sample without a read. Between runs the readout reads the
+// bins through the same port A.
 module averager_lane (
     input  wire        clk,
     input  wire        rst_n,

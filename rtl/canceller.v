@@ -51,8 +51,9 @@ module canceller #(
     end
 
     // Template capture
-    // The macro reads the word's address again in every cycle until the next
-    // step, so its data belongs to our word only in the cycle after a step.
+    // The read register shows a word's data again in every cycle until the
+    // next step, so the data belongs to our word only in the cycle after a
+    // step.
     // We keep that cycle's data, and stage T takes it either straight or,
     // after a bubble, from the capture register.
     reg         step_last;

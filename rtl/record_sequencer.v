@@ -242,7 +242,8 @@ module record_sequencer (
     // that takes them. kb and mu change when their record's first word
     // passes, because the record registers may already hold the next
     // record's settings while the last words of a record are in the
-    // pipeline. Each lane keeps its own copy of them one step later.
+    // pipeline. Each lane takes kb with the step that follows, and mu as
+    // the scaled error and rounding bit of its LMS update.
     wire reads_template = in_record & ~word_index[10] & ~word_index[9];
     wire record_begins = in_record & (word_index == 11'd0);
     wire in_quiet = in_record & ({1'b0, word_index} >= record_quiet_start) & ({2'b0, word_index} < record_quiet_end);

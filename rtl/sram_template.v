@@ -58,8 +58,8 @@ module sram_template (
 
     // Read data register
     // It takes the macro's output with no logic in front. The macro reads a
-    // word's address again until the next step, so the register may load in
-    // every cycle.
+    // word's address again until the sequencer moves to the next word, so
+    // the register may load in every cycle.
     reg [31:0] read_data_q;
 
     always @(posedge clk)
