@@ -7,22 +7,36 @@ source [file join [file dirname [info script]] layout_area.tcl]
 # Specification, Floorplan
 set target_pct 52.0
 # The side is rounded up to this step, which leaves the frozen layout at
-# 51.6 to 52.0% and gives repair on the larger core a little room.
+# 51.6 to 52.0% of its rows.
 set side_step 10
 
 set block [load_layout]
 lassign [layout_area $block] cell_area cell_count macro_area macro_count
 
+# The rows cover the core only in whole sites and rows, so the side is
+# judged by the area that its rows will cover, as the utilization check
+# reads it.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+proc row_area { side } {
+  global site_width row_height
+  return [expr { floor($side / $site_width + 1e-6) * $site_width * floor($side / $row_height + 1e-6) * $row_height }]
+}
+
 set exact_side [expr { sqrt(($cell_area + $macro_area) / ($target_pct / 100.0)) }]
 set side [expr { int(ceil($exact_side / $side_step)) * $side_step }]
-set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($side * $side) }]
+while { 100.0 * ($cell_area + $macro_area) / [row_area $side] > $target_pct } {
+  incr side $side_step
+}
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / [row_area $side] }]
 
 set core [$block getCoreArea]
 set old_side [ord::dbu_to_microns [$core dx]]
 
 puts [format "standard-cell area %.0f um2 in %d cells" $cell_area $cell_count]
 puts [format "macro area %.0f um2 in %d macros" $macro_area $macro_count]
-puts [format "core side %.1f um at %.1f%%, rounded up to %d um (%.2f%%); the layout's core was %.1f um" \
+puts [format "core side %.1f um at %.1f%%, rounded up to %d um (%.2f%% of its rows); the layout's core was %.1f um" \
   $exact_side $target_pct $side $utilization $old_side]
 
 set output [env_or OUTLINE_FILE ""]
