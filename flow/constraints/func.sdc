@@ -106,8 +106,13 @@ set_multicycle_path -1 -hold -fall_from [get_ports host_clk] -fall_to [get_clock
 # Bound the pad-to-synchronizer paths to one core period so every domain enters reset
 # within a small part of the 40 ns minimum low time. The bound counts from the pin,
 # which is given a delay of 0 for that, and it replaces every clock check of the pin.
+# It ends at the synchronizers' reset pins. The bypass input of each synchronizer's
+# test mux, which test_mode holds off here, carries the shift mode's hold delay cells
+# (up to 9 ns of them at the slow corner) and is left out.
+set reset_synchronizers [get_pins {u_core.u_adc_reset.stage*/RESET_B u_core.u_core_reset.stage*/RESET_B
+  u_core.u_host_reset.stage*/RESET_B}]
 set_input_delay 0.0 -clock core_clk [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchronizers
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock domain crossings
