@@ -1,48 +1,45 @@
 # Read registers at the SRAM data pins
-# Each macro's read data goes straight into a register of its wrapper. The
-# global placer left the template macros' registers up to 200 um from their
-# pins, where repair then put buffers on the read wires, so each register is
-# set in the first row past the halo, in front of the pin it takes, before
-# repair. Legalization later moves it by at most a few sites.
+# Each macro's read data goes straight into a register of its wrapper,
+# read_data_q, whose bit n takes A_DOUT[n]. The global placer left the
+# template macros' registers up to 200 um from their pins, where repair then
+# put buffers on the read wires, so each register is set in the first row
+# past the halo, in front of the pin it takes, before repair. Legalization
+# later moves it by a few sites. The register is found by its name, because
+# timing-driven placement may already have buffered the read net.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
 set core [$block getCoreArea]
 set placed 0
-foreach macro [$block getInsts] {
-  if { ![[$macro getMaster] isBlock] } {
+foreach register [$block getInsts] {
+  set name [string map {"\\" ""} [$register getName]]
+  if { ![regexp {^(.+)\.read_data_q\[([0-9]+)\]} $name -> wrapper bit]
+       || [[$register getMaster] getType] ne "CORE" || ![string match *df* [[$register getMaster] getName]] } {
     continue
   }
-  set box [$macro getBBox]
-  set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  foreach iterm [$macro getITerms] {
-    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    set pin [$iterm getBBox]
-    set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-    set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if { $register == $macro || ![string match *read_data_q* [$register getName]] } {
-        continue
-      }
-      set width [[$register getMaster] getWidth]
-      if { $pin_y < $middle } {
-        set y [expr { [$box yMin] - $halo - $row_height }]
-      } else {
-        set y [expr { [$box yMax] + $halo }]
-      }
-      set y [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
-      if { $pin_y >= $middle && $y < [$box yMax] + $halo } {
-        incr y $row_height
-      }
-      $register setLocation [expr { $pin_x - $width / 2 }] $y
-      $register setPlacementStatus PLACED
-      incr placed
-    }
+  set macro [$block findInst "$wrapper.u_macro"]
+  if { $macro == "NULL" || ![[$macro getMaster] isBlock] } {
+    utl::error FLW 1022 "$name has no macro $wrapper.u_macro."
   }
+  set pin [$macro findITerm "A_DOUT\[$bit\]"]
+  if { $pin == "NULL" } {
+    utl::error FLW 1023 "$wrapper.u_macro has no pin A_DOUT\[$bit\]."
+  }
+  set box [$macro getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  if { $pin_y < ([$box yMin] + [$box yMax]) / 2 } {
+    set y [expr { [$box yMin] - $halo - $row_height }]
+    set y [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
+  } else {
+    set y [expr { [$box yMax] + $halo }]
+    set y [expr { [$core yMin] + (($y - [$core yMin] + $row_height - 1) / $row_height) * $row_height }]
+  }
+  $register setLocation [expr { $pin_x - [[$register getMaster] getWidth] / 2 }] $y
+  $register setPlacementStatus PLACED
+  incr placed
 }
 if { $placed != 384 } {
   utl::error FLW 1020 "Placed $placed SRAM read registers, expected 384."
