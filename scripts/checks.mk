@@ -66,7 +66,7 @@ CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_curr
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
   check_unloaded_cells check_spares
 
-.PHONY: signoff_scripts outline stage_delays $(CHECK_TARGETS)
+.PHONY: signoff_scripts outline stage_delays lane_placement $(CHECK_TARGETS)
 
 # Every script runs, and the target fails if any of them failed.
 signoff_scripts:
@@ -85,6 +85,10 @@ stage_delays: | $(CHECK_OUT)
 	  CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc)
 	@$(call check_tcl,scripts/stage_delays.tcl,stage_delays_placement,CHECK_DEF=$(PLACED_DEF) \
 	  CHECK_PARASITICS=placement CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc)
+
+# Places of the SRAM read registers and of each lane's LMS update, as figures
+lane_placement: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/lane_placement.tcl,lane_placement)
 
 # The outline of the frozen RTL from a layout of it (CHECK_DEF), as the make
 # include that the flow reads. OUTLINE_SOURCE names the run in its header.
