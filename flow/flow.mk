@@ -173,10 +173,11 @@ spare_picture:
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_FINAL)/tarawa_abc.def FLOW_PICTURE=$(CURDIR)/build/tarawa_abc.spares.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit flow/spare_picture.tcl
 
-# The pictures of doc/, reduced from the last layout's
+# The pictures of doc/, reduced from the last layout's and named after the level
+DOC_PICTURES ?= routed placed spares
 doc_pictures:
-	for picture in routed placed spares; do \
-	  convert build/tarawa_abc.$$picture.png -resize 640x640 -colors 256 doc/tarawa_abc_$$picture.png; done
+	for picture in $(DOC_PICTURES); do \
+	  convert build/tarawa_abc.$$picture.png -resize 640x640 -colors 256 doc/tarawa_abc_125_$$picture.png; done
 
 check_floorplan:
 	$(check_placed_floorplan)
