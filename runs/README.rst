@@ -602,6 +602,126 @@ measure that figure.
      - 0 (deck)
      - 633,665, 51.99%
      - release 2.1
+   * - ``r3-flow0``
+     - 4132f66
+     - GDS, release 2.1's RTL at 8.0 ns
+     - -0.260
+     - -6.62
+     - +0.131
+     - 1
+     - 0
+     - 645,415, 52.19%
+     - core-125-rtl
+   * - ``r3-flow1``
+     - 3e65681
+     - detailed placement
+     - -0.83 (bin read, ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 676,265, 52.7%
+     - core-125-rtl
+   * - ``r3-flow2``
+     - aa73138
+     - detailed placement
+     - -0.449 (bin read, ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 696,771, 53.1%
+     - core-125-rtl
+   * - ``r3-flow3``
+     - aa73138
+     - GDS
+     - +0.135
+     - 0
+     - +0.119
+     - 
+     - 0
+     - 732,051, 53.66%
+     - rtl-freeze-125
+   * - ``t2-v1``
+     - 50e10ec
+     - tree stage on r3-flow2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-tree-islands
+   * - ``layout-p1``
+     - 512c093
+     - GDS
+     - -2.861 (rst_n test input)
+     - 
+     - +0.103
+     - 
+     - 0
+     - 739,578, 52.03%
+     - first-pass-125
+   * - ``layout-p2``
+     - 4ca69e9
+     - GDS
+     - +0.150
+     - 0
+     - +0.131
+     - 2
+     - 0
+     - 738,272, 52.01%
+     - first-pass-125
+   * - ``signoff-p2``
+     - 4ca69e9
+     - sign-off, FAIL on DRC fill
+     - +0.151 (sign-off)
+     - 
+     - +0.101 (sign-off)
+     - 
+     - 7
+     - 738,272, 52.01%
+     - first-pass-125
+   * - ``layout-p4``
+     - 2f2990e
+     - GDS
+     - -0.996 (rst_n test input)
+     - -2.05
+     - +0.126
+     - 2
+     - 0
+     - 732,324
+     - first-pass-125
+   * - ``layout-p5``
+     - 6fe1bb3
+     - GDS
+     - +0.164
+     - 0
+     - +0.121
+     - 1
+     - 0
+     - 733,065, 51.56%
+     - first-pass-125
+   * - ``signoff-p5``
+     - 6fe1bb3
+     - sign-off, FAIL on DRC fill
+     - +0.114 (sign-off)
+     - 
+     - +0.100 (sign-off)
+     - 
+     - 9
+     - 733,065, 51.56%
+     - first-pass-125
+   * - ``layout-p6``
+     - 6fe1bb3 with density 0.45
+     - GDS
+     - +0.200
+     - 0
+     - +0.121
+     - 1
+     - 0
+     - 738,425, 51.64%
+     - first-pass-125
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -668,3 +788,16 @@ paths of ``signoff-s6`` and ``signoff-hold1``. The push error ECO record
 describes them.
 ``ci-2.1`` and ``release-2.1`` ran on release 2.1's commit, and the release
 2.1 record describes them.
+
+Release 3.0's runs: ``r3-flow0`` laid out release 2.1's RTL at 8.0 ns, and
+``r3-flow1`` to ``r3-flow3`` the LMS and SRAM changes (runs/, RTL for the
+125 MHz core clock). ``so3-bench-m1``, ``so3-bench-m2``, ``so3-mut2`` and the
+``vf-*`` runs judged the sources: bench, faults, mutants, coverage and
+proofs. The ``t2-*`` runs built the tree stage alone on ``r3-flow2``'s
+placement (runs/, clock tree depth and the spare islands). ``layout-p1`` to
+``layout-p6`` are the layouts of the frozen RTL, ``signoff-p2`` and
+``signoff-p5`` judged two of them whole, and ``scripts-p5`` and ``corr-p5``
+ran the own scripts and the correlation on the second (runs/, first full
+pass of release 3.0). ``lock-2.1``
+ran ``signoff lock`` on a clone of release 2.1's commit against today's locked
+files, and ``ci-p5`` ran ``.ci/run`` on ``bd1f9d1``.
