@@ -7,7 +7,8 @@ faults they could show. A second review of the plan added six cases (S1 to S6),
 and the design work itself found one more (R15). Closure of the routed layout
 found six more (C1 to C6). The plan of release 1.1, the tap hold, had five
 more (E1 to E5), the plan of release 2.0's spare cells four (F1 to F4), and
-the plan of release 2.1's push error seven (G1 to G7). Each row gives the failing
+the plan of release 2.1's push error seven (G1 to G7), and the plan of release
+3.0's 125 MHz core grade four (H1 to H4). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -235,3 +236,23 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The plan's resets of one domain alone left out ``core_clk`` stopped across ``rst_n`` with ADC and host traffic running, and its ``rst_n`` sweep left out the capture FIFO crossing that carries the push flags.
      - The ``core_clk`` run and the capture FIFO sweep are added (interface, A domain alone in reset).
      - bench ``domain_resets`` at both levels: each clock stopped across ``rst_n`` with traffic on the other two and an access on its third edge after the restart, and 178 resets swept in 2.5 ns steps over the capture, command and readout FIFO crossings from a random start state (``signoff-m1``, ``signoff-pe``)
+   * - H1
+     - serious
+     - A drawn ``core_clk`` trunk with equal branches was built at release 1.0 and rejected: the west strip's far end came 1.8 ns after the channel foot, insertion reached 3.43 ns at the tree stage, 3.56 ns at global route and 3.86 ns in our own check, ``host_clk`` skew 0.71 ns, the clock cells doubled, and the worst setup path moved by 2 ps because it launches and captures inside one lane.
+     - The tree builder's tree stays, with the SRAM lead. The cause of release 2.0's depth moving with the island set is the spare flip-flops as sinks, so they are kept off the tree build and joined after it to a net of their own tree at the registers' median latency. The root and inner levels take ``sg13g2_buf_16``, since the 125 MHz netlist's trunk came out as a slow chain. Each lane's local skew on its C4 and SRAM read paths is in the clock note.
+     - runs/, clock tree depth and the spare islands (tree stage on five placements, with and without the spares and with 19 spares removed); the clock script on each routed layout (``scripts-p5``); sign-off ``clocks`` (``signoff-p5``)
+   * - H2
+     - serious
+     - The case generator fixed the core period at 9.708 ns: twin packets 48.54 us apart meet ``core_clk`` in the same phase only there (6,067.5 periods at 8.0 ns), and release 2.1's RTL failed nine checks of ``hold`` at 8.0 ns. The core leaves reset up to 19.4 ns after ``rst_n`` at 103 MHz against 16.0 ns at 125 MHz, so the third-edge checks are tightest at the slower clock.
+     - The generator takes the core period and writes each grade's cases to their own folder, picked with ``+cases=``; twins are 97.08 us apart, and generation stops on a spacing that is not a whole number of periods. ``domain_resets`` and ``sustained`` run at 9.708 ns, the rest at 8.0 ns.
+     - the bench's twelve runs at both periods (``signoff-p5``); the generator's tests of both periods (``model/tests/test_core_grades.py``); the generator fails on 48.54 us at 8,000 ps (runs/, cases at both core periods)
+   * - H3
+     - serious
+     - The plan budgeted C4 from the error path alone, but the step size path (``tap_step_c4`` to the weights, 8.667 ns in release 2.0) needs 1.1 to 1.5 ns less, and splitting ``e`` does nothing for it. A weight stored pre-shifted by ``mu`` is not exact: 1,000 stored as 16,000 at ``mu`` = 4 reads back as 62 at ``mu`` = 8.
+     - C3 shifts ``e`` left by 15 - ``mu`` into a register of each tap, and C4 adds the weight at scale 2^15, the Booth rows of that register and a fixed rounding bit, then keeps bits 15 and up and clamps them (specification, Loop arithmetic). It cost 61,000 um2 of placed cells.
+     - the adaptation case, with records back to back at different step sizes, bit for bit at 8.0 ns (``signoff-p5``); ``make lms_compare``, a simulation of 10.8 million steps against release 2.0's update with ``mu`` changing at any step, whose control fails (a proof of the same did not finish); placed timing of every C4 path (runs/, RTL for the 125 MHz core clock) and routed (``signoff-p5``)
+   * - H4
+     - minor
+     - The 2P read leaves 0.50 ns, not 0.68 ns, after the derated 7.50 ns read, the early derate on the lead and the scan flop's 0.30 ns setup; the 1P read leaves 1.43 ns, and release 2.0's four gates behind it and the Booth recoding (about 1.5 ns) miss by 0.1 ns before any wire.
+     - Both macro kinds get ``read_data_q`` at their data pins, with the reads set up a cycle earlier so that nothing after the register moves; the layout sets each register in the first row past the halo in front of its pin.
+     - routed timing of every SRAM read path at the slow corner and hold at the fast corner (``signoff-p5``); ``make lane_placement`` on ``layout-p5``: 384 read registers 46 to 54 um from their pins on average and no other cell on a read net, so no hold buffer sits on those wires

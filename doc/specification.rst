@@ -960,74 +960,82 @@ to the crossing bound of 8.0 ns.
 Stage delays at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the slow-corner delay of each stage's worst path after
-synthesis and after placement. A dash marks a figure that has not been
-measured on the RTL of this release yet.
+The table gives the data arrival of each stage's worst path at the slow
+corner, with ideal clocks, the 5% late derate and the 8.0 ns clock, and the
+slack that leaves. ``make stage_delays`` (``scripts/stage_delays.tcl``)
+times the frozen RTL's synthesized netlist without wires, and the placed
+layout ``layout-p5`` with wires estimated from the placement, before the
+clock tree and routing. Ideal clocks give the SRAM reads no lead, so the 2P
+read's negative slack at placement is the 1.03 ns that the macro's early
+clock gives back (Clock trees).
 
 .. list-table:: Stage delays at 8.0 ns
    :header-rows: 1
-   :widths: 20 44 18 18
+   :widths: 18 42 20 20
 
    * - stage
      - content
-     - delay at synthesis
-     - delay at placement
+     - synthesis, arrival and slack (ns)
+     - placement, arrival and slack (ns)
    * - T
-     - ``read_data_q`` through the mode mux, the capture mux and the valid gate into ``t[n]`` and the capture register
-     - —
-     - —
+     - the capture FIFO's step and ``read_data_q`` through the capture and valid muxes into ``t[n]``
+     - 1.69, +5.79
+     - 6.20, +1.15
    * - C1
-     - products ``w_i * t[n-i]``, 18 x 16 bits
-     - —
-     - —
+     - products ``w_i * t[n-i]``, 18 x 16 bits, the partner lane's sample included
+     - 5.34, +2.14
+     - 7.41, -0.06
    * - C2
      - inverted products, ``x`` and the constant in one carry network into ``r``
-     - —
-     - —
+     - 5.27, +2.21
+     - 7.02, +0.33
    * - C3 (error)
      - ``e = sat_16(r - round(b))`` into the error register
-     - —
-     - —
-   * - C3 (into error_c4)
+     - 2.49, +4.99
+     - 6.03, +1.30
+   * - C3 (scaled error)
      - ``r`` through the saturation of ``e`` and the shift by ``15 - mu`` into ``error_c4``
-     - —
-     - —
-   * - C3 (from mu)
-     - ``mu_c3`` through the shift into ``error_c4``
-     - —
-     - —
+     - 3.41, +4.07
+     - 6.60, +0.69
    * - C3 (baseline loop)
      - ``b`` through the update in the quiet window and back into ``b``
-     - —
-     - —
-   * - C4
-     - ``error_c4`` and the Booth digits through the rows, the add and the clamp into ``w_i``
-     - —
-     - —
-   * - template address
-     - ``next_valid`` and ``next_word`` through the look-ahead into the template wrapper's address register
-     - —
-     - —
+     - 5.34, +2.15
+     - 6.76, +0.58
+   * - C4 from e
+     - ``error_c4`` through the rows, the add and the clamp into ``w_i``
+     - 5.21, +2.29
+     - 7.22, +0.12
+   * - C4 from mu
+     - the rounding bit into ``w_i``
+     - 4.80, +2.69
+     - 6.75, +0.58
+   * - C4 from t
+     - the Booth digits through the rows into ``w_i``
+     - 5.35, +2.15
+     - 7.23, +0.10
+   * - C4 from w
+     - ``w_i`` at scale 2^15 through the add and the clamp back into ``w_i``
+     - 4.62, +2.88
+     - 6.49, +0.84
    * - 2P read
      - bin macro clock pin to ``read_data_q`` at its data pins
-     - —
-     - —
+     - 7.78, -0.28
+     - 7.81, -0.45
    * - 1P read
      - template macro clock pin to ``read_data_q`` at its data pins
-     - —
-     - —
-   * - averager read
-     - ``read_data_q`` through the half mux and the capture mux into the bin value register
-     - —
-     - —
+     - 6.70, +0.79
+     - 6.74, +0.62
    * - averager add
      - bin value plus ``e`` into port B's write data
-     - —
-     - —
-   * - bin readout
-     - ``read_data_q`` through the half mux and the lane mux into ``bin_data``
-     - —
-     - —
+     - 4.83, +2.67
+     - 6.59, +0.77
+   * - header counters
+     - the sequencer's 32-bit header counts
+     - 4.67, +2.81
+     - 5.82, +1.53
+
+The routed layout, with the clock tree, met every path (runs/, first full
+pass of release 3.0).
 
 Module interfaces
 -----------------
