@@ -110,3 +110,9 @@ min = 399.0
 [[goal]]
 figure = "bench_readout_us"
 max = 330.0
+
+# Outline fixed at the 125 MHz grade's RTL freeze: 52% utilization gave a
+# core of 2,480 um and a die of 3,220 um a side.
+[[goal]]
+figure = "die_area_um2"
+max = 10368400.0
