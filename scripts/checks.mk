@@ -66,7 +66,7 @@ CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_curr
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
   check_unloaded_cells check_spares
 
-.PHONY: signoff_scripts outline stage_delays lane_placement $(CHECK_TARGETS)
+.PHONY: signoff_scripts outline stage_delays lane_placement timing_record $(CHECK_TARGETS)
 
 # Every script runs, and the target fails if any of them failed.
 signoff_scripts:
@@ -77,6 +77,12 @@ $(CHECK_OUT):
 
 check_utilization: | $(CHECK_OUT)
 	@$(call check_tcl,scripts/utilization.tcl,utilization)
+
+# Slack by mode and corner and the worst paths of a sign-off run, read from
+# its own timing reports, for the run record
+timing_record: | $(CHECK_OUT)
+	@$(PYTHON) scripts/timing_record.py $(SIGNOFF_OUT) --modes $(CHECK_MODES) \
+	  --corners $(foreach corner,$(CHECK_CORNERS),$(CHECK_CORNER_$(corner))) --output $(CHECK_OUT)/timing_record.rst
 
 # Worst arrival of each pipeline stage in synthesis and at placement, for
 # the specification's table of stage delays
