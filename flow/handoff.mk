@@ -10,6 +10,13 @@ HANDOFF_GDS_SOURCE = $(FLOW_WORK)/final/tarawa_abc.gds
 HANDOFF_THREADS ?= 2
 HANDOFF_RUN = $(subst -threads $(NUM_CORES),-threads $(HANDOFF_THREADS),$(PNR_RUN))
 
+# Runs that the generated parts of the integration note name. By default
+# they are the folders; a recorded run passes its own names, for example
+# HANDOFF_LAYOUT_RUN=layout-p5 HANDOFF_SIGNOFF_RUN=signoff-p5.
+HANDOFF_LAYOUT_RUN ?= $(patsubst $(CURDIR)/%,%,$(FLOW_WORK))
+HANDOFF_SIGNOFF_RUN ?= $(patsubst $(CURDIR)/%,%,$(HANDOFF_SIGNOFF))
+HANDOFF_NOTE_RUNS = $(HANDOFF_LAYOUT_RUN) and $(HANDOFF_SIGNOFF_RUN)
+
 # Parasitics of the sign-off run when it is newer than the final DEF, else the
 # flow's own extraction, which is the same file for every corner
 HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc_125
@@ -55,14 +62,14 @@ handoff: $(HANDOFF_DIR)/tarawa_abc.gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDO
 $(HANDOFF_DIR) $(HANDOFF_WORK):
 	mkdir -p $@
 
-# GDS, compared with its source and read back
-$(HANDOFF_DIR)/tarawa_abc.gds: $(HANDOFF_GDS_SOURCE) | $(HANDOFF_DIR)
+# GDS, compared with its source, read back and checked for the die outline,
+# seal ring and fill
+$(HANDOFF_DIR)/tarawa_abc.gds: $(HANDOFF_GDS_SOURCE) $(HANDOFF_DEF) scripts/handoff_gds.py | $(HANDOFF_WORK)
 	cp $< $@.part
 	cmp $< $@.part
-	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  top = layout.top_cell(); box = top.dbbox(); \
-	  print(f"gds: top {top.name}, {box.width():.1f} x {box.height():.1f} um"); \
-	  sys.exit(top.name != "tarawa_abc" or box.empty())' $@.part
+	$(PYTHON) scripts/handoff_gds.py $@.part --def $(HANDOFF_DEF) > $(HANDOFF_WORK)/gds.log \
+	  || { cat $(HANDOFF_WORK)/gds.log; exit 1; }
+	grep -e '^gds' -e '^seal' -e '^PASS' $(HANDOFF_WORK)/gds.log
 	mv $@.part $@
 
 # Abstract and netlist from one session
@@ -122,7 +129,7 @@ pad_list: $(HANDOFF_PADS)
 # The pad list part of the integration note
 pad_list_document: | $(HANDOFF_WORK)
 	$(PYTHON) scripts/pad_list.py $(HANDOFF_DEF) --lef $(HANDOFF_PAD_LEFS) --document doc/integration.rst \
-	  --source-name build/flow/final/tarawa_abc.def > $(HANDOFF_WORK)/pad_document.log \
+	  --source-name "the final DEF of $(HANDOFF_LAYOUT_RUN)" > $(HANDOFF_WORK)/pad_document.log \
 	  || { cat $(HANDOFF_WORK)/pad_document.log; exit 1; }
 	tail -n 1 $(HANDOFF_WORK)/pad_document.log
 
@@ -186,13 +193,12 @@ handoff_timing_check: $(HANDOFF_VIEW_SLACKS) $(HANDOFF_FLAT_SLACKS) scripts/hand
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/view_$(corner).tsv \
 	    $(HANDOFF_CHECK)/flat_$(corner).tsv $(HANDOFF_SIGNOFF)/timing/func/$(HANDOFF_CORNER_$(corner))/sta.tsv) \
 	  --table $(HANDOFF_CHECK)/timing.tsv --comparison $(HANDOFF_NOTES)/timing_views.rst \
-	  --pins $(HANDOFF_NOTES)/timing_pins.rst --source "make handoff_timing_check on $(HANDOFF_NOTE_FOLDERS)"
+	  --pins $(HANDOFF_NOTES)/timing_pins.rst --source "make handoff_timing_check on $(HANDOFF_NOTE_RUNS)"
 
 # Integration note
 # Each generated part of doc/integration.rst is written into the notes
 # folder first and then pasted between its marker lines, so the whole note
 # follows the final layout with one call.
-HANDOFF_NOTE_FOLDERS = $(patsubst $(CURDIR)/%,%,$(HANDOFF_DIR)) and $(patsubst $(CURDIR)/%,%,$(HANDOFF_SIGNOFF))
 HANDOFF_CLOCK_CORNERS = slow fast
 HANDOFF_CLOCK_NOTES = $(foreach corner,$(HANDOFF_CLOCK_CORNERS),$(foreach mode,func shift,\
   $(HANDOFF_NOTES)/clock_$(corner)_$(mode).tsv))
@@ -226,23 +232,52 @@ $(HANDOFF_NOTES)/current_density.txt: $(HANDOFF_DEF) | $(HANDOFF_NOTES)
 	  --lefs $(CHECK_LEFS) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
+# Local skew by lane at the slow corner, and where the read registers and
+# each lane's LMS update sit
+# The clock script and the spare check write their tables before they judge
+# the limits, so a limit they miss does not stop the note. Their exit status
+# goes into the log, and the note names every miss and then fails.
+$(HANDOFF_NOTES)/clock_tree.txt: $(HANDOFF_DEF) $(wildcard $(HANDOFF_PARASITICS)/*.spef) flow/constraints/func.sdc \
+  scripts/clock_tree.tcl | $(HANDOFF_NOTES)
+	rm -f $@.part
+	$(CHECK_ENV) CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc CHECK_CLOCK_NOTE=$@.part \
+	  $(CHECK_TCL) scripts/clock_tree.tcl > $(HANDOFF_NOTES)/clock_tree.log 2>&1; \
+	  echo "exit $$?" >> $(HANDOFF_NOTES)/clock_tree.log
+	grep -e '^lane' -e '^FAIL' -e '^PASS' -e '^exit' $(HANDOFF_NOTES)/clock_tree.log
+	test -s $@.part || { tail -n 20 $(HANDOFF_NOTES)/clock_tree.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_NOTES)/lane_placement.log: $(HANDOFF_DEF) scripts/lane_placement.tcl | $(HANDOFF_NOTES)
+	$(CHECK_ENV) $(CHECK_TCL) scripts/lane_placement.tcl > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
+	grep -e '^read registers' -e '^lane' $@.part
+	mv $@.part $@
+
 # Spare islands of the layout, for a later metal-only change
 $(HANDOFF_NOTES)/spares.csv: $(HANDOFF_DEF) scripts/spare_check.tcl | $(HANDOFF_NOTES)
+	rm -f $@.part
 	$(CHECK_ENV) CHECK_SPARE_TABLE=$@.part $(if $(CHECK_SPARE_USED),CHECK_SPARE_USED=$(CHECK_SPARE_USED)) \
-	  $(CHECK_TCL) scripts/spare_check.tcl > $(HANDOFF_NOTES)/spares.log 2>&1 \
-	  || { grep -e '^FAIL' -e '^reach' $(HANDOFF_NOTES)/spares.log; exit 1; }
-	grep -e '^spare' -e '^reach' -e '^PASS' $(HANDOFF_NOTES)/spares.log
+	  $(CHECK_TCL) scripts/spare_check.tcl > $(HANDOFF_NOTES)/spares.log 2>&1; \
+	  echo "exit $$?" >> $(HANDOFF_NOTES)/spares.log
+	grep -e '^spare' -e '^reach' -e '^FAIL' -e '^PASS' -e '^exit' $(HANDOFF_NOTES)/spares.log
+	test -s $@.part || { tail -n 20 $(HANDOFF_NOTES)/spares.log; exit 1; }
 	mv $@.part $@
 
 $(HANDOFF_NOTES)/scan_chains.txt: $(HANDOFF_NETLIST) | $(HANDOFF_NOTES)
 	$(PYTHON) scripts/scan_chains.py $(HANDOFF_NETLIST) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
-integration_notes: handoff_timing_check $(HANDOFF_CLOCK_NOTES) $(HANDOFF_NOTES)/current_density.txt \
+# The netlist is proven again whenever it changes.
+$(HANDOFF_EQUIVALENCE_DIR)/summary.txt: $(HANDOFF_NETLIST)
+	$(MAKE) --no-print-directory handoff_equivalence
+
+# Every view, check and figure of the note, then the note itself
+integration_notes: handoff handoff_timing_check $(HANDOFF_EQUIVALENCE_DIR)/summary.txt $(HANDOFF_CLOCK_NOTES) \
+  $(HANDOFF_NOTES)/clock_tree.txt $(HANDOFF_NOTES)/lane_placement.log $(HANDOFF_NOTES)/current_density.txt \
   $(HANDOFF_NOTES)/scan_chains.txt $(HANDOFF_NOTES)/spares.csv $(HANDOFF_PADS) scripts/handoff_notes.py
 	$(MAKE) --no-print-directory pad_list_document
 	$(PYTHON) scripts/handoff_notes.py doc/integration.rst --notes $(HANDOFF_NOTES) \
 	  --clock-corners $(HANDOFF_CLOCK_CORNERS) --signoff $(HANDOFF_SIGNOFF) --pads $(HANDOFF_PADS) \
 	  --shift-sdc flow/constraints/shift.sdc --netlist $(HANDOFF_NETLIST) --equivalence $(HANDOFF_EQUIVALENCE_DIR) \
-	  --io-voltage $(HANDOFF_IO_VOLTAGE_typ) --source "make integration_notes on $(HANDOFF_NOTE_FOLDERS)" \
-	  --equivalence-source "make handoff_equivalence in $(patsubst $(realpath $(CURDIR)/build)/%,build/%,$(HANDOFF_EQUIVALENCE_DIR))"
+	  --io-voltage $(HANDOFF_IO_VOLTAGE_typ) --layout-run $(HANDOFF_LAYOUT_RUN) --signoff-run $(HANDOFF_SIGNOFF_RUN) \
+	  --source "make integration_notes on $(HANDOFF_NOTE_RUNS)" \
+	  --equivalence-source "make handoff_equivalence on the hand-off netlist of $(HANDOFF_LAYOUT_RUN)"

@@ -1,19 +1,38 @@
 #!/usr/bin/env python3
-"""Generated parts of the integration note: clocks, timing at the pins, supplies, scan chains and equivalence."""
+"""Generated parts of the integration note: grades, clocks, lanes, timing at the pins, supplies, scan chains, spares and equivalence."""
 
 import argparse
 import csv
 import hashlib
+import json
 import os
 import re
 import sys
 
 BOND_PAD_HALF = 35.0
 
+# Limits that a script measured and the layout missed. The note names them,
+# and the run fails once every part is written.
+MISSES = []
+
 
 def fail(message):
     print(f"FAIL {message}")
     sys.exit(1)
+
+
+def script_result(log_path, what, limit_misses):
+    """Misses of a script whose log ends with its exit status. Only a miss of a known limit lets the note go on."""
+    log = read(log_path, f"{what} log")
+    status = re.search(r"^exit (\d+)\s*\Z", log, re.M)
+    if not status:
+        fail(f"{log_path} does not end with the script's exit status")
+    failures = [line[5:] for line in log.splitlines() if line.startswith("FAIL ")]
+    misses = [line for line in failures if any(re.fullmatch(pattern, line) for pattern in limit_misses)]
+    others = [line for line in failures if line not in misses and not re.fullmatch(r".*: \d+ failures?", line)]
+    if others or (status.group(1) != "0" and not misses) or status.group(1) not in ("0", "1"):
+        fail(f"{what} did not run through: {'; '.join(others) or 'exit ' + status.group(1)}")
+    return misses
 
 
 def read(path, what):
@@ -22,6 +41,12 @@ def read(path, what):
             return handle.read()
     except OSError as error:
         fail(f"cannot read the {what}: {error}")
+
+
+def ns(value):
+    """A period in ns with at least one decimal (8.0, 9.708)."""
+    text = f"{value:.3f}".rstrip("0")
+    return text + "0" if text.endswith(".") else text
 
 
 def header(source):
@@ -68,7 +93,15 @@ def clock_rows(path):
         return {row["group"]: row for row in csv.DictReader(handle, delimiter="\t")}
 
 
-def clock_part(notes, corners, source):
+def signoff_item(report, check, name, pattern, what):
+    items = {item["name"]: item["text"] for item in report.get("checks", {}).get(check, {}).get("items", [])}
+    match = re.match(pattern, items.get(name, ""))
+    if not match:
+        fail(f"sign-off's report gives no {what} ({check}, {name})")
+    return match
+
+
+def clock_part(notes, corners, signoff, source):
     lines = header(source)
     figures = {(corner, mode): clock_rows(os.path.join(notes, f"clock_{corner}_{mode}.tsv"))
                for corner in corners for mode in ("func", "shift")}
@@ -105,6 +138,115 @@ def clock_part(notes, corners, source):
         lines += [f"{title}:", ""]
         lines += rst_table(head, rows, [30, 8] + [16, 10] * len(corners))
         lines += [""]
+    report = json.loads(read(os.path.join(signoff, "report.json"), "sign-off report"))
+    slew = signoff_item(report, "clocks", "slew/func/typ_1p20V_25C", r"([0-9.]+) ps \(at most ([0-9.]+)\)",
+                        "clock pin slew")
+    lines += [f"Sign-off's worst clock pin slew is {float(slew.group(1)):.0f} ps at the typical corner, against the"
+              f" {float(slew.group(2)):g} ps that it allows."]
+    return lines
+
+
+# Lanes
+
+LANE_SKEW = re.compile(r"^lane (\d) (C4 paths|SRAM read paths)\s+(\d+) paths, local skew worst ([-+0-9.]+) ns, "
+                       r"spread ([0-9.]+) ns \(launch (\S+), capture (\S+)\)$", re.M)
+LANE_PLACE = re.compile(r"^lane (\d): LMS (\d+) registers at \((\d+), (\d+)\), canceller (\d+) at \((\d+), (\d+)\), "
+                        r"(\d+) um apart$", re.M)
+READ_REGISTERS = re.compile(r"^(\S+)\s+(\d+) read registers, ([0-9.]+) um from their pins on average, "
+                            r"([0-9.]+) um at most$", re.M)
+CLOCK_MISS = r"(\w+ flops|template SRAMs|bin SRAMs|core_clk with SRAMs): (skew|insertion) [0-9.]+ ns over [0-9.]+ ns.*"
+LANE_NAMES = ["A, lane 0", "A, lane 1", "B, lane 0", "B, lane 1"]
+
+
+def lanes_part(notes, source):
+    tree = read(os.path.join(notes, "clock_tree.txt"), "clock tree note")
+    misses = script_result(os.path.join(notes, "clock_tree.log"), "the clock tree script", [CLOCK_MISS])
+    skews = {(int(lane), kind): (int(count), float(worst), float(spread), launch, capture)
+             for lane, kind, count, worst, spread, launch, capture in LANE_SKEW.findall(tree)}
+    if len(skews) != 8:
+        fail(f"the clock tree note gives {len(skews)} of the 8 lane skew figures")
+    placement = read(os.path.join(notes, "lane_placement.log"), "lane placement log")
+    places = {int(row[0]): row[1:] for row in LANE_PLACE.findall(placement)}
+    registers = READ_REGISTERS.findall(placement)
+    summary = re.search(r"^read registers (\d+), other loads on the read nets (\d+)$", placement, re.M)
+    if len(places) != 4 or len(registers) != 12 or not summary:
+        fail("the lane placement log lacks lanes, macros or the read register count")
+
+    lines = header(source)
+    averages = [float(row[2]) for row in registers]
+    lines += [f"Each of the 12 SRAMs has its {int(summary.group(1)) // 12} read registers"
+              f" {min(averages):.1f} to {max(averages):.1f} um from its data pins on average"
+              f" ({max(float(row[3]) for row in registers):.1f} um at most), and"
+              f" {'no other cell loads' if summary.group(2) == '0' else summary.group(2) + ' other cells load'}"
+              " the read nets.", ""]
+    rows = []
+    for lane in range(4):
+        c4, read_path = skews[(lane, "C4 paths")], skews[(lane, "SRAM read paths")]
+        rows.append([str(lane), LANE_NAMES[lane], f"{c4[1]:+.3f}", f"{c4[2]:.3f}", f"{read_path[1]:+.3f}",
+                     f"{read_path[2]:.3f}", places[lane][-1]])
+    lines += rst_table(["lane", "channel", "C4 worst (ns)", "C4 spread (ns)", "SRAM read worst (ns)",
+                        "SRAM read spread (ns)", "LMS to canceller (um)"], rows, [7, 19, 13, 13, 15, 15, 18])
+    worst = min(((lane, kind) for lane, kind in skews), key=lambda key: skews[key][1])
+    kind = "a C4 path" if worst[1].startswith("C4") else "an SRAM read path"
+    lines += ["", f"The worst is {skews[worst][1]:+.3f} ns on {kind} of lane {worst[0]}, from"
+                  f" ``{skews[worst][3]}`` to ``{skews[worst][4]}``."]
+    if misses:
+        for miss in misses:
+            group, figure = re.match(r"(.+?): (.+)", miss).groups()
+            pins = re.search(rf"^{re.escape(group)}\s+.*\(early (\S+), late (\S+)\)$", tree, re.M)
+            detail = f", from ``{pins.group(1)}`` to ``{pins.group(2)}``" if pins else ""
+            lines += ["", f"The clock script finds a group over its limit at the slow corner: {group}, {figure}"
+                          f"{detail}."]
+            MISSES.append(f"clock tree: {miss}")
+    else:
+        lines += ["", "Every clock group is within the specification's limits of insertion and skew at the slow"
+                      " corner."]
+    return lines
+
+
+# Core clock grades
+
+def grades_part(signoff, layout_run, signoff_run, source):
+    report = json.loads(read(os.path.join(signoff, "report.json"), "sign-off report"))
+    figures, checks = report.get("figures", {}), report.get("checks", {})
+    needed = ["period_core_clk_ns", "setup_slack_func_slow_1p08V_125C_ns", "hold_slack_ns"]
+    if any(name not in figures for name in needed) or "bench" not in checks:
+        fail(f"{signoff}/report.json lacks the core period, the slacks or the bench")
+    period = float(figures["period_core_clk_ns"])
+    failed = [name for name, check in checks.items() if check.get("status") == "fail"]
+    runs = []
+    for item in checks["bench"].get("items", []):
+        match = re.fullmatch(r"run/test=(\w+)(.*)", item["name"])
+        if not match:
+            continue
+        grade = re.search(r"period_ns=([0-9.]+)", match.group(2))
+        seed = re.search(r"verilator\+seed\+(\d+)", match.group(2))
+        runs.append((match.group(1), float(grade.group(1)) if grade else period, seed.group(1) if seed else "",
+                     item["status"]))
+    if not runs:
+        fail(f"{signoff}/report.json lists no bench run")
+    slower = sorted({run[1] for run in runs if run[1] > period})
+    pulse = signoff_item(report, "slack", "pulse_width/func/slow_1p08V_125C", r"([-0-9.]+) ns", "pulse width slack")
+    if failed:
+        verdict = (f"Its verdict is {report.get('verdict', '?')}, with the check"
+                   f"{'s' if len(failed) > 1 else ''} {', '.join(f'``{name}``' for name in failed)} failed.")
+    else:
+        verdict = f"Its verdict is {report.get('verdict', '?')}."
+    lines = header(source)
+    lines += [f"``{signoff_run}`` judged ``{layout_run}`` with ``core_clk`` at {ns(period)} ns"
+              f" ({1000 / period:.0f} MHz). {verdict} Setup slack is"
+              f" {float(figures['setup_slack_func_slow_1p08V_125C_ns']):+.3f} ns at the slow corner in functional"
+              f" use, and the worst hold slack of both modes is {float(figures['hold_slack_ns']):+.3f} ns. The"
+              f" narrowest clock pulse keeps {float(pulse.group(1)):.3f} ns of slack at the slow corner.", ""]
+    rows = [[f"``{name}``" + (f" (seed {seed})" if seed else ""), ns(grade), status] for name, grade, seed, status
+            in sorted(runs, key=lambda run: (run[1] != period, run[0]))]
+    lines += rst_table(["bench run", "core_clk period (ns)", "result"], rows, [50, 25, 25])
+    if not slower:
+        MISSES.append("grades: no bench run at the slower grade's period")
+        lines += ["", "No bench run used the slower grade's period."]
+    bad = [run[0] for run in runs if run[3] != "pass"]
+    if bad:
+        MISSES.append(f"grades: bench runs {', '.join(bad)} did not pass")
     return lines
 
 
@@ -176,6 +318,19 @@ def supplies_part(signoff, pads_path, density_path, io_voltage, source):
     ir = {net: ir_figures(os.path.join(signoff, "ir"), net) for net in ("VDD", "VSS")}
     core_voltage = ir["VDD"]["supply"]
     lines = header(source)
+
+    report = json.loads(read(os.path.join(signoff, "report.json"), "sign-off report"))
+    items = {item["name"]: item["text"] for item in report.get("checks", {}).get("power", {}).get("items", [])}
+    run = re.search(r"^([0-9.]+) mW on the run (\S+), mode (\w+), corner (\S+)$", items.get("total", ""))
+    period = re.search(r"runs core_clk at ([0-9.]+) ns", items.get("period/core_clk", ""))
+    clock = report.get("figures", {}).get("clock_power_mw")
+    if not run or not period or clock is None:
+        fail(f"{signoff}/report.json gives no workload power, core_clk period or clock power")
+    test = re.match(r"test=(\w+)", run.group(2))
+    lines += [f"Sign-off's power analysis runs the bench's ``{test.group(1) if test else run.group(2)}`` run with"
+              f" ``core_clk`` at {ns(float(period.group(1)))} ns ({1000 / float(period.group(1)):.0f} MHz) in"
+              f" {'functional use' if run.group(3) == 'func' else run.group(3)} at the typical corner. The chip"
+              f" takes {float(run.group(1)):.2f} mW, {float(clock):.2f} mW of it in the clock network.", ""]
 
     rows = []
     currents_by_rail = {}
@@ -272,8 +427,7 @@ SPARE_CELLS = ("one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``)
 def spares_part(table_path, log_path, source):
     rows = list(csv.DictReader(open(table_path, newline="")))
     log = read(log_path, "spare check log")
-    if "PASS spare check" not in log:
-        fail(f"{log_path} does not end with a pass")
+    misses = script_result(log_path, "the spare check", [r"reach [0-9.]+ um is over [0-9.]+ um"])
     reach = re.search(r"^reach ([0-9.]+) um, from \S+ at \(([0-9.]+), ([0-9.]+)\) in the (.+?) to island", log, re.M)
     area = re.search(r"^spare islands (\d+)( fully spare)?, spare area ([0-9.]+) um2", log, re.M)
     if not rows or not reach or not area:
@@ -288,7 +442,13 @@ def spares_part(table_path, log_path, source):
     lines += [f"Each island is {SPARE_CELLS}, abutted in one row from the flip-flop eastwards, and named "
               "``spare_<island>_<kind>``. The farthest logic cell lies "
               f"{float(reach.group(1)):.0f} um (Manhattan) from its nearest fully spare island, at "
-              f"({float(reach.group(2)):.0f}, {float(reach.group(3)):.0f}) um in the {reach.group(4)}.", ""]
+              f"({float(reach.group(2)):.0f}, {float(reach.group(3)):.0f}) um in the {reach.group(4)}."]
+    for miss in misses:
+        reach_um, limit_um = re.match(r"reach ([0-9.]+) um is over ([0-9.]+) um", miss).groups()
+        lines += [f"The spare check fails on this layout, since the reach of {reach_um} um is over its bound of"
+                  f" {limit_um} um."]
+        MISSES.append(f"spares: {miss}")
+    lines += [""]
     head = ["island", "x (um)", "y (um)", "orientation", "region", "flip-flop clock", "scan chain"]
     widths = [12, 10, 10, 10, 26, 16, 16]
     table = [[f"``{row['island']}``", row["x_um"], row["y_um"], row["orientation"], row["region"],
@@ -326,13 +486,14 @@ def equivalence_part(netlist, folder, source):
     return lines
 
 
-PARTS = ["timing-views", "timing-pins", "clock-note", "supplies", "scan-chains", "spares", "equivalence"]
+PARTS = ["grades", "timing-views", "timing-pins", "clock-note", "lanes", "supplies", "scan-chains", "spares",
+         "equivalence"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("document", help="the integration note")
-    parser.add_argument("--parts", nargs="+", choices=PARTS, default=PARTS[:-1], help="parts to write")
+    parser.add_argument("--parts", nargs="+", choices=PARTS, default=PARTS, help="parts to write")
     parser.add_argument("--notes", help="folder of the hand-off check and note figures")
     parser.add_argument("--clock-corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--signoff", help="sign-off's output folder")
@@ -341,12 +502,15 @@ def main():
     parser.add_argument("--netlist", help="hand-off netlist")
     parser.add_argument("--equivalence", help="folder of the hand-off netlist's equivalence run")
     parser.add_argument("--io-voltage", type=float, help="I/O supply at sign-off's power corner")
+    parser.add_argument("--layout-run", help="the layout, as the note names it")
+    parser.add_argument("--signoff-run", help="the sign-off run, as the note names it")
     parser.add_argument("--source", required=True, help="the run that made the figures, as the note names it")
     parser.add_argument("--equivalence-source", help="the equivalence run, as the note names it")
     args = parser.parse_args()
 
     needs = {
-        "timing-views": ["notes"], "timing-pins": ["notes"], "clock-note": ["notes"],
+        "grades": ["signoff", "layout_run", "signoff_run"], "lanes": ["notes"],
+        "timing-views": ["notes"], "timing-pins": ["notes"], "clock-note": ["notes", "signoff"],
         "supplies": ["notes", "signoff", "pads", "io_voltage"], "scan-chains": ["notes", "pads", "shift_sdc"],
         "spares": ["notes"], "equivalence": ["netlist", "equivalence", "equivalence_source"],
     }
@@ -355,9 +519,11 @@ def main():
         if missing:
             fail(f"part {name} needs --{', --'.join(option.replace('_', '-') for option in missing)}")
     builders = {
+        "grades": lambda: grades_part(args.signoff, args.layout_run, args.signoff_run, args.source),
+        "lanes": lambda: lanes_part(args.notes, args.source),
         "timing-views": lambda: read(os.path.join(args.notes, "timing_views.rst"), "view comparison").splitlines(),
         "timing-pins": lambda: read(os.path.join(args.notes, "timing_pins.rst"), "timing at the pins").splitlines(),
-        "clock-note": lambda: clock_part(args.notes, args.clock_corners, args.source),
+        "clock-note": lambda: clock_part(args.notes, args.clock_corners, args.signoff, args.source),
         "supplies": lambda: supplies_part(args.signoff, args.pads, os.path.join(args.notes, "current_density.txt"),
                                           args.io_voltage, args.source),
         "scan-chains": lambda: scan_part(os.path.join(args.notes, "scan_chains.txt"), args.pads, args.shift_sdc,
@@ -373,6 +539,10 @@ def main():
     with open(args.document, "w") as handle:
         handle.write(text)
     print(f"integration note: {', '.join(args.parts)} written into {args.document}")
+    for miss in MISSES:
+        print(f"MISS {miss}")
+    if MISSES:
+        fail(f"{len(MISSES)} miss{'es' if len(MISSES) > 1 else ''}, which the note names")
 
 
 if __name__ == "__main__":

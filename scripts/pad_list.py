@@ -25,6 +25,7 @@ SPEC_EDGES = {
     ]),
 }
 SLOTS_PER_EDGE = 20
+PITCH_TOLERANCE = 0.51
 
 # Pad cells by kind (specification, Pads; interface, Ports)
 SUPPLY_CELLS = {
@@ -185,6 +186,14 @@ def ring(def_path, lef_paths):
     if len(corners) != 4 or len(corner_names) != 4:
         errors.append(f"{len(corners)} corner cells on {len(corner_names)} die corners, 4 expected")
 
+    # The slots divide the row between the corner cells evenly, so the pitch
+    # follows the die. Pad origins are whole um.
+    pitch = 0.0
+    if corners:
+        corner = min(corners, key=lambda cell: cell["centre"][0] + cell["centre"][1])
+        row_start = corner["centre"][0] + sizes[CORNER_CELL][0] / 2
+        pitch = (die_width - 2 * row_start) / SLOTS_PER_EDGE
+
     pads = [cell for cell in cells.values() if cell["master"].startswith("sg13g2_IOPad")]
     bonds = [cell for cell in cells.values() if cell["master"] == BOND_PAD]
     used = set()
@@ -216,6 +225,12 @@ def ring(def_path, lef_paths):
         along = 1 if edge in ("west", "east") else 0
         on_edge = sorted((pad for pad in pads if pad["edge"] == edge), key=lambda pad: pad["bond"][along],
                          reverse=corner == "north")
+        if pitch:
+            for slot, pad in enumerate(sorted(on_edge, key=lambda pad: pad["centre"][along])):
+                expected = row_start + (slot + 0.5) * pitch
+                if abs(pad["centre"][along] - expected) > PITCH_TOLERANCE:
+                    errors.append(f"{pad['name']} is centred at {pad['centre'][along]:.1f} um along the {edge} edge,"
+                                  f" its slot at {expected:.1f} um")
         expected = spec_order(edge)
         if len(expected) != SLOTS_PER_EDGE:
             errors.append(f"the specification's {edge} edge lists {len(expected)} pads")
@@ -236,7 +251,7 @@ def ring(def_path, lef_paths):
         numbered += sorted((pad for pad in pads if pad["edge"] == edge), key=key)
     for number, pad in enumerate(numbered, 1):
         pad["pin"] = number
-    return (die_width, die_height), numbered, corners, errors
+    return (die_width, die_height), pitch, numbered, corners, errors
 
 
 def kind(signal):
@@ -281,7 +296,7 @@ def rst_table(pads):
     return lines
 
 
-def diagram(pads, die):
+def diagram(pads, die, pitch):
     """Die seen from the top, pin numbers round the edge, names on the west and east and listed below."""
     by_pin = {pad["pin"]: pad for pad in pads}
     west = [by_pin[pin] for pin in range(1, 21)]
@@ -292,7 +307,8 @@ def diagram(pads, die):
     inner = 3 * SLOTS_PER_EDGE + 3
     left = " " * (name_width + 4)
     lines = [
-        f"tarawa_abc, die {die[0]:.0f} x {die[1]:.0f} um, top view, not to scale, * marks pin 1",
+        f"tarawa_abc, die {die[0]:.0f} x {die[1]:.0f} um, pad pitch {pitch:g} um, top view, not to scale,"
+        " * marks pin 1",
         "",
         left + "  " + "".join(f"{pad['pin']:>3}" for pad in north),
         left + "+" + "-" * inner + "+",
@@ -313,7 +329,7 @@ def diagram(pads, die):
     return lines
 
 
-def update_document(path, pads, die, source):
+def update_document(path, pads, die, pitch, source):
     with open(path) as handle:
         text = handle.read()
     begin = text.find(DOC_BEGIN)
@@ -328,7 +344,7 @@ def update_document(path, pads, die, source):
         "",
         ".. code-block:: text",
         "",
-    ] + [("   " + line).rstrip() for line in diagram(pads, die)] + [""]
+    ] + [("   " + line).rstrip() for line in diagram(pads, die, pitch)] + [""]
     with open(path, "w") as handle:
         handle.write(text[:begin] + "\n".join(body) + "\n" + text[end:])
 
@@ -343,8 +359,8 @@ def main():
     parser.add_argument("--source-name", help="name of the DEF as the document gives it")
     args = parser.parse_args()
 
-    die, pads, corners, errors = ring(args.def_file, args.lef)
-    print(f"{len(pads)} pads, {len(corners)} corner cells, die {die[0]:.0f} x {die[1]:.0f} um")
+    die, pitch, pads, corners, errors = ring(args.def_file, args.lef)
+    print(f"{len(pads)} pads, {len(corners)} corner cells, die {die[0]:.0f} x {die[1]:.0f} um, pitch {pitch:g} um")
     for error in errors:
         print(f"  {error}")
     if errors:
@@ -357,10 +373,10 @@ def main():
         write_csv(args.csv, pads)
     if args.diagram:
         with open(args.diagram, "w") as handle:
-            handle.write("\n".join(diagram(pads, die)) + "\n")
+            handle.write("\n".join(diagram(pads, die, pitch)) + "\n")
     if args.document:
-        update_document(args.document, pads, die, args.source_name or args.def_file)
-    print("PASS pad order, count and cells as in the specification")
+        update_document(args.document, pads, die, pitch, args.source_name or args.def_file)
+    print("PASS pad order, count, cells and pitch as in the specification")
 
 
 if __name__ == "__main__":
