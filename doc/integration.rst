@@ -1,22 +1,26 @@
 tarawa-abc integration
 ======================
 
-tarawa-abc is a square die of 3,170 um with 80 pads, 20 on each edge, and is
+tarawa-abc is a square die of 3,220 um with 80 pads, 20 on each edge, and is
 packaged in an 80-pin QFN. Each pad is bonded to the package pin that faces
 it, so the pad order of the specification (tarawa-abc specification, Pads) is
 also the pin order of the package.
 
-This note describes release 2.1 (commit ``53ceacd``), the current release,
-and its figures come from that release's runs. Release 3.0, the 125 MHz
-core grade, keeps the pad order and sides on a die of 3,210 um, and its note
-will be written with its own hand-off views.
+This note describes release 3.0. Its ``core_clk`` is signed off at 125 MHz
+(8.0 ns), and the same die is also sold at 103 MHz (9.708 ns). The pads keep
+release 2.0's order and sides, and ``push_error`` (tarawa-abc interface,
+Settings), which release 2.1 made in metal on a spare island, is now part of
+the RTL. Each generated part of the note names the layout and the sign-off
+run that its figures come from.
 
 Die and core
 ------------
 
-The outline follows from the macro and cell area, as derived in the
-specification (Floorplan). All coordinates here are in um from the lower left
-(south-west) corner of the die, seen from the top.
+The core follows from the macro and cell area at 52% utilization, as derived
+in the specification (Floorplan) and again at RTL freeze from a layout of the
+frozen RTL (RTL freeze of release 3.0 and its outline). All coordinates here
+are in um from the lower left (south-west) corner of the die, seen from the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +29,9 @@ specification (Floorplan). All coordinates here are in um from the lower left
    * - item
      - size or place
    * - die
-     - 3,170 x 3,170 um, from (0, 0) to (3170, 3170)
+     - 3,220 x 3,220 um, from (0, 0) to (3220, 3220)
    * - core
-     - 2,430 x 2,430 um, from (370, 370) to (2800, 2800)
+     - 2,480 x 2,480 um, from (370, 370) to (2850, 2850)
    * - pad ring depth
      - 320 um (seal ring offset 70, bond pad 70, I/O cell 180)
    * - core ring space
@@ -35,14 +39,20 @@ specification (Floorplan). All coordinates here are in um from the lower left
    * - corner cells
      - ``sg13g2_Corner``, 180 x 180 um, one in each corner of the ring
    * - pad slots
-     - 20 an edge between the corner cells, at a pitch of 126.5 um rounded to the whole um
+     - 20 an edge between the corner cells, at a pitch of 129 um
    * - I/O cells
      - 80 x 180 um, centred in their slots
    * - bond pads
      - ``bondpad_70x70``, on the outer edge of each I/O cell, centre 105 um from the die edge
 
+The die is the core with 370 um on each side for the pad ring and the core
+ring space. The 2,580 um between the corner cells give each of the 20 slots
+129 um, so the pitch follows the die (126.5 um on release 2.0's die of
+3,170 um). A pad's I/O cell is placed on a whole um, so its bond pad may sit
+up to 0.5 um off the slot centre.
+
 The seal ring sits at the die edge, and metal fill covers the die inside it.
-The pads fill 1,600 um of the 2,530 um between the corner cells. The gaps
+The pads fill 1,600 um of the 2,580 um between the corner cells. The gaps
 hold I/O filler cells, and the core and I/O supply rails of the pad ring run
 through every cell by abutment.
 
@@ -58,13 +68,13 @@ north-west corner.
 
 The table and the diagram below are written from the final DEF by
 ``scripts/pad_list.py``, which also checks the count, the order and the pad
-cell of every pad against the specification's pad list. The centre given is
-that of the bond pad. The I/O cell lies behind it on the same line, towards
-the core. To write them again after a layout change, run
-``make pad_list_document``.
+cell of every pad against the specification's pad list, and the centre of
+every pad cell against its slot. The centre given is that of the bond pad.
+The I/O cell lies behind it on the same line, towards the core. To write them
+again after a layout change, run ``make pad_list_document``.
 
 .. pad-list begin
-.. Written by scripts/pad_list.py from build/flow/final/tarawa_abc.def. Edit the script, not this part.
+.. Written by scripts/pad_list.py from the final DEF of layout-p5. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -81,485 +91,485 @@ the core. To write them again after a layout change, run
      - ``adc_clk``
      - sg13g2_IOPadIn
      - 105.0
-     - 2787.0
+     - 2836.0
    * - 2
      - west
      - ``adc_a[15]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2660.0
+     - 2707.0
    * - 3
      - west
      - ``adc_a[14]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2534.0
+     - 2578.0
    * - 4
      - west
      - ``adc_a[13]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2407.0
+     - 2449.0
    * - 5
      - west
      - ``adc_a[12]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2281.0
+     - 2320.0
    * - 6
      - west
      - ``VDD``
      - sg13g2_IOPadVdd
      - 105.0
-     - 2154.0
+     - 2191.0
    * - 7
      - west
      - ``adc_a[11]``
      - sg13g2_IOPadIn
      - 105.0
-     - 2028.0
+     - 2062.0
    * - 8
      - west
      - ``adc_a[10]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1901.0
+     - 1933.0
    * - 9
      - west
      - ``adc_a[9]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1775.0
+     - 1804.0
    * - 10
      - west
      - ``adc_a[8]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1648.0
+     - 1675.0
    * - 11
      - west
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
      - 105.0
-     - 1522.0
+     - 1546.0
    * - 12
      - west
      - ``adc_a[7]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1395.0
+     - 1417.0
    * - 13
      - west
      - ``adc_a[6]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1269.0
+     - 1288.0
    * - 14
      - west
      - ``adc_a[5]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1142.0
+     - 1159.0
    * - 15
      - west
      - ``adc_a[4]``
      - sg13g2_IOPadIn
      - 105.0
-     - 1016.0
+     - 1030.0
    * - 16
      - west
      - ``VSS``
      - sg13g2_IOPadVss
      - 105.0
-     - 889.0
+     - 901.0
    * - 17
      - west
      - ``adc_a[3]``
      - sg13g2_IOPadIn
      - 105.0
-     - 763.0
+     - 772.0
    * - 18
      - west
      - ``adc_a[2]``
      - sg13g2_IOPadIn
      - 105.0
-     - 636.0
+     - 643.0
    * - 19
      - west
      - ``adc_a[1]``
      - sg13g2_IOPadIn
      - 105.0
-     - 510.0
+     - 514.0
    * - 20
      - west
      - ``adc_a[0]``
      - sg13g2_IOPadIn
      - 105.0
-     - 383.0
+     - 385.0
    * - 21
      - south
      - ``core_clk``
      - sg13g2_IOPadIn
-     - 383.0
+     - 385.0
      - 105.0
    * - 22
      - south
      - ``adc_push``
      - sg13g2_IOPadIn
-     - 510.0
+     - 514.0
      - 105.0
    * - 23
      - south
      - ``adc_blank``
      - sg13g2_IOPadIn
-     - 636.0
+     - 643.0
      - 105.0
    * - 24
      - south
      - ``adc_mode``
      - sg13g2_IOPadIn
-     - 763.0
+     - 772.0
      - 105.0
    * - 25
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 889.0
+     - 901.0
      - 105.0
    * - 26
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 1016.0
+     - 1030.0
      - 105.0
    * - 27
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 1142.0
+     - 1159.0
      - 105.0
    * - 28
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 1269.0
+     - 1288.0
      - 105.0
    * - 29
      - south
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 1395.0
+     - 1417.0
      - 105.0
    * - 30
      - south
      - ``rst_n``
      - sg13g2_IOPadIn
-     - 1522.0
+     - 1546.0
      - 105.0
    * - 31
      - south
      - ``scan_en``
      - sg13g2_IOPadIn
-     - 1648.0
+     - 1675.0
      - 105.0
    * - 32
      - south
      - ``test_mode``
      - sg13g2_IOPadIn
-     - 1775.0
+     - 1804.0
      - 105.0
    * - 33
      - south
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 1901.0
+     - 1933.0
      - 105.0
    * - 34
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 2028.0
+     - 2062.0
      - 105.0
    * - 35
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 2154.0
+     - 2191.0
      - 105.0
    * - 36
      - south
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 2281.0
+     - 2320.0
      - 105.0
    * - 37
      - south
      - ``VSS``
      - sg13g2_IOPadVss
-     - 2407.0
+     - 2449.0
      - 105.0
    * - 38
      - south
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 2534.0
+     - 2578.0
      - 105.0
    * - 39
      - south
      - ``host_ready``
      - sg13g2_IOPadOut30mA
-     - 2660.0
+     - 2707.0
      - 105.0
    * - 40
      - south
      - ``host_error``
      - sg13g2_IOPadOut30mA
-     - 2787.0
+     - 2836.0
      - 105.0
    * - 41
      - east
      - ``cmd_data[0]``
      - sg13g2_IOPadIn
-     - 3065.0
-     - 383.0
+     - 3115.0
+     - 385.0
    * - 42
      - east
      - ``cmd_data[1]``
      - sg13g2_IOPadIn
-     - 3065.0
-     - 510.0
+     - 3115.0
+     - 514.0
    * - 43
      - east
      - ``cmd_data[2]``
      - sg13g2_IOPadIn
-     - 3065.0
-     - 636.0
+     - 3115.0
+     - 643.0
    * - 44
      - east
      - ``cmd_data[3]``
      - sg13g2_IOPadIn
-     - 3065.0
-     - 763.0
+     - 3115.0
+     - 772.0
    * - 45
      - east
      - ``cmd_frame``
      - sg13g2_IOPadIn
-     - 3065.0
-     - 889.0
+     - 3115.0
+     - 901.0
    * - 46
      - east
      - ``host_clk``
      - sg13g2_IOPadIn
-     - 3065.0
-     - 1016.0
+     - 3115.0
+     - 1030.0
    * - 47
      - east
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 3065.0
-     - 1142.0
+     - 3115.0
+     - 1159.0
    * - 48
      - east
      - ``rd_data[0]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 1269.0
+     - 3115.0
+     - 1288.0
    * - 49
      - east
      - ``rd_data[1]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 1395.0
+     - 3115.0
+     - 1417.0
    * - 50
      - east
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 3065.0
-     - 1522.0
+     - 3115.0
+     - 1546.0
    * - 51
      - east
      - ``rd_data[2]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 1648.0
+     - 3115.0
+     - 1675.0
    * - 52
      - east
      - ``rd_data[3]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 1775.0
+     - 3115.0
+     - 1804.0
    * - 53
      - east
      - ``rd_valid``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 1901.0
+     - 3115.0
+     - 1933.0
    * - 54
      - east
      - ``rd_clk``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 2028.0
+     - 3115.0
+     - 2062.0
    * - 55
      - east
      - ``rd_data[4]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 2154.0
+     - 3115.0
+     - 2191.0
    * - 56
      - east
      - ``rd_data[5]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 2281.0
+     - 3115.0
+     - 2320.0
    * - 57
      - east
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 3065.0
-     - 2407.0
+     - 3115.0
+     - 2449.0
    * - 58
      - east
      - ``rd_data[6]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 2534.0
+     - 3115.0
+     - 2578.0
    * - 59
      - east
      - ``rd_data[7]``
      - sg13g2_IOPadOut30mA
-     - 3065.0
-     - 2660.0
+     - 3115.0
+     - 2707.0
    * - 60
      - east
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 3065.0
-     - 2787.0
+     - 3115.0
+     - 2836.0
    * - 61
      - north
      - ``VSS``
      - sg13g2_IOPadVss
-     - 2787.0
-     - 3065.0
+     - 2836.0
+     - 3115.0
    * - 62
      - north
      - ``adc_b[0]``
      - sg13g2_IOPadIn
-     - 2660.0
-     - 3065.0
+     - 2707.0
+     - 3115.0
    * - 63
      - north
      - ``adc_b[1]``
      - sg13g2_IOPadIn
-     - 2534.0
-     - 3065.0
+     - 2578.0
+     - 3115.0
    * - 64
      - north
      - ``adc_b[2]``
      - sg13g2_IOPadIn
-     - 2407.0
-     - 3065.0
+     - 2449.0
+     - 3115.0
    * - 65
      - north
      - ``adc_b[3]``
      - sg13g2_IOPadIn
-     - 2281.0
-     - 3065.0
+     - 2320.0
+     - 3115.0
    * - 66
      - north
      - ``IOVSS``
      - sg13g2_IOPadIOVss
-     - 2154.0
-     - 3065.0
+     - 2191.0
+     - 3115.0
    * - 67
      - north
      - ``adc_b[4]``
      - sg13g2_IOPadIn
-     - 2028.0
-     - 3065.0
+     - 2062.0
+     - 3115.0
    * - 68
      - north
      - ``adc_b[5]``
      - sg13g2_IOPadIn
-     - 1901.0
-     - 3065.0
+     - 1933.0
+     - 3115.0
    * - 69
      - north
      - ``adc_b[6]``
      - sg13g2_IOPadIn
-     - 1775.0
-     - 3065.0
+     - 1804.0
+     - 3115.0
    * - 70
      - north
      - ``adc_b[7]``
      - sg13g2_IOPadIn
-     - 1648.0
-     - 3065.0
+     - 1675.0
+     - 3115.0
    * - 71
      - north
      - ``IOVDD``
      - sg13g2_IOPadIOVdd
-     - 1522.0
-     - 3065.0
+     - 1546.0
+     - 3115.0
    * - 72
      - north
      - ``adc_b[8]``
      - sg13g2_IOPadIn
-     - 1395.0
-     - 3065.0
+     - 1417.0
+     - 3115.0
    * - 73
      - north
      - ``adc_b[9]``
      - sg13g2_IOPadIn
-     - 1269.0
-     - 3065.0
+     - 1288.0
+     - 3115.0
    * - 74
      - north
      - ``adc_b[10]``
      - sg13g2_IOPadIn
-     - 1142.0
-     - 3065.0
+     - 1159.0
+     - 3115.0
    * - 75
      - north
      - ``adc_b[11]``
      - sg13g2_IOPadIn
-     - 1016.0
-     - 3065.0
+     - 1030.0
+     - 3115.0
    * - 76
      - north
      - ``VDD``
      - sg13g2_IOPadVdd
-     - 889.0
-     - 3065.0
+     - 901.0
+     - 3115.0
    * - 77
      - north
      - ``adc_b[12]``
      - sg13g2_IOPadIn
-     - 763.0
-     - 3065.0
+     - 772.0
+     - 3115.0
    * - 78
      - north
      - ``adc_b[13]``
      - sg13g2_IOPadIn
-     - 636.0
-     - 3065.0
+     - 643.0
+     - 3115.0
    * - 79
      - north
      - ``adc_b[14]``
      - sg13g2_IOPadIn
-     - 510.0
-     - 3065.0
+     - 514.0
+     - 3115.0
    * - 80
      - north
      - ``adc_b[15]``
      - sg13g2_IOPadIn
-     - 383.0
-     - 3065.0
+     - 385.0
+     - 3115.0
 
 .. code-block:: text
 
-   tarawa_abc, die 3170 x 3170 um, top view, not to scale, * marks pin 1
+   tarawa_abc, die 3220 x 3220 um, pad pitch 129 um, top view, not to scale, * marks pin 1
 
                    80 79 78 77 76 75 74 73 72 71 70 69 68 67 66 65 64 63 62 61
                 +---------------------------------------------------------------+
@@ -651,20 +661,21 @@ because its I/O supply pads are needed beside the readout outputs
 (specification, Pads), so that side of the grid is fed through the ring from
 the other three edges. IOVDD and IOVSS are not taken into the core.
 
-The power, currents and drops below are sign-off's, for the sustained
-workload of the bench at the typical corner. Sign-off reports power by
-instance. We count the pad cells on the I/O rail and every other instance on
-the core rail, which is also how its static analysis loads VDD and VSS. That
-analysis feeds each net at its bond pads, so the current of a VDD or VSS pad
-is the current that crosses the edge of its bond pad, and the pads of a net
-add up to the rail's current. IOVDD and IOVSS have no analysis of their own,
-so each of their pads is given an even share of the I/O rail. The current
-density is the worst that ``scripts/current_density.py`` finds on the grid,
-the ring and the pad connections, against the DC limits of the technology
-LEF.
+The power, currents and drops below are sign-off's, for the bench's workload
+run at the typical corner. Sign-off reports power by instance. We count the
+pad cells on the I/O rail and every other instance on the core rail, which is
+also how its static analysis loads VDD and VSS. That analysis feeds each net
+at its bond pads, so the current of a VDD or VSS pad is the current that
+crosses the edge of its bond pad, and the pads of a net add up to the rail's
+current. IOVDD and IOVSS have no analysis of their own, so each of their pads
+is given an even share of the I/O rail. The current density is the worst that
+``scripts/current_density.py`` finds on the grid, the ring and the pad
+connections, against the DC limits of the technology LEF.
 
 .. supplies begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+
+Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at 8.0 ns (125 MHz) in functional use at the typical corner. The chip takes 50.55 mW, 10.87 mW of it in the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -679,18 +690,18 @@ LEF.
      - current (mA)
    * - core
      - 1.2
-     - 18.95
-     - 6.72
-     - 0.138
-     - 25.81
-     - 21.51
+     - 27.08
+     - 9.86
+     - 0.147
+     - 37.09
+     - 30.91
    * - I/O
      - 3.3
      - 4.20
-     - 9.21
+     - 9.25
      - 0.000
-     - 13.42
-     - 4.07
+     - 13.46
+     - 4.08
 
 .. list-table::
    :header-rows: 1
@@ -704,113 +715,113 @@ LEF.
    * - 6
      - west
      - ``VDD``
-     - 5.09
-     - 24%
+     - 6.93
+     - 23%
    * - 11
      - west
      - ``IOVDD``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 16
      - west
      - ``VSS``
-     - 6.20
-     - 29%
+     - 9.13
+     - 30%
    * - 25
      - south
      - ``VDD``
-     - 3.00
-     - 14%
+     - 4.85
+     - 16%
    * - 26
      - south
      - ``VSS``
-     - 2.15
-     - 10%
+     - 3.23
+     - 11%
    * - 27
      - south
      - ``VDD``
-     - 2.27
-     - 11%
+     - 3.68
+     - 12%
    * - 28
      - south
      - ``VSS``
-     - 1.94
-     - 9%
+     - 3.27
+     - 11%
    * - 29
      - south
      - ``IOVDD``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 33
      - south
      - ``IOVSS``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 34
      - south
      - ``VDD``
-     - 2.27
+     - 3.42
      - 11%
    * - 35
      - south
      - ``VSS``
-     - 2.28
-     - 11%
+     - 3.03
+     - 10%
    * - 36
      - south
      - ``VDD``
-     - 2.70
+     - 3.95
      - 13%
    * - 37
      - south
      - ``VSS``
-     - 2.39
-     - 11%
+     - 3.61
+     - 12%
    * - 38
      - south
      - ``IOVSS``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 47
      - east
      - ``IOVSS``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 50
      - east
      - ``IOVDD``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 57
      - east
      - ``IOVSS``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 60
      - east
      - ``IOVDD``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 61
      - north
      - ``VSS``
-     - 6.44
-     - 30%
+     - 8.53
+     - 28%
    * - 66
      - north
      - ``IOVSS``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 71
      - north
      - ``IOVDD``
-     - 0.81 (even share)
+     - 0.82 (even share)
      - 20%
    * - 76
      - north
      - ``VDD``
-     - 6.07
-     - 28%
+     - 7.96
+     - 26%
 
 .. list-table::
    :header-rows: 1
@@ -821,13 +832,13 @@ LEF.
      - of the supply
      - average drop (mV)
    * - ``VDD``
-     - 1.61
-     - 0.13%
-     - 0.71
+     - 2.31
+     - 0.19%
+     - 1.04
    * - ``VSS``
-     - 1.71
-     - 0.14%
-     - 0.81
+     - 2.93
+     - 0.24%
+     - 1.14
 
 .. list-table::
    :header-rows: 1
@@ -838,45 +849,45 @@ LEF.
      - ``VSS`` worst of the limit
    * - Metal1
      - 10.9% (0.048 mA over 0.44 um)
-     - 12.8% (0.056 mA over 0.44 um)
+     - 14.2% (0.062 mA over 0.44 um)
    * - Via1
-     - 1.0% (0.038 mA over 10 cuts)
-     - 1.5% (0.061 mA over 10 cuts)
+     - 1.7% (0.068 mA over 10 cuts)
+     - 3.3% (0.131 mA over 10 cuts)
    * - Metal2
      - 0.7% (0.004 mA over 0.29 um)
-     - 0.9% (0.005 mA over 0.29 um)
+     - 1.2% (0.007 mA over 0.29 um)
    * - Via2
-     - 1.0% (0.038 mA over 10 cuts)
-     - 1.5% (0.061 mA over 10 cuts)
+     - 1.7% (0.068 mA over 10 cuts)
+     - 3.3% (0.131 mA over 10 cuts)
    * - Metal3
-     - 0.2% (0.001 mA over 0.2 um)
      - 0.3% (0.001 mA over 0.2 um)
+     - 0.4% (0.002 mA over 0.2 um)
    * - Via3
-     - 1.0% (0.038 mA over 10 cuts)
-     - 1.5% (0.061 mA over 10 cuts)
+     - 1.7% (0.068 mA over 10 cuts)
+     - 3.3% (0.131 mA over 10 cuts)
    * - Metal4
-     - 0.5% (0.045 mA over 4.42 um)
-     - 1.1% (0.095 mA over 4.42 um)
+     - 0.7% (0.061 mA over 4.42 um)
+     - 1.5% (0.132 mA over 4.42 um)
    * - Via4
-     - 1.0% (0.038 mA over 10 cuts)
-     - 1.5% (0.061 mA over 10 cuts)
+     - 1.7% (0.068 mA over 10 cuts)
+     - 3.3% (0.131 mA over 10 cuts)
    * - Metal5
-     - 1.6% (0.039 mA over 1.2 um)
-     - 1.6% (0.039 mA over 1.2 um)
+     - 2.2% (0.053 mA over 1.2 um)
+     - 2.4% (0.057 mA over 1.2 um)
    * - TopVia1
-     - 0.7% (0.038 mA over 4 cuts)
-     - 1.1% (0.061 mA over 4 cuts)
+     - 1.2% (0.068 mA over 4 cuts)
+     - 2.3% (0.131 mA over 4 cuts)
    * - TopMetal1
-     - 0.9% (2.171 mA over 16.5 um)
-     - 1.3% (2.682 mA over 13.33 um)
+     - 1.1% (2.823 mA over 16.5 um)
+     - 2.0% (3.932 mA over 13.33 um)
    * - TopVia2
-     - 0.5% (0.293 mA over 6 cuts)
-     - 0.4% (1.352 mA over 36 cuts)
+     - 0.7% (0.438 mA over 6 cuts)
+     - 0.6% (2.072 mA over 36 cuts)
    * - TopMetal2
-     - 0.8% (2.476 mA over 20 um)
-     - 0.6% (1.352 mA over 13.33 um)
+     - 1.0% (3.286 mA over 20 um)
+     - 1.0% (2.072 mA over 13.33 um)
 
-The worst is 12.8% of the technology LEF's limit, on Metal1 of ``VSS``.
+The worst is 14.2% of the technology LEF's limit, on Metal1 of ``VSS``.
 
 .. supplies end
 
@@ -893,7 +904,7 @@ Clocks
      - entry and tree
    * - ``core_clk``
      - 21
-     - 9.708 ns
+     - 8.0 or 9.708 ns, by grade
      - south edge next to the south-west corner, one tree from the pad to every SRAM and core register
    * - ``adc_clk``
      - 1
@@ -923,7 +934,9 @@ edges at all three clock pads at the slow corner, every path of the release
 1.0 layout kept positive slack (``rd_clk`` setup +0.324 ns against +0.460 ns,
 hold +0.572 against +0.582 ns, the other clocks unchanged; narrowest
 ``core_clk`` pulse-width slack 3.76 ns). The fast and typical corners were
-not timed with slower edges (run ``clock-edges``).
+not timed with slower edges (run ``clock-edges``). That trial ran at 9.708 ns
+and was not repeated at 8.0 ns, where each phase of ``core_clk`` is 0.854 ns
+shorter.
 
 The flow's final report lists these three pad pins as slew violations
 against 0.22 ns. That figure is the constraints' clock-path slew target for
@@ -931,8 +944,8 @@ the clock trees (``set_max_transition -clock_path``), which the flow's timer
 applies to the whole propagated clock network, bond pad and pad cell
 included; sign-off's timer applies a clock-path limit only to ideal clocks,
 so it judges neither the pads nor the trees by it. The trees are held to it
-by the project's clock-pin slew check (worst 0.162 ns, ``scripts-s6``). The
-pads' board side is held only by the pad's 3.5 ns limit above.
+by the project's clock-pin slew check (``scripts/clock_slew.tcl``). The pads'
+board side is held only by the pad's 3.5 ns limit above.
 
 The three input clocks are asynchronous to each other. In scan test
 ``core_clk`` takes the place of the other two at the roots of their trees
@@ -957,13 +970,13 @@ the registers keep the groups of their functional domain, but every one of
 them is clocked by ``core_clk``. The ``adc_clk`` and ``host_clk`` trees then
 hang behind their muxes on the ``core_clk`` pad, so the row of every register
 shows how far the three trees lie apart. The chains cross from one tree to
-another through lockup latches, and sign-off's hold in shift mode is met
-(+0.100 ns at the fast corner, run ``signoff-s6``). Only the ``rd_clk``
-pin is given there, because the tester strobes the scan outputs against
-``core_clk``.
+another through lockup latches, and sign-off times hold across them in shift
+mode (Core clock grades gives the worst hold slack of both modes). Only the
+``rd_clk`` pin is given there, because the tester strobes the scan outputs
+against ``core_clk``.
 
 .. clock-note begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
 
 Internal clock delay counted into the skew of the SRAM pins: slow 0.908 ns (template SRAMs), 1.034 ns (bin SRAMs); fast 0.358 ns (template SRAMs), 0.396 ns (bin SRAMs).
 
@@ -980,53 +993,53 @@ Functional use:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3058
-     - 2.856 to 3.438
-     - 0.582
-     - 1.202 to 1.436
-     - 0.234
+     - 3703
+     - 2.733 to 2.956
+     - 0.222
+     - 1.231 to 1.345
+     - 0.115
    * - ``adc_clk`` registers
-     - 412
-     - 1.655 to 1.878
-     - 0.223
-     - 0.708 to 0.812
-     - 0.104
+     - 410
+     - 1.623 to 1.803
+     - 0.180
+     - 0.715 to 0.772
+     - 0.057
    * - ``host_clk`` registers
      - 434
-     - 2.151 to 2.730
-     - 0.579
-     - 0.906 to 1.156
-     - 0.250
+     - 1.943 to 2.602
+     - 0.659
+     - 0.849 to 1.121
+     - 0.272
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 2.036 to 2.308
-     - 0.272
-     - 0.897 to 0.992
-     - 0.095
+     - 1.893 to 2.010
+     - 0.117
+     - 0.861 to 0.948
+     - 0.087
    * - template SRAMs (4)
      - 4
-     - 2.234 to 2.236
-     - 0.002
-     - 0.982
-     - 0.000
+     - 1.948 to 1.981
+     - 0.033
+     - 0.883 to 0.917
+     - 0.034
    * - ``core_clk`` registers and SRAMs
-     - 3078
-     - 2.036 to 3.438
-     - 0.582
-     - 0.897 to 1.436
-     - 0.234
+     - 3723
+     - 1.893 to 2.956
+     - 0.311
+     - 0.861 to 1.345
+     - 0.115
    * - ``rd_clk`` rising, against ``rd_data`` and ``rd_valid``
      - 10
-     - 5.683
-     - 0.042
-     - 2.470
-     - 0.027
+     - 5.806
+     - 0.028
+     - 2.548
+     - 0.019
    * - ``rd_clk`` falling, against ``rd_data`` and ``rd_valid``
      - 10
-     - 6.155
-     - 0.253
-     - 2.400
-     - 0.373
+     - 6.286
+     - 0.250
+     - 2.481
+     - 0.372
 
 Scan shift, every register on ``core_clk``:
 
@@ -1041,64 +1054,201 @@ Scan shift, every register on ``core_clk``:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3058
-     - 2.856 to 3.438
-     - 0.582
-     - 1.202 to 1.436
-     - 0.234
+     - 3703
+     - 2.733 to 2.956
+     - 0.222
+     - 1.231 to 1.345
+     - 0.115
    * - ``adc_clk`` registers
-     - 412
-     - 2.095 to 2.318
-     - 0.223
-     - 0.881 to 0.985
-     - 0.104
+     - 410
+     - 2.182 to 2.362
+     - 0.180
+     - 0.929 to 0.986
+     - 0.057
    * - ``host_clk`` registers
      - 434
-     - 3.301 to 3.918
-     - 0.617
-     - 1.380 to 1.651
-     - 0.271
+     - 2.940 to 3.612
+     - 0.671
+     - 1.267 to 1.552
+     - 0.285
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 2.036 to 2.308
-     - 0.272
-     - 0.897 to 0.992
-     - 0.095
+     - 1.893 to 2.010
+     - 0.117
+     - 0.861 to 0.948
+     - 0.087
    * - template SRAMs (4)
      - 4
-     - 2.234 to 2.236
-     - 0.002
-     - 0.982
-     - 0.000
+     - 1.948 to 1.981
+     - 0.033
+     - 0.883 to 0.917
+     - 0.034
    * - ``core_clk`` registers and SRAMs
-     - 3078
-     - 2.036 to 3.438
-     - 0.582
-     - 0.897 to 1.436
-     - 0.234
+     - 3723
+     - 1.893 to 2.956
+     - 0.311
+     - 0.861 to 1.345
+     - 0.115
    * - every register and SRAM
-     - 3924
-     - 2.036 to 3.918
-     - 1.823
-     - 0.881 to 1.651
-     - 0.770
+     - 4567
+     - 1.893 to 3.612
+     - 1.430
+     - 0.861 to 1.552
+     - 0.623
    * - ``rd_clk`` rising, pin only
      - 1
-     - 6.833
+     - 6.804
      - 
-     - 2.944
+     - 2.966
      - 
    * - ``rd_clk`` falling, pin only
      - 1
-     - 7.343
+     - 7.296
      - 
-     - 2.895
+     - 2.913
      - 
+
+Sign-off's worst clock pin slew is 104 ps at the typical corner, against the 150 ps that it allows.
 
 .. clock-note end
 
-The worst clock pin slew is 105 ps at the typical corner, against the 150 ps
-that sign-off allows (run ``signoff-s6``).
+Local skew in the lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 8.0 ns the tightest paths launch and capture inside one lane: C4, the last
+stage of the LMS update, which ends at the weight registers, and the SRAM
+reads, from a macro's clock pin to the register at its data pins
+(specification, Clock trees and Timing). On these paths the skew within the
+lane counts, more than the skew over the whole tree. A path's local skew is
+its capture latency less its launch latency, at the slow corner with
+sign-off's parasitics and without the derates, and an SRAM launches with its
+internal clock delay added as above. A negative figure is setup lost. The
+table gives the worst figure and the spread over each lane's paths, from
+``scripts/clock_tree.tcl`` (``make check_clock_tree``), which holds them to
+no limit. Lanes 0 and 1 belong to channel A and lanes 2 and 3 to channel B,
+and a template SRAM's reads count for both lanes of its channel.
+
+The floorplan puts each lane's LMS update beside its canceller. The last
+column gives the distance between the centres of their registers, and the
+line above the table how far the read registers sit from their SRAM's data
+pins (``scripts/lane_placement.tcl``, ``make lane_placement``).
+
+.. lanes begin
+.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+
+Each of the 12 SRAMs has its 32 read registers 45.4 to 54.4 um from its data pins on average (64.0 um at most), and no other cell loads the read nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 19 13 13 15 15 18
+
+   * - lane
+     - channel
+     - C4 worst (ns)
+     - C4 spread (ns)
+     - SRAM read worst (ns)
+     - SRAM read spread (ns)
+     - LMS to canceller (um)
+   * - 0
+     - A, lane 0
+     - -0.010
+     - 0.070
+     - -0.197
+     - 0.229
+     - 308
+   * - 1
+     - A, lane 1
+     - -0.071
+     - 0.115
+     - -0.178
+     - 0.210
+     - 555
+   * - 2
+     - B, lane 0
+     - -0.069
+     - 0.079
+     - -0.123
+     - 0.143
+     - 282
+   * - 3
+     - B, lane 1
+     - -0.173
+     - 0.194
+     - -0.192
+     - 0.212
+     - 658
+
+The worst is -0.197 ns on an SRAM read path of lane 0, from ``u_core.bins_a0_0.u_macro/A_CLK`` to ``u_core.bins_a0_0.read_data_q[23]$_DFF_P_/CLK``.
+
+The clock script finds a group over its limit at the slow corner: host_clk flops, skew 0.659 ns over 0.6 ns, from ``spare_fill7_ff/CLK`` to ``u_core.u_host.high_data[7]$_DFF_NN0_/CLK``.
+
+.. lanes end
+
+Core clock grades
+-----------------
+
+The chip is sold in two ``core_clk`` grades of the same die, 125 MHz (8.0 ns)
+and 103 MHz (9.708 ns). Sign-off times the 125 MHz grade, and that timing
+covers the 103 MHz grade, because at 9.708 ns every core path has 1.708 ns
+more while hold and the paths at the pins do not depend on the period
+(specification, Clocks, modes and resets). The ADC, host and readout timing,
+the throughput and the readout time are the same in both grades. Three things
+change with the grade: the pattern of capture FIFO bubbles, the time at which
+the core leaves reset after ``rst_n`` rises, and the ``core_clk`` phase at
+which a packet, a push and a record start meet. So the bench runs
+``domain_resets`` and ``sustained`` with the 9.708 ns cases, and the other
+runs with the 8.0 ns ones.
+
+.. grades begin
+.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+
+``signoff-p5`` judged ``layout-p5`` with ``core_clk`` at 8.0 ns (125 MHz). Its verdict is FAIL, with the check ``drc`` failed. Setup slack is +0.114 ns at the slow corner in functional use, and the worst hold slack of both modes is +0.100 ns. The narrowest clock pulse keeps 2.919 ns of slack at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - bench run
+     - core_clk period (ns)
+     - result
+   * - ``adaptation``
+     - 8.0
+     - pass
+   * - ``hold``
+     - 8.0
+     - pass
+   * - ``malformed``
+     - 8.0
+     - pass
+   * - ``push_error``
+     - 8.0
+     - pass
+   * - ``readout_race``
+     - 8.0
+     - pass
+   * - ``resets``
+     - 8.0
+     - pass
+   * - ``tap_update``
+     - 8.0
+     - pass
+   * - ``templates``
+     - 8.0
+     - pass
+   * - ``test_mode``
+     - 8.0
+     - pass
+   * - ``workload``
+     - 8.0
+     - pass
+   * - ``domain_resets`` (seed 38)
+     - 9.708
+     - pass
+   * - ``sustained``
+     - 9.708
+     - pass
+
+.. grades end
 
 Timing at the pins
 ------------------
@@ -1116,10 +1266,11 @@ are the worst setup and hold slacks of each group against these budgets. The
 outputs' changes are counted from the ``host_clk`` edge at the board driver,
 and the readout window gives the earliest and latest change of ``rd_data``
 and ``rd_valid`` about each edge of ``rd_clk`` at its pin (negative before
-the edge).
+the edge). None of these ports is timed against ``core_clk``, so the figures
+hold for both grades.
 
 .. timing-pins begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on layout-p5 and signoff-p5. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1131,28 +1282,28 @@ the edge).
      - hold margin (ns)
    * - slow
      - ``adc_a``, ``adc_b``
-     - 2.974 (``adc_b[2]``)
-     - 1.865 (``adc_a[0]``)
+     - 2.635 (``adc_b[8]``)
+     - 2.227 (``adc_b[9]``)
    * - slow
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 3.276 (``adc_mode``)
-     - 2.208 (``adc_blank``)
+     - 3.151 (``adc_push``)
+     - 2.255 (``adc_mode``)
    * - slow
      - ``cmd_data``, ``cmd_frame``
-     - 4.261 (``cmd_data[3]``)
-     - 4.104 (``cmd_data[0]``)
+     - 4.470 (``cmd_data[2]``)
+     - 3.908 (``cmd_data[1]``)
    * - fast
      - ``adc_a``, ``adc_b``
-     - 4.928 (``adc_b[7]``)
-     - 1.317 (``adc_a[0]``)
+     - 4.856 (``adc_b[8]``)
+     - 1.459 (``adc_a[2]``)
    * - fast
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 5.073 (``adc_mode``)
-     - 1.412 (``adc_blank``)
+     - 4.970 (``adc_push``)
+     - 1.491 (``adc_mode``)
    * - fast
      - ``cmd_data``, ``cmd_frame``
-     - 6.712 (``cmd_data[3]``)
-     - 2.816 (``cmd_data[0]``)
+     - 6.863 (``cmd_data[2]``)
+     - 2.725 (``cmd_data[3]``)
 
 .. list-table::
    :header-rows: 1
@@ -1164,20 +1315,20 @@ the edge).
      - latest change (ns)
    * - slow
      - ``host_ready``
-     - 6.227
-     - 7.346
+     - 6.089
+     - 7.190
    * - slow
      - ``host_error``
-     - 6.254
-     - 7.403
+     - 6.037
+     - 7.080
    * - fast
      - ``host_ready``
-     - 2.443
-     - 3.166
+     - 2.405
+     - 3.116
    * - fast
      - ``host_error``
-     - 2.452
-     - 3.184
+     - 2.389
+     - 3.085
 
 .. list-table::
    :header-rows: 1
@@ -1189,20 +1340,20 @@ the edge).
      - latest change (ns)
    * - slow
      - rising
-     - -0.852 (``rd_data[2]``)
-     - +0.653 (``rd_data[7]``)
+     - -0.854 (``rd_data[2]``)
+     - +0.662 (``rd_data[5]``)
    * - slow
      - falling
-     - -0.723 (``rd_data[2]``)
-     - +0.954 (``rd_data[7]``)
+     - -0.726 (``rd_data[2]``)
+     - +0.964 (``rd_data[5]``)
    * - fast
      - rising
-     - -0.632 (``rd_data[2]``)
-     - +0.277 (``rd_data[7]``)
+     - -0.634 (``rd_data[2]``)
+     - +0.284 (``rd_data[7]``)
    * - fast
      - falling
-     - -0.296 (``rd_data[2]``)
-     - +0.663 (``rd_data[7]``)
+     - -0.298 (``rd_data[2]``)
+     - +0.670 (``rd_data[7]``)
 
 .. timing-pins end
 
@@ -1250,7 +1401,7 @@ readout pins settle within the same window and may be compared too
 (interface, Test mode).
 
 .. scan-chains begin
-.. Written by scripts/handoff_notes.py from make integration_notes on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1266,31 +1417,31 @@ readout pins settle within the same window and may be compared too
    * - 0
      - ``cmd_data[0]`` (pin 41)
      - ``rd_data[0]`` (pin 48)
-     - 975
+     - 1136
      - 0
      - 0
-     - 975
+     - 1136
    * - 1
      - ``cmd_data[1]`` (pin 42)
      - ``rd_data[1]`` (pin 49)
-     - 976
+     - 1136
      - 0
      - 0
-     - 976
+     - 1136
    * - 2
      - ``cmd_data[2]`` (pin 43)
      - ``rd_data[2]`` (pin 51)
-     - 975
+     - 1136
      - 0
      - 0
-     - 975
+     - 1136
    * - 3
      - ``cmd_data[3]`` (pin 44)
      - ``rd_data[3]`` (pin 52)
-     - 976
+     - 1137
      - 2
      - 9
-     - 975
+     - 1136
 
 The shift constraints clock ``core_clk`` at 40 ns, so the chains shift at up to 25 MHz.
 
@@ -1354,22 +1505,27 @@ tighter than the chip. The table below shows whether that happens at a
 port.
 
 The parasitics are copied from the sign-off run in
-``build/signoff/tarawa_abc/parasitics`` when that run is newer than the final
-DEF. Otherwise the flow's own extraction is taken for all three corners, and
-``make handoff`` says so. Another folder can be given as
-``HANDOFF_PARASITICS``. Both the view step and the read-back fail on a SPEF
-that leaves any driver annotated in part, which is what a SPEF of an earlier
-layout does. With sign-off's parasitics of the release layout, 360 drivers
-have none and none is annotated in part (``work/check.log`` in the hand-off
-folder). Among them are the drivers of the port nets from the I/O cells to
-the bond pads, which abut and have no wires of their own.
+``build/signoff/tarawa_abc_125/parasitics`` (``HANDOFF_SIGNOFF``) when that
+run is newer than the final DEF. Otherwise the flow's own extraction is taken
+for all three corners, and ``make handoff`` says so. Another folder can be
+given as ``HANDOFF_PARASITICS``. Both the view step and the read-back fail on
+a SPEF that leaves any driver annotated in part, which is what a SPEF of an
+earlier layout does. The read-back also counts the drivers that have no
+parasitics at all (``work/check.log`` in the hand-off folder). Among them are
+the drivers of the port nets from the I/O cells to the bond pads, which abut
+and have no wires of their own.
 
 The read-back links the netlist with the kit's typical Liberty and LEF, then
 reads both constraint files and every SPEF onto it. Each timing view must hold
 a cell ``tarawa_abc`` with a pin for each of the 58 ports, and the abstract
 must have the same 58 signal pins. The GDS copy is compared with its source
-byte for byte and opened in KLayout, which must find the top cell
-``tarawa_abc``.
+byte for byte and opened in KLayout (``scripts/handoff_gds.py``). Its only
+top cell must be ``tarawa_abc``, its outline must be the die of the final DEF,
+the seal ring (``EdgeSeal``) must run within 70 um of every die edge with its
+boundary on the die, and every fill layer from Activ to TopMetal2 must hold
+shapes. The check was seen to fail on the GDS of release 2.0's layout ``r6``
+against this DEF (the 3,170 um outline and a seal ring 82 um inside the new
+die edge), on the flow's GDS before fill and on a copy without the seal ring.
 
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1390,7 +1546,7 @@ Every row is in ``build/handoff/check/timing.tsv``, and the table gives the
 worst port of each group.
 
 .. timing-views begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on build/handoff-r6 and build/signoff-r6. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on layout-p5 and signoff-p5. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1409,141 +1565,141 @@ worst port of each group.
    * - ADC bus
      - setup
      - adc_clk rise
-     - 2.974 / 2.974
-     - -1 to +1
-     - 4.240 / 4.246
+     - 2.635 / 2.635
+     - +0 to +1
+     - 4.075 / 4.080
      - -6 to -5
-     - 4.928 / 4.928
+     - 4.856 / 4.856
      - -1 to +0
      - within
    * - ADC bus
      - hold
      - adc_clk rise
-     - 1.865 / 1.865
-     - -1 to +0
-     - 1.500 / 1.500
-     - +0 to +1
-     - 1.317 / 1.317
+     - 2.227 / 2.227
+     - -1 to +1
+     - 1.718 / 1.719
+     - +0 to +0
+     - 1.459 / 1.459
      - +0 to +0
      - within
    * - ADC flags
      - setup
      - adc_clk rise
-     - 3.277 / 3.276
+     - 3.150 / 3.151
      - -1 to +0
-     - 4.432 / 4.438
+     - 4.311 / 4.317
+     - -5 to -5
+     - 4.970 / 4.970
+     - +0 to +0
+     - within
+   * - ADC flags
+     - hold
+     - adc_clk rise
+     - 2.255 / 2.255
+     - +0 to +0
+     - 1.745 / 1.745
+     - +0 to +0
+     - 1.490 / 1.491
+     - +0 to +0
+     - within
+   * - command
+     - setup
+     - host_clk rise
+     - 4.471 / 4.470
+     - -1 to +0
+     - 6.011 / 6.016
      - -6 to -5
-     - 5.073 / 5.073
-     - +0 to +0
-     - within
-   * - ADC flags
-     - hold
-     - adc_clk rise
-     - 2.207 / 2.208
-     - -1 to +0
-     - 1.692 / 1.691
-     - +0 to +1
-     - 1.413 / 1.412
-     - +0 to +1
-     - within
-   * - command
-     - setup
-     - host_clk rise
-     - 4.260 / 4.261
-     - -1 to +0
-     - 5.836 / 5.842
-     - -6 to -6
-     - 6.712 / 6.712
+     - 6.863 / 6.863
      - +0 to +0
      - within
    * - command
      - hold
      - host_clk rise
-     - 4.105 / 4.104
-     - +0 to +1
-     - 3.249 / 3.249
+     - 3.907 / 3.908
+     - -1 to +0
+     - 3.131 / 3.132
      - +0 to +0
-     - 2.816 / 2.816
+     - 2.725 / 2.725
      - +0 to +0
      - within
    * - host_ready
      - setup
      - host_clk rise
-     - 4.051 / 4.054
+     - 4.207 / 4.210
+     - -2 to -2
+     - 6.931 / 6.931
+     - +0 to +0
+     - 8.284 / 8.284
+     - +0 to +0
+     - within
+   * - host_ready
+     - hold
+     - host_clk rise
+     - 6.035 / 6.039
      - -3 to -3
-     - 6.833 / 6.833
+     - 3.545 / 3.545
      - +0 to +0
-     - 8.233 / 8.234
+     - 2.355 / 2.355
      - +0 to +0
      - within
-   * - host_ready
+   * - host_error
+     - setup
+     - host_clk rise
+     - 4.317 / 4.320
+     - -2 to -2
+     - 6.989 / 6.990
+     - +0 to +0
+     - 8.315 / 8.315
+     - +0 to +0
+     - within
+   * - host_error
      - hold
      - host_clk rise
-     - 6.173 / 6.177
+     - 5.984 / 5.987
      - -4 to -4
-     - 3.622 / 3.622
+     - 3.516 / 3.517
      - +0 to +0
-     - 2.393 / 2.393
-     - +0 to +0
-     - within
-   * - host_error
-     - setup
-     - host_clk rise
-     - 3.994 / 3.997
-     - -3 to -3
-     - 6.801 / 6.801
-     - +0 to +0
-     - 8.216 / 8.216
-     - +0 to +0
-     - within
-   * - host_error
-     - hold
-     - host_clk rise
-     - 6.200 / 6.204
-     - -3 to -3
-     - 3.637 / 3.637
-     - -1 to -1
-     - 2.402 / 2.402
+     - 2.338 / 2.339
      - +0 to +0
      - within
    * - readout
      - setup
      - rd_clk rise
-     - 0.792 / 0.797
+     - 0.782 / 0.788
      - -5 to -5
-     - 1.044 / 1.044
+     - 1.036 / 1.036
      - +0 to +0
-     - 1.173 / 1.173
+     - 1.165 / 1.166
      - +0 to +0
      - within
    * - readout
      - setup
      - rd_clk fall
-     - 0.495 / 0.496
+     - 0.486 / 0.486
      - -1 to +0
-     - 0.654 / 0.660
+     - 0.646 / 0.652
      - -6 to -6
-     - 0.784 / 0.787
+     - 0.776 / 0.780
      - -3 to -3
      - within
    * - readout
      - hold
      - rd_clk rise
-     - 0.593 / 0.598
+     - 0.591 / 0.596
      - -5 to -5
-     - 0.714 / 0.712
-     - +1 to +2
-     - 0.818 / 0.818
+     - 0.713 / 0.712
+     - +2 to +2
+     - 0.816 / 0.816
      - +0 to +0
      - within
    * - readout
      - hold
      - rd_clk fall
-     - 0.728 / 0.727
+     - 0.724 / 0.724
      - +0 to +0
-     - 1.008 / 1.014
-     - -6 to -5
-     - 1.153 / 1.153
+     - 1.004 / 1.013
+     - -8 to -8
+     - 1.151 / 1.152
      - -1 to -1
      - within
 
@@ -1552,10 +1708,11 @@ Slacks are the worst of the group's ports, and the differences run over its port
 .. timing-views end
 
 The check was seen to fail on the views as the writer leaves them (259 to
-627 ps kinder at every output and corner), on the fast view handed in as the
-slow one (stopped by the corner check, and past it 4.1 ns kinder at
-``host_ready``), and on a slow view whose late clock-to-output arcs of
-``rd_data[0]`` were made 3% shorter (203 ps kinder). The budgets fail when a
+627 ps kinder at every output and corner on release 2.0, and 302 to 615 ps
+on the 40 output checks of ``layout-p5``'s slow view), on the fast view
+handed in as the slow one (stopped by the corner check, and past it 4.1 ns
+kinder at ``host_ready``), and on a slow view whose late clock-to-output arcs
+of ``rd_data[0]`` were made 3% shorter (203 ps kinder). The budgets fail when a
 figure of the interface document differs from the functional constraints,
 and the derate step fails on a view that is scaled already or whose early
 and late arcs can't be told apart.
@@ -1568,16 +1725,18 @@ The netlist view is the one that equivalence proved equal to the RTL.
 itself, in functional use with ``scan_en`` and ``test_mode`` held at 0, as the
 placed check does for the placed layout (Tools, Equivalence).
 Only the 22 supply pads are taken off its copy, since they have no pins and
-the reference has none. ``make integration_notes`` fails unless that run
-passed on the netlist that is handed off now. A single gate changed from
-``sg13g2_nand2_1`` to ``sg13g2_nor2_1`` in a copy of the netlist failed the
-target in each of four tries, two of them as a difference and two as a
-proof that could not be found.
+the reference has none. ``make integration_notes`` proves the netlist again
+whenever it has changed, and fails unless that run passed on the netlist that
+is handed off now. A single gate changed from ``sg13g2_nand2_1`` to
+``sg13g2_nor2_1`` in a copy of the netlist failed the target in each of four
+tries on release 2.0, two of them as a difference and two as a proof that
+could not be found, and once on ``layout-p5``'s netlist as a difference at a
+bin SRAM's data input, after 3 minutes.
 
 .. equivalence begin
-.. Written by scripts/handoff_notes.py from make handoff_equivalence in build/equivalence/handoff. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make handoff_equivalence on the hand-off netlist of layout-p5. Edit the script, not this part.
 
-Netlist ``tarawa_abc.v``, sha256 ``5ccd02e7f5991541``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 7 antenna diodes left out as cells that only load a net.
+Netlist ``tarawa_abc.v``, sha256 ``0613b62ccdc9de75``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 21 antenna diodes left out as cells that only load a net.
 
 .. equivalence end
 
@@ -1585,22 +1744,24 @@ Writing the note again
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The generated parts of this note, each marked as such, are written from the
-final layout and its sign-off run by::
+final layout and its sign-off run by one call::
 
-   make handoff handoff_equivalence integration_notes
+   make integration_notes HANDOFF_LAYOUT_RUN=<layout> HANDOFF_SIGNOFF_RUN=<sign-off>
 
-``integration_notes`` runs ``handoff_timing_check`` and the pad list, writes
-the clock figures (``scripts/handoff_clock_note.tcl``, at the slow and fast
-corner in both modes), runs ``scripts/current_density.py``,
+The two names are the ones under which the runs are recorded (runs/), and
+every generated part names them. Without them the parts name the folders.
+``integration_notes`` writes and reads back the hand-off views, runs
+``handoff_timing_check``, proves the netlist again if it has changed
+(``handoff_equivalence``), writes the pad list and the clock figures
+(``scripts/handoff_clock_note.tcl`` at the slow and fast corner in both
+modes, ``scripts/clock_tree.tcl`` for the lanes), runs
+``scripts/lane_placement.tcl``, ``scripts/current_density.py``,
 ``scripts/scan_chains.py`` and ``scripts/spare_check.tcl``, and pastes every
-part between its marker lines
-(``scripts/handoff_notes.py``). It reads the final DEF in
-``build/flow/final``, the hand-off views and the sign-off run in
-``build/signoff/tarawa_abc``. ``make push_error_integration_notes`` then
-writes the spare table again from release 2.1's layout, with the used island
-marked, and the generated part of the last section, from release 2.1's
-hand-off notes (``build/handoff-push-error``), its mask comparison
-(``build/checks-push-error``) and its ECO report.
+part between its marker lines (``scripts/handoff_notes.py``). It reads the
+final DEF and database in ``build/flow`` (``FLOW_WORK``) and the sign-off run
+in ``build/signoff/tarawa_abc_125`` (``HANDOFF_SIGNOFF``). A limit that the
+clock script or the spare check finds missed does not stop the note. The
+part names the miss, and the target fails once every part is written.
 
 Spare cells
 -----------
@@ -1611,25 +1772,37 @@ own tie cells and its gate outputs are open, so a change cuts an input from
 its tie net and joins it, and the output, to design nets. A spare flip-flop
 keeps its clock and scan connections: ``D`` is rewired from the low tie, ``Q``
 is taken from the next scan input only if the change needs it, and
-``RESET_B`` may move from the high tie to a reset net. The flip-flop's clock
-below is the pad clock whose tree reaches it, and its chain is the scan chain
-that holds it. Places are the lower-left corner of the island's flip-flop in
-the die's coordinates. A change that uses spares keeps the base layers and
-the clock tree of this layout unchanged. Its sign-off compares them with this
-layout in a frozen table that keeps ``base_layers`` and ``clock_tree`` and
-lists no used spare under ``except``: a used spare keeps its cell and place,
-and its new connections are netlist changes, which that table does not
-keep.
+``RESET_B`` may move from the high tie to a reset net.
+
+Every spare flip-flop is clocked, so that a later change finds it on a clock
+tree and a scan chain. Its clock pin is left open while the tree builder
+runs, because spare sinks that come and go with the island set moved the
+tree's depth and insertion (Clock tree depth and the spare islands, in
+runs/). After the tree is built, each one is joined to an ungated net of its
+own domain's tree whose latency matches the median register of that domain,
+directly within 30 um or through a short chain of buffers, and the repair
+and routing that follow treat it like any other register. The flip-flop's
+clock below is the pad clock whose tree reaches it, and its chain is the
+scan chain that holds it. Places are the lower-left corner of the island's
+flip-flop in the die's coordinates.
+
+A change that uses spares keeps the base layers and the clock tree of this
+layout unchanged. Its sign-off compares them with this layout in a frozen
+table that keeps ``base_layers`` and ``clock_tree`` and lists no used spare
+under ``except``: a used spare keeps its cell and place, and its new
+connections are netlist changes, which that table does not keep. Release 3.0
+uses no spare, since ``push_error`` is in its RTL.
 
 .. spares begin
-.. Written by scripts/handoff_notes.py from make push_error_integration_notes on build/handoff-push-error and build/checks-push-error. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
 
-The layout holds 42 islands, of which 1 holds cells that a change uses (column used) and 41 are fully spare, 5,207 um2 in all.
-Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 388 um (Manhattan) from its nearest fully spare island, at (372, 2349) um in the west strip.
+The layout holds 44 islands, 5,588 um2 in all.
+Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 410 um (Manhattan) from its nearest fully spare island, at (2845, 1805) um in the east strip.
+The spare check fails on this layout, since the reach of 410.2 um is over its bound of 400 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 9 9 10 22 13 10 16
+   :widths: 12 10 10 10 26 16 16
 
    * - island
      - x (um)
@@ -1638,175 +1811,146 @@ Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``),
      - region
      - flip-flop clock
      - scan chain
-     - used
    * - ``chana0``
-     - 1364.64
-     - 1202.04
-     - R0
+     - 1414.56
+     - 1251.18
+     - MX
      - averager channel A
      - ``core_clk``
      - 1
-     - ff, mux, aoi, inv
    * - ``chana1``
-     - 2149.92
-     - 1202.04
-     - R0
+     - 2199.84
+     - 1251.18
+     - MX
      - averager channel A
      - ``core_clk``
      - 1
-     - 
    * - ``chanb0``
-     - 1364.64
-     - 2165.94
-     - MX
-     - averager channel B
-     - ``core_clk``
-     - 2
-     - 
-   * - ``chanb1``
-     - 2149.92
-     - 2165.94
-     - MX
-     - averager channel B
-     - ``core_clk``
-     - 2
-     - 
-   * - ``col0``
-     - 1757.28
-     - 937.44
+     - 1414.56
+     - 2215.08
      - R0
-     - column channel
-     - ``host_clk``
-     - 3
-     - 
-   * - ``col1``
-     - 1757.28
-     - 1470.42
+     - averager channel B
+     - ``core_clk``
+     - 2
+   * - ``chanb1``
+     - 2199.84
+     - 2215.08
+     - R0
+     - averager channel B
+     - ``core_clk``
+     - 2
+   * - ``col0``
+     - 1807.20
+     - 986.58
      - MX
      - column channel
      - ``core_clk``
      - 1
-     - 
+   * - ``col1``
+     - 1807.20
+     - 1519.56
+     - R0
+     - column channel
+     - ``core_clk``
+     - 1
    * - ``col2``
-     - 1757.28
-     - 2434.32
-     - R0
+     - 1807.20
+     - 2483.46
+     - MX
      - column channel
      - ``core_clk``
      - 2
-     - 
    * - ``col3``
-     - 1757.28
-     - 1897.56
-     - R0
+     - 1807.20
+     - 1946.70
+     - MX
      - column channel
      - ``core_clk``
      - 2
-     - 
    * - ``fill0``
-     - 2706.24
+     - 2756.16
      - 430.92
      - R0
      - east strip
      - ``host_clk``
      - 3
-     - 
    * - ``fill1``
+     - 430.08
+     - 2075.22
+     - MX
+     - west strip
+     - ``core_clk``
+     - 2
+   * - ``fill2``
      - 430.08
      - 1035.72
      - R0
      - west strip
      - ``core_clk``
-     - 0
-     - 
-   * - ``fill2``
+     - 1
+   * - ``fill3``
      - 733.44
      - 430.92
      - R0
      - south strip
      - ``core_clk``
      - 0
-     - 
-   * - ``fill3``
+   * - ``fill4``
      - 1733.28
      - 430.92
      - R0
      - south strip
-     - ``core_clk``
-     - 0
-     - 
-   * - ``fill4``
-     - 430.08
-     - 2033.64
-     - R0
-     - west strip
-     - ``adc_clk``
+     - ``host_clk``
      - 3
-     - 
    * - ``fill5``
+     - 2756.16
+     - 2532.60
+     - R0
+     - east strip
+     - ``core_clk``
+     - 2
+   * - ``fill6``
      - 2213.28
      - 430.92
      - R0
      - south strip
-     - ``core_clk``
-     - 0
-     - 
-   * - ``fill6``
+     - ``host_clk``
+     - 3
+   * - ``fill7``
      - 1213.44
      - 430.92
      - R0
      - south strip
-     - ``core_clk``
-     - 0
-     - 
-   * - ``fill7``
-     - 2706.24
-     - 2491.02
-     - MX
-     - east strip
-     - ``core_clk``
-     - 2
-     - 
+     - ``host_clk``
+     - 3
    * - ``fill8``
+     - 733.44
+     - 2782.08
+     - R0
+     - north strip
+     - ``core_clk``
+     - 3
+   * - ``fill9``
      - 693.12
      - 827.82
      - MX
      - between macros
      - ``core_clk``
      - 0
-     - 
-   * - ``fill9``
-     - 733.44
-     - 2732.94
-     - MX
-     - north strip
-     - ``adc_clk``
-     - 3
-     - 
    * - ``fill10``
-     - 2706.24
+     - 2756.16
      - 786.24
      - R0
      - east strip
      - ``host_clk``
      - 3
-     - 
-   * - ``fill11``
-     - 1213.44
-     - 2732.94
-     - MX
-     - north strip
-     - ``core_clk``
-     - 3
-     - 
    * - ``gap0``
-     - 733.44
-     - 1682.10
-     - MX
+     - 783.36
+     - 1731.24
+     - R0
      - between macros
      - ``core_clk``
-     - 1
-     - 
+     - 2
    * - ``grid0``
      - 478.08
      - 619.92
@@ -1814,7 +1958,6 @@ Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``),
      - west strip
      - ``core_clk``
      - 0
-     - 
    * - ``grid1``
      - 978.24
      - 619.92
@@ -1822,7 +1965,6 @@ Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``),
      - south strip
      - ``core_clk``
      - 0
-     - 
    * - ``grid2``
      - 1478.40
      - 619.92
@@ -1830,7 +1972,6 @@ Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``),
      - south strip
      - ``host_clk``
      - 3
-     - 
    * - ``grid3``
      - 1978.08
      - 619.92
@@ -1838,7 +1979,6 @@ Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``),
      - south strip
      - ``core_clk``
      - 0
-     - 
    * - ``grid4``
      - 2478.24
      - 619.92
@@ -1846,216 +1986,138 @@ Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``),
      - south strip
      - ``host_clk``
      - 3
-     - 
    * - ``grid5``
-     - 1228.32
-     - 1171.80
-     - R0
-     - averager channel A
-     - ``core_clk``
-     - 0
-     - 
-   * - ``grid6``
-     - 1728.48
-     - 1118.88
-     - R0
-     - column channel
-     - ``host_clk``
-     - 3
-     - 
-   * - ``grid7``
-     - 2228.16
-     - 1171.80
-     - R0
-     - averager channel A
-     - ``core_clk``
-     - 0
-     - 
-   * - ``grid8``
-     - 2706.24
-     - 1118.88
-     - R0
-     - east strip
-     - ``host_clk``
-     - 3
-     - 
-   * - ``grid9``
-     - 478.08
-     - 1621.62
+     - 728.16
+     - 1220.94
      - MX
-     - west strip
-     - ``core_clk``
-     - 1
-     - 
-   * - ``grid10``
-     - 964.80
-     - 1621.62
-     - MX
-     - between macros
-     - ``core_clk``
-     - 1
-     - 
-   * - ``grid11``
-     - 2549.76
-     - 1621.62
-     - MX
-     - east strip
-     - ``core_clk``
-     - 1
-     - 
-   * - ``grid12``
-     - 1728.48
-     - 2120.58
-     - MX
-     - between macros
-     - ``core_clk``
-     - 2
-     - 
-   * - ``grid13``
-     - 2706.24
-     - 2120.58
-     - MX
-     - east strip
-     - ``core_clk``
-     - 2
-     - 
-   * - ``grid14``
-     - 478.08
-     - 2619.54
-     - MX
-     - west strip
-     - ``adc_clk``
-     - 3
-     - 
-   * - ``grid15``
-     - 964.80
-     - 2619.54
-     - MX
-     - between macros
-     - ``core_clk``
-     - 2
-     - 
-   * - ``grid16``
-     - 1478.40
-     - 2668.68
-     - R0
-     - north strip
-     - ``core_clk``
-     - 2
-     - 
-   * - ``grid17``
-     - 1978.08
-     - 2668.68
-     - R0
-     - north strip
-     - ``core_clk``
-     - 2
-     - 
-   * - ``grid18``
-     - 2478.24
-     - 2668.68
-     - R0
-     - north strip
-     - ``core_clk``
-     - 2
-     - 
-   * - ``moutha0``
-     - 733.44
-     - 1202.04
-     - R0
      - template mouth A
      - ``core_clk``
      - 1
-     - 
-   * - ``mouthb0``
-     - 733.44
-     - 2165.94
+   * - ``grid6``
+     - 1228.32
+     - 1220.94
      - MX
+     - averager channel A
+     - ``core_clk``
+     - 1
+   * - ``grid7``
+     - 1778.40
+     - 1118.88
+     - R0
+     - column channel
+     - ``core_clk``
+     - 1
+   * - ``grid8``
+     - 2228.16
+     - 1220.94
+     - MX
+     - averager channel A
+     - ``core_clk``
+     - 1
+   * - ``grid9``
+     - 2728.32
+     - 1118.88
+     - R0
+     - east strip
+     - ``core_clk``
+     - 1
+   * - ``grid10``
+     - 478.08
+     - 1621.62
+     - MX
+     - west strip
+     - ``core_clk``
+     - 2
+   * - ``grid11``
+     - 978.24
+     - 1621.62
+     - MX
+     - between macros
+     - ``core_clk``
+     - 2
+   * - ``grid12``
+     - 1836.48
+     - 1621.62
+     - MX
+     - column channel
+     - ``core_clk``
+     - 2
+   * - ``grid13``
+     - 2599.68
+     - 1621.62
+     - MX
+     - east strip
+     - ``core_clk``
+     - 2
+   * - ``grid14``
+     - 1228.32
+     - 2181.06
+     - MX
+     - averager channel B
+     - ``core_clk``
+     - 2
+   * - ``grid15``
+     - 1778.40
+     - 2120.58
+     - MX
+     - column channel
+     - ``core_clk``
+     - 2
+   * - ``grid16``
+     - 2728.32
+     - 2120.58
+     - MX
+     - east strip
+     - ``core_clk``
+     - 2
+   * - ``grid17``
+     - 478.08
+     - 2619.54
+     - MX
+     - west strip
+     - ``core_clk``
+     - 3
+   * - ``grid18``
+     - 978.24
+     - 2619.54
+     - MX
+     - between macros
+     - ``core_clk``
+     - 2
+   * - ``grid19``
+     - 1478.40
+     - 2717.82
+     - MX
+     - north strip
+     - ``core_clk``
+     - 3
+   * - ``grid20``
+     - 1978.08
+     - 2717.82
+     - MX
+     - north strip
+     - ``core_clk``
+     - 3
+   * - ``grid21``
+     - 2478.24
+     - 2717.82
+     - MX
+     - north strip
+     - ``adc_clk``
+     - 3
+   * - ``moutha0``
+     - 783.36
+     - 1251.18
+     - MX
+     - template mouth A
+     - ``core_clk``
+     - 1
+   * - ``mouthb0``
+     - 783.36
+     - 2215.08
+     - R0
      - template mouth B
      - ``core_clk``
      - 2
-     - 
 
 .. spares end
-
-Release 2.1: push error
------------------------
-
-Release 2.1 is release 2.0 with one setting more, made in metal alone on
-release 2.0's base layers. Bit 1 of the HOLD payload is ``push_error``
-(tarawa-abc interface, Settings). With it set, a push that arrives inside a
-record, and is ignored, raises ``host_error`` at once, as a dropped packet
-does. It resets to 0, so a host that sends bit 1 as 0 sees release 2.0.
-Nothing else at the pins changes, and the hand-off views of release 2.1
-keep release 2.0's pins, pad ring and clock trees.
-
-The change uses one spare island. Its flip-flop holds the setting and keeps
-its clock and scan connections. Its ``mux2`` loads the setting from the
-command FIFO's read data bit 1 when ``cfg_hold_taps`` loads, and its
-``a21oi`` and ``inv_2`` add the term ``ignored_event & push_error`` to the
-error flag's next state. The flip-flop's ``RESET_B`` moves from the island's
-high tie to a branch of the core reset. The used island is marked in the
-spare table above, and the islands left are held to release 2.0's rules.
-
-.. push-error begin
-.. Written by scripts/handoff_notes.py from make push_error_integration_notes on build/handoff-push-error and build/checks-push-error. Edit the script, not this part.
-
-Release 2.1 changes 12 of the 58 layers of release 2.0's GDS: Metal2.drawing, Metal2.filler, Via1.drawing, Via2.drawing, Metal3.drawing, Metal3.filler, Via3.drawing, Metal4.drawing, Metal4.filler, Via4.drawing, Metal5.drawing, Metal5.filler. Every other layer, Metal1 and the front-end layers among them, is identical (``scripts/mask_compare.py``). The change adds, removes, resizes and moves no cell (0, 0, 0 and 0), and reroutes 10 nets and adds 3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 50
-
-   * - cell
-     - pin
-     - net
-   * - ``spare_chana0_ff``
-     - Q
-     - ``scan_q_1_211``
-   * - ``spare_chana0_ff``
-     - CLK
-     - ``clknet_leaf_308__00650_``
-   * - ``spare_chana0_ff``
-     - RESET_B
-     - ``net7309``
-   * - ``spare_chana0_ff``
-     - SCD
-     - ``u_core.gen_lane[0].u_averager.bin_value[15]``
-   * - ``spare_chana0_ff``
-     - D
-     - ``push_error_next``
-   * - ``spare_chana0_ff``
-     - SCE
-     - ``net10044``
-   * - ``spare_chana0_mux``
-     - A0
-     - ``scan_q_1_211``
-   * - ``spare_chana0_mux``
-     - A1
-     - ``net10210``
-   * - ``spare_chana0_mux``
-     - S
-     - ``_33566_``
-   * - ``spare_chana0_mux``
-     - X
-     - ``push_error_next``
-   * - ``spare_chana0_aoi``
-     - A1
-     - ``net6273``
-   * - ``spare_chana0_aoi``
-     - A2
-     - ``scan_q_1_211``
-   * - ``spare_chana0_aoi``
-     - Y
-     - ``push_error_flag_n``
-   * - ``spare_chana0_aoi``
-     - B1
-     - ``_33572_``
-   * - ``spare_chana0_inv``
-     - Y
-     - ``push_error_flag_next``
-   * - ``spare_chana0_inv``
-     - A
-     - ``push_error_flag_n``
-
-.. push-error end

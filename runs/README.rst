@@ -722,6 +722,16 @@ measure that figure.
      - 0
      - 738,425, 51.64%
      - first-pass-125
+   * - ``handoff-p5``
+     - ``56f8292``
+     - hand-off views, their checks and proof, and the integration note on ``layout-p5`` and ``signoff-p5``; fails on the two misses of ``scripts-p5``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff-p5
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -798,6 +808,8 @@ placement (runs/, clock tree depth and the spare islands). ``layout-p1`` to
 ``layout-p6`` are the layouts of the frozen RTL, ``signoff-p2`` and
 ``signoff-p5`` judged two of them whole, and ``scripts-p5`` and ``corr-p5``
 ran the own scripts and the correlation on the second (runs/, first full
-pass of release 3.0). ``lock-2.1``
+pass of release 3.0). ``handoff-p5`` rehearsed the hand-off and the
+integration note on ``layout-p5`` and ``signoff-p5`` (runs/, hand-off of
+release 3.0 rehearsed on layout-p5). ``lock-2.1``
 ran ``signoff lock`` on a clone of release 2.1's commit against today's locked
 files, and ``ci-p5`` ran ``.ci/run`` on ``bd1f9d1``.
