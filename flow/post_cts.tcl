@@ -72,10 +72,11 @@ if { $::env(CLOCK_TRUNK) } {
 # Each spare flip-flop joins an ungated net of its own tree, chosen so that
 # it arrives with the median ungated register of that tree and no net passes
 # the fanout limit of 8. Near a net that clocks registers it joins that net
-# directly, elsewhere through buffers of its own from an earlier net. The
-# choice starts from estimates of the buffer and wire delay, and a flip-flop
-# that misses the target by more than the tolerance is timed on the next best
-# nets in turn.
+# directly, elsewhere through buffers of its own from an earlier net. Where
+# no net is late enough, up to two more buffers add delay. The choice starts
+# from estimates of the buffer and wire delay, and a flip-flop that misses the
+# target by more than the tolerance, or arrives outside the latency range of
+# the tree's registers, is timed on the next best nets in turn.
 set ::spare_fanout_limit 8
 set ::spare_direct_reach 30.0
 set ::spare_buffer_delay 0.15
@@ -203,7 +204,7 @@ proc rank_spare_nets { candidates x y target offset } {
       }
     }
     set buffers [expr { max(1, int(ceil($distance / $::spare_buffer_pitch))) }]
-    foreach stages [list 0 $buffers] {
+    foreach stages [list 0 $buffers [expr { $buffers + 1 }] [expr { $buffers + 2 }]] {
       if { $stages == 0 && (!$clocks_registers || $distance > $::spare_direct_reach) } {
         continue
       }
@@ -294,7 +295,8 @@ foreach item $::spare_clock_roots {
   }
   set latencies [lindex [dict get $::surveys $root_name] 1]
   dict set ::spares $flop_name [dict create root $root_name \
-    target [lindex $latencies [expr { [llength $latencies] / 2 }]]]
+    target [lindex $latencies [expr { [llength $latencies] / 2 }]] \
+    low [lindex $latencies 0] high [lindex $latencies end]]
 }
 
 proc join_choice { flop_name choice } {
@@ -304,8 +306,9 @@ proc join_choice { flop_name choice } {
     [dict create net [$net getName] stages $stages estimate $estimate distance $distance choice $choice]]
 }
 
-# Distance from the target, or infinity where the slew at the flip-flop passes
-# 0.2 ns, under the constraints' clock-path limit of 0.22 ns
+# Distance from the target, one more nanosecond outside the registers' range,
+# or infinity where the slew at the flip-flop passes 0.2 ns, under the
+# constraints' clock-path limit of 0.22 ns
 proc spare_miss { flop_name } {
   set clock_pin [sta::db_to_sta_pin [[[ord::get_db_block] findInst $flop_name] findITerm CLK]]
   set latency [get_property $clock_pin arrival_max_rise]
@@ -315,7 +318,11 @@ proc spare_miss { flop_name } {
   if { [get_property $clock_pin slew_max] >= 0.2 } {
     return Inf
   }
-  return [expr { abs($latency - [dict get $::spares $flop_name target]) }]
+  set miss [expr { abs($latency - [dict get $::spares $flop_name target]) }]
+  if { $latency < [dict get $::spares $flop_name low] || $latency > [dict get $::spares $flop_name high] } {
+    set miss [expr { $miss + 1.0 }]
+  }
+  return $miss
 }
 
 proc spare_options { flop_name offset } {
@@ -432,9 +439,13 @@ dict for { root_name survey } $::surveys {
     }
   }
   set joined [lsort -real $joined]
+  set outside 0
+  foreach latency $joined {
+    incr outside [expr { $latency < [lindex $before 0] || $latency > [lindex $before end] }]
+  }
   utl::info FLW 1013 [format "Tree of %s: %d spare flip-flops at %.3f to %.3f ns, ungated registers at %.3f to %.3f ns\
-    (%.3f to %.3f ns before)." $root_name [llength $joined] [lindex $joined 0] [lindex $joined end] \
-    [lindex $after 0] [lindex $after end] [lindex $before 0] [lindex $before end]]
+    (%.3f to %.3f ns before), %d spare flip-flops outside that range." $root_name [llength $joined] [lindex $joined 0] \
+    [lindex $joined end] [lindex $after 0] [lindex $after end] [lindex $before 0] [lindex $before end] $outside]
 }
 utl::info FLW 1014 "[dict size $::spares] spare flip-flops joined the trees with $buffer_count buffers of\
   their own, $tried joins tried and timed."

@@ -80,16 +80,18 @@ set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clo
 set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_leaf_0_net readout_clock_leaf_1_net}]
 utl::info FLW 975 "Readout muxes take [$root_net getName] through one buffer and two leaves."
 
-# Rising-edge readout registers one buffer later
+# Rising-edge output registers one buffer later
 # The falling-edge readout registers take host_clk's falling edge, which the
 # input pad passes about 0.58 ns later than the rising one, so they end the
 # host_clk domain 0.6 ns after its earliest registers. Those are the
-# rising-edge readout registers beside them near the root, and they get a
-# buffer on their clock, one for each tree net that feeds them, to keep the
-# domain's skew within 0.6 ns.
-set rising [get_pins {u_core.u_host.low_data*/CLK u_core.u_host.low_valid*/CLK}]
-if { [llength $rising] != 9 } {
-  utl::error FLW 968 "Found [llength $rising] rising-edge readout registers, expected 9."
+# rising-edge registers that drive output pads near the root (the readout's
+# low half, host_ready and host_error), and they get a buffer on their clock,
+# one for each tree net that feeds them, to keep the domain's skew within
+# 0.6 ns.
+set rising [get_pins {u_core.u_host.low_data*/CLK u_core.u_host.low_valid*/CLK
+  u_core.u_host.host_ready$*/CLK u_core.u_host.host_error$*/CLK}]
+if { [llength $rising] != 11 } {
+  utl::error FLW 968 "Found [llength $rising] rising-edge output registers, expected 11."
 }
 set by_net [dict create]
 foreach pin $rising {
@@ -101,4 +103,4 @@ dict for { net pins } $by_net {
 }
 set_dont_touch [get_cells readout_skew*]
 set_dont_touch [get_nets readout_skew_net*]
-utl::info FLW 969 "Rising-edge readout registers take their clock through [llength [get_cells readout_skew*]] buffers."
+utl::info FLW 969 "Rising-edge output registers take their clock through [llength [get_cells readout_skew*]] buffers."

@@ -251,17 +251,22 @@ for { set y [expr { [$core yMin] + $pitch / 2 }] } { $y < [$core yMax] } { incr 
   incr line
 }
 
-# Points of the standard-cell rows, about 40 um apart, for the reach
+# Points of the standard-cell rows, at most 40 um apart, for the reach. Each
+# sampled row is covered from end to end, and the first and last rows are
+# always sampled, so that cells at the core edge count.
 set samples {}
 set step [expr { 40 * $dbu }]
 set last_y ""
+set top_row_y [lindex $::rows end 0]
 foreach row $::rows {
   lassign $row row_y row_x0 row_x1
-  if { $last_y ne "" && $row_y - $last_y < $step && $row_y != $last_y } {
+  if { $last_y ne "" && $row_y - $last_y < $step && $row_y != $last_y && $row_y != $top_row_y } {
     continue
   }
   set last_y $row_y
-  for { set x [expr { $row_x0 + $step / 2 }] } { $x < $row_x1 } { incr x $step } {
+  set count [expr { max(1, int(ceil(double($row_x1 - $row_x0) / $step))) }]
+  for { set index 0 } { $index <= $count } { incr index } {
+    set x [expr { $row_x0 + ($row_x1 - 1 - $row_x0) * $index / $count }]
     set covered 0
     foreach box $obstacles {
       if { [overlaps $box $x $row_y [expr { $x + 1 }] [expr { $row_y + 1 }]] } {

@@ -53,8 +53,10 @@ proc pin_latency { pin } {
   return $rise
 }
 
-# Clock pins by group
+# Clock pins by group, and by domain the spare flip-flops apart from the
+# registers that they stand in for
 set groups [dict create]
+set domains [dict create]
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -69,6 +71,8 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   dict lappend groups "[get_name $clocks] flops" [list [get_full_name $pin] $latency $latency]
+  set kind [expr { [regexp {^spare_.*_ff$} [get_full_name [get_cells -of_objects $pin]]] ? "spares" : "registers" }]
+  dict lappend domains [get_name $clocks] $kind $latency
 }
 set delays [dict create]
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
@@ -122,6 +126,38 @@ dict for { group pins } $groups {
   }
   if { $skew > $skew_limit } {
     lappend misses [format "%s: skew %.3f ns over %.1f ns" $group $skew $skew_limit]
+  }
+}
+
+# Spare flip-flops by domain
+# Each spare flip-flop must arrive inside the latency range of its domain's
+# registers, so that a later metal change can use it in place of any of them.
+set spare_lines {}
+foreach clock { core_clk adc_clk host_clk } {
+  set registers {}
+  set spares {}
+  if { [dict exists $domains $clock] } {
+    foreach { kind latency } [dict get $domains $clock] {
+      lappend [expr { $kind eq "spares" ? "spares" : "registers" }] $latency
+    }
+  }
+  if { [llength $registers] == 0 || [llength $spares] == 0 } {
+    check_fail "$clock: no registers or no spare flip-flops"
+  }
+  set registers [lsort -real $registers]
+  set spares [lsort -real $spares]
+  set low [lindex $registers 0]
+  set high [lindex $registers end]
+  set outside 0
+  foreach latency $spares {
+    incr outside [expr { $latency < $low || $latency > $high }]
+  }
+  set line [format "%-8s spares %3d at %.3f to %.3f ns, registers %5d at %.3f to %.3f ns, %d spares outside" \
+    $clock [llength $spares] [lindex $spares 0] [lindex $spares end] [llength $registers] $low $high $outside]
+  puts $line
+  lappend spare_lines $line
+  if { $outside > 0 } {
+    lappend misses [format "%s: %d spare flip-flops outside the registers' latency range" $clock $outside]
   }
 }
 
@@ -250,6 +286,11 @@ if { $note ne "" } {
     $insertion_limit $skew_limit]
   puts $handle ""
   foreach line $lines {
+    puts $handle $line
+  }
+  puts $handle ""
+  puts $handle "Spare flip-flops against their domain's registers:"
+  foreach line $spare_lines {
     puts $handle $line
   }
   puts $handle ""
