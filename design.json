@@ -59,10 +59,10 @@
       "+test=readout_race +cases=tests/cases/core_8000ps",
       "+test=resets +cases=tests/cases/core_8000ps",
       "+test=test_mode",
-      "+test=domain_resets +period_ns=9.708 +cases=tests/cases/core_9708ps +verilator+rand+reset+2 +verilator+seed+38",
+      "+test=domain_resets +cases=tests/cases/core_8000ps +verilator+rand+reset+2 +verilator+seed+48",
       "+test=hold +cases=tests/cases/core_8000ps",
       "+test=push_error +cases=tests/cases/core_8000ps",
-      "+test=sustained +period_ns=9.708 +cases=tests/cases/core_9708ps"
+      "+test=sustained +period_ns=9.708 +cases=tests/cases/core_9708ps +verilator+rand+reset+2 +verilator+seed+38"
     ]
   },
   "spec": "doc/specification.rst",

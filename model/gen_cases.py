@@ -94,6 +94,11 @@ def workload(core_period_ps=CORE_PERIOD_PS):
     rings = [ring_table(mode_templates(0))]
     case = Case("workload", rings, "sustained workload: N = 16, pushes every 2,048 adc_clk "
                 "cycles, then a readout", core_period_ps=core_period_ps)
+    workload_traffic(case, ring=1)
+    return case
+
+
+def workload_traffic(case, ring, figure=True):
     case.idle(30, seed=11)
     case.send(step_packet(11, 9))
     case.send(quiet_packet(1600, 448))
@@ -101,11 +106,12 @@ def workload(core_period_ps=CORE_PERIOD_PS):
     load_templates(case, 0)
 
     for number in range(4):
-        case.record(blank=1, mode=0, ring=1, noise=3, base=(3, -2), seed=100 + number)
-    case.mark_figure()
+        case.record(blank=1, mode=0, ring=ring, noise=3, base=(3, -2), seed=100 + number)
+    if figure:
+        case.mark_figure()
     for number in range(16):
         start = case.slot
-        case.record(blank=0, mode=0, ring=1, noise=3, base=(3, -2), seed=200 + number)
+        case.record(blank=0, mode=0, ring=ring, noise=3, base=(3, -2), seed=200 + number)
         if number >= 14:
             case.check("ready", at=case.slot_times[start + 1000])
 
@@ -120,22 +126,26 @@ def workload(core_period_ps=CORE_PERIOD_PS):
     # records go on while the spectrum is read out
     number = 0
     while case.next_time() + RECORD_NS * NS < readout_quiet(request):
-        case.record(blank=number % 4 == 3, mode=0, ring=1, noise=3, base=(3, -2),
+        case.record(blank=number % 4 == 3, mode=0, ring=ring, noise=3, base=(3, -2),
                     seed=300 + number)
         number += 1
     wait_readout(case, request)
     case.check("ready")
     case.check("error")
-    return case
 
 
 def sustained(core_period_ps=CORE_PERIOD_PS):
-    # The workload's traffic for a run at another core_clk period, with no
-    # figure, so that only the workload run gives the bench's figures.
-    case = workload(core_period_ps)
+    # The bench takes twelve runs at most, so the run at the slower grade
+    # opens with the whole of domain_resets, from its random start, and then
+    # carries the workload's traffic. It has no figure, so that only the
+    # workload run gives the bench's figures.
+    case = domain_resets(core_period_ps)
     case.name = "sustained"
-    case.description = "the workload's traffic without its figure"
-    case.figure = None
+    case.description = "domain_resets, then the workload's traffic without its figure"
+    case.reset(case.next_time() + 3 * NS, 40 * NS)
+    case.advance(300)
+    case.rings.append(ring_table(mode_templates(0)))
+    workload_traffic(case, ring=len(case.rings), figure=False)
     return case
 
 
@@ -1156,7 +1166,8 @@ def main():
             for name in names]
 
     # the longest cases first, so that side by side they end together
-    longest = ["readout_race", "hold", "malformed", "header_counts", "domain_resets"]
+    longest = ["readout_race", "hold", "malformed", "sustained", "header_counts",
+               "domain_resets"]
     jobs.sort(key=lambda job: longest.index(job[1]) if job[1] in longest else len(longest))
     if arguments.jobs > 1:
         with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:

@@ -92,6 +92,42 @@ def test_the_core_release_after_a_stop_follows_the_period():
     assert first_word_after_a_stop(8000, 0) == first_word_after_a_stop(9708, 0)
 
 
+# the run at 9.708 ns
+
+def records(case):
+    return [line for line in case.adc_lines if line.split()[2:4] not in ([], ["0", "0"])]
+
+
+def sent(packets):
+    return [(packet.trigger, packet.nibbles) for packet in packets]
+
+
+def test_sustained_opens_with_the_whole_of_domain_resets():
+    opener = gen_cases.domain_resets(9708)
+    case = gen_cases.sustained(9708)
+    assert case.words[:opener.slot] == opener.words
+    assert case.slot_times[:opener.slot] == opener.slot_times
+    assert sent(case.packets[:len(opener.packets)]) == sent(opener.packets)
+    assert case.resets[:len(opener.resets)] == opener.resets
+    assert case.checks[:len(opener.checks)] == opener.checks
+    assert (case.core_stops, case.host_stops, case.adc_stops) == \
+        (opener.core_stops, opener.host_stops, opener.adc_stops)
+
+    # then a reset after the opener's last word, and the workload's traffic
+    # without its figure
+    workload = gen_cases.workload(9708)
+    fall, _ = case.resets[len(opener.resets)]
+    assert fall > opener.slot_times[-1]
+    assert len(case.resets) == len(opener.resets) + 1
+    assert [nibbles for _, nibbles in sent(case.packets[len(opener.packets):])] == \
+        [nibbles for _, nibbles in sent(workload.packets)]
+    assert records(case)[len(records(opener)):] == records(workload)
+    assert [signal for _, signal in case.checks[len(opener.checks):]] == \
+        [signal for _, signal in workload.checks]
+    assert case.rings == workload.rings
+    assert case.figure is None and workload.figure is not None
+
+
 # committed folders
 
 def case_files(folder):
