@@ -244,7 +244,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
    * - H2
      - serious
      - The case generator fixed the core period at 9.708 ns: twin packets 48.54 us apart meet ``core_clk`` in the same phase only there (6,067.5 periods at 8.0 ns), and release 2.1's RTL failed nine checks of ``hold`` at 8.0 ns. The core leaves reset up to 19.4 ns after ``rst_n`` at 103 MHz against 16.0 ns at 125 MHz, so the third-edge checks are tightest at the slower clock.
-     - The generator takes the core period and writes each grade's cases to their own folder, picked with ``+cases=``; twins are 97.08 us apart, and generation stops on a spacing that is not a whole number of periods. ``domain_resets`` and ``sustained`` run at 9.708 ns, the rest at 8.0 ns.
+     - The generator takes the core period and writes each grade's cases to their own folder, picked with ``+cases=``; twins are 97.08 us apart, and generation stops on a spacing that is not a whole number of periods. ``domain_resets`` runs at both periods, ``sustained`` at 9.708 ns and the rest at 8.0 ns.
      - the bench's twelve runs at both periods (``signoff-p5``); the generator's tests of both periods (``model/tests/test_core_grades.py``); the generator fails on 48.54 us at 8,000 ps (runs/, cases at both core periods)
    * - H3
      - serious

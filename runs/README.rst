@@ -812,4 +812,6 @@ pass of release 3.0). ``handoff-p5`` rehearsed the hand-off and the
 integration note on ``layout-p5`` and ``signoff-p5`` (runs/, hand-off of
 release 3.0 rehearsed on layout-p5). ``lock-2.1``
 ran ``signoff lock`` on a clone of release 2.1's commit against today's locked
-files, and ``ci-p5`` ran ``.ci/run`` on ``bd1f9d1``.
+files, and ``ci-p5`` ran ``.ci/run`` on ``bd1f9d1``. ``so-bench`` and
+``so-fmc`` judged the bench with ``domain_resets`` at both grades, the second
+for faults, mutants and coverage (runs/, bench runs at both grades).
