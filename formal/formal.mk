@@ -46,11 +46,12 @@ proof_control_92:
 	$(call formal_run,control_92,control_92,record_sequencer.v,sequencer,2)
 
 # Exactness of the LMS update against release 2.0's (formal/lms_update_reference.v).
-# lms_compare runs both in the simulator on random inputs with corner values
-# and every mu; it is a simulation, not a proof. lms_equivalence tries the
-# proof. Each has a control with the rounding bit one place low, which must
-# fail; the proof's control runs the same harness as a bounded check of ten
-# cycles. $(1) folder, $(2) sed script or empty.
+# lms_compare runs both in the simulator, first on directed cases at the
+# extremes of e, t and w at every mu, then on random inputs. lms_proofs below
+# proves the same in parts. lms_equivalence is the proof in one problem, which
+# finds no answer in 20 minutes. Each has a control with the rounding bit one
+# place low, which must fail; lms_equivalence's runs the same harness as a
+# bounded check of ten cycles. $(1) folder, $(2) sed script or empty.
 LMS_COMPARE_CYCLES ?= 4000000
 LMS_COMPARE_SEEDS ?= 1 2 3
 VERILATOR ?= verilator
@@ -76,22 +77,66 @@ lms_compare_control:
 	$(call lms_compare_build,lms_compare_control,control_rounding_13)
 	cd $(FORMAL_DIR)/lms_compare_control && ! ./obj/Vlms_compare $(LMS_COMPARE_CYCLES) 1
 
-# $(1) folder, $(2) sed script or empty, $(3) task, $(4) the exit of sby that passes
-define lms_equivalence_run
+# One LMS run in its own folder, on a copy of rtl/lms_update.v after a sed
+# script of formal/mutants, which must change the file.
+# $(1) folder, $(2) sed script or empty, $(3) sby file, $(4) task,
+# $(5) the exit of sby that passes
+define lms_formal_run
 	rm -rf $(FORMAL_DIR)/$(1)
 	mkdir -p $(FORMAL_DIR)/$(1)
 	sed -e '' $(if $(2),-f $(CURDIR)/formal/mutants/$(2).sed) $(FORMAL_ROOT_DIR)/rtl/lms_update.v > $(FORMAL_DIR)/$(1)/lms_update.v
+	$(if $(2),! cmp -s $(FORMAL_ROOT_DIR)/rtl/lms_update.v $(FORMAL_DIR)/$(1)/lms_update.v || \
+	  { echo "$(2): the change did not apply to rtl/lms_update.v"; exit 1; })
 	cd $(FORMAL_DIR)/$(1) && FORMAL_ROOT=$(FORMAL_ROOT_DIR) FORMAL_LMS=$(FORMAL_DIR)/$(1)/lms_update.v \
-	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/lms_equivalence.sby $(3) > sby.log 2>&1; status=$$?; \
-	  grep -h -e 'summary: engine' -e 'summary: Elapsed clock' -e 'DONE' sby.log; \
-	  echo "$(1): sby exit $$status, $(4) expected"; test $$status -eq $(4)
+	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/$(3).sby $(4) > sby.log 2>&1; status=$$?; \
+	  grep -h -e 'summary: engine' -e 'summary: Elapsed clock' -e 'summary: .*failed assertion' -e 'DONE' sby.log; \
+	  echo "$(1): sby exit $$status, $(5) expected"; test $$status -eq $(5)
 endef
 
 lms_equivalence:
-	$(call lms_equivalence_run,lms_equivalence,,induction,0)
+	$(call lms_formal_run,lms_equivalence,,lms_equivalence,induction,0)
 
 lms_equivalence_control:
-	$(call lms_equivalence_run,lms_equivalence_control,control_rounding_13,bmc,2)
+	$(call lms_formal_run,lms_equivalence_control,control_rounding_13,lms_equivalence,bmc,2)
+
+# The proof in parts. For each mu, lms_step.sby proves one update step with
+# every register cut: the Booth rows (rows), the sums from the rows (sum) and
+# the new weights from the sums (clamp). The registers task of
+# lms_equivalence.sby then proves the pipeline and the weight banks, with mu
+# free at every step and the new weights cut and tied by the step proofs.
+# Run with -j 4.
+LMS_MU := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+LMS_STEP_TASKS := $(foreach stage,rows sum clamp,$(foreach mu,$(LMS_MU),$(stage)_$(mu)))
+
+.PHONY: lms_proofs lms_proof_controls lms_proof_registers
+
+lms_proofs: $(addprefix lms_step_,$(LMS_STEP_TASKS)) lms_proof_registers
+
+lms_step_%:
+	$(call lms_formal_run,lms_step/$*,,lms_step,$*,0)
+
+lms_proof_registers:
+	$(call lms_formal_run,lms_registers,,lms_equivalence,registers,0)
+
+# Each part at each mu on a mutant that breaks it, the rounding bit at 2^13
+# in the sums at mu 1 (at mu 0 the bit is never set), and the weight banks on
+# a mutant as a bounded check of ten cycles: each must end in a
+# counterexample.
+LMS_CONTROLS := $(foreach mu,$(LMS_MU),rows_$(mu) sum_$(mu) clamp_$(mu))
+lms_control_mutant = $(if $(filter rows_%,$(1)),control_error_unsigned,$(if $(filter sum_%,$(1)),control_sign_constant,control_clamp_33))
+
+.PHONY: lms_control_rounding lms_control_registers
+
+lms_proof_controls: $(addprefix lms_control_,$(LMS_CONTROLS)) lms_control_rounding lms_control_registers
+
+lms_control_%:
+	$(call lms_formal_run,lms_control/$*,$(call lms_control_mutant,$*),lms_step,$*,2)
+
+lms_control_rounding:
+	$(call lms_formal_run,lms_control/rounding,control_rounding_13,lms_step,sum_1,2)
+
+lms_control_registers:
+	$(call lms_formal_run,lms_control/registers,control_update_ignored,lms_equivalence,registers_bmc,2)
 
 include formal/hold.mk
 include formal/push_error.mk

@@ -56,6 +56,15 @@ module lms_compare #(
         if (!rst_n)
             reset_edge <= 1'b1;
 
+`ifdef STEP_CUT
+    // The script cuts the new weights of both copies. The step proofs
+    // (lms_step.sby) show at every mu that they agree whenever the digits,
+    // the scaled errors, the rounding bit and the weights agree.
+    always @*
+        if (held && weights == reference_weights)
+            assume (dut.weights_next == reference.weights_next);
+`endif
+
     always @* begin
         if (!reset_edge) begin
             assume (!rst_n);
