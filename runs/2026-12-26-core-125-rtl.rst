@@ -197,7 +197,7 @@ C4 from t in ``r3-flow2`` came with the SRAM change, which left the LMS
 update untouched; placement and repair land such paths within about 0.4 ns
 of each other from one netlist to the next.
 
-The exactness of the new form rests on a simulation, not a proof:
+The exactness of the new form was first checked by a simulation:
 ``make lms_compare`` runs release 2.0's LMS update behind an error register
 against the new one, cycle by cycle, with random steps, updates, scan enable
 and resets, every mu, mu changing at any step, and the extreme values of e
@@ -210,6 +210,100 @@ formal equivalence (``formal/lms_equivalence.sby``) found no answer in
 check passed steps 0 to 8 before the time limit; its control (the rounding
 bit at 2^13) gave a counterexample in 119 s. The adaptation case, which runs
 records back to back at different step sizes, passes bit for bit.
+
+LMS update proof
+----------------
+
+The exactness is now proved (``make lms_proofs``; formal README, LMS update
+proofs). The single problem stays undecided, so we split it where the two
+forms meet. For each mu, with every register of both copies cut free and
+holding what the pipeline keeps there, three combinational problems show
+that each Booth row of the new form is release 2.0's row shifted left by
+15 - mu plus a fixed offset (rows), that with the rows cut the 47-bit sum is
+release 2.0's sum times 2^(15 - mu) and loses no bit (sum), and that with the
+sums cut the new weights agree (clamp). A k-induction of depth 2 over the
+pipeline and the weight banks then proves the weights equal in every cycle,
+with every input free and mu changing at any step. It cuts the new weights of
+both copies and ties them only where the step problems have proved them
+equal (registers). Both taps are in every problem, and each of the four
+lanes instantiates the same module with ``TAPS`` 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - problem
+     - count
+     - engine
+     - time each (s)
+   * - rows
+     - 16
+     - smtbmc z3
+     - 5 to 12
+   * - sum
+     - 16
+     - smtbmc yices
+     - 2 to 25
+   * - clamp
+     - 16
+     - smtbmc yices
+     - 1 at most
+   * - registers
+     - 1
+     - smtbmc yices, k-induction
+     - 1
+   * - ``make -j4 lms_proofs``
+     - 49
+     - 
+     - 85 wall
+
+::
+
+  lms_registers:         SBY  2:32:10 [run] summary: successful proof by k-induction.
+  lms_step/sum_0:        SBY  2:31:38 [run] summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:25 (25)
+  lms_control/registers: SBY  2:32:25 [run] summary:   failed assertion lms_compare._witness_.check_1049 at lms_compare.sv:73.13-73.51 step 3
+
+The first form of the sum relation kept only the low bits of release 2.0's
+sum at mu 0 and 1, and the clamp part then failed at mu 0 on a sum outside
+the range that the data can reach. The sum part now also proves that no bit
+is lost. This was a gap in the harness, not a fault of the design.
+
+Each part has controls that must end in a counterexample
+(``make -j4 lms_proof_controls``, 50 runs in 14 s). The scaled error zero
+extended into the rows fails rows at every mu, the sign-extension constant
+2^16 high fails sum at every mu, a clamp on bits 46 to 33 fails clamp at every
+mu, and the rounding bit at 2^13 fails sum at mu 1, each in at most 1 s. A
+weight bank that loads without the update flag fails the registers harness as
+a bounded check at step 3. In a separate run the rounding bit at 2^13 failed
+sum at mu 1 to 15 and passed at mu 0, where it is never set.
+
+``make lms_compare`` now starts with a directed phase: every mu, e and t at
+-32768, -32767, -1, 0, 1 and 32767, and each weight brought to -131072,
+-131071, -1, 0, 1, 131070 or 131071 before one update, 4,032 cases on both
+taps in 66,240 cycles. Each result is also checked against
+``sat(w + ((e*t + R) >> mu))``, and the run fails unless every mu reached
+each extreme of e, t and w and both clamps (72 to 84 cases at each extreme,
+32 to 98 high clamps and 28 to 84 low clamps per mu).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - now
+   * - LMS update equal to release 2.0's
+     - simulation only, one-problem proof undecided in 20 minutes
+     - proved in 49 problems, 85 s on four jobs
+   * - ``make lms_compare`` (three seeds)
+     - 10.8 million random steps
+     - 4,032 directed cases per seed, then 10.8 million random steps, 15 s
+   * - rounding bit at 2^13
+     - mismatch at random cycle 103, counterexample in 119 s (bounded)
+     - mismatch at directed cycle 4,962 (mu 1), counterexample in 1 s at most
+
+What is not proved: the proof relates the new form to release 2.0's RTL, not
+to the rule itself, which only the directed phase checks. It rests on the
+same reset assumption and clock gate model as the mutant proofs. The
+one-problem ``make lms_equivalence`` was not run again.
 
 SRAM read registers
 -------------------
