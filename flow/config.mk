@@ -88,10 +88,11 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 # Spare cells
 # Islands of 127 um2 along each band between macros narrower than the pitch,
 # on a staggered grid of this pitch, and in the gaps that both leave, farthest
-# first, until the reach meets the aim or the budget is spent (specification,
-# Spare cells). On release 3.0's 2,470 um core, 42 islands left a cell of
-# the east strip 406 um from the nearest, over the check's 400 um, so the
-# budget is 44 (runs/, first full pass of release 3.0).
+# first, until the reach meets the aim or the budget is spent, then moved
+# while that shortens the reach (specification, Spare cells). On release
+# 3.0's 2,470 um core, 42 islands left a cell of the east strip 406 um from
+# the nearest, over the check's 400 um, so the budget is 44 (runs/, first
+# full pass of release 3.0).
 export SPARE_PITCH = 500
 export SPARE_MAX_ISLANDS = 44
 export SPARE_REACH_AIM = 300

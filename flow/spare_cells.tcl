@@ -228,29 +228,6 @@ foreach band $bands {
   }
 }
 
-# Staggered grid over the rest of the core, every other line offset by half a
-# pitch. A grid point takes an island within a third of the pitch of it,
-# unless another island is as close.
-set grid_count 0
-set line 0
-for { set y [expr { [$core yMin] + $pitch / 2 }] } { $y < [$core yMax] } { incr y $pitch } {
-  set offset [expr { $line % 2 ? $pitch / 2 : 0 }]
-  for { set x [expr { [$core xMin] + $pitch / 4 + $offset }] } { $x < [$core xMax] } { incr x $pitch } {
-    set near 0
-    foreach island $::islands {
-      lassign $island region orient ix0 iy0
-      if { abs($ix0 - $x) + abs($iy0 - $y) < $pitch / 3 } {
-        set near 1
-        break
-      }
-    }
-    if { !$near } {
-      incr grid_count [add_island grid $x $y [expr { $pitch / 3 }]]
-    }
-  }
-  incr line
-}
-
 # Points of the standard-cell rows, at most 40 um apart, for the reach. Each
 # sampled row is covered from end to end, and the first and last rows are
 # always sampled, so that cells at the core edge count.
@@ -303,28 +280,140 @@ proc farthest_sample { samples { skip {} } } {
   return $worst
 }
 
-# The grid misses strips narrower than the pitch between a macro and the core
-# edge where no grid line falls. The rest of the budget goes to the points
-# farthest from any island, one at a time, while the reach is over the aim.
-set reach_aim [expr { round($::env(SPARE_REACH_AIM) * $dbu) }]
-set fill_count 0
-set refused [dict create]
-while { [llength $::islands] < $max_islands && [dict size $refused] < [llength $samples] } {
-  set worst [farthest_sample $samples $refused]
-  lassign $worst distance x y
-  if { $distance <= $reach_aim } {
-    break
+# The farthest-first choice leaves several points near the same reach once
+# the budget is spent. Each round moves the grid or gap island nearest to the
+# farthest point part of the way towards it, and keeps the move only if the
+# reach over all points falls.
+# An island moved to a free spot near (x, y), or left where it was
+proc move_island { index x y search } {
+  set island [lindex $::islands $index]
+  set ::islands [lreplace $::islands $index $index]
+  set spot [free_spot $x $y $search]
+  if { $spot eq "" } {
+    set ::islands [linsert $::islands $index $island]
+    return ""
   }
-  if { [add_island fill $x $y [expr { $pitch / 3 }]] } {
-    incr fill_count
-  } else {
-    dict set refused [list $x $y] 1
+  lassign $spot x0 y0 orient
+  set height [lindex [lsearch -inline -integer -index 0 $::rows $y0] 5]
+  set ::islands [linsert $::islands $index \
+    [list [lindex $island 0] $orient $x0 $y0 [expr { $x0 + $::island_width }] [expr { $y0 + $height }]]]
+  return $island
+}
+
+set reach_aim [expr { round($::env(SPARE_REACH_AIM) * $dbu) }]
+
+# Grid and gap islands for one shift of the grid, after the band islands
+proc place_grid_and_gaps { shift_x shift_y } {
+  global core pitch max_islands samples reach_aim
+  set ::islands $::band_islands
+  set ::region_count $::band_region_count
+
+  # Staggered grid over the rest of the core, every other line offset by half
+  # a pitch. A grid point takes an island within a third of the pitch of it,
+  # unless another island is as close.
+  set grid_count 0
+  set line 0
+  for { set y [expr { [$core yMin] + $pitch / 2 + $shift_y }] } { $y < [$core yMax] } { incr y $pitch } {
+    set offset [expr { $line % 2 ? $pitch / 2 : 0 }]
+    for { set x [expr { [$core xMin] + $pitch / 4 + $offset + $shift_x }] } { $x < [$core xMax] } { incr x $pitch } {
+      set near 0
+      foreach island $::islands {
+        lassign $island region orient ix0 iy0
+        if { abs($ix0 - $x) + abs($iy0 - $y) < $pitch / 3 } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        incr grid_count [add_island grid $x $y [expr { $pitch / 3 }]]
+      }
+    }
+    incr line
+  }
+
+  # The grid misses strips narrower than the pitch between a macro and the
+  # core edge where no grid line falls. The rest of the budget goes to the
+  # points farthest from any island, one at a time, while the reach is over
+  # the aim.
+  set fill_count 0
+  set refused [dict create]
+  while { [llength $::islands] < $max_islands && [dict size $refused] < [llength $samples] } {
+    set worst [farthest_sample $samples $refused]
+    lassign $worst distance x y
+    if { $distance <= $reach_aim } {
+      break
+    }
+    if { [add_island fill $x $y [expr { $pitch / 3 }]] } {
+      incr fill_count
+    } else {
+      dict set refused [list $x $y] 1
+    }
+  }
+
+  # Moves towards the farthest point while they shorten the reach
+  set moves 0
+  set worst [farthest_sample $samples]
+  for { set round 0 } { $round < 200 && [lindex $worst 0] > $reach_aim } { incr round } {
+    lassign $worst distance x y
+    set nearest ""
+    set index 0
+    foreach island $::islands {
+      lassign $island region orient x0 y0 x1
+      set length [expr { abs(($x0 + $x1) / 2 - $x) + abs($y0 - $y) }]
+      if { [regexp {^(grid|fill)[0-9]+$} $region] && ($nearest eq "" || $length < [lindex $nearest 0]) } {
+        set nearest [list $length $index [expr { ($x0 + $x1) / 2 }] $y0]
+      }
+      incr index
+    }
+    if { $nearest eq "" } {
+      break
+    }
+    lassign $nearest length index island_x island_y
+    set improved 0
+    foreach share { 0.5 0.25 0.1 } {
+      set target_x [expr { round($island_x + $share * ($x - $island_x)) }]
+      set target_y [expr { round($island_y + $share * ($y - $island_y)) }]
+      set old [move_island $index $target_x $target_y [expr { $pitch / 5 }]]
+      if { $old eq "" } {
+        continue
+      }
+      set trial [farthest_sample $samples]
+      if { [lindex $trial 0] < $distance } {
+        set worst $trial
+        set improved 1
+        incr moves
+        break
+      }
+      set ::islands [lreplace $::islands $index $index $old]
+    }
+    if { !$improved } {
+      break
+    }
+  }
+  lassign [farthest_sample $samples] distance
+  return [list $distance $::islands $::region_count $grid_count $fill_count $moves $shift_x $shift_y]
+}
+
+# The grid is tried at shifts of an eighth and a quarter of the pitch each
+# way, and the shift with the shortest reach is kept. On the placement of
+# layout-p7, 44 islands reached 409 um with the grid as drawn and 332 um with
+# it shifted by a quarter pitch both ways.
+set ::band_islands $::islands
+set ::band_region_count $::region_count
+set best ""
+foreach shift_x { 0 -1 1 -2 2 } {
+  foreach shift_y { 0 -1 1 -2 2 } {
+    set result [place_grid_and_gaps [expr { $shift_x * $pitch / 8 }] [expr { $shift_y * $pitch / 8 }]]
+    if { $best eq "" || [lindex $result 0] < [lindex $best 0] } {
+      set best $result
+    }
   }
 }
-lassign [farthest_sample $samples] distance
+lassign $best distance ::islands ::region_count grid_count fill_count moves shift_x shift_y
 
 set total [llength $::islands]
-utl::info FLW 1003 "Spare islands: $total ($band_count on [llength $bands] bands, $grid_count on the grid, $fill_count in gaps), pitch [expr { $pitch / $dbu }] um, reach over the rows [expr { $distance / $dbu }] um."
+utl::info FLW 1003 "Spare islands: $total ($band_count on [llength $bands] bands, $grid_count on the grid, $fill_count in gaps, $moves moves), pitch [expr { $pitch / $dbu }] um, grid shifted\
+  by [expr { $shift_x / $dbu }] and [expr { $shift_y / $dbu }] um, reach over the rows [expr { $distance / $dbu }] um."
 if { $total > $max_islands } {
   utl::error FLW 1004 "$total spare islands exceed the budget of $max_islands."
 }
