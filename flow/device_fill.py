@@ -1,6 +1,9 @@
 # Activ and GatPoly fill in the top cell, clear of every cell
 #
-# klayout -b -r device_fill.py -rd input=IN.gds -rd reference=MERGED.gds -rd output=OUT.gds
+# klayout -b -r device_fill.py -rd input=IN.gds -rd metal_fill="FILL.gds ..." -rd reference=MERGED.gds
+#   -rd output=OUT.gds
+#
+# The metal fill files are read into the input's top cell first.
 #
 # The kit's own Activ and GatPoly fill does not finish on a die of this
 # size, and device layers may not lie over any cell of the database, so the
@@ -21,6 +24,12 @@ tops = layout.top_cells()
 if len(tops) != 1:
     raise SystemExit(f"{input} has {len(tops)} top cells")
 top = tops[0]
+
+# Metal fill of its own, one file a layer, each with a top cell of this name
+for path in metal_fill.split():
+    layout.read(path)
+    if len(layout.top_cells()) != 1:
+        raise SystemExit(f"{path} adds a top cell besides {top.name}")
 
 activ_fill = layout.layer(1, 22)
 poly_fill = layout.layer(5, 22)

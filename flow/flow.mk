@@ -128,17 +128,27 @@ finish: $(FLOW_INPUTS)
 	  -rd height=$(call die_side,$(FLOW_WORK)/seal/outline.def) -rd output=$(SEAL_RING_GDS)
 	$(PNR_FLOW) SDC_FILE=$(FLOW_SDC) $(FLOW_KEEP) SEAL_GDS=$(SEAL_RING_GDS) finish
 
-# Metal fill by the kit's filler inside the seal ring, then Activ and GatPoly
-# fill of our own between the cells, where the kit's step does not finish on a
-# die of this size. The files that sign-off reads go to build/flow/final.
+# TopMetal fill by the kit's filler inside the seal ring, Metal1 to Metal5
+# fill of our own with the kit's squares at several grid origins, one layer a
+# job, then Activ and GatPoly fill of our own between the cells, where the
+# kit's step does not finish on a die of this size. The files that sign-off
+# reads go to build/flow/final.
+METAL_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+
 final: finish
 	mkdir -p $(FLOW_FINAL)
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/tarawa_abc.def
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FLOW_FINAL)/metal_fill.gds \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FLOW_FINAL)/top_metal_fill.gds \
 	  $(FLOW_RESULTS)/6_final.gds
-	klayout -zz -r flow/device_fill.py -rd input=$(FLOW_FINAL)/metal_fill.gds \
+	jobs=""; for layer in $(METAL_FILL_LAYERS); do \
+	  klayout -zz -r flow/metal_fill.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd layer=$$layer \
+	    -rd output=$(FLOW_FINAL)/fill_$$layer.gds > $(FLOW_FINAL)/fill_$$layer.log 2>&1 & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(foreach layer,$(METAL_FILL_LAYERS),$(FLOW_FINAL)/fill_$(layer).log); exit $$status
+	klayout -zz -r flow/device_fill.py -rd input=$(FLOW_FINAL)/top_metal_fill.gds \
+	  -rd metal_fill="$(foreach layer,$(METAL_FILL_LAYERS),$(FLOW_FINAL)/fill_$(layer).gds)" \
 	  -rd reference=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_FINAL)/tarawa_abc.gds
-	rm $(FLOW_FINAL)/metal_fill.gds
+	rm $(FLOW_FINAL)/top_metal_fill.gds $(foreach layer,$(METAL_FILL_LAYERS),$(FLOW_FINAL)/fill_$(layer).gds)
 
 # Constraints, macros and supplies of a saved stage
 stage_checks = FLOW_DB=$(FLOW_RESULTS)/$(1).odb FLOW_LEGAL=$(2) FLOW_LIBS="$(FLOW_LIBS)" \
