@@ -300,7 +300,13 @@ proc move_island { index x y search } {
   return $island
 }
 
-set reach_aim [expr { round($::env(SPARE_REACH_AIM) * $dbu) }]
+# The flow sources this script inside a procedure, so the values that the
+# procedure below shares are set in the global namespace.
+set ::reach_aim [expr { round($::env(SPARE_REACH_AIM) * $dbu) }]
+set ::core $core
+set ::pitch $pitch
+set ::max_islands $max_islands
+set ::samples $samples
 
 # Grid and gap islands for one shift of the grid, after the band islands
 proc place_grid_and_gaps { shift_x shift_y } {
