@@ -663,6 +663,14 @@ square and the die 3,170 um. The extra 35 um goes to the west strip, because
 the macros are placed from the east and north edges. The routed layout on that
 outline reads 51.8% (RTL freeze record in runs/).
 
+The 125 MHz grade has more logic (the exact LMS form, the SRAM read registers
+and a faster tree), so its outline was derived once more at its RTL freeze.
+``make outline`` takes the standard-cell area of a routed layout of the frozen
+RTL and sizes the core so that it fills 52% of the rows, which gave a core of
+2,480 um and a die of 3,220 um. The extra 50 um again goes to the west strip,
+and the pads keep their order and sides with the pitch following the die.
+The utilization check holds the routed layout between 51.5 and 52.0%.
+
 .. code-block:: text
 
                 north: adc_b port registers, adc_clk trunk
@@ -692,8 +700,21 @@ strip (about 130) and the south strip (about 335). Signal routing over a macro
 is only possible on Metal5, which runs horizontally, so nothing crosses a row
 vertically. The west strip holds the port registers of channel A at their pads,
 the capture FIFO, and per channel the template pair, canceller and LMS update,
-each beside the west mouth of its averager channel. A template macro with its
-halos takes 497 um of the strip's 629. Corrected samples enter the averager
+at the west mouth of its averager channel. A template macro with its
+halos takes 497 um of the strip's 629.
+
+We first meant each lane's LMS update to sit right beside its canceller. The
+placer puts it where its own paths pull it instead, between the canceller,
+which takes the weights, and the capture FIFO and sequencer, which give the
+taps, the error and ``mu``. The centroids of a lane's LMS and canceller
+registers stand 280 to 660 um apart, and ``make lane_placement`` reports them
+for each layout. No region or guidance holds them together, because the
+paths between the two do not set the clock. In the first full layout of the
+125 MHz grade (``signoff-p5``) the worst setup path from a canceller into its LMS update had
+1.51 to 2.05 ns of slack at the slow corner, and from the weights into the
+canceller's products 0.17 to 0.62 ns, while the worst paths of the chip
+stay inside the LMS update (C4, from 0.11 ns). The local skew on each lane's
+C4 paths is given in the clock note. Corrected samples enter the averager
 channels from the west, and readout data leaves from the east to the host link
 in the east strip.
 
@@ -714,9 +735,9 @@ pattern ``spare_*`` finds them all.
      - connections
    * - ``ff``
      - ``sg13g2_sdfrbpq_1``
-     - ``D`` low, ``RESET_B`` high, ``CLK`` on the clock root of the nearest
-       register (ungated, joined before the tree is built), ``SCE`` on
-       ``scan_en``, ``SCD`` and ``Q`` in a scan chain
+     - ``D`` low, ``RESET_B`` high, ``CLK`` on an ungated net of the clock
+       tree of the nearest register, joined after the tree is built,
+       ``SCE`` on ``scan_en``, ``SCD`` and ``Q`` in a scan chain
    * - ``mux``
      - ``sg13g2_mux2_1``
      - inputs low, output open
@@ -764,7 +785,19 @@ pads. The targets are, in this order:
 2. a staggered grid of that pitch over the rest of the core, alternate lines
    offset by half a pitch;
 3. the row points farthest from any island, one at a time, until the reach
-   meets the aim of 300 um or the budget of 42 islands is spent.
+   meets the aim of 300 um or the budget of 44 islands is spent;
+4. moves of the grid or gap island nearest to the farthest row point, part
+   of the way towards it, kept while they shorten the reach.
+
+The rows are sampled at most 40 um apart along their whole length and always
+at the first and last row, so that cells at the core edge count. Steps 2 to 4
+are repeated with the grid shifted by up to a quarter pitch each way, and the
+shift with the shortest reach is kept. The tree builder does not see the
+spare flip-flops. After the tree is built, each one joins an ungated net of
+its own domain's tree, through buffers of its own where no net near it
+arrives late enough, so that it arrives inside the latency range of the
+registers that it may replace. The clock check lists them by domain against
+those registers.
 
 Islands keep 60 um from the core edge. In a trial with 20 um, the gap
 filling put twelve islands at the edges, farthest from every register, and
@@ -773,10 +806,25 @@ spare cells).
 
 Release 1.0 routed at 51.85% utilization, layouts vary by about 0.07 point,
 and the tap hold adds about 150 um2, which leaves about 5,500 um2 under the
-52% that fixed the outline. 42 islands take 5,334 um2. The reach is measured
+52% that fixed the outline. 42 islands take 5,334 um2, and the 44 of the
+125 MHz grade take 5,588 um2. The reach is measured
 on the final layout as the largest Manhattan distance from a logic cell of
 the core to the centre of its nearest island, and is reported with the region
 that sets it.
+
+Fill
+~~~~
+
+Every metal layer must cover at least 25% of each 800 um window of the die
+(rules MxFil.h). Fill squares must stay 0.42 um from drawn metal, so over the
+lane logic, where short wires leave many narrow gaps, the kit's filler with
+its single grid left Metal2 to Metal5 at 23.7 to 24.8% in nine windows of the
+west strip. Our own fill (``flow/metal_fill.py``) keeps the kit's squares,
+spacings and keep-outs, but tries a new grid origin for every part of the
+free area that is left, so that a square goes into each gap wide enough for
+it. On the same layout the worst window rose to 26.3%. The kit's filler still
+fills TopMetal1 and TopMetal2, and the Activ and GatPoly fill between the
+cells is our own as well (``flow/device_fill.py``).
 
 Pads
 ----
