@@ -154,7 +154,8 @@ LANE_PLACE = re.compile(r"^lane (\d): LMS (\d+) registers at \((\d+), (\d+)\), c
                         r"(\d+) um apart$", re.M)
 READ_REGISTERS = re.compile(r"^(\S+)\s+(\d+) read registers, ([0-9.]+) um from their pins on average, "
                             r"([0-9.]+) um at most$", re.M)
-CLOCK_MISS = r"(\w+ flops|template SRAMs|bin SRAMs|core_clk with SRAMs): (skew|insertion) [0-9.]+ ns over [0-9.]+ ns.*"
+CLOCK_MISS = (r"(\w+ flops|template SRAMs|bin SRAMs|core_clk with SRAMs): (skew|insertion) [0-9.]+ ns over [0-9.]+ ns.*"
+              r"|\w+_clk: \d+ spare flip-flops outside the registers' latency range")
 LANE_NAMES = ["A, lane 0", "A, lane 1", "B, lane 0", "B, lane 1"]
 
 
@@ -448,6 +449,17 @@ def spares_part(table_path, log_path, source):
         lines += [f"The spare check fails on this layout, since the reach of {reach_um} um is over its bound of"
                   f" {limit_um} um."]
         MISSES.append(f"spares: {miss}")
+    tree = read(os.path.join(os.path.dirname(table_path), "clock_tree.txt"), "clock tree note")
+    domains = re.findall(r"^(\w+_clk)\s+spares\s+(\d+) at ([0-9.]+) to ([0-9.]+) ns, registers\s+(\d+) at "
+                         r"([0-9.]+) to ([0-9.]+) ns, (\d+) spares outside$", tree, re.M)
+    if len(domains) != 3:
+        fail(f"the clock tree note gives spare latencies for {len(domains)} of the 3 domains")
+    lines += ["", "The spare flip-flops join their domain's tree after it is built, and each must arrive inside"
+              " the latency range of the registers that it may replace (slow corner, from the clock pad):", ""]
+    lines += rst_table(["domain", "spare flip-flops", "their latency (ns)", "registers", "registers' latency (ns)",
+                        "outside"],
+                       [[f"``{row[0]}``", row[1], f"{row[2]} to {row[3]}", row[4], f"{row[5]} to {row[6]}", row[7]]
+                        for row in domains], [12, 16, 18, 10, 22, 8])
     lines += [""]
     head = ["island", "x (um)", "y (um)", "orientation", "region", "flip-flop clock", "scan chain"]
     widths = [12, 10, 10, 10, 26, 16, 16]
