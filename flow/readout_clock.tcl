@@ -68,6 +68,42 @@ foreach group $groups {
   incr index
 }
 
+# Falling-edge readout registers from the common readout buffer
+# Each takes host_clk through an inverter of its own. On a leaf of the tree
+# they came 0.04 ns after the domain's earliest registers, and with the
+# pad's 0.58 ns between the edges the domain spanned 0.62 ns. The inverters
+# now take the clock from two leaves of their own behind the common buffer,
+# like the output muxes that they feed.
+set falling {}
+foreach inst [$block getInsts] {
+  if { [regexp {u_host\.(high_data\\?\[[0-9]\\?\]|high_valid)\$} [$inst getName]] } {
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] } {
+        lappend falling [list [lindex [$inst getLocation] 1] [$iterm getInst]]
+      }
+    }
+  }
+}
+if { [llength $falling] != 9 } {
+  utl::error FLW 965 "Found [llength $falling] clock inverters of the falling-edge readout registers, expected 9."
+}
+set falling [lsort -integer -index 0 $falling]
+set falling_groups [list [lrange $falling 0 4] [lrange $falling 5 end]]
+set index 0
+foreach group $falling_groups {
+  set group_y [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]
+  set leaf_net [add_buffer $block $buffer_master readout_falling_leaf_$index $common_net $buffer_x $group_y]
+  foreach item $group {
+    set input [[lindex $item 1] findITerm A]
+    lappend old_nets [$input getNet]
+    $input disconnect
+    $input connect $leaf_net
+  }
+  incr index
+}
+utl::info FLW 964 "Falling-edge readout registers take their clock inverters' input from two leaves behind the common buffer."
+
 # Tree buffers left without a load
 # The tree's leaves that fed only the readout muxes would drive nothing.
 source [file join [file dirname [info script]] unloaded_buffers.tcl]
@@ -76,8 +112,10 @@ utl::info FLW 976 "Removed [llength $removed] clock buffers that drove nothing: 
 global_connect
 
 # Repairs would take the hand-placed buffers out again.
-set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clock_leaf_1}]
-set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_leaf_0_net readout_clock_leaf_1_net}]
+set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clock_leaf_1 readout_falling_leaf_0
+  readout_falling_leaf_1}]
+set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_leaf_0_net readout_clock_leaf_1_net
+  readout_falling_leaf_0_net readout_falling_leaf_1_net}]
 utl::info FLW 975 "Readout muxes take [$root_net getName] through one buffer and two leaves."
 
 # Rising-edge output registers one buffer later
