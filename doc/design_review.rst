@@ -7,8 +7,9 @@ faults they could show. A second review of the plan added six cases (S1 to S6),
 and the design work itself found one more (R15). Closure of the routed layout
 found six more (C1 to C6). The plan of release 1.1, the tap hold, had five
 more (E1 to E5), the plan of release 2.0's spare cells four (F1 to F4), and
-the plan of release 2.1's push error seven (G1 to G7), and the plan of release
-3.0's 125 MHz core grade four (H1 to H4). Each row gives the failing
+the plan of release 2.1's push error seven (G1 to G7), the plan of release
+3.0's 125 MHz core grade four (H1 to H4), and the closure of that grade seven
+more (H5 to H11). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -250,9 +251,44 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The plan budgeted C4 from the error path alone, but the step size path (``tap_step_c4`` to the weights, 8.667 ns in release 2.0) needs 1.1 to 1.5 ns less, and splitting ``e`` does nothing for it. A weight stored pre-shifted by ``mu`` is not exact: 1,000 stored as 16,000 at ``mu`` = 4 reads back as 62 at ``mu`` = 8.
      - C3 shifts ``e`` left by 15 - ``mu`` into a register of each tap, and C4 adds the weight at scale 2^15, the Booth rows of that register and a fixed rounding bit, then keeps bits 15 and up and clamps them (specification, Loop arithmetic). It cost 61,000 um2 of placed cells.
-     - the adaptation case, with records back to back at different step sizes, bit for bit at 8.0 ns (``signoff-p5``); ``make lms_compare``, a simulation of 10.8 million steps against release 2.0's update with ``mu`` changing at any step, whose control fails (a proof of the same did not finish); placed timing of every C4 path (runs/, RTL for the 125 MHz core clock) and routed (``signoff-p5``)
+     - the adaptation case, with records back to back at different step sizes, bit for bit at 8.0 ns (``signoff-p5``); ``make lms_compare``, a simulation of 10.8 million steps against release 2.0's update with ``mu`` changing at any step, and since H11 a proof (``make lms_proofs``), whose controls fail; placed timing of every C4 path (runs/, RTL for the 125 MHz core clock) and routed (``signoff-p5``)
    * - H4
      - minor
      - The 2P read leaves 0.50 ns, not 0.68 ns, after the derated 7.50 ns read, the early derate on the lead and the scan flop's 0.30 ns setup; the 1P read leaves 1.43 ns, and release 2.0's four gates behind it and the Booth recoding (about 1.5 ns) miss by 0.1 ns before any wire.
      - Both macro kinds get ``read_data_q`` at their data pins, with the reads set up a cycle earlier so that nothing after the register moves; the layout sets each register in the first row past the halo in front of its pin.
      - routed timing of every SRAM read path at the slow corner and hold at the fast corner (``signoff-p5``); ``make lane_placement`` on ``layout-p5``: 384 read registers 46 to 54 um from their pins on average and no other cell on a read net, so no hold buffer sits on those wires
+   * - H5
+     - serious
+     - The kit's filler sets its squares on one fixed grid, 0.42 um from drawn metal. Over the lane logic of the 125 MHz netlist (20 to 24% of a window) the short wires leave gaps that would hold a square, but not at a grid point, and nine 800 um windows of the west strip read 23.7 to 24.8% on Metal2 to Metal5 against 25% (``signoff-p5``). Spreading the cells (``layout-p6``, a density of 0.45) spread the wires too and lowered those windows to 22.8%.
+     - Metal1 to Metal5 fill of our own keeps the kit's squares, spacings and keep-outs, and tries a new grid origin for each part of the free area that is left (specification, Fill). No cell or wire moves, so it costs no wire length or setup.
+     - ``scripts/window_coverage.py`` on every window of release 2.1's layout, ``layout-p5``, ``layout-p6`` and ``layout-p8`` (worst window 26.6% on Metal2 in ``layout-p8``); sign-off ``drc`` (``signoff-p8``)
+   * - H6
+     - serious
+     - A spare flip-flop joined after the tree at the median of its tree's estimated latencies could still land outside the registers' range when no net nearby was late enough (``spare_fill7_ff`` at 1.943 ns, 0.017 ns before the earliest ``host_clk`` register in ``scripts-p5``). Without the spares, ``host_clk`` still spanned 0.642 ns, because ``host_ready`` and ``host_error`` were the earliest registers and the falling-edge readout registers come 0.58 ns late from the pad.
+     - The join may add up to two buffers where no net is late enough, and a join outside the tree's register range counts as a miss and is tried again. The clock script lists the spares of each domain against its registers and fails on any outside. ``host_ready`` and ``host_error`` take the readout's extra clock buffer, and the falling-edge readout registers' clock inverters take the clock from two leaves of their own behind the common readout buffer, so that they are the domain's earliest registers and the pad's 0.58 ns falls inside the 0.6 ns.
+     - the clock script on ``layout-p5`` (fails, two ``host_clk`` spares outside), ``layout-p8`` (every spare inside, ``host_clk`` still 0.620 ns with the readout registers on a tree leaf) and ``layout-p9`` (every spare inside, ``host_clk`` 0.395 ns); the release run's own scripts
+   * - H7
+     - minor
+     - The islands' reach was sampled from 20 um inside each row's start to 20 um short of its end, and every 40 um up the core, so the readout mux at the east edge was 410.2 um from its island while the placement reported 399 um.
+     - Each sampled row is covered to both ends, and the first and last rows are always sampled. The grid is tried at 25 shifts of up to a quarter pitch, and after the gap islands the island nearest the farthest point moves towards it while that shortens the reach.
+     - the spare check on ``layout-p8``: 44 islands, reach 359.3 um against the check's 400 um (the plan's aim of 300 um is not met); 409 um over the rows with the grid as drawn on ``layout-p7``'s placement, 332 um with the shifts and moves
+   * - H8
+     - minor
+     - The plan put each lane's LMS update beside its canceller, but no region or guidance held it there, and the placer set the two 280 to 660 um apart.
+     - The specification's floorplan now describes the placement that the layout has and why: the paths between canceller and LMS update do not set the clock (1.51 to 2.05 ns of slack from the canceller into the LMS update, 0.17 to 0.62 ns from the weights into the products, in ``signoff-p5``).
+     - ``make lane_placement`` on each layout (``layout-p8``: 281 to 658 um), its figures in the integration note; sign-off ``slack`` (``signoff-p8``)
+   * - H9
+     - minor
+     - The first pass's record gave functional hold as +0.114 ns beside setup at +0.114 ns, while runs/signoff.csv held 0.100 ns. Both were right (functional hold at the fast corner is +0.1139 ns, and 0.100 ns is scan shift's), but a figure copied by hand can't be told from one that is wrong.
+     - ``make timing_record`` writes each mode and corner's worst setup and hold, the failing endpoints and TNS, and the three worst setup paths and the worst hold path with their latencies and CRPR, from sign-off's own reports, and stops on any missing or unparsed figure.
+     - ``make timing_record`` on ``signoff-p5`` and ``signoff-p8`` (runs/, closure of the 125 MHz grade); its failures on ten damaged copies of ``signoff-p5``'s reports
+   * - H10
+     - minor
+     - The first layout read 51.56% against the utilization band of 51.5 to 52.0%, so a closure change that removed cells could leave the band with the die fixed.
+     - The die and the band stay. Closure added 16 buffers of the spare flip-flops' own (62 against 46), readout clock buffers and leaves, and repair moved the rest, so ``layout-p9`` has 51,477 cells against ``layout-p5``'s 50,973.
+     - the utilization check on ``layout-p8`` (51.64%) and ``layout-p9`` (51.71%)
+   * - H11
+     - serious
+     - The formal equivalence of the LMS update's exact form with release 2.0's, as one problem with every input free and ``mu`` changing at any step, gave no answer in 20 minutes, so the exactness rested on simulation alone.
+     - The proof is cut into one update step per ``mu`` in three parts (Booth rows, sums, clamp) with the registers cut, and the pipeline and weight banks with the new weights cut, under stated invariants that the step problems prove (formal README, LMS update proofs). Directed cases at each ``mu`` cover the extremes of ``e``, ``t`` and ``w`` and both clamps.
+     - ``make lms_proofs``: 49 problems in 85 s on four jobs; ``make lms_proof_controls``: 50 controls that each end in a counterexample; ``make lms_compare`` with the directed phase, checked against the update rule

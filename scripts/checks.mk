@@ -66,7 +66,7 @@ CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_curr
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
   check_unloaded_cells check_spares
 
-.PHONY: signoff_scripts outline stage_delays lane_placement timing_record $(CHECK_TARGETS)
+.PHONY: signoff_scripts outline stage_delays lane_placement timing_record window_coverage $(CHECK_TARGETS)
 
 # Every script runs, and the target fails if any of them failed.
 signoff_scripts:
@@ -91,6 +91,12 @@ stage_delays: | $(CHECK_OUT)
 	  CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc)
 	@$(call check_tcl,scripts/stage_delays.tcl,stage_delays_placement,CHECK_DEF=$(PLACED_DEF) \
 	  CHECK_PARASITICS=placement CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc)
+
+# Metal coverage of each 800 um window of the fill rule beside its share of
+# logic cells, from the GDS next to CHECK_DEF, as figures
+window_coverage: | $(CHECK_OUT)
+	$(PYTHON) scripts/window_coverage.py $(dir $(CHECK_DEF))tarawa_abc.gds $(CHECK_DEF) \
+	  --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef > $(CHECK_OUT)/window_coverage.csv
 
 # Places of the SRAM read registers and of each lane's LMS update, as figures
 lane_placement: | $(CHECK_OUT)
