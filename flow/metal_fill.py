@@ -57,6 +57,7 @@ space = int(spacing * um)
 small = int(1.0 * um)
 margin = int(2.0 * um)
 tile = int(400 * um)
+grid = 5
 
 fill = kdb.Layout()
 fill.dbu = layout.dbu
@@ -84,6 +85,12 @@ for x in range(die.left, die.right, tile):
         # leaves the fill far fewer shapes to try.
         half = small // 2
         free = ((inside & kdb.Region(box)) - keepout).sized(-half).sized(half) & kdb.Region(box)
+
+        # Every square must lie on the drawing grid of 5 nm, but the fill
+        # centres its squares in each free part. The free parts are shrunk by
+        # one grid step, so that moving each square to the grid below keeps
+        # it 0.42 um from the metal.
+        free = free.sized(-grid)
         for cell_index, pitch in patterns:
             left = kdb.Region()
             fill_top.fill_region_multi(free, cell_index, kdb.Box(0, 0, pitch, pitch), kdb.Vector(pitch, 0),
@@ -95,6 +102,21 @@ for x in range(die.left, die.right, tile):
         tile_fill = kdb.Region(fill_top.begin_shapes_rec_touching(fill_layer, box)) & clip
         drawn_area += tile_drawn.area()
         covered_area += (tile_drawn + tile_fill).merged().area()
+
+# Squares and arrays of squares moved to the drawing grid
+for inst in list(fill_top.each_inst()):
+    array = inst.cell_inst
+    shift = array.trans.disp
+    snapped = kdb.Vector(grid * round(shift.x / grid), grid * round(shift.y / grid))
+    if snapped != shift:
+        array.trans = kdb.Trans(array.trans.rot, array.trans.is_mirror(), snapped)
+        inst.cell_inst = array
+off_grid = [inst for inst in fill_top.each_inst()
+            if inst.cell_inst.trans.disp.x % grid or inst.cell_inst.trans.disp.y % grid
+            or inst.cell_inst.a.x % grid or inst.cell_inst.a.y % grid
+            or inst.cell_inst.b.x % grid or inst.cell_inst.b.y % grid]
+if off_grid:
+    raise SystemExit(f"{layer}: {len(off_grid)} fill instances off the {grid} nm grid")
 
 # Coverage inside the seal ring, drawn and with the fill
 area = inside.area()
