@@ -92,9 +92,11 @@ minutes::
      - 9 markers, all of them metal fill coverage
 
 The nine markers are 800 um windows in the west strip (x 400 to 1200 um)
-whose Metal2 to Metal5 coverage is 23.7 to 24.8% against 25%. The kit's fill
-keeps off the standard cells (its rule ``MxFil.d``), so a window's coverage
-falls as its cells rise. The lane logic covers 22 to 24% of those windows in
+whose Metal2 to Metal5 coverage is 23.7 to 24.8% against 25%. We first read
+that the kit's fill keeps off the standard cells (its rule ``MxFil.d``); the
+closure record shows that it does not, and that narrow gaps between short
+wires, which the filler's single grid misses, are the cause (runs/, closure
+of the 125 MHz grade). A window's coverage does fall as its cells rise. The lane logic covers 22 to 24% of those windows in
 ``layout-p5``, against 15 to 17% in release 2.0's layout, whose windows passed.
 ``signoff-p2`` failed the same rule in the same strip. ``layout-p6`` (the
 same commit with ``PLACE_DENSITY=0.45`` and 45 islands on the command line)
