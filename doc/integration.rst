@@ -74,7 +74,7 @@ The I/O cell lies behind it on the same line, towards the core. To write them
 again after a layout change, run ``make pad_list_document``.
 
 .. pad-list begin
-.. Written by scripts/pad_list.py from the final DEF of layout-p5. Edit the script, not this part.
+.. Written by scripts/pad_list.py from the final DEF of release-3.0. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +673,9 @@ is given an even share of the I/O rail. The current density is the worst that
 connections, against the DC limits of the technology LEF.
 
 .. supplies begin
-.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
 
-Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at 8.0 ns (125 MHz) in functional use at the typical corner. The chip takes 50.55 mW, 10.87 mW of it in the clock network.
+Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at 8.0 ns (125 MHz) in functional use at the typical corner. The chip takes 51.48 mW, 11.62 mW of it in the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -690,11 +690,11 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
      - current (mA)
    * - core
      - 1.2
-     - 27.08
-     - 9.86
+     - 27.83
+     - 10.05
      - 0.147
-     - 37.09
-     - 30.91
+     - 38.02
+     - 31.69
    * - I/O
      - 3.3
      - 4.20
@@ -715,7 +715,7 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 6
      - west
      - ``VDD``
-     - 6.93
+     - 7.11
      - 23%
    * - 11
      - west
@@ -725,27 +725,27 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 16
      - west
      - ``VSS``
-     - 9.13
+     - 9.32
      - 30%
    * - 25
      - south
      - ``VDD``
-     - 4.85
+     - 4.97
      - 16%
    * - 26
      - south
      - ``VSS``
-     - 3.23
-     - 11%
+     - 3.31
+     - 10%
    * - 27
      - south
      - ``VDD``
-     - 3.68
+     - 3.77
      - 12%
    * - 28
      - south
      - ``VSS``
-     - 3.27
+     - 3.34
      - 11%
    * - 29
      - south
@@ -760,22 +760,22 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 34
      - south
      - ``VDD``
-     - 3.42
+     - 3.50
      - 11%
    * - 35
      - south
      - ``VSS``
-     - 3.03
+     - 3.10
      - 10%
    * - 36
      - south
      - ``VDD``
-     - 3.95
+     - 4.05
      - 13%
    * - 37
      - south
      - ``VSS``
-     - 3.61
+     - 3.71
      - 12%
    * - 38
      - south
@@ -805,7 +805,7 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 61
      - north
      - ``VSS``
-     - 8.53
+     - 8.79
      - 28%
    * - 66
      - north
@@ -820,7 +820,7 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 76
      - north
      - ``VDD``
-     - 7.96
+     - 8.18
      - 26%
 
 .. list-table::
@@ -832,13 +832,13 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
      - of the supply
      - average drop (mV)
    * - ``VDD``
-     - 2.31
-     - 0.19%
-     - 1.04
+     - 2.09
+     - 0.17%
+     - 1.06
    * - ``VSS``
-     - 2.93
-     - 0.24%
-     - 1.14
+     - 2.72
+     - 0.23%
+     - 1.17
 
 .. list-table::
    :header-rows: 1
@@ -848,46 +848,46 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
      - ``VDD`` worst of the limit
      - ``VSS`` worst of the limit
    * - Metal1
-     - 10.9% (0.048 mA over 0.44 um)
-     - 14.2% (0.062 mA over 0.44 um)
+     - 12.2% (0.054 mA over 0.44 um)
+     - 22.4% (0.098 mA over 0.44 um)
    * - Via1
-     - 1.7% (0.068 mA over 10 cuts)
-     - 3.3% (0.131 mA over 10 cuts)
+     - 1.9% (0.077 mA over 10 cuts)
+     - 2.5% (0.098 mA over 10 cuts)
    * - Metal2
-     - 0.7% (0.004 mA over 0.29 um)
-     - 1.2% (0.007 mA over 0.29 um)
+     - 0.6% (0.004 mA over 0.29 um)
+     - 1.5% (0.008 mA over 0.29 um)
    * - Via2
-     - 1.7% (0.068 mA over 10 cuts)
-     - 3.3% (0.131 mA over 10 cuts)
+     - 1.9% (0.077 mA over 10 cuts)
+     - 2.5% (0.098 mA over 10 cuts)
    * - Metal3
-     - 0.3% (0.001 mA over 0.2 um)
-     - 0.4% (0.002 mA over 0.2 um)
+     - 0.2% (0.001 mA over 0.2 um)
+     - 0.5% (0.002 mA over 0.2 um)
    * - Via3
-     - 1.7% (0.068 mA over 10 cuts)
-     - 3.3% (0.131 mA over 10 cuts)
+     - 1.9% (0.077 mA over 10 cuts)
+     - 2.5% (0.098 mA over 10 cuts)
    * - Metal4
-     - 0.7% (0.061 mA over 4.42 um)
-     - 1.5% (0.132 mA over 4.42 um)
+     - 0.7% (0.063 mA over 4.42 um)
+     - 1.5% (0.137 mA over 4.42 um)
    * - Via4
-     - 1.7% (0.068 mA over 10 cuts)
-     - 3.3% (0.131 mA over 10 cuts)
+     - 1.9% (0.077 mA over 10 cuts)
+     - 2.5% (0.098 mA over 10 cuts)
    * - Metal5
-     - 2.2% (0.053 mA over 1.2 um)
-     - 2.4% (0.057 mA over 1.2 um)
+     - 2.2% (0.054 mA over 1.2 um)
+     - 2.4% (0.058 mA over 1.2 um)
    * - TopVia1
-     - 1.2% (0.068 mA over 4 cuts)
-     - 2.3% (0.131 mA over 4 cuts)
+     - 1.4% (0.077 mA over 4 cuts)
+     - 1.8% (0.098 mA over 4 cuts)
    * - TopMetal1
-     - 1.1% (2.823 mA over 16.5 um)
-     - 2.0% (3.932 mA over 13.33 um)
+     - 1.2% (2.900 mA over 16.5 um)
+     - 2.0% (4.015 mA over 13.33 um)
    * - TopVia2
-     - 0.7% (0.438 mA over 6 cuts)
-     - 0.6% (2.072 mA over 36 cuts)
+     - 0.7% (0.450 mA over 6 cuts)
+     - 0.6% (2.114 mA over 36 cuts)
    * - TopMetal2
-     - 1.0% (3.286 mA over 20 um)
-     - 1.0% (2.072 mA over 13.33 um)
+     - 1.1% (3.376 mA over 20 um)
+     - 1.0% (2.114 mA over 13.33 um)
 
-The worst is 14.2% of the technology LEF's limit, on Metal1 of ``VSS``.
+The worst is 22.4% of the technology LEF's limit, on Metal1 of ``VSS``.
 
 .. supplies end
 
@@ -976,7 +976,7 @@ mode (Core clock grades gives the worst hold slack of both modes). Only the
 against ``core_clk``.
 
 .. clock-note begin
-.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
 
 Internal clock delay counted into the skew of the SRAM pins: slow 0.908 ns (template SRAMs), 1.034 ns (bin SRAMs); fast 0.358 ns (template SRAMs), 0.396 ns (bin SRAMs).
 
@@ -993,52 +993,52 @@ Functional use:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3703
-     - 2.733 to 2.956
-     - 0.222
-     - 1.231 to 1.345
-     - 0.115
+     - 3702
+     - 2.831 to 3.105
+     - 0.275
+     - 1.265 to 1.385
+     - 0.120
    * - ``adc_clk`` registers
-     - 410
-     - 1.623 to 1.803
+     - 413
+     - 1.772 to 1.952
      - 0.180
-     - 0.715 to 0.772
-     - 0.057
+     - 0.782 to 0.866
+     - 0.084
    * - ``host_clk`` registers
-     - 434
-     - 1.943 to 2.602
-     - 0.659
-     - 0.849 to 1.121
-     - 0.272
+     - 432
+     - 2.082 to 2.477
+     - 0.395
+     - 0.883 to 1.083
+     - 0.200
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 1.893 to 2.010
+     - 2.002 to 2.119
      - 0.117
-     - 0.861 to 0.948
-     - 0.087
+     - 0.892 to 0.949
+     - 0.057
    * - template SRAMs (4)
      - 4
-     - 1.948 to 1.981
-     - 0.033
-     - 0.883 to 0.917
-     - 0.034
+     - 2.142 to 2.255
+     - 0.113
+     - 0.962 to 1.012
+     - 0.050
    * - ``core_clk`` registers and SRAMs
-     - 3723
-     - 1.893 to 2.956
-     - 0.311
-     - 0.861 to 1.345
-     - 0.115
+     - 3722
+     - 2.002 to 3.105
+     - 0.332
+     - 0.892 to 1.385
+     - 0.120
    * - ``rd_clk`` rising, against ``rd_data`` and ``rd_valid``
      - 10
-     - 5.806
-     - 0.028
-     - 2.548
-     - 0.019
+     - 5.832
+     - 0.031
+     - 2.559
+     - 0.025
    * - ``rd_clk`` falling, against ``rd_data`` and ``rd_valid``
      - 10
-     - 6.286
-     - 0.250
-     - 2.481
+     - 6.318
+     - 0.248
+     - 2.492
      - 0.372
 
 Scan shift, every register on ``core_clk``:
@@ -1054,61 +1054,61 @@ Scan shift, every register on ``core_clk``:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3703
-     - 2.733 to 2.956
-     - 0.222
-     - 1.231 to 1.345
-     - 0.115
+     - 3702
+     - 2.831 to 3.105
+     - 0.275
+     - 1.265 to 1.385
+     - 0.120
    * - ``adc_clk`` registers
-     - 410
-     - 2.182 to 2.362
+     - 413
+     - 2.313 to 2.493
      - 0.180
-     - 0.929 to 0.986
-     - 0.057
+     - 0.986 to 1.070
+     - 0.084
    * - ``host_clk`` registers
-     - 434
-     - 2.940 to 3.612
-     - 0.671
-     - 1.267 to 1.552
-     - 0.285
+     - 432
+     - 3.150 to 3.521
+     - 0.371
+     - 1.331 to 1.515
+     - 0.183
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 1.893 to 2.010
+     - 2.002 to 2.119
      - 0.117
-     - 0.861 to 0.948
-     - 0.087
+     - 0.892 to 0.949
+     - 0.057
    * - template SRAMs (4)
      - 4
-     - 1.948 to 1.981
-     - 0.033
-     - 0.883 to 0.917
-     - 0.034
+     - 2.142 to 2.255
+     - 0.113
+     - 0.962 to 1.012
+     - 0.050
    * - ``core_clk`` registers and SRAMs
-     - 3723
-     - 1.893 to 2.956
-     - 0.311
-     - 0.861 to 1.345
-     - 0.115
+     - 3722
+     - 2.002 to 3.105
+     - 0.332
+     - 0.892 to 1.385
+     - 0.120
    * - every register and SRAM
      - 4567
-     - 1.893 to 3.612
-     - 1.430
-     - 0.861 to 1.552
-     - 0.623
+     - 2.002 to 3.521
+     - 1.208
+     - 0.892 to 1.515
+     - 0.528
    * - ``rd_clk`` rising, pin only
      - 1
-     - 6.804
+     - 6.876
      - 
-     - 2.966
+     - 2.990
      - 
    * - ``rd_clk`` falling, pin only
      - 1
-     - 7.296
+     - 7.385
      - 
-     - 2.913
+     - 2.941
      - 
 
-Sign-off's worst clock pin slew is 104 ps at the typical corner, against the 150 ps that it allows.
+Sign-off's worst clock pin slew is 99 ps at the typical corner, against the 150 ps that it allows.
 
 .. clock-note end
 
@@ -1134,9 +1134,9 @@ line above the table how far the read registers sit from their SRAM's data
 pins (``scripts/lane_placement.tcl``, ``make lane_placement``).
 
 .. lanes begin
-.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
 
-Each of the 12 SRAMs has its 32 read registers 45.4 to 54.4 um from its data pins on average (64.0 um at most), and no other cell loads the read nets.
+Each of the 12 SRAMs has its 32 read registers 46.2 to 55.0 um from its data pins on average (64.2 um at most), and no other cell loads the read nets.
 
 .. list-table::
    :header-rows: 1
@@ -1151,36 +1151,36 @@ Each of the 12 SRAMs has its 32 read registers 45.4 to 54.4 um from its data pin
      - LMS to canceller (um)
    * - 0
      - A, lane 0
-     - -0.010
-     - 0.070
-     - -0.197
-     - 0.229
+     - -0.012
+     - 0.083
+     - -0.171
+     - 0.160
      - 308
    * - 1
      - A, lane 1
-     - -0.071
-     - 0.115
-     - -0.178
-     - 0.210
-     - 555
+     - -0.041
+     - 0.121
+     - -0.134
+     - 0.123
+     - 554
    * - 2
      - B, lane 0
-     - -0.069
-     - 0.079
-     - -0.123
-     - 0.143
-     - 282
+     - -0.040
+     - 0.107
+     - -0.203
+     - 0.137
+     - 281
    * - 3
      - B, lane 1
-     - -0.173
-     - 0.194
-     - -0.192
-     - 0.212
+     - -0.127
+     - 0.130
+     - -0.130
+     - 0.125
      - 658
 
-The worst is -0.197 ns on an SRAM read path of lane 0, from ``u_core.bins_a0_0.u_macro/A_CLK`` to ``u_core.bins_a0_0.read_data_q[23]$_DFF_P_/CLK``.
+The worst is -0.203 ns on an SRAM read path of lane 2, from ``u_core.bins_b0_1.u_macro/A_CLK`` to ``u_core.bins_b0_1.read_data_q[30]$_DFF_P_/CLK``.
 
-The clock script finds a group over its limit at the slow corner: host_clk flops, skew 0.659 ns over 0.6 ns, from ``spare_fill7_ff/CLK`` to ``u_core.u_host.high_data[7]$_DFF_NN0_/CLK``.
+Every clock group is within the specification's limits of insertion and skew at the slow corner.
 
 .. lanes end
 
@@ -1200,9 +1200,9 @@ which a packet, a push and a record start meet. So the bench runs
 runs with the 8.0 ns ones.
 
 .. grades begin
-.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
 
-``signoff-p5`` judged ``layout-p5`` with ``core_clk`` at 8.0 ns (125 MHz). Its verdict is FAIL, with the check ``drc`` failed. Setup slack is +0.114 ns at the slow corner in functional use, and the worst hold slack of both modes is +0.100 ns. The narrowest clock pulse keeps 2.919 ns of slack at the slow corner.
+``release-3.0`` judged ``release-3.0`` with ``core_clk`` at 8.0 ns (125 MHz). Its verdict is PASS. Setup slack is +0.232 ns at the slow corner in functional use, and the worst hold slack of both modes is +0.102 ns. The narrowest clock pulse keeps 2.889 ns of slack at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -1212,6 +1212,9 @@ runs with the 8.0 ns ones.
      - core_clk period (ns)
      - result
    * - ``adaptation``
+     - 8.0
+     - pass
+   * - ``domain_resets`` (seed 48)
      - 8.0
      - pass
    * - ``hold``
@@ -1241,10 +1244,7 @@ runs with the 8.0 ns ones.
    * - ``workload``
      - 8.0
      - pass
-   * - ``domain_resets`` (seed 38)
-     - 9.708
-     - pass
-   * - ``sustained``
+   * - ``sustained`` (seed 38)
      - 9.708
      - pass
 
@@ -1270,7 +1270,7 @@ the edge). None of these ports is timed against ``core_clk``, so the figures
 hold for both grades.
 
 .. timing-pins begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on release-3.0 and release-3.0. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1282,28 +1282,28 @@ hold for both grades.
      - hold margin (ns)
    * - slow
      - ``adc_a``, ``adc_b``
-     - 2.635 (``adc_b[8]``)
-     - 2.227 (``adc_b[9]``)
+     - 2.914 (``adc_a[6]``)
+     - 2.145 (``adc_a[15]``)
    * - slow
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 3.151 (``adc_push``)
-     - 2.255 (``adc_mode``)
+     - 3.014 (``adc_push``)
+     - 2.213 (``adc_mode``)
    * - slow
      - ``cmd_data``, ``cmd_frame``
-     - 4.470 (``cmd_data[2]``)
-     - 3.908 (``cmd_data[1]``)
+     - 3.979 (``cmd_data[0]``)
+     - 4.079 (``cmd_data[1]``)
    * - fast
      - ``adc_a``, ``adc_b``
-     - 4.856 (``adc_b[8]``)
-     - 1.459 (``adc_a[2]``)
+     - 4.893 (``adc_a[5]``)
+     - 1.419 (``adc_a[15]``)
    * - fast
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 4.970 (``adc_push``)
-     - 1.491 (``adc_mode``)
+     - 4.946 (``adc_push``)
+     - 1.433 (``adc_mode``)
    * - fast
      - ``cmd_data``, ``cmd_frame``
-     - 6.863 (``cmd_data[2]``)
-     - 2.725 (``cmd_data[3]``)
+     - 6.693 (``cmd_data[0]``)
+     - 2.772 (``cmd_data[2]``)
 
 .. list-table::
    :header-rows: 1
@@ -1315,20 +1315,20 @@ hold for both grades.
      - latest change (ns)
    * - slow
      - ``host_ready``
-     - 6.089
-     - 7.190
+     - 6.583
+     - 7.736
    * - slow
      - ``host_error``
-     - 6.037
-     - 7.080
+     - 6.629
+     - 7.911
    * - fast
      - ``host_ready``
-     - 2.405
-     - 3.116
+     - 2.624
+     - 3.357
    * - fast
      - ``host_error``
-     - 2.389
-     - 3.085
+     - 2.641
+     - 3.421
 
 .. list-table::
    :header-rows: 1
@@ -1340,20 +1340,20 @@ hold for both grades.
      - latest change (ns)
    * - slow
      - rising
-     - -0.854 (``rd_data[2]``)
-     - +0.662 (``rd_data[5]``)
+     - -0.862 (``rd_data[2]``)
+     - +0.663 (``rd_data[4]``)
    * - slow
      - falling
-     - -0.726 (``rd_data[2]``)
-     - +0.964 (``rd_data[5]``)
+     - -0.734 (``rd_data[2]``)
+     - +0.966 (``rd_data[4]``)
    * - fast
      - rising
-     - -0.634 (``rd_data[2]``)
-     - +0.284 (``rd_data[7]``)
+     - -0.641 (``rd_data[2]``)
+     - +0.285 (``rd_data[4]``)
    * - fast
      - falling
-     - -0.298 (``rd_data[2]``)
-     - +0.670 (``rd_data[7]``)
+     - -0.305 (``rd_data[2]``)
+     - +0.671 (``rd_data[4]``)
 
 .. timing-pins end
 
@@ -1401,7 +1401,7 @@ readout pins settle within the same window and may be compared too
 (interface, Test mode).
 
 .. scan-chains begin
-.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1546,7 +1546,7 @@ Every row is in ``build/handoff/check/timing.tsv``, and the table gives the
 worst port of each group.
 
 .. timing-views begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on release-3.0 and release-3.0. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1565,141 +1565,141 @@ worst port of each group.
    * - ADC bus
      - setup
      - adc_clk rise
-     - 2.635 / 2.635
+     - 2.914 / 2.914
      - +0 to +1
-     - 4.075 / 4.080
+     - 4.183 / 4.188
      - -6 to -5
-     - 4.856 / 4.856
+     - 4.893 / 4.893
      - -1 to +0
      - within
    * - ADC bus
      - hold
      - adc_clk rise
-     - 2.227 / 2.227
-     - -1 to +1
-     - 1.718 / 1.719
-     - +0 to +0
-     - 1.459 / 1.459
-     - +0 to +0
+     - 2.144 / 2.145
+     - -1 to +0
+     - 1.661 / 1.662
+     - -1 to +0
+     - 1.419 / 1.419
+     - -1 to +0
      - within
    * - ADC flags
      - setup
      - adc_clk rise
-     - 3.150 / 3.151
-     - -1 to +0
-     - 4.311 / 4.317
+     - 3.014 / 3.014
+     - +0 to +1
+     - 4.256 / 4.261
      - -5 to -5
-     - 4.970 / 4.970
+     - 4.946 / 4.946
      - +0 to +0
      - within
    * - ADC flags
      - hold
      - adc_clk rise
-     - 2.255 / 2.255
-     - +0 to +0
-     - 1.745 / 1.745
-     - +0 to +0
-     - 1.490 / 1.491
+     - 2.212 / 2.213
+     - -1 to +0
+     - 1.690 / 1.690
+     - -1 to +0
+     - 1.433 / 1.433
      - +0 to +0
      - within
    * - command
      - setup
      - host_clk rise
-     - 4.471 / 4.470
+     - 3.979 / 3.979
      - -1 to +0
-     - 6.011 / 6.016
-     - -6 to -5
-     - 6.863 / 6.863
-     - +0 to +0
-     - within
-   * - command
-     - hold
-     - host_clk rise
-     - 3.907 / 3.908
-     - -1 to +0
-     - 3.131 / 3.132
-     - +0 to +0
-     - 2.725 / 2.725
-     - +0 to +0
-     - within
-   * - host_ready
-     - setup
-     - host_clk rise
-     - 4.207 / 4.210
-     - -2 to -2
-     - 6.931 / 6.931
-     - +0 to +0
-     - 8.284 / 8.284
-     - +0 to +0
-     - within
-   * - host_ready
-     - hold
-     - host_clk rise
-     - 6.035 / 6.039
-     - -3 to -3
-     - 3.545 / 3.545
-     - +0 to +0
-     - 2.355 / 2.355
-     - +0 to +0
-     - within
-   * - host_error
-     - setup
-     - host_clk rise
-     - 4.317 / 4.320
-     - -2 to -2
-     - 6.989 / 6.990
-     - +0 to +0
-     - 8.315 / 8.315
-     - +0 to +0
-     - within
-   * - host_error
-     - hold
-     - host_clk rise
-     - 5.984 / 5.987
-     - -4 to -4
-     - 3.516 / 3.517
-     - +0 to +0
-     - 2.338 / 2.339
-     - +0 to +0
-     - within
-   * - readout
-     - setup
-     - rd_clk rise
-     - 0.782 / 0.788
-     - -5 to -5
-     - 1.036 / 1.036
-     - +0 to +0
-     - 1.165 / 1.166
-     - +0 to +0
-     - within
-   * - readout
-     - setup
-     - rd_clk fall
-     - 0.486 / 0.486
-     - -1 to +0
-     - 0.646 / 0.652
+     - 5.732 / 5.738
      - -6 to -6
-     - 0.776 / 0.780
+     - 6.692 / 6.693
+     - +0 to +0
+     - within
+   * - command
+     - hold
+     - host_clk rise
+     - 4.078 / 4.079
+     - -1 to +0
+     - 3.229 / 3.229
+     - +0 to +0
+     - 2.772 / 2.772
+     - +0 to +0
+     - within
+   * - host_ready
+     - setup
+     - host_clk rise
+     - 3.662 / 3.664
+     - -2 to -2
+     - 6.579 / 6.580
+     - +0 to +0
+     - 8.043 / 8.043
+     - +0 to +0
+     - within
+   * - host_ready
+     - hold
+     - host_clk rise
+     - 6.530 / 6.533
+     - -3 to -3
+     - 3.864 / 3.864
+     - +0 to +0
+     - 2.574 / 2.574
+     - +0 to +0
+     - within
+   * - host_error
+     - setup
+     - host_clk rise
+     - 3.486 / 3.489
+     - -2 to -2
+     - 6.467 / 6.467
+     - +0 to +0
+     - 7.979 / 7.979
+     - +0 to +0
+     - within
+   * - host_error
+     - hold
+     - host_clk rise
+     - 6.575 / 6.579
+     - -3 to -3
+     - 3.890 / 3.890
+     - +0 to +0
+     - 2.591 / 2.591
+     - +0 to +0
+     - within
+   * - readout
+     - setup
+     - rd_clk rise
+     - 0.781 / 0.787
+     - -5 to -5
+     - 1.034 / 1.034
+     - +0 to +0
+     - 1.165 / 1.165
+     - +0 to +0
+     - within
+   * - readout
+     - setup
+     - rd_clk fall
+     - 0.484 / 0.484
+     - -1 to -1
+     - 0.643 / 0.649
+     - -6 to -6
+     - 0.776 / 0.779
      - -3 to -3
      - within
    * - readout
      - hold
      - rd_clk rise
-     - 0.591 / 0.596
+     - 0.583 / 0.588
      - -5 to -5
-     - 0.713 / 0.712
+     - 0.705 / 0.703
      - +2 to +2
-     - 0.816 / 0.816
+     - 0.809 / 0.809
      - +0 to +0
      - within
    * - readout
      - hold
      - rd_clk fall
-     - 0.724 / 0.724
+     - 0.716 / 0.716
      - +0 to +0
-     - 1.004 / 1.013
+     - 0.995 / 1.004
      - -8 to -8
-     - 1.151 / 1.152
+     - 1.144 / 1.145
      - -1 to -1
      - within
 
@@ -1734,9 +1734,9 @@ could not be found, and once on ``layout-p5``'s netlist as a difference at a
 bin SRAM's data input, after 3 minutes.
 
 .. equivalence begin
-.. Written by scripts/handoff_notes.py from make handoff_equivalence on the hand-off netlist of layout-p5. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make handoff_equivalence on the hand-off netlist of release-3.0. Edit the script, not this part.
 
-Netlist ``tarawa_abc.v``, sha256 ``0613b62ccdc9de75``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 21 antenna diodes left out as cells that only load a net.
+Netlist ``tarawa_abc.v``, sha256 ``8366aa9dbadf3ac6``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 19 antenna diodes left out as cells that only load a net.
 
 .. equivalence end
 
@@ -1794,11 +1794,41 @@ connections are netlist changes, which that table does not keep. Release 3.0
 uses no spare, since ``push_error`` is in its RTL.
 
 .. spares begin
-.. Written by scripts/handoff_notes.py from make integration_notes on layout-p5 and signoff-p5. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
 
 The layout holds 44 islands, 5,588 um2 in all.
-Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 410 um (Manhattan) from its nearest fully spare island, at (2845, 1805) um in the east strip.
-The spare check fails on this layout, since the reach of 410.2 um is over its bound of 400 um.
+Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 359 um (Manhattan) from its nearest fully spare island, at (835, 928) um in the between macros.
+
+The spare flip-flops join their domain's tree after it is built, and each must arrive inside the latency range of the registers that it may replace (slow corner, from the clock pad):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 10 22 8
+
+   * - domain
+     - spare flip-flops
+     - their latency (ns)
+     - registers
+     - registers' latency (ns)
+     - outside
+   * - ``core_clk``
+     - 35
+     - 2.893 to 3.073
+     - 3667
+     - 2.831 to 3.105
+     - 0
+   * - ``adc_clk``
+     - 4
+     - 1.853 to 1.896
+     - 409
+     - 1.772 to 1.952
+     - 0
+   * - ``host_clk``
+     - 5
+     - 2.304 to 2.381
+     - 427
+     - 2.082 to 2.477
+     - 0
 
 .. list-table::
    :header-rows: 1
@@ -1868,82 +1898,117 @@ The spare check fails on this layout, since the reach of 410.2 um is over its bo
      - ``core_clk``
      - 2
    * - ``fill0``
-     - 2756.16
+     - 430.08
      - 430.92
      - R0
-     - east strip
-     - ``host_clk``
-     - 3
-   * - ``fill1``
-     - 430.08
-     - 2075.22
-     - MX
      - west strip
      - ``core_clk``
-     - 2
-   * - ``fill2``
-     - 430.08
-     - 1035.72
+     - 0
+   * - ``fill1``
+     - 2352.96
+     - 430.92
      - R0
+     - south strip
+     - ``host_clk``
+     - 3
+   * - ``fill2``
+     - 1353.12
+     - 430.92
+     - R0
+     - south strip
+     - ``host_clk``
+     - 3
+   * - ``fill3``
+     - 2756.16
+     - 1368.36
+     - R0
+     - east strip
+     - ``core_clk``
+     - 1
+   * - ``fill4``
+     - 2756.16
+     - 2366.28
+     - R0
+     - east strip
+     - ``core_clk``
+     - 2
+   * - ``fill5``
+     - 430.08
+     - 1409.94
+     - MX
      - west strip
      - ``core_clk``
      - 1
-   * - ``fill3``
-     - 733.44
-     - 430.92
-     - R0
-     - south strip
-     - ``core_clk``
-     - 0
-   * - ``fill4``
-     - 1733.28
-     - 430.92
-     - R0
-     - south strip
-     - ``host_clk``
-     - 3
-   * - ``fill5``
-     - 2756.16
-     - 2532.60
-     - R0
-     - east strip
+   * - ``fill6``
+     - 430.08
+     - 2407.86
+     - MX
+     - west strip
      - ``core_clk``
      - 2
-   * - ``fill6``
-     - 2213.28
-     - 430.92
-     - R0
-     - south strip
-     - ``host_clk``
-     - 3
    * - ``fill7``
-     - 1213.44
+     - 2756.16
      - 430.92
      - R0
-     - south strip
+     - east strip
      - ``host_clk``
      - 3
    * - ``fill8``
-     - 733.44
-     - 2782.08
+     - 1833.12
+     - 430.92
      - R0
-     - north strip
-     - ``core_clk``
+     - south strip
+     - ``host_clk``
      - 3
    * - ``fill9``
-     - 693.12
-     - 827.82
-     - MX
-     - between macros
+     - 873.12
+     - 430.92
+     - R0
+     - south strip
      - ``core_clk``
      - 0
    * - ``fill10``
+     - 430.08
+     - 994.14
+     - MX
+     - west strip
+     - ``core_clk``
+     - 1
+   * - ``fill11``
+     - 430.08
+     - 1992.06
+     - MX
+     - west strip
+     - ``core_clk``
+     - 2
+   * - ``fill12``
      - 2756.16
-     - 786.24
-     - R0
+     - 994.14
+     - MX
      - east strip
-     - ``host_clk``
-     - 3
+     - ``core_clk``
+     - 1
+   * - ``fill13``
+     - 2756.16
+     - 1992.06
+     - MX
+     - east strip
+     - ``core_clk``
+     - 2
+   * - ``fill14``
+     - 1014.72
+     - 2525.04
+     - R0
+     - between macros
+     - ``core_clk``
+     - 2
+   * - ``fill15``
+     - 1031.52
+     - 1220.94
+     - MX
+     - between macros
+     - ``core_clk``
+     - 1
    * - ``gap0``
      - 783.36
      - 1731.24
@@ -1952,157 +2017,122 @@ The spare check fails on this layout, since the reach of 410.2 um is over its bo
      - ``core_clk``
      - 2
    * - ``grid0``
-     - 478.08
-     - 619.92
-     - R0
-     - west strip
+     - 622.08
+     - 759.78
+     - MX
+     - south strip
      - ``core_clk``
      - 0
    * - ``grid1``
-     - 978.24
-     - 619.92
+     - 1014.72
+     - 763.56
      - R0
      - south strip
      - ``core_clk``
      - 0
    * - ``grid2``
-     - 1478.40
-     - 619.92
-     - R0
+     - 1603.20
+     - 744.66
+     - MX
      - south strip
-     - ``host_clk``
-     - 3
+     - ``core_clk``
+     - 0
    * - ``grid3``
-     - 1978.08
-     - 619.92
-     - R0
+     - 2103.36
+     - 744.66
+     - MX
      - south strip
      - ``core_clk``
      - 0
    * - ``grid4``
-     - 2478.24
-     - 619.92
-     - R0
-     - south strip
+     - 2603.52
+     - 744.66
+     - MX
+     - east strip
      - ``host_clk``
      - 3
    * - ``grid5``
-     - 728.16
-     - 1220.94
+     - 1853.28
+     - 1243.62
      - MX
-     - template mouth A
+     - between macros
      - ``core_clk``
      - 1
    * - ``grid6``
-     - 1228.32
-     - 1220.94
+     - 2353.44
+     - 1243.62
      - MX
      - averager channel A
      - ``core_clk``
      - 1
    * - ``grid7``
-     - 1778.40
-     - 1118.88
+     - 603.36
+     - 1746.36
      - R0
-     - column channel
-     - ``core_clk``
-     - 1
+     - between macros
+     - ``adc_clk``
+     - 3
    * - ``grid8``
-     - 2228.16
-     - 1220.94
-     - MX
-     - averager channel A
-     - ``core_clk``
-     - 1
+     - 1014.72
+     - 1837.08
+     - R0
+     - between macros
+     - ``adc_clk``
+     - 3
    * - ``grid9``
-     - 2728.32
-     - 1118.88
+     - 2603.52
+     - 1746.36
      - R0
      - east strip
      - ``core_clk``
-     - 1
+     - 2
    * - ``grid10``
-     - 478.08
-     - 1621.62
-     - MX
-     - west strip
+     - 1853.28
+     - 2245.32
+     - R0
+     - between macros
      - ``core_clk``
      - 2
    * - ``grid11``
-     - 978.24
-     - 1621.62
-     - MX
-     - between macros
-     - ``core_clk``
-     - 2
-   * - ``grid12``
-     - 1836.48
-     - 1621.62
-     - MX
-     - column channel
-     - ``core_clk``
-     - 2
-   * - ``grid13``
-     - 2599.68
-     - 1621.62
-     - MX
-     - east strip
-     - ``core_clk``
-     - 2
-   * - ``grid14``
-     - 1228.32
-     - 2181.06
-     - MX
+     - 2353.44
+     - 2245.32
+     - R0
      - averager channel B
      - ``core_clk``
      - 2
+   * - ``grid12``
+     - 603.84
+     - 2763.18
+     - MX
+     - north strip
+     - ``core_clk``
+     - 3
+   * - ``grid13``
+     - 1103.04
+     - 2763.18
+     - MX
+     - north strip
+     - ``core_clk``
+     - 3
+   * - ``grid14``
+     - 1603.20
+     - 2744.28
+     - R0
+     - north strip
+     - ``core_clk``
+     - 3
    * - ``grid15``
-     - 1778.40
-     - 2120.58
+     - 2102.88
+     - 2763.18
      - MX
-     - column channel
-     - ``core_clk``
-     - 2
+     - north strip
+     - ``adc_clk``
+     - 3
    * - ``grid16``
-     - 2728.32
-     - 2120.58
-     - MX
+     - 2603.52
+     - 2744.28
+     - R0
      - east strip
-     - ``core_clk``
-     - 2
-   * - ``grid17``
-     - 478.08
-     - 2619.54
-     - MX
-     - west strip
-     - ``core_clk``
-     - 3
-   * - ``grid18``
-     - 978.24
-     - 2619.54
-     - MX
-     - between macros
-     - ``core_clk``
-     - 2
-   * - ``grid19``
-     - 1478.40
-     - 2717.82
-     - MX
-     - north strip
-     - ``core_clk``
-     - 3
-   * - ``grid20``
-     - 1978.08
-     - 2717.82
-     - MX
-     - north strip
-     - ``core_clk``
-     - 3
-   * - ``grid21``
-     - 2478.24
-     - 2717.82
-     - MX
-     - north strip
      - ``adc_clk``
      - 3
    * - ``moutha0``
