@@ -732,6 +732,76 @@ measure that figure.
      - 
      - 
      - handoff-p5
+   * - ``layout-p7``
+     - ``e48ab95``
+     - GDS
+     - +0.212
+     - 0
+     - +0.101
+     - 1
+     - 0
+     - 735,721, 51.60%
+     - closure-125
+   * - ``layout-p8``
+     - ``4d8d688``
+     - GDS
+     - +0.272
+     - 0
+     - +0.105
+     - 1
+     - 0
+     - 738,225, 51.64%
+     - closure-125
+   * - ``signoff-p8``
+     - ``4d8d688``
+     - sign-off with ``--record``, FAIL on fill squares off the grid
+     - +0.273 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 
+     - 9,000
+     - 738,323, 51.64%
+     - closure-125
+   * - ``layout-p9``, ``timing-p9``
+     - ``fa96b58``
+     - GDS; sign-off's timing groups
+     - +0.232 (sign-off)
+     - 0
+     - +0.102 (sign-off)
+     - 1
+     - 0
+     - 742,387, 51.71%
+     - closure-125
+   * - ``layout-p10``
+     - ``91acc42``
+     - GDS, the release's second build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.0
+   * - ``release-3.0``
+     - ``91acc42``
+     - fresh clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, own scripts and hand-off checks pass
+     - +0.232 (sign-off)
+     - 0
+     - +0.102 (sign-off)
+     - 
+     - 0
+     - 742,491, 51.71%
+     - release-3.0
+   * - ``ci-3.0``
+     - ``91acc42``
+     - ``.ci/run``, empty ``HOME``: exit 0 in 11 min 57 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.0
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -814,4 +884,7 @@ release 3.0 rehearsed on layout-p5). ``lock-2.1``
 ran ``signoff lock`` on a clone of release 2.1's commit against today's locked
 files, and ``ci-p5`` ran ``.ci/run`` on ``bd1f9d1``. ``so-bench`` and
 ``so-fmc`` judged the bench with ``domain_resets`` at both grades, the second
-for faults, mutants and coverage (runs/, bench runs at both grades).
+for faults, mutants and coverage (runs/, bench runs at both grades). ``layout-p7`` to ``layout-p10`` carried the closure's fixes, and
+``signoff-p8`` (with ``--record``) and ``timing-p9`` judged two of them
+(runs/, closure of the 125 MHz grade). ``release-3.0`` and ``ci-3.0`` ran on
+release 3.0's commit, and the release 3.0 record describes them.

@@ -1,0 +1,148 @@
+Release 3.0
+===========
+
+Release 3.0 is commit ``91acc42``. The code that built its layout last
+changed in that commit (the fill squares on the 5 nm grid), and the commits
+after it add only documents, records and the integration note's generated
+parts.
+
+Runs
+----
+
+- ``release-3.0``: a fresh clone of ``91acc42`` with ``build/`` linked to an
+  empty folder, then ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``.
+  The layout took 18 minutes and sign-off 79 minutes, beside ``ci-3.0``, the
+  proofs and the second build. Sign-off ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tarawa_abc_125: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+  The record check compared 20 figures with ``runs/signoff.csv``, which
+  ``signoff-p8`` wrote. Every own script passed, and so did every hand-off
+  check and the hand-off netlist's proof against the RTL (below).
+- ``layout-p10``: ``make layout`` of the same commit in another folder, at
+  the same time. Its final DEF has the same SHA-256 as ``release-3.0``'s,
+  and KLayout's layout comparison finds the two merged GDS files identical
+  (they differ in 842 bytes of cell time stamps). A comparison of the
+  release GDS with ``layout-p9``'s, whose fill squares were off the grid,
+  reports them different. A scratch count finds no fill vertex off the 5 nm
+  grid in the release GDS.
+- ``ci-3.0``: ``.ci/run`` in a fresh clone of ``91acc42`` with an empty
+  ``HOME``, ``NUM_CORES=4`` and ``SIGNOFF_JOBS=4``, beside the release run:
+  exit 0 in 11 min 57 s.
+- ``proofs-3.0``: ``make -j4 lms_proofs`` (49 problems, each ``DONE (PASS,
+  rc=0)``, 1 min 49 s) and ``make -j4 lms_proof_controls`` (50 controls, each
+  ``DONE (FAIL, rc=2)``, 20 s) on ``91acc42``'s sources.
+- ``corr-3.0``: ``scripts/timing_correlation.py`` on the release run's flow
+  reports and sign-off timing: "every port path within 20 ps of sign-off".
+
+The release layout is the one that ``layout-p9`` and ``timing-p9`` judged,
+with the fill squares moved to the grid: its timing reports give the same
+slack to the picosecond in every mode and corner.
+
+What ``--release`` left out
+---------------------------
+
+With ``--release`` the sign-off command skips the kit's extra DRC rules on a
+design of this size::
+
+  note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+They ran in ``signoff-p8`` on ``layout-p8``, which differs from the release
+layout in the readout clock leaves and the fill's grid, and found nothing.
+They have not run on the release layout itself.
+
+The bench's twelve runs took 42.5 s of simulator time in this run, on a
+machine shared with CI and the proofs, against the 40 s that the sign-off
+command asks of them together; it does not enforce that figure, and
+``signoff-p8`` measured 39.3 s.
+
+Own scripts
+-----------
+
+From ``make signoff_scripts`` in the release run::
+
+  utilization 51.71% against 51.5% to 52.0%
+  core_clk flops        3702 pins, insertion 2.831 to 3.105 ns, skew 0.275 ns
+  host_clk flops         432 pins, insertion 2.082 to 2.477 ns, skew 0.395 ns
+  core_clk with SRAMs   3722 pins, insertion 2.002 to 3.105 ns, skew 0.332 ns
+  core_clk spares  35 at 2.893 to 3.073 ns, registers  3667 at 2.831 to 3.105 ns, 0 spares outside
+  adc_clk  spares   4 at 1.853 to 1.896 ns, registers   409 at 1.772 to 1.952 ns, 0 spares outside
+  host_clk spares   5 at 2.304 to 2.381 ns, registers   427 at 2.082 to 2.477 ns, 0 spares outside
+  hold buffer share 1.16% against 8%
+  reach 359.3 um, from _58729_ at (834.7, 928.0) in the between macros to island grid1 (51125 logic cells)
+  PASS spare check: 44 islands, 44 flip-flops on clock trees and chains, every gate input tied, no gate output wired
+
+Current density, TopMetal2 spacing, clock-pin slew (worst 0.154 ns against
+0.22 ns), start-up, scan chains and shift, signal layers and unloaded cells
+passed too. ``make window_coverage`` on the release GDS gives the worst fill
+window at 26.45% (Metal2, x 400 to 1,200 um, y 800 to 1,600 um).
+
+Timing
+------
+
+The figures are from sign-off run ``tarawa_abc_125`` (``tarawa_abc_125``, verdict PASS). Each slack is the worst path in the timer's own report for its mode and corner (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), so the setup column also covers recovery and output checks. Those reports list only the five worst paths of each path group, so the failing endpoints and the total negative slack (TNS) are counted from sign-off's list of every endpoint's slack (``sta.tsv``). Every worst slack agrees with report.json.
+
+.. table:: Worst slack by mode and corner (ns)
+
+   =====  ===============  =======  ============  ==========  ======  =======  =====  ==========  ======
+   Mode   Corner           Setup    Check         Failing     TNS     Hold     Check  Failing     TNS
+   =====  ===============  =======  ============  ==========  ======  =======  =====  ==========  ======
+   func   slow_1p08V_125C  +0.2316  setup         0 of 9132   0.0000  +0.2501  hold   0 of 9098   0.0000
+   func   typ_1p20V_25C    +0.6495  output setup  0 of 9132   0.0000  +0.1619  hold   0 of 9098   0.0000
+   func   fast_1p32V_m40C  +0.7788  output setup  0 of 9132   0.0000  +0.1021  hold   0 of 9098   0.0000
+   shift  slow_1p08V_125C  +0.7966  setup         0 of 17509  0.0000  +0.2791  hold   0 of 17509  0.0000
+   shift  typ_1p20V_25C    +4.2255  setup         0 of 17509  0.0000  +0.1711  hold   0 of 17509  0.0000
+   shift  fast_1p32V_m40C  +6.0401  setup         0 of 17509  0.0000  +0.1019  hold   0 of 17509  0.0000
+   =====  ===============  =======  ============  ==========  ======  =======  =====  ==========  ======
+
+The worst setup slack is +0.2316 ns (func, slow_1p08V_125C) and the worst hold slack +0.1019 ns (shift, fast_1p32V_m40C).
+
+Worst paths
+~~~~~~~~~~~
+
+The three worst setup paths (S) and the worst hold path (H) over every mode and corner are below. Latencies run from the clock edge to the clock pin of the launching or capturing register, and the data path from there to the endpoint. Both are differences of the report's Time column. Check is the library setup or hold time, the output external delay at a port, or the time borrowed at a latch.
+
+.. table:: Start and end of the worst paths
+
+   ====  =====  ===============  ========  =====================================================  ==================================================
+   Path  Mode   Corner           Group     Startpoint                                             Endpoint
+   ====  =====  ===============  ========  =====================================================  ==================================================
+   S1    func   slow_1p08V_125C  core_clk  ``u_core.gen_lane[3].u_lms.error_c4[47]$_DFFE_PN0P_``  ``u_core.gen_lane[3].u_lms.weights[19]$_DFF_PN0_``
+   S2    func   slow_1p08V_125C  core_clk  ``u_core.gen_lane[3].u_lms.error_c4[47]$_DFFE_PN0P_``  ``u_core.gen_lane[3].u_lms.weights[32]$_DFF_PN0_``
+   S3    func   slow_1p08V_125C  core_clk  ``u_core.gen_lane[3].u_lms.error_c4[47]$_DFFE_PN0P_``  ``u_core.gen_lane[3].u_lms.weights[29]$_DFF_PN0_``
+   H1    shift  fast_1p32V_m40C  core_clk  ``u_core.u_sequencer.count_held_off[5]$_DFF_PN0_``     ``u_core.u_host.header_words[103]$_DFFE_PN0P_``
+   ====  =====  ===============  ========  =====================================================  ==================================================
+
+.. table:: Delays of the worst paths (ns)
+
+   ====  ====================  ==============  =========  ====================  ===============  =======  ===========  =======  =======
+   Path  Launch edge           Launch latency  Data path  Capture edge          Capture latency  CRPR     Uncertainty  Check    Slack
+   ====  ====================  ==============  =========  ====================  ===============  =======  ===========  =======  =======
+   S1    core_clk rise 0.0000  3.1763          6.8261     core_clk rise 8.0000  2.7280           +0.1666  -0.3000      -0.3606  +0.2316
+   S2    core_clk rise 0.0000  3.1763          6.8237     core_clk rise 8.0000  2.7266           +0.1666  -0.3000      -0.3610  +0.2322
+   S3    core_clk rise 0.0000  3.1763          6.8161     core_clk rise 8.0000  2.7278           +0.1666  -0.3000      -0.3583  +0.2437
+   H1    core_clk rise 0.0000  1.2590          0.1568     core_clk rise 0.0000  1.4279           -0.0698  +0.0500      -0.0942  +0.1019
+   ====  ====================  ==============  =========  ====================  ===============  =======  ===========  =======  =======
+
+Hand-off views
+--------------
+
+``make handoff``, ``make handoff_timing_check`` and ``make
+handoff_equivalence`` in the release run::
+
+  gds: top tarawa_abc, 3220.0 x 3220.0 um, die of the DEF 3220.0 x 3220.0 um
+  PASS hand-off GDS: outline of the die, seal ring and fill
+  PASS pad order, count, cells and pitch as in the specification
+  PASS hand-off views read back
+  PASS board budgets as in the functional constraints
+  slow: 120 checks, view - flat -5.3 ps (rd_data[0] setup rise) to +0.8 ps (adc_b[9] setup rise), 22 equal to sign-off's listed slack
+  typ: 120 checks, view - flat -8.4 ps (rd_data[1] hold fall) to +1.9 ps (rd_data[0] hold rise), 22 equal to sign-off's listed slack
+  fast: 120 checks, view - flat -3.2 ps (rd_data[3] setup fall) to +0.3 ps (cmd_frame hold rise), 22 equal to sign-off's listed slack
+  PASS no view is more than 20 ps kinder than flat timing
+  result equivalent
+  compare_points 3278
+
+``make integration_notes HANDOFF_LAYOUT_RUN=release-3.0
+HANDOFF_SIGNOFF_RUN=release-3.0`` then wrote every generated part of the
+integration note from the release run's outputs (1 min 26 s, exit 0).
