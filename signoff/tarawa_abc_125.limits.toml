@@ -116,3 +116,10 @@ max = 330.0
 [[goal]]
 figure = "die_area_um2"
 max = 10368400.0
+
+# Release 3.1, power recovery: the core rail's power on the workload, all
+# but the pad cells, at most 20% under release 3.0's 38.02 mW.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 30.4
