@@ -1202,7 +1202,7 @@ runs with the 8.0 ns ones.
 .. grades begin
 .. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
 
-``release-3.0`` judged ``release-3.0`` with ``core_clk`` at 8.0 ns (125 MHz). Its verdict is PASS. Setup slack is +0.232 ns at the slow corner in functional use, and the worst hold slack of both modes is +0.102 ns. The narrowest clock pulse keeps 2.889 ns of slack at the slow corner.
+``release-3.0`` built the layout and judged it with ``core_clk`` at 8.0 ns (125 MHz). Its verdict is PASS. Setup slack is +0.232 ns at the slow corner in functional use, and the worst hold slack of both modes is +0.102 ns. The narrowest clock pulse keeps 2.889 ns of slack at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -2151,3 +2151,73 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - 2
 
 .. spares end
+
+Earlier releases
+----------------
+
+Every release is a commit of this repository, and each commit's README
+describes its own releases. The table gives, for each release before 3.0,
+the layout and the runs that judged it, and the fresh-clone run that rebuilt
+it from its commit. Each has a record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 26 18 24 12
+
+   * - release
+     - commit
+     - sign-off levels
+     - layout
+     - sign-off, own scripts, hand-off
+     - release run
+   * - 1.0
+     - ``86089f8``
+     - ``tarawa_abc``
+     - ``layout-n4``
+     - ``signoff-n4``, ``scripts-n4``, ``handoff-n4``
+     - ``release-1.0``
+   * - 1.1
+     - ``16b518b``
+     - ``tarawa_abc``, then ``tarawa_abc_hold``
+     - ``eco-dev3``
+     - ``signoff-hold1``, ``scripts-hold1``, ``handoff-hold1``
+     - ``release-1.1``
+   * - 2.0
+     - ``4c68201``
+     - ``tarawa_abc``
+     - ``layout-s6``
+     - ``signoff-s6``, ``scripts-s6``, ``handoff-s6``
+     - ``release-2.0``
+   * - 2.1
+     - ``53ceacd``
+     - ``tarawa_abc``, then ``tarawa_abc_push_error``
+     - ``eco-p1``
+     - ``signoff-pe``, ``scripts-pe``, ``handoff-pe``
+     - ``release-2.1``
+
+To build a release, clone the repository, check out its commit, point
+``build/`` at an empty folder (it may be a link), and run::
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+
+At release 1.0's commit this builds and signs off release 1.0. At release
+1.1's commit it builds release 1.0's layout, signs it off, then builds the
+ECO on it and signs off release 1.1 (level ``tarawa_abc_hold``). At release
+2.0's commit it builds and signs off release 2.0 alone. At release 2.1's
+commit it builds release 2.0's layout from the RTL and signs it off (level
+``tarawa_abc``), then builds the ECO on it and signs off release 2.1 (level
+``tarawa_abc_push_error``), each with its own scripts and hand-off checks.
+There, ``make push_error_signoff`` runs the second half alone on a built
+release 2.0 layout.
+
+``signoff lock`` on a clone of release 2.1's commit, beside today's locked
+files (run ``lock-2.1``), reports::
+
+   fail files: 1 of 5 locked files are missing or changed: signoff/tarawa_abc_125.limits.toml
+   LOCK FAIL
+
+The release holds every file that was locked when it was made, and the same
+bench. Only the 125 MHz limits, locked after it, are missing. A release
+before 3.0 is therefore checked against its own locked files, and its
+``--release`` run, from a clone without a locked folder beside it, reports
+the lock as not applicable, as ``release-2.1`` did.

@@ -5,6 +5,19 @@ Release 2.0 is commit ``4c68201``. Its layout is ``layout-s6``'s: the code
 that built ``layout-s6`` is commit ``44d338f``, and the commits after it add
 only the pictures' make targets, documents and records.
 
+Release 2.0 holds the RTL, the testbench and reference model, the layout
+flow, constraints and sign-off configuration, and everything that ``make
+signoff`` builds from them: the GDS with seal ring and fill, the abstract
+LEF, Liberty views at the slow, typical and fast corners (checked against
+flat timing at every port), the netlist proved equal to the RTL, SPEF at the
+three corners, the SDC of both modes, the pad list and bonding diagram, and
+the integration note (``doc/integration.rst``) with the clock note, timing at
+the pins, supplies, test and the spare islands' places and contents. The tap
+hold (HOLD packet, ``hold_taps``) is part of its RTL, and 42 islands of spare
+cells sit in its layout (``flow/spare_cells.tcl``,
+``scripts/spare_check.tcl``). The pictures of its layout stay in the
+repository as ``doc/tarawa_abc_*.png``.
+
 Runs
 ----
 

@@ -6,6 +6,30 @@ changed in that commit (the fill squares on the 5 nm grid), and the commits
 after it add only documents, records and the integration note's generated
 parts.
 
+Changes from release 2.1
+------------------------
+
+- ``push_error`` is folded into ``rtl/``, the model, the case generator, the
+  specification and the interface, and its faults and proofs run on
+  ``rtl/``.
+- The LMS update is in an exact form with no variable shift in C4, proved
+  equal to release 2.0's at every ``mu`` (``make lms_proofs``), C2 is one
+  carry network, and every SRAM output goes into a register at its pins
+  (runs/, RTL for the 125 MHz core clock).
+- The case generator writes each grade's cases. Eleven of the twelve bench
+  runs use 8.0 ns, ``domain_resets`` among them, and ``sustained`` opens
+  with ``domain_resets`` at 9.708 ns (runs/, bench runs at both grades).
+- The outline is a core of 2,480 um on a 3,220 um die, from 52% utilization
+  at RTL freeze (``7b0188f``).
+- The spare flip-flops are kept off the tree build and joined after it,
+  inside their domain's latency range, and the islands are placed for the
+  shortest reach to the core edge.
+- The falling-edge readout registers take their clock from two leaves of
+  their own, so ``host_clk`` stays within 0.6 ns of skew.
+- Metal1 to Metal5 fill is our own, with the kit's squares, spacings and
+  keep-outs at several grid origins, since the kit's single grid left nine
+  windows of the west strip under 25% (runs/, closure of the 125 MHz grade).
+
 Runs
 ----
 
@@ -146,3 +170,39 @@ handoff_equivalence`` in the release run::
 ``make integration_notes HANDOFF_LAYOUT_RUN=release-3.0
 HANDOFF_SIGNOFF_RUN=release-3.0`` then wrote every generated part of the
 integration note from the release run's outputs (1 min 26 s, exit 0).
+
+Open items
+----------
+
+- The spare reach is 359.3 um (``release-3.0``'s spare check), within the
+  check's 400 um but over the plan's aim of 300 um. The 44 islands that the
+  utilization band allows do not reach the aim on this outline.
+- The worst metal fill window reads 26.45% on Metal2 (``release-3.0``'s
+  layout, ``make window_coverage``), 1.45 points over the rule. The kit's
+  extra DRC rules, which ``--release`` skips, ran on ``layout-p8`` and not on
+  the release layout. Neither the flow's extraction nor sign-off's counts the
+  fill's coupling, and our fill puts more squares beside signal wires than
+  the kit's did, at the same 0.42 um.
+- Each lane's LMS update stands 281 to 658 um from its canceller. The plan
+  wanted them side by side. The specification's floorplan now describes the
+  placement that the layout has and why, and no check holds it.
+- The formal proof of the LMS update is against release 2.0's RTL, not
+  against the update rule, which only the directed simulation checks. The
+  one-problem ``make lms_equivalence`` stays undecided and is not counted.
+- ``header_counts`` and ``first_record`` run only as the openers of
+  ``malformed`` and ``push_error``, since twelve runs must hold fourteen pairs
+  of case and grade and the test mode run. The twelve runs took 39.3 s of
+  simulator time in ``signoff-p8`` and 42.5 s in ``release-3.0`` (beside CI
+  and the proofs), against the 40 s that the sign-off command asks of them
+  together and does not enforce. The ``hold`` run alone takes about 10 s.
+- Mutants 25 and 92 survive the bench and are proven to change no pin
+  (``make mutant_proofs``).
+- The stage delay table of the specification is measured with ideal clocks.
+- The ``host_clk`` skew of 0.395 ns rests on the falling-edge readout
+  registers' own leaves. The clock note gives the readout window at the
+  pins. The pad still passes the falling edge 0.58 ns after the rising one.
+- Sign-off's RTL check leaves 384 of its 16,667 compare points to random
+  cycles. Our proof of the netlist against the RTL covers them.
+- A release before 3.0 checked against today's locked files reports ``LOCK
+  FAIL``, since it lacks ``signoff/tarawa_abc_125.limits.toml`` (tarawa-abc
+  integration, Earlier releases).

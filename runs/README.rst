@@ -802,6 +802,26 @@ measure that figure.
      - 
      - 
      - release-3.0
+   * - ``proofs-3.0``
+     - ``91acc42``
+     - ``make lms_proofs`` (49 problems proved) and ``make lms_proof_controls`` (50 controls, each a counterexample)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.0
+   * - ``corr-3.0``
+     - ``91acc42``
+     - ``scripts/timing_correlation.py`` on ``release-3.0``: every port path within 20 ps of sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.0
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
@@ -886,5 +906,6 @@ files, and ``ci-p5`` ran ``.ci/run`` on ``bd1f9d1``. ``so-bench`` and
 ``so-fmc`` judged the bench with ``domain_resets`` at both grades, the second
 for faults, mutants and coverage (runs/, bench runs at both grades). ``layout-p7`` to ``layout-p10`` carried the closure's fixes, and
 ``signoff-p8`` (with ``--record``) and ``timing-p9`` judged two of them
-(runs/, closure of the 125 MHz grade). ``release-3.0`` and ``ci-3.0`` ran on
-release 3.0's commit, and the release 3.0 record describes them.
+(runs/, closure of the 125 MHz grade). ``release-3.0``, ``layout-p10``,
+``ci-3.0``, ``proofs-3.0`` and ``corr-3.0`` ran on release 3.0's commit, and
+the release 3.0 record describes them.

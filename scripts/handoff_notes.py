@@ -233,8 +233,12 @@ def grades_part(signoff, layout_run, signoff_run, source):
                    f"{'s' if len(failed) > 1 else ''} {', '.join(f'``{name}``' for name in failed)} failed.")
     else:
         verdict = f"Its verdict is {report.get('verdict', '?')}."
+    if layout_run == signoff_run:
+        judged = f"``{signoff_run}`` built the layout and judged it"
+    else:
+        judged = f"``{signoff_run}`` judged ``{layout_run}``"
     lines = header(source)
-    lines += [f"``{signoff_run}`` judged ``{layout_run}`` with ``core_clk`` at {ns(period)} ns"
+    lines += [f"{judged} with ``core_clk`` at {ns(period)} ns"
               f" ({1000 / period:.0f} MHz). {verdict} Setup slack is"
               f" {float(figures['setup_slack_func_slow_1p08V_125C_ns']):+.3f} ns at the slow corner in functional"
               f" use, and the worst hold slack of both modes is {float(figures['hold_slack_ns']):+.3f} ns. The"
