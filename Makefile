@@ -16,6 +16,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
 include scripts/setup_split.mk
+include tools/power.mk
 
 .PHONY: help test model_test cases cases_check bench_ci early layout signoff
 
