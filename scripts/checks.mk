@@ -161,3 +161,41 @@ check_scan_shift: | $(CHECK_OUT)
 	  > $(CHECK_OUT)/scan/sim.log 2>&1; status=$$?; \
 	  grep $(CHECK_SIM_ERRORS) -e '^chain' -e '^memory' -e '^PASS' $(CHECK_OUT)/scan/sim.log | head -30; \
 	  exit $$status
+
+# Power of a sign-off run (POWER_RUN) by unit and kind, from its layout DEF
+# or netlist (POWER_NETLIST), beside the phases of the workload case, and the
+# own count of SRAM access energy from the simulator's run of that workload
+# (sram_trace, tools/power.mk). POWER_SOURCE is the tree whose RTL, bench,
+# cases and constraints belong to the run, and POWER_NOTE the integration
+# note written from it. The names tag the tables. Run sram_energy first, so
+# that power_breakdown can price the bin read change with its count.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(CHECK_DEF)
+POWER_OUT ?= $(CURDIR)/build/power
+POWER_SOURCE ?= $(CURDIR)
+POWER_CASES ?= tests/cases/core_8000ps
+POWER_PERIOD_NS ?= 8
+POWER_RUN_NAME ?=
+POWER_COUNT_NAME ?=
+POWER_NOTE ?= $(CURDIR)/doc/integration.rst
+POWER_TRACE = $(POWER_OUT)/sram_count/sim.log
+POWER_RTL = $(shell cd $(POWER_SOURCE) && $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+POWER_NAMES = $(if $(POWER_RUN_NAME),--run-name $(POWER_RUN_NAME)) $(if $(POWER_COUNT_NAME),--count-name $(POWER_COUNT_NAME))
+
+.PHONY: power_breakdown sram_energy
+power_breakdown:
+	@mkdir -p $(POWER_OUT)
+	@$(PYTHON) scripts/workload_phases.py $(POWER_SOURCE)/$(POWER_CASES)/workload --period-ns $(POWER_PERIOD_NS) \
+	  --json $(POWER_OUT)/phases.json
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) --liberty $(CHECK_LIBS_typ) \
+	  --sdc $(POWER_SOURCE)/flow/constraints/func.sdc $(if $(POWER_RUN_NAME),--run-name $(POWER_RUN_NAME)) \
+	  --phases $(POWER_OUT)/phases.json $(if $(wildcard $(POWER_OUT)/sram_energy.json),--sram $(POWER_OUT)/sram_energy.json) \
+	  --output $(POWER_OUT)/power_breakdown.rst --json $(POWER_OUT)/power_breakdown.json > $(POWER_OUT)/power_breakdown.log; \
+	  status=$$?; grep -e '^FAIL' -e '^PASS' -e '^clock network' $(POWER_OUT)/power_breakdown.log; exit $$status
+
+sram_energy: sram_trace
+	@$(PYTHON) scripts/sram_energy.py $(POWER_TRACE) $(POWER_NAMES) --power-run $(POWER_RUN) \
+	  --liberty $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_typ_1p20V_25C.lib) \
+	  --note $(POWER_NOTE) --json $(POWER_OUT)/sram_energy.json \
+	  --output $(POWER_OUT)/sram_energy.rst > $(POWER_OUT)/sram_energy.log; \
+	  status=$$?; grep -e '^FAIL' -e 'adds' -e '^Worst' $(POWER_OUT)/sram_energy.log; exit $$status
