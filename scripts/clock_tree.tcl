@@ -270,6 +270,63 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   }
 }
 
+# Gated groups
+# Each clock gate heads a group: the register and SRAM clock pins that its
+# output reaches through buffers and inverters. The lead is how much earlier
+# the gate's own clock pin sees the edge than its registers, which the
+# enable path gives up at the slow corner.
+proc gated_sinks { pin } {
+  set sinks {}
+  set pending [list $pin]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending driver]
+    set net [get_nets -of_objects $driver]
+    if { [llength $net] == 0 } {
+      continue
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if { [get_property $load is_clock] || [string match RM_IHPSG13* $master] } {
+        lappend sinks $load
+      } elseif { [regexp {^sg13g2_(buf|inv)_} $master] } {
+        lappend pending [get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $sinks
+}
+
+set gate_lines {}
+foreach gate [get_cells -filter "ref_name =~ *lgcp*"] {
+  set clock_in [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set clock_out [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set gate_latency [pin_latency $clock_in]
+  set latencies {}
+  foreach sink [gated_sinks $clock_out] {
+    set latency [pin_latency $sink]
+    if { $latency ne "" } {
+      lappend latencies $latency
+    }
+  }
+  if { $gate_latency eq "" || [llength $latencies] == 0 } {
+    check_fail "clock gate [get_full_name $gate] has no clock or no timed sinks"
+  }
+  set latencies [lsort -real $latencies]
+  set line [format "%-45s %4d pins, gate %.3f ns, insertion %.3f to %.3f ns, skew %.3f ns, lead %.3f ns" \
+    [get_full_name $gate] [llength $latencies] $gate_latency [lindex $latencies 0] [lindex $latencies end] \
+    [expr { [lindex $latencies end] - [lindex $latencies 0] }] [expr { [lindex $latencies 0] - $gate_latency }]]
+  lappend gate_lines $line
+  if { [lindex $latencies end] > $insertion_limit } {
+    lappend misses [format "gated group %s: insertion %.3f ns over %.1f ns" [get_full_name $gate] \
+      [lindex $latencies end] $insertion_limit]
+  }
+}
+puts "[llength $gate_lines] gated groups"
+foreach line $gate_lines {
+  puts $line
+}
+
 if { $note ne "" } {
   set handle [open $note w]
   puts $handle "Clock insertion and skew at the slow corner"
@@ -296,6 +353,11 @@ if { $note ne "" } {
   puts $handle ""
   puts $handle "Local skew by lane, capture less launch latency (negative is setup lost), with no limit:"
   foreach line $lane_lines {
+    puts $handle $line
+  }
+  puts $handle ""
+  puts $handle "Gated groups, with the lead of each gate's clock pin over its first register:"
+  foreach line $gate_lines {
     puts $handle $line
   }
   puts $handle ""
