@@ -162,6 +162,50 @@ check_scan_shift: | $(CHECK_OUT)
 	  grep $(CHECK_SIM_ERRORS) -e '^chain' -e '^memory' -e '^PASS' $(CHECK_OUT)/scan/sim.log | head -30; \
 	  exit $$status
 
+# Timing with the Metal1 to Metal5 fill of the GDS as grounded metal. The
+# squares go into a copy of the DEF as a special net of use GROUND, which
+# the extractor counts as coupling to ground, and each fill layer is also
+# extracted alone to show which layer adds most. Both modes are timed at
+# every corner as sign-off times them, with and without the fill, and the
+# run without fill must match sign-off's slacks (FILL_SIGNOFF).
+FILL_DEF ?= $(CHECK_DEF)
+FILL_GDS ?= $(dir $(FILL_DEF))tarawa_abc.gds
+FILL_OUT ?= $(CURDIR)/build/fill_timing
+FILL_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+FILL_JOBS ?= 8
+FILL_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+FILL_EXTRACTOR ?= openroad
+FILL_TIMER ?= $(CHECK_PNR_EXE)
+FILL_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+# Liberty as sign-off's configuration gives it, with the kit's own pad views
+FILL_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FILL_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+FILL_LIBS_typ = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(FILL_IO_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+FILL_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(FILL_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Capacitance scale of each corner, as sign-off and the flow scale it
+FILL_SCALE_slow = 1.12
+FILL_SCALE_typ = 1
+FILL_SCALE_fast = 0.88
+
+.PHONY: fill_timing
+fill_timing:
+	@mkdir -p $(FILL_OUT)
+	$(FILL_PYTHON) scripts/fill_timing.py --def $(FILL_DEF) --gds $(FILL_GDS) --out $(FILL_OUT) \
+	  --lefs $(CHECK_LEFS) --rules $(FILL_RULES) --extract-script flow/rcx.tcl \
+	  --timing-script scripts/fill_timing.tcl --extractor $(FILL_EXTRACTOR) --timer $(FILL_TIMER) \
+	  $(foreach corner,$(CHECK_CORNERS),--corner $(CHECK_CORNER_$(corner)) $(FILL_SCALE_$(corner)) $(FILL_LIBS_$(corner))) \
+	  $(foreach mode,$(CHECK_MODES),--mode $(mode) $(CHECK_SDC_DIR)/$(mode).sdc) \
+	  $(if $(FILL_SIGNOFF),--signoff $(FILL_SIGNOFF)) --jobs $(FILL_JOBS) 2>&1 | tee $(FILL_OUT)/fill_timing.log; \
+	  exit $${PIPESTATUS[0]}
+
 # Power of a sign-off run (POWER_RUN) by unit and kind, from its layout DEF
 # or netlist (POWER_NETLIST), beside the phases of the workload case, and the
 # own count of SRAM access energy from the simulator's run of that workload
