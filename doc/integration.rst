@@ -1184,6 +1184,54 @@ Every clock group is within the specification's limits of insertion and skew at 
 
 .. lanes end
 
+The worst setup path of ``release-3.0`` (S1, lane 3, ``error_c4[47]`` to
+``weights[19]``) launches at 3.176 ns and captures at 2.728 ns, so 0.448 ns
+of its period goes to the clock. The two clock paths share only the pad and
+four ``sg13g2_buf_16`` stages, up to ``clkbuf_4_0_0__00652_`` at (1784,
+1601) um, 1,300 to 1,600 um from the two registers. Of the 0.448 ns, 0.167 ns
+lies on that shared trunk and the reconvergence credit gives it back. Another
+0.183 ns is the 5% derate on the two separate branches of 1.7 to 2.0 ns, late
+on the launch and early on the capture. Only 0.099 ns is a real difference of
+the branches, as the same parasitics timed without the derate show (launch
+3.025 ns, capture 2.872 ns).
+
+The weight bank's branch is early because of where its gate stands. The
+placer put lane 3's ``u_weight_gate`` at (1042, 1900) um, 900 um from its
+registers at about (1335, 2769) um, so the branch leaves the trunk early and
+reaches the gate at level 8 of the tree, and the gated subtree carries the
+clock back to the lane over nets of 800 and 1,029 um. The C4 registers'
+branch runs through fourteen buffers, among them five
+within 25 um of each other at about (1795, 2421) um, whose short hops add
+0.10 to 0.14 ns each. That is delay that the tree builder added to bring
+these registers up to its target latency, within its 0.3 ns skew bound. A
+gate placed inside its lane would split from the C4 registers' branch much
+further down the tree, where the reconvergence credit also takes back most of
+the branch derate. The next release's tree places every clock gate beside
+its registers for this reason.
+
+.. list-table:: Clock branches of S1 below the shared trunk (slow corner, ``release-3.0``)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - 
+     - launch, ``error_c4[47]``
+     - capture, ``weights[19]``
+   * - split from the trunk at
+     - 1.205 ns (late)
+     - 1.038 ns (early)
+   * - stages below the split
+     - 13 ``sg13g2_buf_16``, one ``sg13g2_buf_2`` leaf
+     - 4 ``sg13g2_buf_16``, the gate, 6 ``sg13g2_buf_16``
+   * - longest nets
+     - 1,095 and 906 um
+     - 1,337, 1,109, 1,029 and 800 um
+   * - arrival with derate
+     - 3.176 ns
+     - 2.728 ns
+   * - arrival without derate
+     - 3.025 ns
+     - 2.872 ns
+
 Core clock grades
 -----------------
 
