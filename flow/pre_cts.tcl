@@ -57,6 +57,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1009 "[llength $::spare_clock_roots] spare flip-flops are kept off the clock trees."
 
+# Clock gates beside their registers, legalized with the readout cells below
+source [file join [file dirname [info script]] clock_gate_place.tcl]
+
 # Readout outputs at their pads, before the tree is built round them
 source [file join [file dirname [info script]] readout_place.tcl]
 
