@@ -21,7 +21,9 @@ get the regularity of a partition from the floorplan's strips instead. The tap
 hold and the push error (the ``hold_taps`` and ``push_error`` settings of the
 HOLD packet) are ordinary logic of this design. Release 1.1 added the tap hold
 on release 1.0's layout and release 2.1 added the push error on release 2.0's,
-and releases 1.0 to 2.1 build from their own commits.
+and releases 1.0 to 2.1 build from their own commits. Release 3.1 is release
+3.0 with clock gates that stop each lane unit while it has no work, at the same
+pins, function and outline (Activity clock gates).
 
 Data flow
 ---------
@@ -46,7 +48,7 @@ averager lane.
    * - record sequencer
      - ``record_sequencer``
      - core_clk
-     - record word counter with the next two word indexes, record settings and tap hold, template addresses a word ahead, run states, counts, error flag, quiet window, template holding register
+     - record word counter with the next two word indexes, record settings and tap hold, template addresses a word ahead, run states, counts, error flag, quiet window, template holding register, lane activity flags
    * - canceller
      - ``canceller`` (x4)
      - core_clk
@@ -83,12 +85,14 @@ which depends on the phase between two asynchronous clocks. Two runs over the
 same ADC data would then adapt to different weights, and no model could
 predict the spectra bit for bit (finding R15 of the design review).
 
-Every word steps the pipeline, inside a record or not, so a record's last
-results leave the pipeline within eight words after its last word. A stopped
-``adc_clk`` leaves them in the pipeline until it runs again. The registers
-around the SRAM reads are the exception. The read data registers at the SRAMs
-load in every cycle, and the registers that set up the reads load in the cycle
-before a step (Template reads and writes, Averager).
+The sequencer's word facts move on every word, inside a record or not, so a
+record's last results leave the pipeline within eight words after its last
+word. A stopped ``adc_clk`` leaves them in the pipeline until it runs again.
+Each lane unit takes only the steps of the words that it works on, and holds
+its registers on a gated clock for the rest (Activity clock gates). The
+registers around the SRAM reads are the exception. The read data registers at
+the SRAMs load in the cycle after each read, and the registers that set up the
+reads load in the cycle before a step (Template reads and writes, Averager).
 
 Capture FIFO
 ~~~~~~~~~~~~
@@ -366,7 +370,8 @@ Template reads and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each template macro's output goes straight into ``read_data_q`` in its wrapper,
-which loads in every cycle. The register costs a cycle, and we start every
+which loads in the cycle after each read and keeps the word until the next
+one, as the macro's output does. The register costs a cycle, and we start every
 read a cycle earlier to make up for it. ``read_data_q`` then shows each word's data in the cycles in
 which a macro output used directly would show it, and no stage of the pipeline
 moves. The sequencer addresses the template macros with the look-ahead word.
@@ -445,21 +450,25 @@ without reading.
 
 Port A's registers (``bins_read`` and ``bins_read_address``) load in the cycle
 before each step, when ``next_valid`` is high, with the word that C1 will hold
-just before that step. They keep it through bubbles, so the macro reads the
-same word in every cycle until they load again. The macro output goes straight
-into ``read_data_q`` in the wrapper, and the lane's half mux follows that
-register. ``read_data_q`` shows the bin from the second cycle after the read's
-step until the cycle after the next step. The lane keeps the data of that last
-cycle, and its bin value register takes it at the step after, straight or from
-the capture register after a bubble. The sum is written on port B one step
-later.
+just before that step. The read lasts one cycle, so the macro reads each word
+once, at the edge that ends the step. The macro output goes straight into
+``read_data_q`` in the wrapper, which loads in the cycle after the read and
+keeps the word through bubbles. The lane's half mux follows that register. It
+is selected by ``half_last``, which follows ``read_half`` two cycles late, and
+``read_half`` keeps the half of the last read until port A loads again.
+``read_data_q`` shows the bin from the second cycle after the read's step
+until the cycle after the next step. The lane keeps the data of that last
+cycle, and its bin value register takes it at the step after, straight or
+from the capture register after a bubble. The sum is written on port B one
+step later.
 
 Port B writes in the cycle after a step. Port A then holds the word three
 words further on in the record, or four when another step follows at once,
-because port A has then already loaded for that step. Within a record every word has
-a new address, and the two halves are different macros, so port A and port B
-never address the same word in one cycle. ``sram_bins`` asserts this in
-simulation and the reference model flags it.
+because port A has then already loaded for that step, and it reads only if
+that cycle is a step. Within a record every word has a new address, and the
+two halves are different macros, so port A and port B never address the same
+word in one cycle. ``sram_bins`` asserts this in simulation and the reference
+model flags it.
 
 The readout engine reads the bins on port A while the averager writes
 nothing. A readout read loads port A's registers for one cycle, ahead of any
@@ -496,6 +505,274 @@ passes it. ``rd_clk`` is made by the same structure from constants, so data and 
 the same cells. ``host_ready`` and ``host_error`` are synchronized levels from
 the core, registered on ``host_clk`` in the east strip and run to their south
 pads as data.
+
+Activity clock gates
+--------------------
+
+Release 3.0 took 38.02 mW on the core rail on the workload at 8.0 ns. Sign-off's
+power by instance put 11.2 mW in the clock tree buffers and about 2.8 mW in
+the registers of each lane, and much of that went to registers that had
+nothing to do. Every lane register moved on every word, inside a record or
+not, and the SRAM read data registers loaded in every cycle. Yet a canceller's
+results are used only inside records, an LMS update's only in blank records
+that adapt, and an averager's only in averaged records and readouts. Release
+3.1 therefore puts each lane unit behind clock gates that open only while it
+has work, so that its flip-flops and the clock tree below each gate stop
+outside it. The goal is at most 30.4 mW on the core rail on the same
+workload, 20% under release 3.0, with every pin as in release 3.0, cycle for
+cycle.
+
+Unit steps
+~~~~~~~~~~
+
+The sequencer keeps three flags, each loaded in every cycle from what the
+pipeline can hold in the next one, and the core gives each unit the steps
+that fall while its flag is high (``canceller_step``, ``lms_step``,
+``averager_step`` and ``averager_next_step``, the flag and ``step`` or
+``next_step``). Inside a unit
+every register group is gated on its own load condition, written with the
+unit's step. Where release 3.0 had a hold mux selected by ``step``, the step
+is now a term of the gate's enable and the mux is gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 32
+
+   * - flag
+     - high while
+     - loaded from
+   * - ``canceller_active``
+     - a record word is in the capture FIFO's output register or in
+       positions 0 to 4 (the first position to C3)
+     - ``in_record`` a cycle ahead, next and now, and ``record_at[4:1]``,
+       which marks the record words in positions 1 to 4
+   * - ``lms_active``
+     - a word of a blank record that adapts is in positions 2 to 5
+     - ``update_at[5:1]``
+   * - ``averager_active``
+     - an averaged record is in positions 1 to 5 or its last write is
+       pending
+     - ``busy``
+
+The flags may stay high a word longer than the unit needs, which only lets
+the unit load as release 3.0 did. The canceller thus steps from a record's
+first word in the capture FIFO's output register until its last word has
+left C3, the LMS update while a word that adapts is in its pipeline up to the
+last weight write, and the averager from the read setup of an averaged
+record's first word until its last write has gone. The readout's reads open
+the averager's port A on their own (below).
+
+Gates
+~~~~~
+
+Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, and its
+enable also holds ``~rst_n``, so that a clock edge clears its registers even
+where the reset net has no falling edge, as in simulation from a random
+start. Registers per lane are counted for lane A0, which has 620 with its two
+bin read data registers (lane A1 has 604, without ``partner_previous``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 34 10
+
+   * - gate
+     - enable
+     - registers
+     - flops
+   * - canceller ``u_step_gate``
+     - ``canceller_step``
+     - ``code_read``, ``code_t``, ``code_c1``, ``code_c2``, ``own_current``,
+       ``partner_previous``, ``products``, ``residual``,
+       ``baseline_step_c3``, ``error``
+     - 171
+   * - canceller ``u_capture_gate``
+     - ``canceller_step | step_last``
+     - ``step_last``, ``template_capture``
+     - 17
+   * - canceller ``u_baseline_gate``
+     - ``canceller_step & quiet``, as before
+     - ``baseline``
+     - 31
+   * - LMS ``u_step_gate``
+     - ``lms_step``
+     - ``taps_c2``, ``taps_c3``, ``booth_negative``, ``booth_single``,
+       ``booth_double``, ``error_c4``, ``rounding_c4``
+     - 175
+   * - LMS ``u_weight_gate``
+     - ``lms_step & update``, as before
+     - ``weights``
+     - 36
+   * - averager ``u_port_a_gate``
+     - ``averager_next_step | readout_read | (|bins_read)``
+     - ``bins_read``, ``bins_read_address``, ``read_half``
+     - 13
+   * - averager ``u_capture_gate``
+     - ``averager_step | step_last | (|bins_write)``
+     - ``step_last``, ``captured``, ``bins_write``
+     - 35
+   * - averager ``u_bin_gate``
+     - ``averager_step``
+     - ``bin_value``
+     - 32
+   * - averager ``u_port_b_gate``
+     - ``averager_step & average_write``
+     - ``bins_write_address``, ``bins_write_data``
+     - 42
+   * - ``u_read_data_gate`` in each ``sram_bins``
+     - ``read_taken``, the macro read at the last edge
+     - ``read_data_q``
+     - 2 x 32
+
+Four registers of a lane run on the ungated clock: ``half_last`` and the two
+wrappers' ``read_taken``. So 616 of lane A0's 620 flip-flops sit behind a
+gate, 549 of them behind the new ones. The canceller's two new gates hold 30%
+of the lane's flip-flops, the LMS update's 28%, the averager's four 20% and
+the bin read data gates 10%.
+
+Outside the lanes, four register groups of the readout and the template
+writes idle nearly all the time and have gates of their own, and so has each
+template macro's read data register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 30 10
+
+   * - gate
+     - enable
+     - registers
+     - flops
+   * - ``u_read_data_gate`` in each ``sram_template``
+     - ``read_taken``
+     - ``read_data_q``
+     - 32
+   * - host link ``u_header_gate``
+     - ``readout_start`` or the header state
+     - ``header_words``
+     - 128
+   * - host link ``u_template_word_gate``
+     - a template command leaving the command FIFO
+     - ``tmpl_channel``, ``tmpl_mode``, ``tmpl_index``, ``tmpl_data``
+     - 28
+   * - host link ``u_return_gate``
+     - ``bin_data_valid``
+     - ``return_data``
+     - 32
+   * - core ``u_bin_data_gate``
+     - ``readout_pending[2]``
+     - ``bin_data``
+     - 32
+
+The sequencer's word facts, the capture FIFO and the rest of the host link
+keep the clocks that they had in release 3.0. The settings registers idle as
+well, but their block is left as it is. In all the chip has 82 clock gates
+(38 in release 3.0) and 4,520 flip-flops (4,501): ``record_at``, the three
+flags, ``read_taken`` in the 12 wrappers and ``read_half`` in each lane are
+new, and the averager's ``readout_owner`` is gone.
+
+Why the pins do not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gated register loads at some of the edges at which it loaded in release
+3.0. For each unit we show that every value that a pin or a kept register
+(the weights, the baseline and the bins) can read was loaded at an edge where
+the gate is open, from inputs that are the same as in release 3.0.
+
+Canceller. A record word passes from the capture FIFO's output register into
+``code_read`` and on to ``error`` in six steps, and ``canceller_active`` is
+high at all six. Everything that the word's error, the baseline update and
+the LMS update read was loaded at those steps, or is a kept register. The
+canceller's first step of a record is that of its first word. At that step
+and the next, ``own_current`` loads the samples of the two words before the
+record, which are 0 because they lie outside the record or past word 511. So
+the partner's previous sample, which lane 0 takes at the end of the first
+word's stage T, is 0 as in release 3.0. After the last word has left C3, each
+register keeps the value of a record word or of a word just after it. Port B
+reads ``error`` at the next step, when it still holds the last word's error,
+and the next record overwrites the rest before it reads them. The
+baseline and weights load under their own gates, as before.
+
+Stage T's capture is the case that a gate on the step alone gets wrong. Take
+word ``k`` stepping in cycle ``c``, ``k + 1`` in ``c + 1``, a bubble in
+``c + 2`` and ``k + 2`` in ``c + 3`` (Template reads and writes).
+``read_data_q`` shows word ``k`` only in ``c + 2``, when no step falls, and
+stage T takes it from ``template_capture`` at ``c + 3``. With a gate on the
+step, ``template_capture`` would keep word ``k - 1``'s template and word
+``k`` would be predicted with it, for about 128 words of each record and lane
+at 125 MHz. ``u_capture_gate`` therefore also opens in the cycle after each
+step, through ``step_last``. Because ``step_last`` opens its own gate, it
+always falls back to 0 in the cycle after the last step, and it is never left
+high when the canceller stops.
+
+LMS update. A word with its update flag set reads ``taps_c2`` and ``taps_c3``
+loaded at its C1 and C2 steps, and ``error_c4``, ``rounding_c4`` and the
+Booth digits loaded at its C3 step. ``lms_active`` is high at all of them,
+because the word's flag is in ``update_at`` from its T step on. Outside these
+words the pipeline registers keep old values, which the weights never take,
+since the weight gate opens only with ``update``.
+
+Averager. Port A loads in the cycle before a step, which can be a bubble.
+A gate on the step would leave port A at word ``k + 1`` when ``k + 2`` steps
+after a bubble, and the lane would add ``e(k + 2)`` into another bin, so the
+port A gate opens on ``averager_next_step``. A read lasts one cycle: port A
+clears ``bins_read`` in the next cycle unless it loads again, and the gate
+stays open while ``bins_read`` is set. ``read_data_q`` loads in the cycle
+after each read, and since the macro's output holds between reads, it shows
+in every cycle what release 3.0's register showed, where the macro read the
+same word again in every bubble. ``half_last`` follows ``read_half``, which
+holds the half of the last read through the bubbles as ``bins_read[1]`` did.
+The capture register and ``step_last`` follow the same rule as stage T's, and
+``bin_value`` loads at every averager step, so the bin value of each averaged
+word is taken from its own read. Port B's strobe clears in the cycle after
+its step, and ``u_capture_gate`` stays open until it has. The readout's reads
+open port A through ``readout_read`` and clear through ``bins_read``, as
+before, and never meet averaging reads, because a readout starts only once
+the sequencer is no longer busy.
+
+Readout and template words. Each of these registers loads only under the
+condition that its gate now takes, so it holds exactly what it held in
+release 3.0.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+The canceller's error moves with every word of every record, so the averager
+takes it into its port B adder only while ``average_write`` is set, and the
+32-bit adder is still in records that are not averaged. The canceller's
+multipliers and carry networks and the LMS update's trees take only gated
+registers and the weights, so they are still outside their units' work
+without more. The baseline update's shift and adder move with the error in
+every record, and their sum is used only in the quiet window. A hold there
+would put a gate into the one-cycle baseline loop, so we left it as it was.
+The LMS update's shift of the error by ``15 - mu`` also moves in every
+record. It is a shift and no adder, and it is left as well.
+
+Enables, placement and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every enable path starts at a flip-flop: the sequencer's flags, ``step`` (the
+capture FIFO's output register), ``update_at[5]``, ``averaged_at[5]``,
+``step_last``, ``bins_read``, ``bins_write``, ``read_taken``,
+``readout_pending[2]``, ``bin_data_valid``, ``readout_start``, the readout
+state and the command FIFO's output register, with an AND, an OR or a small
+compare behind it. The port A gate also takes ``next_step``, which the
+capture FIFO forms by comparing its pointer registers, and ``readout_read``,
+which is ``bin_read`` and the lane decode. A gate near its group's root sees
+the clock up to about 2 ns before its flip-flops, so each enable is budgeted
+at the slow corner with that lead, and the gate is placed where the budget
+holds.
+
+The read data gates sit at their macro's own clock tap, so the macro and its
+read data register still part where release 3.0 has them. A gate higher in
+the tree would add early derate on the register's branch and late derate on
+the macro's, about 0.15 ns, and leave about 0.40 ns after the two-port read
+instead of 0.50 ns (SRAM reads). The tree builder takes each gate as the root
+of its group, so the tree below a closed gate stops. Insertion stays within
+3.5 ns and skew within 0.6 ns with the gates in, for each domain and each
+gated group.
+
+Shift mode, the four scan chains and their number are kept. The new
+flip-flops are scan flip-flops stitched like the others, and every new gate
+passes the clock while ``scan_en`` is high.
 
 Clocks, modes and resets
 ------------------------
@@ -639,9 +916,12 @@ The names are those of the wrapper instances, and the macro inside each is
 ``u_macro``. Access at the slow corner is about 7.5 ns (two-port) and 6.5 ns
 (single-port) of the 8.0 ns period, so the data out goes straight into a
 register at the macro's data pins (Timing). That register is ``read_data_q``
-in each wrapper. It has no enable and no reset and loads in every cycle, and
+in each wrapper. It has no reset and no mux in front, and loads through the
+wrapper's clock gate ``u_read_data_gate`` in the cycle after each read, and
 every read is set up a cycle early to make up for it (Template reads and
-writes, Averager). BIST inputs are tied off,
+writes, Averager). The macro's output holds between reads (a write leaves it
+as it was), so the register shows in every cycle what it would show if it
+loaded in every cycle. BIST inputs are tied off,
 ``A_DLY`` and ``B_DLY`` are tied to 1, and the bit masks are all ones except
 for template half-word writes.
 The wrappers hold the memory enables low while ``test_mode`` is high. All
@@ -989,9 +1269,10 @@ gate and a step mux (about 1.13 ns) and the Booth recoding of ``t`` (about
 
 Each macro's read data therefore goes into ``read_data_q``, a register that
 sits at its data pins and takes the output directly, and every mux and gate
-comes after that register. The register loads in every cycle, and every read
-is set up a cycle earlier to make up for it. The template reads take their
-address from the capture FIFO's next word, and the bin reads load port A's
+comes after that register. It keeps a word through bubbles on a gated clock
+rather than through a mux, and every read is set up a cycle earlier to make
+up for it. The template reads take their address from the capture FIFO's
+next word, and the bin reads load port A's
 registers in the cycle before their step. ``read_data_q`` therefore shows each
 word's data in the cycles in which a macro output used directly would show it
 (Template reads and writes, Averager). Hold at the fast corner on
@@ -1132,6 +1413,6 @@ by tie cells in RTL and rewired to the chain ends by the scan stitch.
    * - ``reset_sync``
      - ``clk``, ``rst_n``, ``test_mode`` in; ``rst_sync_n`` out
    * - ``sram_template``
-     - ``clk``, ``rst_n``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read three cycles after its request
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read three cycles after its request and keeps it until the next read
    * - ``sram_bins``
-     - ``clk``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read two cycles after ``read``
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read two cycles after ``read`` and keeps it until the next read

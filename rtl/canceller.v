@@ -2,8 +2,9 @@
 // template and the tap weights, and subtracts the prediction and the tracked
 // baseline from the sample. Stage T takes the lane's template half, C1 forms
 // the products, C2 the rounded prediction and the residual, and C3 the
-// saturated error and, inside the quiet window, the new baseline. Every
-// pipeline register moves on a step and holds in a bubble.
+// saturated error and, inside the quiet window, the new baseline. The core
+// gives the canceller only the steps of words that it has work for, and every
+// pipeline register sits behind a clock gate that opens on those steps.
 module canceller #(
     parameter TAPS = 2,
     parameter LANE = 0
@@ -30,19 +31,32 @@ module canceller #(
     localparam RESIDUAL_WIDTH = (TAPS == 1) ? 18 : 19;
     localparam DIFFERENCE_WIDTH = RESIDUAL_WIDTH + 1;
 
+    // Pipeline clock
+    // The gate also opens in reset, so that a clock edge clears the
+    // registers even where the reset net has no falling edge, as in
+    // simulation from a random start.
+    wire step_clk;
+
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
     // Sample codes, named after the stage that takes them
     reg [7:0] code_read;
     reg [7:0] code_t;
     reg [7:0] code_c1;
     reg [7:0] code_c2;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             code_read <= 8'd0;
             code_t <= 8'd0;
             code_c1 <= 8'd0;
             code_c2 <= 8'd0;
-        end else if (step) begin
+        end else begin
             code_read <= sample_code;
             code_t <= code_read;
             code_c1 <= code_t;
@@ -56,12 +70,22 @@ module canceller #(
     // step.
     // We keep that cycle's data, and stage T takes it either straight or,
     // after a bubble, from the capture register.
+    // That cycle can be a bubble, so these registers have a gate of their
+    // own, open in every step and in the cycle after it.
     reg         step_last;
     reg  [15:0] template_capture;
     wire [15:0] template_read = template_mode ? template_word1 : template_word0;
     wire [15:0] capture_next = step_last ? template_read : template_capture;
+    wire        capture_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (step | step_last | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_last <= 1'b0;
             template_capture <= 16'd0;
@@ -76,10 +100,10 @@ module canceller #(
     // registers start every record at zero.
     reg [15:0] own_current;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n)
             own_current <= 16'd0;
-        else if (step)
+        else
             own_current <= template_valid ? capture_next : 16'd0;
     end
 
@@ -93,10 +117,10 @@ module canceller #(
         if (TAPS > 1 && LANE == 0) begin : gen_partner_previous
             reg [15:0] partner_previous;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge step_clk or negedge rst_n) begin
                 if (!rst_n)
                     partner_previous <= 16'd0;
-                else if (step)
+                else
                     partner_previous <= partner_sample;
             end
 
@@ -105,10 +129,10 @@ module canceller #(
         if (TAPS > 2) begin : gen_own_previous
             reg [15:0] own_previous;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge step_clk or negedge rst_n) begin
                 if (!rst_n)
                     own_previous <= 16'd0;
-                else if (step)
+                else
                     own_previous <= own_current;
             end
 
@@ -130,10 +154,10 @@ module canceller #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n)
             products <= {TAPS*34{1'b0}};
-        else if (step)
+        else
             products <= products_next;
     end
 
@@ -156,11 +180,11 @@ module canceller #(
     reg signed [RESIDUAL_WIDTH-1:0] residual;
     reg        [3:0]                baseline_step_c3;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             residual <= {RESIDUAL_WIDTH{1'b0}};
             baseline_step_c3 <= 4'd0;
-        end else if (step) begin
+        end else begin
             residual <= residual_next;
             baseline_step_c3 <= baseline_step;
         end
@@ -180,10 +204,10 @@ module canceller #(
     wire [15:0] error_limit = difference[DIFFERENCE_WIDTH-1] ? 16'h8000 : 16'h7fff;
     assign error_next = difference_overflow ? error_limit : difference[15:0];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n)
             error <= 16'd0;
-        else if (step)
+        else
             error <= error_next;
     end
 

@@ -211,13 +211,24 @@ module host_link (
     end
 
     // Template word
-    always @(posedge core_clk or negedge core_rst_n) begin
+    // Every gate of the core side also opens in reset, so that a clock edge
+    // clears its registers even where the reset net has no falling edge.
+    wire template_word_clk;
+
+    clock_gate u_template_word_gate (
+        .clk         (core_clk),
+        .enable      ((command_valid & (command_kind == KIND_TEMPLATE)) | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (template_word_clk)
+    );
+
+    always @(posedge template_word_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             tmpl_channel <= 1'b0;
             tmpl_mode <= 1'b0;
             tmpl_index <= 10'd0;
             tmpl_data <= 16'd0;
-        end else if (command_valid & (command_kind == KIND_TEMPLATE)) begin
+        end else begin
             tmpl_channel <= command_fields[27];
             tmpl_mode <= command_fields[26];
             tmpl_index <= command_fields[25:16];
@@ -268,14 +279,12 @@ module host_link (
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             readout_state <= READOUT_IDLE;
-            header_words <= 128'd0;
             header_count <= 2'd0;
             bin_count <= 13'd0;
         end else begin
             case (readout_state)
                 READOUT_IDLE: begin
                     if (readout_start) begin
-                        header_words <= {header_dropped, header_ignored, header_held_off, header_averaged};
                         header_count <= 2'd0;
                         bin_count <= 13'd0;
                         readout_state <= READOUT_HEADER;
@@ -283,7 +292,6 @@ module host_link (
                 end
                 READOUT_HEADER: begin
                     if (header_write) begin
-                        header_words <= {32'd0, header_words[127:32]};
                         header_count <= header_count + 2'd1;
                         if (header_count == 2'd3)
                             readout_state <= READOUT_BINS;
@@ -304,6 +312,27 @@ module host_link (
         end
     end
 
+    // Header words, which load at the start of a readout and shift out as
+    // they are written. The gate opens on the start and through the header
+    // state, and header_write picks the cycles inside it.
+    wire header_clk;
+
+    clock_gate u_header_gate (
+        .clk         (core_clk),
+        .enable      (readout_start | (readout_state == READOUT_HEADER) | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    always @(posedge header_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            header_words <= 128'd0;
+        else if ((readout_state == READOUT_IDLE) & readout_start)
+            header_words <= {header_dropped, header_ignored, header_held_off, header_averaged};
+        else if (header_write)
+            header_words <= {32'd0, header_words[127:32]};
+    end
+
     // Bin reads
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -321,15 +350,27 @@ module host_link (
 
     // Bin data is registered on arrival, because it travels from the averager
     // channels to the east strip.
+    wire return_clk;
+
     always @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n)
             return_valid <= 1'b0;
-            return_data <= 32'd0;
-        end else begin
+        else
             return_valid <= bin_data_valid;
-            if (bin_data_valid)
-                return_data <= bin_data;
-        end
+    end
+
+    clock_gate u_return_gate (
+        .clk         (core_clk),
+        .enable      (bin_data_valid | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (return_clk)
+    );
+
+    always @(posedge return_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            return_data <= 32'd0;
+        else
+            return_data <= bin_data;
     end
 
     // Credit

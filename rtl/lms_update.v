@@ -2,7 +2,9 @@
 // sample of a blank record. In C3 each tap takes its own copy of the error
 // shifted left by 15 - mu. Stage C4 then adds the Booth rows of that copy
 // times t, the weight times 2^15 and the rounding bit 2^14 in one tree, and
-// keeps bits 15 and up, which is sat(w + ((e * t + R) >> mu)) exactly.
+// keeps bits 15 and up, which is sat(w + ((e * t + R) >> mu)) exactly. The
+// core gives the update only the steps of blank records that adapt, and its
+// pipeline registers load through a clock gate that opens on those steps.
 module lms_update #(
     parameter TAPS = 2
 ) (
@@ -22,15 +24,27 @@ module lms_update #(
     // modulo 2^47, is this value.
     localparam [46:0] SIGN_CONSTANT = 47'h555580000000;
 
+    // Pipeline clock
+    // The gate also opens in reset, so that a clock edge clears the
+    // registers even where the reset net has no falling edge.
+    wire step_clk;
+
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
     // Template samples, named after the stage that takes them
     reg [TAPS*16-1:0] taps_c2;
     reg [TAPS*16-1:0] taps_c3;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             taps_c2 <= {TAPS*16{1'b0}};
             taps_c3 <= {TAPS*16{1'b0}};
-        end else if (step) begin
+        end else begin
             taps_c2 <= taps;
             taps_c3 <= taps_c2;
         end
@@ -65,14 +79,14 @@ module lms_update #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             booth_negative <= {TAPS*8{1'b0}};
             booth_single <= {TAPS*8{1'b0}};
             booth_double <= {TAPS*8{1'b0}};
             error_c4 <= {TAPS*31{1'b0}};
             rounding_c4 <= 1'b0;
-        end else if (step) begin
+        end else begin
             booth_negative <= negative_next;
             booth_single <= single_next;
             booth_double <= double_next;

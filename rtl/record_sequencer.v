@@ -53,7 +53,10 @@ module record_sequencer (
     output wire [10:0] read_word,
     output wire        average_write,
     output wire        average_first,
-    output wire [10:0] write_word
+    output wire [10:0] write_word,
+    output reg         canceller_active,
+    output reg         lms_active,
+    output reg         averager_active
 );
 
     localparam [2:0] ARMED = 3'd0;
@@ -387,6 +390,35 @@ module record_sequencer (
         end else if (hold_load) begin
             hold_upper <= tmpl_index[0];
             hold_data <= tmpl_data;
+        end
+    end
+
+    // Lane activity
+    // Each flag is high in every cycle in which a step moves a word that its
+    // lane unit works on, and may stay high a word longer. It is loaded from
+    // what the next cycle can hold, so that the lanes' clock gate enables
+    // start at a flop. The canceller works from a record's first word in the
+    // capture FIFO's output register until its last word has left C3, the
+    // LMS update while update_at holds a word, and the averager while busy.
+    reg [4:1] record_at;
+
+    // Record words in positions 1 to 4
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            record_at <= 4'd0;
+        else if (step)
+            record_at <= {record_at[3:1], in_record};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            canceller_active <= 1'b0;
+            lms_active <= 1'b0;
+            averager_active <= 1'b0;
+        end else begin
+            canceller_active <= in_record_ahead | in_record_next | in_record | (|record_at);
+            lms_active <= |update_at;
+            averager_active <= busy;
         end
     end
 

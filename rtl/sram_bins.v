@@ -1,6 +1,8 @@
 // Bin memory: one 1024 x 32 two-port macro, reads on port A, writes on port B
 module sram_bins (
     input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        test_mode,
     input  wire        read,
     input  wire [9:0]  read_address,
@@ -54,10 +56,31 @@ module sram_bins (
 
     // Read data register
     // It takes the macro's output with no logic in front, so the whole next
-    // cycle is left for the muxes and the adder behind it.
+    // cycle is left for the muxes and the adder behind it. It loads only in
+    // the cycle after a read and keeps the word until the next one, as the
+    // macro's output does.
+    // The gate must be placed at the macro's own clock tap. A gate higher in
+    // the tree puts derate on both branches between the macro's clock and
+    // this register, and leaves about 0.40 ns after the read, not 0.50 ns.
+    reg        read_taken;
     reg [31:0] read_data_q;
+    wire       read_data_clk;
 
-    always @(posedge clk)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_taken <= 1'b0;
+        else
+            read_taken <= read_enable;
+    end
+
+    clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (read_taken | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always @(posedge read_data_clk)
         read_data_q <= macro_read_data;
 
     assign read_data = read_data_q;

@@ -2,6 +2,7 @@
 module sram_template (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        test_mode,
     input  wire        read,
     input  wire        write,
@@ -57,12 +58,29 @@ module sram_template (
     );
 
     // Read data register
-    // It takes the macro's output with no logic in front. The macro reads a
-    // word's address again until the sequencer moves to the next word, so
-    // the register may load in every cycle.
+    // It takes the macro's output with no logic in front. It loads only in
+    // the cycle after a read and keeps the word until the next one, as the
+    // macro's output does, since a write leaves the output as it was. The
+    // gate is placed at the macro's own clock tap.
+    reg        read_taken;
     reg [31:0] read_data_q;
+    wire       read_data_clk;
 
-    always @(posedge clk)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_taken <= 1'b0;
+        else
+            read_taken <= read_enable;
+    end
+
+    clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (read_taken | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always @(posedge read_data_clk)
         read_data_q <= macro_read_data;
 
     assign read_data = read_data_q;

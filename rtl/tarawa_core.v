@@ -181,6 +181,9 @@ module tarawa_core #(
     wire        average_write;
     wire        average_first;
     wire [10:0] write_word;
+    wire        canceller_active;
+    wire        lms_active;
+    wire        averager_active;
 
     record_sequencer u_sequencer (
         .clk                 (core_clk),
@@ -231,7 +234,10 @@ module tarawa_core #(
         .read_word           (read_word),
         .average_write       (average_write),
         .average_first       (average_first),
-        .write_word          (write_word)
+        .write_word          (write_word),
+        .canceller_active    (canceller_active),
+        .lms_active          (lms_active),
+        .averager_active     (averager_active)
     );
 
     // Template memories
@@ -243,6 +249,7 @@ module tarawa_core #(
     sram_template tmpl_a_0 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .test_mode  (test_mode),
         .read       (template_read[0]),
         .write      (template_write[0]),
@@ -255,6 +262,7 @@ module tarawa_core #(
     sram_template tmpl_a_1 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .test_mode  (test_mode),
         .read       (template_read[1]),
         .write      (template_write[1]),
@@ -267,6 +275,7 @@ module tarawa_core #(
     sram_template tmpl_b_0 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .test_mode  (test_mode),
         .read       (template_read[2]),
         .write      (template_write[2]),
@@ -279,6 +288,7 @@ module tarawa_core #(
     sram_template tmpl_b_1 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .test_mode  (test_mode),
         .read       (template_read[3]),
         .write      (template_write[3]),
@@ -307,6 +317,13 @@ module tarawa_core #(
     wire [255:0]       bins_read_data;
     wire [3:0]         readout_lanes = {4{bin_read}} & (4'd1 << {bin_channel, bin_index[0]});
 
+    // Each unit of a lane takes only the steps of the words that it works on,
+    // and holds its registers on gated clocks in the others.
+    wire canceller_step = step & canceller_active;
+    wire lms_step = step & lms_active;
+    wire averager_step = step & averager_active;
+    wire averager_next_step = next_step & averager_active;
+
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : gen_lane
@@ -317,7 +334,7 @@ module tarawa_core #(
                 .clk            (core_clk),
                 .rst_n          (core_rst_n),
                 .scan_en        (scan_en),
-                .step           (step),
+                .step           (canceller_step),
                 .sample_code    (word[lane*8 +: 8]),
                 .template_word0 (template_words0[lane*16 +: 16]),
                 .template_word1 (template_words1[lane*16 +: 16]),
@@ -339,7 +356,7 @@ module tarawa_core #(
                 .clk        (core_clk),
                 .rst_n      (core_rst_n),
                 .scan_en    (scan_en),
-                .step       (step),
+                .step       (lms_step),
                 .taps       (taps[lane*TAPS*16 +: TAPS*16]),
                 .error_next (errors_next[lane*16 +: 16]),
                 .update     (update),
@@ -350,8 +367,9 @@ module tarawa_core #(
             averager_lane u_averager (
                 .clk                (core_clk),
                 .rst_n              (core_rst_n),
-                .step               (step),
-                .next_step          (next_step),
+                .scan_en            (scan_en),
+                .step               (averager_step),
+                .next_step          (averager_next_step),
                 .error              (errors[lane*16 +: 16]),
                 .average_read       (average_read),
                 .read_word          (read_word),
@@ -375,6 +393,8 @@ module tarawa_core #(
     // Bin memories, named by channel, lane and half
     sram_bins bins_a0_0 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[0]),
         .read_address  (bins_read_address[9:0]),
@@ -386,6 +406,8 @@ module tarawa_core #(
 
     sram_bins bins_a0_1 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[1]),
         .read_address  (bins_read_address[9:0]),
@@ -397,6 +419,8 @@ module tarawa_core #(
 
     sram_bins bins_a1_0 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[2]),
         .read_address  (bins_read_address[19:10]),
@@ -408,6 +432,8 @@ module tarawa_core #(
 
     sram_bins bins_a1_1 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[3]),
         .read_address  (bins_read_address[19:10]),
@@ -419,6 +445,8 @@ module tarawa_core #(
 
     sram_bins bins_b0_0 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[4]),
         .read_address  (bins_read_address[29:20]),
@@ -430,6 +458,8 @@ module tarawa_core #(
 
     sram_bins bins_b0_1 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[5]),
         .read_address  (bins_read_address[29:20]),
@@ -441,6 +471,8 @@ module tarawa_core #(
 
     sram_bins bins_b1_0 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[6]),
         .read_address  (bins_read_address[39:30]),
@@ -452,6 +484,8 @@ module tarawa_core #(
 
     sram_bins bins_b1_1 (
         .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .read          (bins_read[7]),
         .read_address  (bins_read_address[39:30]),
@@ -468,6 +502,7 @@ module tarawa_core #(
     reg [1:0] readout_lane2;
     reg [1:0] readout_lane3;
     reg [2:0] readout_pending;
+    wire      bin_data_clk;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -476,16 +511,29 @@ module tarawa_core #(
             readout_lane3 <= 2'd0;
             readout_pending <= 3'd0;
             bin_data_valid <= 1'b0;
-            bin_data <= 32'd0;
         end else begin
             readout_lane1 <= {bin_channel, bin_index[0]};
             readout_lane2 <= readout_lane1;
             readout_lane3 <= readout_lane2;
             readout_pending <= {readout_pending[1:0], bin_read};
             bin_data_valid <= readout_pending[2];
-            if (readout_pending[2])
-                bin_data <= readout_data[readout_lane3*32 +: 32];
         end
+    end
+
+    // The gate also opens in reset, so that a clock edge clears the register
+    // even where the reset net has no falling edge.
+    clock_gate u_bin_data_gate (
+        .clk         (core_clk),
+        .enable      (readout_pending[2] | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (bin_data_clk)
+    );
+
+    always @(posedge bin_data_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            bin_data <= 32'd0;
+        else
+            bin_data <= readout_data[readout_lane3*32 +: 32];
     end
 
 endmodule
