@@ -65,6 +65,12 @@ module lms_compare #(
             assume (dut.weights_next == reference.weights_next);
 `endif
 
+    // Scan shift is not function. From release 3.1 the update's pipeline
+    // gate opens on scan_en, as every clock gate does, where release 2.0's
+    // copy held on its step mux, so the copies are compared with scan_en low.
+    always @*
+        assume (!scan_en);
+
     always @* begin
         if (!reset_edge) begin
             assume (!rst_n);

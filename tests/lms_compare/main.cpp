@@ -171,7 +171,9 @@ int main(int argc, char **argv) {
     for (uint64_t random_cycle = 0; random_cycle < cycles; random_cycle++) {
         // Inputs change while the clock is low
         top->rst_n = (random() % 20000) != 0;
-        top->scan_en = (random() % 1000) == 0;
+        // Scan shift is not function: the pipeline gate opens on scan_en,
+        // where release 2.0's copy held on its step mux.
+        top->scan_en = 0;
         top->step = chance(90);
         top->update = chance(95);
         // mu moves at any step: mostly in runs, at times every cycle
