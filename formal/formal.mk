@@ -11,7 +11,8 @@ FORMAL_ROOT_DIR ?= $(CURDIR)
 # One proof in its own folder: the mutated copy of an RTL file, made by a sed
 # script of formal/mutants, against the unmodified RTL.
 # $(1) folder, $(2) sed script, $(3) RTL file, $(4) harness,
-# $(5) the exit of sby that passes: 0 a proof, 2 a counterexample.
+# $(5) the exit of sby that passes: 0 a proof or every cover reached,
+# 2 a counterexample, $(6) task or empty.
 define formal_run
 	rm -rf $(FORMAL_DIR)/$(1)
 	mkdir -p $(FORMAL_DIR)/$(1)
@@ -19,31 +20,60 @@ define formal_run
 	test $$(diff $(FORMAL_ROOT_DIR)/rtl/$(3) $(FORMAL_DIR)/$(1)/mutant.v | grep -c '^>') -ge 2 || \
 	  { echo "$(2): the change did not apply to rtl/$(3)"; exit 1; }
 	cd $(FORMAL_DIR)/$(1) && FORMAL_ROOT=$(FORMAL_ROOT_DIR) FORMAL_MUTANT=$(FORMAL_DIR)/$(1)/mutant.v \
-	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/$(4).sby > sby.log 2>&1; status=$$?; \
-	  grep -h -e 'summary: engine' -e 'summary: Elapsed clock' -e 'DONE' sby.log; \
+	  $(FORMAL_SBY) -f -d run $(CURDIR)/formal/$(4).sby $(6) > sby.log 2>&1; status=$$?; \
+	  grep -h -e 'summary: engine' -e 'summary: Elapsed clock' -e 'summary: .*reached' \
+	    -e 'summary: .*failed assertion' -e 'DONE' sby.log; \
 	  echo "$(1): sby exit $$status, $(5) expected"; test $$status -eq $(5)
 endef
 
-.PHONY: mutant_proofs mutant_proof_controls
-.PHONY: proof_mutant_25 proof_mutant_92 proof_control_25 proof_control_92
+MUTANT_SURVIVORS := 7 13 24 95 100
 
-mutant_proofs: proof_mutant_25 proof_mutant_92
+.PHONY: mutant_proofs mutant_proof_controls proof_cover_7
+.PHONY: $(addprefix proof_mutant_,$(MUTANT_SURVIVORS)) $(addprefix proof_control_,$(MUTANT_SURVIVORS))
+
+# proof_cover_7 shows that mutant 7's wrapper does read differently after a
+# reset, so its proof is not empty.
+mutant_proofs: $(addprefix proof_mutant_,$(MUTANT_SURVIVORS)) proof_cover_7
 
 # The same harnesses on mutants that change a pin: each must end in a
 # counterexample.
-mutant_proof_controls: proof_control_25 proof_control_92
+mutant_proof_controls: $(addprefix proof_control_,$(MUTANT_SURVIVORS))
 
-proof_mutant_25:
-	$(call formal_run,mutant_25,mutant_25,record_sequencer.v,sequencer,0)
+# Template memory wrapper and the cancellers that read it
+proof_mutant_7:
+	$(call formal_run,mutant_7,mutant_7,sram_template.v,template,0,proof)
 
-proof_mutant_92:
-	$(call formal_run,mutant_92,mutant_92,record_sequencer.v,sequencer,0)
+proof_cover_7:
+	$(call formal_run,cover_7,mutant_7,sram_template.v,template,0,cover)
 
-proof_control_25:
-	$(call formal_run,control_25,control_25,record_sequencer.v,sequencer,2)
+proof_control_7:
+	$(call formal_run,control_7,control_7,sram_template.v,template,2,proof)
 
-proof_control_92:
-	$(call formal_run,control_92,control_92,record_sequencer.v,sequencer,2)
+# Bin memory wrapper behind its averager
+proof_mutant_13:
+	$(call formal_run,mutant_13,mutant_13,sram_bins.v,bins,0)
+
+proof_mutant_100:
+	$(call formal_run,mutant_100,mutant_100,sram_bins.v,bins,0)
+
+proof_control_13:
+	$(call formal_run,control_13,control_13,sram_bins.v,bins,2)
+
+proof_control_100:
+	$(call formal_run,control_100,control_100,sram_bins.v,bins,2)
+
+# Record sequencer
+proof_mutant_24:
+	$(call formal_run,mutant_24,mutant_24,record_sequencer.v,sequencer,0)
+
+proof_mutant_95:
+	$(call formal_run,mutant_95,mutant_95,record_sequencer.v,sequencer,0)
+
+proof_control_24:
+	$(call formal_run,control_24,control_24,record_sequencer.v,sequencer,2)
+
+proof_control_95:
+	$(call formal_run,control_95,control_95,record_sequencer.v,sequencer,2)
 
 # Exactness of the LMS update against release 2.0's (formal/lms_update_reference.v).
 # lms_compare runs both in the simulator, first on directed cases at the
