@@ -88,12 +88,20 @@ foreach inst [$block getInsts] {
 if { [llength $falling] != 9 } {
   utl::error FLW 965 "Found [llength $falling] clock inverters of the falling-edge readout registers, expected 9."
 }
+# In release 3.1 the rest of the domain came 0.1 ns later than in release
+# 3.0 and these registers 0.46 ns ahead of its earliest rising-edge
+# registers, which took the domain to 0.614 ns (runs/, release 3.1
+# closure). One more buffer stage in front of their leaves brings them back
+# into the tree's range. That delays only the high phase's data, which the
+# output muxes select half a period after it changes.
 set falling [lsort -integer -index 0 $falling]
 set falling_groups [list [lrange $falling 0 4] [lrange $falling 5 end]]
+set falling_y [expr { ([lindex $falling 0 0] + [lindex $falling end 0]) / 2 }]
+set falling_net [add_buffer $block $buffer_master readout_falling_buffer $common_net $buffer_x $falling_y]
 set index 0
 foreach group $falling_groups {
   set group_y [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]
-  set leaf_net [add_buffer $block $buffer_master readout_falling_leaf_$index $common_net $buffer_x $group_y]
+  set leaf_net [add_buffer $block $buffer_master readout_falling_leaf_$index $falling_net $buffer_x $group_y]
   foreach item $group {
     set input [[lindex $item 1] findITerm A]
     lappend old_nets [$input getNet]
@@ -102,7 +110,7 @@ foreach group $falling_groups {
   }
   incr index
 }
-utl::info FLW 964 "Falling-edge readout registers take their clock inverters' input from two leaves behind the common buffer."
+utl::info FLW 964 "Falling-edge readout registers take their clock inverters' input from two leaves behind a buffer of their own after the common buffer."
 
 # Tree buffers left without a load
 # The tree's leaves that fed only the readout muxes would drive nothing.
@@ -112,10 +120,10 @@ utl::info FLW 976 "Removed [llength $removed] clock buffers that drove nothing: 
 global_connect
 
 # Repairs would take the hand-placed buffers out again.
-set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clock_leaf_1 readout_falling_leaf_0
-  readout_falling_leaf_1}]
+set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clock_leaf_1 readout_falling_buffer
+  readout_falling_leaf_0 readout_falling_leaf_1}]
 set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_leaf_0_net readout_clock_leaf_1_net
-  readout_falling_leaf_0_net readout_falling_leaf_1_net}]
+  readout_falling_buffer_net readout_falling_leaf_0_net readout_falling_leaf_1_net}]
 utl::info FLW 975 "Readout muxes take [$root_net getName] through one buffer and two leaves."
 
 # Rising-edge output registers one buffer later
