@@ -292,3 +292,13 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The formal equivalence of the LMS update's exact form with release 2.0's, as one problem with every input free and ``mu`` changing at any step, gave no answer in 20 minutes, so the exactness rested on simulation alone.
      - The proof is cut into one update step per ``mu`` in three parts (Booth rows, sums, clamp) with the registers cut, and the pipeline and weight banks with the new weights cut, under stated invariants that the step problems prove (formal README, LMS update proofs). Directed cases at each ``mu`` cover the extremes of ``e``, ``t`` and ``w`` and both clamps.
      - ``make lms_proofs``: 49 problems in 85 s on four jobs; ``make lms_proof_controls``: 50 controls that each end in a counterexample; ``make lms_compare`` with the directed phase, checked against the update rule
+   * - H12
+     - minor
+     - The release run's ``--release`` leaves out the kit's extra DRC rules on a design of this size, and they had run only on ``layout-p8``, whose readout clock leaves and fill grid differ from the release. A receiver who runs the whole deck on the GDS could find what no run of ours had looked for.
+     - Sign-off's DRC runs without ``--release`` on the exact release GDS, and on each later release candidate before its release run. A marker is fixed at its cause in the next layout, never waived.
+     - ``drc-full-3.0``: 863 rules on release 3.0's GDS in 1 h 11 min, no counted marker (987 Pad.fR inside the kit's pad cells, not counted, as in releases 2.x)
+   * - H13
+     - minor
+     - Our Metal1 to Metal5 fill keeps the kit's 0.42 um from drawn metal but tries more grid origins, so more squares sit beside signal wires, and neither the flow's extraction nor sign-off's sees fill, while release 3.0 has +0.232 ns of setup and +0.102 ns of hold.
+     - ``make fill_timing`` puts the GDS's fill squares into a copy of the final DEF as grounded metal, which bounds floating fill from above, extracts every corner as the flow does and times both modes as sign-off does. A slack that went negative would make the next release's fill keep further from the nets that need it.
+     - ``fill-timing-3.0``: setup +0.231 ns and hold +0.098 ns (shift, fast) with the fill, net capacitance +4.5%; the script stops on a GDS without fill and on a DEF of another die

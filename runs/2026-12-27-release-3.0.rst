@@ -74,7 +74,11 @@ design of this size::
 
 They ran in ``signoff-p8`` on ``layout-p8``, which differs from the release
 layout in the readout clock leaves and the fill's grid, and found nothing.
-They have not run on the release layout itself.
+After the release, ``drc-full-3.0`` ran sign-off's DRC without ``--release``
+on the release layout itself (the same final DEF and GDS): 863 rules, the
+extra rules' six tables among them, in 1 h 11 min 35 s, and no counted
+marker. The 987 Pad.fR markers inside the kit's pad cells are not counted, as
+before (runs/, the kit's full DRC deck on release 3.0's GDS).
 
 The bench's twelve runs took 42.5 s of simulator time in this run, on a
 machine shared with CI and the proofs, against the 40 s that the sign-off
@@ -179,10 +183,13 @@ Open items
   utilization band allows do not reach the aim on this outline.
 - The worst metal fill window reads 26.45% on Metal2 (``release-3.0``'s
   layout, ``make window_coverage``), 1.45 points over the rule. The kit's
-  extra DRC rules, which ``--release`` skips, ran on ``layout-p8`` and not on
-  the release layout. Neither the flow's extraction nor sign-off's counts the
-  fill's coupling, and our fill puts more squares beside signal wires than
-  the kit's did, at the same 0.42 um.
+  extra DRC rules, which ``--release`` skips, ran on ``layout-p8`` and, after
+  the release, on the release layout itself (``drc-full-3.0``, no counted
+  marker). Neither the flow's extraction nor sign-off's counts the fill's
+  coupling. Our fill puts more squares beside signal wires than the kit's
+  did, at the same 0.42 um, and ``fill-timing-3.0`` priced it afterwards as
+  grounded metal: setup +0.231 ns and hold +0.098 ns with the fill (runs/,
+  timing of release 3.0 with the metal fill).
 - Each lane's LMS update stands 281 to 658 um from its canceller. The plan
   wanted them side by side. The specification's floorplan now describes the
   placement that the layout has and why, and no check holds it.

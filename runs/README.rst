@@ -822,6 +822,36 @@ measure that figure.
      - 
      - 
      - release-3.0
+   * - ``drc-full-3.0``
+     - ``91acc42``
+     - sign-off's DRC without ``--release`` on ``release-3.0``'s GDS: 863 rules, PASS in 1 h 11 min 35 s
+     - 
+     - 
+     - 
+     - 
+     - 0 (987 Pad.fR inside the kit's pad cells, not counted)
+     - 
+     - drc-full-3.0
+   * - ``fill-timing-3.0``
+     - ``4433077``
+     - ``make fill_timing`` on ``release-3.0``: Metal1 to Metal5 fill as grounded metal, both modes at three corners
+     - +0.231 (with fill)
+     - 0
+     - +0.098 (with fill, shift)
+     - 
+     - 
+     - 
+     - fill-timing-3.0
+   * - ``sram-count-3.0``
+     - ``e0d7a95``
+     - the simulator's run of the workload on release 3.0's RTL with the SRAM monitor: 14.93 mW for the twelve SRAMs at Liberty energy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power-breakdown-3.0
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
