@@ -1232,6 +1232,19 @@ its registers for this reason.
      - 3.025 ns
      - 2.872 ns
 
+Gated groups
+~~~~~~~~~~~~
+
+Release 3.1 stops the lane units' clocks while they have no work
+(specification, Activity clock gates). Each clock gate is the root of its
+own subtree, and the layout sets it at the centre of its registers before
+the tree is built. The table gives every gate's group at the slow corner,
+from ``scripts/clock_tree.tcl``, with the same parasitics and without the
+derates, as above.
+
+.. gated-groups begin
+.. gated-groups end
+
 Core clock grades
 -----------------
 

@@ -205,6 +205,35 @@ def lanes_part(notes, source):
     return lines
 
 
+# Gated groups
+
+GATED = re.compile(r"^(\S+)\s+(\d+) pins, gate ([0-9.]+) ns, insertion ([0-9.]+) to ([0-9.]+) ns, "
+                   r"skew ([0-9.]+) ns, lead ([-0-9.]+) ns$", re.M)
+
+
+def gated_part(notes, source):
+    tree = read(os.path.join(notes, "clock_tree.txt"), "clock tree note")
+    if "Gated groups" not in tree:
+        fail("the clock tree note has no gated groups")
+    rows = GATED.findall(tree)
+    gates = len(re.findall(r"^\S+\s+\d+ pins, gate ", tree, re.M))
+    if not rows or len(rows) != gates:
+        fail(f"the clock tree note gives {gates} gated groups, of which {len(rows)} could be read")
+    lines = header(source)
+    leads = [float(row[6]) for row in rows]
+    skews = [float(row[5]) for row in rows]
+    lines += [f"The {len(rows)} clock gates of ``core_clk``, ``adc_clk`` and ``host_clk`` each head a group of"
+              f" register and SRAM clock pins. Within a group the skew is {min(skews):.3f} to {max(skews):.3f} ns,"
+              f" and each gate sees the edge {min(leads):.3f} to {max(leads):.3f} ns before its first register,"
+              " which its enable path gives up.", ""]
+    table = []
+    for name, pins, gate, low, high, skew, lead in sorted(rows):
+        table.append([f"``{name.replace('.u_gate', '')}``", pins, gate, f"{low} to {high}", skew, lead])
+    lines += rst_table(["gate", "pins", "gate clock (ns)", "insertion (ns)", "skew (ns)", "lead (ns)"], table,
+                       [46, 8, 12, 14, 10, 10])
+    return lines
+
+
 # Core clock grades
 
 def grades_part(signoff, layout_run, signoff_run, source):
@@ -502,7 +531,7 @@ def equivalence_part(netlist, folder, source):
     return lines
 
 
-PARTS = ["grades", "timing-views", "timing-pins", "clock-note", "lanes", "supplies", "scan-chains", "spares",
+PARTS = ["grades", "timing-views", "timing-pins", "clock-note", "lanes", "gated-groups", "supplies", "scan-chains", "spares",
          "equivalence"]
 
 
@@ -525,7 +554,7 @@ def main():
     args = parser.parse_args()
 
     needs = {
-        "grades": ["signoff", "layout_run", "signoff_run"], "lanes": ["notes"],
+        "grades": ["signoff", "layout_run", "signoff_run"], "lanes": ["notes"], "gated-groups": ["notes"],
         "timing-views": ["notes"], "timing-pins": ["notes"], "clock-note": ["notes", "signoff"],
         "supplies": ["notes", "signoff", "pads", "io_voltage"], "scan-chains": ["notes", "pads", "shift_sdc"],
         "spares": ["notes"], "equivalence": ["netlist", "equivalence", "equivalence_source"],
@@ -537,6 +566,7 @@ def main():
     builders = {
         "grades": lambda: grades_part(args.signoff, args.layout_run, args.signoff_run, args.source),
         "lanes": lambda: lanes_part(args.notes, args.source),
+        "gated-groups": lambda: gated_part(args.notes, args.source),
         "timing-views": lambda: read(os.path.join(args.notes, "timing_views.rst"), "view comparison").splitlines(),
         "timing-pins": lambda: read(os.path.join(args.notes, "timing_pins.rst"), "timing at the pins").splitlines(),
         "clock-note": lambda: clock_part(args.notes, args.clock_corners, args.signoff, args.source),
