@@ -8,8 +8,9 @@ and the design work itself found one more (R15). Closure of the routed layout
 found six more (C1 to C6). The plan of release 1.1, the tap hold, had five
 more (E1 to E5), the plan of release 2.0's spare cells four (F1 to F4), and
 the plan of release 2.1's push error seven (G1 to G7), the plan of release
-3.0's 125 MHz core grade four (H1 to H4), and the closure of that grade seven
-more (H5 to H11). Each row gives the failing
+3.0's 125 MHz core grade four (H1 to H4), the closure of that grade seven
+more (H5 to H11), and the hand-off of release 3.0 two (H12 and H13). The plan
+of release 3.1's power recovery had four (P1 to P4). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -302,3 +303,23 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Our Metal1 to Metal5 fill keeps the kit's 0.42 um from drawn metal but tries more grid origins, so more squares sit beside signal wires, and neither the flow's extraction nor sign-off's sees fill, while release 3.0 has +0.232 ns of setup and +0.102 ns of hold.
      - ``make fill_timing`` puts the GDS's fill squares into a copy of the final DEF as grounded metal, which bounds floating fill from above, extracts every corner as the flow does and times both modes as sign-off does. A slack that went negative would make the next release's fill keep further from the nets that need it.
      - ``fill-timing-3.0``: setup +0.231 ns and hold +0.098 ns (shift, fast) with the fill, net capacitance +4.5%; the script stops on a GDS without fill and on a DEF of another die
+   * - P1
+     - serious
+     - With one gate per unit and the hold muxes turned into its ``step`` term, word k steps in cycle c, k+1 in c+1, c+2 is a bubble and k+2 steps in c+3. The template read data shows word k only in c+2, where stage T's capture must load with ``step`` low, so word k is predicted with word k-1's template (about 128 words per record and lane at 125 MHz). The averager's port A setup loads in the cycle before a step, which can be a bubble, and would add e(k+2) into another bin.
+     - Each register group is gated on its own load condition. Stage T's template capture and ``step_last`` have a gate open in every step and the cycle after it, the averager's capture register and write strobe likewise until the strobe clears, and port A's setup loads on ``next_step``, a readout read or to end a read (specification, Activity clock gates).
+     - ``make release_compare``: release 3.1 against release 3.0 at every pin, cycle for cycle, at 8.0 and 9.708 ns, with a bubble forced after each step over template words 0 to 511 and over every averaged word (``compare-3.1``), and its controls, which fail on a capture gate without ``step_last`` and a port A gate on ``step``; the locked bench at both grades (``signoff-b1``)
+   * - P2
+     - serious
+     - Sign-off's power check weighs each ``when`` group of a macro clock pin by the product of the pins' duties, and a bin macro's ``A_MEN`` and ``A_REN`` are one net, so a read of duty p counts p^2 x 48 pJ: 0.12 mW a macro against 0.85 mW, about 1.9 mW for all twelve against 14.9 mW at Liberty energy. The breakdown would show the SRAMs near zero and IR and pad currents would miss about 11 mA.
+     - The goal's saving is planned from the standard cells. Our own count of each macro's access cycles in the workload times its typical Liberty energy is reported beside sign-off's figure, the documents mark macro power as an estimate, and IR drop and pad currents are bounded again with it.
+     - ``make sram_energy`` on release 3.0 (``sram-count-3.0``: 14.93 mW against sign-off's 2.36 mW, each macro row equal to p^2 x E within 0.001 mW) and on release 3.1; it stops on a trace with no access and on a Liberty without the energy group
+   * - P3
+     - minor
+     - A read register gate at its group's root moves the split between the 2P macro's clock and its read register up the tree, where early derate on a 2.0 ns capture branch and late derate on the macro's 0.97 ns branch take about 0.15 ns, leaving 0.40 ns after the read, not 0.50 ns.
+     - Each read data gate sits in its SRAM wrapper, and the layout sets every clock gate at the centre of its registers, so the read register's gate stands in front of its macro.
+     - routed slow-corner timing of every 2P read path with CRPR: worst +0.462 ns (``bins_b0_0``), against +0.272 ns in release 3.0 (``signoff-b1``); the gated groups of the clock note
+   * - P4
+     - minor
+     - The plan counted 16 held-off records with four blank. The case has 15 with three blank, so records run 62.2%, blank records 12.4% and averaged records 28.4% of the 115,237 words.
+     - The phases are counted from the case file by script.
+     - ``scripts/workload_phases.py`` beside the power table by unit (runs/, power of release 3.0 by unit and kind), which stops on a case whose readout comes before its configured records
