@@ -891,6 +891,23 @@ The worst is 22.4% of the technology LEF's limit, on Metal1 of ``VSS``.
 
 .. supplies end
 
+Power by unit and kind
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power by instance is summed by unit and by kind with
+``make power_breakdown`` (``scripts/power_breakdown.py``), which attributes
+the unnamed logic and clock buffers by connectivity (runs/, power of
+release 3.0 by unit and kind). Sign-off prices an SRAM's reads by the square
+of its enable's duty, so the SRAM figures are low. ``make sram_energy``
+counts every macro's accesses in the workload on the RTL and prices them at
+the typical Liberty energy, and bounds the drop and the pad currents again
+with the difference. Both SRAM figures are estimates: ours prices each
+access at the Liberty's energy for its clock pin, and takes the other pins'
+share from sign-off.
+
+.. power begin
+.. power end
+
 Clocks
 ------
 

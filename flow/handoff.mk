@@ -150,6 +150,11 @@ handoff_check: | $(HANDOFF_WORK)
 # that is kinder than flat timing by more than the limit at any port fails.
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_NOTES = $(HANDOFF_DIR)/notes
+# Power by unit and kind and the own SRAM count, written after the other
+# parts, since the count checks the supplies part against its run
+HANDOFF_POWER = $(HANDOFF_DIR)/power
+HANDOFF_NOTE_PARTS = grades timing-views timing-pins clock-note lanes gated-groups supplies power scan-chains spares \
+  equivalence
 HANDOFF_BUDGETS = $(HANDOFF_CHECK)/board.sdc
 HANDOFF_FLAT_DB = $(HANDOFF_SIGNOFF)/layout/final.odb
 HANDOFF_TIMING_LIMIT = 0.020
@@ -280,4 +285,9 @@ integration_notes: handoff handoff_timing_check $(HANDOFF_EQUIVALENCE_DIR)/summa
 	  --shift-sdc flow/constraints/shift.sdc --netlist $(HANDOFF_NETLIST) --equivalence $(HANDOFF_EQUIVALENCE_DIR) \
 	  --io-voltage $(HANDOFF_IO_VOLTAGE_typ) --layout-run $(HANDOFF_LAYOUT_RUN) --signoff-run $(HANDOFF_SIGNOFF_RUN) \
 	  --source "make integration_notes on $(HANDOFF_NOTE_RUNS)" \
-	  --equivalence-source "make handoff_equivalence on the hand-off netlist of $(HANDOFF_LAYOUT_RUN)"
+	  --equivalence-source "make handoff_equivalence on the hand-off netlist of $(HANDOFF_LAYOUT_RUN)" \
+	  --parts $(filter-out power,$(HANDOFF_NOTE_PARTS))
+	$(MAKE) --no-print-directory sram_energy power_breakdown POWER_RUN=$(HANDOFF_SIGNOFF) POWER_NETLIST=$(HANDOFF_DEF) \
+	  POWER_OUT=$(HANDOFF_POWER) POWER_RUN_NAME=$(HANDOFF_SIGNOFF_RUN) POWER_COUNT_NAME=$(HANDOFF_SIGNOFF_RUN)-sram-count
+	$(PYTHON) scripts/handoff_notes.py doc/integration.rst --parts power --power $(HANDOFF_POWER) \
+	  --source "make integration_notes on $(HANDOFF_SIGNOFF_RUN)"

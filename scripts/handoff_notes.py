@@ -234,6 +234,46 @@ def gated_part(notes, source):
     return lines
 
 
+# Power by unit and kind, with the own count of SRAM access energy
+
+POWER_GROUPS = [("four lanes' LMS update", r"lane \S+ LMS update"), ("four lanes' canceller", r"lane \S+ canceller"),
+                ("four lanes' averager", r"lane \S+ averager"), ("eight bin SRAMs with read registers", r"SRAM bins_"),
+                ("four template SRAMs with read registers", r"SRAM tmpl_")]
+
+
+def power_part(folder, source):
+    breakdown = json.loads(read(os.path.join(folder, "power_breakdown.json"), "power breakdown"))
+    sram = json.loads(read(os.path.join(folder, "sram_energy.json"), "SRAM energy count"))
+    figures = breakdown["figures"]
+    if sram["run"] != breakdown["run"]:
+        fail(f"the SRAM count is of {sram['run']} and the breakdown of {breakdown['run']}")
+    totals = {}
+    for unit, kinds in breakdown["units"].items():
+        name = next((label for label, pattern in POWER_GROUPS if re.match(pattern, unit)), unit)
+        totals[name] = totals.get(name, 0.0) + 1000.0 * sum(kinds.values())
+    core = figures["power_mw"] - figures["pad_power_mw"]
+    if abs(sum(totals.values()) - figures["power_mw"]) > 0.005 * figures["power_mw"]:
+        fail("the units do not add up to sign-off's power")
+    lines = header(source)
+    lines += [f"Sign-off's power on the workload at {figures['period_ns']:g} ns (typical corner,"
+              f" ``{breakdown['run']}``) is {figures['power_mw']:.2f} mW, {core:.2f} mW of it in the core"
+              f" and {figures['pad_power_mw']:.2f} mW in the pad cells.", ""]
+    rows = [[unit, f"{value:.3f}", f"{100.0 * value / core:.1f}%" if unit != "pads" else ""]
+            for unit, value in sorted(totals.items(), key=lambda item: -item[1])]
+    lines += rst_table(["unit", "power (mW)", "of the core"], rows, [50, 20, 20])
+    lines += [""]
+    kinds = [[kind, f"{figures[kind + '_power_mw']:.3f}"] for kind in ("clock", "sequential", "combinational",
+                                                                       "macro", "pad")]
+    lines += rst_table(["kind (sign-off's grouping)", "power (mW)"], kinds, [50, 20])
+    lines += ["", f"Sign-off prices the twelve SRAMs at {sram['signoff_mw']:.2f} mW. Our count of their accesses"
+                  f" in the workload (``{sram['count']}``) at the typical Liberty energy gives"
+                  f" {sram['own_mw']:.2f} mW, {sram['extra_mw']:.2f} mW more, or {sram['extra_ma']:.2f} mA at"
+                  f" {sram['voltage']:g} V. Both macro figures are estimates. With that current the static drop is"
+                  f" at most {sram['ir_drop_bound_mv']:.1f} mV (sign-off: {sram['ir_drop_mv']:.2f} mV), and the"
+                  f" most loaded supply pad carries at most {max(pad['bound_ma'] for pad in sram['pads']):.1f} mA."]
+    return lines
+
+
 # Core clock grades
 
 def grades_part(signoff, layout_run, signoff_run, source):
@@ -531,7 +571,7 @@ def equivalence_part(netlist, folder, source):
     return lines
 
 
-PARTS = ["grades", "timing-views", "timing-pins", "clock-note", "lanes", "gated-groups", "supplies", "scan-chains", "spares",
+PARTS = ["grades", "timing-views", "timing-pins", "clock-note", "lanes", "gated-groups", "supplies", "power", "scan-chains", "spares",
          "equivalence"]
 
 
@@ -547,6 +587,7 @@ def main():
     parser.add_argument("--netlist", help="hand-off netlist")
     parser.add_argument("--equivalence", help="folder of the hand-off netlist's equivalence run")
     parser.add_argument("--io-voltage", type=float, help="I/O supply at sign-off's power corner")
+    parser.add_argument("--power", help="folder of make power_breakdown and sram_energy on the sign-off run")
     parser.add_argument("--layout-run", help="the layout, as the note names it")
     parser.add_argument("--signoff-run", help="the sign-off run, as the note names it")
     parser.add_argument("--source", required=True, help="the run that made the figures, as the note names it")
@@ -554,7 +595,7 @@ def main():
     args = parser.parse_args()
 
     needs = {
-        "grades": ["signoff", "layout_run", "signoff_run"], "lanes": ["notes"], "gated-groups": ["notes"],
+        "grades": ["signoff", "layout_run", "signoff_run"], "lanes": ["notes"], "gated-groups": ["notes"], "power": ["power"],
         "timing-views": ["notes"], "timing-pins": ["notes"], "clock-note": ["notes", "signoff"],
         "supplies": ["notes", "signoff", "pads", "io_voltage"], "scan-chains": ["notes", "pads", "shift_sdc"],
         "spares": ["notes"], "equivalence": ["netlist", "equivalence", "equivalence_source"],
@@ -567,6 +608,7 @@ def main():
         "grades": lambda: grades_part(args.signoff, args.layout_run, args.signoff_run, args.source),
         "lanes": lambda: lanes_part(args.notes, args.source),
         "gated-groups": lambda: gated_part(args.notes, args.source),
+        "power": lambda: power_part(args.power, args.source),
         "timing-views": lambda: read(os.path.join(args.notes, "timing_views.rst"), "view comparison").splitlines(),
         "timing-pins": lambda: read(os.path.join(args.notes, "timing_pins.rst"), "timing at the pins").splitlines(),
         "clock-note": lambda: clock_part(args.notes, args.clock_corners, args.signoff, args.source),
