@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include formal/formal.mk
+include tools/release_compare.mk
 include scripts/setup_split.mk
 include tools/power.mk
 
