@@ -774,6 +774,184 @@ Shift mode, the four scan chains and their number are kept. The new
 flip-flops are scan flip-flops stitched like the others, and every new gate
 passes the clock while ``scan_en`` is high.
 
+Showing that nothing changed at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench runs on release 3.1 as it did on release 3.0. Beside it, two
+checks compare release 3.1 with release 3.0 directly. A simulation runs both
+chips side by side on random traffic (``make release_compare``), and a proof
+for each lane unit shows that no value a gate freezes is ever read
+(``make gating_proofs``).
+
+The comparison reads release 3.0's RTL from commit 91acc42 with every module
+name suffixed ``_r30`` and puts its top beside release 3.1's, on the same
+input pins. Every output pin (``rd_clk``, ``rd_valid``, ``rd_data``,
+``host_ready`` and ``host_error``) is compared in the middle of each
+``host_clk`` phase and each ``core_clk`` cycle, and 1 ps after any change on
+either side, from the first rise of ``rst_n`` on. The first difference stops
+the run with an error that names the pin, the time and both values.
+
+Both chips start from the simulator's two-state random state with one seed.
+The simulator draws each instance on its own, so at time 0 the testbench
+copies release 3.0's draw into release 3.1 for every register and memory
+word that both hold under the same name and width: 372 registers and the
+words of all 12 macros. Release 3.1's new registers (``read_taken`` in each
+SRAM wrapper, ``read_half`` in each lane, ``record_at`` and the three
+activity flags) keep their own draw, and release 3.0's ``readout_owner`` has
+no counterpart. So the two chips start the same in every register that both
+have.
+
+The traffic is random by seed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - input
+     - traffic
+   * - ADC words
+     - records of 2,048 words, about 40% of them blank, of either mode, with
+       codes around 128 and noise of 0 to 127 codes, and a push inside one
+       record in four. Between two records come 0 to 11 idle words, offsets
+       not yet covered first, or 12 to 400.
+   * - ``adc_clk``
+     - 10 ns, with stretches of half a core period to one and a half aimed
+       at words that still lack a bubble, and a few random stretches and
+       pauses of up to 50 ns
+   * - packets
+     - STEP, QUIET, COUNT (N mostly 1 to 25), HOLD with random payload bits,
+       runs of 4 to 32 TEMPLATE words, bad packets, and a READOUT every 0.4
+       to 1.0 ms and at random
+   * - resets
+     - every 0.2 to 0.5 ms, inside a record, with ``rst_n`` low for 40 ns. In
+       turn all three domains together, and each domain alone with its clock
+       stopped before ``rst_n`` falls and restarted up to 0.3 us after it
+       rises
+
+Bubbles decide what a gate on the step alone gets wrong (Why the pins do not
+change, and the design review's P1). The capture path holds each word for
+three ``adc_clk`` edges before the FIFO takes it, so a stretch before word
+``w + 4`` delays the write of word ``w + 1`` and puts a bubble right after the
+step of word ``w``. The testbench counts, on release 3.0's own signals, every
+bubble that follows two steps in a row, by record word. A run goes on until
+every item below is covered and at least 2 ms have passed, and fails if that
+has not happened by 12 ms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - item
+     - required
+   * - records
+     - blank with the tap hold off and on, and averaged with it off and on,
+       each back to back (the push on the word after word 2,047) and apart
+       (12 idle words or more), and normal records that are not averaged
+   * - drains
+     - a record start 0 to 11 words after the last word of a blank record
+       with the hold off, one with it on, an averaged record and a record
+       that is not averaged
+   * - bubbles
+     - after two steps, after each template word 0 to 511 and after each word
+       0 to 2,047 of an averaged record
+   * - resets
+     - each of the four kinds inside a record
+   * - others
+     - a whole readout, the first record of a run, a packet of each kind, a
+       bad packet and a push inside a record
+
+``make release_compare`` runs seeds 1 to 4 at 8.0 ns and at 9.708 ns, four
+runs at a time, in about 4 minutes. At 9.708 ns the core has a bubble in only
+about one cycle in 34, so there the aimed stretches give nearly all of them.
+
+Each proof holds one unit of release 3.0 and of release 3.1, each behind its
+own record sequencer, on the same inputs: lane 0's averager with its two bin
+wrappers, lanes 0 and 1 of the canceller with the template wrappers of both
+modes, and lanes 0 and 1 of the LMS update. Release 3.1's unit takes the
+qualified steps that ``tarawa_core`` forms. The macros' outputs are modelled
+for both releases together. A read of the word that the output already
+holds, with no write to it since, returns it again, and any other read
+returns a free word, which release 3.1 shares with release 3.0 when both read
+the same word in the same cycle. The clock gates become enables, so each
+solver step is a ``core_clk`` cycle, and SBY proves the statements with
+smtbmc and z3 by k-induction of depth 8. The proofs assume:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - assumption
+     - from
+   * - the core domain's reset is low over the first clock edge
+     - Resets (interface)
+   * - ``step``, ``word_push`` and ``word_mode`` equal ``next_step`` and
+       ``next_word``'s bits of the cycle before, and all are 0 in reset
+     - the capture FIFO's output register (Capture FIFO)
+   * - bin reads come only in the readout state
+     - the readout engine reads between ``readout_start`` and
+       ``readout_done``, and a readout starts only when no averaged word is
+       in the pipeline
+   * - both releases power up with the same macro outputs, read data
+       registers and macro control registers, which take no reset before the
+       first edge
+     - the same start as in the comparison
+   * - the weights are the same at every edge (canceller), the taps and a
+       record word's error in C3 are (LMS update), and an averaged word's
+       error is (averager)
+     - the other proofs
+   * - release 3.1's products and new weights equal release 3.0's wherever
+       their operands do, since the proofs cut them
+     - each is a function of its operands alone
+
+``scan_en`` and ``test_mode`` are low. Every other input is free in every
+cycle: the settings, template words, readout requests and their end, pushes,
+bubbles, later resets and the sample codes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - unit
+     - proved for every cycle after the first reset edge
+   * - canceller
+     - the taps, the partner's sample, the products and the baselines are
+       equal. A record word's codes, residual, ``kb`` and ``error_next`` are
+       equal in every position that it holds, and its ``error`` in C3's
+       register
+   * - LMS update
+     - the weights are equal
+   * - averager
+     - port B's strobe is equal, and its address and data whenever it
+       writes. The readout data are equal wherever the core takes them, and
+       no cycle reads and writes one bin word
+
+With the statements, each proof holds facts that make them inductive: both
+sequencers hold the same registers, the activity flags follow release 3.0's
+state, word indexes follow each other down the pipeline, the taps are zero
+outside template words, and port A and the capture registers hold the words
+that the pipeline says. Each also runs on both sequencers with records of
+eight words, where the controls look for counterexamples.
+
+Each check is seen to fail on a wrong gate enable.
+``make release_compare_controls`` applies each patch of
+``tests/release_compare/controls`` to a copy of ``rtl/`` (stage T's capture
+gate without ``step_last``, port A's gate on the step, the canceller's flag
+without the look-ahead) and passes only if every run ends in a pin
+difference. ``make gating_proof_controls`` applies each patch of
+``formal/gating/controls`` (the first two, and the LMS update's flag without
+stage T) and passes only if its unit's proof fails on full records and ends
+in a counterexample of a statement on records of eight words.
+
+Neither check covers test mode, scan shift or the netlist. The comparison
+runs the RTL with zero delays and with edges of different clocks never
+meeting, so clock gate timing and glitches are left to sign-off's timing and
+equivalence. It covers only what the random traffic reached, which the
+counts above report. The proofs cover lanes 0 and 1 of channel A, whose
+modules channel B repeats on its own data, and release 3.1's qualified steps
+as the harness forms them from ``tarawa_core``. The gates of the readout
+and the template words (header words, template word, return data and
+``bin_data``) are in the comparison alone.
+
 Clocks, modes and resets
 ------------------------
 

@@ -170,5 +170,6 @@ lms_control_registers:
 
 include formal/hold.mk
 include formal/push_error.mk
+include formal/gating.mk
 
 endif
