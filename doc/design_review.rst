@@ -307,7 +307,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - With one gate per unit and the hold muxes turned into its ``step`` term, word k steps in cycle c, k+1 in c+1, c+2 is a bubble and k+2 steps in c+3. The template read data shows word k only in c+2, where stage T's capture must load with ``step`` low, so word k is predicted with word k-1's template (about 128 words per record and lane at 125 MHz). The averager's port A setup loads in the cycle before a step, which can be a bubble, and would add e(k+2) into another bin.
      - Each register group is gated on its own load condition. Stage T's template capture and ``step_last`` have a gate open in every step and the cycle after it, the averager's capture register and write strobe likewise until the strobe clears, and port A's setup loads on ``next_step``, a readout read or to end a read (specification, Activity clock gates).
-     - ``make release_compare``: release 3.1 against release 3.0 at every pin, cycle for cycle, at 8.0 and 9.708 ns, with a bubble forced after each step over template words 0 to 511 and over every averaged word (``compare-3.1``), and its controls, which fail on a capture gate without ``step_last`` and a port A gate on ``step``; the locked bench at both grades (``signoff-b1``)
+     - ``make release_compare``: release 3.1 against release 3.0 at every pin, cycle for cycle, at 8.0 and 9.708 ns, with a bubble forced after each step over template words 0 to 511 and over every averaged word (``compare-3.1``), and its controls, which fail on a capture gate without ``step_last`` and a port A gate on ``step``; ``make gating_proofs``: the canceller, LMS update and averager of channel A proved by k-induction to agree with release 3.0's wherever a pin or kept register reads them (``gating-proofs-3.1``), and ``make gating_proof_controls``; the locked bench at both grades (``signoff-b1``)
    * - P2
      - serious
      - Sign-off's power check weighs each ``when`` group of a macro clock pin by the product of the pins' duties, and a bin macro's ``A_MEN`` and ``A_REN`` are one net, so a read of duty p counts p^2 x 48 pJ: 0.12 mW a macro against 0.85 mW, about 1.9 mW for all twelve against 14.9 mW at Liberty energy. The breakdown would show the SRAMs near zero and IR and pad currents would miss about 11 mA.
