@@ -852,6 +852,106 @@ measure that figure.
      - 
      - 
      - power-breakdown-3.0
+   * - ``layout-a1``
+     - ``7483921``
+     - GDS, release 3.1s frozen RTL (``2e6159c``)
+     - +0.221
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 719,896, 51.34%
+     - closure-3.1
+   * - ``timing-a1``
+     - ``7483921``
+     - sign-offs timing, power, IR and goal groups on ``layout-a1``: recovery -0.038 ns at the falling-edge readout registers; core power 23.10 mW
+     - -0.038 (sign-off, recovery)
+     - -0.148
+     - +0.065 (sign-off, shift)
+     - 
+     - 
+     - 
+     - closure-3.1
+   * - ``checks-a1``
+     - ``7483921``
+     - own scripts on ``layout-a1``: ``host_clk`` skew 0.614 ns and the utilization band missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51.34%
+     - closure-3.1
+   * - ``compare-3.1``
+     - ``d3bcfe7``
+     - ``make release_compare`` on ``2e6159c``s RTL against ``91acc42``: 8 of 8 runs pass; the controls fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-3.1
+   * - ``gating-proofs-3.1``
+     - ``d3bcfe7``
+     - ``make gating_proofs``: canceller, LMS update and averager proved; the controls fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-3.1
+   * - ``mutants-3.1``
+     - ``b55ddd9``
+     - ``make mutant_proofs``: survivors 7, 13, 24, 95 and 100 proved pin-equal; the controls fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-3.1
+   * - ``layout-b1``
+     - ``8b93f3a``
+     - GDS, from the tree stage on ``layout-a1``'s placement
+     - +0.462
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 717,122, 51.30%
+     - closure-3.1
+   * - ``signoff-b1``
+     - ``8b93f3a``
+     - full sign-off without ``--release`` (the extra DRC rules included), ``--record``: SIGNOFF PASS, 30 checks, 1 h 29 min; core power 23.05 mW
+     - +0.462 (sign-off)
+     - 0
+     - +0.100 (sign-off, shift)
+     - 
+     - 0
+     - 717,122, 51.30%
+     - closure-3.1
+   * - ``checks-b1``
+     - ``8b93f3a``
+     - own scripts on ``layout-b1``: every one passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51.30%
+     - closure-3.1
+   * - ``ci-3.1a``
+     - ``237514d``
+     - ``.ci/run`` in a fresh clone, empty ``HOME``, beside ``signoff-b1``: exit 0 in 698 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-3.1
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off

@@ -21,20 +21,21 @@ tarawa_abc_125,bench_first_push_ns,492742
 tarawa_abc_125,bench_last_byte_ns,1.14958e+06
 tarawa_abc_125,bench_msps,399.78
 tarawa_abc_125,bench_readout_us,328.11
-tarawa_abc_125,cell_area_um2,738323
+tarawa_abc_125,cell_area_um2,717122
 tarawa_abc_125,core_area_um2,6.13944e+06
+tarawa_abc_125,core_power_mw,23.0519
 tarawa_abc_125,die_area_um2,1.03684e+07
-tarawa_abc_125,excepted_endpoints,400
+tarawa_abc_125,excepted_endpoints,402
 tarawa_abc_125,exceptions,22
-tarawa_abc_125,hold_slack_ns,0.102755
+tarawa_abc_125,hold_slack_ns,0.100273
 tarawa_abc_125,max_delays_ns,8
 tarawa_abc_125,multicycles,-1
 tarawa_abc_125,period_ns,8
-tarawa_abc_125,power_mw,51.379
-tarawa_abc_125,setup_slack_ns,0.273029
-tarawa_abc_125,synth_cells,42966
-tarawa_abc_125,timed_endpoints,26641
-tarawa_abc_125,wire_length_um,2.78614e+06
+tarawa_abc_125,power_mw,36.5214
+tarawa_abc_125,setup_slack_ns,0.462405
+tarawa_abc_125,synth_cells,39270
+tarawa_abc_125,timed_endpoints,26867
+tarawa_abc_125,wire_length_um,2.62251e+06
 tarawa_abc_hold,bench_first_push_ns,492742
 tarawa_abc_hold,bench_last_byte_ns,1.14962e+06
 tarawa_abc_hold,bench_msps,399.75
