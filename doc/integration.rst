@@ -74,7 +74,7 @@ The I/O cell lies behind it on the same line, towards the core. To write them
 again after a layout change, run ``make pad_list_document``.
 
 .. pad-list begin
-.. Written by scripts/pad_list.py from the final DEF of release-3.0. Edit the script, not this part.
+.. Written by scripts/pad_list.py from the final DEF of release-3.1. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +673,9 @@ is given an even share of the I/O rail. The current density is the worst that
 connections, against the DC limits of the technology LEF.
 
 .. supplies begin
-.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1 and release-3.1. Edit the script, not this part.
 
-Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at 8.0 ns (125 MHz) in functional use at the typical corner. The chip takes 51.48 mW, 11.62 mW of it in the clock network.
+Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at 8.0 ns (125 MHz) in functional use at the typical corner. The chip takes 36.52 mW, 9.49 mW of it in the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -690,17 +690,17 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
      - current (mA)
    * - core
      - 1.2
-     - 27.83
-     - 10.05
-     - 0.147
-     - 38.02
-     - 31.69
+     - 16.80
+     - 6.10
+     - 0.149
+     - 23.05
+     - 19.21
    * - I/O
      - 3.3
      - 4.20
-     - 9.25
+     - 9.27
      - 0.000
-     - 13.46
+     - 13.47
      - 4.08
 
 .. list-table::
@@ -715,8 +715,8 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 6
      - west
      - ``VDD``
-     - 7.11
-     - 23%
+     - 4.55
+     - 24%
    * - 11
      - west
      - ``IOVDD``
@@ -725,28 +725,28 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 16
      - west
      - ``VSS``
-     - 9.32
+     - 5.66
      - 30%
    * - 25
      - south
      - ``VDD``
-     - 4.97
-     - 16%
+     - 2.93
+     - 15%
    * - 26
      - south
      - ``VSS``
-     - 3.31
+     - 1.95
      - 10%
    * - 27
      - south
      - ``VDD``
-     - 3.77
-     - 12%
+     - 2.17
+     - 11%
    * - 28
      - south
      - ``VSS``
-     - 3.34
-     - 11%
+     - 1.94
+     - 10%
    * - 29
      - south
      - ``IOVDD``
@@ -760,22 +760,22 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 34
      - south
      - ``VDD``
-     - 3.50
+     - 2.03
      - 11%
    * - 35
      - south
      - ``VSS``
-     - 3.10
+     - 1.84
      - 10%
    * - 36
      - south
      - ``VDD``
-     - 4.05
+     - 2.44
      - 13%
    * - 37
      - south
      - ``VSS``
-     - 3.71
+     - 2.27
      - 12%
    * - 38
      - south
@@ -805,7 +805,7 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 61
      - north
      - ``VSS``
-     - 8.79
+     - 5.44
      - 28%
    * - 66
      - north
@@ -820,7 +820,7 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
    * - 76
      - north
      - ``VDD``
-     - 8.18
+     - 4.97
      - 26%
 
 .. list-table::
@@ -832,13 +832,13 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
      - of the supply
      - average drop (mV)
    * - ``VDD``
-     - 2.09
-     - 0.17%
-     - 1.06
+     - 1.42
+     - 0.12%
+     - 0.65
    * - ``VSS``
-     - 2.72
-     - 0.23%
-     - 1.17
+     - 1.96
+     - 0.16%
+     - 0.72
 
 .. list-table::
    :header-rows: 1
@@ -848,46 +848,46 @@ Sign-off's power analysis runs the bench's ``workload`` run with ``core_clk`` at
      - ``VDD`` worst of the limit
      - ``VSS`` worst of the limit
    * - Metal1
-     - 12.2% (0.054 mA over 0.44 um)
-     - 22.4% (0.098 mA over 0.44 um)
+     - 11.2% (0.049 mA over 0.44 um)
+     - 11.2% (0.049 mA over 0.44 um)
    * - Via1
-     - 1.9% (0.077 mA over 10 cuts)
-     - 2.5% (0.098 mA over 10 cuts)
+     - 1.0% (0.040 mA over 10 cuts)
+     - 1.2% (0.049 mA over 10 cuts)
    * - Metal2
-     - 0.6% (0.004 mA over 0.29 um)
-     - 1.5% (0.008 mA over 0.29 um)
+     - 0.4% (0.003 mA over 0.29 um)
+     - 0.9% (0.005 mA over 0.29 um)
    * - Via2
-     - 1.9% (0.077 mA over 10 cuts)
-     - 2.5% (0.098 mA over 10 cuts)
+     - 1.0% (0.040 mA over 10 cuts)
+     - 1.2% (0.049 mA over 10 cuts)
    * - Metal3
      - 0.2% (0.001 mA over 0.2 um)
-     - 0.5% (0.002 mA over 0.2 um)
+     - 0.3% (0.001 mA over 0.2 um)
    * - Via3
-     - 1.9% (0.077 mA over 10 cuts)
-     - 2.5% (0.098 mA over 10 cuts)
+     - 1.0% (0.040 mA over 10 cuts)
+     - 1.2% (0.049 mA over 10 cuts)
    * - Metal4
-     - 0.7% (0.063 mA over 4.42 um)
-     - 1.5% (0.137 mA over 4.42 um)
+     - 0.4% (0.039 mA over 4.42 um)
+     - 0.9% (0.082 mA over 4.42 um)
    * - Via4
-     - 1.9% (0.077 mA over 10 cuts)
-     - 2.5% (0.098 mA over 10 cuts)
+     - 1.0% (0.040 mA over 10 cuts)
+     - 1.2% (0.049 mA over 10 cuts)
    * - Metal5
-     - 2.2% (0.054 mA over 1.2 um)
-     - 2.4% (0.058 mA over 1.2 um)
+     - 1.5% (0.035 mA over 1.2 um)
+     - 1.4% (0.034 mA over 1.2 um)
    * - TopVia1
-     - 1.4% (0.077 mA over 4 cuts)
-     - 1.8% (0.098 mA over 4 cuts)
+     - 0.7% (0.040 mA over 4 cuts)
+     - 0.9% (0.049 mA over 4 cuts)
    * - TopMetal1
-     - 1.2% (2.900 mA over 16.5 um)
-     - 2.0% (4.015 mA over 13.33 um)
+     - 0.7% (1.758 mA over 16.5 um)
+     - 1.2% (2.455 mA over 13.33 um)
    * - TopVia2
-     - 0.7% (0.450 mA over 6 cuts)
-     - 0.6% (2.114 mA over 36 cuts)
+     - 0.5% (0.284 mA over 6 cuts)
+     - 0.3% (1.252 mA over 36 cuts)
    * - TopMetal2
-     - 1.1% (3.376 mA over 20 um)
-     - 1.0% (2.114 mA over 13.33 um)
+     - 0.6% (2.051 mA over 20 um)
+     - 0.6% (1.252 mA over 13.33 um)
 
-The worst is 22.4% of the technology LEF's limit, on Metal1 of ``VSS``.
+The worst is 11.2% of the technology LEF's limit, on Metal1 of ``VDD``.
 
 .. supplies end
 
@@ -906,6 +906,88 @@ access at the Liberty's energy for its clock pin, and takes the other pins'
 share from sign-off.
 
 .. power begin
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1. Edit the script, not this part.
+
+Sign-off's power on the workload at 8 ns (typical corner, ``release-3.1``) is 36.52 mW, 23.05 mW of it in the core and 13.47 mW in the pad cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - unit
+     - power (mW)
+     - of the core
+   * - pads
+     - 13.470
+     - 
+   * - clock tree core_clk
+     - 7.852
+     - 34.1%
+   * - four lanes' canceller
+     - 3.367
+     - 14.6%
+   * - eight bin SRAMs with read registers
+     - 2.115
+     - 9.2%
+   * - capture FIFO
+     - 2.062
+     - 8.9%
+   * - host link
+     - 1.416
+     - 6.1%
+   * - four lanes' averager
+     - 1.266
+     - 5.5%
+   * - four lanes' LMS update
+     - 1.152
+     - 5.0%
+   * - clock tree host_clk
+     - 0.937
+     - 4.1%
+   * - sequencer
+     - 0.934
+     - 4.1%
+   * - clock tree adc_clk
+     - 0.704
+     - 3.1%
+   * - four template SRAMs with read registers
+     - 0.689
+     - 3.0%
+   * - spare cells
+     - 0.222
+     - 1.0%
+   * - core bin readout
+     - 0.171
+     - 0.7%
+   * - other
+     - 0.133
+     - 0.6%
+   * - reset synchronizers
+     - 0.026
+     - 0.1%
+   * - scan lock-up latches
+     - 0.007
+     - 0.0%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - kind (sign-off's grouping)
+     - power (mW)
+   * - clock
+     - 9.492
+   * - sequential
+     - 8.985
+   * - combinational
+     - 2.554
+   * - macro
+     - 2.021
+   * - pad
+     - 13.470
+
+Sign-off prices the twelve SRAMs at 2.02 mW. Our count of their accesses in the workload (``release-3.1-sram-count``) at the typical Liberty energy gives 13.64 mW, 11.92 mW more, or 9.94 mA at 1.2 V. Both macro figures are estimates. With that current the static drop is at most 14.0 mV (sign-off: 1.96 mV), and the most loaded supply pad carries at most 15.6 mA.
+
 .. power end
 
 Clocks
@@ -993,7 +1075,7 @@ mode (Core clock grades gives the worst hold slack of both modes). Only the
 against ``core_clk``.
 
 .. clock-note begin
-.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1 and release-3.1. Edit the script, not this part.
 
 Internal clock delay counted into the skew of the SRAM pins: slow 0.908 ns (template SRAMs), 1.034 ns (bin SRAMs); fast 0.358 ns (template SRAMs), 0.396 ns (bin SRAMs).
 
@@ -1010,53 +1092,53 @@ Functional use:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3702
-     - 2.831 to 3.105
-     - 0.275
-     - 1.265 to 1.385
-     - 0.120
+     - 3721
+     - 2.738 to 2.996
+     - 0.258
+     - 1.181 to 1.338
+     - 0.158
    * - ``adc_clk`` registers
-     - 413
-     - 1.772 to 1.952
-     - 0.180
-     - 0.782 to 0.866
-     - 0.084
+     - 411
+     - 1.628 to 1.713
+     - 0.085
+     - 0.715 to 0.736
+     - 0.021
    * - ``host_clk`` registers
-     - 432
-     - 2.082 to 2.477
-     - 0.395
-     - 0.883 to 1.083
-     - 0.200
+     - 434
+     - 2.119 to 2.587
+     - 0.468
+     - 0.882 to 1.166
+     - 0.284
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 2.002 to 2.119
-     - 0.117
-     - 0.892 to 0.949
-     - 0.057
+     - 1.898 to 2.032
+     - 0.135
+     - 0.833 to 0.913
+     - 0.080
    * - template SRAMs (4)
      - 4
-     - 2.142 to 2.255
-     - 0.113
-     - 0.962 to 1.012
-     - 0.050
+     - 1.923 to 1.937
+     - 0.014
+     - 0.844 to 0.863
+     - 0.019
    * - ``core_clk`` registers and SRAMs
-     - 3722
-     - 2.002 to 3.105
-     - 0.332
-     - 0.892 to 1.385
-     - 0.120
+     - 3741
+     - 1.898 to 2.996
+     - 0.329
+     - 0.833 to 1.338
+     - 0.158
    * - ``rd_clk`` rising, against ``rd_data`` and ``rd_valid``
      - 10
-     - 5.832
-     - 0.031
-     - 2.559
-     - 0.025
+     - 5.670
+     - 0.017
+     - 2.468
+     - 0.013
    * - ``rd_clk`` falling, against ``rd_data`` and ``rd_valid``
      - 10
-     - 6.318
-     - 0.248
-     - 2.492
-     - 0.372
+     - 6.157
+     - 0.252
+     - 2.403
+     - 0.373
 
 Scan shift, every register on ``core_clk``:
 
@@ -1071,61 +1153,61 @@ Scan shift, every register on ``core_clk``:
      - fast insertion (ns)
      - fast skew (ns)
    * - ``core_clk`` registers
-     - 3702
-     - 2.831 to 3.105
-     - 0.275
-     - 1.265 to 1.385
-     - 0.120
+     - 3721
+     - 2.738 to 2.996
+     - 0.258
+     - 1.181 to 1.338
+     - 0.158
    * - ``adc_clk`` registers
-     - 413
-     - 2.313 to 2.493
-     - 0.180
-     - 0.986 to 1.070
-     - 0.084
+     - 411
+     - 2.177 to 2.262
+     - 0.085
+     - 0.930 to 0.951
+     - 0.021
    * - ``host_clk`` registers
-     - 432
-     - 3.150 to 3.521
-     - 0.371
-     - 1.331 to 1.515
-     - 0.183
+     - 434
+     - 3.332 to 3.772
+     - 0.440
+     - 1.387 to 1.652
+     - 0.265
    * - bin SRAMs (8, ports A and B)
      - 16
-     - 2.002 to 2.119
-     - 0.117
-     - 0.892 to 0.949
-     - 0.057
+     - 1.898 to 2.032
+     - 0.135
+     - 0.833 to 0.913
+     - 0.080
    * - template SRAMs (4)
      - 4
-     - 2.142 to 2.255
-     - 0.113
-     - 0.962 to 1.012
-     - 0.050
+     - 1.923 to 1.937
+     - 0.014
+     - 0.844 to 0.863
+     - 0.019
    * - ``core_clk`` registers and SRAMs
-     - 3722
-     - 2.002 to 3.105
-     - 0.332
-     - 0.892 to 1.385
-     - 0.120
+     - 3741
+     - 1.898 to 2.996
+     - 0.329
+     - 0.833 to 1.338
+     - 0.158
    * - every register and SRAM
-     - 4567
-     - 2.002 to 3.521
-     - 1.208
-     - 0.892 to 1.515
-     - 0.528
+     - 4586
+     - 1.898 to 3.772
+     - 1.595
+     - 0.833 to 1.652
+     - 0.722
    * - ``rd_clk`` rising, pin only
      - 1
-     - 6.876
+     - 6.855
      - 
-     - 2.990
+     - 2.954
      - 
    * - ``rd_clk`` falling, pin only
      - 1
-     - 7.385
+     - 7.370
      - 
-     - 2.941
+     - 2.908
      - 
 
-Sign-off's worst clock pin slew is 99 ps at the typical corner, against the 150 ps that it allows.
+Sign-off's worst clock pin slew is 95 ps at the typical corner, against the 150 ps that it allows.
 
 .. clock-note end
 
@@ -1151,9 +1233,9 @@ line above the table how far the read registers sit from their SRAM's data
 pins (``scripts/lane_placement.tcl``, ``make lane_placement``).
 
 .. lanes begin
-.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1 and release-3.1. Edit the script, not this part.
 
-Each of the 12 SRAMs has its 32 read registers 46.2 to 55.0 um from its data pins on average (64.2 um at most), and no other cell loads the read nets.
+Each of the 12 SRAMs has its 32 read registers 46.2 to 54.5 um from its data pins on average (63.0 um at most), and no other cell loads the read nets.
 
 .. list-table::
    :header-rows: 1
@@ -1168,34 +1250,34 @@ Each of the 12 SRAMs has its 32 read registers 46.2 to 55.0 um from its data pin
      - LMS to canceller (um)
    * - 0
      - A, lane 0
+     - -0.034
+     - 0.056
      - -0.012
-     - 0.083
-     - -0.171
-     - 0.160
-     - 308
+     - 0.063
+     - 420
    * - 1
      - A, lane 1
-     - -0.041
-     - 0.121
-     - -0.134
-     - 0.123
-     - 554
+     - -0.021
+     - 0.038
+     - -0.031
+     - 0.082
+     - 402
    * - 2
      - B, lane 0
-     - -0.040
-     - 0.107
-     - -0.203
-     - 0.137
-     - 281
+     - -0.047
+     - 0.089
+     - -0.045
+     - 0.185
+     - 323
    * - 3
      - B, lane 1
-     - -0.127
-     - 0.130
-     - -0.130
-     - 0.125
-     - 658
+     - -0.030
+     - 0.152
+     - -0.040
+     - 0.180
+     - 787
 
-The worst is -0.203 ns on an SRAM read path of lane 2, from ``u_core.bins_b0_1.u_macro/A_CLK`` to ``u_core.bins_b0_1.read_data_q[30]$_DFF_P_/CLK``.
+The worst is -0.047 ns on a C4 path of lane 2, from ``u_core.gen_lane[2].u_lms.error_c4[1]$_DFF_PN0_/CLK`` to ``u_core.gen_lane[2].u_lms.weights[9]$_DFF_PN0_/CLK``.
 
 Every clock group is within the specification's limits of insertion and skew at the slow corner.
 
@@ -1260,6 +1342,513 @@ from ``scripts/clock_tree.tcl``, with the same parasitics and without the
 derates, as above.
 
 .. gated-groups begin
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1 and release-3.1. Edit the script, not this part.
+
+The 82 clock gates of ``core_clk``, ``adc_clk`` and ``host_clk`` each head a group of register and SRAM clock pins. Within a group the skew is 0.001 to 0.085 ns, and each gate sees the edge 0.473 to 0.891 ns before its first register, which its enable path gives up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 12 14 10 10
+
+   * - gate
+     - pins
+     - gate clock (ns)
+     - insertion (ns)
+     - skew (ns)
+     - lead (ns)
+   * - ``u_core.bins_a0_0.u_read_data_gate``
+     - 32
+     - 2.223
+     - 2.924 to 2.929
+     - 0.004
+     - 0.702
+   * - ``u_core.bins_a0_1.u_read_data_gate``
+     - 32
+     - 2.339
+     - 2.942 to 2.951
+     - 0.009
+     - 0.603
+   * - ``u_core.bins_a1_0.u_read_data_gate``
+     - 32
+     - 2.354
+     - 2.922 to 2.929
+     - 0.008
+     - 0.568
+   * - ``u_core.bins_a1_1.u_read_data_gate``
+     - 32
+     - 2.298
+     - 2.901 to 2.903
+     - 0.003
+     - 0.603
+   * - ``u_core.bins_b0_0.u_read_data_gate``
+     - 32
+     - 2.409
+     - 2.960 to 2.964
+     - 0.004
+     - 0.551
+   * - ``u_core.bins_b0_1.u_read_data_gate``
+     - 32
+     - 2.411
+     - 2.963 to 2.967
+     - 0.005
+     - 0.552
+   * - ``u_core.bins_b1_0.u_read_data_gate``
+     - 32
+     - 2.329
+     - 2.987 to 2.993
+     - 0.005
+     - 0.658
+   * - ``u_core.bins_b1_1.u_read_data_gate``
+     - 32
+     - 2.330
+     - 2.989 to 2.996
+     - 0.007
+     - 0.659
+   * - ``u_core.gen_lane[0].u_averager.u_bin_gate``
+     - 32
+     - 2.338
+     - 2.917 to 2.929
+     - 0.012
+     - 0.579
+   * - ``u_core.gen_lane[0].u_averager.u_capture_gate``
+     - 35
+     - 2.185
+     - 2.908 to 2.940
+     - 0.032
+     - 0.723
+   * - ``u_core.gen_lane[0].u_averager.u_port_a_gate``
+     - 13
+     - 2.353
+     - 2.888 to 2.895
+     - 0.006
+     - 0.535
+   * - ``u_core.gen_lane[0].u_averager.u_port_b_gate``
+     - 42
+     - 2.223
+     - 2.903 to 2.920
+     - 0.017
+     - 0.680
+   * - ``u_core.gen_lane[0].u_canceller.u_baseline_gate``
+     - 31
+     - 2.410
+     - 2.886 to 2.888
+     - 0.002
+     - 0.475
+   * - ``u_core.gen_lane[0].u_canceller.u_capture_gate``
+     - 17
+     - 2.374
+     - 2.875 to 2.881
+     - 0.006
+     - 0.502
+   * - ``u_core.gen_lane[0].u_canceller.u_step_gate``
+     - 171
+     - 1.944
+     - 2.835 to 2.908
+     - 0.073
+     - 0.891
+   * - ``u_core.gen_lane[0].u_lms.u_step_gate``
+     - 175
+     - 2.067
+     - 2.864 to 2.885
+     - 0.021
+     - 0.797
+   * - ``u_core.gen_lane[0].u_lms.u_weight_gate``
+     - 36
+     - 2.324
+     - 2.851 to 2.874
+     - 0.023
+     - 0.527
+   * - ``u_core.gen_lane[1].u_averager.u_bin_gate``
+     - 32
+     - 2.340
+     - 2.871 to 2.888
+     - 0.017
+     - 0.531
+   * - ``u_core.gen_lane[1].u_averager.u_capture_gate``
+     - 35
+     - 2.340
+     - 2.875 to 2.895
+     - 0.020
+     - 0.534
+   * - ``u_core.gen_lane[1].u_averager.u_port_a_gate``
+     - 13
+     - 2.418
+     - 2.896 to 2.896
+     - 0.001
+     - 0.477
+   * - ``u_core.gen_lane[1].u_averager.u_port_b_gate``
+     - 42
+     - 2.219
+     - 2.892 to 2.914
+     - 0.021
+     - 0.673
+   * - ``u_core.gen_lane[1].u_canceller.u_baseline_gate``
+     - 31
+     - 2.274
+     - 2.836 to 2.847
+     - 0.010
+     - 0.562
+   * - ``u_core.gen_lane[1].u_canceller.u_capture_gate``
+     - 17
+     - 2.376
+     - 2.889 to 2.907
+     - 0.017
+     - 0.513
+   * - ``u_core.gen_lane[1].u_canceller.u_step_gate``
+     - 155
+     - 1.930
+     - 2.786 to 2.846
+     - 0.060
+     - 0.856
+   * - ``u_core.gen_lane[1].u_lms.u_step_gate``
+     - 175
+     - 2.144
+     - 2.851 to 2.869
+     - 0.019
+     - 0.707
+   * - ``u_core.gen_lane[1].u_lms.u_weight_gate``
+     - 36
+     - 2.237
+     - 2.848 to 2.868
+     - 0.020
+     - 0.611
+   * - ``u_core.gen_lane[2].u_averager.u_bin_gate``
+     - 32
+     - 2.372
+     - 2.956 to 2.979
+     - 0.023
+     - 0.584
+   * - ``u_core.gen_lane[2].u_averager.u_capture_gate``
+     - 35
+     - 2.371
+     - 2.950 to 2.958
+     - 0.008
+     - 0.579
+   * - ``u_core.gen_lane[2].u_averager.u_port_a_gate``
+     - 13
+     - 2.422
+     - 2.906 to 2.908
+     - 0.002
+     - 0.484
+   * - ``u_core.gen_lane[2].u_averager.u_port_b_gate``
+     - 42
+     - 2.372
+     - 2.957 to 2.981
+     - 0.024
+     - 0.585
+   * - ``u_core.gen_lane[2].u_canceller.u_baseline_gate``
+     - 31
+     - 2.396
+     - 2.957 to 2.967
+     - 0.009
+     - 0.561
+   * - ``u_core.gen_lane[2].u_canceller.u_capture_gate``
+     - 17
+     - 2.375
+     - 2.911 to 2.917
+     - 0.005
+     - 0.537
+   * - ``u_core.gen_lane[2].u_canceller.u_step_gate``
+     - 171
+     - 1.992
+     - 2.878 to 2.950
+     - 0.071
+     - 0.887
+   * - ``u_core.gen_lane[2].u_lms.u_step_gate``
+     - 175
+     - 2.114
+     - 2.891 to 2.972
+     - 0.081
+     - 0.777
+   * - ``u_core.gen_lane[2].u_lms.u_weight_gate``
+     - 36
+     - 2.213
+     - 2.925 to 2.934
+     - 0.009
+     - 0.713
+   * - ``u_core.gen_lane[3].u_averager.u_bin_gate``
+     - 32
+     - 2.374
+     - 2.968 to 2.980
+     - 0.012
+     - 0.594
+   * - ``u_core.gen_lane[3].u_averager.u_capture_gate``
+     - 35
+     - 2.373
+     - 2.967 to 2.979
+     - 0.012
+     - 0.594
+   * - ``u_core.gen_lane[3].u_averager.u_port_a_gate``
+     - 13
+     - 2.424
+     - 2.898 to 2.900
+     - 0.002
+     - 0.474
+   * - ``u_core.gen_lane[3].u_averager.u_port_b_gate``
+     - 42
+     - 2.375
+     - 2.944 to 2.954
+     - 0.010
+     - 0.569
+   * - ``u_core.gen_lane[3].u_canceller.u_baseline_gate``
+     - 31
+     - 2.411
+     - 2.935 to 2.942
+     - 0.007
+     - 0.524
+   * - ``u_core.gen_lane[3].u_canceller.u_capture_gate``
+     - 17
+     - 2.437
+     - 2.945 to 2.961
+     - 0.016
+     - 0.508
+   * - ``u_core.gen_lane[3].u_canceller.u_step_gate``
+     - 155
+     - 1.956
+     - 2.823 to 2.904
+     - 0.081
+     - 0.868
+   * - ``u_core.gen_lane[3].u_lms.u_step_gate``
+     - 176
+     - 1.987
+     - 2.791 to 2.876
+     - 0.085
+     - 0.805
+   * - ``u_core.gen_lane[3].u_lms.u_weight_gate``
+     - 36
+     - 2.378
+     - 2.945 to 2.975
+     - 0.030
+     - 0.567
+   * - ``u_core.tmpl_a_0.u_read_data_gate``
+     - 32
+     - 2.293
+     - 2.866 to 2.878
+     - 0.012
+     - 0.572
+   * - ``u_core.tmpl_a_1.u_read_data_gate``
+     - 32
+     - 2.361
+     - 2.895 to 2.896
+     - 0.002
+     - 0.534
+   * - ``u_core.tmpl_b_0.u_read_data_gate``
+     - 32
+     - 2.397
+     - 2.921 to 2.972
+     - 0.051
+     - 0.524
+   * - ``u_core.tmpl_b_1.u_read_data_gate``
+     - 32
+     - 2.396
+     - 2.962 to 2.964
+     - 0.002
+     - 0.566
+   * - ``u_core.u_bin_data_gate``
+     - 32
+     - 2.296
+     - 2.919 to 2.946
+     - 0.027
+     - 0.623
+   * - ``u_core.u_capture.u_fifo.g_entry[0]``
+     - 35
+     - 1.179
+     - 1.692 to 1.697
+     - 0.005
+     - 0.513
+   * - ``u_core.u_capture.u_fifo.g_entry[1]``
+     - 35
+     - 1.174
+     - 1.707 to 1.713
+     - 0.006
+     - 0.533
+   * - ``u_core.u_capture.u_fifo.g_entry[2]``
+     - 35
+     - 1.179
+     - 1.701 to 1.709
+     - 0.007
+     - 0.522
+   * - ``u_core.u_capture.u_fifo.g_entry[3]``
+     - 35
+     - 1.174
+     - 1.699 to 1.703
+     - 0.004
+     - 0.525
+   * - ``u_core.u_capture.u_fifo.g_entry[4]``
+     - 35
+     - 1.179
+     - 1.694 to 1.698
+     - 0.004
+     - 0.515
+   * - ``u_core.u_capture.u_fifo.g_entry[5]``
+     - 35
+     - 1.191
+     - 1.696 to 1.699
+     - 0.003
+     - 0.505
+   * - ``u_core.u_capture.u_fifo.g_entry[6]``
+     - 35
+     - 1.179
+     - 1.691 to 1.697
+     - 0.006
+     - 0.511
+   * - ``u_core.u_capture.u_fifo.g_entry[7]``
+     - 35
+     - 1.179
+     - 1.693 to 1.699
+     - 0.006
+     - 0.513
+   * - ``u_core.u_host.u_command_fifo.g_entry[0]``
+     - 31
+     - 2.005
+     - 2.498 to 2.501
+     - 0.003
+     - 0.494
+   * - ``u_core.u_host.u_command_fifo.g_entry[1]``
+     - 31
+     - 2.044
+     - 2.524 to 2.528
+     - 0.004
+     - 0.480
+   * - ``u_core.u_host.u_command_fifo.g_entry[2]``
+     - 31
+     - 1.993
+     - 2.512 to 2.514
+     - 0.003
+     - 0.519
+   * - ``u_core.u_host.u_command_fifo.g_entry[3]``
+     - 31
+     - 2.007
+     - 2.501 to 2.518
+     - 0.017
+     - 0.494
+   * - ``u_core.u_host.u_command_fifo.g_entry[4]``
+     - 31
+     - 2.040
+     - 2.512 to 2.516
+     - 0.004
+     - 0.473
+   * - ``u_core.u_host.u_command_fifo.g_entry[5]``
+     - 31
+     - 2.007
+     - 2.493 to 2.497
+     - 0.004
+     - 0.486
+   * - ``u_core.u_host.u_command_fifo.g_entry[6]``
+     - 31
+     - 2.028
+     - 2.534 to 2.538
+     - 0.005
+     - 0.505
+   * - ``u_core.u_host.u_command_fifo.g_entry[7]``
+     - 31
+     - 2.042
+     - 2.526 to 2.532
+     - 0.005
+     - 0.484
+   * - ``u_core.u_host.u_header_gate``
+     - 128
+     - 2.003
+     - 2.843 to 2.874
+     - 0.031
+     - 0.841
+   * - ``u_core.u_host.u_readout_fifo.g_entry[0]``
+     - 33
+     - 2.350
+     - 2.890 to 2.905
+     - 0.015
+     - 0.540
+   * - ``u_core.u_host.u_readout_fifo.g_entry[1]``
+     - 33
+     - 2.304
+     - 2.864 to 2.884
+     - 0.020
+     - 0.560
+   * - ``u_core.u_host.u_readout_fifo.g_entry[2]``
+     - 33
+     - 2.304
+     - 2.842 to 2.857
+     - 0.015
+     - 0.537
+   * - ``u_core.u_host.u_readout_fifo.g_entry[3]``
+     - 33
+     - 2.305
+     - 2.859 to 2.876
+     - 0.017
+     - 0.554
+   * - ``u_core.u_host.u_readout_fifo.g_entry[4]``
+     - 33
+     - 2.305
+     - 2.870 to 2.877
+     - 0.007
+     - 0.565
+   * - ``u_core.u_host.u_readout_fifo.g_entry[5]``
+     - 33
+     - 2.305
+     - 2.876 to 2.888
+     - 0.012
+     - 0.571
+   * - ``u_core.u_host.u_readout_fifo.g_entry[6]``
+     - 33
+     - 2.305
+     - 2.851 to 2.868
+     - 0.017
+     - 0.546
+   * - ``u_core.u_host.u_readout_fifo.g_entry[7]``
+     - 33
+     - 2.305
+     - 2.845 to 2.865
+     - 0.019
+     - 0.541
+   * - ``u_core.u_host.u_return_gate``
+     - 32
+     - 2.347
+     - 2.893 to 2.906
+     - 0.013
+     - 0.546
+   * - ``u_core.u_host.u_template_word_gate``
+     - 28
+     - 2.479
+     - 2.961 to 2.963
+     - 0.002
+     - 0.482
+   * - ``u_core.u_sequencer.u_averaged_gate``
+     - 32
+     - 2.347
+     - 2.890 to 2.903
+     - 0.013
+     - 0.543
+   * - ``u_core.u_sequencer.u_dropped_gate``
+     - 32
+     - 2.352
+     - 2.893 to 2.923
+     - 0.030
+     - 0.540
+   * - ``u_core.u_sequencer.u_held_off_gate``
+     - 32
+     - 2.342
+     - 2.911 to 2.924
+     - 0.013
+     - 0.568
+   * - ``u_core.u_sequencer.u_ignored_gate``
+     - 32
+     - 2.219
+     - 2.898 to 2.926
+     - 0.028
+     - 0.679
+   * - ``u_core.u_sequencer.u_record_gate``
+     - 36
+     - 2.416
+     - 2.946 to 2.949
+     - 0.003
+     - 0.530
+   * - ``u_core.u_sequencer.u_records_gate``
+     - 16
+     - 2.432
+     - 2.912 to 2.916
+     - 0.004
+     - 0.480
+
 .. gated-groups end
 
 Core clock grades
@@ -1278,9 +1867,9 @@ which a packet, a push and a record start meet. So the bench runs
 runs with the 8.0 ns ones.
 
 .. grades begin
-.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1 and release-3.1. Edit the script, not this part.
 
-``release-3.0`` built the layout and judged it with ``core_clk`` at 8.0 ns (125 MHz). Its verdict is PASS. Setup slack is +0.232 ns at the slow corner in functional use, and the worst hold slack of both modes is +0.102 ns. The narrowest clock pulse keeps 2.889 ns of slack at the slow corner.
+``release-3.1`` built the layout and judged it with ``core_clk`` at 8.0 ns (125 MHz). Its verdict is PASS. Setup slack is +0.462 ns at the slow corner in functional use, and the worst hold slack of both modes is +0.100 ns. The narrowest clock pulse keeps 2.924 ns of slack at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -1348,7 +1937,7 @@ the edge). None of these ports is timed against ``core_clk``, so the figures
 hold for both grades.
 
 .. timing-pins begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on release-3.1 and release-3.1. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1360,28 +1949,28 @@ hold for both grades.
      - hold margin (ns)
    * - slow
      - ``adc_a``, ``adc_b``
-     - 2.914 (``adc_a[6]``)
-     - 2.145 (``adc_a[15]``)
+     - 2.921 (``adc_a[6]``)
+     - 1.969 (``adc_b[8]``)
    * - slow
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 3.014 (``adc_push``)
-     - 2.213 (``adc_mode``)
+     - 3.298 (``adc_mode``)
+     - 2.087 (``adc_push``)
    * - slow
      - ``cmd_data``, ``cmd_frame``
-     - 3.979 (``cmd_data[0]``)
-     - 4.079 (``cmd_data[1]``)
+     - 3.701 (``cmd_data[3]``)
+     - 4.249 (``cmd_data[1]``)
    * - fast
      - ``adc_a``, ``adc_b``
-     - 4.893 (``adc_a[5]``)
-     - 1.419 (``adc_a[15]``)
+     - 4.896 (``adc_a[6]``)
+     - 1.358 (``adc_b[8]``)
    * - fast
      - ``adc_push``, ``adc_blank``, ``adc_mode``
-     - 4.946 (``adc_push``)
-     - 1.433 (``adc_mode``)
+     - 5.050 (``adc_blank``)
+     - 1.409 (``adc_push``)
    * - fast
      - ``cmd_data``, ``cmd_frame``
-     - 6.693 (``cmd_data[0]``)
-     - 2.772 (``cmd_data[2]``)
+     - 6.590 (``cmd_data[2]``)
+     - 2.826 (``cmd_data[1]``)
 
 .. list-table::
    :header-rows: 1
@@ -1393,20 +1982,20 @@ hold for both grades.
      - latest change (ns)
    * - slow
      - ``host_ready``
-     - 6.583
-     - 7.736
+     - 7.062
+     - 8.264
    * - slow
      - ``host_error``
-     - 6.629
-     - 7.911
+     - 6.730
+     - 7.917
    * - fast
      - ``host_ready``
-     - 2.624
-     - 3.357
+     - 2.829
+     - 3.588
    * - fast
      - ``host_error``
-     - 2.641
-     - 3.421
+     - 2.720
+     - 3.472
 
 .. list-table::
    :header-rows: 1
@@ -1418,20 +2007,20 @@ hold for both grades.
      - latest change (ns)
    * - slow
      - rising
-     - -0.862 (``rd_data[2]``)
-     - +0.663 (``rd_data[4]``)
+     - -0.829 (``rd_data[2]``)
+     - +0.651 (``rd_data[7]``)
    * - slow
      - falling
-     - -0.734 (``rd_data[2]``)
-     - +0.966 (``rd_data[4]``)
+     - -0.702 (``rd_data[2]``)
+     - +0.953 (``rd_data[7]``)
    * - fast
      - rising
-     - -0.641 (``rd_data[2]``)
-     - +0.285 (``rd_data[4]``)
+     - -0.619 (``rd_data[2]``)
+     - +0.277 (``rd_data[7]``)
    * - fast
      - falling
-     - -0.305 (``rd_data[2]``)
-     - +0.671 (``rd_data[4]``)
+     - -0.284 (``rd_data[2]``)
+     - +0.664 (``rd_data[7]``)
 
 .. timing-pins end
 
@@ -1479,7 +2068,7 @@ readout pins settle within the same window and may be compared too
 (interface, Test mode).
 
 .. scan-chains begin
-.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1 and release-3.1. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1495,31 +2084,31 @@ readout pins settle within the same window and may be compared too
    * - 0
      - ``cmd_data[0]`` (pin 41)
      - ``rd_data[0]`` (pin 48)
-     - 1136
+     - 1141
      - 0
      - 0
-     - 1136
+     - 1141
    * - 1
      - ``cmd_data[1]`` (pin 42)
      - ``rd_data[1]`` (pin 49)
-     - 1136
+     - 1141
      - 0
      - 0
-     - 1136
+     - 1141
    * - 2
      - ``cmd_data[2]`` (pin 43)
      - ``rd_data[2]`` (pin 51)
-     - 1136
+     - 1141
      - 0
      - 0
-     - 1136
+     - 1141
    * - 3
      - ``cmd_data[3]`` (pin 44)
      - ``rd_data[3]`` (pin 52)
-     - 1137
+     - 1141
      - 2
      - 9
-     - 1136
+     - 1140
 
 The shift constraints clock ``core_clk`` at 40 ns, so the chains shift at up to 25 MHz.
 
@@ -1624,7 +2213,7 @@ Every row is in ``build/handoff/check/timing.tsv``, and the table gives the
 worst port of each group.
 
 .. timing-views begin
-.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_timing_table.py from make handoff_timing_check on release-3.1 and release-3.1. Edit the script, not this part.
 
 .. list-table::
    :header-rows: 1
@@ -1643,141 +2232,141 @@ worst port of each group.
    * - ADC bus
      - setup
      - adc_clk rise
-     - 2.914 / 2.914
+     - 2.922 / 2.921
      - +0 to +1
-     - 4.183 / 4.188
+     - 4.187 / 4.192
      - -6 to -5
-     - 4.893 / 4.893
+     - 4.895 / 4.896
      - -1 to +0
      - within
    * - ADC bus
      - hold
      - adc_clk rise
-     - 2.144 / 2.145
+     - 1.968 / 1.969
      - -1 to +0
-     - 1.661 / 1.662
+     - 1.560 / 1.561
      - -1 to +0
-     - 1.419 / 1.419
-     - -1 to +0
+     - 1.358 / 1.358
+     - +0 to +0
      - within
    * - ADC flags
      - setup
      - adc_clk rise
-     - 3.014 / 3.014
+     - 3.298 / 3.298
      - +0 to +1
-     - 4.256 / 4.261
-     - -5 to -5
-     - 4.946 / 4.946
-     - +0 to +0
+     - 4.427 / 4.432
+     - -6 to -5
+     - 5.050 / 5.050
+     - -1 to +0
      - within
    * - ADC flags
      - hold
      - adc_clk rise
-     - 2.212 / 2.213
+     - 2.087 / 2.087
+     - +0 to +0
+     - 1.638 / 1.638
      - -1 to +0
-     - 1.690 / 1.690
-     - -1 to +0
-     - 1.433 / 1.433
+     - 1.410 / 1.409
      - +0 to +0
      - within
    * - command
      - setup
      - host_clk rise
-     - 3.979 / 3.979
+     - 3.701 / 3.701
      - -1 to +0
-     - 5.732 / 5.738
-     - -6 to -6
-     - 6.692 / 6.693
-     - +0 to +0
+     - 5.589 / 5.595
+     - -6 to -5
+     - 6.590 / 6.590
+     - -1 to +0
      - within
    * - command
      - hold
      - host_clk rise
-     - 4.078 / 4.079
+     - 4.249 / 4.249
      - -1 to +0
-     - 3.229 / 3.229
+     - 3.308 / 3.308
      - +0 to +0
-     - 2.772 / 2.772
+     - 2.826 / 2.826
      - +0 to +0
      - within
    * - host_ready
      - setup
      - host_clk rise
-     - 3.662 / 3.664
-     - -2 to -2
-     - 6.579 / 6.580
+     - 3.134 / 3.136
+     - -3 to -3
+     - 6.241 / 6.240
      - +0 to +0
-     - 8.043 / 8.043
+     - 7.812 / 7.812
      - +0 to +0
      - within
    * - host_ready
      - hold
      - host_clk rise
-     - 6.530 / 6.533
-     - -3 to -3
-     - 3.864 / 3.864
+     - 7.010 / 7.012
+     - -2 to -2
+     - 4.171 / 4.172
      - +0 to +0
-     - 2.574 / 2.574
+     - 2.779 / 2.779
      - +0 to +0
      - within
    * - host_error
      - setup
      - host_clk rise
-     - 3.486 / 3.489
+     - 3.480 / 3.483
      - -2 to -2
-     - 6.467 / 6.467
+     - 6.439 / 6.439
      - +0 to +0
-     - 7.979 / 7.979
+     - 7.928 / 7.928
      - +0 to +0
      - within
    * - host_error
      - hold
      - host_clk rise
-     - 6.575 / 6.579
+     - 6.677 / 6.680
      - -3 to -3
-     - 3.890 / 3.890
+     - 3.980 / 3.980
      - +0 to +0
-     - 2.591 / 2.591
+     - 2.670 / 2.670
      - +0 to +0
      - within
    * - readout
      - setup
      - rd_clk rise
-     - 0.781 / 0.787
+     - 0.794 / 0.799
      - -5 to -5
-     - 1.034 / 1.034
+     - 1.045 / 1.045
      - +0 to +0
-     - 1.165 / 1.165
+     - 1.172 / 1.173
      - +0 to +0
      - within
    * - readout
      - setup
      - rd_clk fall
-     - 0.484 / 0.484
+     - 0.497 / 0.497
      - -1 to -1
-     - 0.643 / 0.649
+     - 0.654 / 0.660
      - -6 to -6
-     - 0.776 / 0.779
+     - 0.783 / 0.786
      - -3 to -3
      - within
    * - readout
      - hold
      - rd_clk rise
-     - 0.583 / 0.588
+     - 0.616 / 0.621
      - -5 to -5
-     - 0.705 / 0.703
+     - 0.732 / 0.730
      - +2 to +2
-     - 0.809 / 0.809
+     - 0.831 / 0.831
      - +0 to +0
      - within
    * - readout
      - hold
      - rd_clk fall
-     - 0.716 / 0.716
+     - 0.749 / 0.748
      - +0 to +0
-     - 0.995 / 1.004
-     - -8 to -8
-     - 1.144 / 1.145
+     - 1.025 / 1.030
+     - -5 to -5
+     - 1.166 / 1.166
      - -1 to -1
      - within
 
@@ -1812,9 +2401,9 @@ could not be found, and once on ``layout-p5``'s netlist as a difference at a
 bin SRAM's data input, after 3 minutes.
 
 .. equivalence begin
-.. Written by scripts/handoff_notes.py from make handoff_equivalence on the hand-off netlist of release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make handoff_equivalence on the hand-off netlist of release-3.1. Edit the script, not this part.
 
-Netlist ``tarawa_abc.v``, sha256 ``8366aa9dbadf3ac6``: equivalent to the RTL, with 3,278 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 19 antenna diodes left out as cells that only load a net.
+Netlist ``tarawa_abc.v``, sha256 ``c9918fe9bd6f5972``: equivalent to the RTL, with 3,410 compare points and 12 outputs compared, ``scan_en`` and ``test_mode`` held at 0, the SRAMs compared at their pins (3,152 pins) and the 17 antenna diodes left out as cells that only load a net.
 
 .. equivalence end
 
@@ -1872,10 +2461,10 @@ connections are netlist changes, which that table does not keep. Release 3.0
 uses no spare, since ``push_error`` is in its RTL.
 
 .. spares begin
-.. Written by scripts/handoff_notes.py from make integration_notes on release-3.0 and release-3.0. Edit the script, not this part.
+.. Written by scripts/handoff_notes.py from make integration_notes on release-3.1 and release-3.1. Edit the script, not this part.
 
 The layout holds 44 islands, 5,588 um2 in all.
-Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 359 um (Manhattan) from its nearest fully spare island, at (835, 928) um in the between macros.
+Each island is one ``sg13g2_sdfrbpq_1`` (``_ff``), ``sg13g2_mux2_1`` (``_mux``), ``sg13g2_nand2_1`` (``_nand``), ``sg13g2_nor2_1`` (``_nor``), ``sg13g2_a21oi_1`` (``_aoi``), ``sg13g2_inv_2`` (``_inv``), ``sg13g2_tielo`` (``_lo``) and ``sg13g2_tiehi`` (``_hi``), abutted in one row from the flip-flop eastwards, and named ``spare_<island>_<kind>``. The farthest logic cell lies 358 um (Manhattan) from its nearest fully spare island, at (837, 932) um in the between macros.
 
 The spare flip-flops join their domain's tree after it is built, and each must arrive inside the latency range of the registers that it may replace (slow corner, from the clock pad):
 
@@ -1891,21 +2480,21 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - outside
    * - ``core_clk``
      - 35
-     - 2.893 to 3.073
-     - 3667
-     - 2.831 to 3.105
+     - 2.747 to 2.946
+     - 3686
+     - 2.738 to 2.996
      - 0
    * - ``adc_clk``
-     - 4
-     - 1.853 to 1.896
+     - 2
+     - 1.683 to 1.684
      - 409
-     - 1.772 to 1.952
+     - 1.628 to 1.713
      - 0
    * - ``host_clk``
-     - 5
-     - 2.304 to 2.381
+     - 7
+     - 2.432 to 2.509
      - 427
-     - 2.082 to 2.477
+     - 2.119 to 2.587
      - 0
 
 .. list-table::
@@ -1953,7 +2542,7 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - MX
      - column channel
      - ``core_clk``
-     - 1
+     - 0
    * - ``col1``
      - 1807.20
      - 1519.56
@@ -2036,8 +2625,8 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - 430.92
      - R0
      - south strip
-     - ``host_clk``
-     - 3
+     - ``core_clk``
+     - 0
    * - ``fill9``
      - 873.12
      - 430.92
@@ -2051,7 +2640,7 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - MX
      - west strip
      - ``core_clk``
-     - 1
+     - 0
    * - ``fill11``
      - 430.08
      - 1992.06
@@ -2065,7 +2654,7 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - MX
      - east strip
      - ``core_clk``
-     - 1
+     - 0
    * - ``fill13``
      - 2756.16
      - 1992.06
@@ -2092,8 +2681,8 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - 1731.24
      - R0
      - between macros
-     - ``core_clk``
-     - 2
+     - ``adc_clk``
+     - 3
    * - ``grid0``
      - 622.08
      - 759.78
@@ -2106,22 +2695,22 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - 763.56
      - R0
      - south strip
-     - ``core_clk``
-     - 0
+     - ``host_clk``
+     - 3
    * - ``grid2``
      - 1603.20
      - 744.66
      - MX
      - south strip
-     - ``core_clk``
-     - 0
+     - ``host_clk``
+     - 3
    * - ``grid3``
      - 2103.36
      - 744.66
      - MX
      - south strip
-     - ``core_clk``
-     - 0
+     - ``host_clk``
+     - 3
    * - ``grid4``
      - 2603.52
      - 744.66
@@ -2155,8 +2744,8 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - 1837.08
      - R0
      - between macros
-     - ``adc_clk``
-     - 3
+     - ``core_clk``
+     - 2
    * - ``grid9``
      - 2603.52
      - 1746.36
@@ -2204,14 +2793,14 @@ The spare flip-flops join their domain's tree after it is built, and each must a
      - 2763.18
      - MX
      - north strip
-     - ``adc_clk``
+     - ``core_clk``
      - 3
    * - ``grid16``
      - 2603.52
      - 2744.28
      - R0
      - east strip
-     - ``adc_clk``
+     - ``core_clk``
      - 3
    * - ``moutha0``
      - 783.36
