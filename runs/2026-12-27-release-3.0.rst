@@ -175,6 +175,157 @@ handoff_equivalence`` in the release run::
 HANDOFF_SIGNOFF_RUN=release-3.0`` then wrote every generated part of the
 integration note from the release run's outputs (1 min 26 s, exit 0).
 
+Targets and results
+-------------------
+
+Targets come from the requirements and the locked limits
+(``signoff/tarawa_abc_125.limits.toml``), and for the clock tree, the spare
+cells and the fill aim from the specification. Every figure is from the
+release run ``release-3.0`` (its sign-off, own scripts and hand-off checks)
+unless the row names another run. ``runs/README.rst`` describes every run.
+This table stood in the README while release 3.0 was current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 24 14
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - ``core_clk`` at 125 MHz, slow corner, 5% OCV, functional
+     - setup slack >= 0
+     - +0.232 ns
+     - release-3.0
+   * - ``core_clk`` at 103 MHz (9.708 ns), the second grade
+     - setup slack >= 0
+     - covered by the 8.0 ns timing; the bench's ``sustained`` run (with ``domain_resets``) passes at 9.708 ns
+     - release-3.0
+   * - scan shift at 25 MHz, slow corner
+     - setup slack >= 0
+     - +0.797 ns
+     - release-3.0
+   * - hold, fast corner, functional and shift
+     - hold slack >= 0
+     - +0.102 ns and +0.102 ns
+     - release-3.0
+   * - port budgets, slew, capacitance and fanout
+     - met
+     - electrical 19 of 19, slack 42 of 42, corners 12 of 12
+     - release-3.0
+   * - throughput, sustained workload at 8.0 ns
+     - at least 399 MS/s
+     - 399.78 MS/s
+     - release-3.0 (bench ``workload``)
+   * - readout time
+     - at most 330 us
+     - 328.11 us
+     - release-3.0 (bench ``workload``)
+   * - bench at both core periods
+     - every run passes
+     - 12 runs, 17 of 17 items; ``sustained`` at 9.708 ns, the rest at 8.0 ns
+     - release-3.0
+   * - size
+     - about 30,000 cells (limit 60,000)
+     - 42,966 after synthesis, 51,496 placed
+     - release-3.0
+   * - die
+     - at most 10,368,400 um2 (goal)
+     - 3,220 x 3,220 um (10,368,400 um2), core 2,480 um
+     - release-3.0
+   * - core utilization with the spare cells
+     - 51.5 to 52.0%
+     - 51.71%
+     - release-3.0
+   * - core_clk insertion, slow
+     - at most 3.5 ns
+     - 3.105 ns (SRAM pins 2.002 to 2.255 ns)
+     - release-3.0
+   * - skew, counting SRAM internal clock delay
+     - at most 0.6 ns
+     - core_clk 0.332 ns with the SRAMs, adc_clk 0.180 ns, host_clk 0.395 ns
+     - release-3.0
+   * - spare flip-flops inside their domain's latency range
+     - every one
+     - 0 outside in each of the three domains
+     - release-3.0
+   * - hold buffers
+     - under 8% of cell area
+     - 1.16%
+     - release-3.0
+   * - static IR drop
+     - at most 3% per rail
+     - 0.227% (2.72 mV)
+     - release-3.0
+   * - DC current limits of the grid and pad connections
+     - technology LEF
+     - pass, worst 22.4% of the limit (VSS Metal1)
+     - release-3.0
+   * - clock-pin slew, every corner and mode
+     - 0.22 ns (constraints)
+     - worst 0.154 ns
+     - release-3.0
+   * - TopMetal2 wide-line spacing
+     - 5 um over 50 um runs
+     - 0 violations
+     - release-3.0
+   * - DRC, LVS, antennas
+     - no violation, no waiver
+     - DRC 0; LVS 22 of 22; antennas 1 of 1. The kit's full deck without ``--release`` (863 rules, the extra rules included) on the release GDS: no counted marker
+     - release-3.0; drc-full-3.0
+   * - timing with the metal fill's coupling (fill as grounded metal, every corner and mode)
+     - setup and hold slack >= 0
+     - setup +0.231 ns, hold +0.098 ns (without fill +0.231 and +0.102 ns); net capacitance +4.5%
+     - fill-timing-3.0
+   * - metal fill coverage of every 800 um window
+     - 25% (rule); our aim 26%
+     - worst 26.45% (Metal2, west strip)
+     - release-3.0 (``make window_coverage``)
+   * - scan chains and start-up
+     - flushed at 25 MHz; no control output unknown after reset
+     - 4,545 scan flip-flops on four chains, flushed; start-up 0 unknown
+     - release-3.0
+   * - spare islands and reach
+     - 40 to 45; aim 300 um, fails over 400 um
+     - 44 islands; reach 359.3 um (over the aim, within the bound)
+     - release-3.0
+   * - mutants and coverage
+     - 26 of 30, 14 of 20; 90% of lines and branches
+     - 29 of 30 and 19 of 20 (survivors 25 and 92 proven pin-equal by ``make mutant_proofs``); 99.66% and 99.30%
+     - release-3.0
+   * - deliberate faults
+     - each caught
+     - 18 of 18
+     - release-3.0
+   * - equivalence and crossings
+     - pass
+     - equiv 6 of 6, rtl 7 of 7, crossings 8 of 8
+     - release-3.0
+   * - LMS update exact at every ``mu``
+     - proved
+     - 49 problems proved in 1 min 49 s, 50 controls each end in a counterexample
+     - proofs-3.0
+   * - our timing against sign-off's at the ports
+     - within 20 ps
+     - pass
+     - corr-3.0
+   * - hand-off views
+     - Liberty within the flat timing at every port; netlist equal to the RTL
+     - views within -8.4 to +1.9 ps of flat timing at every port and corner; netlist equivalent (3,278 compare points)
+     - release-3.0
+   * - power on the workload
+     - (reported)
+     - 51.48 mW
+     - release-3.0
+   * - the record of ``signoff-p8``
+     - main figures within 2%
+     - 20 of 20
+     - release-3.0
+   * - CI
+     - passes
+     - exit 0 in 11 min 57 s, beside the release run
+     - ci-3.0
+
 Open items
 ----------
 

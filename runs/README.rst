@@ -942,6 +942,16 @@ measure that figure.
      - 
      - 51.30%
      - closure-3.1
+   * - ``fill-timing-3.1``
+     - ``b515510``
+     - ``make fill_timing`` on ``layout-b1`` (the release layout): Metal1 to Metal5 fill as grounded metal, both modes at three corners
+     - +0.373 (with fill)
+     - 0
+     - +0.100 (with fill, shift)
+     - 
+     - 
+     - 
+     - release-3.1
    * - ``ci-3.1a``
      - ``237514d``
      - ``.ci/run`` in a fresh clone, empty ``HOME``, beside ``signoff-b1``: exit 0 in 698 s
@@ -952,6 +962,36 @@ measure that figure.
      - 
      - 
      - closure-3.1
+   * - ``release-3.1``
+     - ``b515510``
+     - fresh clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, record 21 of 21, own scripts and hand-off checks pass, 1 h 25 min; core power 23.05 mW
+     - +0.462 (sign-off)
+     - 0
+     - +0.100 (sign-off, shift)
+     - 
+     - 0
+     - 717,122, 51.30%
+     - release-3.1
+   * - ``layout-3.1b``
+     - ``b515510``
+     - GDS, the release's second build (``make layout`` in a fresh clone): the same final DEF, GDS identical by KLayout's comparison
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.1
+   * - ``ci-3.1b``
+     - ``8094bca``
+     - ``.ci/run`` in a fresh clone, empty ``HOME``, beside ``release-3.1``: exit 0 in 570 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.1
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
