@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/tarawa_abc_125.toml
+SIGNOFF_CONFIG = signoff/tarawa_abc_1p.toml
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 PYTHON ?= python3
 
@@ -67,7 +67,7 @@ layout:
 # Full sign-off of the layout, then the project's own sign-off scripts, the
 # hand-off views and their checks. SIGNOFF_FLAGS passes --release or --record.
 signoff: layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc_125; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tarawa_abc_1p; status=$$?; \
 	  $(MAKE) --no-print-directory signoff_scripts || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory handoff_timing_check || status=1; \

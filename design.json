@@ -69,7 +69,7 @@
   "model": "model/tarawa_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -187,7 +187,7 @@ spare_picture:
 DOC_PICTURES ?= routed placed spares
 doc_pictures:
 	for picture in $(DOC_PICTURES); do \
-	  convert build/tarawa_abc.$$picture.png -resize 640x640 -colors 256 doc/tarawa_abc_125_$$picture.png; done
+	  convert build/tarawa_abc.$$picture.png -resize 640x640 -colors 256 doc/tarawa_abc_1p_$$picture.png; done
 
 check_floorplan:
 	$(check_placed_floorplan)

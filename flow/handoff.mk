@@ -19,7 +19,7 @@ HANDOFF_NOTE_RUNS = $(HANDOFF_LAYOUT_RUN) and $(HANDOFF_SIGNOFF_RUN)
 
 # Parasitics of the sign-off run when it is newer than the final DEF, else the
 # flow's own extraction, which is the same file for every corner
-HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc_125
+HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc_1p
 HANDOFF_PARASITICS ?= $(HANDOFF_SIGNOFF)/parasitics
 
 HANDOFF_CORNERS = slow typ fast

@@ -4,7 +4,7 @@ include tools/checks.mk
 
 PYTHON ?= python3
 CHECK_OUT = $(CURDIR)/build/checks
-SIGNOFF_OUT ?= $(CURDIR)/build/signoff/tarawa_abc_125
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/tarawa_abc_1p
 
 # Final layout and the sign-off run's netlist, parasitics and supply currents
 CHECK_DEF ?= $(CURDIR)/build/flow/final/tarawa_abc.def

@@ -1,7 +1,7 @@
 # Worst functional setup paths of a sign-off run, data delay against clock skew
 
 # Sign-off run and its layout
-SETUP_SPLIT_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc_125
+SETUP_SPLIT_SIGNOFF ?= $(CURDIR)/build/signoff/tarawa_abc_1p
 SETUP_SPLIT_NETLIST ?= $(SETUP_SPLIT_SIGNOFF)/layout/final.v
 SETUP_SPLIT_SPEF ?= $(SETUP_SPLIT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 SETUP_SPLIT_REPORT ?= $(SETUP_SPLIT_SIGNOFF)/report.json

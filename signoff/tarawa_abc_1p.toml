@@ -1,5 +1,5 @@
-# tarawa_abc_125 sign-off: the flat chip with core_clk at 125 MHz
-include = "signoff/tarawa_abc_125.limits.toml"
+# tarawa_abc_1p sign-off: the flat chip with four single-port bin macros, core_clk at 125 MHz
+include = "signoff/tarawa_abc_1p.limits.toml"
 design = "design.json"
 
 # A layout copied elsewhere is judged with -D layout=FOLDER -D synth=FOLDER
@@ -24,7 +24,7 @@ sdc = ["flow/constraints/shift.sdc"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # pad cells at each locked corner
 [[corner]]
