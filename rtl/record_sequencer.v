@@ -310,27 +310,35 @@ module record_sequencer (
     assign baseline_step = kb_c2;
     assign update = update_at[5];
     assign tap_step = mu_c3;
-    // Bin reads are set up a cycle before the step at which C1 takes their
-    // word, for the read data register at the macro.
-    assign average_read = step ? (averaged_at[1] & ~first_at[1]) : (averaged_at[2] & ~first_at[2]);
-    assign read_word = step ? word_t : word_c1;
+    // Bin reads are set up a cycle before the step at which C4 takes their
+    // word, so the flags look at the word that the next step leaves there.
+    assign average_read = step ? (averaged_at[4] & ~first_at[4]) : (averaged_at[5] & ~first_at[5]);
+    assign read_word = step ? word_c3 : word_c4;
     assign average_write = averaged_at[5];
     assign average_first = first_at[5];
     assign write_word = word_c4;
 
     // An averaged record is in progress until its last write has landed.
-    // That write is made in the cycle after its word leaves the fifth
-    // position.
+    // The lanes sum each pair of bins at the step after its odd bin, so the
+    // record's last pair waits at C4 for the next step, whatever word that
+    // moves, and is written in the cycle after it. That write can meet the
+    // first read of a record that follows at once and go a cycle later, but
+    // that record is averaged and keeps busy high.
+    reg pair_open;
     reg write_pending;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            pair_open <= 1'b0;
             write_pending <= 1'b0;
-        else
-            write_pending <= step & averaged_at[5];
+        end else begin
+            if (step)
+                pair_open <= averaged_at[5] & word_c4[0];
+            write_pending <= step & pair_open;
+        end
     end
 
-    assign busy = averaged | (|averaged_at) | write_pending;
+    assign busy = averaged | (|averaged_at) | pair_open | write_pending;
 
     // Template holding register
     // A held word is written in the first cycle in which no record of its

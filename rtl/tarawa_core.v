@@ -308,14 +308,16 @@ module tarawa_core #(
     wire [63:0]        errors_next;
     wire [4*TAPS*18-1:0] weights;
     wire [4*TAPS*16-1:0] taps;
-    wire [127:0]       readout_data;
-    wire [7:0]         bins_read;
-    wire [39:0]        bins_read_address;
-    wire [7:0]         bins_write;
-    wire [39:0]        bins_write_address;
-    wire [127:0]       bins_write_data;
+    wire [3:0]         bins_read;
+    wire [3:0]         bins_write;
+    wire [39:0]        bins_address;
+    wire [255:0]       bins_write_data;
     wire [255:0]       bins_read_data;
-    wire [3:0]         readout_lanes = {4{bin_read}} & (4'd1 << {bin_channel, bin_index[0]});
+
+    // A readout request for the first bin of a word reads that word in both
+    // lanes of its channel. The next three bins come from the same words.
+    wire               readout_word_read = bin_read & (bin_index[1:0] == 2'd0);
+    wire [3:0]         readout_lanes = {{2{readout_word_read & bin_channel}}, {2{readout_word_read & ~bin_channel}}};
 
     // Each unit of a lane takes only the steps of the words that it works on,
     // and holds its registers on gated clocks in the others.
@@ -365,156 +367,100 @@ module tarawa_core #(
             );
 
             averager_lane u_averager (
-                .clk                (core_clk),
-                .rst_n              (core_rst_n),
-                .scan_en            (scan_en),
-                .step               (averager_step),
-                .next_step          (averager_next_step),
-                .error              (errors[lane*16 +: 16]),
-                .average_read       (average_read),
-                .read_word          (read_word),
-                .average_write      (average_write),
-                .average_first      (average_first),
-                .write_word         (write_word),
-                .readout_read       (readout_lanes[lane]),
-                .readout_word       (bin_index[11:1]),
-                .readout_data       (readout_data[lane*32 +: 32]),
-                .bins_read          (bins_read[lane*2 +: 2]),
-                .bins_read_address  (bins_read_address[lane*10 +: 10]),
-                .bins_write         (bins_write[lane*2 +: 2]),
-                .bins_write_address (bins_write_address[lane*10 +: 10]),
-                .bins_write_data    (bins_write_data[lane*32 +: 32]),
-                .bins_read_data0    (bins_read_data[lane*64 +: 32]),
-                .bins_read_data1    (bins_read_data[lane*64+32 +: 32])
+                .clk             (core_clk),
+                .rst_n           (core_rst_n),
+                .scan_en         (scan_en),
+                .step            (averager_step),
+                .next_step       (averager_next_step),
+                .error           (errors[lane*16 +: 16]),
+                .average_read    (average_read),
+                .read_word       (read_word),
+                .average_write   (average_write),
+                .average_first   (average_first),
+                .write_word      (write_word),
+                .readout_read    (readout_lanes[lane]),
+                .readout_word    (bin_index[11:2]),
+                .bins_read       (bins_read[lane]),
+                .bins_write      (bins_write[lane]),
+                .bins_address    (bins_address[lane*10 +: 10]),
+                .bins_write_data (bins_write_data[lane*64 +: 64]),
+                .bins_read_data  (bins_read_data[lane*64 +: 64])
             );
         end
     endgenerate
 
-    // Bin memories, named by channel, lane and half
-    sram_bins bins_a0_0 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[0]),
-        .read_address  (bins_read_address[9:0]),
-        .write         (bins_write[0]),
-        .write_address (bins_write_address[9:0]),
-        .write_data    (bins_write_data[31:0]),
-        .read_data     (bins_read_data[31:0])
+    // Bin memories, one a lane
+    sram_bins bins_a0 (
+        .clk        (core_clk),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .read       (bins_read[0]),
+        .write      (bins_write[0]),
+        .address    (bins_address[9:0]),
+        .write_data (bins_write_data[63:0]),
+        .read_data  (bins_read_data[63:0])
     );
 
-    sram_bins bins_a0_1 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[1]),
-        .read_address  (bins_read_address[9:0]),
-        .write         (bins_write[1]),
-        .write_address (bins_write_address[9:0]),
-        .write_data    (bins_write_data[31:0]),
-        .read_data     (bins_read_data[63:32])
+    sram_bins bins_a1 (
+        .clk        (core_clk),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .read       (bins_read[1]),
+        .write      (bins_write[1]),
+        .address    (bins_address[19:10]),
+        .write_data (bins_write_data[127:64]),
+        .read_data  (bins_read_data[127:64])
     );
 
-    sram_bins bins_a1_0 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[2]),
-        .read_address  (bins_read_address[19:10]),
-        .write         (bins_write[2]),
-        .write_address (bins_write_address[19:10]),
-        .write_data    (bins_write_data[63:32]),
-        .read_data     (bins_read_data[95:64])
+    sram_bins bins_b0 (
+        .clk        (core_clk),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .read       (bins_read[2]),
+        .write      (bins_write[2]),
+        .address    (bins_address[29:20]),
+        .write_data (bins_write_data[191:128]),
+        .read_data  (bins_read_data[191:128])
     );
 
-    sram_bins bins_a1_1 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[3]),
-        .read_address  (bins_read_address[19:10]),
-        .write         (bins_write[3]),
-        .write_address (bins_write_address[19:10]),
-        .write_data    (bins_write_data[63:32]),
-        .read_data     (bins_read_data[127:96])
-    );
-
-    sram_bins bins_b0_0 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[4]),
-        .read_address  (bins_read_address[29:20]),
-        .write         (bins_write[4]),
-        .write_address (bins_write_address[29:20]),
-        .write_data    (bins_write_data[95:64]),
-        .read_data     (bins_read_data[159:128])
-    );
-
-    sram_bins bins_b0_1 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[5]),
-        .read_address  (bins_read_address[29:20]),
-        .write         (bins_write[5]),
-        .write_address (bins_write_address[29:20]),
-        .write_data    (bins_write_data[95:64]),
-        .read_data     (bins_read_data[191:160])
-    );
-
-    sram_bins bins_b1_0 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[6]),
-        .read_address  (bins_read_address[39:30]),
-        .write         (bins_write[6]),
-        .write_address (bins_write_address[39:30]),
-        .write_data    (bins_write_data[127:96]),
-        .read_data     (bins_read_data[223:192])
-    );
-
-    sram_bins bins_b1_1 (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .read          (bins_read[7]),
-        .read_address  (bins_read_address[39:30]),
-        .write         (bins_write[7]),
-        .write_address (bins_write_address[39:30]),
-        .write_data    (bins_write_data[127:96]),
-        .read_data     (bins_read_data[255:224])
+    sram_bins bins_b1 (
+        .clk        (core_clk),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .read       (bins_read[3]),
+        .write      (bins_write[3]),
+        .address    (bins_address[39:30]),
+        .write_data (bins_write_data[255:192]),
+        .read_data  (bins_read_data[255:192])
     );
 
     // Bin readout
-    // A read reaches bin_data four cycles after bin_read: the lane's port
-    // registers, the macro, its read data register, and this one.
-    reg [1:0] readout_lane1;
-    reg [1:0] readout_lane2;
-    reg [1:0] readout_lane3;
+    // A bin reaches bin_data four cycles after bin_read: the lanes' port
+    // registers, the macro, its read data register, and this one. A bin that
+    // starts no read takes the word that the first bin of its word read,
+    // which no access replaces during a readout. Each bin is picked by its
+    // lane and half, {bin_channel, bin_index[0], bin_index[1]}.
+    reg [2:0] readout_select1;
+    reg [2:0] readout_select2;
+    reg [2:0] readout_select3;
     reg [2:0] readout_pending;
     wire      bin_data_clk;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            readout_lane1 <= 2'd0;
-            readout_lane2 <= 2'd0;
-            readout_lane3 <= 2'd0;
+            readout_select1 <= 3'd0;
+            readout_select2 <= 3'd0;
+            readout_select3 <= 3'd0;
             readout_pending <= 3'd0;
             bin_data_valid <= 1'b0;
         end else begin
-            readout_lane1 <= {bin_channel, bin_index[0]};
-            readout_lane2 <= readout_lane1;
-            readout_lane3 <= readout_lane2;
+            readout_select1 <= {bin_channel, bin_index[0], bin_index[1]};
+            readout_select2 <= readout_select1;
+            readout_select3 <= readout_select2;
             readout_pending <= {readout_pending[1:0], bin_read};
             bin_data_valid <= readout_pending[2];
         end
@@ -533,7 +479,7 @@ module tarawa_core #(
         if (!core_rst_n)
             bin_data <= 32'd0;
         else
-            bin_data <= readout_data[readout_lane3*32 +: 32];
+            bin_data <= bins_read_data[readout_select3*32 +: 32];
     end
 
 endmodule

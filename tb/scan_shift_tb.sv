@@ -54,27 +54,15 @@ module scan_shift_tb;
   end
 
   // Memory enables
-  wire [59:0] memory_enables = {
+  wire [23:0] memory_enables = {
     dut.\u_core.tmpl_a_0.u_macro .A_MEN, dut.\u_core.tmpl_a_0.u_macro .A_WEN, dut.\u_core.tmpl_a_0.u_macro .A_REN,
     dut.\u_core.tmpl_a_1.u_macro .A_MEN, dut.\u_core.tmpl_a_1.u_macro .A_WEN, dut.\u_core.tmpl_a_1.u_macro .A_REN,
     dut.\u_core.tmpl_b_0.u_macro .A_MEN, dut.\u_core.tmpl_b_0.u_macro .A_WEN, dut.\u_core.tmpl_b_0.u_macro .A_REN,
     dut.\u_core.tmpl_b_1.u_macro .A_MEN, dut.\u_core.tmpl_b_1.u_macro .A_WEN, dut.\u_core.tmpl_b_1.u_macro .A_REN,
-    dut.\u_core.bins_a0_0.u_macro .A_MEN, dut.\u_core.bins_a0_0.u_macro .A_WEN, dut.\u_core.bins_a0_0.u_macro .A_REN,
-    dut.\u_core.bins_a0_0.u_macro .B_MEN, dut.\u_core.bins_a0_0.u_macro .B_WEN, dut.\u_core.bins_a0_0.u_macro .B_REN,
-    dut.\u_core.bins_a0_1.u_macro .A_MEN, dut.\u_core.bins_a0_1.u_macro .A_WEN, dut.\u_core.bins_a0_1.u_macro .A_REN,
-    dut.\u_core.bins_a0_1.u_macro .B_MEN, dut.\u_core.bins_a0_1.u_macro .B_WEN, dut.\u_core.bins_a0_1.u_macro .B_REN,
-    dut.\u_core.bins_a1_0.u_macro .A_MEN, dut.\u_core.bins_a1_0.u_macro .A_WEN, dut.\u_core.bins_a1_0.u_macro .A_REN,
-    dut.\u_core.bins_a1_0.u_macro .B_MEN, dut.\u_core.bins_a1_0.u_macro .B_WEN, dut.\u_core.bins_a1_0.u_macro .B_REN,
-    dut.\u_core.bins_a1_1.u_macro .A_MEN, dut.\u_core.bins_a1_1.u_macro .A_WEN, dut.\u_core.bins_a1_1.u_macro .A_REN,
-    dut.\u_core.bins_a1_1.u_macro .B_MEN, dut.\u_core.bins_a1_1.u_macro .B_WEN, dut.\u_core.bins_a1_1.u_macro .B_REN,
-    dut.\u_core.bins_b0_0.u_macro .A_MEN, dut.\u_core.bins_b0_0.u_macro .A_WEN, dut.\u_core.bins_b0_0.u_macro .A_REN,
-    dut.\u_core.bins_b0_0.u_macro .B_MEN, dut.\u_core.bins_b0_0.u_macro .B_WEN, dut.\u_core.bins_b0_0.u_macro .B_REN,
-    dut.\u_core.bins_b0_1.u_macro .A_MEN, dut.\u_core.bins_b0_1.u_macro .A_WEN, dut.\u_core.bins_b0_1.u_macro .A_REN,
-    dut.\u_core.bins_b0_1.u_macro .B_MEN, dut.\u_core.bins_b0_1.u_macro .B_WEN, dut.\u_core.bins_b0_1.u_macro .B_REN,
-    dut.\u_core.bins_b1_0.u_macro .A_MEN, dut.\u_core.bins_b1_0.u_macro .A_WEN, dut.\u_core.bins_b1_0.u_macro .A_REN,
-    dut.\u_core.bins_b1_0.u_macro .B_MEN, dut.\u_core.bins_b1_0.u_macro .B_WEN, dut.\u_core.bins_b1_0.u_macro .B_REN,
-    dut.\u_core.bins_b1_1.u_macro .A_MEN, dut.\u_core.bins_b1_1.u_macro .A_WEN, dut.\u_core.bins_b1_1.u_macro .A_REN,
-    dut.\u_core.bins_b1_1.u_macro .B_MEN, dut.\u_core.bins_b1_1.u_macro .B_WEN, dut.\u_core.bins_b1_1.u_macro .B_REN
+    dut.\u_core.bins_a0.u_macro .A_MEN, dut.\u_core.bins_a0.u_macro .A_WEN, dut.\u_core.bins_a0.u_macro .A_REN,
+    dut.\u_core.bins_a1.u_macro .A_MEN, dut.\u_core.bins_a1.u_macro .A_WEN, dut.\u_core.bins_a1.u_macro .A_REN,
+    dut.\u_core.bins_b0.u_macro .A_MEN, dut.\u_core.bins_b0.u_macro .A_WEN, dut.\u_core.bins_b0.u_macro .A_REN,
+    dut.\u_core.bins_b1.u_macro .A_MEN, dut.\u_core.bins_b1.u_macro .A_WEN, dut.\u_core.bins_b1.u_macro .A_REN
   };
 
   int enable_samples;
