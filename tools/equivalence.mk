@@ -12,7 +12,7 @@ EQCHECK_SOURCES ?= $(SYNTH_SOURCES)
 EQCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_CORE_LIBERTY = $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 EQCHECK_LIBERTY = $(EQCHECK_CORE_LIBERTY) $(EQCHECK_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 EQCHECK_REF = $(SYNTH_EXE) ref --top tarawa_abc --threads $(EQCHECK_THREADS)
 EQCHECK_JOB = tclsh $(CURDIR)/tools/eqcheck_job.tcl

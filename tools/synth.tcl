@@ -9,7 +9,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The cell library comes first, since it sets the units.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
