@@ -10,9 +10,11 @@ more (E1 to E5), the plan of release 2.0's spare cells four (F1 to F4), and
 the plan of release 2.1's push error seven (G1 to G7), the plan of release
 3.0's 125 MHz core grade four (H1 to H4), the closure of that grade seven
 more (H5 to H11), and the hand-off of release 3.0 two (H12 and H13). The plan
-of release 3.1's power recovery had four (P1 to P4). Each row gives the failing
-case, its severity, the fix now in the specification, and the test or run that
-covers it. Bench runs are named by their ``+test=`` argument.
+of release 3.1's power recovery had four (P1 to P4), and that of release
+4.0's single-port bins four more (D1 to D4, in their own section below). Each
+row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. Bench runs are named by their ``+test=``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +325,44 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The plan counted 16 held-off records with four blank. The case has 15 with three blank, so records run 62.2%, blank records 12.4% and averaged records 28.4% of the 115,237 words.
      - The phases are counted from the case file by script.
      - ``scripts/workload_phases.py`` beside the power table by unit (runs/, power of release 3.0 by unit and kind), which stops on a case whose readout comes before its configured records
+
+Release 4.0 change (the single-port bin derivative)
+---------------------------------------------------
+
+The plan of release 4.0 was reviewed by one reviewer who had the requirements
+and the plan, and read the released specification, interface, RTL, model,
+floorplan and pad scripts, the locked bench, the kit's SRAM views and the
+sign-off command's help, across ordinary operation at both clocks, limits and
+mode changes, and budgets. The reviewer confirmed the single-port macro's
+figures and the outline arithmetic, and found one serious fault and three
+minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - At 125 MHz, records R1 and R2 are averaged and R2's push comes on the second word after R1's word 2,047. Cycle c is R1's step 2,048, and R1's last write is due in c+1, which is a bubble. Cycle c+2 is R2's step 0 and reads word 0. The plan held the write back by the gap between records, so it moved into c+2 and met the read. With ``A_REN`` and ``A_WEN`` high the macro writes through, one word is corrupted and the wrapper assertion fires, at about one boundary with a one-word gap in four at 125 MHz and one in 33 at 103 MHz. The word-level model sees no bubbles and could not flag it.
+     - The port is decided in every cycle, and a pending write goes in the first cycle with no read, never by the gap (specification, Averager). The model holds the write back at word level and flags a read and a write of one macro in one slot. The cycle rule is left to the ``sram_bins`` assertion and a proof.
+     - bench and comparison cases with records 0 to 3 words apart and the bubble before and after the new record's first step, at both grades (``tests/cases``, made by ``model/gen_cases.py``); the averager port proof that no macro reads and writes in one cycle
+   * - D2
+     - minor
+     - The readout start waits for the last write, which the new schedule moves by one or two cycles. A packet with a bad check that leaves the command FIFO between release 3.1's start and release 4.0's is counted in the next header and keeps ``host_error`` high through the readout in release 3.1, and is counted in this header and cleared with ``host_error`` in release 4.0, which is another level on a pin for 327 us. A readout that ends earlier also lets a push in that window start a run.
+     - Release 3.1's start, re-arm and ``host_ready`` cycles are kept wherever the schedule allows. Every move is listed with its bound and its effect on the header counts, ``host_error`` and the run state (interface, Cycles that moved from release 3.1), and the comparison with release 3.1 allows exactly those.
+     - ``make release_compare``: release 4.0 against release 3.1 at every pin, with events stepped across the readout's start and end, and ``make release_compare_controls``
+   * - D3
+     - minor
+     - The plan gave about 2,250 um between the corners. The ring takes 320 um a side, so a 2,748 um die leaves 2,108 um and a pad pitch of about 105 um, against 129 um in release 3.1.
+     - Figure and pitch corrected. The die is still set by its core, since one set by its pads would be about 2,240 um. The bonding diagram is drawn from the new pitch (specification, Pads).
+     - the pad script and bonding diagram of the first full layout
+   * - D4
+     - minor
+     - The floorplan picture put the sequencer and all of channel A's port registers in the north-west, while the text put the sequencer at the west strip's south end beside the push, blank and mode registers, and the ``adc_a`` pads span the whole west edge.
+     - Picture redrawn with channel A's port registers along the west edge, the capture FIFO where they meet channel B's, and the sequencer and reset control at the west strip's south end (specification, Floorplan).
+     - the floorplan script and the layout picture of the first full layout

@@ -453,8 +453,8 @@ Meeting requests
      - the record runs through the cancellers, and adapts the weights if it is blank and started with ``hold_taps = 0``; it is not averaged and is counted in header word 1 if normal
    * - readout request during a readout
      - dropped, counted in header word 3, sets ``host_error``
-   * - same-address bin read and write
-     - can't happen: within a record every word has a new address, and the two halves of a record are different SRAMs; the SRAM wrapper asserts it in simulation
+   * - bin read and bin write of one SRAM in one core cycle
+     - can't happen: a write goes in the first cycle without a read and waits one cycle at most; the SRAM wrapper asserts it in simulation
    * - settings written during a record
      - apply from the next record, N from the next run and ``push_error`` at once
    * - HOLD during a record
@@ -471,6 +471,102 @@ Meeting requests
      - counted in the next header; an error in that cycle sets ``host_error`` again after the clear
    * - template word while the holding register is full
      - dropped, whichever template it is for
+
+Cycles that moved from release 3.1
+----------------------------------
+
+Release 4.0 keeps each lane's bins in one single-port memory and makes a
+record's last bin write one core step later than release 3.1 did. Each word
+that leaves the capture FIFO is a step of the core. Take ``S(2047)`` as the
+core cycle of the step at which an averaged record's word 2,047 is in the
+last pipeline stage (C4) and its error goes to the averager, and ``S(2048)``
+as the cycle of the next step, whatever word that step brings. Release 3.1
+made the last write in ``S(2047) + 1``, and release 4.0 makes it in
+``S(2048) + 1``. When the next record is averaged and starts one word after
+the last one, the write can go a cycle later still, but that record keeps the
+run busy anyway, so this moves nothing at the pins. The cycles below
+therefore move by
+
+.. code-block:: text
+
+   D = S(2048) - S(2047)
+
+core cycles, which is 1 plus the bubbles between the two steps. While
+``adc_clk`` runs at 100 MHz the core is the faster clock, so two steps are one
+or two cycles apart and D is 1 or 2 at either grade. That is 8 or 16 ns at
+125 MHz, where D is 2 at about one record end in four, and 9.7 or 19.4 ns at
+103 MHz, where it is 2 at about one in 33. A bit of the capture FIFO's write pointer that settles a
+cycle late in its synchronizer can add one more cycle. When ``adc_clk`` stops
+between the two steps, D lasts as long as the stop. The readout start and the
+completion of the run then wait until ``adc_clk`` runs again and brings the
+next word, where release 3.1 had already made them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - move
+     - when
+     - release 4.0 against release 3.1
+   * - M1
+     - a readout request waits for the averaged record in progress
+     - the readout starts D cycles later
+   * - M2
+     - a readout request reaches the core during a run in the D cycles after
+       release 3.1's last write of a record and before release 4.0's
+     - release 3.1 starts the readout at once, and release 4.0 waits for its
+       last write and starts then, at most D cycles later
+   * - M3
+     - the N-th record of a run ends
+     - the run completes D cycles later, and ``host_ready`` rises through its
+       synchronizer at the same ``host_clk`` edge as in release 3.1 or one
+       edge later while D is under 20 ns
+
+The clearing of the counts and of ``host_error`` and the fall of
+``host_ready`` come with the readout start, D core cycles later. The stream
+itself is paced by ``host_clk``. It begins once the host side sees the
+readout FIFO full, which is at the same ``host_clk`` edge as in release 3.1
+or one edge later while D is under 20 ns, and a longer D (a stopped
+``adc_clk``) moves it by the ``host_clk`` cycles that D covers. The core
+reads a bin only when the host side has taken a word, so the readout's end
+and the re-arm of the run move with the stream: not at all, or by one
+``host_clk`` cycle (2 or 3 core cycles at either grade). An event that falls
+between the two releases' cycles of a moved start or end has another
+outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - event between the two releases' cycles
+     - release 3.1
+     - release 4.0
+   * - a dropped packet or template word, at a moved start
+     - counted in the next header, and sets ``host_error`` again after the
+       clear, so ``host_error`` is high through the readout
+     - counted in this header, and the start clears ``host_error``, which
+       stays low unless another error follows
+   * - an ignored push, at a moved start
+     - counted in the next header, and with ``push_error`` = 1 keeps
+       ``host_error`` high through the readout
+     - counted in this header, and ``host_error`` is cleared at the start
+   * - a normal record starting at a moved start
+     - not averaged, counted in the next header
+     - not averaged, counted in this header
+   * - a normal record starting at a moved end
+     - averaged, and starts a run, so the runs that follow hold other records
+       than in release 4.0
+     - not averaged and counted in header word 1 of the next readout, and
+       the run starts with a later record
+   * - a READOUT request at a moved end
+     - starts a new readout at once
+     - dropped, counted in header word 3 and sets ``host_error``
+
+Nothing else moves. The stream's content, order and length, the header's
+layout, every bin value, and the four core cycles from each bin read to its
+data inside the core are release 3.1's. So are the ADC and command ports,
+``rd_clk``, ``host_error``'s set and clear rules, and every cycle of a run
+that no moved window touches.
 
 Resets
 ------

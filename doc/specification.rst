@@ -15,15 +15,25 @@ the interface document (tarawa-abc interface). This document explains how the
 chip is built: its units, pipelines, clocks, memories, floorplan, power grid
 and test structures, with the sizes and margins derived.
 
-The chip is signed off flat at level ``tarawa_abc_125``, with ``core_clk`` at
-8.0 ns. At about 30,000 cells a layout takes minutes, so we keep it flat and
-get the regularity of a partition from the floorplan's strips instead. The tap
-hold and the push error (the ``hold_taps`` and ``push_error`` settings of the
-HOLD packet) are ordinary logic of this design. Release 1.1 added the tap hold
-on release 1.0's layout and release 2.1 added the push error on release 2.0's,
-and releases 1.0 to 2.1 build from their own commits. Release 3.1 is release
-3.0 with clock gates that stop each lane unit while it has no work, at the same
-pins, function and outline (Activity clock gates).
+This document describes release 4.0, which the checkout builds. It is signed
+off flat at level ``tarawa_abc_1p``, with ``core_clk`` at 8.0 ns. At about
+30,000 cells a layout takes minutes, so we keep it flat and get the regularity
+of a partition from the floorplan's strips instead. The tap hold and the push
+error (the ``hold_taps`` and ``push_error`` settings of the HOLD packet) are
+ordinary logic of this design. Release 1.1 added the tap hold on release 1.0's
+layout and release 2.1 added the push error on release 2.0's. Release 3.1 is
+release 3.0 with clock gates that stop each lane unit while it has no work, at
+the same pins, function and outline (Activity clock gates).
+
+Release 4.0 is release 3.1 with four single-port bin memories in place of
+eight two-port ones, on a die about a quarter smaller. Release 3.1 stays in
+production and builds from its own commit, as do releases 1.0 to 3.0. It
+differs from this release only in the bin memories and what follows from them
+(Memories, Averager, Floorplan). Its pins and function are this release's,
+apart from a readout start, a readout end or a rise of ``host_ready`` that
+moves by a few core cycles (longer when ``adc_clk`` stops at a record's
+end), as the interface document lists (tarawa-abc interface, Cycles that
+moved from release 3.1).
 
 Data flow
 ---------
@@ -90,9 +100,10 @@ record's last results leave the pipeline within eight words after its last
 word. A stopped ``adc_clk`` leaves them in the pipeline until it runs again.
 Each lane unit takes only the steps of the words that it works on, and holds
 its registers on a gated clock for the rest (Activity clock gates). The
-registers around the SRAM reads are the exception. The read data registers at
-the SRAMs load in the cycle after each read, and the registers that set up the
-reads load in the cycle before a step (Template reads and writes, Averager).
+registers around the SRAMs are the exception. The read data registers at
+the SRAMs load in the cycle after each read, the registers that set up the
+reads load in the cycle before a step, and a bin memory's port registers load
+a write in a cycle that may be a bubble (Template reads and writes, Averager).
 
 Capture FIFO
 ~~~~~~~~~~~~
@@ -442,39 +453,150 @@ cycles after ``hold_write``.
 Averager
 ~~~~~~~~
 
-Bin ``b`` of channel ``c`` lives in SRAM ``bins_<c><l>_<h>`` at address
-``k mod 1024``, where ``l = b mod 2`` and the half ``h = k div 1024``. Each lane
-reads its bin on port A, adds ``e`` and writes the sum on port B three steps
-after the read. On the first averaged record of a run the lane writes ``e``
-without reading.
+Each lane keeps its 2,048 bins in one single-port memory of 1,024 words of 64
+bits (Memories). Lane bin ``k`` is record word ``k`` of the lane, and word
+``j`` holds lane bin ``2j`` in bits 31:0 and lane bin ``2j + 1`` in bits
+63:32. Channel bin ``i``, in the order of the readout stream, is lane
+``i mod 2``, word ``i div 4``, and the high half when ``(i div 2) mod 2`` is
+1. Word ``j`` of lanes 0 and 1 together thus holds channel bins ``4j`` to
+``4j + 3``: lane 0 low, lane 1 low, lane 0 high, lane 1 high.
 
-Port A's registers (``bins_read`` and ``bins_read_address``) load in the cycle
-before each step, when ``next_valid`` is high, with the word that C1 will hold
-just before that step. The read lasts one cycle, so the macro reads each word
-once, at the edge that ends the step. The macro output goes straight into
-``read_data_q`` in the wrapper, which loads in the cycle after the read and
-keeps the word through bubbles. The lane's half mux follows that register. It
-is selected by ``half_last``, which follows ``read_half`` two cycles late, and
-``read_half`` keeps the half of the last read until port A loads again.
-``read_data_q`` shows the bin from the second cycle after the read's step
-until the cycle after the next step. The lane keeps the data of that last
-cycle, and its bin value register takes it at the step after, straight or
-from the capture register after a bubble. The sum is written on port B one
-step later.
+The macro does a read or a write in a cycle, never both. With ``A_REN`` and
+``A_WEN`` high together it writes through, so a read-add-write in one cycle
+would read its own new value. Each lane therefore reads a word once, adds
+both of its errors and writes it back in a later cycle, and it decides in
+every cycle whether its port reads or writes.
 
-Port B writes in the cycle after a step. Port A then holds the word three
-words further on in the record, or four when another step follows at once,
-because port A has then already loaded for that step, and it reads only if
-that cycle is a step. Within a record every word has a new address, and the
-two halves are different macros, so port A and port B never address the same
-word in one cycle. ``sram_bins`` asserts this in simulation and the reference
-model flags it.
+We count the lane's work in averager steps. ``S(k)`` is the cycle of the step
+in which record word ``k`` is in C4, with its error ``e(k)`` in the
+canceller's error register (the sequencer's ``average_write`` and
+``write_word`` describe that word). ``S(2048)`` is the next step after
+``S(2047)``, whatever word it moves. That is a word between records, or the
+next record's word 0 when the records are back to back, and then
+``S(2048)`` is that record's ``S'(0)``. For an averaged record the lane
+works as follows, for each word ``j`` (0 to 1,023):
 
-The readout engine reads the bins on port A while the averager writes
-nothing. A readout read loads port A's registers for one cycle, ahead of any
-averaging read. Its data passes the macro, ``read_data_q`` and the half mux
-into the core's readout register, and reaches ``bin_data`` four cycles after
-``bin_read``.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - work
+     - when
+     - how
+   * - read
+     - in cycle ``S(2j)``, except on the first averaged record of a run
+     - the port registers load the read at the edge that starts ``S(2j)``,
+       from ``next_step`` and the sequencer's flags for the word that the
+       next step puts in C4 (``average_read``, ``read_word``)
+   * - even error
+     - at the edge that ends ``S(2j)``
+     - ``error_low`` takes ``e(2j)``
+   * - odd error
+     - at the edge that ends ``S(2j + 1)``
+     - ``error_high`` takes ``e(2j + 1)``, with the address ``j`` and the
+       first-record flag
+   * - sum
+     - at the edge that ends ``S(2j + 2)``, for ``j = 1023`` the edge that
+       ends ``S(2048)``
+     - ``bins_write_data`` takes ``{rd[63:32] + e(2j+1), rd[31:0] + e(2j)}``
+       with each error sign-extended to 32 bits and ``rd`` from
+       ``read_data_q``, or ``{e(2j+1), e(2j)}`` sign-extended on the first
+       averaged record of a run. The write is then pending
+   * - write
+     - in the first cycle from ``S(2j + 2) + 1`` on that holds no read
+     - the port registers load the write
+
+``read_data_q`` shows word ``j`` from cycle ``S(2j) + 2`` until the next read
+replaces it, which is at ``S(2j + 2) + 2`` at the earliest. ``S(2j + 2)`` is
+at least two cycles after ``S(2j)``, so the sum always sees word ``j``.
+
+At every edge the port registers are set for the next cycle. If that cycle
+holds a read (an averaging read or a readout read), they load the read.
+Otherwise, if a write is pending, they load the write
+(``A_MEN = A_WEN = 1``, ``A_REN = 0``, ``A_ADDR = j``, ``A_DIN`` from
+``bins_write_data``), and the write is no longer pending. Reads fall only in
+the cycles ``S(2j)``, and within a record ``S(2j + 2) + 1`` is a bubble or the
+odd step ``S(2j + 3)``. So within a record the write of word ``j`` lands in
+``S(2j + 2) + 1`` and never waits. Only the record's last word can meet a
+read. ``S(2048) + 1`` holds a read when the next record is averaged, starts
+exactly one word after the last word (one word between the records) and no
+bubble falls between ``S(2048)`` and its ``S'(0)``. The write then goes in
+``S(2048) + 2``, which is a bubble or ``S'(1)`` and never a read, and the next
+record's first write comes at ``S'(2) + 1`` or later, so two writes never
+meet. Whether the last write waits thus depends on where the bubbles fall,
+and so on the phase between ``adc_clk`` and ``core_clk``. The lane decides
+from the next cycle's port and never from the gap between records (design
+review, D1).
+
+For example, take two averaged records with one word between them, and the
+steps of words 2,046 and 2,047 and of the word between in cycles ``c``,
+``c + 1`` and ``c + 2``. Without a bubble after ``c + 2`` the write of word
+1,023 waits a cycle, and with one it goes at once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 25 20 25
+
+   * - cycle
+     - step, no bubble
+     - port, no bubble
+     - step, with the bubble
+     - port, with the bubble
+   * - ``c``
+     - ``S(2046)``
+     - read word 1,023
+     - ``S(2046)``
+     - read word 1,023
+   * - ``c + 1``
+     - ``S(2047)``
+     - write word 1,022
+     - ``S(2047)``
+     - write word 1,022
+   * - ``c + 2``
+     - ``S(2048)``
+     - idle, word 1,023 summed at the end
+     - ``S(2048)``
+     - idle, word 1,023 summed at the end
+   * - ``c + 3``
+     - ``S'(0)``
+     - read word 0, the write waits
+     - bubble
+     - write word 1,023
+   * - ``c + 4``
+     - ``S'(1)``
+     - write word 1,023
+     - ``S'(0)``
+     - read word 0
+   * - ``c + 5``
+     - ``S'(2)``
+     - read word 1
+     - ``S'(1)``
+     - idle
+
+The sequencer's ``busy`` keeps a record in progress until the last write has
+been made. Beside the averaged words in the pipeline it counts the last pair
+from ``S(2047)``, when the odd error is taken, through ``S(2048)``
+(``pair_open``) and the cycle of the write (``write_pending``). A deferred
+write happens only when the next record is averaged, which keeps ``busy``
+high anyway. Release 3.1 made a record's last write in ``S(2047) + 1``, so a
+readout start that waits for a record and the completion of a run come
+``S(2048) - S(2047)`` cycles later than in release 3.1. The readout's end
+follows its stream, which ``host_clk`` paces (tarawa-abc interface, Cycles
+that moved from release 3.1).
+
+The readout engine reads the bins through the same port. No averaging access
+meets it, because a readout starts only once ``busy`` is low and records that
+start in the readout state are not averaged. A request (``bin_read``,
+``bin_channel``, ``bin_index``) with ``bin_index[1:0] = 0`` reads word
+``bin_index[11:2]`` in both lanes of ``bin_channel``, whose port registers
+hold the read in the cycle after ``bin_read``. The other three requests of the word
+read nothing. Every bin reaches ``bin_data`` four cycles after its
+``bin_read``, from ``read_data_q`` of lane ``bin_index[0]``, bits 63:32 when
+``bin_index[1]`` is 1 and bits 31:0 otherwise. When the four requests of a
+word come in four cycles, the next word's read replaces ``read_data_q`` at
+the same edge at which ``bin_data`` takes the word's last bin, so every bin
+comes from its own word. Each lane makes 1,024 reads a readout instead of
+release 3.1's 2,048.
 
 Host link
 ~~~~~~~~~
@@ -550,8 +672,8 @@ is now a term of the gate's enable and the mux is gone.
      - a word of a blank record that adapts is in positions 2 to 5
      - ``update_at[5:1]``
    * - ``averager_active``
-     - an averaged record is in positions 1 to 5 or its last write is
-       pending
+     - an averaged record is in positions 1 to 5, or its last pair or its
+       last write is pending
      - ``busy``
 
 The flags may stay high a word longer than the unit needs, which only lets
@@ -560,7 +682,7 @@ first word in the capture FIFO's output register until its last word has
 left C3, the LMS update while a word that adapts is in its pipeline up to the
 last weight write, and the averager from the read setup of an averaged
 record's first word until its last write has gone. The readout's reads open
-the averager's port A on their own (below).
+the averager's port registers on their own (below).
 
 Gates
 ~~~~~
@@ -568,8 +690,8 @@ Gates
 Every gate is a ``clock_gate`` with ``scan_en`` on its test enable, and its
 enable also holds ``~rst_n``, so that a clock edge clears its registers even
 where the reset net has no falling edge, as in simulation from a random
-start. Registers per lane are counted for lane A0, which has 620 with its two
-bin read data registers (lane A1 has 604, without ``partner_previous``).
+start. Registers per lane are counted for lane A0, which has 616 with its bin
+read data register (lane A1 has 600, without ``partner_previous``).
 
 .. list-table::
    :header-rows: 1
@@ -602,32 +724,49 @@ bin read data registers (lane A1 has 604, without ``partner_previous``).
      - ``lms_step & update``, as before
      - ``weights``
      - 36
-   * - averager ``u_port_a_gate``
-     - ``averager_next_step | readout_read | (|bins_read)``
-     - ``bins_read``, ``bins_read_address``, ``read_half``
-     - 13
-   * - averager ``u_capture_gate``
-     - ``averager_step | step_last | (|bins_write)``
-     - ``step_last``, ``captured``, ``bins_write``
-     - 35
-   * - averager ``u_bin_gate``
-     - ``averager_step``
-     - ``bin_value``
-     - 32
-   * - averager ``u_port_b_gate``
-     - ``averager_step & average_write``
-     - ``bins_write_address``, ``bins_write_data``
-     - 42
-   * - ``u_read_data_gate`` in each ``sram_bins``
-     - ``read_taken``, the macro read at the last edge
-     - ``read_data_q``
-     - 2 x 32
 
-Four registers of a lane run on the ungated clock: ``half_last`` and the two
-wrappers' ``read_taken``. So 616 of lane A0's 620 flip-flops sit behind a
-gate, 549 of them behind the new ones. The canceller's two new gates hold 30%
-of the lane's flip-flops, the LMS update's 28%, the averager's four 20% and
-the bin read data gates 10%.
+Release 4.0 redid the averager's gates for its schedule. Each register group
+has a gate of its own with its own load condition, so that no register loads
+on a wider enable than it needs. In the lane ``step`` and ``next_step`` are
+``averager_step`` and ``averager_next_step``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 20 42
+
+   * - register group
+     - width
+     - gate
+     - load condition
+   * - port registers ``bins_read``, ``bins_write``, ``bins_address``
+     - 12
+     - ``u_port_gate``
+     - a read in the next cycle (``readout_read``, or ``next_step`` when
+       the next step puts in C4 an even word of an averaged record other
+       than the run's first), a pending write, or an access to end
+       (``bins_read`` or ``bins_write`` set)
+   * - even error ``error_low``
+     - 16
+     - ``u_low_gate``
+     - ``step & average_write & ~write_word[0]``, the step ``S(2j)``
+   * - odd error ``error_high``, ``write_address``, ``write_first``
+     - 27
+     - ``u_high_gate``
+     - ``step & average_write & write_word[0]``, the step ``S(2j + 1)``
+   * - write data ``bins_write_data``
+     - 64
+     - ``u_write_data_gate``
+     - ``step & pair_open``, the step ``S(2j + 2)`` that follows an odd error
+   * - ``read_data_q`` in ``sram_bins``
+     - 64
+     - ``u_read_data_gate``
+     - ``read_taken``, the macro read at the last edge
+
+Three registers of a lane run on the ungated clock: the averager's
+``pair_open`` and ``write_waiting`` and the wrapper's ``read_taken``. So 613
+of lane A0's 616 flip-flops sit behind a gate. The canceller's step and
+capture gates hold 31% of the lane's flip-flops, the LMS update's step gate
+28%, the averager's four gates 19% and the bin read data gate 10%.
 
 Outside the lanes, four register groups of the readout and the template
 writes idle nearly all the time and have gates of their own, and so has each
@@ -664,18 +803,22 @@ template macro's read data register:
 
 The sequencer's word facts, the capture FIFO and the rest of the host link
 keep the clocks that they had in release 3.0. The settings registers idle as
-well, but their block is left as it is. In all the chip has 82 clock gates
-(38 in release 3.0) and 4,520 flip-flops (4,501): ``record_at``, the three
-flags, ``read_taken`` in the 12 wrappers and ``read_half`` in each lane are
-new, and the averager's ``readout_owner`` is gone.
+well, but their block is left as it is. Release 3.1 had 82 clock gates (38 in
+release 3.0) and 4,520 flip-flops. Release 4.0 has four bin wrappers instead
+of eight, so 78 clock gates, and 4,508 flip-flops, because each lane's
+averager and bin wrapper hold four fewer and the readout's bin select and the
+sequencer's ``pair_open`` four more.
 
 Why the pins do not change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A gated register loads at some of the edges at which it loaded in release
-3.0. For each unit we show that every value that a pin or a kept register
-(the weights, the baseline and the bins) can read was loaded at an edge where
-the gate is open, from inputs that are the same as in release 3.0.
+3.0. For the canceller and the LMS update, which release 4.0 keeps as release
+3.1 has them, we show that every value that a pin or a kept register (the
+weights, the baseline and the bins) can read was loaded at an edge where the
+gate is open, from inputs that are the same as in release 3.0. The averager
+of release 4.0 has no ungated form, and its gates are shown against its own
+schedule.
 
 Canceller. A record word passes from the capture FIFO's output register into
 ``code_read`` and on to ``error`` in six steps, and ``canceller_active`` is
@@ -686,9 +829,9 @@ and the next, ``own_current`` loads the samples of the two words before the
 record, which are 0 because they lie outside the record or past word 511. So
 the partner's previous sample, which lane 0 takes at the end of the first
 word's stage T, is 0 as in release 3.0. After the last word has left C3, each
-register keeps the value of a record word or of a word just after it. Port B
-reads ``error`` at the next step, when it still holds the last word's error,
-and the next record overwrites the rest before it reads them. The
+register keeps the value of a record word or of a word just after it. The
+averager takes ``error`` at the last word's C4 step, when it still holds that
+word's error, and the next record overwrites the rest before it reads them. The
 baseline and weights load under their own gates, as before.
 
 Stage T's capture is the case that a gate on the step alone gets wrong. Take
@@ -710,23 +853,18 @@ because the word's flag is in ``update_at`` from its T step on. Outside these
 words the pipeline registers keep old values, which the weights never take,
 since the weight gate opens only with ``update``.
 
-Averager. Port A loads in the cycle before a step, which can be a bubble.
-A gate on the step would leave port A at word ``k + 1`` when ``k + 2`` steps
-after a bubble, and the lane would add ``e(k + 2)`` into another bin, so the
-port A gate opens on ``averager_next_step``. A read lasts one cycle: port A
-clears ``bins_read`` in the next cycle unless it loads again, and the gate
-stays open while ``bins_read`` is set. ``read_data_q`` loads in the cycle
-after each read, and since the macro's output holds between reads, it shows
-in every cycle what release 3.0's register showed, where the macro read the
-same word again in every bubble. ``half_last`` follows ``read_half``, which
-holds the half of the last read through the bubbles as ``bins_read[1]`` did.
-The capture register and ``step_last`` follow the same rule as stage T's, and
-``bin_value`` loads at every averager step, so the bin value of each averaged
-word is taken from its own read. Port B's strobe clears in the cycle after
-its step, and ``u_capture_gate`` stays open until it has. The readout's reads
-open port A through ``readout_read`` and clear through ``bins_read``, as
-before, and never meet averaging reads, because a readout starts only once
-the sequencer is no longer busy.
+Averager. ``error_low`` loads at ``S(2j)`` and ``error_high`` at
+``S(2j + 1)``, and the sum reads both at the end of ``S(2j + 2)``. The next
+even error loads at that same edge and the next odd one a step later, so the
+sum always sees its own pair. ``bins_write_data`` loads at ``S(2j + 2)`` and
+goes to the macro in the cycle of the write, one or two cycles later, before
+the next sum. The port registers load a read in the cycle before a step, which
+can be a bubble, so their gate opens on ``next_step`` and not on the step (the
+port A case of release 3.1, design review P1). It also opens for a pending
+write and while ``bins_read`` or ``bins_write`` is set, so that each access
+lasts one cycle. ``read_data_q`` loads in the cycle after each read and holds
+the word through bubbles, as the macro's output does. The readout's reads
+open the port registers through ``readout_read``.
 
 Readout and template words. Each of these registers loads only under the
 condition that its gate now takes, so it holds exactly what it held in
@@ -735,9 +873,10 @@ release 3.0.
 Operand isolation
 ~~~~~~~~~~~~~~~~~
 
-The canceller's error moves with every word of every record, so the averager
-takes it into its port B adder only while ``average_write`` is set, and the
-32-bit adder is still in records that are not averaged. The canceller's
+The canceller's error moves with every word of every record, but the
+averager's two 32-bit adders take it only from ``error_low`` and
+``error_high``, which load at averaged steps alone, so the adders are still
+in records that are not averaged. The canceller's
 multipliers and carry networks and the LMS update's trees take only gated
 registers and the weights, so they are still outside their units' work
 without more. The baseline update's shift and adder move with the error in
@@ -751,10 +890,10 @@ Enables, placement and timing
 
 Every enable path starts at a flip-flop: the sequencer's flags, ``step`` (the
 capture FIFO's output register), ``update_at[5]``, ``averaged_at[5]``,
-``step_last``, ``bins_read``, ``bins_write``, ``read_taken``,
+``step_last``, ``pair_open``, ``bins_read``, ``bins_write``, ``read_taken``,
 ``readout_pending[2]``, ``bin_data_valid``, ``readout_start``, the readout
 state and the command FIFO's output register, with an AND, an OR or a small
-compare behind it. The port A gate also takes ``next_step``, which the
+compare behind it. The port gate also takes ``next_step``, which the
 capture FIFO forms by comparing its pointer registers, and ``readout_read``,
 which is ``bin_read`` and the lane decode. A gate near its group's root sees
 the clock up to about 2 ns before its flip-flops, so each enable is budgeted
@@ -764,8 +903,8 @@ holds.
 The read data gates sit at their macro's own clock tap, so the macro and its
 read data register still part where release 3.0 has them. A gate higher in
 the tree would add early derate on the register's branch and late derate on
-the macro's, about 0.15 ns, and leave about 0.40 ns after the two-port read
-instead of 0.50 ns (SRAM reads). The tree builder takes each gate as the root
+the macro's, about 0.15 ns, and leave about 0.51 ns after the bin read
+instead of 0.66 ns (SRAM reads and writes). The tree builder takes each gate as the root
 of its group, so the tree below a closed gate stops. Insertion stays within
 3.5 ns and skew within 0.6 ns with the gates in, for each domain and each
 gated group.
@@ -774,183 +913,38 @@ Shift mode, the four scan chains and their number are kept. The new
 flip-flops are scan flip-flops stitched like the others, and every new gate
 passes the clock while ``scan_en`` is high.
 
-Showing that nothing changed at the pins
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Checking the pins against the previous release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked bench runs on release 3.1 as it did on release 3.0. Beside it, two
-checks compare release 3.1 with release 3.0 directly. A simulation runs both
-chips side by side on random traffic (``make release_compare``), and a proof
-for each lane unit shows that no value a gate freezes is ever read
-(``make gating_proofs``).
+The locked bench runs on every release. Release 3.1 was also compared with
+release 3.0 at every output pin, cycle for cycle, on random traffic with a
+bubble forced after each step, and each lane unit of release 3.1 was proved
+by k-induction to agree with release 3.0's wherever a pin or a kept register
+reads it (release 3.1's specification, Showing that nothing changed at the
+pins). The canceller and the LMS update of release 4.0 are those units
+unchanged.
 
-The comparison reads release 3.0's RTL from commit 91acc42 with every module
-name suffixed ``_r30`` and puts its top beside release 3.1's, on the same
-input pins. Every output pin (``rd_clk``, ``rd_valid``, ``rd_data``,
-``host_ready`` and ``host_error``) is compared in the middle of each
-``host_clk`` phase and each ``core_clk`` cycle, and 1 ps after any change on
-either side, from the first rise of ``rst_n`` on. The first difference stops
-the run with an error that names the pin, the time and both values.
+Release 4.0 is compared with release 3.1 in the same way
+(``make release_compare``). The comparison reads release 3.1's RTL from its
+commit with its modules renamed and runs both chips side by side from one
+random start state, at 8.0 and 9.708 ns. Its traffic adds records 0 to 3
+words apart, with a FIFO bubble forced before and after the new record's
+first step and between ``S(2047)`` and ``S(2048)``, and it steps events one
+cycle at a time across the readout's start and end: a bad packet, an ignored
+push, a push that starts a run and a readout request while a run is in
+progress. It allows exactly the moves that the interface document lists, by
+``D = S(2048) - S(2047)`` cycles taken from release 4.0's own steps, together
+with the header counts, ``host_error`` level and run start that an event in
+the moved window changes. Any other difference fails the run. Its controls
+(``make release_compare_controls``) write a cycle early or a cycle late,
+decide the deferral from the gap between records, or move the readout start
+a cycle more than allowed, and each must fail.
 
-Both chips start from the simulator's two-state random state with one seed.
-The simulator draws each instance on its own, so at time 0 the testbench
-copies release 3.0's draw into release 3.1 for every register and memory
-word that both hold under the same name and width: 372 registers and the
-words of all 12 macros. Release 3.1's new registers (``read_taken`` in each
-SRAM wrapper, ``read_half`` in each lane, ``record_at`` and the three
-activity flags) keep their own draw, and release 3.0's ``readout_owner`` has
-no counterpart. So the two chips start the same in every register that both
-have.
-
-The traffic is random by seed:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - input
-     - traffic
-   * - ADC words
-     - records of 2,048 words, about 40% of them blank, of either mode, with
-       codes around 128 and noise of 0 to 127 codes, and a push inside one
-       record in four. Between two records come 0 to 11 idle words, offsets
-       not yet covered first, or 12 to 400.
-   * - ``adc_clk``
-     - 10 ns, with stretches of half a core period to one and a half aimed
-       at words that still lack a bubble, and a few random stretches and
-       pauses of up to 50 ns
-   * - packets
-     - STEP, QUIET, COUNT (N mostly 1 to 25), HOLD with random payload bits,
-       runs of 4 to 32 TEMPLATE words, bad packets, and a READOUT every 0.4
-       to 1.0 ms and at random
-   * - resets
-     - every 0.2 to 0.5 ms, inside a record, with ``rst_n`` low for 40 ns. In
-       turn all three domains together, and each domain alone with its clock
-       stopped before ``rst_n`` falls and restarted up to 0.3 us after it
-       rises
-
-Bubbles decide what a gate on the step alone gets wrong (Why the pins do not
-change, and the design review's P1). The capture path holds each word for
-three ``adc_clk`` edges before the FIFO takes it, so a stretch before word
-``w + 4`` delays the write of word ``w + 1`` and puts a bubble right after the
-step of word ``w``. The testbench counts, on release 3.0's own signals, every
-bubble that follows two steps in a row, by record word. A run goes on until
-every item below is covered and at least 2 ms have passed, and fails if that
-has not happened by 12 ms.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - item
-     - required
-   * - records
-     - blank with the tap hold off and on, and averaged with it off and on,
-       each back to back (the push on the word after word 2,047) and apart
-       (12 idle words or more), and normal records that are not averaged
-   * - drains
-     - a record start 0 to 11 words after the last word of a blank record
-       with the hold off, one with it on, an averaged record and a record
-       that is not averaged
-   * - bubbles
-     - after two steps, after each template word 0 to 511 and after each word
-       0 to 2,047 of an averaged record
-   * - resets
-     - each of the four kinds inside a record
-   * - others
-     - a whole readout, the first record of a run, a packet of each kind, a
-       bad packet and a push inside a record
-
-``make release_compare`` runs seeds 1 to 4 at 8.0 ns and at 9.708 ns, four
-runs at a time, in about 4 minutes. At 9.708 ns the core has a bubble in only
-about one cycle in 34, so there the aimed stretches give nearly all of them.
-
-Each proof holds one unit of release 3.0 and of release 3.1, each behind its
-own record sequencer, on the same inputs: lane 0's averager with its two bin
-wrappers, lanes 0 and 1 of the canceller with the template wrappers of both
-modes, and lanes 0 and 1 of the LMS update. Release 3.1's unit takes the
-qualified steps that ``tarawa_core`` forms. The macros' outputs are modelled
-for both releases together. A read of the word that the output already
-holds, with no write to it since, returns it again, and any other read
-returns a free word, which release 3.1 shares with release 3.0 when both read
-the same word in the same cycle. The clock gates become enables, so each
-solver step is a ``core_clk`` cycle, and SBY proves the statements with
-smtbmc and z3 by k-induction of depth 8. The proofs assume:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - assumption
-     - from
-   * - the core domain's reset is low over the first clock edge
-     - Resets (interface)
-   * - ``step``, ``word_push`` and ``word_mode`` equal ``next_step`` and
-       ``next_word``'s bits of the cycle before, and all are 0 in reset
-     - the capture FIFO's output register (Capture FIFO)
-   * - bin reads come only in the readout state
-     - the readout engine reads between ``readout_start`` and
-       ``readout_done``, and a readout starts only when no averaged word is
-       in the pipeline
-   * - both releases power up with the same macro outputs, read data
-       registers and macro control registers, which take no reset before the
-       first edge
-     - the same start as in the comparison
-   * - the weights are the same at every edge (canceller), the taps and a
-       record word's error in C3 are (LMS update), and an averaged word's
-       error is (averager)
-     - the other proofs
-   * - release 3.1's products and new weights equal release 3.0's wherever
-       their operands do, since the proofs cut them
-     - each is a function of its operands alone
-
-``scan_en`` and ``test_mode`` are low. Every other input is free in every
-cycle: the settings, template words, readout requests and their end, pushes,
-bubbles, later resets and the sample codes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - unit
-     - proved for every cycle after the first reset edge
-   * - canceller
-     - the taps, the partner's sample, the products and the baselines are
-       equal. A record word's codes, residual, ``kb`` and ``error_next`` are
-       equal in every position that it holds, and its ``error`` in C3's
-       register
-   * - LMS update
-     - the weights are equal
-   * - averager
-     - port B's strobe is equal, and its address and data whenever it
-       writes. The readout data are equal wherever the core takes them, and
-       no cycle reads and writes one bin word
-
-With the statements, each proof holds facts that make them inductive: both
-sequencers hold the same registers, the activity flags follow release 3.0's
-state, word indexes follow each other down the pipeline, the taps are zero
-outside template words, and port A and the capture registers hold the words
-that the pipeline says. Each also runs on both sequencers with records of
-eight words, where the controls look for counterexamples.
-
-Each check is seen to fail on a wrong gate enable.
-``make release_compare_controls`` applies each patch of
-``tests/release_compare/controls`` to a copy of ``rtl/`` (stage T's capture
-gate without ``step_last``, port A's gate on the step, the canceller's flag
-without the look-ahead) and passes only if every run ends in a pin
-difference. ``make gating_proof_controls`` applies each patch of
-``formal/gating/controls`` (the first two, and the LMS update's flag without
-stage T) and passes only if its unit's proof fails on full records and ends
-in a counterexample of a statement on records of eight words.
-
-Neither check covers test mode, scan shift or the netlist. The comparison
-runs the RTL with zero delays and with edges of different clocks never
-meeting, so clock gate timing and glitches are left to sign-off's timing and
-equivalence. It covers only what the random traffic reached, which the
-counts above report. The proofs cover lanes 0 and 1 of channel A, whose
-modules channel B repeats on its own data, and release 3.1's qualified steps
-as the harness forms them from ``tarawa_core``. The gates of the readout
-and the template words (header words, template word, return data and
-``bin_data``) are in the comparison alone.
+The averager port proof covers what a simulation can miss. With bubbles
+anywhere and records at every gap, it shows on ``averager_lane`` that no bin
+macro reads and writes in one cycle, and that each word of an averaged record
+is written once, after its read, with the read data and both errors summed.
+``sram_bins`` asserts the first in every simulation.
 
 Clocks, modes and resets
 ------------------------
@@ -966,7 +960,7 @@ Clocks, modes and resets
    * - core_clk
      - pad next to the south-west corner
      - 8.0 ns or 9.708 ns by grade (func), 40 ns (shift)
-     - core domain, all 12 SRAMs
+     - core domain, all 8 SRAMs
    * - adc_clk
      - west pad next to the north-west corner
      - 10 ns
@@ -1086,80 +1080,86 @@ Memories
    * - ``tmpl_a_0``, ``tmpl_a_1``, ``tmpl_b_0``, ``tmpl_b_1``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - template of channel a or b in mode 0 or 1, ``t[2k]`` in bits 15:0 and ``t[2k+1]`` in 31:16 of word ``k``
-   * - ``bins_a0_0`` to ``bins_b1_1``
-     - RM_IHPSG13_2P_1024x32_c2_bm_bist
-     - bins by channel, lane and half
+   * - ``bins_a0``, ``bins_a1``, ``bins_b0``, ``bins_b1``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - bins of lane A0, A1, B0 or B1, lane bin ``2j`` in bits 31:0 and ``2j+1`` in 63:32 of word ``j``
 
 The names are those of the wrapper instances, and the macro inside each is
-``u_macro``. Access at the slow corner is about 7.5 ns (two-port) and 6.5 ns
-(single-port) of the 8.0 ns period, so the data out goes straight into a
-register at the macro's data pins (Timing). That register is ``read_data_q``
+``u_macro``. Release 3.1 keeps its bins in eight two-port 1024x32 macros
+(``bins_a0_0`` to ``bins_b1_1``, by channel, lane and half of the record),
+which read on port A and write on port B in the same cycle. Release 4.0 has
+one single-port 1024x64 macro a lane. It holds the lane's 2,048 bins in
+784.48 x 336.46 um (263,946 um2), about the area of one two-port 1024x32 that
+holds 1,024, and reads or writes in a cycle, never both (Averager). Its
+address, enable and clock tables are those of the two-port macro's port A,
+and a write with ``A_REN`` low leaves ``A_DOUT`` as it was. At the typical
+corner a 64-bit read takes 91.8 pJ and a write 110.9 pJ, about what two
+two-port accesses took.
+
+Access at the slow corner is about 7.4 ns (bins) and 6.5 ns (templates) of
+the 8.0 ns period, so the data out goes straight into a register at the
+macro's data pins (Timing). That register is ``read_data_q``
 in each wrapper. It has no reset and no mux in front, and loads through the
 wrapper's clock gate ``u_read_data_gate`` in the cycle after each read, and
 every read is set up a cycle early to make up for it (Template reads and
 writes, Averager). The macro's output holds between reads (a write leaves it
 as it was), so the register shows in every cycle what it would show if it
-loaded in every cycle. BIST inputs are tied off,
-``A_DLY`` and ``B_DLY`` are tied to 1, and the bit masks are all ones except
-for template half-word writes.
-The wrappers hold the memory enables low while ``test_mode`` is high. All
-signal pins of both macros are on Metal2 along one long edge.
+loaded in every cycle. BIST inputs are tied off, ``A_DLY`` is tied to 1, and
+the bit masks are all ones except for template half-word writes. The
+wrappers hold the memory enables low while ``test_mode`` is high. All signal
+pins of both macros are on Metal2 along one long edge.
 
 Floorplan
 ---------
 
-Macro area is 8 x 264,167 + 4 x 79,720 = 2.432 mm2. With about 0.55 mm2 of
-cells, 52% utilization gives a core of 5.74 mm2, about 2,395 um square. The
-ring needs 320 um a side (seal ring offset 70, bond pad 70, I/O cell 180) and
-about 50 um for the core ring, so the die is about 3,135 um square. Twenty
-80 um pads a side fill 1,600 of the 2,495 um between the corners.
-
-At RTL freeze the outline was derived again from the routed layout, which held
-624,965 um2 of standard cells (tree, repair and hold buffers included) and the
-2,432,218 um2 of SRAMs. At 52% that needs 5.88 mm2, so the core is now 2,430 um
-square and the die 3,170 um. The extra 35 um goes to the west strip, because
-the macros are placed from the east and north edges. The routed layout on that
-outline reads 51.8% (RTL freeze record in runs/).
-
-The 125 MHz grade has more logic (the exact LMS form, the SRAM read registers
-and a faster tree), so its outline was derived once more at its RTL freeze.
-``make outline`` takes the standard-cell area of a routed layout of the frozen
-RTL and sizes the core so that it fills 52% of the rows, which gave a core of
-2,480 um and a die of 3,220 um. The extra 50 um again goes to the west strip,
-and the pads keep their order and sides with the pitch following the die.
-The utilization check holds the routed layout between 51.5 and 52.0%.
+Macro area is 4 x 263,946 + 4 x 79,720 = 1.375 mm2, against release 3.1's
+2.432 mm2. Release 3.1's routed layout holds about 0.723 mm2 of standard cells
+and spares. At 52% utilization the core needs (1.375 + 0.723) / 0.52 =
+4.03 mm2, about 2,008 um square. The ring needs 320 um a side (seal ring
+offset 70, bond pad 70, I/O cell 180) and about 50 um for the core ring, so
+the die is about 2,748 um square and 7.55 mm2, 27% under release 3.1's
+10.37 mm2 and inside the level's 7,776,300 um2. These are the plan's figures.
+``make outline`` derives the outline from a routed layout of the frozen RTL,
+sizing the core so that cells and macros fill 52% of it, and the utilization
+check holds the routed layout between 51.5 and 52.0%.
 
 .. code-block:: text
 
-                north: adc_b port registers, adc_clk trunk
-       +----+-----------------------------------------------+
-       |port| tmpl_b pair   | bins_b0_0 R0  | bins_b1_0 R0  | e
-     w |regs| canceller B ->| averager B channel  ->        | a  host link,
-     e |    | lms B         | bins_b0_1 MX  | bins_b1_1 MX  | s  readout,
-     s |FIFO|---------------+---------------+---------------| t  DDR out
-     t |    | tmpl_a pair   | bins_a0_1 R0  | bins_a1_1 R0  |
-       |    | canceller A ->| averager A channel  ->        |
-       |    | lms A         | bins_a0_0 MX  | bins_a1_0 MX  |
-       +----+-----------------------------------------------+
-            south: core_clk entry, sequencer, reset and test control
+                  north: adc_b port registers, adc_clk trunk
+        +------+-----------------------------+---------------+-----+
+        | FIFO | tmpl_b pair, canceller B,   | bins_b1   R0  |     |
+      w |------| lms B ->                    | averager B -> |  e  |
+      e |      |                             | bins_b0   MX  |  a  | host link,
+      s | port |-----------------------------+---------------|  s  | readout,
+      t | regs | tmpl_a pair, canceller A,   | bins_a1   R0  |  t  | DDR out
+        |  A   | lms A ->                    | averager A -> |     |
+        |      | sequencer, reset control    | bins_a0   MX  |     |
+        +------+-----------------------------+---------------+-----+
+             south: core_clk entry, push/blank/mode registers, test control
 
-The bins form a block of two columns and four rows in the north-east of the
-core. Rows face each other in pairs, so that each averager channel (about
-150 um) has the pin edges of the four macros of one channel on both sides, lane
-0 on the left and lane 1 on the right. A 100 um channel between the two columns
-carries the ``core_clk`` trunk and its buffers. The short macro edges carry no
-pins, so they get no halo in that channel.
+The four bin macros form one column on the east side of the core. Each
+channel's pair faces across its averager channel (about 150 um), lane 0 below
+and lane 1 above, with channel A to the south and channel B to the north. The
+two pairs stand back to back, 40 um apart. The short macro edges carry no
+pins.
 
-Across the core the widths add up as west strip 629, halo 40, macro 685.49,
-channel 100, macro 685.49, halo 40 and east strip 250, which is 2,430 um. Up
-the core, four macros (1,541.5 um), two averager channels (300), the
-back-to-back gap (40) and the outer halos (80) leave about 465 um for the north
-strip (about 130) and the south strip (about 335). Signal routing over a macro
-is only possible on Metal5, which runs horizontally, so nothing crosses a row
-vertically. The west strip holds the port registers of channel A at their pads,
-the capture FIFO, and per channel the template pair, canceller and LMS update,
-at the west mouth of its averager channel. A template macro with its
-halos takes 497 um of the strip's 629.
+Across the core the widths add up as west strip, halo 40, macro 784.48, halo
+40 and east strip 250, which leaves the west strip about 890 um of the
+2,008 um. Up the core, four macros (1,345.8 um), two averager channels (300),
+the back-to-back gap (40) and the outer halos (80) leave about 240 um for the
+north and south strips. That is too little for the sequencer and reset
+control, so they sit at the west strip's south end, beside the push, blank
+and mode registers at the south-west corner, and the south strip keeps the
+``core_clk`` entry and the test control. Channel A's port registers run along
+the whole west edge with their pads, and the capture FIFO sits at the
+north-west corner, where they meet channel B's port registers from the north
+edge. The west strip holds per channel the template pair, canceller and LMS
+update, at the west mouth of its averager channel, as in release 3.1. A
+template macro with its halos takes 497 um of the strip's 890. Signal routing
+over a macro is only possible on Metal5, which runs horizontally, so no wire
+crosses the column vertically. The floorplan script derives every width and
+position from the outline and the macros' sizes, and the widths given here
+are the plan's.
 
 We first meant each lane's LMS update to sit right beside its canceller. The
 placer puts it where its own paths pull it instead, between the canceller,
@@ -1238,12 +1238,12 @@ hand beside their pads, and of the readout output cluster beside the DDR
 pads. The targets are, in this order:
 
 1. a line along every band between two macros that is narrower than the pitch
-   of 500 um, one island a pitch: the two averager channels, the column
-   channel beside each bins row and the mouth between each template pair;
+   of 500 um, one island a pitch: the two averager channels and the mouth
+   between each template pair;
 2. a staggered grid of that pitch over the rest of the core, alternate lines
    offset by half a pitch;
 3. the row points farthest from any island, one at a time, until the reach
-   meets the aim of 300 um or the budget of 44 islands is spent;
+   meets the aim of 300 um or the island budget is spent;
 4. moves of the grid or gap island nearest to the farthest row point, part
    of the way towards it, kept while they shorten the reach.
 
@@ -1262,10 +1262,10 @@ filling put twelve islands at the edges, farthest from every register, and
 the ``core_clk`` tree came out four levels deeper and 0.9 ns longer (runs/,
 spare cells).
 
-Release 1.0 routed at 51.85% utilization, layouts vary by about 0.07 point,
-and the tap hold adds about 150 um2, which leaves about 5,500 um2 under the
-52% that fixed the outline. 42 islands take 5,334 um2, and the 44 of the
-125 MHz grade take 5,588 um2. The reach is measured
+The island budget is the headroom that the routed layout leaves under the 52%
+that fixes the outline. On release 3.1's core that was 44 islands
+(5,588 um2), and on the smaller core of release 4.0 it is set again from the
+layout. The reach is measured
 on the final layout as the largest Manhattan distance from a logic cell of
 the core to the centre of its nearest island, and is reported with the region
 that sets it.
@@ -1287,8 +1287,13 @@ cells is our own as well (``flow/device_fill.py``).
 Pads
 ----
 
-Each edge has 20 pad slots. Inputs use ``sg13g2_IOPadIn`` and outputs the 30 mA
-pad. The order is listed from the corner named.
+Each edge has 20 pad slots. The ring takes 320 um at each end of an edge,
+which on the plan's 2,748 um die leaves 2,108 um between the corners and a pad
+pitch of about 105 um (129 um in release 3.1). Twenty 80 um pads side by side
+would need a die of only about 2,240 um, so the die is still set by its core.
+The order and sides are release 3.1's, and the bonding diagram is drawn from
+the new pitch. Inputs use ``sg13g2_IOPadIn`` and outputs the 30 mA pad. The
+order is listed from the corner named.
 
 .. list-table::
    :header-rows: 1
@@ -1325,8 +1330,8 @@ taps near the pad had to be delayed by 2.2 ns to match the far ones. The chip
 therefore uses the tree builder's tree from the pad, with the limits below,
 and the trunk stays in the flow as a switch that is off. The
 SRAM clock pins are tapped earlier than the flops by the macro's internal clock
-delay, which we take from the Liberty hold time of its data pins (two-port
-1.03 ns slow and 0.40 ns fast, single-port 0.91 and 0.36 ns). That keeps skew
+delay, which we take from the Liberty hold time of its data pins (bin macros
+1.05 ns slow and 0.41 ns fast, template macros 0.91 and 0.36 ns). That keeps skew
 under 0.6 ns counting the internal delay, gives the read path that much more
 time, and meets hold at the SRAM inputs with few buffers. Insertion from the
 pad is held under 3.5 ns at the slow corner.
@@ -1380,12 +1385,12 @@ flip-flop's setup of 0.30 ns.
      - slow corner at 8.0 ns
    * - register to register
      - 8.0 - 0.3 uncertainty - 5% derate - scan flop setup leaves about 6.8 ns for clock-to-output and logic
-   * - two-port read
-     - 0.50 ns for wire after the macro's derated read, into a register at its data pins
-   * - single-port read
+   * - bin read
+     - 0.66 ns for wire after the macro's derated read, into a register at its data pins
+   * - template read
      - 1.43 ns for wire after the macro's derated read, into a register at its data pins, with the muxes after that register
    * - flop to SRAM
-     - 8.0 - 1.03 lead - 0.97 enable setup - 0.3 = 5.7 ns before derate, for a register and wire
+     - 8.0 - 1.05 lead - 0.97 enable setup - 0.3 = 5.7 ns before derate, for a register and wire
    * - weight loop
      - four stages, C1 to C4
    * - baseline loop
@@ -1431,38 +1436,88 @@ loop already has a shift by ``15 - kb``. The path from ``r`` into
 and the baseline loop keeps its single register. C2 takes the prediction and
 the residual in one carry network instead of two adds in a row.
 
-SRAM reads
-~~~~~~~~~~
+SRAM reads and writes
+~~~~~~~~~~~~~~~~~~~~~
 
-The two-port macro reads in 7.50 ns from its clock pin at the slow corner, at
-the 0.22 ns clock slew target and a light load, or 7.88 ns with the 5% derate.
-Its clock pin is tapped 1.03 ns ahead of the flip-flops (Clock trees), and
-the early derate on the flip-flops' longer branch takes about 0.05 ns of that
-lead. The read data therefore has 8.0 + 0.98 - 7.88 - 0.3 - 0.30 = 0.50 ns
-for wire and any gate in front of its register. The single-port macro reads in
-6.51 ns, 6.84 ns derated, with a lead of 0.91 ns, which leaves 8.0 + 0.87 -
-6.84 - 0.3 - 0.30 = 1.43 ns. Release 2.0 put a mode mux, a capture mux, a valid
-gate and a step mux (about 1.13 ns) and the Booth recoding of ``t`` (about
-0.4 ns) behind the template read, which would miss by 0.1 ns before any wire.
+The template macro reads in 6.51 ns from its clock pin at the slow corner, at
+the 0.22 ns clock slew target and a light load, or 6.84 ns with the 5%
+derate. Its clock pin is tapped 0.91 ns ahead of the flip-flops (Clock
+trees), and the early derate on the flip-flops' longer branch takes about
+0.04 ns of that lead. The read data therefore has 8.0 + 0.87 - 6.84 - 0.3 -
+0.30 = 1.43 ns for wire and any gate in front of its register. Release 2.0
+put a mode mux, a capture mux, a valid gate and a step mux (about 1.13 ns)
+and the Booth recoding of ``t`` (about 0.4 ns) behind the template read,
+which would miss by 0.1 ns before any wire. Release 3.1's two-port bin macro
+read in 7.50 ns and left 0.50 ns in the same way.
 
 Each macro's read data therefore goes into ``read_data_q``, a register that
 sits at its data pins and takes the output directly, and every mux and gate
 comes after that register. It keeps a word through bubbles on a gated clock
 rather than through a mux, and every read is set up a cycle earlier to make
 up for it. The template reads take their address from the capture FIFO's
-next word, and the bin reads load port A's
-registers in the cycle before their step. ``read_data_q`` therefore shows each
-word's data in the cycles in which a macro output used directly would show it
-(Template reads and writes, Averager). Hold at the fast corner on
-these paths is met by the clock lead. It must not be repaired with buffers on
-the read wires, which have no setup margin to give.
+next word, and the bin reads load the port registers in the cycle before
+their step. ``read_data_q`` therefore shows each word's data in the cycles in
+which a macro output used directly would show it (Template reads and writes,
+Averager). Hold at the fast corner on these paths is met by the clock lead.
+It must not be repaired with buffers on the read wires, which have no setup
+margin to give.
 
-The paths from flip-flops into the macros lose the lead instead, and have
-5.7 ns before derate for a register and wire. The wrappers' control registers
-drive the macro pins directly. The template address reaches those registers
-from ``next_valid`` and ``next_word`` through the sequencer's look-ahead. The
-part that starts at the FIFO's entries is launched by ``adc_clk`` and is held
-to the crossing bound of 8.0 ns.
+The paths from flip-flops into the macros lose the lead instead. The
+wrappers' control registers drive the macro pins through the test-mode gates
+alone. The template address reaches those registers from ``next_valid`` and
+``next_word`` through the sequencer's look-ahead. The part that starts at the
+FIFO's entries is launched by ``adc_clk`` and is held to the crossing bound of
+8.0 ns.
+
+The bin macro's paths are budgeted from the kit's Liberty of
+RM_IHPSG13_1P_1024x64_c2_bm_bist. At the slow corner we take each table at a
+clock slew of 0.192 ns, the index just under the tree's 0.22 ns target, and a
+pin slew of 0.1072 ns, for a register near the pins on a short wire. The read
+is taken at 0.0100 pF on its later (rising) edge, 7.364 ns, and interpolated
+to 0.22 ns of clock slew, 7.37 ns or 7.74 ns derated. At the fast corner we
+take a clock slew of 0.112 ns and a pin slew of 0.0656 ns, and the read at
+0.0100 pF on its earlier (falling) edge, 2.67 ns. The clock pin leads by the
+macro's own data hold time at the tables' first entry, 1.05 ns slow and
+0.41 ns fast, about the two-port macro's 1.03 and 0.40 ns. At the macro's
+inputs the hold margins below leave out the launching register's
+clock-to-output.
+
+.. list-table:: Bin paths at 8.0 ns
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - path
+     - slow corner, setup
+     - fast corner, hold
+   * - macro clock pin to ``read_data_q``
+     - 8.0 + 1.05 - 0.05 - 7.74 - 0.3 - 0.30 = 0.66 ns for wire
+     - 2.67 - 0.41 - 0.05 = 2.21 ns over the register's hold
+   * - ``read_data_q`` and the errors through the two 32-bit adders into
+       ``bins_write_data``
+     - register to register, about 6.8 ns for clock-to-output, one add and
+       wire
+     - an ordinary register path
+   * - port registers to ``A_MEN``, ``A_WEN``, ``A_REN``
+     - setup 0.36 ns at most, 8.0 - 1.05 - 0.36 - 0.3 = 6.29 ns before
+       derate
+     - hold 0.22 ns at most, 0.41 - 0.22 - 0.05 = +0.14 ns
+   * - port registers to ``A_ADDR``
+     - setup -0.67 ns, 7.32 ns before derate
+     - hold 0.38 ns, -0.02 ns
+   * - ``bins_write_data`` to ``A_DIN``
+     - setup -0.79 ns, 7.44 ns before derate
+     - hold 0.38 ns, -0.02 ns
+
+The read keeps 0.16 ns more than release 3.1's two-port read. Each half of
+the sum is one 32-bit add, like the averager's add of release 3.0, which had
++0.77 ns at placement (Stage delays at 8.0 ns). The enables' setup is the largest of
+the inputs. At its worst entry in the tables (0.97 ns, at a clock slew of
+0.008 ns and a pin slew of 0.5952 ns) the enables still have
+8.0 - 1.05 - 0.97 - 0.3 = 5.7 ns before derate, the flop-to-SRAM budget of
+the Timing table, so no slew in the tables can break it. The negative hold
+margins on the address and data pins are covered by the clock-to-output of
+the port registers and ``bins_write_data``, so those wires need no hold
+buffers.
 
 Stage delays at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1471,10 +1526,12 @@ The table gives the data arrival of each stage's worst path at the slow
 corner, with ideal clocks, the 5% late derate and the 8.0 ns clock, and the
 slack that leaves. ``make stage_delays`` (``scripts/stage_delays.tcl``)
 times the frozen RTL's synthesized netlist without wires, and the placed
-layout ``layout-p5`` with wires estimated from the placement, before the
-clock tree and routing. Ideal clocks give the SRAM reads no lead, so the 2P
-read's negative slack at placement is the 1.03 ns that the macro's early
-clock gives back (Clock trees).
+layout with wires estimated from the placement, before the clock tree and
+routing. Ideal clocks give the SRAM reads no lead (Clock trees). The figures
+are release 3.0's, from its frozen RTL and its placed layout ``layout-p5``.
+The lane datapath is unchanged since then. The averager add is release 3.0's
+single 32-bit add into its write data, and release 4.0's bin paths are
+budgeted under SRAM reads and writes.
 
 .. list-table:: Stage delays at 8.0 ns
    :header-rows: 1
@@ -1524,16 +1581,12 @@ clock gives back (Clock trees).
      - ``w_i`` at scale 2^15 through the add and the clamp back into ``w_i``
      - 4.62, +2.88
      - 6.49, +0.84
-   * - 2P read
-     - bin macro clock pin to ``read_data_q`` at its data pins
-     - 7.78, -0.28
-     - 7.81, -0.45
    * - 1P read
      - template macro clock pin to ``read_data_q`` at its data pins
      - 6.70, +0.79
      - 6.74, +0.62
    * - averager add
-     - bin value plus ``e`` into port B's write data
+     - release 3.0's bin value plus ``e`` into its write data
      - 4.83, +2.67
      - 6.59, +0.77
    * - header counters
@@ -1593,4 +1646,4 @@ by tie cells in RTL and rewired to the chain ends by the scan stitch.
    * - ``sram_template``
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``read``, ``write``, ``address[8:0]``, ``write_data[31:0]``, ``write_mask[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read three cycles after its request and keeps it until the next read
    * - ``sram_bins``
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, port A ``read``, ``read_address[9:0]``, port B ``write``, ``write_address[9:0]``, ``write_data[31:0]`` in; ``read_data[31:0]`` out from ``read_data_q``, which shows a read two cycles after ``read`` and keeps it until the next read
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``read``, ``write``, ``address[9:0]``, ``write_data[63:0]`` in, one access a cycle; ``read_data[63:0]`` out from ``read_data_q``, which shows a read two cycles after ``read`` and keeps it until the next read
