@@ -39,11 +39,13 @@ model_test:
 cases:
 	$(PYTHON) model/gen_cases.py --jobs 4
 
+CASES_CHECK ?= build/cases-check
+
 cases_check:
-	rm -rf build/cases-check
-	$(PYTHON) model/gen_cases.py --jobs 4 --out build/cases-check
-	diff -r -x README.rst tests/cases build/cases-check > build/cases-check.diff || \
-	  { head -n 40 build/cases-check.diff; exit 1; }
+	rm -rf $(CASES_CHECK)
+	$(PYTHON) model/gen_cases.py --jobs 4 --out $(CASES_CHECK)
+	diff -r -x README.rst tests/cases $(CASES_CHECK) > $(CASES_CHECK).diff || \
+	  { head -n 40 $(CASES_CHECK).diff; exit 1; }
 
 # Sign-off groups that need only the sources
 bench_ci:

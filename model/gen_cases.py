@@ -16,6 +16,7 @@ from timeline import (ADC_PERIOD_PS, CLOCKS_REPEAT_PS, CORE_GRADES_PS, CORE_PERI
                       HOST_PERIOD_PS, Case, CaseError, NS, READOUT_END, grade_folder,
                       host_posedges_between)
 from push_error_cases import push_error
+from record_gaps import record_gaps
 
 RECORD_NS = 2048 * 10
 READOUT_NS = READOUT_END[1] // NS + 200
@@ -137,15 +138,19 @@ def workload_traffic(case, ring, figure=True):
 def sustained(core_period_ps=CORE_PERIOD_PS):
     # The bench takes twelve runs at most, so the run at the slower grade
     # opens with the whole of domain_resets, from its random start, and then
-    # carries the workload's traffic. It has no figure, so that only the
-    # workload run gives the bench's figures.
+    # carries the workload's traffic and the record gaps. It has no figure,
+    # so that only the workload run gives the bench's figures.
     case = domain_resets(core_period_ps)
     case.name = "sustained"
-    case.description = "domain_resets, then the workload's traffic without its figure"
+    case.description = ("domain_resets, then the workload's traffic without its figure, then "
+                        "the record gaps of readout_race")
     case.reset(case.next_time() + 3 * NS, 40 * NS)
     case.advance(300)
     case.rings.append(ring_table(mode_templates(0)))
     workload_traffic(case, ring=len(case.rings), figure=False)
+    case.reset(case.next_time() + 3 * NS, 40 * NS)
+    case.advance(300)
+    record_gaps(case)
     return case
 
 
@@ -382,7 +387,9 @@ def header_counts(core_period_ps=CORE_PERIOD_PS):
 
 def readout_race(core_period_ps=CORE_PERIOD_PS):
     case = Case("readout_race", (), "readout requests reaching the core around record "
-                "words 0, 1, 2 and 2,047",
+                "words 0, 1, 2 and 2,047, then records 0 to 3 words apart with FIFO bubbles "
+                "around the second one's first averager step, and requests aimed at a run's "
+                "last bin write",
                 core_period_ps=core_period_ps)
     case.idle(30, seed=51)
     # Each part starts a run of N = 4 with record A and follows it with record
@@ -417,6 +424,12 @@ def readout_race(core_period_ps=CORE_PERIOD_PS):
             case.advance(300)
         else:
             wait_readout(case, request, 1)
+
+    # The bench takes twelve runs at most, so the record gaps of the
+    # single-port bins follow here at 8.0 ns and in sustained at 9.708 ns.
+    case.reset(case.next_time() + 3 * NS, 40 * NS)
+    case.advance(300)
+    record_gaps(case)
     return case
 
 

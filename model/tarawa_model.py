@@ -18,8 +18,9 @@ HEADER_WORDS = 4
 STREAM_WORDS = HEADER_WORDS + 2 * BINS
 STREAM_BYTES = 4 * STREAM_WORDS
 
-# Bin write lands this many steps after the read of the same word.
-BIN_WRITE_DELAY = 3
+# Word j of a lane's bins is written in the slot after step 2j + 2, so two
+# slots after the step of its odd bin 2j + 1.
+BIN_WRITE_DELAY = 2
 
 # Prediction of word s uses the weights holding updates of words s-4 and earlier.
 WEIGHT_DELAY = 4
@@ -36,7 +37,11 @@ class ModelError(Exception):
     pass
 
 
-class SameAddressConflict(ModelError):
+class PortCollision(ModelError):
+    """A read and a write of one single-port bin macro in one slot."""
+
+
+class PendingWrite(ModelError):
     pass
 
 
@@ -77,26 +82,32 @@ def round_shift(value, shift):
     return (value + bias) >> shift
 
 
-class TwoPortMemory:
-    """Read port A and write port B. A read and a write of one address in
-    the same cycle give an undefined read (the Clash block RAM model, dual-port
-    section), so the model refuses them."""
+class SinglePortMemory:
+    """The bins of one lane. Word j holds lane bin 2j in its low half and
+    2j + 1 in its high half. The macro reads or writes in a cycle, never
+    both: with both enables high it writes through, so a read-add-write
+    would read its own new value. The model refuses a read and a write in
+    one slot."""
 
     def __init__(self, name, depth=BIN_DEPTH):
         self.name = name
         self.data = [None] * depth
+        self.reads = 0
 
     def invalidate(self):
         self.data = [None] * len(self.data)
 
     def cycle(self, read_address=None, write_address=None, write_data=None):
-        if read_address is not None and read_address == write_address:
-            raise SameAddressConflict(
-                f"{self.name}: read and write of address {read_address} in one cycle")
-        result = None if read_address is None else self.data[read_address]
+        if read_address is not None and write_address is not None:
+            raise PortCollision(f"{self.name}: read of word {read_address} and write of word "
+                                f"{write_address} in one slot")
         if write_address is not None:
             self.data[write_address] = write_data
-        return result
+            return None
+        if read_address is None:
+            return None
+        self.reads += 1
+        return self.data[read_address]
 
 
 class Record:
@@ -122,18 +133,19 @@ class Record:
 
 
 class Chip:
-    def __init__(self, round_updates=True, write_delay=BIN_WRITE_DELAY, saturate_weights=True,
+    def __init__(self, round_updates=True, hold_back=True, saturate_weights=True,
                  latch_count=True, hold_at_sample=True):
         # The other values of these five are faults, for the model's own tests.
         # hold_at_sample=False applies the hold when an update is written
         # (the record in progress then decides) instead of when it is made.
+        # hold_back=False makes a bin write in its slot even when that slot
+        # reads the same macro.
         self.round_updates = round_updates
-        self.write_delay = write_delay
+        self.hold_back = hold_back
         self.saturate_weights = saturate_weights
         self.latch_count = latch_count
         self.hold_at_sample = hold_at_sample
-        self.bins = {(channel, lane, half): TwoPortMemory(f"bins_{'ab'[channel]}{lane}_{half}")
-                     for channel in (0, 1) for lane in (0, 1) for half in (0, 1)}
+        self.bins = [SinglePortMemory(f"bins_{'ab'[lane >> 1]}{lane & 1}") for lane in range(4)]
         self.templates = {(channel, mode): [None] * TEMPLATE_SAMPLES
                           for channel in (0, 1) for mode in (0, 1)}
         self.stream = None
@@ -157,7 +169,9 @@ class Chip:
         self.lane1_template = [0, 0]
         self.holding = None
         self.bin_writes = deque()
-        for memory in self.bins.values():
+        self.read_words = [None] * 4
+        self.low_errors = [None] * 4
+        for memory in self.bins:
             memory.invalidate()
         for key in self.templates:
             self.templates[key] = [None] * TEMPLATE_SAMPLES
@@ -250,13 +264,15 @@ class Chip:
 
     def start_readout(self):
         if self.bin_writes:
-            raise SameAddressConflict("readout reads while a bin write is in flight")
+            raise PendingWrite("readout reads while a bin write is pending")
         stream = list(self.counts)
+        # word j of both lanes of a channel gives channel bins 4j to 4j + 3
         for channel in (0, 1):
-            for n in range(BINS):
-                k, lane = divmod(n, 2)
-                memory = self.bins[(channel, lane, k // BIN_DEPTH)]
-                stream.append(memory.cycle(read_address=k % BIN_DEPTH))
+            lanes = self.bins[2 * channel:2 * channel + 2]
+            for address in range(BIN_DEPTH):
+                words = [memory.cycle(read_address=address) for memory in lanes]
+                for half in (0, 1):
+                    stream += [None if word is None else word[half] for word in words]
         self.stream = stream
         self.counts = [0, 0, 0, 0]
         self.error = False
@@ -366,38 +382,51 @@ class Chip:
         if lane_updates:
             self.updates.append((s, lane_updates))
 
-        # averager: read now, write BIN_WRITE_DELAY steps later
-        due = {}
-        while self.bin_writes and self.bin_writes[0][0] <= s:
-            _, key, address, value, last = self.bin_writes.popleft()
-            due[key] = (address, value, last)
-        reads = {}
-        if record is not None and record.averaged:
-            half, address = divmod(k, BIN_DEPTH)
-            for lane in range(4):
-                reads[(lane >> 1, lane & 1, half)] = None if record.overwrite else address
+        # averager: word j is read at step 2j and written BIN_WRITE_DELAY
+        # slots after step 2j + 1
+        averaging = record is not None and record.averaged
+        if averaging:
+            address, odd = divmod(k, 2)
+            reading = not odd and not record.overwrite
+        else:
+            reading = False
+        write = None
+        if self.bin_writes and self.bin_writes[0][0] <= s:
+            write = self.bin_writes.popleft()
+            if self.bin_writes and self.bin_writes[0][0] <= s:
+                raise ModelError(f"two bin writes in slot {s}")
+            if reading and self.hold_back:
+                # a read of the next record has the slot, so the write waits for the next
+                self.bin_writes.appendleft((s + 1,) + write[1:])
+                write = None
         landed = None
-        read_values = {}
-        for key in set(reads) | set(due):
-            write_address, write_value, write_last = due.get(key, (None, None, None))
-            read_values[key] = self.bins[key].cycle(read_address=reads.get(key),
-                                                    write_address=write_address,
-                                                    write_data=write_value)
-            if write_last is not None:
-                landed = write_last
-        if reads:
-            last = self.run_started if k == RECORD_WORDS - 1 else None
-            for lane in range(4):
-                key = (lane >> 1, lane & 1, half)
-                if record.overwrite:
-                    value = errors[lane]
-                else:
-                    old = read_values[key]
-                    if old is None:
-                        raise UndefinedBin(f"{self.bins[key].name} address {address} "
-                                           "added while undefined")
-                    value = to_signed(old + errors[lane], 32)
-                self.bin_writes.append((s + self.write_delay, key, address, value, last))
+        if write is not None:
+            _, write_address, values, landed = write
+        if reading or write is not None:
+            for lane, memory in enumerate(self.bins):
+                word = memory.cycle(read_address=address if reading else None,
+                                    write_address=None if write is None else write_address,
+                                    write_data=None if write is None else values[lane])
+                if reading:
+                    self.read_words[lane] = word
+        if averaging:
+            if not odd:
+                self.low_errors = errors
+            else:
+                values = []
+                for lane in range(4):
+                    low, high = self.low_errors[lane], errors[lane]
+                    if not record.overwrite:
+                        old = self.read_words[lane]
+                        if old is None:
+                            raise UndefinedBin(f"{self.bins[lane].name} word {address} "
+                                               "added while undefined")
+                        low, high = to_signed(old[0] + low, 32), to_signed(old[1] + high, 32)
+                    values.append((low, high))
+                last = self.run_started if k == RECORD_WORDS - 1 else None
+                self.bin_writes.append((s + BIN_WRITE_DELAY, address, tuple(values), last))
+                self.read_words = [None] * 4
+                self.low_errors = [None] * 4
         self.steps += 1
 
         # the run is complete once the last write of its N-th record lands
@@ -428,6 +457,6 @@ class Chip:
                 record, tuple(tuple(w) for w in self.weights), tuple(self.baselines),
                 tuple((s, tuple((lane, tuple(g)) for lane, g in u)) for s, u in self.updates),
                 tuple(self.lane1_template), self.holding,
-                tuple(tuple(x) for x in self.bin_writes),
-                tuple(tuple(m.data) for _, m in sorted(self.bins.items())),
+                tuple(self.bin_writes), tuple(self.read_words), tuple(self.low_errors),
+                tuple(tuple(m.data) for m in self.bins),
                 tuple(tuple(t) for _, t in sorted(self.templates.items())))

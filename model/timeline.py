@@ -35,7 +35,13 @@ HOST_PERIOD_PS = 20000
 STEP_LATENCY = (10 * NS, 70 * NS)
 PACKET_LATENCY = (10 * NS, 160 * NS)
 READOUT_END = (327_200 * NS, 328_700 * NS)
-READOUT_START_WAIT = (1, 7)
+# A readout that waits for a record starts among these words after the one
+# at which the model lands the record's last bin write, two words after the
+# record's last. The chip makes that write in the cycle after the step that
+# moves the seventh word after the record's last (release 3.1: the sixth),
+# so the readout takes effect before the eighth or ninth word after it. The
+# window is release 3.1's, one word later.
+READOUT_START_WAIT = (3, 9)
 FIRST_BYTE_LATENCY = 500 * NS
 CORE_RESTART = 200 * NS
 BYTE_PS = 10 * NS
@@ -395,6 +401,14 @@ class Case:
         # adc_clk stopped at the rise of rst_n leaves its first two edges surely in reset
         return any(start <= time < end for start, end in self.adc_stops)
 
+    def word_after(self, slot, count):
+        """Slot of the count-th word after slot that reaches the core."""
+        while count:
+            slot += 1
+            if slot >= len(self.delivered) or self.delivered[slot]:
+                count -= 1
+        return slot
+
     def phantoms_between(self, first, last):
         """Slots without a word in (first, last]."""
         return (bisect.bisect_right(self.phantom_order, last)
@@ -686,12 +700,20 @@ class Case:
         for q in range(lo, min(hi, len(self.words))):
             if self.delivered[q] and self.words[q][2]:
                 sensitive.add(q)
+        # a record's template window edges, its end, and every word up to
+        # the last at which a readout that waits for it can start
+        tail = BIN_WRITE_DELAY + READOUT_START_WAIT[1]
         record = branch.chip.record
         if record is not None:
             for q in range(lo, hi):
                 k = record.word + (q - slot) + 1 - self.phantoms_between(slot, q)
-                if k in (511, 512, 2047) or 2047 < k <= 2047 + 10:
+                if k in (511, 512, 2047) or 2047 < k <= 2047 + tail:
                     sensitive.add(q)
+        # the same once the record has ended, while its last write is pending
+        for due, _, _, last in branch.chip.bin_writes:
+            if last is not None:
+                sensitive |= {q for q in range(due - 1, due + READOUT_START_WAIT[1] + 1)
+                              if lo <= q < hi}
         edges = [e[3] - 1 for e in branch.internal if e[3] is not None]
         edges += [edge for e in branch.internal if e[3] is None for edge in (e[1] - 1, e[2])]
         if key[0] == "internal":
@@ -787,12 +809,13 @@ class Case:
             raise CaseError(f"{self.name}: word {slot} at "
                             f"{self.slot_times[slot] / NS:.1f} ns: {error}") from error
         self.level_change(branch, before, (slot - 4, slot + 10))
-        # The model lands the last bin write BIN_WRITE_DELAY steps after the
-        # last word, the chip may land it on the step after that word.
+        # The chip's last write comes a word later than release 3.1's, so the
+        # earliest start that the readout's time bounds take moves from the
+        # first word after the record's last to the second.
         if chip.pending_readout_ready() and not any(e[0] == "start" for e in branch.internal):
-            branch.internal.append(["start", slot + READOUT_START_WAIT[0],
-                                    slot + READOUT_START_WAIT[1], None,
-                                    slot - BIN_WRITE_DELAY + 1])
+            branch.internal.append(["start", self.word_after(slot, READOUT_START_WAIT[0]),
+                                    self.word_after(slot, READOUT_START_WAIT[1]), None,
+                                    slot - BIN_WRITE_DELAY + 2])
 
     def check_end(self):
         end = self.slot_times[-1]

@@ -5,6 +5,7 @@ import pytest
 
 import gen_cases
 import push_error_cases
+from record_gaps import record_gaps
 from stimulus import hold_packet, step_packet
 from timeline import (ADC_PERIOD_PS, CLOCKS_REPEAT_PS, CORE_GRADES_PS, HOST_PERIOD_PS, Case,
                       CaseError, NS, grade_folder)
@@ -118,14 +119,26 @@ def test_sustained_opens_with_the_whole_of_domain_resets():
     workload = gen_cases.workload(9708)
     fall, _ = case.resets[len(opener.resets)]
     assert fall > opener.slot_times[-1]
-    assert len(case.resets) == len(opener.resets) + 1
-    assert [nibbles for _, nibbles in sent(case.packets[len(opener.packets):])] == \
+    assert len(case.resets) == len(opener.resets) + 2
+    first, last = len(opener.packets), len(opener.packets) + len(workload.packets)
+    assert [nibbles for _, nibbles in sent(case.packets[first:last])] == \
         [nibbles for _, nibbles in sent(workload.packets)]
-    assert records(case)[len(records(opener)):] == records(workload)
+    first, last = len(records(opener)), len(records(opener)) + len(records(workload))
+    assert records(case)[first:last] == records(workload)
     assert [signal for _, signal in case.checks[len(opener.checks):]] == \
         [signal for _, signal in workload.checks]
     assert case.rings == workload.rings
     assert case.figure is None and workload.figure is not None
+
+    # then another reset and the record gaps, whose stretches follow the
+    # clock phases where they start
+    gaps = Case("gaps", core_period_ps=9708)
+    record_gaps(gaps)
+    assert [nibbles for _, nibbles in sent(case.packets[len(opener.packets) +
+                                                        len(workload.packets):])] == \
+        [nibbles for _, nibbles in sent(gaps.packets)]
+    assert len(records(case)) == len(records(opener)) + len(records(workload)) + \
+        len(records(gaps))
 
 
 # committed folders

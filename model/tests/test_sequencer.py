@@ -46,7 +46,7 @@ def test_pushes_past_n_are_held_off():
 
 def test_first_record_of_a_run_overwrites():
     chip = make_chip(count=1)
-    assert all(value is None for value in chip.bins[(0, 0, 0)].data)
+    assert all(value is None for value in chip.bins[0].data)
     run_record(chip, constant(120))
     idle(chip, 8)
     chip.readout_request()
