@@ -1,4 +1,4 @@
-// Bin memory bins_b1_1 against a mutated copy, behind lane 3's averager
+// Bin memory bins_a0 against a mutated copy, behind lane 0's averager
 module bins_proof (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,9 +11,8 @@ module bins_proof (
     input  wire        average_first,
     input  wire [10:0] write_word,
     input  wire        readout_read,
-    input  wire [10:0] readout_word,
-    input  wire [31:0] half0_data,
-    input  wire [31:0] memory_word
+    input  wire [9:0]  readout_word,
+    input  wire [63:0] memory_word
 );
 
     // Core domain reset
@@ -34,13 +33,12 @@ module bins_proof (
         if (!rst_n)
             started <= 1'b1;
 
-    wire [1:0]  bins_read;
-    wire [9:0]  bins_read_address;
-    wire [1:0]  bins_write;
-    wire [9:0]  bins_write_address;
-    wire [31:0] bins_write_data;
-    wire [31:0] original_data;
-    wire [31:0] mutant_data;
+    wire        bins_read;
+    wire        bins_write;
+    wire [9:0]  bins_address;
+    wire [63:0] bins_write_data;
+    wire [63:0] original_data;
+    wire [63:0] mutant_data;
 
     // The averager takes the original's read data, which stands for both
     // copies as long as they agree.
@@ -49,32 +47,26 @@ module bins_proof (
         .step (step), .next_step (next_step), .error (error),
         .average_read (average_read), .read_word (read_word),
         .average_write (average_write), .average_first (average_first), .write_word (write_word),
-        .readout_read (readout_read), .readout_word (readout_word), .readout_data (),
-        .bins_read (bins_read), .bins_read_address (bins_read_address),
-        .bins_write (bins_write), .bins_write_address (bins_write_address),
-        .bins_write_data (bins_write_data),
-        .bins_read_data0 (half0_data), .bins_read_data1 (original_data)
+        .readout_read (readout_read), .readout_word (readout_word),
+        .bins_read (bins_read), .bins_write (bins_write), .bins_address (bins_address),
+        .bins_write_data (bins_write_data), .bins_read_data (original_data)
     );
 
     sram_bins original (
         .clk (clk), .rst_n (core_rst_n), .scan_en (1'b0), .test_mode (1'b0),
-        .read (bins_read[1]), .read_address (bins_read_address),
-        .write (bins_write[1]), .write_address (bins_write_address), .write_data (bins_write_data),
-        .read_data (original_data)
+        .read (bins_read), .write (bins_write), .address (bins_address),
+        .write_data (bins_write_data), .read_data (original_data)
     );
 
     sram_bins_mutant mutant (
         .clk (clk), .rst_n (core_rst_n), .scan_en (1'b0), .test_mode (1'b0),
-        .read (bins_read[1]), .read_address (bins_read_address),
-        .write (bins_write[1]), .write_address (bins_write_address), .write_data (bins_write_data),
-        .read_data (mutant_data)
+        .read (bins_read), .write (bins_write), .address (bins_address),
+        .write_data (bins_write_data), .read_data (mutant_data)
     );
 
     // Both macros return the same word for every read
     assign original.u_macro.memory_word = memory_word;
     assign mutant.u_macro.memory_word = memory_word;
-    assign original.u_macro.memory_word_b = 32'd0;
-    assign mutant.u_macro.memory_word_b = 32'd0;
 
     // Both copies stand for one macro, which powers up with one output word.
     // read_data is the wrapper's only output.

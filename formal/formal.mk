@@ -26,54 +26,60 @@ define formal_run
 	  echo "$(1): sby exit $$status, $(5) expected"; test $$status -eq $(5)
 endef
 
-MUTANT_SURVIVORS := 7 13 24 95 100
+MUTANT_SURVIVORS := 4 6 9 24 94
 
-.PHONY: mutant_proofs mutant_proof_controls proof_cover_7
+.PHONY: mutant_proofs mutant_proof_controls proof_cover_9 proof_control_6_early
 .PHONY: $(addprefix proof_mutant_,$(MUTANT_SURVIVORS)) $(addprefix proof_control_,$(MUTANT_SURVIVORS))
 
-# proof_cover_7 shows that mutant 7's wrapper does read differently after a
+# proof_cover_9 shows that mutant 9's wrapper does read differently after a
 # reset, so its proof is not empty.
-mutant_proofs: $(addprefix proof_mutant_,$(MUTANT_SURVIVORS)) proof_cover_7
+mutant_proofs: $(addprefix proof_mutant_,$(MUTANT_SURVIVORS)) proof_cover_9
 
 # The same harnesses on mutants that change a pin: each must end in a
 # counterexample.
-mutant_proof_controls: $(addprefix proof_control_,$(MUTANT_SURVIVORS))
+mutant_proof_controls: $(addprefix proof_control_,$(MUTANT_SURVIVORS)) proof_control_6_early
 
-# Template memory wrapper and the cancellers that read it
-proof_mutant_7:
-	$(call formal_run,mutant_7,mutant_7,sram_template.v,template,0,proof)
+# Averager's write data gate, in the averager port proof's harness
+# (formal/port.mk)
+proof_mutant_4:
+	$(call averager_port_mutant_run,mutant_4,mutant_4,mutant,0,)
 
-proof_cover_7:
-	$(call formal_run,cover_7,mutant_7,sram_template.v,template,0,cover)
-
-proof_control_7:
-	$(call formal_run,control_7,control_7,sram_template.v,template,2,proof)
+proof_control_4:
+	$(call averager_port_mutant_run,control_4/proof,control_4,mutant,2 4,)
+	$(call averager_port_mutant_run,control_4/bmc,control_4,mutant_control,2,mutant_data)
 
 # Bin memory wrapper behind its averager
-proof_mutant_13:
-	$(call formal_run,mutant_13,mutant_13,sram_bins.v,bins,0)
+proof_mutant_6:
+	$(call formal_run,mutant_6,mutant_6,sram_bins.v,bins,0)
 
-proof_mutant_100:
-	$(call formal_run,mutant_100,mutant_100,sram_bins.v,bins,0)
+proof_control_6:
+	$(call formal_run,control_6,control_6,sram_bins.v,bins,2)
 
-proof_control_13:
-	$(call formal_run,control_13,control_13,sram_bins.v,bins,2)
+proof_control_6_early:
+	$(call formal_run,control_6_early,control_6_early,sram_bins.v,bins,2)
 
-proof_control_100:
-	$(call formal_run,control_100,control_100,sram_bins.v,bins,2)
+# Template memory wrapper and the cancellers that read it
+proof_mutant_9:
+	$(call formal_run,mutant_9,mutant_9,sram_template.v,template,0,proof)
+
+proof_cover_9:
+	$(call formal_run,cover_9,mutant_9,sram_template.v,template,0,cover)
+
+proof_control_9:
+	$(call formal_run,control_9,control_9,sram_template.v,template,2,proof)
 
 # Record sequencer
 proof_mutant_24:
 	$(call formal_run,mutant_24,mutant_24,record_sequencer.v,sequencer,0)
 
-proof_mutant_95:
-	$(call formal_run,mutant_95,mutant_95,record_sequencer.v,sequencer,0)
+proof_mutant_94:
+	$(call formal_run,mutant_94,mutant_94,record_sequencer.v,sequencer,0)
 
 proof_control_24:
 	$(call formal_run,control_24,control_24,record_sequencer.v,sequencer,2)
 
-proof_control_95:
-	$(call formal_run,control_95,control_95,record_sequencer.v,sequencer,2)
+proof_control_94:
+	$(call formal_run,control_94,control_94,record_sequencer.v,sequencer,2)
 
 # Exactness of the LMS update against release 2.0's (formal/lms_update_reference.v).
 # lms_compare runs both in the simulator, first on directed cases at the
@@ -171,5 +177,6 @@ lms_control_registers:
 include formal/hold.mk
 include formal/push_error.mk
 include formal/gating.mk
+include formal/port.mk
 
 endif

@@ -1,3 +1,0 @@
-# sram_bins.v:78, '~rst_n' stuck at 1 in 'read_taken | ~rst_n' of u_read_data_gate
-s/^module sram_bins (/module sram_bins_mutant (/
-s/(read_taken | ~rst_n)/(read_taken | 1'b1)/

@@ -1,0 +1,1 @@
+s/^        end else if (read_next) begin$/        end else if (read_next \& ~sums) begin/

@@ -1,0 +1,1 @@
+s/^            write_waiting <= write_due \& read_next;$/            write_waiting <= write_due \& (read_next | sums);/
