@@ -1,4 +1,8 @@
 # Gating proofs: release 3.1's lane units against release 3.0's (formal/gating)
+#
+# They prove release 3.1's gates, so both sides come from git. Release 4.0's
+# canceller and LMS update are release 3.1's files unchanged, and its averager
+# has a proof of its own (formal/port.mk).
 
 ifndef FORMAL_GATING_MK
 FORMAL_GATING_MK := 1
@@ -11,13 +15,14 @@ GATING_JOBS ?= 3
 
 # Release 3.0, and the units and the sequencer that the harnesses read
 GATING_BASE ?= 91acc42
+GATING_RELEASE ?= b515510
 GATING_FILES = rtl/clock_gate.v rtl/record_sequencer.v rtl/canceller.v rtl/lms_update.v \
   rtl/averager_lane.v rtl/sram_bins.v rtl/sram_template.v
 GATING_UNITS = averager canceller lms
 GATING_CONTROLS ?= $(basename $(notdir $(wildcard $(CURDIR)/formal/gating/controls/*.patch)))
 
-# A folder with both releases' copies: release 3.0's from git with its
-# modules suffixed, release 3.1's from rtl/. A control patch goes onto the
+# A folder with both releases' copies: release 3.0's with its modules
+# suffixed, and release 3.1's. A control patch goes onto the
 # copy of rtl/, and short records onto both sequencers.
 # $(1) folder, $(2) control patch or empty, $(3) short for records of eight words
 define gating_copy
@@ -25,8 +30,8 @@ define gating_copy
 	mkdir -p $(1)
 	$(PYTHON) $(CURDIR)/tests/release_compare/release_copy.py --root $(CURDIR) --revision $(GATING_BASE) \
 	  --suffix _r30 --files $(GATING_FILES) --out $(1)/previous > /dev/null
-	$(PYTHON) $(CURDIR)/tests/release_compare/release_copy.py --root $(CURDIR) --files $(GATING_FILES) \
-	  --out $(1)/current > /dev/null
+	$(PYTHON) $(CURDIR)/tests/release_compare/release_copy.py --root $(CURDIR) --revision $(GATING_RELEASE) \
+	  --files $(GATING_FILES) --out $(1)/current > /dev/null
 	$(if $(2),patch --no-backup-if-mismatch -s -p2 -d $(1)/current < $(CURDIR)/formal/gating/controls/$(2).patch || \
 	  { echo "$(2): the patch did not apply to rtl/"; exit 1; })
 	$(if $(3),set -e; for side in previous current; do \
@@ -55,7 +60,7 @@ gating_copy_proof:
 gating_copy_short:
 	$(call gating_copy,$(GATING_DIR)/short,,short)
 
-# Each unit's proof by k-induction on the RTL of rtl/
+# Each unit's proof by k-induction on release 3.1's RTL
 gating_proofs: gating_copy_proof
 	$(MAKE) --no-print-directory -j $(GATING_JOBS) $(addprefix gating_proof/,$(GATING_UNITS))
 
