@@ -21,27 +21,28 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if { [string match *_2P_* $master] } {
+  if { [string match *_512x32_* $master] } {
+    lappend template_x [$box xMin]
+  } else {
     lappend bins_x [$box xMin] [$box xMax]
     lappend bins_low [$box yMin]
     lappend bins_high [$box yMax]
-  } else {
-    lappend template_x [$box xMin]
   }
 }
-if { [llength $macro_boxes] != 12 } {
-  utl::error FLW 990 "Found [llength $macro_boxes] SRAMs, expected 12."
+if { [llength $macro_boxes] != 8 } {
+  utl::error FLW 990 "Found [llength $macro_boxes] SRAMs, expected 8."
 }
 set bins_x [lsort -integer -unique $bins_x]
 set bins_low [lsort -integer -unique $bins_low]
 set bins_high [lsort -integer -unique $bins_high]
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 
-set column_x [expr { ([lindex $bins_x 1] + [lindex $bins_x 2]) / 2 }]
+# The column of bins has no channel of its own, so the trunk climbs the east
+# strip and each averager channel is fed from its east end.
+set column_x [expr { ([lindex $bins_x end] + $halo + [$core xMax]) / 2 }]
 set mouth_x [expr { [lindex $bins_x 0] - $halo / 2 }]
 set west_x [expr { ([$core xMin] + [lindex [lsort -integer $template_x] 0] - $halo) / 2 }]
 set template_mid_x [expr { ($west_x + $mouth_x) / 2 + $halo }]
-set east_x [lindex $bins_x end]
 set averager_a_y [expr { ([lindex $bins_high 0] + [lindex $bins_low 1]) / 2 }]
 set averager_b_y [expr { ([lindex $bins_high 2] + [lindex $bins_low 3]) / 2 }]
 set south_y [expr { ([$core yMin] + [lindex $bins_low 0] - $halo) / 2 }]
@@ -97,9 +98,9 @@ add_run column_n $averager_b [along $averager_b_y $north_y 1] $column_x y
 set y_step [expr { int(ceil(double($north_y - $entry_y) / $x_step)) }]
 add_run west entry [along $entry_y $north_y $y_step] $west_x y
 set west_top west_[expr { $y_step - 1 }]
+set count [expr { max(1, int(ceil(double($column_x - $mouth_x) / $x_step))) }]
 foreach branch { a b } node [list $averager_a $averager_b] y [list $averager_a_y $averager_b_y] {
-  add_run averager_${branch}_west $node [list [expr { ($column_x + $mouth_x) / 2 }] $mouth_x] $y x
-  add_run averager_${branch}_east $node [along $column_x $east_x 2] $y x
+  add_run averager_${branch} $node [along $column_x $mouth_x $count] $y x
   set nearest ""
   foreach candidate $::trunk_nodes {
     lassign $candidate name parent candidate_x candidate_y
@@ -111,8 +112,8 @@ foreach branch { a b } node [list $averager_a $averager_b] y [list $averager_a_y
   }
   add_run averager_${branch}_template $nearest [list $template_mid_x] $y x
 }
-add_run north $west_top [lrange [along $west_x $column_x 3] 0 1] $north_y x
-add_run north_east column_n_0 [list [expr { ($column_x + $east_x) / 2 }]] $north_y x
+set count [expr { max(2, int(ceil(double($column_x - $west_x) / $x_step))) }]
+add_run north $west_top [lrange [along $west_x $column_x $count] 0 end-1] $north_y x
 
 # Sinks to their nearest node
 # Clock gates go onto a tap of their own at each node, so that each gated

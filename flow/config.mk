@@ -11,7 +11,7 @@ export SDC_FILE ?= $(FLOW_DIR)/constraints/func.sdc
 
 # Memories
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
@@ -62,15 +62,15 @@ export PAD_SLOTS_PER_EDGE = 20
 export DONT_BUFFER_PORTS = 1
 
 # Macros
+# The bins form one column at the east side, each channel's pair facing
+# across its averager channel and the pairs back to back one halo apart. The
+# north and south strips share what the column leaves of the core's height.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-# The stock macro placer only adds keep-outs round fixed macros, which would
-# close the column channel, so it gets none.
+# macros.tcl draws its own keep-outs, so the stock macro placer adds none.
 export MACRO_PLACE_HALO = 0 0
 export MACRO_HALO = 40
-export COLUMN_CHANNEL = 100
 export AVERAGER_CHANNEL = 150
 export EAST_STRIP = 250
-export NORTH_STRIP = 130
 export MACRO_PIN_ACCESS = 2
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 
@@ -89,12 +89,12 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 # Islands of 127 um2 along each band between macros narrower than the pitch,
 # on a staggered grid of this pitch, and in the gaps that both leave, farthest
 # first, until the reach meets the aim or the budget is spent, then moved
-# while that shortens the reach (specification, Spare cells). On release
-# 3.0's 2,470 um core, 42 islands left a cell of the east strip 406 um from
-# the nearest, over the check's 400 um, so the budget is 44 (runs/, first
-# full pass of release 3.0).
+# while that shortens the reach (specification, Spare cells). On the 2,008 um
+# core of the plan, 30 islands left a row 356 um from the nearest and 40
+# reached 297 um. The 40 take 5,080 um2, inside the headroom under 52% that
+# the outline leaves.
 export SPARE_PITCH = 500
-export SPARE_MAX_ISLANDS = 44
+export SPARE_MAX_ISLANDS = 40
 export SPARE_REACH_AIM = 300
 # Clear of the cells placed by hand at the core edge next to their pads, and
 # of the readout output cluster. Islands within 20 um of the edge, farthest

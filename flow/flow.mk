@@ -12,12 +12,12 @@ FLOW_LEFS = $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(FLOW_PLATFORM_DIR)/lef/sg13g2_io.lef \
   $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(FLOW_SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-  $(FLOW_SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+  $(FLOW_SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 FLOW_LIBS = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(FLOW_SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(FLOW_SRAM_DIR)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(FLOW_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(CURDIR)/flow/constraints/*.sdc))
 
 PLACED_DEF = $(FLOW_WORK)/tarawa_abc.placed.def

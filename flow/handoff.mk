@@ -32,7 +32,7 @@ HANDOFF_IO_VOLTAGE_fast = 3.6
 
 # Kit Liberty by corner. The SRAMs have no -40 C view, so the fast corner
 # takes their -55 C one.
-HANDOFF_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+HANDOFF_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 HANDOFF_LIBS_slow = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(HANDOFF_MACROS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)

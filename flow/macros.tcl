@@ -3,14 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set bins_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set bins_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set template_master RM_IHPSG13_1P_512x32_c2_bm_bist
 
 set halo $::env(MACRO_HALO)
-set column_channel $::env(COLUMN_CHANNEL)
 set averager_channel $::env(AVERAGER_CHANNEL)
 set east_strip $::env(EAST_STRIP)
-set north_strip $::env(NORTH_STRIP)
 
 # Macros by master and wrapper name
 proc find_macro { block master_name wrapper } {
@@ -79,60 +77,57 @@ set bins_height [ord::dbu_to_microns [[[ord::get_db] findMaster $bins_master] ge
 set template_width [ord::dbu_to_microns [[[ord::get_db] findMaster $template_master] getWidth]]
 set template_height [ord::dbu_to_microns [[[ord::get_db] findMaster $template_master] getHeight]]
 
-# Bins: two columns, four rows, in the north-east corner of the core
-set lane_x(1) [expr { $core_right - $east_strip - $halo - $bins_width }]
-set lane_x(0) [expr { $lane_x(1) - $column_channel - $bins_width }]
+# Bins: one column at the east side of the core
+set bins_x [expr { $core_right - $east_strip - $halo - $bins_width }]
 
-# Rows from north to south: channel B between its two halves, then the
-# back-to-back gap, then channel A. Pin edges face the channel of their row pair.
-set top [expr { $core_top - $north_strip - $halo }]
+# Up the column: channel A's pair round its averager channel, the back-to-back
+# gap of one halo, then channel B's pair. Lane 0 lies below its channel and
+# lane 1 above, and each pin edge faces the channel. The north and south
+# strips take equal shares of the height that the column and its outer halos
+# leave.
+set column_height [expr { 4 * $bins_height + 2 * $averager_channel + $halo }]
+set strip [expr { ($core_top - $core_y - $column_height - 2 * $halo) / 2.0 }]
+if { $strip < 0 } {
+  utl::error FLW 916 "The bins column needs [expr { $column_height + 2 * $halo }] um of the core's [expr { $core_top - $core_y }] um."
+}
+set bottom [expr { $core_y + $strip + $halo }]
 set bins_rows [list \
-  b 0 [expr { $top - $bins_height }] bottom \
-  b 1 [expr { $top - 2 * $bins_height - $averager_channel }] top \
-  a 1 [expr { $top - 3 * $bins_height - $averager_channel - $halo }] bottom \
-  a 0 [expr { $top - 4 * $bins_height - 2 * $averager_channel - $halo }] top]
+  a 0 $bottom top \
+  a 1 [expr { $bottom + $bins_height + $averager_channel }] bottom \
+  b 0 [expr { $bottom + 2 * $bins_height + $averager_channel + $halo }] top \
+  b 1 [expr { $bottom + 3 * $bins_height + 2 * $averager_channel + $halo }] bottom]
 
-foreach { channel half y pin_edge } $bins_rows {
-  set orient [pin_edge_orient $bins_master $pin_edge]
-  foreach lane { 0 1 } {
-    set inst [find_macro $block $bins_master bins_${channel}${lane}_${half}]
-    place_on_grid $inst $lane_x($lane) $y $orient
-  }
-  set row_y($channel$half) $y
+foreach { channel lane y pin_edge } $bins_rows {
+  set inst [find_macro $block $bins_master bins_${channel}${lane}]
+  place_on_grid $inst $bins_x $y [pin_edge_orient $bins_master $pin_edge]
+  set row_y($channel$lane) [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
 }
 
 # Templates: one pair at the west mouth of each averager channel, pin edges
 # in line with the bins' pin edges, east halo next to the bins' west halo
-set template_x [expr { $lane_x(0) - 2 * $halo - $template_width }]
-foreach { channel north_half south_half } { b 0 1 a 1 0 } {
-  set inst [find_macro $block $template_master tmpl_${channel}_${north_half}]
-  place_on_grid $inst $template_x $row_y($channel$north_half) [pin_edge_orient $template_master bottom]
-  set inst [find_macro $block $template_master tmpl_${channel}_${south_half}]
-  set y [expr { $row_y($channel$south_half) + $bins_height - $template_height }]
+set template_x [expr { $bins_x - 2 * $halo - $template_width }]
+foreach { channel north_template south_template } { b 0 1 a 1 0 } {
+  set inst [find_macro $block $template_master tmpl_${channel}_${north_template}]
+  place_on_grid $inst $template_x $row_y(${channel}1) [pin_edge_orient $template_master bottom]
+  set inst [find_macro $block $template_master tmpl_${channel}_${south_template}]
+  set y [expr { $row_y(${channel}0) + $bins_height - $template_height }]
   place_on_grid $inst $template_x $y [pin_edge_orient $template_master top]
 }
 
-# Keep-outs: the halo all round, except on the bins' short edges that face
-# the column channel, which carry no pins and leave the channel to the trunk.
+# Keep-outs: the halo all round every macro
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { $master ni [list $bins_master $template_master] } {
     continue
   }
   set box [$inst getBBox]
-  set left [expr { [$box xMin] - $halo * $dbu }]
-  set right [expr { [$box xMax] + $halo * $dbu }]
-  if { $master == $bins_master } {
-    if { [$box xMin] > [ord::microns_to_dbu $lane_x(0)] + $dbu } {
-      set left [$box xMin]
-    } else {
-      set right [$box xMax]
-    }
-  }
-  set blockage [odb::dbBlockage_create $block $left [expr { [$box yMin] - $halo * $dbu }] \
-    $right [expr { [$box yMax] + $halo * $dbu }] $inst]
+  set blockage [odb::dbBlockage_create $block [expr { [$box xMin] - $halo * $dbu }] \
+    [expr { [$box yMin] - $halo * $dbu }] [expr { [$box xMax] + $halo * $dbu }] \
+    [expr { [$box yMax] + $halo * $dbu }] $inst]
   utl::info FLW 913 "[$inst getName] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]"
 }
+utl::info FLW 917 [format "West strip %.1f um, east strip %.1f um, north and south strips %.1f um." \
+  [expr { $bins_x - $halo - $core_x }] [expr { $core_right - $bins_x - $bins_width - $halo }] $strip]
 
 # Legality
 foreach inst [$block getInsts] {

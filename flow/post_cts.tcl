@@ -187,7 +187,7 @@ proc survey_tree { root_name } {
 # with a little weight on the added wire and buffers. Nets driven by the
 # smallest buffer are the tree's delay padding, whose delay grows most with
 # any added load, so they take no flip-flop.
-proc rank_spare_nets { candidates x y target offset } {
+proc rank_spare_nets { candidates x y target offset direct_reach direct_any } {
   set ranked {}
   foreach candidate $candidates {
     lassign $candidate net arrival clocks_registers places driver_master
@@ -205,7 +205,7 @@ proc rank_spare_nets { candidates x y target offset } {
     }
     set buffers [expr { max(1, int(ceil($distance / $::spare_buffer_pitch))) }]
     foreach stages [list 0 $buffers [expr { $buffers + 1 }] [expr { $buffers + 2 }]] {
-      if { $stages == 0 && (!$clocks_registers || $distance > $::spare_direct_reach) } {
+      if { $stages == 0 && ((!$clocks_registers && !$direct_any) || $distance > $direct_reach) } {
         continue
       }
       set estimate [expr { $arrival + $::spare_wire_delay * $distance + $stages * $::spare_buffer_delay }]
@@ -325,11 +325,14 @@ proc spare_miss { flop_name } {
   return $miss
 }
 
-proc spare_options { flop_name offset } {
+proc spare_options { flop_name offset { direct_reach "" } { direct_any 0 } } {
+  if { $direct_reach eq "" } {
+    set direct_reach $::spare_direct_reach
+  }
   set spare [dict get $::spares $flop_name]
   lassign [pin_place [[[ord::get_db_block] findInst $flop_name] findITerm CLK]] x y
   set candidates [lindex [dict get $::surveys [dict get $spare root]] 0]
-  set options [rank_spare_nets $candidates $x $y [dict get $spare target] $offset]
+  set options [rank_spare_nets $candidates $x $y [dict get $spare target] $offset $direct_reach $direct_any]
   if { [llength $options] == 0 } {
     utl::error FLW 1011 "No net of the tree of [dict get $spare root] can take $flop_name."
   }
@@ -407,6 +410,32 @@ dict for { flop_name spare } $::spares {
     }
   }
   $buffer swapMaster [lindex $best 1]
+}
+
+# A flip-flop still outside the range joins one of the four nearest nets of
+# its tree directly, up to the buffer pitch away, where that brings it
+# closer. On the 2,005 um core the ungated adc_clk registers spanned 67 ps,
+# and a flip-flop 251 um from the nearest net came 74 ps late behind its own
+# buffer and 19 ps early without it. The wire made that net's registers
+# 45 ps later.
+dict for { flop_name spare } $::spares {
+  set miss [spare_miss $flop_name]
+  if { $miss < 1.0 } {
+    continue
+  }
+  set best [list $miss [dict get $::spares $flop_name choice]]
+  set direct [lsearch -all -inline -index 2 -integer [spare_options $flop_name 0.0 $::spare_buffer_pitch 1] 0]
+  foreach choice [lrange [lsort -real -index 4 $direct] 0 3] {
+    join_choice $flop_name $choice
+    estimate_parasitics -placement
+    incr tried
+    set miss [spare_miss $flop_name]
+    if { $miss < [lindex $best 0] } {
+      set best [list $miss $choice]
+    }
+  }
+  join_choice $flop_name [lindex $best 1]
+  estimate_parasitics -placement
 }
 
 # The buffers are legalized and fixed now, because the timing repair moved

@@ -70,7 +70,7 @@ source [file join [file dirname [info script]] readout_place.tcl]
 # the data pins. The tree builder turns these pin latencies into skew and
 # then drops them.
 set internal_delay {
-  RM_IHPSG13_2P_1024x32_c2_bm_bist 1.03
+  RM_IHPSG13_1P_1024x64_c2_bm_bist 1.05
   RM_IHPSG13_1P_512x32_c2_bm_bist 0.91
 }
 set tapped 0

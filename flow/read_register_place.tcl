@@ -41,7 +41,16 @@ foreach register [$block getInsts] {
   $register setPlacementStatus PLACED
   incr placed
 }
-if { $placed != 384 } {
-  utl::error FLW 1020 "Placed $placed SRAM read registers, expected 384."
+# One register for each data output of every macro
+set expected 0
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] isBlock] } {
+    foreach iterm [$macro getITerms] {
+      incr expected [string match A_DOUT* [[$iterm getMTerm] getName]]
+    }
+  }
+}
+if { $placed != $expected } {
+  utl::error FLW 1020 "Placed $placed SRAM read registers, expected $expected."
 }
 utl::info FLW 1021 "$placed SRAM read registers set in front of their data pins."

@@ -2,8 +2,8 @@
 
 # Internal clock delay of each SRAM by corner, from the hold time of its data pins
 set ::macro_clock_delay {
-  slow { RM_IHPSG13_2P_1024x32_c2_bm_bist 1.03 RM_IHPSG13_1P_512x32_c2_bm_bist 0.91 }
-  fast { RM_IHPSG13_2P_1024x32_c2_bm_bist 0.40 RM_IHPSG13_1P_512x32_c2_bm_bist 0.36 }
+  slow { RM_IHPSG13_1P_1024x64_c2_bm_bist 1.05 RM_IHPSG13_1P_512x32_c2_bm_bist 0.91 }
+  fast { RM_IHPSG13_1P_1024x64_c2_bm_bist 0.41 RM_IHPSG13_1P_512x32_c2_bm_bist 0.36 }
 }
 
 # Arrival of the active edge at a clock pin. Late arrivals stand for the slow

@@ -1,9 +1,9 @@
 # Rows round the macros
 
-# The halos are placement blockages from the macro step. Rows stop eight
-# sites short of the macros' short edges, where the column channel has no
-# halo. At two sites the cells' wells came within 0.72 um of the SRAMs' wells
+# The halos are placement blockages from the macro step, and rows stop eight
+# sites short of a macro's short edges and a row short of its long edges as
+# well. At two sites the cells' wells came within 0.72 um of the SRAMs' wells
 # and buried layer, against 1.8 um (NW.b1), 2.2 um (NBL.d) and 3.2 um (NBL.c)
-# in the kit's rules. Rows also stop a row short of the long edges, where a
-# rail would run on the macro's Metal1.
+# in the kit's rules, and a rail over the long edge would run on the macro's
+# Metal1.
 cut_rows -halo_width_x 3.84 -halo_width_y 4

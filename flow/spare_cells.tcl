@@ -162,28 +162,20 @@ foreach inst [$block getInsts] {
 proc band_name { lower upper } {
   set tags {}
   foreach inst [list $lower $upper] {
-    if { ![regexp {(bins|tmpl)_([ab])(\d?)_(\d)\.} [$inst getName] -> kind channel lane half] } {
+    if { [regexp {bins_([ab])[01]\.} [$inst getName] -> channel] } {
+      lappend tags [list bins $channel]
+    } elseif { [regexp {tmpl_([ab])_[01]\.} [$inst getName] -> channel] } {
+      lappend tags [list tmpl $channel]
+    } else {
       return gap
     }
-    lappend tags [list $kind $channel $lane $half]
   }
   lassign $tags first second
-  if { [lindex $first 1] ne [lindex $second 1] } {
+  if { [lindex $first 1] ne [lindex $second 1] || [lindex $first 0] ne [lindex $second 0] } {
     return gap
   }
   set channel [lindex $first 1]
-  if { [lindex $first 0] == "tmpl" && [lindex $second 0] == "tmpl" } {
-    return mouth$channel
-  }
-  if { [lindex $first 0] == "bins" && [lindex $second 0] == "bins" } {
-    if { [lindex $first 2] == [lindex $second 2] } {
-      return chan$channel
-    }
-    if { [lindex $first 3] == [lindex $second 3] } {
-      return col
-    }
-  }
-  return gap
+  return [expr { [lindex $first 0] == "tmpl" ? "mouth$channel" : "chan$channel" }]
 }
 set bands {}
 foreach first $macros {

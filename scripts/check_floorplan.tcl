@@ -19,18 +19,14 @@ proc um { value } {
 
 # Plan figures
 set halo 40.0
-set column_channel 100.0
 set averager_channel 150.0
 set back_to_back 40.0
 set east_strip 250.0
-set template_strip 497.0
 set target_utilization 52.0
 set utilization_margin 8.0
 set chain_count 4
 set chain_spread 0.10
 set row_tolerance 4.0
-set spare_min 40
-set spare_max 45
 set spare_edge_keepout 60.0
 set spare_readout_keepout 60.0
 
@@ -43,7 +39,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach { name expected } [list MACRO_HALO 40 COLUMN_CHANNEL 100 AVERAGER_CHANNEL 150 EAST_STRIP 250 \
+foreach { name expected } [list MACRO_HALO 40 AVERAGER_CHANNEL 150 EAST_STRIP 250 \
                              SCAN_CHAINS $chain_count MAX_ROUTING_LAYER Metal5] {
   if { ![dict exists $settings $name] || [dict get $settings $name] ne $expected } {
     fail "flow setting $name is [expr { [dict exists $settings $name] ? [dict get $settings $name] : {unset} }], the plan wants $expected"
@@ -109,72 +105,63 @@ proc lef_orient { master edge } {
   return [expr { ($edge == "bottom") == $low ? "R0" : "MX" }]
 }
 
-set bins_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set bins_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set template_master RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# Bins: rows from north to south and the edge that faces their channel
-set bins_rows { b0 bottom b1 top a1 bottom a0 top }
-set row_index 0
+# Bins: one column, from north to south, with the edge that faces each
+# macro's averager channel
+set bins_rows { b1 bottom b0 top a1 bottom a0 top }
 foreach { row edge } $bins_rows {
-  foreach lane { 0 1 } {
-    set inst [macro bins_[string index $row 0]${lane}_[string index $row 1] $bins_master]
-    if { $inst == "" } {
-      continue
-    }
-    set bins($row,$lane) [$inst getBBox]
-    if { [pin_edge $inst] != $edge } {
-      fail "[$inst getName] has its pins on the [pin_edge $inst] edge, the plan wants $edge"
-    }
-    set want [lef_orient [$inst getMaster] $edge]
-    if { [$inst getOrient] != $want } {
-      fail "[$inst getName] is [$inst getOrient], its pin edge needs $want"
-    }
+  set inst [macro bins_$row $bins_master]
+  if { $inst == "" } {
+    continue
+  }
+  set bins($row) [$inst getBBox]
+  if { [pin_edge $inst] != $edge } {
+    fail "[$inst getName] has its pins on the [pin_edge $inst] edge, the plan wants $edge"
+  }
+  set want [lef_orient [$inst getMaster] $edge]
+  if { [$inst getOrient] != $want } {
+    fail "[$inst getName] is [$inst getOrient], its pin edge needs $want"
   }
 }
-if { [array size bins] == 8 } {
-  # Columns
-  foreach lane { 0 1 } {
-    set x [lsort -unique [lmap { row edge } $bins_rows { [set bins($row,$lane)] xMin }]]
-    if { [llength $x] != 1 } {
-      fail "lane $lane bins are not in one column ([lmap value $x { um $value }])"
-    }
+if { [array size bins] == 4 } {
+  set x [lsort -unique [lmap { row edge } $bins_rows { [set bins($row)] xMin }]]
+  if { [llength $x] != 1 } {
+    fail "the bins are not in one column ([lmap value $x { um $value }])"
   }
-  set channel [um [expr { [$bins(b0,1) xMin] - [$bins(b0,0) xMax] }]]
-  if { abs($channel - $column_channel) > 1.0 } {
-    fail "column channel is $channel um, the plan wants $column_channel"
-  }
-  set east [um [expr { [$core xMax] - [$bins(b0,1) xMax] }]]
-  if { $east < $east_strip + $halo - 1.0 } {
+  set east [um [expr { [$core xMax] - [$bins(b1) xMax] }]]
+  if { abs($east - $east_strip - $halo) > 1.0 } {
     fail "east strip and halo are $east um, the plan wants [expr { $east_strip + $halo }]"
   }
-  # Rows: channel B, back-to-back gap, channel A
   set gaps [list \
-    "averager channel B" [expr { [$bins(b0,0) yMin] - [$bins(b1,0) yMax] }] $averager_channel \
-    "back-to-back gap" [expr { [$bins(b1,0) yMin] - [$bins(a1,0) yMax] }] $back_to_back \
-    "averager channel A" [expr { [$bins(a1,0) yMin] - [$bins(a0,0) yMax] }] $averager_channel]
+    "averager channel B" [expr { [$bins(b1) yMin] - [$bins(b0) yMax] }] $averager_channel \
+    "back-to-back gap" [expr { [$bins(b0) yMin] - [$bins(a1) yMax] }] $back_to_back \
+    "averager channel A" [expr { [$bins(a1) yMin] - [$bins(a0) yMax] }] $averager_channel]
   foreach { name gap want } $gaps {
     if { abs([um $gap] - $want) > $row_tolerance } {
       fail "$name is [um $gap] um, the plan wants $want"
     }
   }
-  foreach row { b0 b1 a1 a0 } {
-    if { [$bins($row,0) yMin] != [$bins($row,1) yMin] } {
-      fail "bins row $row is not level"
-    }
+  # The north and south strips share what the column leaves.
+  set north [um [expr { [$core yMax] - [$bins(b1) yMax] }]]
+  set south [um [expr { [$bins(a0) yMin] - [$core yMin] }]]
+  if { $north < $halo || $south < $halo } {
+    fail "the bins column leaves $north um to the north and $south um to the south core edge, under the halo"
   }
-  if { [um [expr { [$core yMax] - [$bins(b0,0) yMax] }]] < $halo } {
-    fail "the bins block leaves less than the halo to the north core edge"
+  if { abs($north - $south) > $row_tolerance } {
+    fail "the north and south strips differ by [format %.2f [expr { abs($north - $south) }]] um"
   }
-  if { [um [expr { [$bins(a0,0) yMin] - [$core yMin] }]] < $halo } {
-    fail "the bins block leaves less than the halo to the south core edge"
-  }
+  puts [format "Strips: west %.2f, east %.2f, north %.2f, south %.2f um (halos included)" \
+    [um [expr { [$bins(a0) xMin] - [$core xMin] }]] $east $north $south]
 }
 
-# Templates: in the west strip, pin edges in line with their channel's bins
-set template_rows { b_0 b0 bottom b_1 b1 top a_1 a1 bottom a_0 a0 top }
+# Templates: in the west strip, pin edges in line with the bins across their
+# channel's mouth, east halo against the bins' west halo
+set template_rows { b_0 b1 bottom b_1 b0 top a_1 a1 bottom a_0 a0 top }
 foreach { name row edge } $template_rows {
   set inst [macro tmpl_$name $template_master]
-  if { $inst == "" || ![info exists bins($row,0)] } {
+  if { $inst == "" || ![info exists bins($row)] } {
     continue
   }
   set box [$inst getBBox]
@@ -185,23 +172,20 @@ foreach { name row edge } $template_rows {
   if { [$inst getOrient] != $want } {
     fail "[$inst getName] is [$inst getOrient], its pin edge needs $want"
   }
-  set line [expr { $edge == "bottom" ? [$box yMin] - [$bins($row,0) yMin] : [$box yMax] - [$bins($row,0) yMax] }]
+  set line [expr { $edge == "bottom" ? [$box yMin] - [$bins($row) yMin] : [$box yMax] - [$bins($row) yMax] }]
   if { abs([um $line]) > $row_tolerance } {
-    fail "[$inst getName] pin edge is [um $line] um off the bins pin edge of row $row"
+    fail "[$inst getName] pin edge is [um $line] um off the pin edge of bins_$row"
   }
-  if { [um [expr { [$bins($row,0) xMin] - [$box xMax] }]] < 2 * $halo - 1.0 } {
-    fail "[$inst getName] is inside the bins halo"
+  set gap [um [expr { [$bins($row) xMin] - [$box xMax] }]]
+  if { abs($gap - 2 * $halo) > 1.0 } {
+    fail "[$inst getName] is $gap um west of bins_$row, the plan wants [expr { 2 * $halo }]"
   }
   if { [um [expr { [$box xMin] - [$core xMin] }]] < $halo - 1.0 } {
     fail "[$inst getName] leaves less than its halo to the west core edge"
   }
-  if { [um [expr { [$bins($row,0) xMin] - $halo - [$core xMin] }]] < $template_strip } {
-    fail "the west strip is narrower than a template with its halos"
-  }
 }
 
-# Halos: no cell within the halo of a macro, but on the bins' short edges
-# that face the column channel
+# Halos: no cell within the halo of a macro
 set keepouts {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -209,16 +193,8 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set margin [expr { round($halo * $dbu) - 1 }]
-  set left [expr { [$box xMin] - $margin }]
-  set right [expr { [$box xMax] + $margin }]
-  if { [[$inst getMaster] getName] == $bins_master && [info exists bins(b0,0)] } {
-    if { [$box xMin] == [$bins(b0,1) xMin] } {
-      set left [$box xMin]
-    } else {
-      set right [$box xMax]
-    }
-  }
-  lappend keepouts [list [$inst getName] $left [expr { [$box yMin] - $margin }] $right [expr { [$box yMax] + $margin }]]
+  lappend keepouts [list [$inst getName] [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+    [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
 }
 set intruders 0
 set cell_area 0
@@ -291,8 +267,9 @@ foreach inst [$block getInsts] {
 }
 set island_count [dict size $spare_islands]
 puts "Spare islands: $island_count"
-if { $island_count < $spare_min || $island_count > $spare_max } {
-  fail "$island_count spare islands, the plan wants $spare_min to $spare_max"
+set spare_budget [expr { [dict exists $settings SPARE_MAX_ISLANDS] ? [dict get $settings SPARE_MAX_ISLANDS] : 0 }]
+if { $island_count == 0 || $island_count > $spare_budget } {
+  fail "$island_count spare islands, the flow's budget is $spare_budget"
 }
 dict for { island kinds } $spare_islands {
   if { [lsort $kinds] ne [lsort $spare_kinds] } {

@@ -13,13 +13,14 @@ CHECK_IR ?= $(SIGNOFF_OUT)/ir
 CHECK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 # placement in place of spef estimates the wires of an unrouted layout
 CHECK_PARASITICS ?= spef
+CHECK_CORE_SIDE ?= $(shell sed -n 's/^CORE_SIDE ?= *//p' flow/outline.mk)
 
 # Kit views
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHECK_KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-CHECK_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+CHECK_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(CHECK_PLATFORM)/lef/sg13g2_io.lef $(CHECK_PLATFORM)/lef/bondpad_70x70.lef \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lef/$(macro).lef)
@@ -47,7 +48,6 @@ CHECK_MODELS = $(CHECK_KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECK_KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(CHECK_KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v \
   $(CHECK_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(CHECK_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/verilog/$(macro).v)
 CHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -76,7 +76,7 @@ $(CHECK_OUT):
 	mkdir -p $@
 
 check_utilization: | $(CHECK_OUT)
-	@$(call check_tcl,scripts/utilization.tcl,utilization)
+	@$(call check_tcl,scripts/utilization.tcl,utilization,CHECK_CORE_SIDE=$(CHECK_CORE_SIDE))
 
 # Slack by mode and corner and the worst paths of a sign-off run, read from
 # its own timing reports, for the run record
@@ -106,7 +106,8 @@ lane_placement: | $(CHECK_OUT)
 # include that the flow reads. OUTLINE_SOURCE names the run in its header.
 OUTLINE_SOURCE ?=
 outline: | $(CHECK_OUT)
-	@$(call check_tcl,scripts/outline.tcl,outline,OUTLINE_FILE=$(CURDIR)/flow/outline.mk OUTLINE_SOURCE="$(OUTLINE_SOURCE)")
+	@$(call check_tcl,scripts/outline.tcl,outline,OUTLINE_FILE=$(CURDIR)/flow/outline.mk OUTLINE_SOURCE="$(OUTLINE_SOURCE)" \
+	  CHECK_CORE_SIDE=$(CHECK_CORE_SIDE))
 
 check_hold_buffers: | $(CHECK_OUT)
 	@$(call check_tcl,scripts/hold_buffers.tcl,hold_buffers)

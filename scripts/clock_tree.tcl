@@ -81,7 +81,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
     dict set delays $master [internal_clock_delay $master]
     puts [format "internal clock delay of %s %.3f ns" $master [dict get $delays $master]]
   }
-  set group [expr { [string match *_1P_* $master] ? "template SRAMs" : "bin SRAMs" }]
+  set group [expr { [string match *_512x32_* $master] ? "template SRAMs" : "bin SRAMs" }]
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if { ![regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]] } {
       continue
@@ -239,12 +239,12 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
       continue
     }
     # A register inside a lane names it. One at the macro's pins takes the
-    # lanes of its wrapper: bins_<channel><lane>_<half> serves one lane of
-    # its channel, tmpl_<channel>_<mode> both.
+    # lanes of its wrapper: bins_<channel><lane> serves one lane of its
+    # channel, tmpl_<channel>_<mode> both.
     set name [get_full_name $cell]
     if { [regexp {^u_core\.gen_lane\[([0-9]+)\]\.} $name -> lane] } {
       set lanes [list $lane]
-    } elseif { [regexp {^u_core\.bins_([ab])([01])_[01]\.} $name -> channel lane] } {
+    } elseif { [regexp {^u_core\.bins_([ab])([01])\.} $name -> channel lane] } {
       set lanes [list [expr { ($channel eq "b" ? 2 : 0) + $lane }]]
     } elseif { [regexp {^u_core\.tmpl_([ab])_[01]\.} $name -> channel] } {
       set lanes [expr { $channel eq "b" ? {2 3} : {0 1} }]

@@ -111,7 +111,7 @@ def clock_part(notes, corners, signoff, source):
                     if group.startswith("internal ")}
         if len(internal) != 2:
             fail(f"the {corner} clock figures give {len(internal)} SRAM internal delays, two expected")
-        delays.append(f"{corner} " + ", ".join(f"{delay} ns ({'bin' if '_2P_' in master else 'template'} SRAMs)"
+        delays.append(f"{corner} " + ", ".join(f"{delay} ns ({'bin' if '_1024x64_' in master else 'template'} SRAMs)"
                                               for master, delay in sorted(internal.items())))
     lines += ["Internal clock delay counted into the skew of the SRAM pins: " + "; ".join(delays) + ".", ""]
     for mode, title in (("func", "Functional use"), ("shift", "Scan shift, every register on ``core_clk``")):
@@ -237,7 +237,7 @@ def gated_part(notes, source):
 # Power by unit and kind, with the own count of SRAM access energy
 
 POWER_GROUPS = [("four lanes' LMS update", r"lane \S+ LMS update"), ("four lanes' canceller", r"lane \S+ canceller"),
-                ("four lanes' averager", r"lane \S+ averager"), ("eight bin SRAMs with read registers", r"SRAM bins_"),
+                ("four lanes' averager", r"lane \S+ averager"), ("four bin SRAMs with read registers", r"SRAM bins_"),
                 ("four template SRAMs with read registers", r"SRAM tmpl_")]
 
 

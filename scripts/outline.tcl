@@ -6,22 +6,43 @@ source [file join [file dirname [info script]] layout_area.tcl]
 
 # Specification, Floorplan
 set target_pct 52.0
-# The side is rounded up to this step, which leaves the frozen layout at
-# 51.6 to 52.0% of its rows.
-set side_step 10
+# The side is rounded up to this step. On a 2,000 um core a step of 10 um
+# moves utilization by half a point, the whole of the check's window, so the
+# step is 5 um.
+set side_step 5
 
 set block [load_layout]
 lassign [layout_area $block] cell_area cell_count macro_area macro_count
 
-# The rows cover the core only in whole sites and rows, so the side is
-# judged by the area that its rows will cover, as the utilization check
-# reads it.
+# The rows cover the core only in whole sites and rows, and the core's
+# corner snaps up to the site grid of the die, so the side is judged by the
+# area that its rows will cover, as the utilization check reads it. The
+# core's offset in the die is the ring's, which the layout's outline gives
+# (CHECK_CORE_SIDE).
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
+set layout_side [env_or CHECK_CORE_SIDE ""]
+if { $layout_side eq "" } {
+  check_fail "no core side of the layout's outline given (CHECK_CORE_SIDE)"
+}
+set core_offset [expr { ([ord::dbu_to_microns [[$block getDieArea] dx]] - $layout_side) / 2.0 }]
+proc grid_length { side pitch } {
+  global core_offset
+  set first [expr { ceil($core_offset / $pitch - 1e-6) }]
+  set last [expr { floor(($core_offset + $side) / $pitch + 1e-6) }]
+  return [expr { ($last - $first) * $pitch }]
+}
 proc row_area { side } {
   global site_width row_height
-  return [expr { floor($side / $site_width + 1e-6) * $site_width * floor($side / $row_height + 1e-6) * $row_height }]
+  return [expr { [grid_length $side $site_width] * [grid_length $side $row_height] }]
+}
+
+# The model must give the layout's own rows.
+set core [$block getCoreArea]
+if { abs([row_area $layout_side] - [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]) > 1.0 } {
+  check_fail [format "the rows of a %s um core would cover %.0f um2, the layout's cover %.0f um2" $layout_side \
+    [row_area $layout_side] [expr { [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] }]]
 }
 
 set exact_side [expr { sqrt(($cell_area + $macro_area) / ($target_pct / 100.0)) }]
@@ -31,7 +52,6 @@ while { 100.0 * ($cell_area + $macro_area) / [row_area $side] > $target_pct } {
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / [row_area $side] }]
 
-set core [$block getCoreArea]
 set old_side [ord::dbu_to_microns [$core dx]]
 
 puts [format "standard-cell area %.0f um2 in %d cells" $cell_area $cell_count]

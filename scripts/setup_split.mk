@@ -21,7 +21,7 @@ SETUP_SPLIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SETUP_SPLIT_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(SETUP_SPLIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(SETUP_SPLIT_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(SETUP_SPLIT_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 
 SETUP_SPLIT_THREADS ?= 2
 SETUP_SPLIT_STA = sta -no_init -no_splash -threads $(SETUP_SPLIT_THREADS) -exit

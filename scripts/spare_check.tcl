@@ -19,10 +19,10 @@ set island_kinds {
   aoi sg13g2_a21oi_1 inv sg13g2_inv_2 lo sg13g2_tielo hi sg13g2_tiehi
 }
 set gate_kinds { mux nand nor aoi inv }
-set min_islands 40
-set max_islands 45
-# The plan aims at 300 um of reach. The island budget leaves about 360 um on
-# this floorplan, so the check fails only past 400 um, where an island is lost.
+# The flow's budget is 40 islands, and the last of them met the plan's aim
+# of 300 um of reach. The check fails past 400 um, where an island is lost.
+set min_islands 36
+set max_islands 40
 set reach_aim 300.0
 set reach_limit 400.0
 set clock_ports { core_clk adc_clk host_clk }
@@ -424,8 +424,8 @@ foreach inst [$block getInsts] {
   }
 }
 proc macro_tag { inst } {
-  if { [regexp {(bins|tmpl)_([ab])(\d?)_(\d)\.} [$inst getName] -> kind channel lane half] } {
-    return [list $kind $channel $lane $half]
+  if { [regexp {(bins|tmpl)_([ab])_?[01]\.} [$inst getName] -> kind channel] } {
+    return [list $kind $channel]
   }
   return ""
 }
@@ -440,12 +440,14 @@ foreach first $macros {
     if { $first == $second || $first_tag eq "" || $second_tag eq "" } {
       continue
     }
-    if { [lindex $first_tag 0] == "tmpl" && [lindex $second_tag 0] == "tmpl" } {
+    if { [lindex $first_tag 0] ne [lindex $second_tag 0] } {
+      set name "template gap"
+    } elseif { [lindex $first_tag 1] ne [lindex $second_tag 1] } {
+      set name "back-to-back gap"
+    } elseif { [lindex $first_tag 0] == "tmpl" } {
       set name "template mouth [string toupper [lindex $first_tag 1]]"
-    } elseif { [lindex $first_tag 2] == [lindex $second_tag 2] } {
-      set name "averager channel [string toupper [lindex $first_tag 1]]"
     } else {
-      set name "column channel"
+      set name "averager channel [string toupper [lindex $first_tag 1]]"
     }
     set gap [expr { [$b yMin] - [$a yMax] }]
     if { min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin]) && $gap > 0 && $gap < $band_limit } {

@@ -53,11 +53,8 @@ module sram_port_count #(
 endmodule
 
 // Counts are indexed by {MEN, WEN, REN}.
-bind RM_IHPSG13_2P_1024x32_c2_bm_bist sram_port_count #(.PORT("A"), .ADDRESS_WIDTH(10)) access_a (
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist sram_port_count #(.PORT("A"), .ADDRESS_WIDTH(10)) access_a (
     .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR));
-
-bind RM_IHPSG13_2P_1024x32_c2_bm_bist sram_port_count #(.PORT("B"), .ADDRESS_WIDTH(10)) access_b (
-    .clk (B_CLK), .men (B_MEN), .wen (B_WEN), .ren (B_REN), .address (B_ADDR));
 
 bind RM_IHPSG13_1P_512x32_c2_bm_bist sram_port_count #(.PORT("A"), .ADDRESS_WIDTH(9)) access_a (
     .clk (A_CLK), .men (A_MEN), .wen (A_WEN), .ren (A_REN), .address (A_ADDR));

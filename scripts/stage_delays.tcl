@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] load_layout.tcl]
 
 # Stages of the specification's table: name, startpoints, endpoints
 set stages {
-  "1P read"          {*tmpl_*u_macro/A_DOUT*}             {*tmpl_*read_data_q*/D}
-  "2P read"          {*bins_*u_macro/A_DOUT*}             {*bins_*read_data_q*/D}
+  "template read"    {*tmpl_*u_macro/A_DOUT*}             {*tmpl_*read_data_q*/D}
+  "bin read"         {*bins_*u_macro/A_DOUT*}             {*bins_*read_data_q*/D}
   "T"                {}                                  {*u_canceller.own_current*/D}
   "C1"               {}                                  {*u_canceller.products*/D}
   "C2"               {}                                  {*u_canceller.residual*/D}
