@@ -244,3 +244,9 @@ sram_energy: sram_trace
 	  --note $(POWER_NOTE) --json $(POWER_OUT)/sram_energy.json \
 	  --output $(POWER_OUT)/sram_energy.rst > $(POWER_OUT)/sram_energy.log; \
 	  status=$$?; grep -e '^FAIL' -e 'adds' -e '^Worst' $(POWER_OUT)/sram_energy.log; exit $$status
+
+# Worst paths of the bin macros' read and write at the slow corner, with the
+# sign-off parasitics, for the run record
+.PHONY: bin_paths
+bin_paths: | $(CHECK_OUT)
+	@$(call check_tcl,scripts/bin_paths.tcl,bin_paths,CHECK_CORNER=slow CHECK_SDC=$(CHECK_SDC_DIR)/func.sdc)
