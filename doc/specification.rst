@@ -1121,7 +1121,11 @@ the die is about 2,748 um square and 7.55 mm2, 27% under release 3.1's
 10.37 mm2 and inside the level's 7,776,300 um2. These are the plan's figures.
 ``make outline`` derives the outline from a routed layout of the frozen RTL,
 sizing the core so that cells and macros fill 52% of it, and the utilization
-check holds the routed layout between 51.5 and 52.0%.
+check holds the routed layout between 51.5 and 52.0%. On the frozen RTL it
+found 704,884 um2 of standard cells with the spares, so 52% gives a core
+side of 1,999.8 um, rounded up to 2,005 um, and a die of 2,745 um square
+(7,535,025 um2, 27.3% under release 3.1's). The first full layout
+(``layout-4.0``) fills 51.70% of that core.
 
 .. code-block:: text
 
@@ -1264,8 +1268,9 @@ spare cells).
 
 The island budget is the headroom that the routed layout leaves under the 52%
 that fixes the outline. On release 3.1's core that was 44 islands
-(5,588 um2), and on the smaller core of release 4.0 it is set again from the
-layout. The reach is measured
+(5,588 um2). On release 4.0's smaller core, 30 islands left a row 356 um
+from the nearest and 40 islands (5,080 um2) reach 295.6 um in
+``layout-4.0``, inside the aim of 300 um. The reach is measured
 on the final layout as the largest Manhattan distance from a logic cell of
 the core to the centre of its nearest island, and is reported with the region
 that sets it.
@@ -1288,8 +1293,8 @@ Pads
 ----
 
 Each edge has 20 pad slots. The ring takes 320 um at each end of an edge,
-which on the plan's 2,748 um die leaves 2,108 um between the corners and a pad
-pitch of about 105 um (129 um in release 3.1). Twenty 80 um pads side by side
+which on the 2,745 um die leaves 2,105 um between the corners and a pad
+pitch of 105.25 um (129 um in release 3.1). Twenty 80 um pads side by side
 would need a die of only about 2,240 um, so the die is still set by its core.
 The order and sides are release 3.1's, and the bonding diagram is drawn from
 the new pitch. Inputs use ``sg13g2_IOPadIn`` and outputs the 30 mA pad. The
