@@ -992,6 +992,76 @@ measure that figure.
      - 
      - 
      - release-3.1
+   * - ``synth-4.0``
+     - ``4a95039``
+     - synthesis of the frozen RTL, 4 threads: 39,465 cells (``b515510`` with the same tool: 39,304)
+     - -1.663 (synthesis)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl-freeze-4.0
+   * - ``compare-4.0``
+     - ``20b6acd``
+     - ``make release_compare`` against release 3.1: 12 of 12 runs pass, 6 controls fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl-freeze-4.0
+   * - ``layout-4.0``
+     - ``90d200e``
+     - GDS, fresh clone, ``make layout`` in 12 min 10 s on the freeze outline (core 2,005 um, die 2,745 um)
+     - +0.24 (flow)
+     - 0
+     - 
+     - 0
+     - 0
+     - 701,318, 51.70%
+     - first-pass-4.0
+   * - ``signoff-4.0``
+     - ``90d200e``
+     - full sign-off without ``--release`` on ``layout-4.0``'s DEF, 53 min: SIGNOFF FAIL, 28 passed, drc (Metal2 and Metal3 fill in two windows) and record failed; core power 21.79 mW
+     - +0.167 (sign-off)
+     - 0
+     - +0.100 (sign-off, shift)
+     - 
+     - 3 (fill coverage)
+     - 701,372, 51.70%
+     - first-pass-4.0
+   * - ``func-4.0``
+     - ``90d200e``
+     - ``signoff run --only lock,design,bench,mutants,coverage,faults,gatesim`` with the new cases: 6 passed (lock not applicable in a clone)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - first-pass-4.0
+   * - ``scripts-4.0``
+     - ``90d200e``
+     - own scripts on ``layout-4.0``: every one passes but the clock check (one ``host_clk`` spare flip-flop 6 ps early)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51.70%
+     - first-pass-4.0
+   * - ``ci-4.0``
+     - ``f439b98``
+     - ``.ci/run`` in a fresh clone, empty ``HOME``, on the new level: exit 0 in 8 min 5 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - first-pass-4.0
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off

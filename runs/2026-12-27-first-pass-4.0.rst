@@ -1,0 +1,276 @@
+First full pass of release 4.0
+==============================
+
+The first full layout of the single-port bin derivative, on the outline
+that ``make outline`` gave at the RTL freeze, judged by sign-off at level
+``tarawa_abc_1p`` without ``--release``, so that the kit's full DRC deck ran,
+and by every own script.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what ran
+   * - ``layout-4.0``
+     - ``make layout`` in a fresh clone of ``90d200e`` (RTL frozen at
+       ``4a95039``), 12 min 10 s on 8 threads. Final DEF SHA-256
+       ``a53577de...020d``.
+   * - ``signoff-4.0``
+     - ``signoff run signoff/tarawa_abc_1p.toml -j 10`` on a layout built
+       from the same files in a worktree, whose final DEF is byte for byte
+       ``layout-4.0``'s, in 53 min. Its source-only groups (bench, mutants,
+       coverage, faults, gate simulation) read that worktree, which held
+       release 3.1's test cases, so ``func-4.0`` ran them again.
+   * - ``func-4.0``
+     - ``signoff run --only lock,design,bench,mutants,coverage,faults,gatesim``
+       in the clone of ``layout-4.0``, with the new cases.
+   * - ``ci-4.0``
+     - ``.ci/run`` in a fresh clone of ``f439b98`` with an empty ``HOME``:
+       the model's tests, the cases check, the bench, mutants and coverage,
+       the flow through placement with its checks, ``signoff run --early``
+       and both equivalence proofs. Exit 0 in 8 min 5 s.
+   * - ``scripts-4.0``
+     - ``make -k signoff_scripts`` on ``layout-4.0`` with ``signoff-4.0``'s
+       parasitics, then ``make timing_record``, ``make bin_paths``, and the
+       power breakdown and own SRAM count.
+
+Outline and layout
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - target
+     - ``layout-4.0``
+   * - core
+     - 52% utilization at freeze
+     - 2,004.48 x 2,003.40 um (``make outline``: 1,999.8 um, rounded to 2,005)
+   * - die area
+     - at most 7,776,300 um2
+     - 2,745 x 2,745 um, 7,535,025 um2 (27.3% under release 3.1's 10,368,400)
+   * - utilization
+     - 51.5 to 52.0%
+     - 51.70%, 701,318 um2 of standard cells in 46,032 cells
+   * - pad pitch
+     - from the die, about 105 um
+     - 105.25 um, release 3.1's order and sides
+   * - spare islands and reach
+     - aim 300 um, bound 400 um
+     - 40 islands, 295.6 um
+   * - scan chains
+     - four, flushed at 25 MHz
+     - 1,137, 1,137, 1,137 and 1,139 flip-flops, flushed
+   * - ``core_clk`` insertion and skew with the SRAMs
+     - at most 3.5 ns and 0.6 ns
+     - 1.608 to 2.730 ns, skew 0.315 ns
+   * - ``host_clk`` and ``adc_clk`` skew
+     - 0.6 ns
+     - 0.411 and 0.227 ns
+   * - hold buffers
+     - under 8%
+     - 1.16% (629 cells)
+   * - static IR drop
+     - at most 3% a rail
+     - 0.120% (1.44 mV)
+   * - current density
+     - within the technology LEF
+     - worst 10.8% (VSS Metal1)
+
+Sign-off by check (``signoff-4.0``)
+-----------------------------------
+
+``SIGNOFF FAIL tarawa_abc_1p (not signed off): 28 passed; failed: drc,
+record; not applicable: lock, frozen, rebuilt, levels``. Passed: design,
+size, structure, antenna, bench, placement, crossings, parasitics,
+electrical, corners, slack, coverage, grid, clocks, constrained, exceptions,
+sdc, equiv, macros, power, rtl, routing, ir, lvs, gatesim, mutants, goals and
+faults. ``lock`` is not applicable in a worktree outside the project's
+folder; ``signoff lock`` in the project gives LOCK PASS.
+
+Two checks failed.
+
+- **drc**: 3 of 5 items. The density deck found Metal2 at 23.07% in the
+  800 um window (400..1200, 400..1200 um), and Metal3 at 22.86% there and
+  24.44% in the window (400..1200, 800..1600 um), against 25%::
+
+     fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+     fail rule/M3Fil.h: 2 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+
+  Both windows lie over channel A's canceller and LMS logic at the west
+  strip's south end, which the smaller core packs tighter than release 3.1
+  did. Our fill keeps the kit's squares and spacings, and between the dense
+  lane cells it finds too few gaps wide enough for a square. Release 3.0's
+  first pass missed in the same place for the same reason (runs/, first
+  full pass of release 3.0). The base deck, the extra rules and LVS found
+  nothing, and the 987 Pad.fR markers inside the kit's pad cells are not
+  counted, as before.
+- **record**: ``runs/signoff.csv`` had no row for the new level, and the run
+  did not use ``--record``.
+
+``func-4.0`` ran the source-only groups again with the new cases, at
+``90d200e``: design, bench (17 of 17, 47 s of simulator time), coverage,
+gate simulation (24 of 24), mutants (86.7% of all and 95.0% of the control
+set caught, survivors 4, 6, 9, 24 and 94, which ``make mutant_proofs``
+proves pin-equal) and faults (18 of 18) pass.
+
+The locked goals pass: ``die_area_um2`` 7,535,025 against 7,776,300, and
+``core_power_mw`` 21.79 against 30.4.
+
+Own scripts (``scripts-4.0``)
+-----------------------------
+
+All pass but one. The clock check fails::
+
+   host_clk spares   5 at 1.810 to 1.906 ns, registers   427 at 1.816 to 2.221 ns, 1 spares outside
+   FAIL host_clk: 1 spare flip-flops outside the registers' latency range
+
+The spare step joins each spare flip-flop at the median latency of its
+tree's ungated registers. On ``host_clk`` that put ``spare_fill4_ff`` 6 ps
+ahead of the earliest register. Skew with the spares is 0.411 ns, inside
+0.6 ns, and sign-off's clocks check passes.
+
+Timing
+------
+
+.. list-table:: Worst slack by mode and corner (ns), from ``make timing_record``
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - +0.167
+     - +0.315
+   * - func
+     - typical
+     - +0.653
+     - +0.189
+   * - func
+     - fast
+     - +0.782
+     - +0.109
+   * - shift
+     - slow
+     - +1.020
+     - +0.255
+   * - shift
+     - typical
+     - +4.499
+     - +0.162
+   * - shift
+     - fast
+     - +6.157
+     - +0.100
+
+The worst setup path is not a bin path. It runs in lane A1 from an LMS
+weight to a canceller product (6.999 ns of data), and loses 0.362 ns to
+skew, launched at 2.768 ns and captured at 2.406 ns.
+
+The bin paths at the slow corner with OCV, the scan flip-flops, the clock
+gates and the 0.3 ns uncertainty (``make bin_paths``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - path group
+     - slack (ns)
+     - worst path
+   * - single-port read, macro to read register
+     - +0.567
+     - ``bins_b1`` ``A_DOUT[46]`` to ``read_data_q[46]``
+   * - 64-bit write data, read register through the adders
+     - +0.862
+     - ``bins_a1.read_data_q[1]`` to lane A1 ``bins_write_data[28]``
+   * - errors into the write data
+     - +1.071
+     - lane B0 ``error_high[0]`` to ``bins_write_data[63]``
+   * - port registers to the macro's enables
+     - +5.011
+     - lane A1 ``bins_read`` to ``bins_a1`` ``A_MEN``
+   * - port registers to the macro's address
+     - +5.897
+     - lane A0 ``bins_address[8]`` to ``bins_a0`` ``A_ADDR[8]``
+   * - write data to the macro
+     - +6.394
+     - lane A1 ``bins_write_data[49]`` to ``bins_a1`` ``A_DIN[49]``
+   * - read register to the readout
+     - +3.430
+     - ``bins_b1.read_data_q[2]`` to ``bin_data[2]``
+
+The read takes 7.732 ns from the macro's clock pin (access with the 5%
+derate), the read register's clock comes 0.748 ns after the macro's, and the
+scan flip-flop's setup is 0.316 ns. The write path starts at that late read
+register clock (2.833 ns) and ripples through the 32-bit adder in 5.7 ns.
+What we would change next: the read register's lead is bought back from the
+write path, so a faster adder (a carry-select upper half) would give both
+paths room, and a plain flip-flop in place of the scan one at the read
+register would save about 0.1 ns of setup. Neither binds today.
+
+Power
+-----
+
+Sign-off's power on the locked workload at 8.0 ns, typical corner, by kind
+(``make power_breakdown``), against release 3.1's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (mW)
+     - ``release-3.1``
+     - ``signoff-4.0``
+   * - clock network
+     - 9.49
+     - 7.71
+   * - sequential
+     - 8.98
+     - 8.71
+   * - combinational
+     - 2.55
+     - 2.29
+   * - macros
+     - 2.02
+     - 3.08
+   * - core (all but pads)
+     - 23.05
+     - 21.79
+   * - pads
+     - 13.47
+     - 13.44
+
+The own SRAM access count (``make sram_energy``'s script, the workload
+simulated with the access monitor, ``count-4.0``) gives each bin macro
+16,384 reads and 16,384 writes, and all twelve SRAMs 13.28 mW against
+sign-off's 3.08 mW (release 3.1: 13.64 against 2.02 mW). On that basis the
+core takes 31.99 mW against release 3.1's 34.97 mW, over the 30.4 mW goal.
+Both SRAM figures are estimates: sign-off prices the macros from their pin
+duty, and our count from the typical Liberty's access energies. With our
+count the worst static drop is at most 8.10 mV (0.67%). The integration
+note's supply rows were not regenerated for this layout, so the script ran
+without them, and the pad current bound was not checked.
+
+Open items and what comes next
+------------------------------
+
+Each miss stands in ``signoff/pending`` with its figure:
+
+- Metal2 and Metal3 fill coverage in two windows over channel A's logic.
+  Next: fill the dense windows with the kit's smaller legal squares or an
+  offset second pass, or cap the placement density there, judged first on
+  the DRC's density deck alone.
+- The record row: the next full run carries ``--record``.
+- One ``host_clk`` spare flip-flop 6 ps early: the spare step should aim at
+  the middle of the latency range of every register of the tree, gated ones
+  included.
+
+Also open: the worst setup path's 0.362 ns of skew between an LMS weight and
+a canceller product in lane A1, and the bench's 47 s of simulator time
+against the 40 s that sign-off asks and does not enforce.
