@@ -82,6 +82,86 @@ Outline and layout
      - within the technology LEF
      - worst 10.8% (VSS Metal1)
 
+Clock note
+----------
+
+The clock check (``make check_clock_tree``) writes the note by macro group,
+domain and each of the 78 gated groups. Its lines for the domains, the
+macro groups, the spares, the four bin read registers and lane A0's
+averager, from ``scripts-4.0``::
+
+   internal clock delay of RM_IHPSG13_1P_1024x64_c2_bm_bist 1.051 ns
+   internal clock delay of RM_IHPSG13_1P_512x32_c2_bm_bist 0.908 ns
+   core_clk flops        3705 pins, insertion 2.414 to 2.730 ns, skew 0.315 ns (early scan_lockup_3_293/GATE_N, late u_core.gen_lane[1].u_averager.bins_write_data[55]$_SDFF_PP0_/CLK)
+   adc_clk flops          413 pins, insertion 1.537 to 1.764 ns, skew 0.227 ns (early scan_lockup_3_705/GATE_N, late u_core.u_capture.u_fifo.g_entry[2].data[32]$_DFF_PN0_/CLK)
+   host_clk flops         432 pins, insertion 1.810 to 2.221 ns, skew 0.411 ns (early spare_fill4_ff/CLK, late u_core.u_host.high_data[1]$_DFF_NN0_/CLK)
+   bin SRAMs                4 pins, insertion 1.624 to 1.625 ns, skew 0.001 ns (early u_core.bins_a0.u_macro/A_CLK, late u_core.bins_b0.u_macro/A_CLK)
+   template SRAMs           4 pins, insertion 1.608 to 1.753 ns, skew 0.145 ns (early u_core.tmpl_b_1.u_macro/A_CLK, late u_core.tmpl_a_1.u_macro/A_CLK)
+   core_clk with SRAMs   3713 pins, insertion 1.608 to 2.730 ns, skew 0.315 ns (early scan_lockup_3_293/GATE_N, late u_core.gen_lane[1].u_averager.bins_write_data[55]$_SDFF_PP0_/CLK)
+   core_clk spares  31 at 2.432 to 2.656 ns, registers  3674 at 2.414 to 2.730 ns, 0 spares outside
+   adc_clk  spares   4 at 1.643 to 1.740 ns, registers   409 at 1.537 to 1.764 ns, 0 spares outside
+   host_clk spares   5 at 1.810 to 1.906 ns, registers   427 at 1.816 to 2.221 ns, 1 spares outside
+   u_core.bins_a0.u_read_data_gate.u_gate          64 pins, gate 1.987 ns, insertion 2.697 to 2.711 ns, skew 0.014 ns, lead 0.710 ns
+   u_core.bins_a1.u_read_data_gate.u_gate          64 pins, gate 1.987 ns, insertion 2.696 to 2.711 ns, skew 0.015 ns, lead 0.710 ns
+   u_core.bins_b0.u_read_data_gate.u_gate          64 pins, gate 1.981 ns, insertion 2.635 to 2.649 ns, skew 0.014 ns, lead 0.655 ns
+   u_core.bins_b1.u_read_data_gate.u_gate          64 pins, gate 1.931 ns, insertion 2.632 to 2.653 ns, skew 0.021 ns, lead 0.701 ns
+   u_core.gen_lane[0].u_averager.u_high_gate.u_gate   27 pins, gate 1.841 ns, insertion 2.623 to 2.716 ns, skew 0.093 ns, lead 0.782 ns
+   u_core.gen_lane[0].u_averager.u_low_gate.u_gate   16 pins, gate 2.050 ns, insertion 2.632 to 2.668 ns, skew 0.036 ns, lead 0.582 ns
+   u_core.gen_lane[0].u_averager.u_port_gate.u_gate   12 pins, gate 1.997 ns, insertion 2.651 to 2.670 ns, skew 0.019 ns, lead 0.654 ns
+   u_core.gen_lane[0].u_averager.u_write_data_gate.u_gate   64 pins, gate 1.914 ns, insertion 2.681 to 2.695 ns, skew 0.014 ns, lead 0.767 ns
+
+Pads and bonding
+----------------
+
+``make pad_list`` on ``layout-4.0``'s final DEF checks the count, order, cells
+and pitch of the pads against the specification (``PASS pad order, count,
+cells and pitch as in the specification``) and writes the bonding diagram
+below (``scripts/pad_list.py``, copied here unchanged). The order and sides
+are release 3.1's, and the pitch is 105.25 um against 129 um. The
+integration note still gives release 3.1's pad list, since it is written
+from a release run.
+
+::
+
+   tarawa_abc, die 2745 x 2745 um, pad pitch 105.25 um, top view, not to scale, * marks pin 1
+
+                   80 79 78 77 76 75 74 73 72 71 70 69 68 67 66 65 64 63 62 61
+                +---------------------------------------------------------------+
+     adc_clk  1 |*                                                              | 60 IOVDD
+   adc_a[15]  2 |                                                               | 59 rd_data[7]
+   adc_a[14]  3 |                                                               | 58 rd_data[6]
+   adc_a[13]  4 |                                                               | 57 IOVSS
+   adc_a[12]  5 |                                                               | 56 rd_data[5]
+         VDD  6 |                                                               | 55 rd_data[4]
+   adc_a[11]  7 |                                                               | 54 rd_clk
+   adc_a[10]  8 |                                                               | 53 rd_valid
+    adc_a[9]  9 |                                                               | 52 rd_data[3]
+    adc_a[8] 10 |                                                               | 51 rd_data[2]
+       IOVDD 11 |                                                               | 50 IOVDD
+    adc_a[7] 12 |                                                               | 49 rd_data[1]
+    adc_a[6] 13 |                                                               | 48 rd_data[0]
+    adc_a[5] 14 |                                                               | 47 IOVSS
+    adc_a[4] 15 |                                                               | 46 host_clk
+         VSS 16 |                                                               | 45 cmd_frame
+    adc_a[3] 17 |                                                               | 44 cmd_data[3]
+    adc_a[2] 18 |                                                               | 43 cmd_data[2]
+    adc_a[1] 19 |                                                               | 42 cmd_data[1]
+    adc_a[0] 20 |                                                               | 41 cmd_data[0]
+                +---------------------------------------------------------------+
+                   21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40
+
+   north edge
+     61 VSS         62 adc_b[0]    63 adc_b[1]    64 adc_b[2]    65 adc_b[3]
+     66 IOVSS       67 adc_b[4]    68 adc_b[5]    69 adc_b[6]    70 adc_b[7]
+     71 IOVDD       72 adc_b[8]    73 adc_b[9]    74 adc_b[10]   75 adc_b[11]
+     76 VDD         77 adc_b[12]   78 adc_b[13]   79 adc_b[14]   80 adc_b[15]
+
+   south edge
+     21 core_clk    22 adc_push    23 adc_blank   24 adc_mode    25 VDD
+     26 VSS         27 VDD         28 VSS         29 IOVDD       30 rst_n
+     31 scan_en     32 test_mode   33 IOVSS       34 VDD         35 VSS
+     36 VDD         37 VSS         38 IOVSS       39 host_ready  40 host_error
+
 Sign-off by check (``signoff-4.0``)
 -----------------------------------
 
