@@ -191,7 +191,10 @@ Two checks failed.
   nothing, and the 987 Pad.fR markers inside the kit's pad cells are not
   counted, as before.
 - **record**: ``runs/signoff.csv`` had no row for the new level, and the run
-  did not use ``--record``.
+  did not use ``--record``. ``record-4.0`` then ran ``signoff run --record
+  --only design,bench,size,placement,routing,parasitics,slack,power,constrained,exceptions,sdc,goals``
+  on ``layout-4.0`` (12 passed, 13 min) and wrote its 19 figures, each equal
+  to ``signoff-4.0``'s, into ``runs/signoff.csv``.
 
 ``func-4.0`` ran the source-only groups again with the new cases, at
 ``90d200e``: design, bench (17 of 17, 47 s of simulator time), coverage,
@@ -340,13 +343,12 @@ without them, and the pad current bound was not checked.
 Open items and what comes next
 ------------------------------
 
-Each miss stands in ``signoff/pending`` with its figure:
+Each miss that still stands is in ``signoff/pending`` with its figure:
 
 - Metal2 and Metal3 fill coverage in two windows over channel A's logic.
   Next: fill the dense windows with the kit's smaller legal squares or an
   offset second pass, or cap the placement density there, judged first on
   the DRC's density deck alone.
-- The record row: the next full run carries ``--record``.
 - One ``host_clk`` spare flip-flop 6 ps early: the spare step should aim at
   the middle of the latency range of every register of the tree, gated ones
   included.

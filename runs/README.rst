@@ -1052,6 +1052,16 @@ measure that figure.
      - 
      - 51.70%
      - first-pass-4.0
+   * - ``record-4.0``
+     - ``f439b98``
+     - ``signoff run --record --only design,bench,size,placement,routing,parasitics,slack,power,constrained,exceptions,sdc,goals`` on ``layout-4.0``: 12 passed, its 19 figures written to ``runs/signoff.csv``
+     - +0.167 (sign-off)
+     - 0
+     - +0.100 (sign-off, shift)
+     - 
+     - 
+     - 701,373, 51.70%
+     - first-pass-4.0
    * - ``ci-4.0``
      - ``f439b98``
      - ``.ci/run`` in a fresh clone, empty ``HOME``, on the new level: exit 0 in 8 min 5 s
