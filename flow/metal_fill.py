@@ -8,8 +8,8 @@
 # The kit's filler sets its squares on one fixed grid, so a gap between wires
 # that would hold a square, but not at a grid point, stays empty. Over the
 # lane logic that left Metal2 to Metal5 below the 25% coverage of an 800 um
-# window. This fill keeps the kit's squares, spacings and keep-outs, and tries
-# a new grid origin for each part of the free area that is left (KLayout's
+# window. This fill keeps the kit's squares and keep-outs, and tries a new
+# grid origin for each part of the free area that is left (KLayout's
 # fill_region_multi), so that a square goes wherever it fits. The die is
 # filled in tiles of 400 um, which keeps each step small.
 
@@ -27,7 +27,12 @@ if len(tops) != 1:
 top = tops[0]
 
 
-metals = {"Metal1": (8, 1.5), "Metal2": (10, 1.5), "Metal3": (30, 2.0), "Metal4": (50, 2.0),
+# Spacing between squares as the kit's filler sets it, but for Metal2 and
+# Metal3. On release 4.0's smaller core the lane logic of the west strip is
+# denser, and with the kit's 1.5 and 2 um the 800 um window at (400, 400)
+# came out at 22.9% of Metal2 and 25.0% of Metal3. Squares 0.8 um apart,
+# above the rules' 0.6 um, give 28 to 30% there.
+metals = {"Metal1": (8, 1.5), "Metal2": (10, 0.8), "Metal3": (30, 0.8), "Metal4": (50, 2.0),
           "Metal5": (67, 2.0)}
 if layer not in metals:
     raise SystemExit(f"unknown layer {layer}")

@@ -70,13 +70,14 @@ if { $::env(CLOCK_TRUNK) } {
 
 # Spare flip-flops on the built trees
 # Each spare flip-flop joins an ungated net of its own tree, chosen so that
-# it arrives with the median ungated register of that tree and no net passes
-# the fanout limit of 8. Near a net that clocks registers it joins that net
-# directly, elsewhere through buffers of its own from an earlier net. Where
-# no net is late enough, up to two more buffers add delay. The choice starts
-# from estimates of the buffer and wire delay, and a flip-flop that misses the
-# target by more than the tolerance, or arrives outside the latency range of
-# the tree's registers, is timed on the next best nets in turn.
+# it arrives in the middle of the latency range of that tree's registers,
+# gated ones included, and no net passes the fanout limit of 8. Near a net
+# that clocks registers it joins that net directly, elsewhere through
+# buffers of its own from an earlier net. Where no net is late enough, up to
+# two more buffers add delay. The choice starts from estimates of the buffer
+# and wire delay, and a flip-flop that misses the target by more than the
+# tolerance, or arrives outside the latency range of the tree's registers,
+# is timed on the next best nets in turn.
 set ::spare_fanout_limit 8
 set ::spare_direct_reach 30.0
 set ::spare_buffer_delay 0.15
@@ -140,6 +141,41 @@ proc ungated_tree_nets { root } {
     }
   }
   return $nets
+}
+
+# Latencies of every register of a tree, behind its clock gates too, in the
+# sense of its root
+proc tree_register_latencies { root } {
+  set latencies {}
+  set queue [list [list $root 0]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_tree_cell $inst] } {
+        set inverter [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        set output [[$inst findITerm [expr { $inverter ? "Y" : "X" }]] getNet]
+        if { $output != "NULL" } {
+          lappend queue [list $output [expr { $inverted ^ $inverter }]]
+        }
+      } elseif { [$inst findITerm GCLK] != "NULL" && [[$iterm getMTerm] getName] eq "CLK" } {
+        set output [[$inst findITerm GCLK] getNet]
+        if { $output != "NULL" } {
+          lappend queue [list $output $inverted]
+        }
+      } elseif { !$inverted && [is_register_clock $iterm] } {
+        set latency [rise_arrival $iterm]
+        if { $latency ne "" } {
+          lappend latencies $latency
+        }
+      }
+    }
+  }
+  return [lsort -real $latencies]
 }
 
 # Candidate nets of a tree with the latency at their loads and their pin
@@ -285,17 +321,24 @@ proc join_spare { flop net stages place } {
   $clock_pin connect $net
 }
 
+# The range counts the gated registers too, as the clock check does. Most
+# registers of host_clk sit at the early end of its range, and on release
+# 4.0's layouts a flip-flop aimed at the median of the ungated ones came out
+# up to 38 ps before the earliest register once routed, where the placement's
+# wire estimate had put it 40 ps inside.
 set block [ord::get_db_block]
 set ::spares [dict create]
 set ::surveys [dict create]
+set ::register_latencies [dict create]
 foreach item $::spare_clock_roots {
   lassign $item flop_name root_name
   if { ![dict exists $::surveys $root_name] } {
     dict set ::surveys $root_name [survey_tree $root_name]
+    dict set ::register_latencies $root_name [tree_register_latencies [$block findNet $root_name]]
   }
-  set latencies [lindex [dict get $::surveys $root_name] 1]
+  set latencies [dict get $::register_latencies $root_name]
   dict set ::spares $flop_name [dict create root $root_name \
-    target [lindex $latencies [expr { [llength $latencies] / 2 }]] \
+    target [expr { ([lindex $latencies 0] + [lindex $latencies end]) / 2.0 }] \
     low [lindex $latencies 0] high [lindex $latencies end]]
 }
 
@@ -458,9 +501,8 @@ dict for { flop_name spare } $::spares {
     $flop_name [dict get $spare net] [dict get $spare distance] $stages [dict get $::spares $flop_name latency] \
     [dict get $spare target] $slew]
 }
-dict for { root_name survey } $::surveys {
-  set before [lindex $survey 1]
-  set after [lindex [survey_tree $root_name] 1]
+dict for { root_name before } $::register_latencies {
+  set after [tree_register_latencies [$block findNet $root_name]]
   set joined {}
   dict for { flop_name spare } $::spares {
     if { [dict get $spare root] eq $root_name } {
@@ -472,7 +514,7 @@ dict for { root_name survey } $::surveys {
   foreach latency $joined {
     incr outside [expr { $latency < [lindex $before 0] || $latency > [lindex $before end] }]
   }
-  utl::info FLW 1013 [format "Tree of %s: %d spare flip-flops at %.3f to %.3f ns, ungated registers at %.3f to %.3f ns\
+  utl::info FLW 1013 [format "Tree of %s: %d spare flip-flops at %.3f to %.3f ns, registers at %.3f to %.3f ns\
     (%.3f to %.3f ns before), %d spare flip-flops outside that range." $root_name [llength $joined] [lindex $joined 0] \
     [lindex $joined end] [lindex $after 0] [lindex $after end] [lindex $before 0] [lindex $before end] $outside]
 }
