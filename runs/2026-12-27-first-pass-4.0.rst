@@ -340,19 +340,100 @@ count the worst static drop is at most 8.10 mV (0.67%). The integration
 note's supply rows were not regenerated for this layout, so the script ran
 without them, and the pad current bound was not checked.
 
+Second layout: both misses fixed (``layout-4.0b``)
+--------------------------------------------------
+
+Commit ``d266433`` fixed the two misses at their cause:
+
+- The fill now sets Metal2 and Metal3 squares 0.8 um apart, above the
+  rules' 0.6 um, instead of the kit's 1.5 and 2 um. The dense lane logic
+  leaves narrow gaps, and the closer squares fit into more of them.
+- The spare step now aims each spare flip-flop at the middle of the latency
+  range of every register of its tree, gated ones included. It times a spare
+  again on the next nets while it arrives outside that range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what ran
+   * - ``layout-4.0b``
+     - ``make layout`` in a fresh clone of ``d266433``, 11 min 57 s. Its
+       final DEF (SHA-256 ``eca3f3bf...9fdb``) is byte for byte that of the
+       layout ``signoff-4.0b`` judged, and KLayout's comparison finds the
+       two GDS files identical. The same comparison finds ``layout-4.0``'s
+       GDS different.
+   * - ``signoff-4.0b``
+     - the full sign-off without ``--release`` on that layout, built in the
+       worktree: ``SIGNOFF FAIL tarawa_abc_1p (not signed off): 29 passed;
+       failed: record``. DRC passed every rule of the full deck, density
+       included, and the rest passed as in ``signoff-4.0``. Only record
+       failed, because the worktree's ``runs/signoff.csv`` had no row for the
+       level.
+   * - ``record-4.0b``
+     - ``signoff run --record`` with the groups that give the main figures,
+       on ``layout-4.0b``. It replaces ``record-4.0``'s row in
+       ``runs/signoff.csv``.
+   * - ``scripts-4.0b``
+     - every own script on ``layout-4.0b`` with ``signoff-4.0b``'s
+       parasitics. All pass, the clock check included: the ``host_clk``
+       spares arrive at 1.868 to 1.974 ns, inside the registers' 1.816 to
+       2.211 ns.
+
+.. list-table:: ``layout-4.0`` against ``layout-4.0b``
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-4.0``
+     - ``signoff-4.0b``
+   * - failed checks
+     - drc, record
+     - record (no row in the worktree)
+   * - Metal2 and Metal3 fill, worst window
+     - 23.07% and 22.86%
+     - every window at least 25%
+   * - setup, worst (ns)
+     - +0.167 (func slow)
+     - +0.289 (shift slow; func slow +0.313)
+   * - hold, worst (ns)
+     - +0.100
+     - +0.100
+   * - ``core_clk`` insertion and skew with the SRAMs (ns)
+     - 1.608 to 2.730, 0.315
+     - 1.602 to 2.765, 0.350
+   * - ``host_clk`` skew (ns)
+     - 0.411
+     - 0.395
+   * - hold buffers
+     - 1.16%
+     - 1.19%
+   * - 1P read and 64-bit write slack (ns)
+     - +0.567 and +0.862
+     - +0.574 and +0.735
+   * - core power (mW)
+     - 21.79
+     - 21.82 (clock 7.73, sequential 8.71, combinational 2.30, macros 3.08)
+   * - own clock check
+     - one ``host_clk`` spare 6 ps early
+     - pass
+
+On ``layout-4.0b`` the worst setup path runs in shift mode, from ``scan_en``
+to the host link's falling-edge ``high_data`` registers (+0.289 ns). In
+``func`` at the slow corner the worst is +0.313 ns. Our SRAM count on
+``signoff-4.0b`` still adds 10.20 mW (core 32.02 mW on that basis), with a
+worst static drop of at most 8.32 mV.
+
+``signoff/pending`` is empty. The misses of ``layout-4.0`` are fixed, and
+no check fails on ``layout-4.0b`` once the record row is there.
+
 Open items and what comes next
 ------------------------------
 
-Each miss that still stands is in ``signoff/pending`` with its figure:
-
-- Metal2 and Metal3 fill coverage in two windows over channel A's logic.
-  Next: fill the dense windows with the kit's smaller legal squares or an
-  offset second pass, or cap the placement density there, judged first on
-  the DRC's density deck alone.
-- One ``host_clk`` spare flip-flop 6 ps early: the spare step should aim at
-  the middle of the latency range of every register of the tree, gated ones
-  included.
-
-Also open: the worst setup path's 0.362 ns of skew between an LMS weight and
-a canceller product in lane A1, and the bench's 47 s of simulator time
-against the 40 s that sign-off asks and does not enforce.
+- Nothing has run the full sign-off on ``layout-4.0b`` with its record row
+  in place. ``record-4.0b`` ran only the groups that give the figures.
+- In ``layout-4.0``, the worst setup path lost 0.362 ns to skew between an
+  LMS weight and a canceller product in lane A1.
+- The bench takes 47 s of simulator time against the 40 s that sign-off
+  asks and does not enforce.
+- The own SRAM count puts the core over the goal, as an estimate.

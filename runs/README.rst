@@ -1062,6 +1062,46 @@ measure that figure.
      - 
      - 701,373, 51.70%
      - first-pass-4.0
+   * - ``layout-4.0b``
+     - ``d266433``
+     - GDS, fresh clone, ``make layout`` in 11 min 57 s: the fill's closer Metal2 and Metal3 squares and the spare flip-flops aimed inside their tree's range; the same DEF and GDS as the layout that ``signoff-4.0b`` judged
+     - 
+     - 0
+     - 
+     - 0
+     - 0
+     - 701,941, 51.71%
+     - first-pass-4.0
+   * - ``signoff-4.0b``
+     - ``d266433``
+     - full sign-off without ``--release`` on ``layout-4.0b``'s DEF and GDS, built in a worktree: SIGNOFF FAIL, 29 passed, only record failed (no row in the worktree); DRC with the full deck passes; core power 21.82 mW
+     - +0.289 (sign-off, shift)
+     - 0
+     - +0.100 (sign-off, shift)
+     - 
+     - 0
+     - 702,000, 51.71%
+     - first-pass-4.0
+   * - ``scripts-4.0b``
+     - ``d266433``
+     - own scripts on ``layout-4.0b``: every one passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51.71%
+     - first-pass-4.0
+   * - ``record-4.0b``
+     - ``d266433``
+     - ``signoff run --record`` with the groups that give the main figures, on ``layout-4.0b``: its figures replace ``record-4.0``'s row in ``runs/signoff.csv``
+     - +0.289 (sign-off, shift)
+     - 0
+     - +0.100 (sign-off, shift)
+     - 
+     - 
+     - 
+     - first-pass-4.0
    * - ``ci-4.0``
      - ``f439b98``
      - ``.ci/run`` in a fresh clone, empty ``HOME``, on the new level: exit 0 in 8 min 5 s
