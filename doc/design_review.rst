@@ -365,4 +365,4 @@ minor ones.
      - minor
      - The floorplan picture put the sequencer and all of channel A's port registers in the north-west, while the text put the sequencer at the west strip's south end beside the push, blank and mode registers, and the ``adc_a`` pads span the whole west edge.
      - Picture redrawn with channel A's port registers along the west edge, the capture FIFO where they meet channel B's, and the sequencer and reset control at the west strip's south end (specification, Floorplan).
-     - the floorplan script and the layout picture of the first full layout
+     - the floorplan script and the layout picture of the first full layout; the macros, port registers and templates follow the drawing, but no script holds the sequencer at the south end or the FIFO at the north-west corner, and the placer puts them elsewhere (open, runs/, first full pass of release 4.0)

@@ -1152,12 +1152,19 @@ Across the core the widths add up as west strip, halo 40, macro 784.48, halo
 2,008 um. Up the core, four macros (1,345.8 um), two averager channels (300),
 the back-to-back gap (40) and the outer halos (80) leave about 240 um for the
 north and south strips. That is too little for the sequencer and reset
-control, so they sit at the west strip's south end, beside the push, blank
-and mode registers at the south-west corner, and the south strip keeps the
-``core_clk`` entry and the test control. Channel A's port registers run along
-the whole west edge with their pads, and the capture FIFO sits at the
-north-west corner, where they meet channel B's port registers from the north
-edge. The west strip holds per channel the template pair, canceller and LMS
+control, so the plan puts them at the west strip's south end, beside the
+push, blank and mode registers at the south-west corner, and the south strip
+keeps the ``core_clk`` entry and the test control. Channel A's port registers
+run along the whole west edge with their pads, and the plan puts the capture
+FIFO at the north-west corner, where they meet channel B's port registers
+from the north edge.
+
+The layouts of release 4.0 do not hold the sequencer and the FIFO there yet.
+Nothing constrains them, and the placer puts the sequencer and core reset
+between the two channels' template pairs, at the centre of their loads, and
+the capture FIFO at the middle of the west edge. A placement region at the
+south end was tried once, and global placement emptied the south end
+instead, so the region was dropped. This is open (design review, D4). The west strip holds per channel the template pair, canceller and LMS
 update, at the west mouth of its averager channel, as in release 3.1. A
 template macro with its halos takes 497 um of the strip's 890. Signal routing
 over a macro is only possible on Metal5, which runs horizontally, so no wire
@@ -1586,7 +1593,7 @@ budgeted under SRAM reads and writes.
      - ``w_i`` at scale 2^15 through the add and the clamp back into ``w_i``
      - 4.62, +2.88
      - 6.49, +0.84
-   * - 1P read
+   * - template read
      - template macro clock pin to ``read_data_q`` at its data pins
      - 6.70, +0.79
      - 6.74, +0.62

@@ -427,9 +427,39 @@ worst static drop of at most 8.32 mV.
 ``signoff/pending`` is empty. The misses of ``layout-4.0`` are fixed, and
 no check fails on ``layout-4.0b`` once the record row is there.
 
+Timing with the fill (``fill-timing-4.0b``)
+--------------------------------------------
+
+``make fill_timing`` on ``layout-4.0b`` puts its 1,068,769 fill squares into
+a copy of the DEF as grounded metal and times every mode and corner. Every
+slack stays positive, but ``func`` at the slow corner falls from +0.313 to
++0.016 ns::
+
+   mode   corner             no fill with fill   change  endpoint (startpoint)
+   func   slow_1p08V_125C    +0.3125   +0.0156  -0.2969  u_core.gen_lane[0].u_averager.bins_address[8]$_SDFFE_PP0P_/D (u_core.u_capture.u_fifo.u_write_sync_2.stage2$_DFF_PN0_/Q)
+   shift  slow_1p08V_125C    +0.2898   +0.2125  -0.0773  u_core.u_host.high_data[7]$_DFF_NN0_/SCE (scan_en)
+
+The path is the averager's read lookahead: the capture FIFO's synchronized
+write pointer gives ``next_step``, which decides lane A0's port registers a
+cycle ahead, and it crosses from the FIFO at the west edge to the bin column
+at the east side. The closer Metal2 and Metal3 fill adds the coupling that
+costs it 0.297 ns. The same run with the kit's spacing gave +0.106 ns. Net
+capacitance grows by 5.8% in all.
+
 Open items and what comes next
 ------------------------------
 
+- The floorplan does not hold the sequencer and reset control at the west
+  strip's south end, nor the capture FIFO at the north-west corner, as the
+  plan's drawing after D4 puts them. Nothing constrains them, and the placer
+  puts the sequencer between the two channels' template pairs and the FIFO
+  at the middle of the west edge. A placement region at the south end was
+  tried once, and global placement emptied the south end instead. The
+  macros, port registers and templates follow the drawing. ``90d200e``'s
+  commit message claims the sequencer's place wrongly.
+- With the fill counted, the read lookahead from the FIFO to lane A0's port
+  registers has only +0.016 ns. Next, we would shorten that path or register
+  the lookahead one step earlier, before the fill spacing is kept.
 - Nothing has run the full sign-off on ``layout-4.0b`` with its record row
   in place. ``record-4.0b`` ran only the groups that give the figures.
 - In ``layout-4.0``, the worst setup path lost 0.362 ns to skew between an

@@ -1102,6 +1102,16 @@ measure that figure.
      - 
      - 
      - first-pass-4.0
+   * - ``fill-timing-4.0b``
+     - ``d266433``
+     - ``make fill_timing`` on ``layout-4.0b``: fill as grounded metal, both modes at three corners
+     - +0.016 (with fill, func slow)
+     - 0
+     - +0.100 (with fill, shift)
+     - 
+     - 
+     - 
+     - first-pass-4.0
    * - ``ci-4.0``
      - ``f439b98``
      - ``.ci/run`` in a fresh clone, empty ``HOME``, on the new level: exit 0 in 8 min 5 s
