@@ -375,6 +375,9 @@ Commit ``d266433`` fixed the two misses at their cause:
      - ``signoff run --record`` with the groups that give the main figures,
        on ``layout-4.0b``. It replaces ``record-4.0``'s row in
        ``runs/signoff.csv``.
+   * - ``ci-4.0b``
+     - ``.ci/run`` in a fresh clone of ``98697d7`` with an empty ``HOME``:
+       exit 0 in 8 min 53 s.
    * - ``scripts-4.0b``
      - every own script on ``layout-4.0b`` with ``signoff-4.0b``'s
        parasitics. All pass, the clock check included: the ``host_clk``

@@ -1122,6 +1122,16 @@ measure that figure.
      - 
      - 
      - first-pass-4.0
+   * - ``ci-4.0b``
+     - ``98697d7``
+     - ``.ci/run`` in a fresh clone, empty ``HOME``, after the fill and spare fixes: exit 0 in 8 min 53 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - first-pass-4.0
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
