@@ -378,6 +378,14 @@ Commit ``d266433`` fixed the two misses at their cause:
    * - ``ci-4.0b``
      - ``.ci/run`` in a fresh clone of ``98697d7`` with an empty ``HOME``:
        exit 0 in 8 min 53 s.
+   * - ``signoff-4.0c``
+     - the full sign-off without ``--release`` in ``layout-4.0b``'s clone,
+       with the record row: ``SIGNOFF FAIL tarawa_abc_1p (not signed off):
+       29 passed; failed: faults``, the faults' project copies having run
+       out of disk space. Record passed 21 of 21, DRC with the full deck
+       passed, setup +0.289 ns, hold +0.100 ns, core power 21.82 mW.
+   * - ``faults-4.0c``
+     - ``signoff run --only faults -j 4`` in the same clone: {faults}.
    * - ``scripts-4.0b``
      - every own script on ``layout-4.0b`` with ``signoff-4.0b``'s
        parasitics. All pass, the clock check included: the ``host_clk``
@@ -463,8 +471,14 @@ Open items and what comes next
 - With the fill counted, the read lookahead from the FIFO to lane A0's port
   registers has only +0.016 ns. Next, we would shorten that path or register
   the lookahead one step earlier, before the fill spacing is kept.
-- Nothing has run the full sign-off on ``layout-4.0b`` with its record row
-  in place. ``record-4.0b`` ran only the groups that give the figures.
+- ``signoff-4.0c``, the full sign-off without ``--release`` in the fresh
+  clone of ``layout-4.0b`` with the record row in place (44 min), passed 29
+  checks, record (21 of 21) and DRC with the full deck among them, and
+  ended ``SIGNOFF FAIL`` on faults alone: each of the 18 fault copies of the
+  project stopped with ``[Errno 28] No space left on device`` in
+  ``/var/tmp``, so no fault ran. ``faults-4.0c`` ran ``signoff run --only
+  faults -j 4`` on the same clone once space was freed: 18 of 18 passed, each fault failing the bench, in 6 min. No single
+  run has yet given ``SIGNOFF PASS`` for release 4.0.
 - In ``layout-4.0``, the worst setup path lost 0.362 ns to skew between an
   LMS weight and a canceller product in lane A1.
 - The bench takes 47 s of simulator time against the 40 s that sign-off

@@ -1112,6 +1112,26 @@ measure that figure.
      - 
      - 
      - first-pass-4.0
+   * - ``signoff-4.0c``
+     - ``98697d7``
+     - full sign-off without ``--release`` on ``layout-4.0b`` with the record row, 44 min: SIGNOFF FAIL, 29 passed (record 21 of 21, DRC with the full deck), faults could not run (no space left in ``/var/tmp`` for the project copies)
+     - +0.289 (sign-off, shift)
+     - 0
+     - +0.100 (sign-off, shift)
+     - 
+     - 0
+     - 702,000, 51.71%
+     - first-pass-4.0
+   * - ``faults-4.0c``
+     - ``98697d7``
+     - ``signoff run --only faults -j 4`` on ``layout-4.0b``'s clone: 18 of 18 passed, each fault failing the bench, in 6 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - first-pass-4.0
    * - ``ci-4.0``
      - ``f439b98``
      - ``.ci/run`` in a fresh clone, empty ``HOME``, on the new level: exit 0 in 8 min 5 s
