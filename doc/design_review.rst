@@ -53,7 +53,7 @@ argument.
    * - R6
      - serious
      - The host could not read or clear the error state, and the dropped-push counts had no port.
-     - 16-byte readout header with four counts; the readout request clears them and ``host_error``.
+     - 16-byte readout header with four counts; the readout start clears them and ``host_error``.
      - bench ``header_counts``, ``templates`` and ``malformed`` (each header count after each kind of drop)
    * - R7
      - serious

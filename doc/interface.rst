@@ -118,7 +118,16 @@ The ADC bus and the three push flags are sampled on the rising edge of
 sample code is unsigned, 128 being zero signal. The command inputs are sampled
 on the rising edge of ``host_clk`` (11 ns maximum, 2 ns minimum input delay).
 ``host_ready`` and ``host_error`` leave registers on ``host_clk`` and are valid
-12 ns after its rising edge.
+12 ns after its rising edge. Each follows a core register through a two-flop
+synchronizer, 40 to 60 ns behind it, and changes within 5 ``host_clk`` cycles
+of the core event that sets or clears it. A synchronizer bit that settles a
+cycle late can add one ``host_clk`` cycle.
+
+Each input clock must be within 100 ppm of its nominal frequency. ``adc_clk``
+may stop and restart at any time. The last three words sampled before a stop
+and a record's last results then wait until it runs again. Outside a reset,
+``host_clk`` may stop only between packets while no readout is requested or
+streaming. Clocks stopped over ``rst_n`` are described under `Resets`_.
 
 The chip comes in two ``core_clk`` grades, 125 MHz (8.0 ns) and 103 MHz
 (9.708 ns). The ADC, host and readout timing, the throughput of 400 MS/s and
@@ -357,8 +366,9 @@ run states, the header and the readout do not depend on ``hold_taps``.
 
 The push count N is latched when the first averaged record of a run starts. A
 COUNT packet written during a run applies to the next run. ``host_ready`` rises
-(through a synchronizer, within 5 ``host_clk`` cycles) once the last write of
-the N-th record has landed in the bins, and falls when a readout starts.
+once the last write of the N-th record has landed in the bins, and falls when
+a readout starts, each with the delay given under `Ports`_. It stays low where
+that last write starts a readout that was waiting for it.
 
 A push that arrives while a record is in progress (words 1 to 2,047) is ignored
 and counted. A record always has 2,048 words, and the word after its last word
@@ -378,7 +388,7 @@ A READOUT packet requests a readout, with this outcome in each state:
    * - armed
      - the readout starts at once; the bins hold whatever they held (undefined after reset)
    * - running
-     - records that start from now on are not averaged; the readout starts once the last write of the averaged record in progress has landed, or at once if none is in progress
+     - records that start from now on are not averaged; the readout starts once the last write of the averaged record in progress has landed, or at once if none is in progress. A further request meanwhile is dropped as in the readout state
    * - complete
      - the readout starts at once
    * - readout
@@ -395,9 +405,13 @@ The readout stream is 32,784 bytes: a 16-byte header, then channel A bins 0 to
 first. It leaves on ``rd_data`` at two bytes per ``host_clk`` cycle, the first
 while ``rd_clk`` is high and the second while it is low, with ``rd_valid`` high
 for every byte and no gap, so a readout lasts 16,392 ``host_clk`` cycles
-(327.84 us). The first byte leaves the pins about 0.2 to 0.4 us after the
-readout starts, and at least one idle ``host_clk`` cycle separates two
-readouts. Between readouts ``rd_valid`` and ``rd_data`` are low. ``rd_clk``
+(327.84 us). The first byte leaves the pins 0.19 to 0.24 us after the
+readout starts at 125 MHz and 0.21 to 0.25 us at 103 MHz. When the previous
+stream is still leaving at the start (a READOUT right after the re-arm), the
+first byte follows that stream's last byte after 4 or 5 idle ``host_clk``
+cycles, and at most 0.41 us after the start. A synchronizer bit that settles a
+cycle late can add one ``host_clk`` cycle (20 ns) in either case. Between
+readouts ``rd_valid`` and ``rd_data`` are low. ``rd_clk``
 runs whenever ``host_clk`` runs, and each of its edges is within 1.5 ns of the
 data change at the pins (edge-aligned, the receiver delays the clock).
 
@@ -406,7 +420,7 @@ data change at the pins (edge-aligned, the receiver delays the clock).
    :widths: 12 88
 
    * - header word
-     - count since the previous readout request (or reset)
+     - count since the previous readout start (or reset)
    * - 0
      - records averaged into the bins
    * - 1
@@ -434,6 +448,32 @@ free SRAM takes the held word within two core cycles.
 
 Meeting requests
 ----------------
+
+Packets and ADC words reach the core through synchronizers, so the pins fix
+the core cycle of each only within a window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 20 20
+
+   * - transfer
+     - counted from
+     - 125 MHz
+     - 103 MHz
+   * - a packet takes effect
+     - the ``host_clk`` edge that samples its last nibble
+     - 64 to 72 ns
+     - 69 to 79 ns
+   * - an ADC word steps the core
+     - the ``adc_clk`` edge that samples it
+     - 54 to 62 ns
+     - 59 to 69 ns
+
+A synchronizer bit that settles a cycle late can add one ``core_clk`` cycle
+(8.0 or 9.708 ns). A packet and a word whose windows overlap can meet in
+either order. A STEP packet, for example, whose window overlaps that of the
+word carrying a push may apply to the record that this push starts or only to
+the next one. The outcome in each core cycle is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +618,9 @@ is up to 20 ns later for the adc domain and 40 ns for the host domain, and for
 the core domain up to 19.4 ns at 103 MHz and 16.0 ns at 125 MHz. The domains
 can therefore be out of reset up to about 40 ns apart at either grade. The
 minimum ``rst_n`` low time is 40 ns, and each of the three clocks must give two rising
-edges after ``rst_n`` rises before the first transfer. Every flip-flop is
-cleared by its domain's reset. The memories keep no defined contents.
+edges after ``rst_n`` rises before the first transfer. Every flip-flop but
+the SRAM read data registers is cleared by its domain's reset. The memories
+keep no defined contents.
 
 .. list-table::
    :header-rows: 1

@@ -84,16 +84,17 @@ and ``reset_sync``. The chip top ``tarawa_abc`` holds the 80 pad cells and
 Word steps
 ~~~~~~~~~~
 
-The ADC streams without pause, and the core is faster than the ADC (by 25% at
-125 MHz and 3% at 103 MHz), so the capture FIFO runs nearly empty. It hands the
-core one word in 4 of every 5 cycles at 125 MHz and in about 33 of every 34 at
-103 MHz. The core datapath steps once for each word: a cycle without a word
-(a bubble) holds every pipeline register. We step on words rather than carry a
-valid bit through a free-running pipeline because with a valid bit the LMS
-loop's delay, counted in samples, would depend on where the bubbles fall,
-which depends on the phase between two asynchronous clocks. Two runs over the
-same ADC data would then adapt to different weights, and no model could
-predict the spectra bit for bit (finding R15 of the design review).
+While ``adc_clk`` runs, the ADC gives a word on every edge, and the core is
+faster than the ADC (by 25% at 125 MHz and 3% at 103 MHz), so the capture FIFO
+runs nearly empty. It hands the core one word in 4 of every 5 cycles at 125 MHz
+and in about 33 of every 34 at 103 MHz. The core datapath steps once for each
+word: a cycle without a word (a bubble) holds every pipeline register. We step
+on words rather than carry a valid bit through a free-running pipeline because
+with a valid bit the LMS loop's delay, counted in samples, would depend on
+where the bubbles fall, which depends on the phase between two asynchronous
+clocks. Two runs over the same ADC data would then adapt to different weights,
+and no model could predict the spectra bit for bit (finding R15 of the design
+review).
 
 The sequencer's word facts move on every word, inside a record or not, so a
 record's last results leave the pipeline within eight words after its last
