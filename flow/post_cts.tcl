@@ -52,9 +52,38 @@ foreach pin $::test_clock_pins {
   [$mux findITerm $pin_name] connect $net
   utl::info FLW 970 "$inst_name/$pin_name takes core_clk from the pad through $count buffers over [ord::dbu_to_microns $length] um."
 }
+
+# core_clk pad output behind one buffer
+# The input pad's falling edge slows with its load. With the tree's root
+# buffer and both test-clock feeds on it, it reached 0.233 ns at the slow
+# corner against the 0.22 ns clock-path limit. The pad now drives one buffer
+# beside those loads, and the buffer drives the net that they share, which
+# keeps its name.
+set load_x 0
+set load_y 0
+set loads 0
+foreach iterm [$pad_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lassign [[$iterm getInst] getLocation] x y
+    incr load_x $x
+    incr load_y $y
+    incr loads
+  }
+}
+set pad_buffer [odb::dbInst_create $block $buffer_master core_clk_pad_buffer]
+set pad_output [odb::dbNet_create $block core_clk_pad_output]
+$pad_output setSigType CLOCK
+$pad_pin disconnect
+$pad_pin connect $pad_output
+[$pad_buffer findITerm A] connect $pad_output
+[$pad_buffer findITerm X] connect $pad_net
+$pad_buffer setLocation [expr { $load_x / $loads }] [expr { $load_y / $loads }]
+$pad_buffer setPlacementStatus PLACED
 global_connect
-set_dont_touch [get_cells $feed_cells]
-set_dont_touch [get_nets $feed_nets]
+utl::info FLW 1042 "core_clk pad output drives core_clk_pad_buffer, which takes its $loads loads."
+
+set_dont_touch [get_cells [concat $feed_cells core_clk_pad_buffer]]
+set_dont_touch [get_nets [concat $feed_nets core_clk_pad_output]]
 
 source [file join [file dirname [info script]] readout_clock.tcl]
 

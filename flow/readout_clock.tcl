@@ -4,8 +4,9 @@
 # host_clk as data, so no part of their clock path is common with rd_clk in
 # timing, and every cell on it counts with its full derate. They stand at
 # their pads since the tree was built, and now get their select from the root
-# of the host_clk tree through one buffer. The kit's fanout limit of 8 needs
-# two leaf buffers behind it, one for each half of the readout pads.
+# of the host_clk tree through one buffer and its repeaters. The kit's fanout
+# limit of 8 needs two leaf buffers behind it, one for each half of the
+# readout pads.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -54,6 +55,28 @@ set groups [list [lrange $placed 0 [expr { $half - 1 }]] [lrange $placed $half e
 set buffer_x [expr { [$core xMax] - [ord::microns_to_dbu 20.0] }]
 lassign [[lindex [lmap iterm [$root_net getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] getAvgXY] found root_x root_y
 set common_net [add_buffer $block $buffer_master readout_clock_buffer $root_net $root_x $root_y]
+
+# Repeaters to the readout pads
+# The placer can leave the clock mux over 700 um from the pads, and one
+# buffer on that wire gave the leaves a 0.276 ns edge at the slow corner,
+# over the 0.22 ns clock-path limit. Repeaters at most 500 um apart carry the
+# common net to the middle of the readout pads.
+set target_y [expr { ([lindex $placed 0 0] + [lindex $placed end 0]) / 2 }]
+set run_x [expr { $buffer_x - $root_x }]
+set run_y [expr { $target_y - $root_y }]
+set length [expr { abs($run_x) + abs($run_y) }]
+set repeaters [expr { int(ceil(double($length) / [ord::microns_to_dbu 500.0])) }]
+for { set index 1 } { $index <= $repeaters } { incr index } {
+  set along [expr { double($length) * $index / $repeaters }]
+  if { $along <= abs($run_x) } {
+    set x [expr { round($root_x + ($run_x < 0 ? -$along : $along)) }]
+    set y $root_y
+  } else {
+    set x $buffer_x
+    set y [expr { round($root_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))) }]
+  }
+  set common_net [add_buffer $block $buffer_master readout_clock_repeater_$index $common_net $x $y]
+}
 set index 0
 set old_nets {}
 foreach group $groups {
@@ -120,11 +143,11 @@ utl::info FLW 976 "Removed [llength $removed] clock buffers that drove nothing: 
 global_connect
 
 # Repairs would take the hand-placed buffers out again.
-set_dont_touch [get_cells {readout_clock_buffer readout_clock_leaf_0 readout_clock_leaf_1 readout_falling_buffer
-  readout_falling_leaf_0 readout_falling_leaf_1}]
-set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_leaf_0_net readout_clock_leaf_1_net
-  readout_falling_buffer_net readout_falling_leaf_0_net readout_falling_leaf_1_net}]
-utl::info FLW 975 "Readout muxes take [$root_net getName] through one buffer and two leaves."
+set_dont_touch [get_cells {readout_clock_buffer readout_clock_repeater_* readout_clock_leaf_0 readout_clock_leaf_1
+  readout_falling_buffer readout_falling_leaf_0 readout_falling_leaf_1}]
+set_dont_touch [get_nets {readout_clock_buffer_net readout_clock_repeater_*_net readout_clock_leaf_0_net
+  readout_clock_leaf_1_net readout_falling_buffer_net readout_falling_leaf_0_net readout_falling_leaf_1_net}]
+utl::info FLW 975 "Readout muxes take [$root_net getName] through one buffer, $repeaters repeaters over [ord::dbu_to_microns $length] um and two leaves."
 
 # Rising-edge output registers one buffer later
 # The falling-edge readout registers take host_clk's falling edge, which the

@@ -45,6 +45,7 @@ if { [llength $muxes] != 10 } {
 }
 
 set gap [ord::microns_to_dbu 2.0]
+set pad_buffer_width [[[ord::get_db] findMaster sg13g2_buf_8] getWidth]
 set moved 0
 foreach mux $muxes {
   set pad_pin [pad_pin_of [[$mux findITerm X] getNet]]
@@ -52,7 +53,16 @@ foreach mux $muxes {
     utl::error FLW 977 "[$mux getName] drives no output pad."
   }
   lassign [$pad_pin getAvgXY] found x y
-  set x [expr { [$core xMax] - [[$mux getMaster] getWidth] - $gap }]
+
+  # Pad input behind a buffer
+  # The pad's input takes up to 0.04 pF, on which the mux's edge reached
+  # 0.26 ns at the slow corner (the pad library's 10 to 90%), over the 0.22 ns
+  # clock-path limit of host_clk, which selects the mux.
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [[$pad_pin getInst] getName]/c2p] \
+    -buffer_name readout_pad_buffer -net_name readout_pad_net
+  set x [expr { [$core xMax] - $pad_buffer_width - $gap }]
+  place_at [driver_inst $pad_pin] $x $y
+  set x [expr { $x - [[$mux getMaster] getWidth] - $gap }]
   place_at $mux $x $y
   incr moved
 
@@ -74,5 +84,6 @@ foreach mux $muxes {
     }
   }
 }
+set_dont_touch [get_cells readout_pad_buffer*]
 detailed_placement
 utl::info FLW 978 "$moved readout cells moved next to their pads."
