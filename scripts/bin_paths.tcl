@@ -19,6 +19,8 @@ set groups {
   "port registers to the macro's address" {*u_averager.bins_address*/CLK} {*bins_*u_macro/A_ADDR*}
   "port registers to the macro's enables" {*u_averager.bins_*/CLK} {*bins_*u_macro/A_?EN}
   "read register to the readout" {*bins_*read_data_q*/CLK} {*u_core.bin_data*/D}
+  "any register into the write data" {*/CLK} {*u_averager.bins_write_data*/D}
+  "any register to the macro's inputs" {*/CLK} {*bins_*u_macro/A_ADDR* *bins_*u_macro/A_DIN* *bins_*u_macro/A_?EN}
 }
 
 set missing 0

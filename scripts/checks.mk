@@ -143,8 +143,10 @@ CHECK_SPARE_USED ?=
 check_spares: | $(CHECK_OUT)
 	@$(call check_tcl,scripts/spare_check.tcl,spares,$(if $(CHECK_SPARE_USED),CHECK_SPARE_USED=$(CHECK_SPARE_USED)))
 
+# The GDS next to CHECK_DEF is read, because the DEF leaves out the pad
+# cells' and bond pads' own TopMetal2, which the straps run beside.
 check_topmetal2_spacing: | $(CHECK_OUT)
-	@$(PYTHON) scripts/topmetal2_spacing.py $(CHECK_DEF) --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
+	@$(PYTHON) scripts/topmetal2_spacing.py $(dir $(CHECK_DEF))tarawa_abc.gds
 
 check_startup: | $(CHECK_OUT)
 	@mkdir -p $(CHECK_OUT)/startup

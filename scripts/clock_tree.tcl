@@ -39,11 +39,12 @@ proc internal_clock_delay { master } {
 
 # Latency of the rising edge at a clock pin. A pin behind an odd number of
 # inverters gets its rising edge from the clock's falling edge, half a
-# period later, and that half period is taken off.
+# period later, and that half period is taken off. A pin that no clock
+# reaches arrives at -INF and has no latency.
 proc pin_latency { pin } {
   set rise [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
-  if { ![string is double -strict $rise] || ![string is double -strict $fall] || $rise > 1e6 } {
+  if { ![string is double -strict $rise] || ![string is double -strict $fall] || abs($rise) > 1e6 || abs($fall) > 1e6 } {
     return ""
   }
   if { $rise > $fall } {

@@ -34,11 +34,12 @@ proc internal_clock_delay { master } {
 
 # Late arrival of the rising edge at a pin. A pin behind an odd number of
 # inverters takes its rising edge from the clock's falling edge, half a
-# period later, and that half period is taken off.
+# period later, and that half period is taken off. A pin that no clock
+# reaches arrives at -INF and has no latency.
 proc pin_latency { pin } {
   set rise [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
-  if { ![string is double -strict $rise] || ![string is double -strict $fall] || $rise > 1e6 } {
+  if { ![string is double -strict $rise] || ![string is double -strict $fall] || abs($rise) > 1e6 || abs($fall) > 1e6 } {
     return ""
   }
   if { $rise > $fall } {
@@ -94,7 +95,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
   if { ![dict exists $delays $master] } {
     dict set delays $master [internal_clock_delay $master]
   }
-  set group [expr { [string match *_1P_* $master] ? "template SRAMs" : "bin SRAMs" }]
+  set group [expr { [string match *_512x32_* $master] ? "template SRAMs" : "bin SRAMs" }]
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if { ![regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]] } {
       continue

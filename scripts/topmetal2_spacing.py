@@ -61,17 +61,22 @@ def main():
     wide = region.sized(-half_wide).sized(half_wide)
     space = int(round(SPACE_UM / dbu))
     run = int(round(RUN_UM / dbu)) + 1
-    violations = region.separation_check(wide, space, False, db.Metrics.Euclidian, None, run, None)
+    # Shielding is off, because each wide part is also a shape of the layer,
+    # and the edge of that shape, lying on the part's own edge, would shield
+    # every pair of two wide lines. Such a pair is found from both sides and
+    # counts once.
+    pairs = region.separation_check(wide, space, False, db.Metrics.Euclidian, None, run, None, False)
+    violations = list({str(pair.bbox()): pair for pair in pairs.each()}.values())
 
     print(f"layout {options.layout}")
     print(f"TopMetal2 {region.count()} merged shapes, {wide.count()} parts wider than {WIDE_UM:g} um")
-    for pair in list(violations.each())[:10]:
+    for pair in violations[:10]:
         box = pair.bbox()
         print(f"too close: {pair.distance() * dbu:.3f} um over {box.width() * dbu:.1f} x {box.height() * dbu:.1f} um"
               f" at ({box.center().x * dbu:.1f}, {box.center().y * dbu:.1f})")
-    print(f"wide-line spacing violations {violations.count()} (under {SPACE_UM:g} um, run over {RUN_UM:g} um)")
-    if violations.count() > 0:
-        fail(f"{violations.count()} TopMetal2 pairs closer than {SPACE_UM:g} um")
+    print(f"wide-line spacing violations {len(violations)} (under {SPACE_UM:g} um, run over {RUN_UM:g} um)")
+    if violations:
+        fail(f"{len(violations)} TopMetal2 pairs closer than {SPACE_UM:g} um")
     print("PASS TopMetal2 wide-line spacing")
 
 

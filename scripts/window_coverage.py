@@ -8,8 +8,8 @@ import sys
 
 import klayout.db as db
 
-# Metal2 to Metal5: drawn and fill datatypes, slit removed
-LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+# Metal1 to Metal5, the layers of rule MFil.h: drawn and fill datatypes, slit removed
+LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 DRAWN = 0
 FILL = 22
 SLIT = 24
@@ -78,6 +78,16 @@ def read_cells(def_path, sizes):
     return cells
 
 
+def window_starts(low, high, window, step):
+    """Starts of the rule's windows along one side of the die: a step apart
+    from the low edge, and where the steps stop short of the high edge, one
+    more that ends on it, as the kit's density deck places them."""
+    starts = [low + index * step for index in range(int((high - low - window) // step) + 1)]
+    if starts[-1] + window < high:
+        starts.append(high - window)
+    return starts
+
+
 def tile_metal(arguments):
     gds, tiles = arguments
     layout = db.Layout()
@@ -118,10 +128,12 @@ def main():
     layout.read(arguments.gds)
     die = layout.top_cell().dbbox()
     step = arguments.step
-    columns = int(die.width() // step)
-    rows = int(die.height() // step)
-    tiles = [(die.left + i * step, die.bottom + j * step, die.left + (i + 1) * step, die.bottom + (j + 1) * step)
-             for i in range(columns) for j in range(rows)]
+    per_window = int(arguments.window // step)
+    windows = [(x0, y0) for x0 in window_starts(die.left, die.right, arguments.window, step)
+               for y0 in window_starts(die.bottom, die.top, arguments.window, step)]
+    origins = sorted({(x0 + a * step, y0 + b * step) for x0, y0 in windows
+                      for a in range(per_window) for b in range(per_window)})
+    tiles = [(x0, y0, x0 + step, y0 + step) for x0, y0 in origins]
 
     chunks = [tiles[k::arguments.jobs] for k in range(arguments.jobs)]
     metal = {}
@@ -143,20 +155,16 @@ def main():
                 areas[kind] += width * height
         share[(x0, y0)] = areas
 
-    per_window = int(arguments.window // step)
     print("x0,y0,logic_pct,decap_pct," + ",".join(f"{name}_drawn_pct,{name}_pct" for name in LAYERS))
-    for i in range(columns - per_window + 1):
-        for j in range(rows - per_window + 1):
-            origins = [(die.left + (i + a) * step, die.bottom + (j + b) * step)
-                       for a in range(per_window) for b in range(per_window)]
-            area = arguments.window ** 2
-            values = [sum(share[o]["logic"] for o in origins) / area * 100,
-                      sum(share[o]["decap"] for o in origins) / area * 100]
-            for name in LAYERS:
-                values.append(sum(metal[o][name][0] for o in origins) / area * 100)
-                values.append(sum(metal[o][name][1] for o in origins) / area * 100)
-            x0, y0 = origins[0]
-            print(f"{x0:.0f},{y0:.0f}," + ",".join(f"{value:.3f}" for value in values))
+    for x0, y0 in windows:
+        parts = [(x0 + a * step, y0 + b * step) for a in range(per_window) for b in range(per_window)]
+        area = arguments.window ** 2
+        values = [sum(share[o]["logic"] for o in parts) / area * 100,
+                  sum(share[o]["decap"] for o in parts) / area * 100]
+        for name in LAYERS:
+            values.append(sum(metal[o][name][0] for o in parts) / area * 100)
+            values.append(sum(metal[o][name][1] for o in parts) / area * 100)
+        print(f"{x0:.0f},{y0:.0f}," + ",".join(f"{value:.3f}" for value in values))
 
 
 if __name__ == "__main__":
