@@ -165,7 +165,7 @@ check_scan_shift: | $(CHECK_OUT)
 	  grep $(CHECK_SIM_ERRORS) -e '^chain' -e '^memory' -e '^PASS' $(CHECK_OUT)/scan/sim.log | head -30; \
 	  exit $$status
 
-# Timing with the Metal1 to Metal5 fill of the GDS as grounded metal. The
+# Timing with the Metal1 to TopMetal2 fill of the GDS as grounded metal. The
 # squares go into a copy of the DEF as a special net of use GROUND, which
 # the extractor counts as coupling to ground, and each fill layer is also
 # extracted alone to show which layer adds most. Both modes are timed at

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing of a routed layout with its Metal1 to Metal5 fill taken as grounded metal."""
+"""Timing of a routed layout with its metal fill taken as grounded metal."""
 
 import argparse
 import concurrent.futures
@@ -11,8 +11,9 @@ import sys
 
 import klayout.db as db
 
-# Fill layers as flow/metal_fill.py writes them
-FILL_LAYERS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+# Fill layers as flow/metal_fill.py and the kit's filler write them
+FILL_LAYERS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
+               ("TopMetal1", 126), ("TopMetal2", 134)]
 FILL_DATATYPE = 22
 FILL_NET = "FILL"
 SIDES = {"max": "setup", "min": "hold"}
@@ -228,7 +229,7 @@ def failing_path_nets(report, word):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final routed DEF, without the fill")
-    parser.add_argument("--gds", required=True, help="GDS with the Metal1 to Metal5 fill")
+    parser.add_argument("--gds", required=True, help="GDS with the metal fill")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--rules", required=True, help="extraction rules")
@@ -344,7 +345,7 @@ def main():
     say("")
     say(f"total net capacitance at scale 1: {total_before / 1000:.2f} pF without fill, {total_after / 1000:.2f} pF "
         f"with it ({100 * (total_after / total_before - 1):+.2f}%)")
-    say(f"{'net':12} {'before fF':>9} {'after fF':>9} {'growth':>8} {'layer':7} {'alone':>7}  driver")
+    say(f"{'net':12} {'before fF':>9} {'after fF':>9} {'growth':>8} {'layer':9} {'alone':>7}  driver")
     with open(os.path.join(args.out, "nets.tsv"), "w") as table:
         table.write("net\tbefore_ff\tafter_ff\t" + "\t".join(f"{layer}_ff" for layer in layers) + "\tdriver\n")
         for rank, (added, net) in enumerate(growth):
@@ -353,7 +354,7 @@ def main():
                         + "\t".join(f"{by_layer[layer]:.3f}" for layer in layers) + f"\t{drivers.get(net, '')}\n")
             if rank < 10:
                 layer = max(by_layer, key=by_layer.get)
-                say(f"{net:12} {caps['no_fill'][net]:9.2f} {caps['fill'][net]:9.2f} {added:+8.2f} {layer:7} "
+                say(f"{net:12} {caps['no_fill'][net]:9.2f} {caps['fill'][net]:9.2f} {added:+8.2f} {layer:9} "
                     f"{by_layer[layer]:+7.2f}  {drivers.get(net, '')}")
 
     # Worst paths with fill against the same endpoints without it, and the largest losses
@@ -402,12 +403,12 @@ def main():
         faults.append(f"{failing} endpoint checks miss timing with the fill")
         say("")
         say("nets that slow the failing paths in the reports, by their growth with fill")
-        say(f"{'net':24} {'growth':>8} {'layer':7} {'alone':>7}  driver")
+        say(f"{'net':24} {'growth':>8} {'layer':9} {'alone':>7}  driver")
         ranked = sorted(failing_nets, key=lambda net: caps["no_fill"][net] - caps["fill"][net])
         for net in ranked[:20]:
             by_layer = {layer: caps[f"fill_{layer}"][net] - caps["no_fill"][net] for layer in layers}
             layer = max(by_layer, key=by_layer.get)
-            say(f"{net:24} {caps['fill'][net] - caps['no_fill'][net]:+8.2f} {layer:7} {by_layer[layer]:+7.2f}  "
+            say(f"{net:24} {caps['fill'][net] - caps['no_fill'][net]:+8.2f} {layer:9} {by_layer[layer]:+7.2f}  "
                 f"{drivers.get(net, '')}")
 
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
