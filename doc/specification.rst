@@ -1358,8 +1358,13 @@ We first drew ``adc_clk`` as an L-shaped trunk along the west and north edges.
 Placement gathered its 409 registers in the west strip, between 1,500 and
 2,250 um up the core, with only five near the north edge, so the tree builder
 balances them there without a trunk. ``host_clk`` stays in the east strip. The ten DDR
-output muxes sit on one ``host_clk`` buffer, next to their pads, with
-``rd_clk`` in the middle of the readout pads. ``rd_clk`` takes only the 50 ps
+output muxes sit next to their pads, with ``rd_clk`` in the middle of the
+readout pads, and take ``host_clk`` from the root of its tree through one
+buffer and repeaters at most 500 um apart. Each mux drives its pad through a
+buffer of its own, because the pad's input of up to 0.04 pF would slow the
+mux's edge past the constraints' 0.22 ns clock-path limit at the slow corner.
+For the same reason the ``core_clk`` input pad drives a single buffer, which
+feeds the tree's root buffer and both test-clock feeds. ``rd_clk`` takes only the 50 ps
 hold figure as setup uncertainty, because data and ``rd_clk`` are launched by
 the same ``host_clk`` edge and its jitter is common to both.
 
