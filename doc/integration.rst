@@ -2169,7 +2169,11 @@ by 1.05. A view then carries the chip's variation in every arc, and a board
 that times it needs no derate on the chip. Path exceptions given with
 ``-through`` or ``-to`` are left out of the views, which can make a view
 tighter than the chip. The table below shows whether that happens at a
-port.
+port. One such exception is the 8 ns ``set_max_delay`` from ``rst_n`` to the
+reset synchronizers, which no timing view can carry, so the views give
+``rst_n`` a setup check against each of the three clocks instead, and
+``make handoff_timing_check`` names it as not compared, as it does the clock
+inputs and the constant ``scan_en`` and ``test_mode``.
 
 The parasitics are copied from the sign-off run in
 ``build/signoff/tarawa_abc_125/parasitics`` (``HANDOFF_SIGNOFF``) when that
@@ -2209,6 +2213,9 @@ functional constraints, and the flat slacks are checked against every slack
 that sign-off itself lists for an output port. A view that is more than
 20 ps kinder than flat timing at any port, or a port that only one of the two
 times, fails the target. A view that is more than 20 ps tighter is marked.
+``rd_clk`` ends no check, because the timer takes the path to its pin as the
+source of its generated clock, so there the arrival of each edge at the pin
+is compared, early and late.
 Every row is in ``build/handoff/check/timing.tsv``, and the table gives the
 worst port of each group.
 

@@ -146,8 +146,9 @@ handoff_check: | $(HANDOFF_WORK)
 
 # Timing views against flat timing
 # Each corner's view is timed on a board of the interface's budgets, and
-# the same ports are timed flat on sign-off's layout and parasitics. A view
-# that is kinder than flat timing by more than the limit at any port fails.
+# every port is timed flat on sign-off's layout and parasitics as well. A
+# view that is kinder than flat timing by more than the limit at any port
+# fails, and a port that cannot be compared is named with the reason.
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_NOTES = $(HANDOFF_DIR)/notes
 # Power by unit and kind and the own SRAM count, written after the other
@@ -158,8 +159,6 @@ HANDOFF_NOTE_PARTS = grades timing-views timing-pins clock-note lanes gated-grou
 HANDOFF_BUDGETS = $(HANDOFF_CHECK)/board.sdc
 HANDOFF_FLAT_DB = $(HANDOFF_SIGNOFF)/layout/final.odb
 HANDOFF_TIMING_LIMIT = 0.020
-HANDOFF_PORTS = HANDOFF_INPUTS="adc_a[*] adc_b[*] adc_push adc_blank adc_mode cmd_data[*] cmd_frame" \
-  HANDOFF_OUTPUTS="host_ready host_error rd_data[*] rd_valid"
 HANDOFF_STA = sta -no_init -no_splash -threads 1 -exit
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 # Sign-off reads the kit's own I/O Liberty, whose timing is that of the
@@ -179,7 +178,7 @@ $(HANDOFF_BUDGETS): doc/interface.rst flow/constraints/func.sdc scripts/handoff_
 # The board driver is the kit's cell of the view's corner.
 $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF_DIR)/tarawa_abc_%.lib $(HANDOFF_BUDGETS) scripts/handoff_timing.tcl
 	HANDOFF_STEP=view HANDOFF_VIEW=$< HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) HANDOFF_KIT_LIBS=$(firstword $(HANDOFF_LIBS_$*)) \
-	  HANDOFF_WORK=$(HANDOFF_CHECK) HANDOFF_SLACKS=$@.part $(HANDOFF_PORTS) \
+	  HANDOFF_WORK=$(HANDOFF_CHECK) HANDOFF_SLACKS=$@.part \
 	  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/view_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_CHECK)/view_$*.log; exit 1; }
 	mv $@.part $@
@@ -188,7 +187,7 @@ $(HANDOFF_CHECK)/flat_%.tsv: $(HANDOFF_FLAT_DB) $(wildcard $(HANDOFF_PARASITICS)
   scripts/handoff_timing.tcl | $(HANDOFF_CHECK)
 	HANDOFF_STEP=flat HANDOFF_LIBS="$(call handoff_flat_libs,$*)" HANDOFF_FLAT_DB=$(HANDOFF_FLAT_DB) \
 	  HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$(HANDOFF_CORNER_$*).spef HANDOFF_SDC=$(CURDIR)/flow/constraints/func.sdc \
-	  HANDOFF_ROOT=$(CURDIR) HANDOFF_SLACKS=$@.part $(HANDOFF_PORTS) \
+	  HANDOFF_ROOT=$(CURDIR) HANDOFF_SLACKS=$@.part \
 	  $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
 	mv $@.part $@

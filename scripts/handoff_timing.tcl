@@ -24,49 +24,133 @@ proc ns { seconds } {
 # row for each check and edge of the capturing clock: the slack, the data
 # arrival, and the capturing edge with its arrival at the clock pin. The
 # edge is given within the clock's period, and the arrivals may lie a
-# period later.
-proc write_slacks { path inputs outputs } {
+# period later. An end that a set_max_delay or set_min_delay bounds is
+# given as a max_delay or min_delay row.
+proc write_checks { handle name direction port } {
+  set option [expr { $direction eq "input" ? "-from" : "-to" }]
+  set rows 0
+  foreach { side check } { max setup min hold } {
+    set worst [dict create]
+    foreach end [find_timing_paths $option $port -path_delay $side -endpoint_path_count 1000 \
+                   -group_path_count 100000] {
+      set clock [$end target_clk]
+      if { [$end is_path_delay] } {
+        set kind ${side}_delay
+      } elseif { $clock ne "NULL" } {
+        set kind $check
+      } else {
+        continue
+      }
+      if { $clock eq "NULL" } {
+        set key [list $kind - - -]
+        set times [list - -]
+      } else {
+        set edge [$end target_clk_edge]
+        set transition [expr { [$edge transition] eq "^" ? "rise" : "fall" }]
+        set key [list $kind [get_name $clock] [ns [$clock period]] $transition]
+        set times [list [ns [$edge time]] [ns [expr { [$edge time] + [$end target_clk_delay] }]]]
+      }
+      set slack [$end slack]
+      if { ![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0] } {
+        dict set worst $key [list $slack [$end data_arrival_time] $times]
+      }
+    }
+    dict for { key values } $worst {
+      lassign $values slack arrival times
+      puts $handle [join [list $name $direction {*}$key [ns $slack] [ns $arrival] {*}$times] \t]
+      incr rows
+    }
+  }
+  return $rows
+}
+
+# The forwarded clock ends no check, because the timer takes the path to
+# its pin as the source of its generated clock. The arrival of each edge of
+# that clock at the pin is given instead, early and late, as a row with no
+# slack.
+proc write_arrivals { handle name pin } {
+  set clock ""
+  foreach candidate [all_clocks] {
+    if { $name in [lmap source [$candidate sources] { get_full_name $source }] } {
+      set clock $candidate
+    }
+  }
+  if { $clock eq "" } {
+    fail "no clock is defined on $name"
+  }
+  set rows 0
+  foreach { side check } { max late min early } {
+    foreach edge { rise fall } time [$clock waveform] {
+      set arrival [get_property $pin arrival_${side}_$edge]
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        fail "no $edge arrival at $name"
+      }
+      puts $handle [join [list $name output $check [get_name $clock] [ns [$clock period]] $edge - \
+        [format %.4f $arrival] [ns $time] -] \t]
+      incr rows
+    }
+  }
+  return $rows
+}
+
+# Every port of the design. A port that no check starts or ends at gets one
+# row that says why: a clock input, a constant (with its value), or
+# untimed. For a view, an untimed port's row names the view's own arcs at
+# it, as role:pin.
+proc write_slacks { path model } {
   set handle [open $path w]
   puts $handle [join {port direction check clock period_ns edge slack_ns arrival_ns edge_ns clock_ns} \t]
   set rows 0
-  foreach { direction patterns option } [list input $inputs -from output $outputs -to] {
-    foreach port [get_ports $patterns] {
+  set untimed 0
+  foreach { direction ports } [list input [all_inputs] output [all_outputs]] {
+    foreach port $ports {
       set name [get_full_name $port]
-      foreach { side check } { max setup min hold } {
-        set worst [dict create]
-        foreach end [find_timing_paths $option $port -path_delay $side -endpoint_path_count 1000 \
-                       -group_path_count 100000] {
-          set clock [$end target_clk]
-          if { $clock eq "NULL" } {
-            continue
-          }
-          set edge [$end target_clk_edge]
-          set key [list [get_name $clock] [ns [$clock period]] [expr { [$edge transition] eq "^" ? "rise" : "fall" }]]
-          set slack [$end slack]
-          if { ![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0] } {
-            dict set worst $key [list $slack [$end data_arrival_time] [$edge time] [$end target_clk_delay]]
-          }
-        }
-        if { [dict size $worst] == 0 } {
-          puts $handle [join [list $name $direction $check - - - none - - -] \t]
+      set pin [sta::get_port_pin $port]
+      set clock_source [sta::is_clock_src $pin]
+      if { $clock_source && $direction eq "output" } {
+        incr rows [write_arrivals $handle $name $pin]
+        continue
+      }
+      if { !$clock_source } {
+        set found [write_checks $handle $name $direction $port]
+        if { $found > 0 } {
+          incr rows $found
           continue
         }
-        dict for { key values } $worst {
-          lassign $values slack arrival time latency
-          puts $handle [join [list $name $direction $check {*}$key [ns $slack] [ns $arrival] [ns $time] \
-            [ns [expr { $time + $latency }]]] \t]
-          incr rows
+      }
+
+      set value [sta::pin_sim_logic_value $pin]
+      set detail -
+      if { $clock_source } {
+        set kind clock
+      } elseif { $value in { 0 1 } } {
+        set kind constant
+        set detail $value
+      } else {
+        set kind untimed
+        if { $model ne "" } {
+          set model_pin [lindex [get_pins $model/$name] 0]
+          set arcs {}
+          foreach edge [concat [get_timing_edges -to $model_pin] [get_timing_edges -from $model_pin]] {
+            set other [expr { [$edge to_pin] eq $model_pin ? [$edge from_pin] : [$edge to_pin] }]
+            if { [$edge role] ne "wire" } {
+              lappend arcs "[string map {{ } _} [$edge role]]:[get_property $other lib_pin_name]"
+            }
+          }
+          if { [llength $arcs] > 0 } {
+            set detail [join [lsort -unique $arcs] " "]
+          }
         }
       }
+      puts $handle [join [list $name $direction $kind $detail - - - - - -] \t]
+      incr untimed
     }
   }
   close $handle
-  puts "slacks: $rows rows in $path"
+  puts "slacks: $rows rows and $untimed ports without a check in $path"
 }
 
 set step $::env(HANDOFF_STEP)
-set inputs $::env(HANDOFF_INPUTS)
-set outputs $::env(HANDOFF_OUTPUTS)
 
 # A timing view on a board of the interface's budgets
 # The board is a netlist of one instance of the view, with the view's ports
@@ -134,7 +218,7 @@ if { $step eq "view" } {
   link_design tarawa_abc_board
 
   read_sdc $::env(HANDOFF_BUDGETS)
-  write_slacks $::env(HANDOFF_SLACKS) $inputs $outputs
+  write_slacks $::env(HANDOFF_SLACKS) chip
   exit 0
 }
 
@@ -177,7 +261,7 @@ if { $step eq "flat" } {
   if { ![regexp {Found (\d+) partially unannotated drivers} $report -> partial] || $partial > 0 } {
     fail "[file tail $spef] does not match the layout"
   }
-  write_slacks $::env(HANDOFF_SLACKS) $inputs $outputs
+  write_slacks $::env(HANDOFF_SLACKS) ""
   exit 0
 }
 
