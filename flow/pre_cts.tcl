@@ -63,6 +63,14 @@ source [file join [file dirname [info script]] clock_gate_place.tcl]
 # Readout outputs at their pads, before the tree is built round them
 source [file join [file dirname [info script]] readout_place.tcl]
 
+# Clock muxes held beside their pads
+# The tree step moved the host_clk mux 500 to 760 um away from its pad, and
+# the readout's clock, which starts at the mux, ran that far back to the
+# pads. Legalized beside their pads by now, both muxes are fixed there.
+foreach pin $::test_clock_pins {
+  [$block findInst [lindex $pin 0]] setPlacementStatus FIRM
+}
+
 # SRAM clock pins tapped early
 
 # Each SRAM clock pin is built ahead of the registers by the macro's internal

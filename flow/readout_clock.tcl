@@ -57,17 +57,18 @@ lassign [[lindex [lmap iterm [$root_net getITerms] { expr { [$iterm isOutputSign
 set common_net [add_buffer $block $buffer_master readout_clock_buffer $root_net $root_x $root_y]
 
 # Repeaters to the readout pads
-# The placer can leave the clock mux over 700 um from the pads, and one
-# buffer on that wire gave the leaves a 0.276 ns edge at the slow corner,
-# over the 0.22 ns clock-path limit. Repeaters at most 500 um apart carry the
-# common net to the middle of the readout pads.
+# Where the common net runs far from the mux to the readout pads, one buffer
+# on it cannot keep the leaves' edge within the 0.22 ns clock-path limit at
+# the slow corner (0.276 ns over 1,455 um). It gets one repeater for each
+# full 800 um, spread evenly, each a stage of delay for the falling-edge
+# registers behind it.
 set target_y [expr { ([lindex $placed 0 0] + [lindex $placed end 0]) / 2 }]
 set run_x [expr { $buffer_x - $root_x }]
 set run_y [expr { $target_y - $root_y }]
 set length [expr { abs($run_x) + abs($run_y) }]
-set repeaters [expr { int(ceil(double($length) / [ord::microns_to_dbu 500.0])) }]
+set repeaters [expr { int(double($length) / [ord::microns_to_dbu 800.0]) }]
 for { set index 1 } { $index <= $repeaters } { incr index } {
-  set along [expr { double($length) * $index / $repeaters }]
+  set along [expr { double($length) * $index / ($repeaters + 1) }]
   if { $along <= abs($run_x) } {
     set x [expr { round($root_x + ($run_x < 0 ? -$along : $along)) }]
     set y $root_y
