@@ -40,21 +40,21 @@ tarawa_abc_1p,bench_first_push_ns,492742
 tarawa_abc_1p,bench_last_byte_ns,1.14958e+06
 tarawa_abc_1p,bench_msps,399.78
 tarawa_abc_1p,bench_readout_us,328.11
-tarawa_abc_1p,cell_area_um2,698651
+tarawa_abc_1p,cell_area_um2,700197
 tarawa_abc_1p,core_area_um2,4.01578e+06
-tarawa_abc_1p,core_power_mw,21.6648
+tarawa_abc_1p,core_power_mw,21.7108
 tarawa_abc_1p,die_area_um2,7.53502e+06
 tarawa_abc_1p,excepted_endpoints,402
 tarawa_abc_1p,exceptions,22
-tarawa_abc_1p,hold_slack_ns,0.100837
+tarawa_abc_1p,hold_slack_ns,0.101551
 tarawa_abc_1p,max_delays_ns,8
 tarawa_abc_1p,multicycles,-1
 tarawa_abc_1p,period_ns,8
-tarawa_abc_1p,power_mw,35.096
-tarawa_abc_1p,setup_slack_ns,0.200751
+tarawa_abc_1p,power_mw,35.1421
+tarawa_abc_1p,setup_slack_ns,0.551457
 tarawa_abc_1p,synth_cells,39435
 tarawa_abc_1p,timed_endpoints,26487
-tarawa_abc_1p,wire_length_um,2.37634e+06
+tarawa_abc_1p,wire_length_um,2.3822e+06
 tarawa_abc_hold,bench_first_push_ns,492742
 tarawa_abc_hold,bench_last_byte_ns,1.14962e+06
 tarawa_abc_hold,bench_msps,399.75
