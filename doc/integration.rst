@@ -1042,9 +1042,14 @@ against 0.22 ns. That figure is the constraints' clock-path slew target for
 the clock trees (``set_max_transition -clock_path``), which the flow's timer
 applies to the whole propagated clock network, bond pad and pad cell
 included; sign-off's timer applies a clock-path limit only to ideal clocks,
-so it judges neither the pads nor the trees by it. The trees are held to it
-by the project's clock-pin slew check (``scripts/clock_slew.tcl``). The pads'
-board side is held only by the pad's 3.5 ns limit above.
+so it judges neither the pads nor the trees by it. The project's
+clock-network slew check (``scripts/clock_slew.tcl``) reads every pin from the
+pads' core side through the tree buffers, muxes and gates to the clock pins,
+at every corner and mode. On this release's layout it finds the ``core_clk``
+pad's output and the ten readout pads' inputs over the target at the slow
+corner, by up to 0.030 ns (runs/, hold buffers and clock-network slew,
+measured in full). The pads' board side is held only by the pad's 3.5 ns
+limit above.
 
 The three input clocks are asynchronous to each other. In scan test
 ``core_clk`` takes the place of the other two at the roots of their trees

@@ -1152,6 +1152,216 @@ measure that figure.
      - 
      - 
      - first-pass-4.0
+   * - ``rebuild-4.0b``
+     - ``4404067``
+     - GDS, fresh clone, 8 threads: final DEF byte for byte ``layout-4.0b``'s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 701,941, 51.71%
+     - clock-slew-hold
+   * - ``rebuild-3.1``
+     - ``b515510``
+     - GDS, fresh clone, 8 threads: final DEF byte for byte release 3.1's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 717,029, 51.30%
+     - clock-slew-hold
+   * - ``checks-4.0b``
+     - ``88fe5c0``
+     - ``signoff run --only parasitics`` on ``rebuild-4.0b``, then the corrected checks: hold buffers 1.30% (1.19% before); clock-network slew fails at 11 pins at slow (pad_core_clk/p2c 0.233 ns, readout pad inputs 0.224 to 0.260 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``checks-3.1``
+     - ``b515510``
+     - the same on ``rebuild-3.1`` with the corrected scripts copied in: hold buffers 1.41% (1.33% before); slew fails at 11 pins at slow (0.221 to 0.250 ns); fill timing with Metal1 to TopMetal2 +0.334 ns, hold +0.100 ns; window coverage worst 26.15% on 64 windows; TopMetal2 spacing 0 from the GDS
+     - +0.334 (with fill)
+     - 
+     - +0.100 (with fill)
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``audit-4.0b``
+     - ``98d0567``
+     - every other own script read against its target on ``rebuild-4.0b``: window coverage, TopMetal2 spacing, the hand-off clock note, the clock checks' open pins and the bin paths mended, each with a failing control
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``tree-4.0c1``
+     - ``6fc71ca`` (pad buffers only)
+     - GDS, from the tree stage on ``rebuild-4.0b``'s placement: pads within 0.22 ns, three readout leaves at 0.261 to 0.276 ns (``host_clk`` mux moved 760 um)
+     - +0.433 (func)
+     - 0
+     - 
+     - 
+     - 
+     - 1.25% hold buffers
+     - clock-slew-hold
+   * - ``layout-4.0c``
+     - ``6fc71ca``
+     - GDS, fresh clone: the same DEF and GDS as ``tree-4.0c``; every clock-network pin within 0.22 ns (worst inner 0.201 ns)
+     - +0.199 (shift), +0.450 (func)
+     - 0
+     - +0.101 (shift)
+     - 0
+     - 0
+     - 698,651, 1.22% hold buffers
+     - clock-slew-hold
+   * - ``signoff-4.0d``
+     - ``6fc71ca``
+     - full sign-off of ``tree-4.0c``, started before its GDS was written: 28 passed (record 21 of 21 against ``layout-4.0b``'s row), DRC and LVS could not run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``record-4.0d``
+     - ``6fc71ca``
+     - ``signoff run --record`` with the main figures' groups on ``layout-4.0c``: 12 passed, its row written
+     - +0.201 (sign-off, shift)
+     - 0
+     - +0.101 (sign-off)
+     - 
+     - 
+     - 698,651
+     - clock-slew-hold
+   * - ``scripts-4.0c``
+     - ``98d0567``
+     - own scripts on ``tree-4.0c`` with ``signoff-4.0d``'s outputs: all pass but the clock check, ``host_clk`` skew 0.793 ns over 0.6 ns (readout repeaters)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``fill-4.0b``, ``fill-4.0c``
+     - ``37f86c1``
+     - ``make fill_timing`` with the TopMetal1 and TopMetal2 fill, 3 threads: ``rebuild-4.0b`` fails (func slow -0.020 ns, +0.016 without the TopMetal fill); ``layout-4.0c`` +0.383 ns
+     - -0.020; +0.383
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``handoff-4.0c``
+     - ``d80c906``
+     - hand-off views of ``tree-4.0c`` against flat timing at every port: 52 compared, the rest named; most kind 2.8 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``tree-4.0d``
+     - ``38127ed``
+     - GDS, from the tree stage on ``rebuild-4.0b``'s placement, clock muxes fixed: ``host_clk`` skew 0.318 ns, every clock-network pin within 0.22 ns (worst inner 0.203 ns)
+     - +1.284 (shift), +0.551 (func)
+     - 0
+     - +0.101 (shift)
+     - 0
+     - 0
+     - 700,197, 1.36% hold buffers
+     - clock-slew-hold
+   * - ``layout-4.0d``
+     - ``38127ed``
+     - GDS, fresh clone: the same DEF and GDS as ``tree-4.0d``; every own script passes on it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``stopped-4.0d``
+     - ``38127ed``
+     - full sign-off of ``tree-4.0d``, stopped after 24 passed checks (LVS among them): its record check would have compared against ``layout-4.0c``'s row
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``record-4.0e``
+     - ``38127ed``
+     - ``signoff run --record`` with the main figures' groups on ``layout-4.0d``: 12 passed, its row committed in ``640b121``
+     - +0.551 (sign-off)
+     - 0
+     - +0.102 (sign-off, shift)
+     - 
+     - 
+     - 700,197
+     - clock-slew-hold
+   * - ``signoff-4.0e``
+     - ``640b121``
+     - full sign-off without ``--release`` of ``layout-4.0d``, 79 min: SIGNOFF PASS, 30 checks (DRC with the full deck, LVS 24 of 24, faults 18 of 18, record 21 of 21); core power 21.71 mW
+     - +0.551 (sign-off, func)
+     - 0
+     - +0.102 (sign-off, shift)
+     - 
+     - 0
+     - 700,197, 51.67%
+     - clock-slew-hold
+   * - ``scripts-4.0d``
+     - ``640b121``
+     - own scripts on ``layout-4.0d`` with ``signoff-4.0e``'s outputs: every one passes; hold buffers 1.36%, clock-network slew worst 0.203 ns, ``host_clk`` skew 0.318 ns, window coverage worst 26.37%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51.67%
+     - clock-slew-hold
+   * - ``fill-4.0d``
+     - ``640b121``
+     - ``make fill_timing`` with the fill of Metal1 to TopMetal2 on ``layout-4.0d``, compared with ``signoff-4.0e``: every slack positive
+     - +0.338 (with fill, func slow)
+     - 0
+     - +0.092 (with fill, shift)
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``handoff-4.0d``
+     - ``640b121``
+     - hand-off views of ``layout-4.0d`` against flat timing: 52 ports compared, within -6.3 to +2.6 ps, ``rd_clk`` edges within 6.4 ps, the rest named
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
+   * - ``ci-4.0d``
+     - ``640b121``
+     - ``.ci/run`` in a fresh clone, empty ``HOME``, beside ``signoff-4.0e``: exit 0 in 893 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-slew-hold
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
