@@ -405,15 +405,15 @@ The readout stream is 32,784 bytes: a 16-byte header, then channel A bins 0 to
 first. It leaves on ``rd_data`` at two bytes per ``host_clk`` cycle, the first
 while ``rd_clk`` is high and the second while it is low, with ``rd_valid`` high
 for every byte and no gap, so a readout lasts 16,392 ``host_clk`` cycles
-(327.84 us). The first byte leaves the pins 0.19 to 0.24 us after the
-readout starts at 125 MHz and 0.21 to 0.25 us at 103 MHz. When the previous
-stream is still leaving at the start (a READOUT right after the re-arm), the
-first byte follows that stream's last byte after 4 or 5 idle ``host_clk``
-cycles, and at most 0.41 us after the start. A synchronizer bit that settles a
+(327.84 us). The first byte leaves the pins 0.19 to 0.24 us after the readout
+starts at 125 MHz and 0.21 to 0.25 us at 103 MHz. When the previous stream is
+still leaving at the start (for example, a READOUT right after the re-arm), the
+first byte comes at that usual time or 4 or 5 idle ``host_clk`` cycles after
+that stream's last byte, whichever is later. A synchronizer bit that settles a
 cycle late can add one ``host_clk`` cycle (20 ns) in either case. Between
-readouts ``rd_valid`` and ``rd_data`` are low. ``rd_clk``
-runs whenever ``host_clk`` runs, and each of its edges is within 1.5 ns of the
-data change at the pins (edge-aligned, the receiver delays the clock).
+readouts ``rd_valid`` and ``rd_data`` are low. ``rd_clk`` runs whenever
+``host_clk`` runs, and each of its edges is within 1.5 ns of the data change at
+the pins (edge-aligned, the receiver delays the clock).
 
 .. list-table::
    :header-rows: 1
@@ -436,15 +436,20 @@ Template writes against record reads
 ------------------------------------
 
 Each template SRAM is single-port. A record of mode ``m`` reads the templates
-of mode ``m`` of both channels during its words 0 to 511. Every template word
-passes through one holding register. The word is written to its SRAM in the
-first core cycle in which no record of that mode is reading, so a word for a
-mode whose record is in its first 512 words waits until that record's word
-512. A template word that arrives while the holding register is still full is
-dropped, counted, and sets ``host_error``. A host therefore loads a mode's
-template while no record of that mode runs, and then never loses a word,
-because TEMPLATE packets come at most once every 10 ``host_clk`` cycles and a
-free SRAM takes the held word within two core cycles.
+of mode ``m`` of both channels from the core cycle before the step of its word
+0 to the cycle before the step of its word 512, in which it no longer reads.
+Every template word passes through one holding register. The word is written to
+its SRAM in the earliest core cycle that comes after the one in which its
+packet takes effect (`Meeting requests`_) and in which no record of that mode
+reads. A word is
+therefore written before a record of its mode reads only if that record's first
+step comes at least three core cycles after the word's packet takes effect, and
+otherwise it waits until the cycle before the step of that record's word 512. A
+template word that arrives while the holding register is still full is dropped,
+counted, and sets ``host_error``. A host therefore loads a mode's template
+while no record of that mode runs, and then never loses a word, because
+TEMPLATE packets come at most once every 10 ``host_clk`` cycles and a free SRAM
+takes the held word within two core cycles.
 
 Meeting requests
 ----------------
@@ -460,10 +465,14 @@ the core cycle of each only within a window:
      - counted from
      - 125 MHz
      - 103 MHz
-   * - a packet takes effect
+   * - a STEP, QUIET, COUNT or HOLD packet takes effect (its settings are written)
      - the ``host_clk`` edge that samples its last nibble
      - 64 to 72 ns
      - 69 to 79 ns
+   * - a READOUT, TEMPLATE or dropped packet takes effect: a readout starts or the request is dropped, a template word enters the holding register or is dropped, a dropped frame is counted
+     - the ``host_clk`` edge that samples its last nibble
+     - 72 to 80 ns
+     - 79 to 89 ns
    * - an ADC word steps the core
      - the ``adc_clk`` edge that samples it
      - 54 to 62 ns
@@ -482,7 +491,7 @@ the next one. The outcome in each core cycle is as follows.
    * - requests that meet
      - outcome
    * - template write against a record read of the same SRAM
-     - the write waits in the holding register until the record's word 512; a second word meanwhile is dropped
+     - the write waits in the holding register until the cycle before the step of the record's word 512; a second word meanwhile is dropped
    * - readout request against a running record
      - the record completes and is counted; the readout starts after its last write
    * - readout request and record start in the same core cycle
