@@ -8,6 +8,13 @@
 # strap on TopMetal2 from its TopMetal1 vdd rail to the VDD ring, and a VSS
 # strap on TopMetal1 from its vss rail to the VSS ring, clear of the core
 # straps that cross the ring.
+#
+# The VDD pad cell joins its own vdd rail to a TopMetal2 piece of its vdd pin
+# with TopVia2 cuts at a 2 um pitch, which its abstract does not show. There
+# the strap lands on that piece and adds no cut, since cuts of the strap's
+# array beside or over the cell's own break the cut width and spacing rules
+# (TV2.a, TV2.b). In every other pad cell the rail has no TopMetal2 over it,
+# and the strap's cut array joins the two.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -53,6 +60,19 @@ proc pad_rail { inst pin_name layer } {
     utl::error FLW 931 "[$inst getName] has no full-width $pin_name rail on [$layer getName]."
   }
   return $rail
+}
+
+# The TopMetal2 shapes of a pad pin, in die coordinates
+proc pad_pin_shapes { inst pin_name layer } {
+  set boxes {}
+  foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if { [$shape getTechLayer] == $layer } {
+        lappend boxes [pad_box $inst $shape]
+      }
+    }
+  }
+  return $boxes
 }
 
 # Ring shapes of a net along an edge, and every TopMetal1 shape of the grid
@@ -163,6 +183,7 @@ set vdd_wire [odb::dbSWire_create $vdd_net ROUTED]
 set vss_wire [odb::dbSWire_create $vss_net ROUTED]
 
 set pads 0
+set own_joins 0
 set skipped {}
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
@@ -225,7 +246,25 @@ foreach inst [$block getInsts] {
     set overlap [list $x0 $rail_y0 $x1 $start]
   }
   odb::dbSBox_create $vdd_wire $metal_top2 {*}$strap STRIPE
-  cut_array $block $vdd_wire $cut_layer $metal_top1 $metal_top2 $overlap
+  # A pad whose vdd pin has TopMetal2 over the rail: the strap must lie on
+  # that piece across its width and add no cut.
+  set own_top2 {}
+  foreach piece [pad_pin_shapes $inst vdd $metal_top2] {
+    lassign $piece px0 py0 px1 py1
+    lassign $overlap ox0 oy0 ox1 oy1
+    if { $px1 > $ox0 && $px0 < $ox1 && $py1 > $oy0 && $py0 < $oy1 } {
+      lappend own_top2 $piece
+    }
+  }
+  if { $own_top2 == {} } {
+    cut_array $block $vdd_wire $cut_layer $metal_top1 $metal_top2 $overlap
+  } else {
+    lassign [lindex $own_top2 0] px0 py0 px1 py1
+    if { [llength $own_top2] > 1 || $px0 > $x0 || $px1 < $x1 } {
+      utl::error FLW 936 "The VDD strap of [$inst getName] does not lie across its pad's TopMetal2 vdd piece."
+    }
+    incr own_joins
+  }
 
   # VSS on TopMetal1, from the vss rail across the VDD ring to the VSS ring
   lassign [pad_rail $inst vss $metal_top1] - rail_y0 - rail_y1
@@ -256,4 +295,4 @@ foreach inst [$block getInsts] {
 if { [llength $skipped] > 0 } {
   utl::error FLW 934 "No room for a VSS strap at [llength $skipped] pads: $skipped"
 }
-utl::info FLW 935 "$pads north and south pad cells are strapped to the core ring."
+utl::info FLW 935 "$pads north and south pad cells are strapped to the core ring, $own_joins of them through their own TopVia2 cuts."
