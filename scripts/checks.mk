@@ -64,7 +64,7 @@ check_tcl = $(CHECK_ENV) $(3) $(CHECK_TCL) $(1) > $(CHECK_OUT)/$(2).log 2>&1; st
 
 CHECK_TARGETS = check_utilization check_clock_tree check_hold_buffers check_current_density \
   check_topmetal2_spacing check_clock_slew check_startup check_scan_shift check_signal_layers \
-  check_unloaded_cells check_spares
+  check_unloaded_cells check_spares check_pad_ring_drc
 
 .PHONY: signoff_scripts outline stage_delays lane_placement timing_record window_coverage $(CHECK_TARGETS)
 
@@ -147,6 +147,17 @@ check_spares: | $(CHECK_OUT)
 # cells' and bond pads' own TopMetal2, which the straps run beside.
 check_topmetal2_spacing: | $(CHECK_OUT)
 	@$(PYTHON) scripts/topmetal2_spacing.py $(dir $(CHECK_DEF))tarawa_abc.gds
+
+# The kit's main and maximal DRC decks on the pad ring, flat over the pad
+# cells, which the sign-off DRC takes as black boxes. The strips reach from
+# each die edge to 2 um short of the core, whose offset is the sum of the ring
+# depths in flow/config.mk.
+PAD_RING_DEPTH = $(shell sed -n 's/^export \(IO_SEALRING_OFFSET\|IO_BONDPAD_SIZE\|IO_LENGTH\|CORE_RING_SPACE\) = *//p' \
+  flow/config.mk | paste -sd+ | sed 's/$$/ - 2/' | bc)
+PAD_RING_JOBS ?= 4
+check_pad_ring_drc: | $(CHECK_OUT)
+	@$(PYTHON) scripts/pad_ring_drc.py $(dir $(CHECK_DEF))tarawa_abc.gds --depth $(PAD_RING_DEPTH) \
+	  --out $(CHECK_OUT)/pad_ring_drc --jobs $(PAD_RING_JOBS) --threads 2
 
 check_startup: | $(CHECK_OUT)
 	@mkdir -p $(CHECK_OUT)/startup
