@@ -12,6 +12,11 @@ synth = "$synth/tarawa_abc.v"
 def = "$layout/tarawa_abc.def"
 gds = "$layout/tarawa_abc.gds"
 
+# The kit's extra DRC rules at a release too, which would otherwise leave
+# them out over 10,000 cells
+[decks]
+extra_rules = true
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]
