@@ -652,7 +652,10 @@ supply rails of every pad cell. On the west and east edges the grid generator
 draws these joins as TopMetal2 straps onto the ring's TopMetal1 side. On the
 north and south edges, where the ring itself is TopMetal2, each pad cell
 gets a 20 um TopMetal2 strap from its vdd rail to the VDD ring and a
-TopMetal1 strap from its vss rail to the VSS ring (runs/, pad straps). From
+TopMetal1 strap from its vss rail to the VSS ring (runs/, pad straps). The
+VDD strap joins the rail through its own TopVia2 cuts, except in a VDD pad
+cell, whose vdd pin already has a TopMetal2 piece joined to the rail by the
+cell's own cuts: there the strap lands on that piece and adds no cut. From
 the ring the grid runs as TopMetal2
 horizontal and TopMetal1 vertical straps (4 um every 60 um), Metal5 straps
 parallel to the rows, and the Metal1 rails of the cells. Metal5 straps over

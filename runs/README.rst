@@ -1362,6 +1362,86 @@ measure that figure.
      - 
      - 
      - clock-slew-hold
+   * - ``rebuild-4.0d``
+     - ``3c94477``
+     - ``make layout`` in a fresh clone, 8 threads: final DEF byte for byte ``layout-4.0d``'s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pad-ring-drc
+   * - ``padring-4.0d``
+     - ``707d5a9``
+     - ``make check_pad_ring_drc`` on ``rebuild-4.0d``'s GDS: FAIL, 1,582 TV2.a and TV2.b markers at the five north and south VDD pads
+     - 
+     - 
+     - 
+     - 
+     - 1,582 (pad ring)
+     - 
+     - pad-ring-drc
+   * - ``layout-4.0e``
+     - ``61102c5``
+     - ``make layout`` in a fresh clone, 8 threads: ``layout-4.0d`` without the five TopVia2 arrays over the VDD pads, every other DEF line equal
+     - +0.551 (as layout-4.0d)
+     - 
+     - +0.102 (as layout-4.0d)
+     - 
+     - 
+     - 700,197, 51.67%
+     - pad-ring-drc
+   * - ``padring-4.0e``
+     - ``707d5a9``
+     - ``make check_pad_ring_drc`` on ``layout-4.0e``'s GDS: PASS, no marker of the layout's own on four strips with both decks
+     - 
+     - 
+     - 
+     - 
+     - 0 (pad ring)
+     - 
+     - pad-ring-drc
+   * - ``signoff-4.0f``
+     - ``61102c5``
+     - full sign-off without ``--release`` of ``layout-4.0e``, ``-j 8``, 64 min: SIGNOFF PASS, 30 checks (DRC with the extra rules, LVS 24 of 24, faults 18 of 18, record 21 of 21); core power 21.71 mW
+     - +0.551 (sign-off, func)
+     - 0
+     - +0.102 (sign-off, shift)
+     - 
+     - 0
+     - 700,197, 51.67%
+     - pad-ring-drc
+   * - ``scripts-4.0e``
+     - ``5cd9691``
+     - own scripts but the pad ring check on ``layout-4.0e`` with ``signoff-4.0f``'s outputs: every one passes; hold buffers 1.36%, ``host_clk`` skew 0.318 ns, current density worst 9.3% (Metal1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pad-ring-drc
+   * - ``rebuild-3.1b``
+     - ``b515510``
+     - ``make layout`` in a fresh clone of release 3.1, 8 threads: final DEF SHA-256 ``fcf37998...6f6a``, the release's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pad-ring-drc
+   * - ``padring-3.1``
+     - ``707d5a9``
+     - ``make check_pad_ring_drc`` on ``rebuild-3.1b``'s GDS: FAIL, 1,582 TV2.a and TV2.b markers at the five north and south VDD pads
+     - 
+     - 
+     - 
+     - 
+     - 1,582 (pad ring)
+     - 
+     - pad-ring-drc
 
 ``signoff-first`` is the full sign-off of the first routed outline (output in
 ``build/signoff/snap1`` when it ran). ``signoff-freeze`` is the full sign-off
